@@ -72,3 +72,9 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: 3,010 um square bounding box with the north-east
+# quarter notched, which 60% starting utilization gives for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 9060100
