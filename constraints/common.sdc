@@ -14,6 +14,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# The hand-off timing model is read with port_environment 0 and stops here,
+# so that the chip gives the ports its own drivers, loads and budgets.
+if {[info exists port_environment] && !$port_environment} {
+    return
+}
+
 # Drivers, clock ports included
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
