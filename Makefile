@@ -122,15 +122,32 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(PLATFORM_DIR)/yield
 	  -rd layer_map=$(abspath $(PLATFORM_DIR))/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
 
 # Hand-off views
+# Each corner's parasitics and timing model, each mode's SDC and the layout
+# views are written in sessions of their own. The conformance report is
+# copied beside them whatever its verdict, and a missing report stops here.
 VIEWS := $(BUILD)/views
-views: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v
+VIEW_CORNERS := slow typ fast
+VIEW_PARTS := $(VIEW_CORNERS) func shift layout
+.PHONY: views-copy
+views: $(BUILD)/final/$(DESIGN).gds $(final_db)
 	@mkdir -p $(VIEWS) $(LOGS)
-	for corner in slow fast typ; do \
-	  $(FLOW_ENV) CORNER=$$corner VIEWS_DIR=$(VIEWS) $(PNR_RUN) -log $(LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
+	for part in $(VIEW_PARTS); do \
+	  $(FLOW_ENV) VIEWS_PART=$$part VIEWS_DIR=$(VIEWS) $(PNR_RUN) -log $(LOGS)/views_$$part.log flow/views.tcl || exit 1; \
 	done
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/
+	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/
+	tclsh scripts/pin_table.tcl $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/pin_order.rst
+	rm -f $(BUILD)/reports/conformance.txt
+	-$(MAKE) --no-print-directory -o $(final_db) conformance
+	cp $(BUILD)/reports/conformance.txt $(VIEWS)/$(DESIGN)_conformance.txt
 	@ls -l $(VIEWS)
+
+# Copy the small views into views/ and the pin table into doc/ for a commit
+VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_pins.csv $(DESIGN)_scan_chains.txt $(DESIGN)_conformance.txt
+views-copy:
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
+	cp $(VIEWS)/pin_order.rst doc/pin_order.rst
 
 # Testbench on the simulator, one run per entry of the bench's plusargs
 bench:
