@@ -128,7 +128,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(PLATFORM_DIR)/yield
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_PARTS := $(VIEW_CORNERS) func shift layout
-.PHONY: views-copy
+.PHONY: views-copy check-views check-views-lef check-views-liberty check-views-scan check-views-spef
 views: $(BUILD)/final/$(DESIGN).gds $(final_db)
 	@mkdir -p $(VIEWS) $(LOGS)
 	for part in $(VIEW_PARTS); do \
@@ -148,6 +148,26 @@ views-copy:
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
 	cp $(VIEWS)/pin_order.rst doc/pin_order.rst
+
+# Checks of the hand-off views, each on the views that are built
+check-views: check-views-lef check-views-liberty check-views-scan check-views-spef
+
+check-views-lef:
+	CHECK_LEF=$(VIEWS)/$(DESIGN).lef CHECK_DEF=$(BUILD)/final/$(DESIGN).def \
+	  $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/check_lef.log scripts/check_lef.tcl
+
+check-views-liberty:
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib CHECK_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/check_liberty_$$corner.log scripts/check_liberty.tcl || exit 1; \
+	done
+
+check-views-scan:
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(VIEWS)/$(DESIGN).v SCAN_CHAINS=$(VIEWS)/$(DESIGN)_scan_chains.txt
+	tclsh scripts/check_scan_chains.tcl $(VIEWS)/$(DESIGN)_scan_chains.txt $(VIEWS)/$(DESIGN).v $(SIM_DIR)/scan_shift.log
+
+check-views-spef:
+	tclsh scripts/check_spef.tcl $(VIEWS)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
 # Testbench on the simulator, one run per entry of the bench's plusargs
 bench:
