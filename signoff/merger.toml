@@ -124,3 +124,76 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are inserted by the layout flow"
+
+# Hand-off views, as make views writes them into $build/views and
+# make views-copy commits them
+[[rebuilt]]
+committed = "views/merger.lef"
+built = "$build/views/merger.lef"
+
+[[rebuilt]]
+committed = "views/merger_*.lib"
+built = "$build/views/merger_*.lib"
+
+[[rebuilt]]
+committed = "views/merger_*.sdc"
+built = "$build/views/merger_*.sdc"
+
+[[rebuilt]]
+committed = "views/merger_pins.csv"
+built = "$build/views/merger_pins.csv"
+
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "$build/views/pin_order.rst"
+
+[[rebuilt]]
+committed = "views/merger_scan_chains.txt"
+built = "$build/views/merger_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/merger_conformance.txt"
+built = "$build/views/merger_conformance.txt"
+
+# Faults of the view checks, each planted in a built view
+[[fault]]
+name = "views_lef_reserved_track_blocked"
+build = "tclsh tests/cases/views_lef_fault.tcl track $build/views/merger.lef"
+command = "make check-views-lef BUILD=$build"
+says = "reserved spans blocked"
+needs = ["$build/final/merger.def"]
+
+[[fault]]
+name = "views_lef_used_track_open"
+build = "tclsh tests/cases/views_lef_fault.tcl used $build/views/merger.lef"
+command = "make check-views-lef BUILD=$build"
+says = "is not blocked"
+needs = ["$build/final/merger.def"]
+
+[[fault]]
+name = "views_lef_pin_moved"
+build = "tclsh tests/cases/views_lef_fault.tcl pin $build/views/merger.lef"
+command = "make check-views-lef BUILD=$build"
+says = "shapes in the abstract"
+needs = ["$build/final/merger.def"]
+
+[[fault]]
+name = "views_liberty_setup_shifted"
+build = "tclsh tests/cases/views_liberty_fault.tcl $build/views/merger_slow.lib"
+command = "make check-views-liberty BUILD=$build VIEW_CORNERS=slow"
+says = "differences at the slow corner"
+needs = ["$build/6_final.odb", "$build/views/merger_slow.lib", "$build/views/merger_slow.spef", "build/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[fault]]
+name = "views_scan_chain_order"
+build = "tclsh tests/cases/views_scan_fault.tcl $build/views/merger_scan_chains.txt"
+command = "make check-views-scan BUILD=$build"
+says = "the order differs"
+needs = ["$build/views/merger.v", "$build/views/merger_scan_chains.txt"]
+
+[[fault]]
+name = "views_spef_net_missing"
+build = "tclsh tests/cases/views_spef_fault.tcl $build/views/merger_slow.spef"
+command = "make check-views-spef BUILD=$build VIEW_CORNERS=slow"
+says = "have no parasitics"
+needs = ["$build/views/merger.v", "$build/views/merger_slow.spef"]
