@@ -70,7 +70,7 @@ $(STAMPS)/platform.sha: FORCE
 FLOW_ENV = DESIGN_NAME=$(DESIGN) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$(NETLIST) SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc \
   THREADS=$(THREADS) LANES=$(LANES)
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(CONSTRAINTS) =THREADS=$(THREADS) "=$(PNR_VERSION)"
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/rc.tcl $(CONSTRAINTS) =THREADS=$(THREADS) "=$(PNR_VERSION)"
 
 floorplan_db := $(BUILD)/2_floorplan.odb
 floorplan_in := $(NETLIST) $(PLATFORM_DIR)/yield_rules.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl flow/yield.tcl

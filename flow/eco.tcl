@@ -11,9 +11,7 @@ file mkdir $build_dir/reports
 # Estimates on the global routes read some long nets lighter than extraction
 # does, so the last slew and load misses are repaired here, on the routes.
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/reports/eco_routed.spef
-read_spef $build_dir/reports/eco_routed.spef
+rc_extract $build_dir/reports/eco_routed.spef
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair slew, load and hold, and route the changed nets again

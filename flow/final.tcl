@@ -38,9 +38,7 @@ write_verilog $build_dir/final/$design.v
 puts "final: wrote $build_dir/6_final.odb, final/$design.def and final/$design.v"
 
 # Report timing on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final/$design.spef
-read_spef $build_dir/final/$design.spef
+rc_extract $build_dir/final/$design.spef
 foreach clock {clk_core clk_link clk_ahb} {
   foreach {scene side} {slow max fast min} {
     set paths [find_timing_paths -path_group $clock -scenes $scene -path_delay $side -sort_by_slack \

@@ -169,6 +169,39 @@ foreach register $pulled {
   $register setPlacementStatus FIRM
 }
 
+# Repeat the hand-off wires
+# A hit register drives its keep-three loop beside it and a hand-off register
+# at a bank far away. Repeaters on the straight line between the two take the
+# far load off the loop and keep the long wire's slew low, where the repairs
+# alone sized one buffer at the driver for the whole wire.
+set repeaters 0
+set handoff_count 0
+foreach load [get_pins $handoff_pins] {
+  set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "place: [get_full_name $load] has [llength $driver] drivers"
+  }
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  lassign [list [[$driver_inst getBBox] xMin] [[$driver_inst getBBox] yMin]] x0 y0
+  lassign [list [[$load_inst getBBox] xMin] [[$load_inst getBBox] yMin]] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {int($distance / $handoff_repeater_spacing)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set x [expr {($x0 + ($x1 - $x0) * $share) / double($dbu)}]
+    set y [expr {($y0 + ($y1 - $y0) * $share) / double($dbu)}]
+    insert_buffer -buffer_cell $handoff_repeater_cell -load_pins $load -location [list $x $y] \
+      -buffer_name handoff_repeater -net_name handoff_wire
+    incr repeaters
+  }
+  incr handoff_count
+}
+if {$handoff_count == 0} {
+  error "place: no pin matches $handoff_pins"
+}
+puts "place: $repeaters repeaters on $handoff_count hand-off wires"
+
 # Buffer every port that switches
 # Sign-off wants a buffer between each port and the logic. Clock inputs get
 # their root buffers in the clock tree stage.

@@ -38,6 +38,10 @@ set fast_libs [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform_dir/setRC.tcl
+set flow_corners {slow fast}
+# Capacitance factor of each corner over the extraction rules, as sign-off
+# writes its parasitics
+set rc_corner_scale {slow 1.12 typ 1.0 fast 0.88}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Yield rules
@@ -124,6 +128,14 @@ set guide_units {
 }
 set guide_min_width 20.0
 
+# Hand-off wires
+# The selectors' hit registers stand by their stations and the banks' hand-off
+# registers at the macros, up to 1 mm apart, so each hand-off wire gets a
+# repeater every this many microns.
+set handoff_pins {u_back.u_bank_*.handoff*/D}
+set handoff_repeater_cell sg13g2_buf_4
+set handoff_repeater_spacing 400.0
+
 # Placement
 set place_padding_min_inputs 4
 set place_density 0.68
@@ -171,11 +183,10 @@ set route_slew_margin 15
 set route_cap_margin 15
 
 # Routed-design repair
-# Margins in percent against the extracted wires (run full2: 12 pins over the
-# slew limit and 25 over the load limit after routing; with 10% each, sign-off
-# still read 5 slew misses up to 2.626 ns against 2.507, run eco1).
-set eco_slew_margin 25
-set eco_cap_margin 20
+# The repair reads the same extraction as sign-off (flow/rc.tcl), so the
+# margins only cover the fill and the last detailed route.
+set eco_slew_margin 5
+set eco_cap_margin 5
 # Hold is met at sign-off with the routed wires, so only true misses are mended
 # here; the 0.1 ns margin of the tree stage added 3,217 buffers on this pass.
 set eco_hold_margin 0.0

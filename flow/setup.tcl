@@ -8,7 +8,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 
 # Read both timing corners
-define_corners slow fast
+define_corners {*}$flow_corners
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
@@ -41,7 +41,7 @@ foreach sdc $sdc_files {
 
 # Set wire parasitics and layers
 # Layers need tracks, so a netlist gets them in the floorplan.
-source $rc_script
+source flow/rc.tcl
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }

@@ -16,13 +16,10 @@ if {$built} {
   }
   set_propagated_clock [all_clocks]
 }
-source $rc_script
 if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
   # Extract the routed wires, since an estimate on a routed design reads the
   # detours of detailed routing as if they were global routes.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(SLACK_REPORT).spef
-  read_spef $::env(SLACK_REPORT).spef
+  rc_extract $::env(SLACK_REPORT).spef
 } else {
   estimate_parasitics -placement
 }
