@@ -37,7 +37,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: eco doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: worst-paths eco doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -275,6 +275,12 @@ conformance: $(FINAL_DB)
 
 utilization: $(FINAL_DB)
 	ODB=$(FINAL_DB) GUIDES=$(BUILD)/2_floorplan.guides $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/utilization.log scripts/utilization.tcl
+
+# The ten worst setup and hold paths of each clock on the final layout
+worst-paths: $(FINAL_DB)
+	@mkdir -p $(BUILD)/reports
+	PATHS_DB=$(FINAL_DB) PATHS_REPORT=$(BUILD)/reports/worst_paths.txt $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/worst_paths.log \
+	  scripts/worst_paths.tcl
 
 clock-report: $(FINAL_DB)
 	for mode in func shift; do \
