@@ -306,11 +306,14 @@ doc-picture: $(BUILD)/final/$(DESIGN).def
 	  openroad -no_init -exit scripts/picture.tcl
 
 # Everything from a clean checkout, then the sign-off command and the project's own checks
-SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" "$(MAKE) clock-report"
+SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
+  "$(MAKE) clock-report" "$(MAKE) check-views" "$(MAKE) worst-paths"
+# SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) $(PLATFORM_DIR)
 	$(MAKE) final gds views
-	@status=0; signoff run $(CONFIG) || status=1; \
+	@status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
 	exit $$status
 
