@@ -21,31 +21,6 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-# Centre of an instance in microns
-proc inst_center {inst} {
-  global dbu
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# Take the bank macros off the tree
-# Their clock pins are hung on the register tree once it is built, so that
-# each macro is clocked just ahead of its read capture flops.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [yield_pin_role $iterm] eq "register"} {
-      lappend macro_clock_pins [list $iterm [$net getName]]
-      $iterm disconnect
-    }
-  }
-}
-puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
-
 # Put a root buffer at each clock pin
 # The buffer stands in the first row inside the pin, so the clock enters the
 # core on the pin's own layer and the trunk starts there.
@@ -62,169 +37,147 @@ foreach clock [lmap clock_object [all_clocks] {get_name $clock_object}] {
   puts [format "cts: root buffer of %s at (%.1f, %.1f)" $clock $x $y]
 }
 
+# Centre of a box in microns
+proc box_center {box} {
+  global dbu
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Give each bank a subtree of its own
+# The macro and its read capture flops hang on one bank buffer: the flops on
+# leaf buffers in runs along the read data pins, the macro on a buffer beside
+# its clock pins. They part only below the bank buffer, wherever the tree
+# builder taps the bank in, so the read path sees only the skew of that short
+# subtree.
+set bank_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set bank [string map {. _} [$macro getName]]
+
+  # Find the macro's clock pins and the clock pins of its capture flops
+  set clock_pins {}
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [yield_pin_role $iterm] eq "register"} {
+      lappend clock_pins $iterm
+    }
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [yield_pin_role $pin] eq "register"} {
+          lappend captures $pin
+        }
+      }
+    }
+  }
+  set captures [lsort -unique $captures]
+  if {[llength $clock_pins] == 0 || [llength $captures] == 0} {
+    error "cts: [$macro getName] has [llength $clock_pins] clock pins and [llength $captures] capture flops"
+  }
+  set clock_net [[lindex $clock_pins 0] getNet]
+  foreach pin [concat $clock_pins $captures] {
+    if {[$pin getNet] ne $clock_net} {
+      error "cts: [[$pin getInst] getName] is not clocked from [$clock_net getName] as [$macro getName] is"
+    }
+  }
+
+  # Order the flops along the row that they form at the pins
+  set flops {}
+  foreach pin $captures {
+    lappend flops [list $pin {*}[box_center [[$pin getInst] getBBox]]]
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 1}]] - [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 1}]]}]
+  set span_y [expr {[tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 2}]] - [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 2}]]}]
+  set flops [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $flops]
+  set groups [expr {int(ceil([llength $flops] / double($cts_cluster_size)))}]
+  if {$groups + 1 > $cts_cluster_size} {
+    error "cts: [$macro getName] has [llength $flops] capture flops, more than one bank buffer can clock"
+  }
+  set per_group [expr {int(ceil([llength $flops] / double($groups)))}]
+
+  # Put the macro's buffer just outside the macro at its clock pins
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $clock_pins {
+    lassign [box_center [$iterm getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set macro_x [expr {$sum_x / [llength $clock_pins]}]
+  set macro_y [expr {$sum_y / [llength $clock_pins]}]
+  set box [$macro getBBox]
+  if {$macro_y * $dbu - [$box yMin] < [$box yMax] - $macro_y * $dbu} {
+    set macro_y [expr {double([$box yMin]) / $dbu - 4.0}]
+  } else {
+    set macro_y [expr {double([$box yMax]) / $dbu + 4.0}]
+  }
+
+  # Place the leaf buffers at their runs and the bank buffer among them
+  set leaves {}
+  for {set i 0} {$i < $groups} {incr i} {
+    set run [lrange $flops [expr {$i * $per_group}] [expr {($i + 1) * $per_group - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 1}]] / [llength $run]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 2}]] / [llength $run]}]
+    lappend leaves [list $x $y [lmap flop $run {lindex $flop 0}]]
+  }
+  set root_x [expr {([tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 0}]] + $macro_x) / ($groups + 1)}]
+  set root_y [expr {([tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] + $macro_y) / ($groups + 1)}]
+  set bank_net [clock_buffer ${bank}_bank_root $cts_root_buffer $root_x $root_y $clock_net]
+
+  # Move the flops and the macro onto the subtree
+  set i 0
+  foreach leaf $leaves {
+    lassign $leaf x y pins
+    set leaf_net [clock_buffer ${bank}_bank_leaf$i $cts_bank_buffer $x $y $bank_net]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    incr i
+  }
+  set macro_net [clock_buffer ${bank}_bank_macro $cts_bank_buffer $macro_x $macro_y $bank_net]
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $macro_net
+  }
+  incr bank_buffers [expr {$groups + 2}]
+  puts [format "cts: %-34s %d capture flops on %d leaf buffers, bank buffer at (%.1f, %.1f)" \
+    [$macro getName] [llength $flops] $groups $root_x $root_y]
+}
+puts "cts: $bank_buffers bank buffers"
+global_connect
+detailed_placement
+
 # Build the trees
 # IHP's fanout limit of 8 holds on clock nets too, so clusters take 8 sinks
 # at most. No buffer distance is given: a cap of 160 to 200 um strung the
 # clk_core trunk into 43 levels and 5 ns of insertion, where the builder's own
 # spacing gives about 2 ns.
-set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size]
+# Trunk nets get no wider spacing rule. At a crowded buffer input the double
+# spacing could not be kept beside a neighbour's Metal4 wire, and the router
+# stepped 2.84 um aside on Metal3 to climb (conformance report, run full3).
+set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
+  -apply_ndr none]
 if {[file exists tools/hooks/cts.tcl]} {
   source tools/hooks/cts.tcl
 }
 clock_tree_synthesis {*}$cts_args
 report_cts
 
-# Late arrival of a pin at the slow corner
-proc late_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-  if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    return $late
-  }
-  return ""
-}
-
 # Full name of an instance pin for the timer
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# List the trunk nets that can take one more load
-# Each comes with its driver's place and its late arrival at the slow corner.
-proc bank_candidates {} {
-  global cts_cluster_size
-  lassign [yield_trunk_nets] trunks mixed
-  set candidates {}
-  foreach net $trunks {
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || [llength [$net getITerms]] > $cts_cluster_size || [lsearch -exact $mixed $net] >= 0} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output $iterm
-      }
-    }
-    lappend candidates [list $net [inst_center $driver] [late_arrival [pin_name $output]]]
-  }
-  return $candidates
-}
-
-# Hang one bank macro on the register tree
-# A buffer at the macro's clock pins takes its input from the trunk net whose
-# arrival puts the macro in its window: no later than the earliest read
-# capture flop and at most cts_bank_window ahead of the latest. The nearest
-# trunk nets are tried in the order of their expected arrival, and the first
-# that keeps cts_bank_margin inside both ends of the window, or else the one
-# that comes closest, is kept. Returns how far the macro is off its window.
-proc hang_bank {macro_name clock_pins candidates} {
-  global block dbu cts_bank_window cts_bank_buffer cts_bank_buffer_delay cts_wire_delay
-  global cts_bank_reach cts_bank_tries cts_bank_margin cts_cluster_size
-  set macro [$block findInst $macro_name]
-  set captures {}
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
-        lappend captures [late_arrival [pin_name [$inst findITerm CLK]]]
-      }
-    }
-  }
-  set earliest [tcl::mathfunc::min {*}$captures]
-  set latest [tcl::mathfunc::max {*}$captures]
-  set target [expr {($earliest + $latest - $cts_bank_window) / 2.0}]
-
-  # Put the buffer just outside the macro at its clock pins
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $clock_pins {
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {double($sum_x) / [llength $clock_pins] / $dbu}]
-  set y [expr {double($sum_y) / [llength $clock_pins] / $dbu}]
-  set box [$macro getBBox]
-  if {$y * $dbu - [$box yMin] < [$box yMax] - $y * $dbu} {
-    set y [expr {double([$box yMin]) / $dbu - 4.0}]
-  } else {
-    set y [expr {double([$box yMax]) / $dbu + 4.0}]
-  }
-  set name [string map {. _} $macro_name]_clock
-  set buffer [$block findInst $name]
-
-  # Rank the nearby trunk nets by the arrival they would give
-  # A bank with no trunk net in reach takes the nearest one.
-  set ranked {}
-  set nearest {}
-  foreach candidate $candidates {
-    lassign $candidate net center arrival
-    if {$arrival eq "" || [llength [$net getITerms]] > $cts_cluster_size} {
-      continue
-    }
-    set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $net]
-    }
-    if {$distance > $cts_bank_reach} {
-      continue
-    }
-    set miss [expr {abs($arrival + $cts_bank_buffer_delay + $distance * $cts_wire_delay - $target)}]
-    lappend ranked [list $miss $net]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  if {[llength $ranked] == 0} {
-    if {$nearest eq ""} {
-      error "cts: no trunk net can clock $macro_name"
-    }
-    set ranked [list [list 0.0 [lindex $nearest 1]]]
-  }
-  if {$buffer eq "NULL"} {
-    set macro_net [clock_buffer $name $cts_bank_buffer $x $y [lindex $ranked 0 1]]
-    foreach iterm $clock_pins {
-      $iterm connect $macro_net
-    }
-    set buffer [$block findInst $name]
-  } else {
-    set ranked [linsert $ranked 0 [list 0.0 [[$buffer findITerm A] getNet]]]
-  }
-
-  # Try the best of them and keep the closest
-  set buffer_input [$buffer findITerm A]
-  set best ""
-  foreach entry [lrange $ranked 0 [expr {$cts_bank_tries - 1}]] {
-    $buffer_input disconnect
-    $buffer_input connect [lindex $entry 1]
-    estimate_parasitics -placement
-    set arrival [late_arrival [pin_name [lindex $clock_pins 0]]]
-    set off [expr {max($arrival - $earliest + $cts_bank_margin, $latest - $cts_bank_window + $cts_bank_margin - $arrival, 0.0)}]
-    if {$best eq "" || $off < [lindex $best 0]} {
-      set best [list $off [lindex $entry 1] $arrival]
-    }
-    if {$off == 0.0} {
-      break
-    }
-  }
-  lassign $best off net arrival
-  $buffer_input disconnect
-  $buffer_input connect $net
-  puts [format "cts: %-34s clock %.3f ns, capture flops %.3f to %.3f ns" $macro_name $arrival $earliest $latest]
-  return $off
-}
-
-# Hang the bank macros
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set banks [dict create]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net_name
-  dict lappend banks [[$iterm getInst] getName] $iterm
-}
-set candidates [bank_candidates]
-dict for {macro_name clock_pins} $banks {
-  hang_bank $macro_name $clock_pins $candidates
 }
 
 # Split nets that clock gates and registers share
@@ -253,6 +206,7 @@ set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
@@ -260,12 +214,6 @@ estimate_parasitics -placement
 # reaches 1 ns.
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-
-# Hang again the banks that setup repair moved out of their window
-set candidates [bank_candidates]
-dict for {macro_name clock_pins} $banks {
-  hang_bank $macro_name $clock_pins $candidates
-}
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
