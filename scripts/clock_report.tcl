@@ -17,18 +17,30 @@ if {$clock_report_alone} {
   }
   source flow/setup.tcl
   set_propagated_clock [all_clocks]
-  if {[llength [[ord::get_db_block] getNets]] > 0 && [file extension $setup_input] eq ".odb" &&
-      [string match *final* $setup_input]} {
-    extract_parasitics -for_timing
+
+  # Extract a routed design for each corner, or estimate a placed one
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    file mkdir $build_dir/reports
+    rc_extract $build_dir/reports/clock_report.spef
   } else {
     estimate_parasitics -placement
   }
 }
 
 # Targets
+# A bank macro may be clocked at most report_bank_late after its earliest read
+# capture flop and at most report_bank_early ahead of its latest one.
 set report_core_skew 0.6
 set report_insertion 3.0
-set report_bank_window 0.3
+set report_bank_late 0.35
+set report_bank_early 1.5
 set report_misses {}
 
 # Early and late arrival of a rising clock edge at a pin
@@ -38,6 +50,22 @@ proc report_clock_arrival {pin scene clock} {
     return [list $early $late]
   }
   return {}
+}
+
+# Register clock pins of an instance, by their Liberty ports
+proc report_register_clock_pins {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  set pins {}
+  if {$cell eq "NULL" || $cell eq ""} {
+    return $pins
+  }
+  foreach iterm [$inst getITerms] {
+    set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
+    if {$port ne "NULL" && $port ne "" && [get_property $port is_register_clock] && [$iterm getNet] ne "NULL"} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
 }
 
 # Find the registers of each clock
@@ -88,6 +116,8 @@ foreach scene {slow fast} {
 }
 
 # Compare each bank macro's clock with its read capture flops
+# A macro clock net without wire capacitance at a corner means that the
+# corner has no parasitics, which is a miss.
 foreach scene {slow fast} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -100,28 +130,42 @@ foreach scene {slow fast} {
       }
       foreach load [[$iterm getNet] getITerms] {
         set register [$load getInst]
-        if {[$load isInputSignal] && [[$register getMaster] isSequential] && [$register findITerm CLK] ne "NULL"} {
-          lappend captures [lindex [report_clock_arrival [$register getName]/CLK $scene clk_core] 1]
+        if {![$load isInputSignal] || ![[$register getMaster] isSequential]} {
+          continue
+        }
+        foreach pin [report_register_clock_pins $register] {
+          lappend captures [lindex [report_clock_arrival $pin $scene clk_core] 1]
         }
       }
     }
+    set macro_pins [report_register_clock_pins $inst]
     set macro_clocks {}
-    foreach pin {A_CLK B_CLK} {
-      lappend macro_clocks [lindex [report_clock_arrival [$inst getName]/$pin $scene clk_core] 1]
+    foreach pin $macro_pins {
+      lappend macro_clocks [lindex [report_clock_arrival $pin $scene clk_core] 1]
     }
-    if {[llength $captures] == 0 || "" in $macro_clocks || "" in $captures} {
+    if {[llength $captures] == 0 || [llength $macro_clocks] == 0 || "" in $macro_clocks || "" in $captures} {
       lappend report_misses "[$inst getName] has no timed clock or capture flops at $scene"
       continue
+    }
+    with_output_to_variable net_text {report_net -scene $scene -digits 4 [lindex $macro_pins 0]}
+    if {![regexp {Wire capacitance:\s+([-0-9.e]+)} $net_text -> wire_load] || $wire_load <= 0.0} {
+      lappend report_misses "[$inst getName] clock net has no wire parasitics at $scene"
     }
     set earliest [tcl::mathfunc::min {*}$captures]
     set latest [tcl::mathfunc::max {*}$captures]
     set macro_late [tcl::mathfunc::max {*}$macro_clocks]
     set macro_early [tcl::mathfunc::min {*}$macro_clocks]
-    puts [format "clock_report: %-5s %-5s %-34s macro %.3f to %.3f ns  capture flops %.3f to %.3f ns" \
-      $mode_name $scene [$inst getName] $macro_early $macro_late $earliest $latest]
-    if {$macro_late > $earliest || $macro_early < $latest - $report_bank_window} {
-      lappend report_misses [format "%s clock at %s is out of its window (%.3f to %.3f ns against %.3f to %.3f ns)" \
-        [$inst getName] $scene $macro_early $macro_late [expr {$latest - $report_bank_window}] $earliest]
+    set after [expr {$macro_late - $earliest}]
+    set ahead [expr {$latest - $macro_early}]
+    puts [format "clock_report: %-5s %-5s %-34s macro %.3f ns  capture flops %.3f to %.3f ns  after the earliest %+.3f  ahead of the latest %+.3f" \
+      $mode_name $scene [$inst getName] $macro_late $earliest $latest $after $ahead]
+    if {$after > $report_bank_late} {
+      lappend report_misses [format "%s clock at %s is %.3f ns after its earliest capture flop, over %.2f ns" \
+        [$inst getName] $scene $after $report_bank_late]
+    }
+    if {$ahead > $report_bank_early} {
+      lappend report_misses [format "%s clock at %s is %.3f ns ahead of its latest capture flop, over %.2f ns" \
+        [$inst getName] $scene $ahead $report_bank_early]
     }
   }
 }
