@@ -379,6 +379,172 @@ if {$phase eq ""} {
   }
 }
 
+# Whether a box lies wholly outside the L-shaped outline
+# The reader of a polygonal die blocks the notch on every layer. Those
+# blockages lie outside the block and are passed over.
+proc outside_die {x0 y0 x1 y1} {
+  global block
+  set heights [list $y0 [expr {$y1 - 1}]]
+  set points [[$block getDieAreaPolygon] getPoints]
+  if {[catch {$points size} count]} {
+    set corners $points
+  } else {
+    set corners {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend corners [list [[$points get $i] x] [[$points get $i] y]]
+    }
+  }
+  foreach corner $corners {
+    set y [lindex $corner 1]
+    if {$y > $y0 && $y < $y1} {
+      lappend heights $y
+    }
+  }
+  foreach y $heights {
+    foreach span [yield_die_spans $block $y] {
+      lassign $span left right
+      if {$left < $x1 && $right > $x0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Shapes of every kind on one layer
+# The wires and vias of signal and supply nets, pins, obstructions, fill, and
+# the abstracts of the placed cells and macros are read.
+proc layer_shapes {layer} {
+  global block dbu
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {![$shape isVia]} {
+            if {[$shape getTechLayer] eq $layer} {
+              lappend shapes [list [$shape xMin] [$shape yMin] "[$net getName] wire"]
+            }
+            continue
+          }
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] eq $layer} {
+              lappend shapes [list [expr {[$point getX] + [$via_box xMin]}] [expr {[$point getY] + [$via_box yMin]}] \
+                "[$net getName] via"]
+            }
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $layer} {
+            lappend shapes [list [$box xMin] [$box yMin] "[$net getName] special wire"]
+          }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $layer} {
+            lappend shapes [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] "[$net getName] special via"]
+          }
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend shapes [list [$box xMin] [$box yMin] "[$bterm getName] pin"]
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && ![outside_die [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      lappend shapes [list [$box xMin] [$box yMin] "obstruction"]
+    }
+  }
+  foreach fill [$block getFills] {
+    if {[$fill getTechLayer] eq $layer} {
+      set rect [$fill getRect]
+      lappend shapes [list [$rect xMin] [$rect yMin] "fill"]
+    }
+  }
+
+  # Read each master's abstract once
+  set on_layer [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $on_layer $name]} {
+      set found 0
+      foreach box [$master getObstructions] {
+        if {[$box getTechLayer] eq $layer} {
+          set found 1
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] eq $layer} {
+              set found 1
+            }
+          }
+        }
+      }
+      dict set on_layer $name $found
+    }
+    if {[dict get $on_layer $name]} {
+      set box [$inst getBBox]
+      lappend shapes [list [$box xMin] [$box yMin] "[$inst getName] ($name) layout"]
+    }
+  }
+  return $shapes
+}
+
+# Check that the chip's layer is empty
+set chip_layer_name TopMetal2
+set chip_layer [$tech findLayer $chip_layer_name]
+if {$chip_layer eq "NULL"} {
+  note "chip layer: FAIL the technology has no layer $chip_layer_name"
+  set failed 1
+} else {
+  set chip_shapes [layer_shapes $chip_layer]
+  set notch_blockages 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $chip_layer && [outside_die [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      incr notch_blockages
+    }
+  }
+  note "[verdict {chip layer:} [llength $chip_shapes]] [llength $chip_shapes] shapes on $chip_layer_name\
+ (wires, vias, special wires, pins, obstructions, fill, cell and macro abstracts),\
+ $notch_blockages notch blockages outside the outline passed over"
+  foreach shape [lrange $chip_shapes 0 19] {
+    lassign $shape x y what
+    note [format "  %s at (%.2f, %.2f)" $what [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
 # Write the report
 if {$failed} {
   note "conformance: FAIL"

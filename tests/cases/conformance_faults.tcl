@@ -1,7 +1,7 @@
 # Conformance faults
 
 # Break one yield rule in a copy of the routed database
-# FAULT is trunk, padding or track; FAULT_DB is the routed database and
+# FAULT is trunk, padding, track or chip; FAULT_DB is the routed database and
 # FAULT_COPY the broken copy. The conformance report must fail on the copy.
 set fault $::env(FAULT)
 set platform_dir build/platform
@@ -82,6 +82,39 @@ if {$fault eq "track"} {
   $encoder addPoint [expr {[$core xMin] + 15 * $dbu}] $y
   $encoder end
   puts "fault: [$net getName] runs on the reserved $yield_reserved_layer track at y [expr {$y / double($dbu)}] um"
+}
+
+# Lay a signal wire, a supply strap and an obstruction on TopMetal2
+if {$fault eq "chip"} {
+  set layer [$tech findLayer TopMetal2]
+  set core [$block getCoreArea]
+  set x [expr {[$core xMin] + ([$core xMax] - [$core xMin]) / 4}]
+  set y [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / 4}]
+  set length [expr {20 * $dbu}]
+  set width [$layer getWidth]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      break
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint $x $y
+  $encoder addPoint [expr {$x + $length}] $y
+  $encoder end
+  puts "fault: [$net getName] runs 20 um on TopMetal2"
+  foreach supply [$block getNets] {
+    if {[$supply isSpecial] && [llength [$supply getSWires]] > 0} {
+      break
+    }
+  }
+  set strap_y [expr {$y + 20 * $dbu}]
+  odb::dbSBox_create [lindex [$supply getSWires] 0] $layer $x $strap_y [expr {$x + $length}] [expr {$strap_y + $width}] STRIPE
+  puts "fault: [$supply getName] has a 20 um TopMetal2 strap"
+  set obstruction_y [expr {$y + 40 * $dbu}]
+  odb::dbObstruction_create $block $layer $x $obstruction_y [expr {$x + $length}] [expr {$obstruction_y + $length}]
+  puts "fault: a 20 um square TopMetal2 obstruction"
 }
 
 write_db $::env(FAULT_COPY)
