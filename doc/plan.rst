@@ -387,22 +387,38 @@ most 8 sinks to a cluster because the kit's fanout limit holds on clock nets
 too. A trunk planned by hand from the pin to the centroid of the L, with taps
 for the FIFO read sides, stations, selectors, banks and fabric, was tried
 first. The builder then built each tap separately and left 1.6 to 2.5 ns of
-skew (run c1), so the trunk is now left to it.
+skew (run c1), so the trunk is now left to it. The builder treats the root
+buffer as one of its own cells and may move or copy it. In run s3 the
+``clk_core`` pin drives three levels of the builder's buffers ahead of the
+root buffer, which stands at (1143, 1667) um.
 
 ``clk_core`` enters at the middle of the south edge, below the inner corner.
 ``clk_link`` enters at the middle of the west edge and covers the link band
 and the forward pipes. ``clk_ahb`` stays local to the bridge beside the AHB
 pins.
 
-The bank macros' clock pins are held off the tree while it is built. Each
-macro then gets a buffer (``sg13g2_buf_8``) at its clock pins, hung on the
-trunk net whose arrival puts the macro in its window: no later than its
-earliest read capture flop and at most 0.3 ns ahead of its latest (see SRAM
-read capture below). The banks are hung again after setup repair.
+Each bank has a subtree of its own, built before the rest of the tree. The
+bank's 32 read capture flops stand along its ``B_DOUT`` pins over about
+700 um, and are clocked in runs of eight along the pin row by four leaf
+buffers (``sg13g2_buf_8``). A fifth buffer just outside the macro at its clock
+pins drives ``A_CLK`` and ``B_CLK``. One bank buffer (``sg13g2_buf_16``) among
+them drives all five, and the tree builder takes it as one sink with the
+delay below it. The macro and its capture flops therefore part only below
+the bank buffer, wherever the builder taps the bank in, and the bank clock
+window (see Timing margins) holds by this construction on any placement. In
+run s3 the builder put one more buffer ahead of the four leaf buffers, so each
+macro is clocked 0.18 to 0.26 ns ahead of its capture flops at the slow
+corner and 0.08 to 0.10 ns at the fast corner, and the flops of one bank lie
+within 20 ps of each other.
 
-The figures below were measured at the clock tree stage of run r6, with
-placement parasitics, against 0.6 ns of skew and 3.0 ns of insertion at the
-slow corner.
+Trunk nets get no non-default routing rule. With the builder's double
+spacing, a trunk could not reach a crowded buffer input beside a neighbour's
+Metal4 wire, and the router stepped 2.84 um along Metal3 to a free track (run
+full3).
+
+The figures below were measured on the routed layout of run s3 with extracted
+parasitics, against 0.6 ns of skew and 3.0 ns of insertion at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -415,29 +431,27 @@ slow corner.
      - Skew, fast
    * - ``clk_core``
      - 14,558
-     - 1.723 to 1.853 ns
-     - 0.131 ns
-     - 0.825 to 0.947 ns
-     - 0.122 ns
+     - 2.228 to 2.721 ns
+     - 0.493 ns
+     - 0.956 to 1.231 ns
+     - 0.275 ns
    * - ``clk_link``
      - 16,568
-     - 1.670 to 1.766 ns
-     - 0.097 ns
-     - 0.757 to 0.832 ns
-     - 0.076 ns
+     - 1.662 to 1.864 ns
+     - 0.202 ns
+     - 0.716 to 0.799 ns
+     - 0.083 ns
    * - ``clk_ahb``
      - 87
-     - 0.466 to 0.469 ns
+     - 0.471 to 0.476 ns
+     - 0.006 ns
+     - 0.204 to 0.207 ns
      - 0.003 ns
-     - 0.204 to 0.208 ns
-     - 0.004 ns
 
-At ``LANES = 6`` (run c1) ``clk_core`` had 2.128 to 2.252 ns of insertion
-and 0.123 ns of skew at the slow corner. At the slow corner every macro is
-clocked 1 to 178 ps before its earliest capture flop and at most 275 ps
-before its latest (bank 2), inside the window. At the fast corner banks 4,
-10 and 11 are clocked up to 18 ps after their earliest capture flop, outside
-it, and this is open (``runs/r6_route.rst``).
+The latest ``clk_core`` registers stand in the street under bank 0, whose
+tree comes from a buffer in the channel above the bank. Only Metal5 crosses a
+bank, and it runs east to west, so that net goes round the macro (1,298 um
+routed). At the clock tree stage the skew was 0.112 ns.
 
 Yield rules
 -----------
@@ -577,20 +591,37 @@ the block is the period less the external delay and the setup uncertainty.
 Every output is driven straight from a register, so no port path passes
 logic from one port to another.
 
-SRAM read capture. The macro's clock-to-output on ``B_DOUT`` is 5.3 to 5.5 ns
+Bank clock window. The macro's clock-to-output on ``B_DOUT`` is 5.3 to 5.5 ns
 at the slow corner over its load and clock-slew range, and about 5.35 ns into
 one capture flop at the pin. With the 5% OCV derate that is 5.62 ns. The
 capture flop's setup is about 0.28 ns and the setup uncertainty is 0.20 ns,
 so
 
-   6.666 - 5.62 - 0.28 - 0.20 = 0.57 ns
+   6.666 - 5.62 - 0.28 - 0.20 = 0.566 ns
 
-is left for wire and clock offset. That is less than the tree's skew
-allowance, so the read data goes straight into capture flops at the pins with
-no logic between, and the macro's clock pin must arrive no later than its
-capture flops' and within 0.3 ns of them. An early macro clock adds to this
-margin and takes at most 0.3 ns from the write side, whose registers are
-beside the macro.
+is left for the wire from the pin to the flop, the derate on the clock paths
+that the macro and the flop do not share, and any lateness of the macro's
+clock against the flop's. The read data goes straight into capture flops at
+the pins with no logic between, so the wire and a flop setup above 0.28 ns
+take at most 0.05 ns. The unshared clock paths are the bank's subtree, under
+0.5 ns each, and their derate costs at most 0.05 ns. With 0.1 ns kept for
+the difference between the flow's extraction and sign-off's, the macro's
+clock may arrive at most 0.35 ns after its earliest capture flop.
+
+An early macro clock adds to the read margin and is bounded by two other
+paths. On the write side, the registers beside the macro launch about 0.5 ns
+after their clock at the slow corner, and the macro needs at most 0.97 ns of
+setup (``A_WEN``, ``A_MEN``), which leaves 6.666 - 0.20 - 0.5 - 0.97, about
+5 ns. Read hold at the fast corner is closer. ``B_DOUT`` changes no sooner
+than 1.87 ns after the macro's clock, 1.78 ns with the derate, against at
+most 0.10 ns of flop hold and 0.05 ns of hold uncertainty. The macro's clock
+may therefore be at most 1.5 ns ahead of its latest capture flop.
+
+The clock report (``make clock-report``) checks both bounds for every bank at
+the slow and the fast corner, on extracted parasitics of the routed layout.
+Each bound is conservative at the other corner, where the path that sets it
+has more room. In run s3 the worst read setup slack was +0.742 ns at the
+slow corner and the worst read hold slack +1.722 ns at the fast corner.
 
 SRAM input hold. The macro needs up to 1.0 ns of hold on its inputs at the
 slow corner. Every write and read input is therefore launched from a register
