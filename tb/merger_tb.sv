@@ -1115,21 +1115,33 @@ module merger_tb;
       link_skip[i][48 + 8 * (i % 2)] = 1;
       link_skip[i][49 + 8 * (i % 2)] = 1;
     end
+
+    // Three records five tags ahead, the middle one abandoned. The first sets
+    // the candidate, which the abandoned record must leave as it was, so the
+    // third is dropped too and the link is taken again on its own sequence.
+    for (int i = 0; i < LINKS; i++) begin
+      int g = i % 4;
+      link_corrupt[i][62 + g] = 1;
+      link_corrupt[i][63 + g] = 1;
+      link_extra_sof[i][63 + g] = 1;
+      link_corrupt[i][64 + g] = 1;
+    end
     traffic_start(0);
-    wait_slots(84);
+    wait_slots(96);
     for (int i = 0; i < LINKS; i++) begin
       int g = i % 4;
       int lost[$];
       int seen_total = 0;
-      lost = '{12 + g, 18 + g, 24 + g, 30 + g, 36 + 2 * g, 37 + 2 * g, 48 + 8 * (i % 2), 49 + 8 * (i % 2), 50 + 8 * (i % 2)};
+      lost = '{12 + g, 18 + g, 24 + g, 30 + g, 36 + 2 * g, 37 + 2 * g, 48 + 8 * (i % 2), 49 + 8 * (i % 2), 50 + 8 * (i % 2),
+               62 + g, 63 + g, 64 + g};
       foreach (lost[k]) check(streamed[lost[k]] && !seen_links[lost[k]][i],
                               $sformatf("link %0d: the record of slot %0d is dropped by the tag check", i, lost[k]));
-      check(count_missing(i, 8, 70) == lost.size(),
-            $sformatf("link %0d misses %0d crossings in slots 8 to 70, expected %0d", i, count_missing(i, 8, 70), lost.size()));
-      check(rx.tag_errors[i] == 7, $sformatf("link %0d: the receiver model counts %0d tag errors, expected 7", i, rx.tag_errors[i]));
+      check(count_missing(i, 8, 72) == lost.size(),
+            $sformatf("link %0d misses %0d crossings in slots 8 to 72, expected %0d", i, count_missing(i, 8, 72), lost.size()));
+      check(rx.tag_errors[i] == 11, $sformatf("link %0d: the receiver model counts %0d tag errors, expected 11", i, rx.tag_errors[i]));
     end
     check(count_streamed(8, 60) == 53, $sformatf("%0d of 53 crossings streamed around the faults, missing%s", count_streamed(8, 60), unstreamed(8, 60)));
-    for (int i = 0; i < LINKS; i++) expect_link_stat(i, 9, 0, 0, 7, 0, "after the tag faults", 0);
+    for (int i = 0; i < LINKS; i++) expect_link_stat(i, 12, 0, 0, 11, 0, "after the tag faults", 0);
     note("tag check rows seen on every link");
 
     // two silences: every link unlocks, and the stale heads after each are discarded
@@ -1137,10 +1149,10 @@ module merger_tb;
     silence_all(10);
     for (int i = 0; i < LINKS; i++) begin
       check(model_counts_agree(i), $sformatf("link %0d: the aligner models disagree on the counters", i));
-      check(members[0].unlocks[i] == 2 && members[0].discarded[i] == 8 && members[0].missing[i] == 9,
+      check(members[0].unlocks[i] == 2 && members[0].discarded[i] == 8 && members[0].missing[i] == 12,
             $sformatf("link %0d: the model gives unlocks %0d, discarded %0d, missing %0d", i,
                       members[0].unlocks[i], members[0].discarded[i], members[0].missing[i]));
-      expect_link_stat(i, 9, 8, 0, 9, 2, "after two silences");
+      expect_link_stat(i, 12, 8, 0, 13, 2, "after two silences");
     end
     for (int i = 0; i < LINKS; i++)
       check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the silences", i));
@@ -1154,7 +1166,7 @@ module merger_tb;
         if (j != i && j != i + 1) continue;
         ahb_read(ADDR_LINK_STAT + 4 * j, r);
         if (j == i) check(r == 0, $sformatf("LINK_STAT[%0d] %08h after its write", i, r));
-        else check(r == {4'd2, 4'd9, 8'd0, 8'd8, 8'd9}, $sformatf("LINK_STAT[%0d] %08h after the write to LINK_STAT[%0d]", j, r, i));
+        else check(r == {4'd2, 4'd13, 8'd0, 8'd8, 8'd12}, $sformatf("LINK_STAT[%0d] %08h after the write to LINK_STAT[%0d]", j, r, i));
       end
     end
     note("every LINK_STAT cleared by its own write");
@@ -1478,6 +1490,8 @@ module merger_tb;
     int first;
     int x;
     bit [31:0] r;
+    int unlocks_before[LINKS];
+    int early_pair[2] = '{17, 34};
     bench_start(VISIBLE, 1);
     ahb_write(ADDR_DELAY, 4);
 
@@ -1491,29 +1505,64 @@ module merger_tb;
     for (int i = 0; i < 35; i++) check(count_missing(i, 0, last_slot) == 0, $sformatf("link %0d complete beside a late link", i));
     note("late link done");
 
-    // link 17 joins 6.5 crossings early
+    // links 17 and 34 join 6.5 crossings early, beyond the window
+    foreach (unlocks_before[i]) begin
+      unlocks_before[i] = 0;
+      foreach (members[m]) if (members[m].unlocks[i] > unlocks_before[i]) unlocks_before[i] = members[m].unlocks[i];
+    end
     restart_links(48);
-    link_first[17] = 48 + 26;
-    link_offset[17] = -26;
+    foreach (early_pair[k]) begin
+      link_first[early_pair[k]] = 48 + 26;
+      link_offset[early_pair[k]] = -26;
+    end
     wait_slots(36);
     ahb_read(ADDR_LOCK_LO, r);
-    check((r | 32'h0002_0000) == 32'hFFFF_FFFF, $sformatf("the 35 stay locked beside an early link, LOCK_LO %08h", r));
+    check((r | 32'h0002_0000) == 32'hFFFF_FFFF, $sformatf("the 34 stay locked beside two early links, LOCK_LO %08h", r));
     ahb_read(ADDR_LOCK_HI, r);
-    check(r[3:0] == 4'hF, "links 32 to 35 stay locked beside an early link");
-    for (int i = 0; i < LINKS; i++) if (i != 17) check(count_missing(i, 50, last_slot) == 0, $sformatf("link %0d complete beside an early link", i));
-    note("early joining link done");
+    check((r[3:0] | 4'b0100) == 4'hF, $sformatf("links 32, 33 and 35 stay locked beside two early links, LOCK_HI %01h", r[3:0]));
+    for (int i = 0; i < LINKS; i++)
+      if (i != 17 && i != 34) check(count_missing(i, 50, last_slot) == 0, $sformatf("link %0d complete beside two early links", i));
 
-    // link 8 seven crossings early at start-up
-    restart_links(112, 34);
+    // Each early link locks when T reaches its held records and is then
+    // unlocked as the smaller backlogged group, so every model counts it.
+    foreach (early_pair[k]) begin
+      int i = early_pair[k];
+      int low = 1 << 30;
+      int high = -1;
+      bit counted = 1;
+      foreach (members[m]) begin
+        if (members[m].unlocks[i] < low) low = members[m].unlocks[i];
+        if (members[m].unlocks[i] > high) high = members[m].unlocks[i];
+        if (members[m].unlocks[i] <= unlocks_before[i]) counted = 0;
+      end
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      check(counted && r[31:28] >= low && r[31:28] <= high,
+            $sformatf("early link %0d unlocked %0d times, the models give %0d to %0d, at most %0d before", i, r[31:28], low, high, unlocks_before[i]));
+    end
+    note("early joining links done");
+
+    // Link 8 seven crossings early and link 0 one crossing early at start-up.
+    // T is even here, so link 0's head differs from T in bit 0 alone.
+    first = current_slot() + 2;
+    first += first % 2;
+    restart_links(first, 34);
     link_offset[8] = -28;
+    link_offset[0] = -4;
+    link_first[0] = first + 1;
     wait_slots(36);
-    for (int i = 0; i < LINKS; i++) if (i != 8) check(count_missing(i, 114, last_slot) == 0, $sformatf("link %0d complete beside a link 7 crossings early", i));
+    for (int i = 0; i < LINKS; i++) if (i != 8) check(count_missing(i, first + 2, last_slot) == 0, $sformatf("link %0d complete beside a link 7 crossings early", i));
     ahb_read(ADDR_LOCK_LO, r);
     check((r | 32'h100) == 32'hFFFF_FFFF, $sformatf("the 35 stay locked beside a link 7 crossings early, LOCK_LO %08h", r));
     ahb_expect(ADDR_STATUS, 0, "aligned beside a link 7 crossings early");
+
+    // link 0 is seeking after the vote, so it is never counted missing
+    ahb_read(ADDR_LINK_STAT, r);
+    check(model_counts_agree(0) && r[7:0] == members[0].missing[0] && r[15:8] == members[0].discarded[0],
+          $sformatf("link 0 one crossing early at the vote: missing %0d, discarded %0d, the models give %0d and %0d",
+                    r[7:0], r[15:8], members[0].missing[0], members[0].discarded[0]));
     for (int i = 0; i < LINKS; i++) begin
       ahb_read(ADDR_LINK_STAT + 4 * i, r);
-      if (i != 8 && i != 17) check(r[31:28] == 0, $sformatf("link %0d unlocked %0d times", i, r[31:28]));
+      if (i != 8 && i != 17 && i != 34) check(r[31:28] == 0, $sformatf("link %0d unlocked %0d times", i, r[31:28]));
     end
     traffic_stop();
     drain();
