@@ -81,7 +81,7 @@ cts_in := $(place_db) flow/cts.tcl flow/yield.tcl $(wildcard tools/hooks/cts.tcl
 route_db := $(BUILD)/5_route.odb
 route_in := $(cts_db) flow/route.tcl flow/yield.tcl $(wildcard tools/hooks/route.tcl)
 eco_db := $(BUILD)/5_eco.odb
-eco_in := $(route_db) flow/eco.tcl
+eco_in := $(route_db) flow/eco.tcl flow/yield.tcl $(wildcard tools/hooks/route.tcl)
 final_db := $(BUILD)/6_final.odb
 final_in := $(eco_db) flow/final.tcl $(wildcard tools/hooks/final.tcl) scripts/clock_report.tcl
 

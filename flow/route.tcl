@@ -68,6 +68,11 @@ set start [clock seconds]
 detailed_route {*}$detailed_route_args
 puts "route: detailed routing took [expr {[clock seconds] - $start}] s on $threads threads"
 
+# Route again the trunks that stepped off Metal4 and Metal5
+if {[yield_mend_trunks $build_dir/reports/route_drc.rpt] > 0} {
+  error "route: clock trunks left off [join $yield_trunk_layers -]"
+}
+
 # Count the router's violations
 set markers 0
 set drc_report [open $build_dir/reports/route_drc.rpt r]

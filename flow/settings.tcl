@@ -159,15 +159,7 @@ set cts_leaf_buffer sg13g2_buf_4
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.3
-# Each bank macro is clocked no later than its earliest read capture flop and
-# at most this much ahead of its latest one.
-set cts_bank_window 0.3
 set cts_bank_buffer sg13g2_buf_8
-set cts_bank_buffer_delay 0.13
-set cts_wire_delay 0.0002
-set cts_bank_reach 300.0
-set cts_bank_tries 8
-set cts_bank_margin 0.04
 set cts_setup_margin 0.0
 set cts_hold_margin 0.1
 
@@ -187,6 +179,10 @@ set route_cap_margin 15
 # margins only cover the fill and the last detailed route.
 set eco_slew_margin 5
 set eco_cap_margin 5
+# Setup margin of the repair on the extracted wires (run s3 ended at
+# +0.017 ns, with weak gates left on long read-mux wires by the repair on
+# the global routes)
+set eco_setup_margin 0.15
 # Hold is met at sign-off with the routed wires, so only true misses are mended
 # here; the 0.1 ns margin of the tree stage added 3,217 buffers on this pass.
 set eco_hold_margin 0.0

@@ -232,3 +232,81 @@ proc yield_clock_trunks {} {
     puts "yield: warning: [llength $mixed] trunk nets also clock registers: $names"
   }
 }
+
+# Route again the trunk nets that left Metal4 and Metal5
+# Where pins crowd, detailed routing can reach a trunk pin over a short
+# Metal3 step to a free Metal4 track. Each such net loses its wires and is
+# routed again alone, first among the nets, which has found a way straight
+# up so far. A shape off the trunk layers counts where it reaches past the
+# cells of the net by more than a landing pad, as in the conformance report.
+proc yield_trunks_off_layer {} {
+  global yield_trunk_layers
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set allowed [lmap name $yield_trunk_layers {$tech findLayer $name}]
+  set nets {}
+  lassign [yield_trunk_nets] trunks mixed
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    set off 0
+    while {!$off && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [$shape getTechLayer] in $allowed} {
+          continue
+        }
+        set layer [$shape getTechLayer]
+        set area [$layer getArea]
+        if {$area > 1.0} {
+          set area [expr {$area / double($dbu) / $dbu}]
+        }
+        set reach [expr {int($area / [$layer getWidth] * $dbu * $dbu)}]
+        set inside 0
+        foreach box $cells {
+          if {[$shape xMin] >= [$box xMin] - $reach && [$shape yMin] >= [$box yMin] - $reach &&
+              [$shape xMax] <= [$box xMax] + $reach && [$shape yMax] <= [$box yMax] + $reach} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          set off 1
+          break
+        }
+      }
+    }
+    if {$off} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Mend the trunks, at most three rounds
+# Returns how many trunk nets are still off the trunk layers.
+proc yield_mend_trunks {drc_report} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [yield_trunks_off_layer]
+    puts "yield: round $round, [llength $nets] trunk nets off [join $::yield_trunk_layers -]"
+    if {[llength $nets] == 0} {
+      return 0
+    }
+    set names [lmap net $nets {$net getName}]
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -first_nets $names -output_drc $drc_report
+  }
+  set nets [yield_trunks_off_layer]
+  puts "yield: [llength $nets] trunk nets still off [join $::yield_trunk_layers -]"
+  return [llength $nets]
+}
