@@ -131,3 +131,47 @@ sign-off check ``record`` holds later runs to it.
      - 0 (router, DRC, LVS)
      - 4.19 (cells 3.036, SRAM 1.155)
      - ``full_signoff.rst``
+   * - elec1 parasitics and hand-off repeaters
+     - f556fce (with the bank subtrees of 99272e7 in the tree)
+     - 3
+     - final, and sign-off's slack and electrical checks
+     - +0.302 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.048 (fast)
+     - none
+     - 0 (router)
+     - not recorded
+     - ``x1_parasitics.rst``
+   * - s3 base, former bank taps
+     - f556fce
+     - 3
+     - final
+     - -0.070 clk_core (flow)
+     - not recorded
+     - +0.064
+     - none
+     - 0 (router)
+     - not recorded
+     - ``s3_bank_clock.rst``
+   * - s3 bank subtrees
+     - 11f7ce8
+     - 3
+     - final
+     - +0.017 clk_core (flow)
+     - 0
+     - +0.075
+     - none
+     - 0 (router)
+     - not recorded
+     - ``s3_bank_clock.rst``
+   * - m1 trunk mend and setup repair on extracted wires
+     - 701e009
+     - 3
+     - final
+     - +0.427 clk_core (flow)
+     - 0
+     - +0.075
+     - none
+     - 0 (router)
+     - not recorded
+     - ``x1_parasitics.rst``

@@ -160,3 +160,19 @@ in the same working tree). 476 repeaters went onto the 1,116 hand-off wires.
      - 0
 
 The other sign-off checks were not run on elec1.
+
+Setup repair on the extracted wires
+-----------------------------------
+
+Run s3 (bank clock subtrees, ``s3_bank_clock.rst``) ended at +0.017 ns.
+Its worst path ran from the bridge's ``cfg_addr`` to ``u_back.cfg_rdata``
+through the register read multiplexer, with an ``sg13g2_a22oi_1`` driving
+91 fF at a slew of 1.2 ns and an ``sg13g2_buf_1`` after it driving 111 fF.
+The only setup repair after the tree ran on the global routes, whose
+estimate read that path at -1.961 ns, and nothing repaired setup once the
+wires were extracted. The repair stage now runs ``repair_timing -setup``
+with a 0.15 ns margin on the extracted wires, after the slew and load repair
+and before hold. Run m1, the same netlist and flow from the floorplan with
+that step and the trunk mend of the routing stages, ended at +0.427 ns
+(flow) and +0.075 ns of hold, with a clean conformance report and clock
+report.
