@@ -1,0 +1,227 @@
+Mutant survivors of run full3
+=============================
+
+The mutants check of sign-off run full3 drew 30 mutants over all modules and
+20 in control logic, and six of them survived every run of the testbench.
+Three of them pointed at behaviour that the specification states but that no
+run looked at, and now have tests. The other three change nothing at the
+ports while the design is operated as the specification requires, which is
+argued below for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 1
+     - ``u_aligner.snap_tag`` of link 0, bit 0 inverted
+     - caught by ``test=skew``
+   * - 25
+     - ``u_aligner.snap_backlog`` of link 34 held at 0
+     - caught by ``test=skew``
+   * - 99
+     - ``g_link[34].u_rx.candidate`` loaded as if every cycle completed a
+       record
+     - caught by ``test=linkfaults``
+   * - 7
+     - ``u_bridge.ahb_running`` held at 1
+     - equivalent in specified operation
+   * - 14
+     - ``u_back.cfg_rdata`` loaded whether or not ``cfg_re`` is set
+     - equivalent in specified operation
+   * - 106
+     - ``g_link[20].u_fifo.drop_event`` without its reset
+     - equivalent in specified operation
+
+Each new test was first run on a copy of the RTL with its mutant written in
+by hand, outside the repository, and failed there, then passed on the
+unchanged RTL. The sign-off command then caught all three on its own draw.
+
+Mutant 1, a link one tag ahead at the vote
+------------------------------------------
+
+The inverted bit shows in the comparison of each link's head with the voted
+tag, which decides the links that the vote locks. The vote itself reads the
+snapshot one cycle later, when the inverted flop has toggled back, so the
+tally is right and every tie case passed. With the mutant, link 0 is locked
+when its head is ``T xor 1`` and left seeking when its head is ``T``. The
+second case does no harm, because a seeking link whose head equals ``T``
+joins at the next decision. The first case does: with ``T`` even, a head one
+crossing ahead is locked, and the next crossing counts it as missing.
+
+The skew run now starts link 0 one crossing ahead of the others at an even
+``T``, beside link 8 seven crossings early. By the specification link 0 is
+seeking after the vote and joins one crossing later without being counted.
+The run checks that ``LINK_STAT[0]`` shows no missing and no discarded
+record, as every aligner model gives.
+
+.. code-block:: text
+
+   CHECK FAIL 15947.5 ns: link 0 one crossing early at the vote: missing 1, discarded 0, the models give 0 and 0
+
+Mutant 25, an early link that is never unlocked
+-----------------------------------------------
+
+``snap_backlog`` names the links of the backlogged group in rule 3. Held at
+0 for link 34, that link is never unlocked when the backlogged group is the
+smaller. The acquisition run covered the split with link 34 in the early
+group, but the early links stopped soon after, so link 34 was unlocked a
+little later as an empty link, and the models' range of unlock counts
+allowed both orders.
+
+The skew run now lets links 17 and 34 join 6.5 crossings early, beyond the
+deskew window. Each of them locks when ``T`` reaches its held records and is
+then unlocked as the smaller backlogged group. The run checks that every
+aligner model counts at least one unlock for each link and that
+``LINK_STAT`` lies within the models' range.
+
+.. code-block:: text
+
+   CHECK FAIL 14487.5 ns: early link 34 unlocked 0 times, the models give 2 to 6, at most 0 before
+
+Mutant 99, the candidate tag across an abandoned record
+-------------------------------------------------------
+
+With the mutant, the candidate of link 34 is loaded with the tag of word 1
+plus one in every cycle in which the incoming word matches that tag and the
+tag is not known, not only when a record completes. After a rejected record
+such cycles only rewrite the same value, so the tag check rows of the link
+fault run did not see it. An abandoned record in between does change it:
+its word 3 always matches its own word 1, so the candidate moves on by the
+abandoned record's tag.
+
+The link fault run now sends, on every link, three records five tags ahead
+of the sequence with the middle one abandoned. The first sets the candidate
+``C``, the abandoned one must leave it as it was, so the third, whose tag is
+``C + 1``, is dropped as well, and the link is taken again on its own
+sequence with the next record. The run checks the three lost records, the
+receiver model's 11 tag errors and the exact ``LINK_STAT`` of every link.
+
+.. code-block:: text
+
+   CHECK FAIL 14516.5 ns: link 34 misses 17 crossings in slots 8 to 72, expected 12
+   CHECK FAIL 19407.5 ns: after the tag faults: LINK_STAT[34] 0b000410, expected 0b00000c (unlocks 0, tag errors 11, dropped 0, discarded 0, missing 12)
+
+Equivalent mutants
+------------------
+
+The arguments below take the operation that the specification allows: the
+three clocks at their stated periods (``clk_ahb`` 20 ns, ``clk_core``
+6.666 ns), and, only where ``test_mode`` is high and the reset synchronizers
+are bypassed, each reset at least its stated minimum length. With
+``test_mode`` low any reset pulse is stretched by the synchronizer, so no
+length is assumed there. Outside that operation, with a much faster
+``clk_ahb`` or in test mode with a reset pulse shorter than about 33 ns,
+mutants 7 and 14 can be told apart from the RTL, so they are equivalent
+under the specification and not under any waveform at the ports.
+
+Mutant 7 (``ahb_running`` held at 1). ``ahb_running`` is read only through
+its synchronizer in the core domain (``ahb_running_core``). With the mutant
+that signal rises two ``clk_core`` edges after the core reset and stays
+high, as it does in the RTL whenever the fabric side is out of reset. The
+two differ only while the fabric side is in reset or has just left it.
+
+#. ``request`` and ``ahb_running`` are reset by the same reset, and
+   ``request`` can rise only at an edge at which the state is already
+   ``WAIT``, which is at least one ``clk_ahb`` cycle after ``ahb_running``
+   rose. So ``request`` is never high while ``ahb_running`` is low, and the
+   two identical synchronizers carry that over: ``request_core`` is low in
+   every cycle in which the RTL's ``ahb_running_core`` is low, and stays low
+   for at least two cycles after it rises.
+#. In those cycles ``start`` is low in both. The RTL loads ``request_last``
+   with 1 and ``ack`` with 0. The mutant loads ``request_last`` with
+   ``request_core``, which is 0, and ``ack`` with ``access_issued``.
+#. ``request_last`` agrees again in the first cycle after ``ahb_running_core``
+   rises, where both load ``request_core``, still 0, and no start can come
+   before that.
+#. ``ack`` differs only when ``access_issued`` is high in such a cycle, that
+   is when the fabric reset came within two cycles after a start. The
+   mutant then raises ``ack`` for exactly one cycle, which ends by the fifth
+   ``clk_core`` edge after the reset was asserted (33.3 ns), and lowers it
+   again because ``request_core`` is low. The fabric reads ``ack`` only
+   through its synchronizer, which is held in reset until the second
+   ``clk_ahb`` edge after the reset port rises and first samples at the
+   edge after that, at least 40 ns after the assertion (80 ns in test
+   mode). The one-cycle pulse is gone by then. In the core, ``ack`` also
+   gates ``start``, which is low anyway in that cycle.
+
+No strobe to the registers and no fabric-side flop differs, so every output
+is the same in every cycle.
+
+Mutant 14 (``cfg_rdata`` of the back end loaded without ``cfg_re``). The
+back end's read data is ORed into the register file's and read only by the
+bridge, which loads ``read_data`` in the cycle after a ``cfg_re`` or
+``cfg_we`` strobe. After ``cfg_re`` the mutant loads the same value. After
+``cfg_we`` the bridge's ``read_data`` holds the back-end register at
+``cfg_addr`` instead of 0. ``read_data`` reaches a port only as
+``ahb_hrdata`` at a completion with ``hold_write`` low, that is a read.
+
+#. ``read_data`` is loaded in the same cycle that ``ack`` rises, and no new
+   start comes while ``ack`` is high, so at a completion ``read_data`` holds
+   the data of the access whose acknowledge completed it.
+#. Without a fabric reset, a request is raised only after ``ack_ahb`` has
+   fallen, which happens only after the core lowered ``ack`` for the
+   previous request. The acknowledge that completes an access therefore
+   belongs to that access, whose direction the core took from
+   ``hold_write``, which does not change while the state is ``WAIT``. A read
+   completes only on the acknowledge of a read.
+#. After a fabric reset asserted at ``t0`` the core lowers a stale ``ack``
+   by 33.3 ns after ``t0``. With ``test_mode`` low, a new request is raised
+   at the earliest at the fourth ``clk_ahb`` edge after the reset port
+   rises, and its completion needs ``ack`` as sampled at the third, at least
+   40 ns after ``t0``. In test mode that sample is taken after the port
+   rises, at least 80 ns after ``t0``. A stale acknowledge cannot complete
+   it.
+#. A core reset clears ``read_data``, ``ack`` and the core side of the
+   handshake, and the fabric answers the access in progress with ERROR.
+
+So the value that the mutant leaves after a write is replaced by the next
+access before any read can return it.
+
+Mutant 106 (``drop_event`` of link 20 without its reset). Its only reader is
+the drop count of ``LINK_STAT[20]``, which is held at 0 while the core reset
+is asserted. Without its reset, ``drop_event`` takes ``drop_pending`` and not
+``core_clear`` at every ``clk_core`` edge, and ``drop_pending`` is held at 0
+by the reset. The internal core reset spans at least two ``clk_core`` edges
+(the synchronizer releases it at the second edge after the port rises, and
+in test mode the port's 80 ns span twelve), so ``drop_event`` is 0 when the
+counter leaves reset, as in the RTL. Out of reset the two have the same
+logic. From a start of zeros both hold 0 until the first reset.
+
+Results
+-------
+
+``signoff run signoff/merger.toml --only design,bench,coverage,mutants -j 4``
+on commit c618690, against run full3 on commit eaff300:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full3
+     - c618690
+   * - mutants caught, all (at least 85%)
+     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+   * - mutants caught, control (at least 70%)
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+   * - lines and branches covered
+     - 99.5% and 98.5%
+     - 99.5% and 98.5%
+   * - all 12 runs in the RTL simulation
+     - 17.9 s
+     - 17.8 s
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 563 s
+           note: survivor 7 (all): rtl/merger_ahb_bridge.sv:135: u_bridge.ahb_running stuck at 1
+           note: survivor 14 (all): rtl/merger_back.sv:280: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0', in the logic of u_back.cfg_rdata
+           note: survivor 106 (control): rtl/merger_deskew_fifo.sv:200: g_link[20].u_fifo.drop_event is never reset
+
+The arguments for mutants 7, 14 and 106 were not checked by a formal tool.
+The ``ahbresets`` run, which sweeps each reset over every core cycle of a
+write, passes with each of them, which agrees with the arguments but does
+not prove them. Gate-level runs were not repeated for the new tests.
