@@ -243,32 +243,37 @@ one of four states:
      - unlocked after an abandoned catch-up, does not hold issue back
 
 Acquisition. While no enabled link is locked the aligner acquires. A head
-counts as fresh if it is newer than the tag ``L`` of the last issued
-crossing. Before the first crossing after a core reset every head is fresh,
-and ``L`` is kept through link resets. At each decision of an acquisition,
-every head of an enabled link that is not fresh is discarded and counted, so
-that a late copy of a crossing already issued can never set ``T`` again. At a
+counts as fresh if it is 1 to 11 crossings ahead of the tag ``L`` of the
+last issued crossing, that is for ``(head - L) mod 16`` in 1 to 11. ``L`` is
+cleared by a core reset and kept through link resets and mask changes, but
+it is forgotten once 6 decision phases (120 ns) pass without an issued
+crossing. These phases are counted on the fixed decision phase, also while
+``CTRL.hold`` or a link reset holds the decisions, and an issued crossing
+starts the count again. While ``L`` is cleared every head is fresh. In
+every ``clk_core`` cycle of an acquisition, each enabled link whose visible
+head is not fresh discards it and counts it, one record per cycle, so that
+a late copy of a crossing already issued can never set ``T`` again. At a
 decision where at least one enabled link, and at least half of the enabled
 links (rounded up), hold a fresh head, the aligner takes a vote over those
 heads, which ends at the third decision after. ``T`` is set to the tag that
-the most heads showed at the decision that started it. A tie goes to the tag of the lowest-numbered link
-among the tied tags. The links whose head equals ``T`` at that third
-decision become locked, and every other enabled link becomes seeking.
-Nothing is issued while the vote runs, and a mask change or a link reset
-abandons it. While fewer fresh heads are present, no vote starts, and no
-crossing is issued while no link is locked, so with every link masked the
-aligner waits.
+the most heads showed at the decision that started it. A tie goes to the
+tag of the lowest-numbered link among the tied tags. The links whose head
+equals ``T`` at that third decision become locked, and every other enabled
+link becomes seeking. Nothing is issued while the vote runs, and a mask
+change or a link reset abandons it. While fewer fresh heads are present, no
+vote starts, and no crossing is issued while no link is locked, so with
+every link masked the aligner waits.
 
 Tracking. At a decision with at least one locked link, these rules apply in
 order, all evaluated on the FIFO state at the start of the decision:
 
-#. If every locked link has been empty at 10 consecutive decisions, every
-   locked link is unlocked, becomes seeking and is counted, and the aligner
-   acquires again. Nothing else happens at this decision. Ten decisions
-   (200 ns) are eight crossings, so only silent links are unlocked this way.
-#. Every enabled link whose head is older than ``T`` pops it. The record is
-   discarded and counted. A seeking link that discards becomes behind; a
-   locked, behind or idle link keeps its state.
+#. Every locked link that is empty at this decision and was also empty at
+   the previous decision is silent. It is unlocked, becomes seeking and is
+   counted. If no locked link is left, nothing else happens at this
+   decision, and the aligner acquires from the next one.
+#. Every locked link whose head is older than ``T`` pops it. The record is
+   discarded and counted. A seeking link whose head is older than ``T``
+   becomes behind. A locked, behind or idle link keeps its state.
 #. If any locked FIFO holds 6 or more records, every behind link becomes
    idle. If in addition some locked link is empty, the locked links are
    split into the backlogged group, whose FIFOs hold 4 or more records, and
@@ -278,25 +283,38 @@ order, all evaluated on the FIFO state at the start of the decision:
    this decision.
 #. Then, if every locked link holds a head that is not older than ``T``,
    none of them was popped by rule 2, and every behind link holds a head
-   equal to ``T``, crossing ``T`` is issued. Every locked link whose head equals ``T`` pops it into the
-   crossing. A locked link whose head is newer is counted as missing for
-   ``T`` and contributes invalid primitives. A seeking, behind or idle link
-   whose head equals ``T`` becomes locked and pops it into the crossing.
-   ``T`` then advances by one.
+   equal to ``T``, crossing ``T`` is issued. Every locked link whose head
+   equals ``T`` pops it into the crossing. A locked link whose head is newer
+   is counted as missing for ``T`` and contributes invalid primitives. A
+   seeking, behind or idle link whose head equals ``T`` becomes locked and
+   pops it into the crossing. ``T`` then advances by one.
 #. Otherwise, a seeking, behind or idle link whose head equals ``T``
    becomes locked without a pop, and a behind link whose head is newer than
    ``T`` becomes seeking.
 
+Catch-up. While the aligner tracks, each enabled link that is not locked
+discards its visible head in every ``clk_core`` cycle in which that head is
+older than ``T``, one record per cycle, and counts it. A seeking link that
+discards becomes behind. ``T`` and the link states used are those that
+stand in that cycle, so the cycles of a decision take part as well, and a
+decision still sees the heads that were present at its start.
+
 A behind link is a late link inside the deskew window: the locked links wait
 for it while it discards its older records, and it locks when its record of
 crossing ``T`` arrives. If the wait fills a locked FIFO to 6 records, the
-link is beyond the window and the catch-up is abandoned. The split of rule 3
-compares backlog rather than emptiness because links on time are empty for
-part of every crossing: a link that runs early beyond the window is then
-outvoted by the links on time, and a silent link by the backlogged rest.
-The trigger is 6 and not 7 because a record freed by a pop takes up to
-60 ns to reach the write side, and a link delivers a record every 25 ns. A link whose FIFO
-is empty never holds issue back unless it is locked or behind.
+link is beyond the window and the catch-up is abandoned. A link on time is
+empty after a pop for less than the 40 ns between a decision and the next
+but one, so only a link that has stopped or lost a record is silent. Rule 1
+releases it before rule 3 can weigh it against a link that runs early. A
+link that lost a single record is either counted as missing for that
+crossing or, when the gap spans two decisions, unlocked and counted, and in
+both cases it pops its next record into the next crossing. The split of
+rule 3 compares backlog rather than emptiness because links on time are
+empty for part of every crossing: a link that runs early beyond the window
+is then outvoted by the links on time. The trigger is 6 and not 7 because
+a record freed by a pop takes up to 60 ns to reach the write side, and a
+link delivers a record every 25 ns. A link whose FIFO is empty never holds
+issue back unless it is locked or behind.
 
 Mask. A write to ``MASK`` takes effect at the next decision, before the
 rules above. A masked link is unlocked and its FIFO is held flushed: every
@@ -306,7 +324,7 @@ unmasked link starts seeking. If the mask leaves no locked link, the
 aligner acquires again.
 
 Hold. While ``CTRL.hold`` is set the aligner makes no decision, mask
-changes included. Records accumulate in the FIFOs and are dropped at 8.
+changes included, and discards no head. Records accumulate in the FIFOs and are dropped at 8.
 When it is cleared, the aligner issues one crossing every 3 ``clk_core``
 cycles while every locked FIFO holds the crossing ``T``. Keep a hold below
 6 crossings (150 ns). A longer one drops records at full FIFOs, and after
@@ -315,8 +333,20 @@ a hold mask and unmask every link to acquire again.
 
 The order in which the 36 links' records arrive within a crossing is free.
 Once locked, links whose records of one crossing arrive within 4 crossings
-(100 ns) of each other are aligned without loss. While the aligner acquires,
-a link with more skew than that can drop a record at its full FIFO.
+(100 ns) of each other are aligned without loss, and a locked link that
+stops costs the other links no record. After an acquisition, a link up to
+4 crossings later than the voted crossing catches up and locks without
+loss. A link more than 2 crossings earlier than the voted crossing waits
+for ``T`` to reach its head and can drop records at its full FIFO until it
+locks.
+
+``T`` trails the newest record of the locked links by their backlog, which
+is 3 or 4 records after an acquisition and drains by about one record every
+100 ns. A link that is unmasked while the backlog lasts and runs 3 or more
+crossings early can show heads 8 or more crossings ahead of ``T``. These
+count as older, so the link discards them and becomes idle, and it locks
+once the backlog has drained far enough for its heads to count as newer.
+Unmask such a link while the aligner streams steadily to avoid the loss.
 
 Stations and lanes
 ------------------

@@ -191,14 +191,33 @@ follow from the loop between the two sides of a FIFO. These stages enter it:
 From the write of a record to the write side seeing it popped therefore takes
 at most 13.3 + 33.3 + 12.5 = 59.1 ns.
 
-Stopped link. When a locked link stops, the aligner issues nothing until a
-decision sees 6 records in a healthy FIFO. That decision splits off the empty
-link and issues, so the healthy FIFOs start to drain after the loop above.
-Records 7 and 8 fit, and the ninth arrives 3 x 24.95 = 74.9 ns after the
-sixth, 15.8 ns after the freed entry in the worst clock phase, so no healthy
-link drops a record. With the trigger at 7 the ninth record would come
-49.9 ns after the seventh, 9.2 ns before the freed entry, and every healthy
-link could drop one record. That case is why the trigger is 6.
+Silent link. A locked link on time is empty only between the pop of a
+record and the visibility of the next one. The popped record was visible at
+the sample of the decision that popped it. Records come every 24.95 ns and
+the visibility varies by at most 6.7 ns, so the next record is visible at
+most 31.6 ns later, before the next decision but one samples (40 ns). A link
+on time is therefore never empty at two decisions in a row. A link that
+stops, or loses a record, can be, and rule 1 unlocks it at its second empty
+decision. That decision comes at most 13.3 + 20 + 40 =
+73.3 ns after the stopped link wrote its last record (crossing ``T - 1``).
+A link 4 crossings early wrote crossing ``T + 3`` at about the same time,
+so at that decision it holds at most ``T`` to ``T + 5``, and rule 1
+acts before rule 3 can weigh its backlog against the stopped link. The
+other locked links hold ``T`` by then, so the decision issues, and the
+early FIFO drains by the loop of the next paragraph.
+
+Stopped link. The aligner issues nothing while a stopped link is locked, so
+the FIFOs grow until rule 1 releases it. In the worst case a healthy FIFO
+reaches 6 records at that decision. Records 7 and 8 fit, and the ninth
+arrives 3 x 24.95 = 74.9 ns after the sixth, 15.8 ns after the freed entry
+in the worst clock phase, so no healthy link drops a record. With the
+trigger at 7 the ninth record would come 49.9 ns after the seventh, 9.2 ns
+before the freed entry, and every healthy link could drop one record. That
+case is why the trigger is 6. Before rule 1, a link 3 or 4 crossings early
+reached 6 records while the others held 3, the split of rule 3 unlocked the
+early link as the smaller backlogged group, and the stopped link stayed
+locked until the others reached 6 too, by which time the early FIFO had
+dropped one to three records.
 
 Window. Let the latest link lag the earliest by s crossings. A locked link is
 split off only if a decision sees 6 records in some locked FIFO while it is
@@ -213,9 +232,42 @@ peaks at s + 3 = 7 records, one below its depth.
 Split. Links on time are empty for part of every crossing, because their
 records arrive at different times within it. The split of rule 3 therefore
 counts the locked links that hold 4 or more records, which only a link
-waiting for a silent one, or one early beyond the window, reaches. A silent
-link is outvoted by the backlogged rest, and an early link by the links on
-time.
+early beyond the window reaches once rule 1 has released the silent ones.
+Such a link is outvoted by the links on time.
+
+Acquisition. A vote starts at the first decision after half the enabled
+links hold a fresh head, at most 20 ns after the majority's first record is
+visible, and ends 3 decisions (60 ns) later. The majority's FIFOs then hold
+3 or 4 records, so ``T`` starts that far behind their newest record.
+
+- A link s crossings later than the voted crossing holds up to s older
+  records when the vote ends, and its record of ``T`` is visible at most
+  100 + 13.3 ns after the majority's. Discarded at one a cycle, 4 older
+  records are gone 26.7 ns after the vote ends, and the link holds ``T``
+  at a decision no later than the one at which the majority's sixth record
+  (written 125 ns after its first) is seen, so rule 3 never gives it up for
+  s up to 4. At one discard per decision the last of the 4 went 80 ns
+  after the vote ended, the majority reached 6 records first, and the late
+  links stayed idle until they were masked and unmasked.
+- A link s crossings earlier than the voted crossing waits with its head
+  until ``T`` reaches it. ``T`` advances by one per decision from the
+  decision after the vote, while the early link writes a record every
+  24.95 ns, so it reaches 8 records before it locks for s above 2.
+- ``L`` is forgotten after 6 decision phases without an issued crossing
+  (120 ns, 4.8 crossings). A record of a crossing already issued comes at
+  most 4 crossings after it, and a late copy of ``L`` is therefore 0 to 4
+  crossings behind ``L`` and never fresh. After a link reset or a mask of
+  every link, the majority's next record is its backlog (up to 5), plus
+  one, plus the pause, ahead of ``L``. The pause is below 4.8 crossings
+  while ``L`` is kept, so fresh heads reach up to 11 crossings ahead of
+  ``L``. With the earlier window of 7, the majority's heads counted as stale
+  after a pause of two crossings, and the minority alone, below the quorum,
+  filled its FIFO.
+
+The timed aligner model (``protocol/aligner_timing.m``, described in the
+protocol models document) checks these cases cycle by cycle, with each
+record's visibility and each freed entry up to one cycle later than the
+figures above, and finds no dropped record and no link left idle.
 
 Floorplan
 ---------

@@ -5,10 +5,13 @@ The alignment of the 36 links and the bank write and readout pipeline are
 checked as Murphi models with the Rumur model checker (Debian package
 ``rumur``). The aligner model (``protocol/aligner.m``) works on messages:
 records that arrive, get lost or corrupted, and decisions of the aligner.
-The bank model (``protocol/bank_readout.m``) steps the bank sequencer and
-the readout one ``clk_core`` cycle at a time. Both explore every reachable
-state, and both stop at the first broken property with a trace that leads
-to it. A message that a state does not expect is an error.
+The timed aligner model (``protocol/aligner_timing.m``) steps the FIFOs and
+the aligner one ``clk_core`` cycle at a time at full size, for the cases
+whose outcome depends on time. The bank model (``protocol/bank_readout.m``)
+steps the bank sequencer and the readout one ``clk_core`` cycle at a time.
+All of them explore every reachable state and stop at the first broken
+property with a trace that leads to it. A message that a state does not
+expect is an error.
 
 Running the models
 ------------------
@@ -16,9 +19,10 @@ Running the models
 Run ``make -C protocol`` (or ``make model`` from the top). It turns each
 model into C with Rumur, compiles it with ``cc -O2 -mcx16``, runs it with
 4 threads and fails when a model reports an error or runs longer than
-300 s. The aligner runs in three configurations, the second and third
-derived from ``aligner.m`` by the Makefile. Generated C, binaries and logs
-are in ``build/protocol/``, and a log holds the full trace of a failure.
+300 s. The aligner runs in three configurations and the timed aligner in
+four, all but the first of each derived by the Makefile. Generated C,
+binaries and logs are in ``build/protocol/``, and a log holds the full
+trace of a failure.
 The models are not part of CI.
 
 .. list-table::
@@ -31,30 +35,50 @@ The models are not part of CI.
      - Result
    * - ``aligner``
      - 2 links, skew 2, up to 3 faults
-     - 2,753,427
-     - 35 s
+     - 2,486,369
+     - 34 s
      - no error
    * - ``aligner_three_links``
      - 3 links, skew 1, 1 fault
-     - 3,855,949
-     - 100 s
+     - 4,282,975
+     - 119 s
      - no error
    * - ``aligner_all_faults``
      - 2 links, skew 2, up to 2 faults, hold and double tag corruption added
-     - 2,264,634
-     - 38 s
+     - 2,000,905
+     - 35 s
+     - no error
+   * - ``aligner_timing``
+     - full size, early links and a stopping link, up to 2 faults
+     - 544,168
+     - 46 s
+     - no error
+   * - ``aligner_timing_phases``
+     - as above at every phase of the stopping link, 1 fault
+     - 1,005,265
+     - 86 s
+     - no error
+   * - ``aligner_timing_late``
+     - full size, late minority, up to 2 resets or masks
+     - 4,772,718
+     - 57 s
+     - no error
+   * - ``aligner_timing_acquire``
+     - full size, a link up to 2.47 crossings early at acquisition
+     - 109,203
+     - 3 s
      - no error
    * - ``bank_readout``
      - full size, 64 crossings
      - 475,940
-     - 6 s
+     - 7 s
      - no error
 
-Run times are wall-clock times with 4 threads on the project machine. The
-liveness proof after the search takes most of the aligner's time. The
-three-link configuration is the one in which the backlog split can unlock
-the backlogged group and a majority can outvote the lowest link, and both
-were seen to be reached.
+Run times are wall-clock times with 4 threads on the project machine, from
+one run of ``make model``, which took 6 min 47 s. The liveness proof after
+the search takes most of the aligner's time. The three-link configuration
+is the one in which the backlog split can unlock the backlogged group and
+a majority can outvote the lowest link, and both were seen to be reached.
 
 ``make -C protocol record`` reruns the earlier rules of the aligner, kept in
 ``protocol/aligner_earlier.m``, so that you can see their counterexamples
@@ -72,8 +96,8 @@ it with one tag corrupted, or stops for good. The receiver applies the tag
 check of the specification row by row, ``a == E + 1`` included, and writes
 accepted records to a deskew FIFO, dropping them at a full FIFO. The
 aligner holds ``T``, the last issued tag ``L``, a state per link, the
-running vote, the count of silent decisions, the applied mask and the
-``MASK`` register. A decision applies a mask change first, then either
+running vote, which links were empty at the last decision, the applied
+mask and the ``MASK`` register. A decision applies a mask change first, then either
 acquires or applies tracking rules 1 to 5 in their order. Acquisition
 discards every head that is not newer than ``L``, starts a vote when at
 least one and at least half of the enabled links hold a fresh head, and at
@@ -116,8 +140,8 @@ Every count is a quarter of the merger's, rounded as the table shows.
    * - backlog level of rule 3
      - 4 records
      - 1 record
-   * - silent decisions of rule 1
-     - 10
+   * - decisions a silent link is empty
+     - 2
      - 2
    * - length of the vote
      - 3 decisions
@@ -131,13 +155,18 @@ synchronizer between the two sides of a FIFO, so a decision sees a record
 at once and frees its entry at once, and only one record per link arrives
 between two decisions. A full FIFO at the trigger therefore still loses no
 record, and the trigger stays above the backlog level as it does in the
-merger. With four tags a fresh head is exactly ``L + 1``.
+merger.
 
 Every step is atomic, and a reset takes effect at once. A decision reads
-the FIFO state at its start. No source runs more than the skew of the
-table above ahead of another. Decisions are not tied to time: a decision
-may follow another with no record in between, so rule 1 can also release a
-link that is merely slow, which only adds behaviour.
+the FIFO state at its start. A stale head, one that is not fresh while the
+aligner acquires or that is older than ``T`` on an unlocked link while it
+tracks, is discarded at once after every step. No source runs more than the
+skew of the table above ahead of another. Decisions are not tied to time: a
+decision may follow another with no record in between, so rule 1 can also
+release a link that is merely slow, which only adds behaviour. For the same
+reason ``L`` is never forgotten here, and its expiry is checked in the timed
+model only. With four tags a fresh head is ``L + 1``, the quarter of the
+merger's window of 1 to 11.
 
 To keep the state count down, every empty FIFO entry, every unset tag, the
 vote's tag while no vote runs, ``T`` while the aligner acquires and the
@@ -176,21 +205,16 @@ means that it stops holding issue back: it leaves the locked state, and the
 other links keep issuing without it. This can only be asked while the
 running links still reach the acquisition quorum.
 
-To see that the checks can fail, two rules were removed by hand and rerun.
-Without the discard of stale heads in acquisition, the order check fails
-with a crossing issued twice (4,620 states). Without rule 1, the liveness
-checks fail (826,688 states, 12 s).
+To see that the checks can fail, rule 1 was removed by hand and the model
+rerun. The liveness checks then fail (954,274 states, 14 s).
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - words, framing on ``lnk_sof`` and the primitives' contents other than the
   tag
-- synchronizer latency between the FIFO's write and read sides, so the
-  trigger of 6, the deskew window of 4 crossings and the claim that a
-  healthy link never loses a record rest on the derivation in the plan
-  (section Deskew FIFO and window) and are not checked here
-- the time base: 10 decisions being 8 crossings is not checked
+- synchronizer latency between the FIFO's write and read sides and the
+  time base, which the timed model covers
 - the vote's pipeline inside its decisions
 - the counters of ``LINK_STAT`` and the crossing number
 - throughput
@@ -210,15 +234,151 @@ The model settles these points where the specification leaves a choice.
   voting link locks.
 - A mask change applies before the rules, abandons a running vote, and the
   same decision may start a new one.
-- The count of rule 1 runs only over decisions with a locked link, includes
-  the current decision, and is cleared by any decision at which a locked
-  link holds a head, by an acquisition and by either reset.
-- A seeking link that discards in rule 2 becomes behind in that decision,
-  so its old head holds that decision's issue back.
+- Rule 1 compares a link's FIFO at this decision with the previous
+  decision of any kind. A link that locked at the previous decision held a
+  head there, so it is never silent at once. Either reset and every
+  acquisition clear the record of empty decisions.
+- A seeking link whose head is older than ``T`` at a decision becomes
+  behind in that decision, so its old head holds that decision's issue back
+  even though the discard itself happens between decisions.
 - A masked link's FIFO is flushed at the decision that applies the mask,
   and records written to it afterwards are discarded at once.
 - With two links a split of rule 3 is always a tie, so the empty link is
   unlocked.
+
+Timed aligner model
+-------------------
+
+``protocol/aligner_timing.m`` steps the deskew FIFOs and the aligner one
+``clk_core`` cycle at a time at full size: FIFOs of 8 records, 16 tags,
+trigger 6, backlog level 4, a vote of 3 decisions and decisions every third
+cycle on a fixed phase. Crossings last 3.75 cycles (25.0 ns instead of
+24.95 ns), so 15 cycles hold 4 crossings and 5 decisions. Each link has a
+lead over the latest link in quarter cycles, and the start state takes
+every lead of the configuration and every decision phase. A record written
+in cycle ``n`` is visible from cycle ``n + 2`` or ``n + 3``, chosen anew for
+every record, and the write side sees a freed entry 4 cycles after a
+discard and 5 after the decision that popped it. Both are one cycle later
+than the plan's figures allow, so that a synchronizer stage that resolves
+late is covered.
+
+A link stands for a group of links of equal timing, and the vote, the
+quorum and the split of rule 3 weigh each link by the size of its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Links
+     - Faults
+   * - ``aligner_timing``
+     - 33 on time, one 3 and one 4 crossings early, one on time that may
+       stop
+     - up to 2 of: the last link stops, a record of a single link is lost
+   * - ``aligner_timing_phases``
+     - as above, with the stopping link at every quarter cycle of its
+       crossing
+     - 1 of the same
+   * - ``aligner_timing_late``
+     - 28 own links 4 crossings ahead of 8 neighbor copies, at every lead
+       from 3.07 to 4 crossings
+     - up to 2 of: a core reset, a link reset held for any time, every link
+       masked for one decision
+   * - ``aligner_timing_acquire``
+     - 33 on time and one 2 to 2.47 crossings early, both from a core reset
+     - none
+
+In the first two configurations the early links stay masked until the
+others are locked and their FIFOs hold at most one record, so that the
+early links join while the aligner tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - no loss
+     - a link that has locked since the last acquisition never meets a full
+       FIFO, and in ``aligner_timing_acquire`` no link ever does
+   * - catch-up
+     - no running link is left idle at the end of a decision
+   * - lock
+     - every enabled running link is locked again within 90 cycles of the
+       last time one was not, outside a link reset
+   * - order
+     - every crossing takes records of one crossing only, and the issued
+       crossing numbers advance by one between acquisitions and move forward
+       across one. Records carry crossing numbers modulo 32, and the check
+       forgets the last issued one 30 cycles after it.
+   * - tag
+     - a locked aligner holds ``T``
+
+A stalled aligner fills a locked FIFO, so the no-loss check also covers the
+aligner issuing again. The constant ``CHANGES`` selects the rules: 0 for
+those before rule 1 of the current specification, 1 with rule 1, 2 with
+the discard of stale heads in every cycle, and 3, the current rules, with
+the fresh window of 1 to 11 and the expiry of ``L`` added.
+
+What the timed model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- the tag check of the receivers: a lost record and a record dropped for
+  a tag error look the same to the FIFO, and a tag turned into ``E + 1`` is
+  checked in the aligner model only
+- ``CTRL.hold`` and the records that a hold longer than the limit drops
+- a link that is unmasked alone, or while the locked FIFOs hold a backlog.
+  ``T`` trails their newest record by the backlog, so a link 3 or more
+  crossings early that joins behind a backlog of 5 shows heads 8 or more
+  ahead of ``T``, which count as older. It is discarded and made idle until
+  the backlog drains, as the specification states.
+- the drift of 0.2% between 25.0 and 24.95 ns, and any spread of phase
+  inside a group of links
+- the link and core resets' own length before their release, which the
+  model takes as one step, except that a link reset may hold the aligner
+  for any number of cycles
+- the vote's pipeline, the counters and the contents of records
+
+Results
+~~~~~~~
+
+The four configurations find no error (see the table in Running the
+models). ``make -C protocol record`` runs the timed model under the earlier
+rules, and each run fails as follows, with its trace in the log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Result
+     - States
+   * - ``aligner_timing_change0``
+     - before rule 1, one fault
+     - record dropped at a full FIFO: the stopped link stays locked, the
+       link 3 crossings early is split off as the smaller backlogged group,
+       and the link 4 crossings early fills its FIFO (finding S1)
+     - 31,761
+   * - ``aligner_timing_late_change1``
+     - rule 1, older heads discarded one per decision, one fault
+     - a neighbor link left idle after the core reset of the start state:
+       the own links reach 6 records before the late links have discarded
+       their older heads (finding S2)
+     - 63,186
+   * - ``aligner_timing_late_change2``
+     - and discards every cycle, fresh window of 7, ``L`` never forgotten,
+       one fault
+     - records of two crossings merged after a long link reset: the own
+       links' heads count as stale behind the old ``L``, and the late links
+       alone, below the quorum, keep records until tags 16 crossings apart
+       meet
+     - 2,269,500
+   * - ``aligner_timing_acquire_far``
+     - current rules, a link 2.53 to 3 crossings early at acquisition
+     - record dropped at a full FIFO, as the specification allows
+     - 45,945
+
+A failing run stops at its first error, so its state count depends on the
+order in which the threads search.
 
 Earlier rules
 -------------
@@ -241,7 +401,7 @@ earlier model.
      - Run time
    * - 0 (first rules)
      - acquisition with no enabled link
-     - 269
+     - 280
      - below 1 s
    * - 1
      - liveness fails: the aligner stops issuing, a stopped link stays
@@ -250,7 +410,7 @@ earlier model.
      - 52 s
    * - 2
      - order fails: crossing issued twice
-     - 7,244
+     - 26,427
      - below 1 s
    * - 3
      - liveness fails, as for 1
@@ -340,9 +500,9 @@ which is why the specification counts started crossings.
 Bench tests
 -----------
 
-Each fault of the earlier rules is a test at full size. Crossings are
-named by their number ``c``, and a tag is ``c mod 16``. Links not named
-carry records on time.
+Each fault of the earlier rules, and each counterexample of the timed
+model, is a test at full size. Crossings are named by their number ``c``,
+and a tag is ``c mod 16``. Links not named carry records on time.
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +541,8 @@ carry records on time.
        locked and streaming, then unmask link 0, whose records run 3
        crossings ahead of link 1's, and stop ``lnk_sof`` on link 1 one
        crossing later.
-     - At the tenth decision after link 1's last pop (30 ``clk_core``
-       cycles), link 1's unlock count rises and ``STATUS.acquiring`` reads 1.
+     - At the second decision in a row at which link 1's FIFO is empty,
+       link 1's unlock count rises and ``STATUS.acquiring`` reads 1.
        Streaming resumes on link 0 with tags newer than the last one
        streamed.
    * - 5
@@ -392,14 +552,43 @@ carry records on time.
        dropped at a full FIFO.
    * - lost record
      - In traffic, send no record on link 3 for crossing ``c``.
-     - The record of ``c + 1`` is accepted with no tag error. Link 3's
-       missing count rises by one and it stays locked.
+     - The record of ``c + 1`` is accepted with no tag error and streamed
+       in crossing ``c + 1``. Link 3's missing count rises by one and it
+       stays locked, or, when its FIFO is empty at two decisions in a row,
+       its unlock count rises instead and it locks again with ``c + 1``.
    * - tag turned into ``E + 1``
      - In traffic, send link 3's record of ``c`` with both tags set to
        ``(c + 1) mod 16``.
      - It is accepted and streamed in crossing ``c + 1``. The record of
        ``c + 1`` is dropped with one tag error, link 3 is missing for
-       ``c``, and the record of ``c + 2`` is accepted.
+       ``c``, and the record of ``c + 2`` is accepted and streamed in
+       crossing ``c + 2``. Link 3's unlock count may rise by one, as for a
+       lost record.
+   * - stop beside early links
+     - Links 4 and 5 run 3 and 4 crossings ahead of the other 34. With
+       every link locked, stop ``lnk_sof`` on link 3 after crossing ``c``.
+       Repeat with link 3 as the latest link and with the stop moved
+       across one crossing in steps of one ``clk_core`` cycle.
+     - Link 3's unlock count rises by one at the second decision in a row
+       at which its FIFO is empty. No link drops a record at a full FIFO,
+       and every crossing from ``c + 1`` on is streamed once, in order.
+   * - late neighbor copies
+     - The 8 neighbor copies (links 0, 8, 9, 17, 18, 26, 27 and 35) run 4
+       crossings behind the 28 own links. Apply ``rst_core_n`` alone in
+       traffic. Repeat with ``rst_link_n`` alone, held for 30 ns and for
+       1 us, and with a write of ``MASK_LO`` = 0xFFFFFFFF and
+       ``MASK_HI`` = 0xF followed by a write of 0 to both.
+     - After each event all 36 links lock (``LOCK_LO`` = 0xFFFFFFFF,
+       ``LOCK_HI`` = 0xF), no link drops a record at a full FIFO, and the
+       streamed crossings carry the hits of all 36 links from the first
+       crossing that the neighbor copies deliver after the vote.
+   * - early link at acquisition
+     - Link 5 runs 2 crossings ahead of the other 35. Apply
+       ``rst_core_n`` alone in traffic, then repeat with link 5 running 4
+       crossings ahead.
+     - With 2 crossings no link drops a record. With 4 crossings link 5 may
+       drop records at its full FIFO before it locks, and the other links
+       drop none.
 
 The bank model found no counterexample, but these cases still need a test
 each:

@@ -5,10 +5,13 @@ CC ?= cc
 THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD := ../build/protocol
-MODELS := aligner aligner_three_links aligner_all_faults bank_readout
+MODELS := aligner aligner_three_links aligner_all_faults aligner_timing \
+  aligner_timing_phases aligner_timing_late aligner_timing_acquire bank_readout
 
 # Levels of the earlier aligner rules kept as a record, each expected to fail
 RECORD_LEVELS := 0 1 2 3
+TIMING_RECORD := aligner_timing_change0 aligner_timing_late_change1 \
+  aligner_timing_late_change2 aligner_timing_acquire_far
 
 .PHONY: all record clean
 .SECONDARY:
@@ -28,6 +31,36 @@ $(BUILD)/aligner_all_faults.m: aligner.m | $(BUILD)
 	sed -e 's/^  FAULTS: .*/  FAULTS: 2;/' \
 	    -e 's/^  BOTH_TAGS_FAULT: .*/  BOTH_TAGS_FAULT: true;/' \
 	    -e 's/^  HOLD_FAULT: .*/  HOLD_FAULT: true;/' $< > $@
+
+# Derive the timed configurations: the stopping link at every phase, the
+# late minority, an early link in acquisition, and the earlier rules
+$(BUILD)/aligner_timing_phases.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  FAULTS: .*/  FAULTS: 1;/' \
+	    -e 's/^  SPREAD_STOPPING: .*/  SPREAD_STOPPING: 14;/' $< > $@
+
+$(BUILD)/aligner_timing_late.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  SCENARIO: .*/  SCENARIO: 2;/' \
+	    -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 2;/' $< > $@
+
+$(BUILD)/aligner_timing_acquire.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 2;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 0;/' \
+	    -e 's/^  JOIN_LATE: .*/  JOIN_LATE: false;/' \
+	    -e 's/^  ACQUISITION_CHECK: .*/  ACQUISITION_CHECK: true;/' \
+	    -e 's/^  LEAD_EARLY: .*/  LEAD_EARLY: 30;/' \
+	    -e 's/^  SPREAD_EARLY: .*/  SPREAD_EARLY: 7;/' \
+	    -e 's/^  SPREAD_ON_TIME: .*/  SPREAD_ON_TIME: 14;/' $< > $@
+
+$(BUILD)/aligner_timing_acquire_far.m: $(BUILD)/aligner_timing_acquire.m
+	sed -e 's/^  LEAD_EARLY: .*/  LEAD_EARLY: 38;/' $< > $@
+
+$(BUILD)/aligner_timing_change0.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  CHANGES: .*/  CHANGES: 0;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 1;/' $< > $@
+
+$(BUILD)/aligner_timing_late_change%.m: $(BUILD)/aligner_timing_late.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: $*;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 1;/' $< > $@
 
 # Generate, compile and run one model
 $(BUILD)/%.c: %.m | $(BUILD)
@@ -51,8 +84,9 @@ $(BUILD)/%.log: $(BUILD)/%
 	grep -A2 'State Space Explored' $@ | tail -1; \
 	echo "$*: no error found in $$(( $$(date +%s) - start )) s"
 
-# Rerun the earlier aligner rules with fewer of their changes
-record: $(RECORD_LEVELS:%=$(BUILD)/aligner_level%.result)
+# Rerun the earlier aligner rules with fewer of their changes, and the
+# timed model under the rules before each of its changes
+record: $(RECORD_LEVELS:%=$(BUILD)/aligner_level%.result) $(TIMING_RECORD:%=$(BUILD)/%.result)
 
 $(BUILD)/aligner_level%.m: aligner_earlier.m | $(BUILD)
 	sed 's/^  CHANGES: .*/  CHANGES: $*;/' $< > $@
@@ -63,6 +97,18 @@ $(BUILD)/aligner_level%.result: $(BUILD)/aligner_level%
 	grep -A2 'error trace for' $(BUILD)/aligner_level$*.log | sed -n 3p > $@; \
 	grep 'violated' $(BUILD)/aligner_level$*.log >> $@; \
 	grep -A2 'State Space Explored' $(BUILD)/aligner_level$*.log | tail -1 >> $@; \
+	cat $@
+
+# A timed record run passes only when the model reports an error
+$(BUILD)/aligner_timing_%.result: $(BUILD)/aligner_timing_%
+	@echo "checking aligner_timing_$*, expected to fail"
+	@timeout $(TIME_LIMIT) $< > $(BUILD)/aligner_timing_$*.log 2>&1; \
+	if grep -q 'No error found' $(BUILD)/aligner_timing_$*.log; then \
+		echo "aligner_timing_$*: no error found, but a counterexample was expected"; exit 1; \
+	fi; \
+	grep -A2 'error trace for' $(BUILD)/aligner_timing_$*.log | sed -n 3p > $@; \
+	grep -A2 'State Space Explored' $(BUILD)/aligner_timing_$*.log | tail -1 >> $@; \
+	if ! grep -q . $@; then echo "aligner_timing_$*: no trace in the log"; rm -f $@; exit 1; fi; \
 	cat $@
 
 clean:

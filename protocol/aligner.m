@@ -1,8 +1,7 @@
 -- Link alignment protocol
 
 -- Every count is a quarter of the merger's: FIFO 8 to 2 records, tags 16
--- to 4, backlog level 4 to 1, silence 10 to 2 decisions and the vote 3 to
--- 1 decision. The trigger of 6 is rounded up to a full FIFO, because a
+-- to 4, backlog level 4 to 1 and the vote 3 to 1 decision. The trigger of 6 is rounded up to a full FIFO, because a
 -- decision here sees a record at once and pops it at once, so a full FIFO
 -- still loses no record, and the trigger stays above the backlog level.
 const
@@ -12,7 +11,6 @@ const
   NEWER_LAST: 1;
   TRIGGER_LEVEL: 2;
   BACKLOG_LEVEL: 1;
-  SILENCE_LIMIT: 2;
   VOTE_DECISIONS: 1;
   CROSSING_COUNT: 8;
   SKEW: 2;
@@ -37,7 +35,6 @@ type
   slot_t: 0..DEPTH - 1;
   count_t: 0..LINK_COUNT;
   fault_t: 0..FAULTS;
-  silence_t: 0..SILENCE_LIMIT - 1;
   vote_t: 0..VOTE_DECISIONS;
 
   record_t: record
@@ -72,11 +69,11 @@ var
   mask_register: array [link_t] of boolean;
   mask: array [link_t] of boolean;
   link_state: array [link_t] of link_state_t;
+  was_empty: array [link_t] of boolean;
   expected_tag: tag_t;
   last_tag: tag_t;
   vote_left: vote_t;
   vote_tag: tag_t;
-  silence: silence_t;
   held: boolean;
 
   -- Observer state
@@ -121,11 +118,9 @@ end;
 
 -- Move the FIFO head out
 
-procedure pop(i: link_t);
+procedure remove_head(i: link_t);
 begin
   assert fifo[i].level > 0 "pop from an empty FIFO";
-  assert !popped[i] "two pops of one link at one decision";
-  popped[i] := true;
   for s: slot_t do
     if s + 1 < fifo[i].level then
       fifo[i].entry[s] := fifo[i].entry[s + 1];
@@ -135,10 +130,44 @@ begin
   fifo[i].level := fifo[i].level - 1;
 end;
 
+procedure pop(i: link_t);
+begin
+  assert !popped[i] "two pops of one link at one decision";
+  popped[i] := true;
+  remove_head(i);
+end;
+
 procedure flush(i: link_t);
 begin
   fifo[i].level := 0;
   undefine fifo[i].entry;
+end;
+
+-- Discard of stale heads between decisions
+
+function stale(i: link_t): boolean;
+begin
+  if mask[i] | fifo[i].level = 0 then
+    return false;
+  end;
+  if exists j: link_t do is_locked(j) end then
+    return link_state[i] != Locked & is_older(fifo[i].entry[0].tag);
+  end;
+  return !is_fresh(fifo[i].entry[0].tag);
+end;
+
+-- Every stale head goes at once. One a cycle is fast against a record a
+-- crossing, and the timed model checks that rate.
+procedure discard_stale();
+begin
+  for i: link_t do
+    while stale(i) do
+      remove_head(i);
+      if link_state[i] = Seeking & exists j: link_t do is_locked(j) end then
+        link_state[i] := Behind;
+      end;
+    end;
+  end;
 end;
 
 -- Write side of a link after the tag check
@@ -153,6 +182,7 @@ begin
     fifo[i].entry[fifo[i].level].crossing := crossing;
     fifo[i].level := fifo[i].level + 1;
   end;
+  discard_stale();
 end;
 
 procedure clear_candidate(i: link_t);
@@ -253,7 +283,6 @@ var
   fresh: array [link_t] of boolean;
   locked_count: count_t;
 begin
-  silence := 0;
   undefine expected_tag;
 
   -- discard every head that is not fresh
@@ -298,7 +327,7 @@ end;
 
 -- Tracking rules 1 to 5
 
-procedure track();
+procedure track(var empty_before: array [link_t] of boolean);
 var
   level: array [link_t] of level_t;
   older: array [link_t] of boolean;
@@ -326,28 +355,24 @@ begin
     end;
   end;
 
-  -- rule 1: release silent locked links
-  if forall i: link_t do !is_locked(i) | level[i] = 0 end then
-    if silence + 1 = SILENCE_LIMIT then
-      for i: link_t do
-        if is_locked(i) then
-          link_state[i] := Seeking;
-        end;
-      end;
-      silence := 0;
-      undefine expected_tag;
-      return;
+  -- rule 1: release the links empty at two decisions in a row
+  for i: link_t do
+    if is_locked(i) & level[i] = 0 & empty_before[i] then
+      link_state[i] := Seeking;
+      unlocked[i] := true;
     end;
-    silence := silence + 1;
-  else
-    silence := 0;
+  end;
+  if !exists i: link_t do is_locked(i) end then
+    undefine expected_tag;
+    return;
   end;
 
-  -- rule 2: discard older heads
+  -- rule 2: discard older heads of locked links, the others' in between
   for i: link_t do
     if older[i] then
-      pop(i);
-      if link_state[i] = Seeking then
+      if is_locked(i) then
+        pop(i);
+      elsif link_state[i] = Seeking then
         link_state[i] := Behind;
       end;
     end;
@@ -444,8 +469,10 @@ begin
   undefine expected_tag;
   vote_left := 0;
   undefine vote_tag;
-  silence := 0;
   reacquired := false;
+  for i: link_t do
+    was_empty[i] := false;
+  end;
 end;
 
 procedure clear_receiver(i: link_t);
@@ -622,6 +649,7 @@ rule "decision"
 ==>
 var
   mask_changed: boolean;
+  empty_before: array [link_t] of boolean;
 begin
   just_issued := false;
   held := false;
@@ -647,11 +675,17 @@ begin
     undefine vote_tag;
   end;
 
+  for i: link_t do
+    empty_before[i] := was_empty[i];
+    was_empty[i] := is_locked(i) & fifo[i].level = 0;
+  end;
+
   if exists i: link_t do is_locked(i) end then
-    track();
+    track(empty_before);
   else
     acquire();
   end;
+  discard_stale();
   for i: link_t do
     popped[i] := false;
   end;
