@@ -280,3 +280,63 @@ level of 6 records is covered by R4.
      - ``+test=skew`` (a link that joins 6.5 crossings early, with the
        other 35 staying locked), ``+test=stop`` and the three-link aligner
        model
+
+Review of the floorplan and deskew revisions
+--------------------------------------------
+
+The floorplan revision and the deskew revision above had an outside review
+of their own, against the requirements, the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A link stops after crossing T-1 while another locked link runs 3
+       crossings early. Issue waits for the stopped link, the early link
+       reaches 6 records while the links on time hold 3, and the split of
+       rule 3 unlocks the early link as the smaller backlogged group. The
+       stopped link is only released after ten silent decisions, and the
+       early link's full FIFO drops one to three records, more at 4
+       crossings early.
+     - serious
+     - Tracking rule 1 unlocks each locked link that is empty at two
+       decisions in a row, before rule 3 runs. A link on time is empty after
+       a pop for less than the 40 ns to the next decision but one, so only
+       a stopped link, or one that lost a record, is released this way.
+     - ``+test=stop`` (one link 3 and one 4 crossings early, another link
+       stopping, no record dropped on a healthy link), the timed aligner
+       model (``protocol/aligner_timing.m``)
+   * - S2
+     - After ``rst_core_n`` alone, ``rst_link_n`` alone, or a ``MASK`` write
+       that leaves no link locked, the 8 neighbor copies run 4 crossings
+       behind the 28 own links. The vote takes ``T`` from the majority, the
+       minority discards its older heads at one per decision, the majority
+       reaches 6 records first, the minority goes idle, and its later
+       records all arrive older than ``T``, so it never locks again.
+     - serious
+     - Links that are not locked discard heads older than ``T`` in every
+       core cycle, and so do links in acquisition with stale heads. A head
+       counts as fresh up to 11 crossings past ``L``, and ``L`` is
+       forgotten 6 decision phases after the last issued crossing. The
+       window budget of the plan counts acquisition.
+     - ``+test=skew`` (the neighbor copies 4 crossings late after each
+       reset alone and after the mask case), the timed aligner model
+   * - S3
+     - A bank's 32 capture flops span about 700 um along ``B_DOUT`` on leaf
+       buffers of the general tree, so their own spread can fill the
+       0.3 ns window of R12, and the macro's tap was chosen on placement
+       parasitics while the window is judged on the routed layout. Five
+       banks missed it on run full3.
+     - moderate
+     - The window is derived from the read budget (at most 0.35 ns after
+       the earliest capture flop, at most 1.5 ns ahead of the latest), and
+       each bank has a clock subtree of its own below one bank buffer, with
+       the macro and its capture flops parting only below it.
+     - ``make clock-report`` at both corners on routed parasitics, runs s3
+       and m1 (``runs/s3_bank_clock.rst``)
