@@ -167,7 +167,7 @@ needs = ["$build/final/merger.def"]
 name = "views_lef_used_track_open"
 build = "tclsh tests/cases/views_lef_fault.tcl used $build/views/merger.lef"
 command = "make check-views-lef BUILD=$build"
-says = "is not blocked"
+says = "off every reserved band"
 needs = ["$build/final/merger.def"]
 
 [[fault]]
