@@ -306,8 +306,10 @@ package merger_model_pkg;
     int vote_left;
     int vote_tally[16];
     int last_issued_tag;
-    bit issued_since_reset;
-    int silent_decisions;
+    bit last_known;
+    int quiet_phases;
+    int forget_after;
+    bit empty_before[LINKS];
     int link_reset_edges;
 
     real core_first_edge;
@@ -355,6 +357,7 @@ package merger_model_pkg;
       pop_lag = 3 * lag;
       vote_at_start = edges[0];
       link_reset_edges = lag[1] ? 3 : 0;
+      forget_after = 6 + decision_phase[0];
       core_first_edge = first_edge;
       core_period = period;
       link_period = link;
@@ -381,8 +384,9 @@ package merger_model_pkg;
       vote_left = -1;
       expected_tag = 0;
       last_issued_tag = 0;
-      issued_since_reset = 0;
-      silent_decisions = 0;
+      last_known = 0;
+      quiet_phases = 0;
+      foreach (empty_before[i]) empty_before[i] = 0;
       crossings = 0;
       link_reset_at = -1;
       write_blocked = 0;
@@ -423,7 +427,6 @@ package merger_model_pkg;
     function void aligner_restart();
       acquiring = 1;
       vote_left = -1;
-      silent_decisions = 0;
       foreach (state[i]) state[i] = mask[i] ? OFF : SEEKING;
     endfunction
 
@@ -532,8 +535,19 @@ package merger_model_pkg;
       end
     endfunction
 
+    // a head is fresh 1 to 11 crossings past the last issued tag, or always once that is forgotten
+    function bit fresh(int tag);
+      int d = (tag - last_issued_tag) & 15;
+      return !last_known || (d >= 1 && d <= 11);
+    endfunction
+
     // one clk_core edge
     function void tick(int now_edge, real t_ns);
+      bit decision;
+      bit has_head[LINKS];
+      int head_tag[LINKS];
+      int held[LINKS];
+
       if (in_reset || now_edge < release_edge) return;
       if (link_reset_at >= 0 && now_edge >= link_reset_at) begin
         link_reset_at = -1;
@@ -543,22 +557,47 @@ package merger_model_pkg;
 
       // flush masked FIFOs
       foreach (state[i]) begin
-        if (!mask[i]) continue;
+        if (!mask[i] || hold) continue;
         if (fifo_count[i] > 0 && fifo_visible[i][fifo_read[i]] <= now_edge) void'(pop(i, t_ns));
       end
 
+      // heads as a decision in this cycle sees them
+      foreach (state[i]) begin
+        held[i] = visible_count(i, now_edge);
+        has_head[i] = held[i] > 0;
+        head_tag[i] = has_head[i] ? fifo_tag[i][fifo_read[i]] : 0;
+      end
+
+      // Discard one stale head a cycle: heads that are not fresh while
+      // acquiring, and heads older than T on unlocked links while tracking.
+      if (!hold) begin
+        foreach (state[i]) begin
+          if (mask[i] || !has_head[i]) continue;
+          if (acquiring) begin
+            if (fresh(head_tag[i])) continue;
+          end else begin
+            if (state[i] == LOCKED || !tag_older(head_tag[i], expected_tag)) continue;
+            if (state[i] == SEEKING) state[i] = BEHIND;
+          end
+          void'(pop(i, t_ns));
+          discarded[i] = saturate(discarded[i] + 1, 255);
+        end
+      end
+
       if ((now_edge - release_edge) % 3 != phase) return;
+
+      // forget the last issued tag after quiet decision phases, held ones included
+      quiet_phases++;
+      if (quiet_phases >= forget_after) last_known = 0;
       apply_pending(now_edge, 0);
       if (!hold) apply_pending(now_edge, 1);
       age_pending(now_edge);
-      if (!hold) decide(now_edge, t_ns);
+      if (!hold) decide(now_edge, t_ns, has_head, head_tag, held);
     endfunction
 
-    function void decide(int now_edge, real t_ns);
-      bit has_head[LINKS];
-      int head_tag[LINKS];
-      int held[LINKS];
+    function void decide(int now_edge, real t_ns, bit has_head[LINKS], int head_tag[LINKS], int held[LINKS]);
       int start_state[LINKS];
+      bit was_empty[LINKS];
       int enabled = 0;
       int heads = 0;
       bit popped_locked = 0;
@@ -571,35 +610,27 @@ package merger_model_pkg;
       foreach (state[i]) begin
         popped_now[i] = 0;
         unlocked_now[i] = 0;
-        held[i] = visible_count(i, now_edge);
-        has_head[i] = held[i] > 0;
-        head_tag[i] = has_head[i] ? fifo_tag[i][fifo_read[i]] : 0;
         start_state[i] = state[i];
+        was_empty[i] = empty_before[i];
+        empty_before[i] = !has_head[i];
         if (!mask[i]) begin
           enabled++;
           if (has_head[i]) heads++;
         end
       end
 
-      // acquisition: drop stale heads, then a vote that ends at the third decision after it starts
+      // acquisition: a vote over the fresh heads that ends at the third decision after it starts
       if (acquiring) begin
         int best = 0;
         int best_tag = -1;
-        int fresh = 0;
+        int fresh_heads = 0;
         bit is_fresh[LINKS];
         foreach (state[i]) begin
-          is_fresh[i] = 0;
-          if (mask[i] || !has_head[i]) continue;
-          if (!issued_since_reset || tag_newer(head_tag[i], last_issued_tag)) begin
-            is_fresh[i] = 1;
-            fresh++;
-          end else begin
-            void'(pop(i, t_ns));
-            discarded[i] = saturate(discarded[i] + 1, 255);
-          end
+          is_fresh[i] = !mask[i] && has_head[i] && fresh(head_tag[i]);
+          if (is_fresh[i]) fresh_heads++;
         end
         if (vote_left < 0) begin
-          if (enabled == 0 || fresh == 0 || fresh < (enabled + 1) / 2) return;
+          if (enabled == 0 || fresh_heads == 0 || fresh_heads < (enabled + 1) / 2) return;
           vote_left = 3;
           foreach (vote_tally[t]) vote_tally[t] = 0;
           if (vote_at_start) foreach (state[i]) if (is_fresh[i]) vote_tally[head_tag[i]]++;
@@ -623,34 +654,40 @@ package merger_model_pkg;
           else state[i] = (is_fresh[i] && head_tag[i] == expected_tag) ? LOCKED : SEEKING;
         end
         acquiring = 0;
-        silent_decisions = 0;
         return;
       end
 
-      // rule 1: silent locked links
+      // rule 1: a locked link empty at this decision and the one before is silent
       begin
-        bit silent = 1;
-        foreach (state[i]) if (!mask[i] && state[i] == LOCKED && has_head[i]) silent = 0;
-        silent_decisions = silent ? silent_decisions + 1 : 0;
-        if (silent_decisions >= 10) begin
-          foreach (state[i]) begin
-            if (mask[i] || state[i] != LOCKED) continue;
+        bit any_left = 0;
+        foreach (state[i]) begin
+          if (mask[i] || state[i] != LOCKED) continue;
+          if (!has_head[i] && was_empty[i]) begin
             state[i] = SEEKING;
+            start_state[i] = SEEKING;
+            unlocked_now[i] = 1;
             unlocks[i] = saturate(unlocks[i] + 1, 15);
+          end else begin
+            any_left = 1;
           end
+        end
+        if (!any_left) begin
           aligner_restart();
           return;
         end
       end
 
-      // rule 2: discard older heads
+      // rule 2: locked links discard older heads, seeking ones fall behind
       foreach (state[i]) begin
         if (mask[i] || !has_head[i] || !tag_older(head_tag[i], expected_tag)) continue;
-        void'(pop(i, t_ns));
-        discarded[i] = saturate(discarded[i] + 1, 255);
-        popped_now[i] = 1;
-        if (state[i] == LOCKED) popped_locked = 1;
-        if (state[i] == SEEKING) state[i] = BEHIND;
+        if (state[i] == LOCKED) begin
+          void'(pop(i, t_ns));
+          discarded[i] = saturate(discarded[i] + 1, 255);
+          popped_now[i] = 1;
+          popped_locked = 1;
+        end else if (state[i] == SEEKING) begin
+          state[i] = BEHIND;
+        end
       end
 
       // rule 3: a locked FIFO near full ends a wait
@@ -718,7 +755,8 @@ package merger_model_pkg;
         if (x.slot < 0) x.slot = last_slot + 1;
         last_slot = x.slot;
         last_issued_tag = expected_tag;
-        issued_since_reset = 1;
+        last_known = 1;
+        quiet_phases = 0;
         issued.push_back(x);
         issue_edges.push_back(now_edge);
         crossings++;

@@ -187,7 +187,8 @@ module merger_tb;
     int unsigned h = mix(i, n, p, 77);
     bit [31:0] w = 0;
     int q;
-    if (traffic_mode == VISIBLE) q = p == 0 ? 8 + h % 8 : h % 8;
+    if (quality_set == 2) q = p == 1 ? h % 8 : (i % 9 == 0 || i % 9 == 8) ? 15 : 8 + h % 7;
+    else if (traffic_mode == VISIBLE) q = p == 0 ? 8 + h % 8 : h % 8;
     else if (quality_set == 1) q = p == 0 ? 14 + h % 2 : 6 + h % 2;
     else q = h % 16;
     w[31] = 1'b1;
@@ -1393,6 +1394,8 @@ module merger_tb;
   endtask
 
   task automatic run_stop();
+    int first;
+    int unlocks_before[LINKS];
     bench_start(VISIBLE, 1);
     ahb_write(ADDR_DELAY, 4);
     link_pause_from[13] = 30;
@@ -1417,7 +1420,43 @@ module merger_tb;
     check(count_missing(13, 75, last_slot) == 0, "link 13 complete after it rejoined");
     check(count_streamed(5, last_slot) == last_slot - 4, "no crossing skipped while link 13 stopped");
     check_crossings("after the stopped link");
-    check_status("after the stopped link");
+
+    // Links 5 and 22 run three and four crossings early, inside the window,
+    // and link 31 stops. Restart on a slot whose tag is fresh against the
+    // last issued crossing.
+    first = link_last[0] + 2;
+    while (first <= current_slot() + 8) first += 16;
+    foreach (unlocks_before[i]) begin
+      unlocks_before[i] = 0;
+      foreach (members[m]) if (members[m].unlocks[i] > unlocks_before[i]) unlocks_before[i] = members[m].unlocks[i];
+    end
+    restart_links(first, 22);
+    link_offset[5] = -12;
+    link_offset[22] = -16;
+    link_last[31] = first + 20;
+    note($sformatf("links 5 and 22 three and four crossings early from slot %0d, link 31 stops after slot %0d", first, first + 19));
+    wait_slots(44);
+    expect_lock(~(36'd1 << 31), "links early inside the window beside a stopped link");
+    ahb_expect(ADDR_STATUS, 0, "aligned beside a stopped link");
+    for (int i = 0; i < LINKS; i++) begin
+      bit [31:0] r;
+      int expected = unlocks_before[i] + (i == 31);
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      check(model_unlocks_agree(i) && members[0].unlocks[i] == expected,
+            $sformatf("link %0d beside early links: the models count %0d unlocks, expected %0d", i, members[0].unlocks[i], expected));
+      check(r[23:16] == 0 && r[31:28] == expected,
+            $sformatf("link %0d beside early links: dropped %0d, unlocks %0d, expected 0 and %0d", i, r[23:16], r[31:28], expected));
+    end
+    traffic_stop();
+    drain();
+    for (int i = 0; i < LINKS; i++) begin
+      if (i == 31) continue;
+      check(count_missing(i, first + 2, last_slot) == 0, $sformatf("link %0d lost %0d records beside early links and a stopped link", i, count_missing(i, first + 2, last_slot)));
+    end
+    check(count_missing(31, first + 2, first + 19) == 0, "link 31 complete before it stopped");
+    check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
+    check_crossings("after the early links");
+    check_status("after the early links");
   endtask
 
   task automatic run_mask();
@@ -1492,6 +1531,9 @@ module merger_tb;
     bit [31:0] r;
     int unlocks_before[LINKS];
     int early_pair[2] = '{17, 34};
+    int neighbors[8] = '{0, 8, 9, 17, 18, 26, 27, 35};
+    int event_edge;
+    int dropped_before[LINKS];
     bench_start(VISIBLE, 1);
     ahb_write(ADDR_DELAY, 4);
 
@@ -1563,11 +1605,77 @@ module merger_tb;
     for (int i = 0; i < LINKS; i++) begin
       ahb_read(ADDR_LINK_STAT + 4 * i, r);
       if (i != 8 && i != 17 && i != 34) check(r[31:28] == 0, $sformatf("link %0d unlocked %0d times", i, r[31:28]));
+      dropped_before[i] = r[23:16];
     end
+
+    // The eight neighbor copies run four crossings behind the 28 own links.
+    // Their primitive 0 is the best of the station, so that their hits stay
+    // visible in every zone once a core reset has cleared the constants.
+    quality_set = 2;
+    first = current_slot() + 2;
+    event_edge = core_edge;
+    restart_links(first, 6);
+    foreach (neighbors[k]) link_offset[neighbors[k]] = 16;
+    note($sformatf("neighbor copies four crossings late from slot %0d", first));
+    late_neighbors_lock("after a link reset with the links stopped", event_edge, first);
+    pulse_resets(30.0, 0, 0);
+    late_neighbors_lock("after rst_link_n alone for 30 ns", core_edge);
+    pulse_resets(1000.0, 0, 0);
+    late_neighbors_lock("after rst_link_n alone for 1 us", core_edge);
+    ahb_write(ADDR_MASK_LO, 32'hFFFF_FFFF);
+    ahb_write(ADDR_MASK_HI, 32'hF);
+    wait_slots(6);
+    ahb_write(ADDR_MASK_LO, 0);
+    ahb_write(ADDR_MASK_HI, 0);
+    late_neighbors_lock("after every link was masked and unmasked", core_edge);
+    for (int i = 0; i < LINKS; i++) begin
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      check(r[23:16] == dropped_before[i], $sformatf("link %0d dropped %0d records beside late neighbor copies", i, r[23:16] - dropped_before[i]));
+    end
+    pulse_resets(0, 80.0, 0);
+    late_neighbors_lock("after rst_core_n alone", core_edge, 0, 1);
     traffic_stop();
     drain();
+    for (int i = 0; i < LINKS; i++) begin
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      check(r[23:16] == 0, $sformatf("link %0d dropped %0d records after rst_core_n beside late neighbor copies", i, r[23:16]));
+    end
+    quality_set = 0;
     check_crossings("after the skew cases");
     check_status("after the skew cases");
+  endtask
+
+  // the first crossing that the models issued at or after a core edge
+  function automatic int first_issued_after(int edge_number, int from_slot);
+    for (int n = from_slot; n < SLOTS; n++)
+      if (slot_members[n] > 0 && slot_generation[n] == generation && slot_first_edge[n] >= edge_number) return n;
+    return -1;
+  endfunction
+
+  // After an event, all 36 links lock, and every crossing from the vote on
+  // carries the own links and, from the first that they deliver, the copies.
+  // Once a core reset has cleared the zones, only the copies are sure to show.
+  task automatic late_neighbors_lock(string when, int from_edge, int from_slot = 0, bit copies_only = 0);
+    int n;
+    wait_slots(24);
+    n = first_issued_after(from_edge, from_slot);
+    expect_lock('1, {"late neighbor copies, ", when});
+    check(n >= 0 && last_slot > n + 8, $sformatf("late neighbor copies, %s: streaming resumes, first crossing %0d, last %0d", when, n, last_slot));
+    if (n < 0) return;
+    check(count_streamed(n, last_slot) == last_slot - n + 1, $sformatf("late neighbor copies, %s: crossings%s not streamed", when, unstreamed(n, last_slot)));
+    for (int i = 0; i < LINKS; i++) begin
+      int from = n;
+      if (i % 9 == 0 || i % 9 == 8) begin
+        from = first_seen(i, n, last_slot);
+        check(from >= n && from <= n + 6, $sformatf("late neighbor copies, %s: link %0d first seen in crossing %0d, the vote issued %0d", when, i, from, n));
+        if (from < 0) continue;
+      end else if (copies_only) begin
+        continue;
+      end
+      check(count_missing(i, from, last_slot) == 0,
+            $sformatf("late neighbor copies, %s: link %0d missing from %0d crossings from %0d on", when, i, count_missing(i, from, last_slot), from));
+    end
+    note($sformatf("late neighbor copies lock %s, crossings from %0d on", when, n));
   endtask
 
   task automatic run_delay();
