@@ -267,10 +267,13 @@ every link masked the aligner waits.
 Tracking. At a decision with at least one locked link, these rules apply in
 order, all evaluated on the FIFO state at the start of the decision:
 
-#. Every locked link that is empty at this decision and was also empty at
-   the previous decision is silent. It is unlocked, becomes seeking and is
-   counted. If no locked link is left, nothing else happens at this
-   decision, and the aligner acquires from the next one.
+#. If every locked link has been empty at 10 consecutive decisions, every
+   locked link is unlocked, becomes seeking and is counted, and the aligner
+   acquires again. Nothing else happens at this decision. Otherwise, a
+   locked link that is empty at this decision and was also empty at the
+   previous decision is silent. If the silent links are fewer than the
+   other locked links, every silent link is unlocked, becomes seeking, is
+   counted, and takes no further part in this decision.
 #. Every locked link whose head is older than ``T`` pops it. The record is
    discarded and counted. A seeking link whose head is older than ``T``
    becomes behind. A locked, behind or idle link keeps its state.
@@ -305,13 +308,17 @@ crossing ``T`` arrives. If the wait fills a locked FIFO to 6 records, the
 link is beyond the window and the catch-up is abandoned. A link on time is
 empty after a pop for less than the 40 ns between a decision and the next
 but one, so only a link that has stopped or lost a record is silent. Rule 1
-releases it before rule 3 can weigh it against a link that runs early. A
-link that lost a single record is either counted as missing for that
-crossing or, when the gap spans two decisions, unlocked and counted, and in
-both cases it pops its next record into the next crossing. The split of
-rule 3 compares backlog rather than emptiness because links on time are
-empty for part of every crossing: a link that runs early beyond the window
-is then outvoted by the links on time. The trigger is 6 and not 7 because
+releases such links before rule 3 can weigh them against a link that runs
+early, as long as they are the fewer. When most locked links fall silent
+together, the few that still deliver are the ones out of step, and rule 3
+splits them off instead. A link that lost a single record is either counted
+as missing for that crossing or, when the gap spans two decisions, unlocked
+and counted, and in both cases it pops its next record into the next
+crossing. Ten decisions (200 ns) are eight crossings, so the first part of
+rule 1 only releases locked links that have all stopped for that long. The split of rule 3
+compares backlog rather than emptiness because links on time are empty for
+part of every crossing: a link that runs early beyond the window is then
+outvoted by the links on time. The trigger is 6 and not 7 because
 a record freed by a pop takes up to 60 ns to reach the write side, and a
 link delivers a record every 25 ns. A link whose FIFO is empty never holds
 issue back unless it is locked or behind.

@@ -198,7 +198,7 @@ the visibility varies by at most 6.7 ns, so the next record is visible at
 most 31.6 ns later, before the next decision but one samples (40 ns). A link
 on time is therefore never empty at two decisions in a row. A link that
 stops, or loses a record, can be, and rule 1 unlocks it at its second empty
-decision. That decision comes at most 13.3 + 20 + 40 =
+decision as long as the silent links are fewer than the other locked links. That decision comes at most 13.3 + 20 + 40 =
 73.3 ns after the stopped link wrote its last record (crossing ``T - 1``).
 A link 4 crossings early wrote crossing ``T + 3`` at about the same time,
 so at that decision it holds at most ``T`` to ``T + 5``, and rule 1
@@ -231,9 +231,11 @@ peaks at s + 3 = 7 records, one below its depth.
 
 Split. Links on time are empty for part of every crossing, because their
 records arrive at different times within it. The split of rule 3 therefore
-counts the locked links that hold 4 or more records, which only a link
-early beyond the window reaches once rule 1 has released the silent ones.
-Such a link is outvoted by the links on time.
+counts the locked links that hold 4 or more records. Once rule 1 has
+released a silent minority, only a link early beyond the window reaches
+that level, and it is outvoted by the links on time. When most links fall
+silent together, rule 1 leaves them locked, and the few that still deliver
+form the smaller backlogged group.
 
 Acquisition. A vote starts at the first decision after half the enabled
 links hold a fresh head, at most 20 ns after the majority's first record is

@@ -35,28 +35,28 @@ The models are not part of CI.
      - Result
    * - ``aligner``
      - 2 links, skew 2, up to 3 faults
-     - 2,486,369
-     - 34 s
+     - 2,457,193
+     - 31 s
      - no error
    * - ``aligner_three_links``
      - 3 links, skew 1, 1 fault
-     - 4,282,975
-     - 119 s
+     - 3,573,582
+     - 86 s
      - no error
    * - ``aligner_all_faults``
      - 2 links, skew 2, up to 2 faults, hold and double tag corruption added
-     - 2,000,905
-     - 35 s
+     - 1,953,706
+     - 34 s
      - no error
    * - ``aligner_timing``
      - full size, early links and a stopping link, up to 2 faults
      - 544,168
-     - 46 s
+     - 47 s
      - no error
    * - ``aligner_timing_phases``
      - as above at every phase of the stopping link, 1 fault
      - 1,005,265
-     - 86 s
+     - 87 s
      - no error
    * - ``aligner_timing_late``
      - full size, late minority, up to 2 resets or masks
@@ -66,16 +66,16 @@ The models are not part of CI.
    * - ``aligner_timing_acquire``
      - full size, a link up to 2.47 crossings early at acquisition
      - 109,203
-     - 3 s
+     - 2 s
      - no error
    * - ``bank_readout``
      - full size, 64 crossings
      - 475,940
-     - 7 s
+     - 6 s
      - no error
 
 Run times are wall-clock times with 4 threads on the project machine, from
-one run of ``make model``, which took 6 min 47 s. The liveness proof after
+one run of ``make model``, which took 6 min 10 s. The liveness proof after
 the search takes most of the aligner's time. The three-link configuration
 is the one in which the backlog split can unlock the backlogged group and
 a majority can outvote the lowest link, and both were seen to be reached.
@@ -140,6 +140,9 @@ Every count is a quarter of the merger's, rounded as the table shows.
    * - backlog level of rule 3
      - 4 records
      - 1 record
+   * - silent decisions of rule 1, every locked link
+     - 10
+     - 2
    * - decisions a silent link is empty
      - 2
      - 2
@@ -206,7 +209,7 @@ other links keep issuing without it. This can only be asked while the
 running links still reach the acquisition quorum.
 
 To see that the checks can fail, rule 1 was removed by hand and the model
-rerun. The liveness checks then fail (954,274 states, 14 s).
+rerun. The liveness checks then fail (954,274 states, 13 s).
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,10 +237,14 @@ The model settles these points where the specification leaves a choice.
   voting link locks.
 - A mask change applies before the rules, abandons a running vote, and the
   same decision may start a new one.
-- Rule 1 compares a link's FIFO at this decision with the previous
-  decision of any kind. A link that locked at the previous decision held a
-  head there, so it is never silent at once. Either reset and every
-  acquisition clear the record of empty decisions.
+- The count of the first part of rule 1 runs only over decisions with a
+  locked link, includes the current decision, and is cleared by any
+  decision at which a locked link holds a head, by an acquisition and by
+  either reset.
+- The second part of rule 1 compares a link's FIFO at this decision with
+  the previous decision of any kind. A link that locked at the previous
+  decision held a head there, so it is never silent at once. Either reset
+  and every acquisition clear the record of empty decisions.
 - A seeking link whose head is older than ``T`` at a decision becomes
   behind in that decision, so its old head holds that decision's issue back
   even though the discard itself happens between decisions.
@@ -315,7 +322,7 @@ early links join while the aligner tracks.
 
 A stalled aligner fills a locked FIFO, so the no-loss check also covers the
 aligner issuing again. The constant ``CHANGES`` selects the rules: 0 for
-those before rule 1 of the current specification, 1 with rule 1, 2 with
+those of the deskew revision, 1 with the silent minority of rule 1, 2 with
 the discard of stale heads in every cycle, and 3, the current rules, with
 the fresh window of 1 to 11 and the expiry of ``L`` added.
 
@@ -353,17 +360,18 @@ rules, and each run fails as follows, with its trace in the log.
      - Result
      - States
    * - ``aligner_timing_change0``
-     - before rule 1, one fault
+     - deskew revision, one fault
      - record dropped at a full FIFO: the stopped link stays locked, the
        link 3 crossings early is split off as the smaller backlogged group,
        and the link 4 crossings early fills its FIFO (finding S1)
-     - 31,761
+     - 7,027
    * - ``aligner_timing_late_change1``
-     - rule 1, older heads discarded one per decision, one fault
+     - silent minority of rule 1, older heads discarded one per decision,
+       one fault
      - a neighbor link left idle after the core reset of the start state:
        the own links reach 6 records before the late links have discarded
        their older heads (finding S2)
-     - 63,186
+     - 63,024
    * - ``aligner_timing_late_change2``
      - and discards every cycle, fresh window of 7, ``L`` never forgotten,
        one fault
@@ -371,11 +379,11 @@ rules, and each run fails as follows, with its trace in the log.
        links' heads count as stale behind the old ``L``, and the late links
        alone, below the quorum, keep records until tags 16 crossings apart
        meet
-     - 2,269,500
+     - 2,252,906
    * - ``aligner_timing_acquire_far``
      - current rules, a link 2.53 to 3 crossings early at acquisition
      - record dropped at a full FIFO, as the specification allows
-     - 45,945
+     - 42,751
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search.
@@ -401,21 +409,21 @@ earlier model.
      - Run time
    * - 0 (first rules)
      - acquisition with no enabled link
-     - 280
+     - 224
      - below 1 s
    * - 1
      - liveness fails: the aligner stops issuing, a stopped link stays
        locked, a running link never locks
      - 1,779,412
-     - 52 s
+     - 50 s
    * - 2
      - order fails: crossing issued twice
-     - 26,427
+     - 19,321
      - below 1 s
    * - 3
      - liveness fails, as for 1
      - 1,125,509
-     - 16 s
+     - 15 s
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search. The fifth fault is only seen with

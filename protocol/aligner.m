@@ -1,7 +1,8 @@
 -- Link alignment protocol
 
 -- Every count is a quarter of the merger's: FIFO 8 to 2 records, tags 16
--- to 4, backlog level 4 to 1 and the vote 3 to 1 decision. The trigger of 6 is rounded up to a full FIFO, because a
+-- to 4, backlog level 4 to 1, silence 10 to 2 decisions and the vote 3 to
+-- 1 decision. The trigger of 6 is rounded up to a full FIFO, because a
 -- decision here sees a record at once and pops it at once, so a full FIFO
 -- still loses no record, and the trigger stays above the backlog level.
 const
@@ -11,6 +12,7 @@ const
   NEWER_LAST: 1;
   TRIGGER_LEVEL: 2;
   BACKLOG_LEVEL: 1;
+  SILENCE_LIMIT: 2;
   VOTE_DECISIONS: 1;
   CROSSING_COUNT: 8;
   SKEW: 2;
@@ -35,6 +37,7 @@ type
   slot_t: 0..DEPTH - 1;
   count_t: 0..LINK_COUNT;
   fault_t: 0..FAULTS;
+  silence_t: 0..SILENCE_LIMIT - 1;
   vote_t: 0..VOTE_DECISIONS;
 
   record_t: record
@@ -74,6 +77,7 @@ var
   last_tag: tag_t;
   vote_left: vote_t;
   vote_tag: tag_t;
+  silence: silence_t;
   held: boolean;
 
   -- Observer state
@@ -283,6 +287,7 @@ var
   fresh: array [link_t] of boolean;
   locked_count: count_t;
 begin
+  silence := 0;
   undefine expected_tag;
 
   -- discard every head that is not fresh
@@ -338,6 +343,7 @@ var
   ready: boolean;
   backlog_count: count_t;
   rest_count: count_t;
+  silent_count: count_t;
   unlock_backlog: boolean;
   filled: boolean;
   crossing: crossing_t;
@@ -355,16 +361,42 @@ begin
     end;
   end;
 
-  -- rule 1: release the links empty at two decisions in a row
+  -- rule 1: release silent locked links, all of them after a long silence
+  if forall i: link_t do !is_locked(i) | level[i] = 0 end then
+    if silence + 1 = SILENCE_LIMIT then
+      for i: link_t do
+        if is_locked(i) then
+          link_state[i] := Seeking;
+        end;
+      end;
+      silence := 0;
+      undefine expected_tag;
+      return;
+    end;
+    silence := silence + 1;
+  else
+    silence := 0;
+  end;
+
+  -- and those empty at two decisions in a row when they are the fewer
+  silent_count := 0;
+  rest_count := 0;
   for i: link_t do
-    if is_locked(i) & level[i] = 0 & empty_before[i] then
-      link_state[i] := Seeking;
-      unlocked[i] := true;
+    if is_locked(i) then
+      if level[i] = 0 & empty_before[i] then
+        silent_count := silent_count + 1;
+      else
+        rest_count := rest_count + 1;
+      end;
     end;
   end;
-  if !exists i: link_t do is_locked(i) end then
-    undefine expected_tag;
-    return;
+  if silent_count > 0 & silent_count < rest_count then
+    for i: link_t do
+      if is_locked(i) & level[i] = 0 & empty_before[i] then
+        link_state[i] := Seeking;
+        unlocked[i] := true;
+      end;
+    end;
   end;
 
   -- rule 2: discard older heads of locked links, the others' in between
@@ -469,6 +501,7 @@ begin
   undefine expected_tag;
   vote_left := 0;
   undefine vote_tag;
+  silence := 0;
   reacquired := false;
   for i: link_t do
     was_empty[i] := false;

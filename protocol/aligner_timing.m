@@ -11,7 +11,8 @@ const
   SCENARIO: 1;
 
   -- 0: rules of the deskew revision
-  -- 1: a locked link empty at two decisions in a row is unlocked
+  -- 1: locked links empty at two decisions in a row are unlocked when they
+  --    are fewer than the other locked links
   -- 2: and stale heads of unlocked links are discarded every cycle
   -- 3: and a head is fresh up to 11 ahead of L, which is forgotten after
   --    EXPIRY decisions without an issue
@@ -381,6 +382,7 @@ var
   ready: boolean;
   backlog_weight: weight_t;
   rest_weight: weight_t;
+  silent_weight: weight_t;
   unlock_backlog: boolean;
   filled: boolean;
   crossing: crossing_t;
@@ -398,37 +400,44 @@ begin
     end;
   end;
 
-  -- rule 1: release silent locked links
-  if CHANGES = 0 then
-    if forall i: link_t do !is_locked(i) | level[i] = 0 end then
-      if silence + 1 = SILENCE_LIMIT then
-        for i: link_t do
-          aligned[i] := false;
-          if is_locked(i) then
-            link_state[i] := Seeking;
-          end;
-        end;
-        silence := 0;
-        undefine expected_tag;
-        return;
-      end;
-      silence := silence + 1;
-    else
-      silence := 0;
-    end;
-  else
-    for i: link_t do
-      if is_locked(i) & level[i] = 0 & empty_before[i] then
-        link_state[i] := Seeking;
-        unlocked[i] := true;
-      end;
-    end;
-    if !tracking() then
+  -- rule 1: release silent locked links, all of them after a long silence
+  if forall i: link_t do !is_locked(i) | level[i] = 0 end then
+    if silence + 1 = SILENCE_LIMIT then
       for i: link_t do
         aligned[i] := false;
+        if is_locked(i) then
+          link_state[i] := Seeking;
+        end;
       end;
+      silence := 0;
       undefine expected_tag;
       return;
+    end;
+    silence := silence + 1;
+  else
+    silence := 0;
+  end;
+
+  -- and those empty at two decisions in a row when they are the fewer
+  if CHANGES > 0 then
+    silent_weight := 0;
+    rest_weight := 0;
+    for i: link_t do
+      if is_locked(i) then
+        if level[i] = 0 & empty_before[i] then
+          silent_weight := silent_weight + weight(i);
+        else
+          rest_weight := rest_weight + weight(i);
+        end;
+      end;
+    end;
+    if silent_weight > 0 & silent_weight < rest_weight then
+      for i: link_t do
+        if is_locked(i) & level[i] = 0 & empty_before[i] then
+          link_state[i] := Seeking;
+          unlocked[i] := true;
+        end;
+      end;
     end;
   end;
 
