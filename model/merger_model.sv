@@ -308,6 +308,7 @@ package merger_model_pkg;
     int last_issued_tag;
     bit last_known;
     int quiet_phases;
+    int silent_decisions;
     int forget_after;
     bit empty_before[LINKS];
     int link_reset_edges;
@@ -386,6 +387,7 @@ package merger_model_pkg;
       last_issued_tag = 0;
       last_known = 0;
       quiet_phases = 0;
+      silent_decisions = 0;
       foreach (empty_before[i]) empty_before[i] = 0;
       crossings = 0;
       link_reset_at = -1;
@@ -427,6 +429,7 @@ package merger_model_pkg;
     function void aligner_restart();
       acquiring = 1;
       vote_left = -1;
+      silent_decisions = 0;
       foreach (state[i]) state[i] = mask[i] ? OFF : SEEKING;
     endfunction
 
@@ -654,26 +657,40 @@ package merger_model_pkg;
           else state[i] = (is_fresh[i] && head_tag[i] == expected_tag) ? LOCKED : SEEKING;
         end
         acquiring = 0;
+        silent_decisions = 0;
         return;
       end
 
-      // rule 1: a locked link empty at this decision and the one before is silent
+      // Rule 1: all locked links empty at ten decisions in a row are released
+      // together. Otherwise links empty at this decision and the one before are
+      // silent, and are released while they are fewer than the other locked links.
       begin
-        bit any_left = 0;
+        bit all_empty = 1;
+        int silent = 0;
+        int others = 0;
         foreach (state[i]) begin
           if (mask[i] || state[i] != LOCKED) continue;
-          if (!has_head[i] && was_empty[i]) begin
+          if (has_head[i]) all_empty = 0;
+          if (!has_head[i] && was_empty[i]) silent++;
+          else others++;
+        end
+        silent_decisions = all_empty ? silent_decisions + 1 : 0;
+        if (silent_decisions >= 10) begin
+          foreach (state[i]) begin
+            if (mask[i] || state[i] != LOCKED) continue;
+            unlocks[i] = saturate(unlocks[i] + 1, 15);
+          end
+          aligner_restart();
+          return;
+        end
+        if (silent < others) begin
+          foreach (state[i]) begin
+            if (mask[i] || state[i] != LOCKED || has_head[i] || !was_empty[i]) continue;
             state[i] = SEEKING;
             start_state[i] = SEEKING;
             unlocked_now[i] = 1;
             unlocks[i] = saturate(unlocks[i] + 1, 15);
-          end else begin
-            any_left = 1;
           end
-        end
-        if (!any_left) begin
-          aligner_restart();
-          return;
         end
       end
 

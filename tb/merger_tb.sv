@@ -1098,6 +1098,8 @@ module merger_tb;
   endtask
 
   task automatic run_linkfaults();
+    bit [31:0] stat_after_faults[LINKS];
+    int unlocks_before[][LINKS];
     int reset_slot;
     int streamed_before;
     bench_start(VISIBLE, 1);
@@ -1142,18 +1144,44 @@ module merger_tb;
       check(rx.tag_errors[i] == 11, $sformatf("link %0d: the receiver model counts %0d tag errors, expected 11", i, rx.tag_errors[i]));
     end
     check(count_streamed(8, 60) == 53, $sformatf("%0d of 53 crossings streamed around the faults, missing%s", count_streamed(8, 60), unstreamed(8, 60)));
-    for (int i = 0; i < LINKS; i++) expect_link_stat(i, 12, 0, 0, 11, 0, "after the tag faults", 0);
+
+    // Seven gaps of twelve lost records in all. Each lost record is counted as
+    // missing, or its gap unlocks the link once, as the timing of the decisions has it.
+    for (int i = 0; i < LINKS; i++) begin
+      bit [31:0] r;
+      int low[2] = '{1 << 30, 1 << 30};
+      int high[2] = '{-1, -1};
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      stat_after_faults[i] = r;
+      foreach (members[m]) begin
+        int v[2] = '{members[m].missing[i], members[m].unlocks[i]};
+        foreach (v[k]) begin
+          if (v[k] < low[k]) low[k] = v[k];
+          if (v[k] > high[k]) high[k] = v[k];
+        end
+      end
+      check(r[27:24] == 11 && r[23:16] == 0 && r[15:8] == 0 && r[7:0] + r[31:28] >= 7 && r[7:0] + r[31:28] <= 12,
+            $sformatf("after the tag faults: LINK_STAT[%0d] %08h, expected 11 tag errors, nothing dropped or discarded, 7 to 12 missing and unlocks", i, r));
+      check(r[7:0] >= low[0] && r[7:0] <= high[0] && r[31:28] >= low[1] && r[31:28] <= high[1],
+            $sformatf("after the tag faults: link %0d missing %0d and unlocked %0d times, the models give %0d to %0d and %0d to %0d",
+                      i, r[7:0], r[31:28], low[0], high[0], low[1], high[1]));
+    end
     note("tag check rows seen on every link");
 
-    // two silences: every link unlocks, and the stale heads after each are discarded
+    // Two silences unlock every link once each. Both outlast the memory of the
+    // last issued tag, so every head after them is fresh and none is discarded.
+    unlocks_before = new[members.size()];
+    foreach (members[m]) foreach (unlocks_before[m][j]) unlocks_before[m][j] = members[m].unlocks[j];
     silence_all(12);
     silence_all(10);
     for (int i = 0; i < LINKS; i++) begin
-      check(model_counts_agree(i), $sformatf("link %0d: the aligner models disagree on the counters", i));
-      check(members[0].unlocks[i] == 2 && members[0].discarded[i] == 8 && members[0].missing[i] == 12,
-            $sformatf("link %0d: the model gives unlocks %0d, discarded %0d, missing %0d", i,
-                      members[0].unlocks[i], members[0].discarded[i], members[0].missing[i]));
-      expect_link_stat(i, 12, 8, 0, 13, 2, "after two silences");
+      bit [31:0] x = stat_after_faults[i];
+      foreach (members[m])
+        check(members[m].unlocks[i] == unlocks_before[m][i] + 2 && members[m].discarded[i] == 0,
+              $sformatf("link %0d: model %0d gives %0d more unlocks and %0d discarded heads over two silences", i, m,
+                        members[m].unlocks[i] - unlocks_before[m][i], members[m].discarded[i]));
+      expect_link_stat(i, x[7:0], 0, 0, 13, x[31:28] + 2, "after two silences");
+      stat_after_faults[i][31:24] = {4'(x[31:28] + 2), 4'd13};
     end
     for (int i = 0; i < LINKS; i++)
       check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the silences", i));
@@ -1167,7 +1195,7 @@ module merger_tb;
         if (j != i && j != i + 1) continue;
         ahb_read(ADDR_LINK_STAT + 4 * j, r);
         if (j == i) check(r == 0, $sformatf("LINK_STAT[%0d] %08h after its write", i, r));
-        else check(r == {4'd2, 4'd13, 8'd0, 8'd8, 8'd12}, $sformatf("LINK_STAT[%0d] %08h after the write to LINK_STAT[%0d]", j, r, i));
+        else check(r == stat_after_faults[j], $sformatf("LINK_STAT[%0d] %08h after the write to LINK_STAT[%0d], expected %08h", j, r, i, stat_after_faults[j]));
       end
     end
     note("every LINK_STAT cleared by its own write");
@@ -1395,6 +1423,7 @@ module merger_tb;
 
   task automatic run_stop();
     int first;
+    int stop_slot;
     int unlocks_before[LINKS];
     bench_start(VISIBLE, 1);
     ahb_write(ADDR_DELAY, 4);
@@ -1421,21 +1450,23 @@ module merger_tb;
     check(count_streamed(5, last_slot) == last_slot - 4, "no crossing skipped while link 13 stopped");
     check_crossings("after the stopped link");
 
-    // Links 5 and 22 run three and four crossings early, inside the window,
-    // and link 31 stops. Restart on a slot whose tag is fresh against the
-    // last issued crossing.
+    // With every link locked, links 5 and 22 move three and four crossings
+    // ahead of the others, inside the window, and then link 31 stops. Restart
+    // on a slot whose tag is fresh against the last issued crossing.
     first = link_last[0] + 2;
     while (first <= current_slot() + 8) first += 16;
     foreach (unlocks_before[i]) begin
       unlocks_before[i] = 0;
       foreach (members[m]) if (members[m].unlocks[i] > unlocks_before[i]) unlocks_before[i] = members[m].unlocks[i];
     end
-    restart_links(first, 22);
-    link_offset[5] = -12;
-    link_offset[22] = -16;
-    link_last[31] = first + 20;
-    note($sformatf("links 5 and 22 three and four crossings early from slot %0d, link 31 stops after slot %0d", first, first + 19));
-    wait_slots(44);
+    restart_links(first);
+    wait_slots(10);
+    delay_links(~(36'd1 << 5 | 36'd1 << 22), 4, 0);
+    delay_links(36'd1 << 5, 1, 0);
+    stop_slot = current_slot() + 8;
+    link_last[31] = stop_slot;
+    note($sformatf("links 5 and 22 three and four crossings ahead from slot %0d, link 31 stops after slot %0d", current_slot(), stop_slot - 1));
+    wait_slots(36);
     expect_lock(~(36'd1 << 31), "links early inside the window beside a stopped link");
     ahb_expect(ADDR_STATUS, 0, "aligned beside a stopped link");
     for (int i = 0; i < LINKS; i++) begin
@@ -1453,7 +1484,7 @@ module merger_tb;
       if (i == 31) continue;
       check(count_missing(i, first + 2, last_slot) == 0, $sformatf("link %0d lost %0d records beside early links and a stopped link", i, count_missing(i, first + 2, last_slot)));
     end
-    check(count_missing(31, first + 2, first + 19) == 0, "link 31 complete before it stopped");
+    check(count_missing(31, first + 2, stop_slot - 1) == 0, "link 31 complete before it stopped");
     check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
     check_crossings("after the early links");
     check_status("after the early links");
@@ -1533,7 +1564,7 @@ module merger_tb;
     int early_pair[2] = '{17, 34};
     int neighbors[8] = '{0, 8, 9, 17, 18, 26, 27, 35};
     int event_edge;
-    int dropped_before[LINKS];
+    int early_before[3] = '{8, 17, 34};
     bench_start(VISIBLE, 1);
     ahb_write(ADDR_DELAY, 4);
 
@@ -1605,7 +1636,6 @@ module merger_tb;
     for (int i = 0; i < LINKS; i++) begin
       ahb_read(ADDR_LINK_STAT + 4 * i, r);
       if (i != 8 && i != 17 && i != 34) check(r[31:28] == 0, $sformatf("link %0d unlocked %0d times", i, r[31:28]));
-      dropped_before[i] = r[23:16];
     end
 
     // The eight neighbor copies run four crossings behind the 28 own links.
@@ -1617,6 +1647,12 @@ module merger_tb;
     restart_links(first, 6);
     foreach (neighbors[k]) link_offset[neighbors[k]] = 16;
     note($sformatf("neighbor copies four crossings late from slot %0d", first));
+
+    // clear the counters of the links that ran early before
+    foreach (early_before[k]) begin
+      ahb_write(ADDR_LINK_STAT + 4 * early_before[k], 0);
+      clear_model_link_stat(early_before[k]);
+    end
     late_neighbors_lock("after a link reset with the links stopped", event_edge, first);
     pulse_resets(30.0, 0, 0);
     late_neighbors_lock("after rst_link_n alone for 30 ns", core_edge);
@@ -1627,13 +1663,14 @@ module merger_tb;
     wait_slots(6);
     ahb_write(ADDR_MASK_LO, 0);
     ahb_write(ADDR_MASK_HI, 0);
-    late_neighbors_lock("after every link was masked and unmasked", core_edge);
+    // links 32 to 35 are unmasked by the second write, after the vote has started
+    late_neighbors_lock("after every link was masked and unmasked", core_edge, 0, 0, 2);
     for (int i = 0; i < LINKS; i++) begin
       ahb_read(ADDR_LINK_STAT + 4 * i, r);
-      check(r[23:16] == dropped_before[i], $sformatf("link %0d dropped %0d records beside late neighbor copies", i, r[23:16] - dropped_before[i]));
+      check(r[23:16] == 0, $sformatf("link %0d dropped %0d records beside late neighbor copies", i, r[23:16]));
     end
     pulse_resets(0, 80.0, 0);
-    late_neighbors_lock("after rst_core_n alone", core_edge, 0, 1);
+    late_neighbors_lock("after rst_core_n alone", core_edge, 0, 1, 0);
     traffic_stop();
     drain();
     for (int i = 0; i < LINKS; i++) begin
@@ -1655,7 +1692,7 @@ module merger_tb;
   // After an event, all 36 links lock, and every crossing from the vote on
   // carries the own links and, from the first that they deliver, the copies.
   // Once a core reset has cleared the zones, only the copies are sure to show.
-  task automatic late_neighbors_lock(string when, int from_edge, int from_slot = 0, bit copies_only = 0);
+  task automatic late_neighbors_lock(string when, int from_edge, int from_slot = 0, bit copies_only = 0, int own_slack = 0);
     int n;
     wait_slots(24);
     n = first_issued_after(from_edge, from_slot);
@@ -1671,6 +1708,10 @@ module merger_tb;
         if (from < 0) continue;
       end else if (copies_only) begin
         continue;
+      end else if (own_slack > 0 && i >= 32) begin
+        from = first_seen(i, n, last_slot);
+        check(from >= n && from <= n + own_slack, $sformatf("late neighbor copies, %s: link %0d first seen in crossing %0d, the vote issued %0d", when, i, from, n));
+        if (from < 0) continue;
       end
       check(count_missing(i, from, last_slot) == 0,
             $sformatf("late neighbor copies, %s: link %0d missing from %0d crossings from %0d on", when, i, count_missing(i, from, last_slot), from));
