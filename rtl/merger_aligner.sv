@@ -91,6 +91,10 @@ module merger_aligner
   logic [TAG_BITS-1:0]            last_tag;
   logic                           last_valid;
   logic [LINKS-1:0]               new_behind;
+  logic [LINKS-1:0]               new_silent;
+  logic [LINKS-1:0]               held_locked;
+  logic [LINKS-1:0]               discarded;
+  logic [LINKS-1:0]               snap_present;
 
   assign decide = (phase == 2'd0) && !hold_sampled && !link_reset;
 
@@ -104,43 +108,56 @@ module merger_aligner
     assign head_older[i] = head_present[i] && distance[TAG_BITS-1];
     assign head_newer[i] = head_present[i] && !distance[TAG_BITS-1] && (distance != '0);
     assign head_equal[i] = head_present[i] && (distance == '0);
+    // A head is fresh 1 to 11 crossings past the last issued tag, and a late
+    // copy of an issued crossing is at most 4 behind it.
     assign distance_last = head_tag[TAG_BITS*i +: TAG_BITS] - last_tag;
-    assign head_fresh[i] = head_present[i] && (!last_valid || (!distance_last[TAG_BITS-1] && (distance_last != '0)));
+    assign head_fresh[i] = head_present[i] && (!last_valid || (!(distance_last[TAG_BITS-1] && distance_last[TAG_BITS-2]) && (distance_last != '0)));
     assign mask_change[i] = (enabled[i] == mask_sampled[i]);
     assign new_state = mask_change[i] ? SEEKING : state[i];
     assign new_locked[i] = !mask_sampled[i] && (new_state == LOCKED);
+    assign new_silent[i] = new_locked[i] && !head_present[i] && !snap_present[i];
+    assign held_locked[i] = new_locked[i] && !new_silent[i];
     assign new_present[i] = !mask_sampled[i] && head_fresh[i];
-    assign new_behind[i] = !mask_sampled[i] && ((new_state == BEHIND) || ((new_state == SEEKING) && head_older[i]));
+    assign new_behind[i] = !mask_sampled[i] && ((new_state == BEHIND) || ((new_state == SEEKING) && (head_older[i] || (discarded[i] && !mask_change[i]))));
 
   end
 
-  // conditions of rules 3 and 4 over all links
+  // Conditions of rules 3 and 4 over all links, and also over the kept links,
+  // those left when rule 1 releases the silent ones. Phase 1 chooses once it
+  // has compared the silent links with the kept ones.
   logic tracking_now;
+  logic silent_now;
   logic full_now;
   logic split_now;
+  logic split_kept_now;
   logic locked_ready_now;
+  logic kept_ready_now;
   logic holding_ready_now;
   logic behind_ready_now;
-  logic silent_now;
 
   assign tracking_now = |new_locked;
+  assign silent_now = tracking_now && !(|(new_locked & head_present));
   assign full_now = |(new_locked & head_present & head_near_full);
   assign split_now = full_now && (|(new_locked & ~head_present));
+  assign split_kept_now = full_now && (|(held_locked & ~head_present));
   assign locked_ready_now = &(~new_locked | (head_present & ~head_older));
+  assign kept_ready_now = &(~held_locked | (head_present & ~head_older));
   assign holding_ready_now = &(~(new_locked & head_present) | ~head_older);
   assign behind_ready_now = &(~new_behind | head_equal);
-  assign silent_now = tracking_now && !(|(new_locked & head_present));
 
   // snapshot at the end of phase 0
   logic                           active;
   logic                           tracking;
   logic                           full_trigger;
   logic                           split;
+  logic                           split_kept;
   logic                           issue_whole;
   logic                           issue_split;
+  logic                           kept_whole;
+  logic                           kept_split;
   logic                           silent;
   logic [LINKS-1:0]               snap_locked;
-  logic [LINKS-1:0]               snap_present;
+  logic [LINKS-1:0]               snap_silent;
   logic [LINKS-1:0]               snap_fresh;
   logic [LINKS-1:0]               snap_backlog;
   logic [LINKS-1:0]               snap_older;
@@ -148,6 +165,9 @@ module merger_aligner
   logic [LINKS-1:0]               snap_equal;
   logic [LINKS-1:0][TAG_BITS-1:0] snap_tag;
   logic [STATIONS-1:0][4:0]       station_balance;
+  logic [STATIONS-1:0][4:0]       station_balance_kept;
+  logic [STATIONS-1:0][4:0]       station_margin;
+  logic [STATIONS-1:0]            station_silent;
   logic [STATIONS-1:0][3:0]       station_enabled;
   logic [STATIONS-1:0][3:0]       station_heads;
 
@@ -157,10 +177,14 @@ module merger_aligner
       tracking <= 1'b0;
       full_trigger <= 1'b0;
       split <= 1'b0;
+      split_kept <= 1'b0;
       issue_whole <= 1'b0;
       issue_split <= 1'b0;
+      kept_whole <= 1'b0;
+      kept_split <= 1'b0;
       silent <= 1'b0;
       snap_locked <= '0;
+      snap_silent <= '0;
       snap_present <= '0;
       snap_fresh <= '0;
       snap_backlog <= '0;
@@ -169,6 +193,9 @@ module merger_aligner
       snap_equal <= '0;
       snap_tag <= '0;
       station_balance <= '0;
+      station_balance_kept <= '0;
+      station_margin <= '0;
+      station_silent <= '0;
       station_enabled <= '0;
       station_heads <= '0;
     end else if (link_reset) begin
@@ -179,10 +206,14 @@ module merger_aligner
         tracking <= tracking_now;
         full_trigger <= full_now;
         split <= split_now;
+        split_kept <= split_kept_now;
         issue_whole <= tracking_now && !split_now && locked_ready_now && (full_now || behind_ready_now);
         issue_split <= tracking_now && split_now && holding_ready_now;
+        kept_whole <= (|held_locked) && !split_kept_now && kept_ready_now && (full_now || behind_ready_now);
+        kept_split <= (|held_locked) && split_kept_now && holding_ready_now;
         silent <= silent_now;
         snap_locked <= new_locked;
+        snap_silent <= new_silent;
         snap_present <= head_present;
         snap_fresh <= head_fresh;
         snap_backlog <= head_backlog;
@@ -192,6 +223,9 @@ module merger_aligner
         snap_tag <= head_tag;
         for (int s = 0; s < STATIONS; s++) begin
           station_balance[s] <= {1'b0, count9(new_locked[STATION_LINKS*s +: STATION_LINKS] & head_backlog[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(new_locked[STATION_LINKS*s +: STATION_LINKS] & ~head_backlog[STATION_LINKS*s +: STATION_LINKS])};
+          station_balance_kept[s] <= {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS] & head_backlog[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS] & ~head_backlog[STATION_LINKS*s +: STATION_LINKS])};
+          station_margin[s] <= {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(new_silent[STATION_LINKS*s +: STATION_LINKS])};
+          station_silent[s] <= |new_silent[STATION_LINKS*s +: STATION_LINKS];
           station_enabled[s] <= count9(~mask_sampled[STATION_LINKS*s +: STATION_LINKS]);
           station_heads[s] <= count9(new_present[STATION_LINKS*s +: STATION_LINKS]);
         end
@@ -202,33 +236,46 @@ module merger_aligner
   // Compare the groups in phase 1 by the sign of the backlogged locked links
   // less the other locked links, summed over the stations. Links on time hold
   // fewer records than the backlog level, so a link that is early beyond the
-  // window is outvoted by them, and a silent link by the backlogged rest.
+  // window is outvoted by them. The silent links are weighed against the kept
+  // ones the same way, so that every sum of phase 1 has the same depth.
   logic signed [6:0] balance;
+  logic signed [6:0] balance_kept;
+  logic signed [6:0] margin;
   logic [5:0] enabled_total;
   logic [5:0] head_total;
   logic       unlock_empty;
+  logic       unlock_empty_kept;
+  logic       release_silent;
   logic       enough_heads;
 
   assign balance = ({{2{station_balance[0][4]}}, station_balance[0]} + {{2{station_balance[1][4]}}, station_balance[1]}) + ({{2{station_balance[2][4]}}, station_balance[2]} + {{2{station_balance[3][4]}}, station_balance[3]});
+  assign balance_kept = ({{2{station_balance_kept[0][4]}}, station_balance_kept[0]} + {{2{station_balance_kept[1][4]}}, station_balance_kept[1]}) + ({{2{station_balance_kept[2][4]}}, station_balance_kept[2]} + {{2{station_balance_kept[3][4]}}, station_balance_kept[3]});
+  assign margin = ({{2{station_margin[0][4]}}, station_margin[0]} + {{2{station_margin[1][4]}}, station_margin[1]}) + ({{2{station_margin[2][4]}}, station_margin[2]} + {{2{station_margin[3][4]}}, station_margin[3]});
   assign enabled_total = ({2'b00, station_enabled[0]} + {2'b00, station_enabled[1]}) + ({2'b00, station_enabled[2]} + {2'b00, station_enabled[3]});
   assign head_total = ({2'b00, station_heads[0]} + {2'b00, station_heads[1]}) + ({2'b00, station_heads[2]} + {2'b00, station_heads[3]});
   assign unlock_empty = (balance >= 7'sd0);
+  assign unlock_empty_kept = (balance_kept >= 7'sd0);
+  assign release_silent = (|station_silent) && (margin > 7'sd0);
   assign enough_heads = (head_total != '0) && ({head_total, 1'b0} >= {1'b0, enabled_total});
 
   // rules 3 and 4 for the whole crossing
   logic acting;
   logic issue;
+  logic issue_all;
+  logic issue_kept;
 
   assign acting = (phase == 2'd1) && active && !link_reset;
-  assign issue = acting && (issue_whole || (issue_split && unlock_empty));
+  assign issue_all = issue_whole || (issue_split && unlock_empty);
+  assign issue_kept = kept_whole || (kept_split && unlock_empty_kept);
+  assign issue = acting && (release_silent ? issue_kept : issue_all);
 
   // Count the decisions at which every locked link is empty. The tenth in a
   // row unlocks them all, so that silent links cannot hold the aligner while
   // live ones wait unlocked.
   logic [3:0] silent_count;
-  logic       release_silent;
+  logic       release_quiet;
 
-  assign release_silent = acting && tracking && silent && (silent_count == 4'd9);
+  assign release_quiet = acting && tracking && silent && (silent_count == 4'd9);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,7 +283,7 @@ module merger_aligner
     end else if (link_reset) begin
       silent_count <= '0;
     end else if (acting) begin
-      silent_count <= (tracking && silent && !release_silent) ? silent_count + 4'd1 : '0;
+      silent_count <= (tracking && silent && !release_quiet) ? silent_count + 4'd1 : '0;
     end
   end
 
@@ -286,22 +333,64 @@ module merger_aligner
   logic [LINKS-1:0]      unlock;
   logic [LINKS-1:0]      flush;
 
+  // Stale heads of unlocked links are discarded in every cycle, outside the
+  // decisions: older than T while the aligner tracks, not fresh while it
+  // acquires. A seeking link that discards is behind from then on.
+  logic             tracking_state;
+  logic [LINKS-1:0] stale;
+
+  // Keep whether any link is locked in a register of its own, so that the
+  // discard path starts at a flop and not at an OR over every link. Only a
+  // decision changes it: a mask change in phase 0, and in phase 1 the end of
+  // a vote or the release of every locked link after a long silence.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking_state <= 1'b0;
+    end else if (link_reset) begin
+      tracking_state <= 1'b0;
+    end else if (decide) begin
+      tracking_state <= tracking_now;
+    end else if (acting) begin
+      tracking_state <= vote_accept || (tracking && !release_quiet);
+    end
+  end
+
+  for (genvar i = 0; i < LINKS; i++) begin : g_stale
+    assign stale[i] = !link_reset && !hold_sampled && enabled[i] && !is_locked[i] && (tracking_state ? head_older[i] : (head_present[i] && !head_fresh[i]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarded <= '0;
+    end else if (link_reset) begin
+      discarded <= '0;
+    end else begin
+      discarded <= (tracking_state ? stale : '0) | (acting ? '0 : (decide ? (discarded & ~mask_change) : discarded));
+    end
+  end
+
   for (genvar i = 0; i < LINKS; i++) begin : g_decide
 
-    logic       older_pop;
+    logic       silent_unlock;
+    logic       locked_older;
     logic [1:0] after_discard;
     logic [1:0] after_full;
+    logic       unlocked_all;
+    logic       unlocked_kept;
     logic       unlocked;
     logic       joins;
     logic       vote_lock;
     logic       stays_masked;
 
-    // rule 2
-    assign older_pop = enabled[i] && snap_older[i];
-    assign after_discard = ((state[i] == SEEKING) && older_pop) ? BEHIND : state[i];
+    // rules 1 and 2
+    assign silent_unlock = release_silent && snap_silent[i];
+    assign locked_older = snap_locked[i] && snap_older[i];
+    assign after_discard = ((state[i] == SEEKING) && enabled[i] && (snap_older[i] || discarded[i])) ? BEHIND : state[i];
 
     // rule 3
-    assign unlocked = split && snap_locked[i] && (unlock_empty ? !snap_present[i] : snap_backlog[i]);
+    assign unlocked_all = split && snap_locked[i] && (unlock_empty ? !snap_present[i] : snap_backlog[i]);
+    assign unlocked_kept = split_kept && snap_locked[i] && !snap_silent[i] && (unlock_empty_kept ? !snap_present[i] : snap_backlog[i]);
+    assign unlocked = release_silent ? unlocked_kept : unlocked_all;
     assign after_full = (full_trigger && (after_discard == BEHIND)) ? IDLE : after_discard;
 
     // rules 4 and 5
@@ -314,9 +403,9 @@ module merger_aligner
         if (vote_accept) begin
           state_next[i] = vote_lock ? LOCKED : SEEKING;
         end
-      end else if (release_silent) begin
+      end else if (release_quiet) begin
         state_next[i] = (state[i] == LOCKED) ? SEEKING : state[i];
-      end else if (unlocked) begin
+      end else if (silent_unlock || unlocked) begin
         state_next[i] = SEEKING;
       end else if (joins) begin
         state_next[i] = LOCKED;
@@ -330,11 +419,9 @@ module merger_aligner
     // An unlocked link is either empty or belongs to a decision without issue,
     // so it needs no term here, which keeps the pop path short.
     assign take[i] = issue && enabled[i] && snap_equal[i];
-    // While acquiring, a head that is not newer than the last issued crossing
-    // is discarded, so that a late copy of that crossing cannot set T again.
-    assign discard[i] = acting && (tracking ? (!release_silent && older_pop) : (enabled[i] && snap_present[i] && !snap_fresh[i]));
+    assign discard[i] = acting && tracking && !release_quiet && locked_older;
     assign missing[i] = issue && snap_locked[i] && !unlocked && snap_newer[i];
-    assign unlock[i] = acting && (unlocked || (release_silent && snap_locked[i]));
+    assign unlock[i] = acting && tracking && (unlocked || silent_unlock || (release_quiet && snap_locked[i]));
 
     // Keep a masked FIFO flushed with a pop in every cycle. A link whose mask
     // is cleared for the next decision is left alone from phase 2 on, so that
@@ -351,7 +438,26 @@ module merger_aligner
 
   end
 
-  assign pop = take | discard | flush;
+  assign pop = take | discard | flush | stale;
+
+  // Forget the last issued tag 6 decision phases after the last issue, also
+  // through a hold or a link reset. A record inside the window comes at most
+  // 4 crossings after its crossing was issued, and a link that comes back
+  // later may run more than 11 crossings past the old tag.
+  logic [2:0] quiet_count;
+  logic       expire;
+
+  assign expire = (phase == 2'd1) && !issue && last_valid && (quiet_count == 3'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (issue || expire) begin
+      quiet_count <= '0;
+    end else if ((phase == 2'd1) && last_valid) begin
+      quiet_count <= quiet_count + 3'd1;
+    end
+  end
 
   // last issued tag, kept through link resets
   always_ff @(posedge clk or negedge rst_n) begin
@@ -361,6 +467,8 @@ module merger_aligner
     end else if (issue) begin
       last_tag <= expected;
       last_valid <= 1'b1;
+    end else if (expire) begin
+      last_valid <= 1'b0;
     end
   end
 
@@ -398,7 +506,7 @@ module merger_aligner
       unlock_event <= '0;
     end else begin
       missing_event <= missing;
-      discard_event <= discard;
+      discard_event <= discard | stale;
       unlock_event <= unlock;
     end
   end

@@ -163,12 +163,19 @@ module merger_deskew_fifo
   // stable whenever it is present.
   assign head_data = entry[read_pointer[PB-2:0]];
 
-  // Register the head tag for the aligner, which reads it two cycles after a
-  // pop. A record that has just become present was written a cycle before its
-  // pointer reached the core, so the tag taken with it is already valid.
+  // Register the tag of the head that follows this cycle's pop, so that the
+  // aligner can discard one stale head in every cycle. A record that has just
+  // become present was written a cycle before its pointer reached the core,
+  // so the tag taken with it is already valid.
+  logic [TAG_BITS-1:0] next_tag;
+
+  assign next_tag = entry[read_pointer_next[PB-2:0]][RECORD_TAG0_LOW +: TAG_BITS];
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       head_tag <= '0;
+    end else if (pop) begin
+      head_tag <= next_tag;
     end else begin
       head_tag <= head_data[RECORD_TAG0_LOW +: TAG_BITS];
     end
