@@ -305,10 +305,14 @@ of their own, against the requirements, the plan and the specification.
        early link's full FIFO drops one to three records, more at 4
        crossings early.
      - serious
-     - Tracking rule 1 unlocks each locked link that is empty at two
-       decisions in a row, before rule 3 runs. A link on time is empty after
-       a pop for less than the 40 ns to the next decision but one, so only
-       a stopped link, or one that lost a record, is released this way.
+     - Tracking rule 1 unlocks the locked links that are empty at two
+       decisions in a row, before rule 3 runs, while they are fewer than the
+       other locked links. A link on time is empty after a pop for less than
+       the 40 ns to the next decision but one, so only a stopped link, or
+       one that lost a record, is released this way. When most locked links
+       fall silent together, rule 3 splits off the few that still deliver,
+       and the release of every locked link after ten silent decisions
+       stays.
      - ``+test=stop`` (one link 3 and one 4 crossings early, another link
        stopping, no record dropped on a healthy link), the timed aligner
        model (``protocol/aligner_timing.m``)
