@@ -1466,12 +1466,22 @@ module merger_tb;
     stop_slot = current_slot() + 8;
     link_last[31] = stop_slot;
     note($sformatf("links 5 and 22 three and four crossings ahead from slot %0d, link 31 stops after slot %0d", current_slot(), stop_slot - 1));
-    wait_slots(36);
+    wait_slots(20);
+
+    // Restart link 31 one to three link cycles later than the others, so that
+    // it is the latest link and its stop falls in each cycle of a crossing.
+    for (int step = 1; step <= 3; step++) begin
+      link_offset[31] = step;
+      link_last[31] = SLOTS;
+      wait_slots(10);
+      link_last[31] = current_slot() + 2;
+      wait_slots(10);
+    end
     expect_lock(~(36'd1 << 31), "links early inside the window beside a stopped link");
     ahb_expect(ADDR_STATUS, 0, "aligned beside a stopped link");
     for (int i = 0; i < LINKS; i++) begin
       bit [31:0] r;
-      int expected = unlocks_before[i] + (i == 31);
+      int expected = unlocks_before[i] + (i == 31 ? 4 : 0);
       ahb_read(ADDR_LINK_STAT + 4 * i, r);
       check(model_unlocks_agree(i) && members[0].unlocks[i] == expected,
             $sformatf("link %0d beside early links: the models count %0d unlocks, expected %0d", i, members[0].unlocks[i], expected));
