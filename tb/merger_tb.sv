@@ -1099,6 +1099,7 @@ module merger_tb;
 
   task automatic run_linkfaults();
     bit [31:0] stat_after_faults[LINKS];
+    bit [35:0] held_back;
     int unlocks_before[][LINKS];
     int reset_slot;
     int streamed_before;
@@ -1168,20 +1169,41 @@ module merger_tb;
     end
     note("tag check rows seen on every link");
 
+    // Hold back a quarter of the links by two crossings. They are the fewer
+    // when silent, so they are unlocked, and each then discards the heads
+    // that T has passed and locks again as a late link.
+    foreach (held_back[i]) held_back[i] = i % 4 == 3;
+    delay_links(held_back, 2, 0);
+    wait_slots(8);
+    note("links 3, 7, 11 and every fourth on held back by two crossings");
+
     // Two silences unlock every link once each. Both outlast the memory of the
-    // last issued tag, so every head after them is fresh and none is discarded.
+    // last issued tag, so no head after them is discarded.
     unlocks_before = new[members.size()];
     foreach (members[m]) foreach (unlocks_before[m][j]) unlocks_before[m][j] = members[m].unlocks[j];
     silence_all(12);
     silence_all(10);
     for (int i = 0; i < LINKS; i++) begin
-      bit [31:0] x = stat_after_faults[i];
-      foreach (members[m])
-        check(members[m].unlocks[i] == unlocks_before[m][i] + 2 && members[m].discarded[i] == 0,
-              $sformatf("link %0d: model %0d gives %0d more unlocks and %0d discarded heads over two silences", i, m,
-                        members[m].unlocks[i] - unlocks_before[m][i], members[m].discarded[i]));
-      expect_link_stat(i, x[7:0], 0, 0, 13, x[31:28] + 2, "after two silences");
-      stat_after_faults[i][31:24] = {4'(x[31:28] + 2), 4'd13};
+      bit [31:0] r;
+      bit [31:0] again;
+      int low[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
+      int high[4] = '{-1, -1, -1, -1};
+      foreach (members[m]) begin
+        int v[4] = '{members[m].missing[i], members[m].discarded[i], members[m].unlocks[i], members[m].unlocks[i] - unlocks_before[m][i]};
+        foreach (v[k]) begin
+          if (v[k] < low[k]) low[k] = v[k];
+          if (v[k] > high[k]) high[k] = v[k];
+        end
+      end
+      check(low[3] == 2 && high[3] == 2, $sformatf("link %0d: the models give %0d to %0d unlocks over two silences", i, low[3], high[3]));
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      ahb_read(ADDR_LINK_STAT + 4 * i, again);
+      check(again == r, $sformatf("after two silences: LINK_STAT[%0d] read %08h, then %08h", i, r, again));
+      check(r[27:24] == 13 && r[23:16] == 0 && (held_back[i] ? r[15:8] >= 1 && r[31:28] >= stat_after_faults[i][31:28] + 3 : 1) &&
+            r[7:0] >= low[0] && r[7:0] <= high[0] && r[15:8] >= low[1] && r[15:8] <= high[1] && r[31:28] >= low[2] && r[31:28] <= high[2],
+            $sformatf("after two silences: LINK_STAT[%0d] %08h, the models give missing %0d to %0d, discarded %0d to %0d, unlocks %0d to %0d",
+                      i, r, low[0], high[0], low[1], high[1], low[2], high[2]));
+      stat_after_faults[i] = r;
     end
     for (int i = 0; i < LINKS; i++)
       check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the silences", i));
@@ -1450,7 +1472,7 @@ module merger_tb;
     check(count_streamed(5, last_slot) == last_slot - 4, "no crossing skipped while link 13 stopped");
     check_crossings("after the stopped link");
 
-    // With every link locked, links 5 and 22 move three and four crossings
+    // With every link locked, links 5 and 28 move three and four crossings
     // ahead of the others, inside the window, and then link 31 stops. Restart
     // on a slot whose tag is fresh against the last issued crossing.
     first = link_last[0] + 2;
@@ -1461,11 +1483,11 @@ module merger_tb;
     end
     restart_links(first);
     wait_slots(10);
-    delay_links(~(36'd1 << 5 | 36'd1 << 22), 4, 0);
+    delay_links(~(36'd1 << 5 | 36'd1 << 28), 4, 0);
     delay_links(36'd1 << 5, 1, 0);
     stop_slot = current_slot() + 8;
     link_last[31] = stop_slot;
-    note($sformatf("links 5 and 22 three and four crossings ahead from slot %0d, link 31 stops after slot %0d", current_slot(), stop_slot - 1));
+    note($sformatf("links 5 and 28 three and four crossings ahead from slot %0d, link 31 stops after slot %0d", current_slot(), stop_slot - 1));
     wait_slots(20);
 
     // Restart link 31 one to three link cycles later than the others, so that
@@ -1477,6 +1499,7 @@ module merger_tb;
       link_last[31] = current_slot() + 2;
       wait_slots(10);
     end
+
     expect_lock(~(36'd1 << 31), "links early inside the window beside a stopped link");
     ahb_expect(ADDR_STATUS, 0, "aligned beside a stopped link");
     for (int i = 0; i < LINKS; i++) begin
