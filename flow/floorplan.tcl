@@ -44,6 +44,10 @@ set a [expr {0.75 * $floorplan_aspect}]
 set b [expr {-2.0 * $m * (1.0 + $floorplan_aspect)}]
 set c [expr {4.0 * $m * $m - $core_target}]
 set die_width [expr {10.0 * ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 10.0)}]
+if {$die_width > $floorplan_frozen_width} {
+  puts [format "floorplan: %.0f um wanted, held to the frozen outline of %.0f um" $die_width $floorplan_frozen_width]
+  set die_width $floorplan_frozen_width
+}
 set die_height [expr {10.0 * ceil($die_width * $floorplan_aspect / 10.0)}]
 set notch_x [expr {$die_width / 2.0}]
 set notch_y [expr {$die_height / 2.0}]
@@ -58,6 +62,7 @@ set core_yn [expr {$row_height * floor(($notch_y - $m) / $row_height)}]
 set core_l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $core_xn) * ($core_y1 - $core_yn)}]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, L-shaped core %.0f um2" \
   $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $core_l_area]
+puts [format "floorplan: starting utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
 
 # Make the L-shaped die and core
 # OpenROAD takes a polygonal die: rows are made on the L alone, and the notch

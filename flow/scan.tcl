@@ -102,6 +102,45 @@ proc scan_substitute {} {
   puts "scan: [llength $flops] flops swapped for scan flops, $gates clock gates tested by scan_en"
 }
 
+# Whether a flop's data after reset is known
+# Walks the D input's fan-in through logic, up to a depth and a count of
+# cells, and fails where it meets a flop without a reset, a macro output or
+# the walk's limits. Such a flop can hold an unknown value after reset.
+proc scan_known_after_reset {inst no_reset} {
+  set queue [list [list [[$inst findITerm D] getNet] 0]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 400 || $depth > 12} {
+      return 0
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock] || [dict exists $no_reset $cell]} {
+        return 0
+      }
+      if {[$master isSequential]} {
+        continue
+      }
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [list [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return 1
+}
+
 # Stitch the chains by location
 # Runs after the first global placement. Each domain's flops are ordered along
 # strips of scan_strip_rows rows, east and west in turn, and cut into equal
@@ -172,6 +211,7 @@ proc scan_stitch {} {
     }
   }
   puts "scan: [dict size $unreset] flops without a reset kept off chain ends"
+  set no_reset $unreset
 
   # Keep flops that drive a port off the ends too, so no two ports share a net
   set port_flops 0
@@ -213,17 +253,20 @@ proc scan_stitch {} {
       set start $end
 
       # End on a flop with a reset that is no first stage
-      # A chain's last flop drives scan_out, which must be known after reset.
+      # A chain's last flop drives scan_out, which must be known after reset,
+      # so its data must not come from flops without a reset either (run
+      # close1 ended a chain on an aligner register loaded from FIFO entries).
       set last [expr {[llength $members] - 1}]
       set spot $last
-      while {$spot > 0 && ([dict exists $first_stage [lindex $members $spot]] || [dict exists $unreset [lindex $members $spot]])} {
+      while {$spot > 0 && ([dict exists $first_stage [lindex $members $spot]] || [dict exists $unreset [lindex $members $spot]] ||
+                           ![scan_known_after_reset [lindex $members $spot] $no_reset])} {
         incr spot -1
       }
-      if {[dict exists $first_stage [lindex $members $spot]] || [dict exists $unreset [lindex $members $spot]]} {
-        error "scan: chain $chain holds no flop with a reset that is no first stage"
+      set keep [lindex $members $spot]
+      if {[dict exists $first_stage $keep] || [dict exists $unreset $keep] || ![scan_known_after_reset $keep $no_reset]} {
+        error "scan: chain $chain holds no flop with a reset that is no first stage and loads known data"
       }
       if {$spot != $last} {
-        set keep [lindex $members $spot]
         set members [lreplace $members $spot $spot]
         lappend members $keep
       }

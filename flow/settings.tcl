@@ -65,6 +65,10 @@ if {[info exists ::env(SDC_FILE)]} {
 
 # Floorplan
 set floorplan_utilization 0.60
+# Outline frozen at RTL freeze (3,010 um bounding box): a later netlist that
+# needs more than the starting utilization of it starts fuller instead of
+# growing the die.
+set floorplan_frozen_width 3010.0
 # Each flop is counted at its scan twin's area, because scan flops replace
 # them in the floorplan stage.
 set floorplan_count_scan 1
