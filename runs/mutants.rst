@@ -189,11 +189,60 @@ in test mode the port's 80 ns span twelve), so ``drop_event`` is 0 when the
 counter leaves reset, as in the RTL. Out of reset the two have the same
 logic. From a start of zeros both hold 0 until the first reset.
 
+Revised aligner
+---------------
+
+The aligner revision for review findings S1 and S2 (commit fd00d34) added
+expressions, so the draw changed its numbers and took in new places. Mutants
+1, 25 and 99 of the first draw are 20, 27 and 100 now, and their tests still
+catch them. Mutants 7, 14 and 106 are 7, 15 and 107, in code that the
+revision left as it was, so the arguments above stand. The first run on the
+revised RTL caught 25 of 30 and 16 of 20, below the bar of 85% for all
+mutants. Two of its new survivors got tests, again checked first on a hand
+mutated copy:
+
+- 22, ``unlocked_kept`` of link 28 inverted in part. At a decision that
+  releases silent links it unlocks link 28 whenever it is backlogged. The
+  stop case now runs link 28 four crossings ahead (link 22 before), and its
+  unlock count rises with every release of the stopped link.
+- 102, the clear of the discarded count of ``LINK_STAT[11]`` lost. The
+  revision forgets the last issued tag after a silence, so the link fault
+  run no longer discarded any head before it clears every ``LINK_STAT``.
+  Links 3, 7, 11 and every fourth on are now held back by two crossings
+  before the silences. Each is unlocked as silent, discards the heads that
+  ``T`` has passed and locks again, so its discarded count is not 0 when it
+  is cleared.
+
+Four survivors of the revised draw remain. None is equivalent, and each
+needs a case that the bench does not yet build:
+
+- 9, one bit of a ``count3`` in the kept links' backlog balance. It shifts
+  the balance by one only in a decision that releases silent links and
+  splits the rest, and changes the outcome only where the backlogged group
+  and the others differ by one.
+- 24, bit 1 of link 32's head cleared in the freshness distance. Freshness
+  matters only while ``L`` is known, and after every link reset in the
+  bench the heads come back 4 to 9 crossings past ``L`` within the two
+  decisions before ``L`` is forgotten. A test needs an acquisition in which
+  link 32's head is 1 or 2 crossings past ``L``, for example a mask write
+  that ends tracking in the decision where link 32 waits one crossing ahead.
+- 96, ``snap_older`` never loaded, so a locked link never discards an older
+  head. That needs a locked link with a backlog that repeats a crossing. A
+  case with link 5 restarted two crossings back was tried in the stop run,
+  but the decision that discards issues nothing, link 28 then reached 6
+  records and was split off, so the case was dropped.
+- 98, an issue at every decision that releases silent links, even when a
+  kept link is not ready. That needs a healthy link that is empty at the
+  decision that releases another. A link three link cycles late beside the
+  stop was tried, but holding it back with the others unlocked it as well,
+  so that case was dropped too.
+
 Results
 -------
 
 ``signoff run signoff/merger.toml --only design,bench,coverage,mutants -j 4``
-on commit c618690, against run full3 on commit eaff300:
+on commit c618690, and on commit 17bcb86 with the revised aligner, against
+run full3 on commit eaff300:
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +250,25 @@ on commit c618690, against run full3 on commit eaff300:
    * - Figure
      - full3
      - c618690
+     - 17bcb86
    * - mutants caught, all (at least 85%)
      - 26 of 30 (86.7%)
      - 28 of 30 (93.3%)
+     - 26 of 30 (86.7%)
    * - mutants caught, control (at least 70%)
      - 18 of 20 (90%)
      - 19 of 20 (95%)
+     - 17 of 20 (85%)
    * - lines and branches covered
      - 99.5% and 98.5%
      - 99.5% and 98.5%
+     - 99.6% and 98.6%
    * - all 12 runs in the RTL simulation
      - 17.9 s
      - 17.8 s
+     - 22.4 s
+
+The report of c618690:
 
 .. code-block:: text
 
@@ -221,7 +277,18 @@ on commit c618690, against run full3 on commit eaff300:
            note: survivor 14 (all): rtl/merger_back.sv:280: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0', in the logic of u_back.cfg_rdata
            note: survivor 106 (control): rtl/merger_deskew_fifo.sv:200: g_link[20].u_fifo.drop_event is never reset
 
-The arguments for mutants 7, 14 and 106 were not checked by a formal tool.
+The report of 17bcb86:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 720 s
+           note: survivor 9 (all): rtl/merger_pkg.sv:76: bit 0 of '{1'b0, bits[0]} + {1'b0, bits[1]}' stuck at 0 in '{1'b0, bits[0]} + {1'b0, bits[1]} + {1'b0, bits[2]}', in the logic of u_aligner.station_balance_kept (Yosys's $add, pin A, bit 0 of 2)
+           note: survivor 24 (all): rtl/merger_aligner.sv:113: g_link[32].u_fifo.head_tag[1] stuck at 0 in 'head_tag[TAG_BITS*i +: TAG_BITS] - last_tag', in the logic of u_aligner.g_classify[32].distance_last (Yosys's $sub, pin A, bit 1 of 4)
+           note: survivor 96 (control): rtl/merger_aligner.sv:202: u_link_reset_core.sync_stage2 inverted as the condition of 'active <= 1'b0;', in the logic of u_aligner.snap_older
+           note: survivor 98 (control): rtl/merger_aligner.sv:269: 'kept_split && unlock_empty_kept' stuck at 1 in 'kept_whole || (kept_split && unlock_empty_kept)', in the logic of u_aligner.issue_kept
+
+The survivors 7, 15 and 107 of that report are left out above. The arguments
+for mutants 7, 14 and 106 were not checked by a formal tool.
 The ``ahbresets`` run, which sweeps each reset over every core cycle of a
 write, passes with each of them, which agrees with the arguments but does
 not prove them. Gate-level runs were not repeated for the new tests.
