@@ -1,16 +1,16 @@
 name,figure,value
 merger,bench_crossing_cycles,3
 merger,bench_latency_cycles,14
-merger,cell_area_um2,3.03649e+06
+merger,cell_area_um2,3.10218e+06
 merger,core_area_um2,8.81217e+06
 merger,die_area_um2,9.0601e+06
 merger,excepted_endpoints,8262
 merger,exceptions,23
-merger,hold_slack_ns,0.070019
+merger,hold_slack_ns,0.063161
 merger,max_delays_ns,6
 merger,period_ns,6.666
-merger,power_mw,190.386
-merger,setup_slack_ns,0.034476
-merger,synth_cells,111897
-merger,timed_endpoints,137879
-merger,wire_length_um,1.21512e+07
+merger,power_mw,194.194
+merger,setup_slack_ns,0.200813
+merger,synth_cells,114394
+merger,timed_endpoints,138494
+merger,wire_length_um,1.25532e+07
