@@ -2,11 +2,16 @@ Merger integration notes
 ========================
 
 The merger block is one hardened level, ``merger``, in IHP SG13G2. Its outline
-is an L, a bounding box W by H with the north-east quarter notched out, and the
-pattern unit sits in that notch against the readout pins. The outline and its
-sizes are derived in the plan (``plan.rst``), and the port behaviour is
-specified in the interface specification (``interface.rst``). These notes give
-what you need to place the block in the chip and connect it.
+is an L: a 3,010 um by 3,010 um bounding box with the north-east quarter
+notched out, so the die runs from (0, 0) to (3,010, 1,505) and from (0, 1,505)
+to (1,505, 3,010) um, and the notch's inner corner stands at (1,505, 1,505).
+The pattern unit sits in that notch against the readout pins. The core lies
+20 um inside every edge, notch included. The outline was frozen at RTL
+freeze, and the cells took 60.2% of the L-shaped core at the start of
+placement. The sizes are derived in the plan (``plan.rst``), and the port
+behaviour is specified in the interface specification (``interface.rst``).
+These notes give what you need to place the block in the chip and connect
+it.
 
 Clocks
 ------
@@ -32,6 +37,44 @@ crossing between them itself. Each clock pin drives a root buffer beside it.
 Route your clock nets to these pins on Metal4 and Metal5 only, as the yield
 rules require of every clock trunk.
 
+The insertion delay from each clock pin to the block's registers, and the
+skew among them, were measured by ``make clock-report`` on the routed layout
+of the closing run with extracted parasitics at each corner. The same
+figures hold in ``func`` and ``shift``. Balance your own tree to the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow: insertion, mean
+     - Slow: skew
+     - Fast: insertion, mean
+     - Fast: skew
+   * - ``clk_core``
+     - 14,681
+     - 2.336 to 2.741 ns, 2.503 ns
+     - 0.405 ns
+     - 1.038 to 1.259 ns, 1.103 ns
+     - 0.222 ns
+   * - ``clk_link``
+     - 16,568
+     - 1.823 to 1.998 ns, 1.896 ns
+     - 0.175 ns
+     - 0.769 to 0.887 ns, 0.833 ns
+     - 0.118 ns
+   * - ``clk_ahb``
+     - 87
+     - 0.481 to 0.486 ns, 0.485 ns
+     - 0.005 ns
+     - 0.207 to 0.212 ns, 0.210 ns
+     - 0.004 ns
+
+The typical corner was not measured by the clock report. Its figures lie
+between these and are carried in the typical timing model. The bank macros
+are clocked from subtrees of their own, 0.1 to 0.3 ns ahead of their read
+capture flops, and are not among the registers above.
+
 Resets
 ------
 
@@ -56,6 +99,18 @@ see it.
      - 80 ns
      - ``clk_ahb`` and ``clk_core``
 
+What each reset clears:
+
+- ``rst_link_n`` clears the link receivers and their tag state, both sides of
+  the deskew FIFOs, the aligner's expected tag, link states and aligned
+  register (the aligner then acquires again), and the forward pipes. Issued
+  crossings, the banks, the readout and the registers stay.
+- ``rst_core_n`` clears the FIFOs' read and write sides, the aligner,
+  allocators, lanes, selectors, bank sequencers, the readout, the crossing
+  number, every register and counter, and the bridge's handshake. The link
+  receivers, the forward pipes and the SRAM contents stay.
+- ``rst_ahb_n`` clears the bridge and its handshake on both sides.
+
 A reset of one domain alone is allowed in traffic. Its effect on the other
 domains, and when the links and the AHB port accept transfers again after it,
 are given in the interface specification, section Resets. ``rst_link_n`` does
@@ -70,7 +125,9 @@ lower-left corner. Pins on vertical edges use Metal3, and pins on horizontal
 edges use Metal2 and Metal4 in turn, except for the clock pins above. The
 table lists each edge's ports in the order in which they are placed, evenly
 spaced, with the centres of the first and last pin. The pins are 0.2 um wide
-and 0.72 um long, and the exact positions are in the block's LEF.
+and 0.72 um long. The exact position of every pin shape, with its edge,
+layer and width, is in ``views/merger_pins.csv``, which you can read into
+the chip floorplan, and ``pin_order.rst`` lists it by bus.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +237,13 @@ of the L where it stands. The block uses Metal1 to Metal5 for signals and
 Metal5 and TopMetal1 for its grid. TopMetal2 is left to the chip, both for
 your grid and for your signals.
 
+At the activity of the testbench's sustained workload run, the block
+draws 194.2 mW at the typical corner, 162 mA from its 1.2 V supply, of
+which 47.8 mW is clock power and 8.1 mW the twelve SRAMs. Its own static
+drop from its TopMetal1 pins at that current is 1.56 mV (0.13% of the
+supply) on the worse rail, in the sign-off command's analysis of the
+closing run. Your grid's drop to those pins adds to it.
+
 The block's static IR drop is held to 3% on each rail, measured from its
 TopMetal1 pins, and the analysis feeds the block only where the chip grid
 meets those pins. It assumes this chip grid:
@@ -202,8 +266,13 @@ over the block. The assumed straps keep 40 um between them.
 Every fourth Metal5 track outside the block's power straps is kept empty for
 the chip's own nets. Metal5 track k lies at y = 0.42k um from the die's lower
 edge, and the reserved tracks are those with k mod 4 = 3, at
-y = 1.26 + 1.68j um. The LEF leaves these tracks out of its Metal5
-obstruction, so your router can use them across the block.
+y = 1.26 + 1.68j um. The LEF leaves a band 0.62 um wide centred on each of
+these tracks out of its Metal5 obstruction, wherever the block keeps the
+track free, and marks the obstruction with ``DESIGNRULEWIDTH 0.2`` so that
+your router spaces its wires as for a minimum-width wire. Your router can
+use them across the block. The LEF blocks Metal1 to Metal4 over the L, has
+nothing on TopMetal2, and on TopMetal1 has only the supply pins, so
+TopMetal1 is open between the straps.
 
 Scan
 ----
@@ -234,39 +303,63 @@ from ``scan_in[i]`` to ``scan_out[i]``.
      - 872
    * - 19 to 30
      - ``clk_core``
-     - 1,213 or 1,214
+     - 1,223 or 1,224
    * - 31
      - ``clk_ahb``
      - 87
 
 Shift them with all three clock ports at 25 MHz (40 ns) and ``scan_en`` and
 ``test_mode`` high. Keep both low in functional operation. Every chain ends
-on a flop with a reset that is not a synchronizer's first stage, so each
-``scan_out`` is known after reset. The order of the flops in each chain is in
-the scan definition written with the netlist. The SRAMs are not in the
+on a flop with a reset that is not a synchronizer's first stage and whose
+data comes from flops with a reset, so each ``scan_out`` is known after
+reset. ``views/merger_scan_chains.txt`` gives each chain's clock, length,
+``scan_in`` and ``scan_out`` and its flops in shift order, traced in the
+routed netlist, so a tester can be set up from it. The SRAMs are not in the
 chains, and their BIST inputs are tied inactive inside the block, so a chip
 memory test cannot reach them.
 
 Hand-off views
 --------------
 
+``make views`` writes every view from the routed database, and the small ones
+are kept in ``views/``. The release notes (``release.rst``) give each one's
+size, checksum and the run that made it.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - the routed block, TopMetal2 empty
+     - ``build/merger/views/merger.gds``
+     - the routed block, TopMetal2 empty, as passed by DRC and LVS
    * - LEF
-     - outline with the notch, pins, supply straps on TopMetal1, obstructions
+     - ``views/merger.lef``
+     - L outline, pins, TopMetal1 supply pins, obstructions with the
+       reserved Metal5 tracks open
    * - Liberty
-     - timing abstract at the slow, typical and fast corners
+     - ``views/merger_slow.lib``, ``merger_typ.lib``, ``merger_fast.lib``
+     - timing abstract, one corner per file
    * - netlist
+     - ``build/merger/views/merger.v``
      - the routed scan netlist
+   * - scan chains
+     - ``views/merger_scan_chains.txt``
+     - the 32 chains in shift order
    * - SPEF
+     - ``build/merger/views/merger_slow.spef`` and the typical and fast ones
      - parasitics of the routed block at each corner
    * - SDC
-     - one file for ``func`` and one for ``shift``
+     - ``views/merger_func.sdc``, ``views/merger_shift.sdc``
+     - the block's constraints in each mode, as timed at sign-off
+   * - pin order
+     - ``views/merger_pins.csv``
+     - every pin shape with its edge, layer, position and width
+   * - conformance report
+     - ``views/merger_conformance.txt``
+     - clock trunk layers, cell padding, reserved Metal5 tracks and
+       TopMetal2, read from the routed database
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +379,41 @@ Hand-off views
 
 The kit's only fast SRAM model is at -55 C, so the fast view combines it with
 cells at -40 C.
+
+Using the timing abstract
+-------------------------
+
+Load one corner's Liberty file for the block in each timing session of the
+chip, with your own clocks, port environment and parasitics for the wires
+outside the block. Each model was written in a session with only its corner
+loaded, from the functional SDC without its port environment (no driving
+cells, loads or external delays), so its arcs do not count a driver that
+the chip does not have. The block's 5% derates are in its setup and hold
+values but not in its delay arcs, so derate those arcs as you derate your
+own cells. ``make check-views`` compares each model with static timing of
+the routed block with its SPEF, port by port, within 5 ps or 1%.
+
+The model leaves out:
+
+- clock uncertainty, which the chip sets for its own clocks
+- the shift mode: ``scan_en`` and ``test_mode`` have no arcs, so time scan
+  shift with the netlist and ``views/merger_shift.sdc``
+- hold arcs on the resets, which have recovery arcs only: assert and release
+  ``rst_*`` as asynchronous inputs
+- the AHB inputs that the bridge never reads (``ahb_haddr[1:0]``,
+  ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``), which have no arcs
+- the path exceptions given with ``-through`` or ``-to`` inside the block
+
+Known limits
+------------
+
+- The SRAMs are not in the scan chains, and their BIST inputs are tied
+  inactive, so the chip's memory test cannot reach them.
+- The IR figures hold only for a chip grid like the one assumed above.
+- A link more than 2 crossings earlier than the others can drop records
+  while the aligner acquires, and a link 3 or more crossings early that is
+  unmasked while the locked links drain a backlog loses records until the
+  backlog has drained (interface specification, section Alignment).
+- Setup slack of ``clk_core`` at the slow corner is +0.201 ns, on the paths from
+  the aligned crossing register into station 2's allocator.
+- The fast views combine cells at -40 C with the SRAM at -55 C.

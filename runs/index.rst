@@ -4,8 +4,8 @@ Runs
 Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
-run full3, written by ``signoff run signoff/merger.toml --record``; the
-sign-off check ``record`` holds later runs to it.
+run close2, written by the sign-off command's ``--record`` in ``make
+signoff``; the sign-off check ``record`` holds later runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,50 @@ sign-off check ``record`` holds later runs to it.
      - 0 (router)
      - not recorded
      - ``x1_parasitics.rst``
+   * - r1 aligner change
+     - fd00d34
+     - 3
+     - final
+     - +0.174 clk_core (flow)
+     - 0
+     - +0.078
+     - none
+     - 0 (router)
+     - 9.120 die (3,020 um box)
+     - ``closing_run.rst``
+   * - close1 make signoff
+     - 9f65601
+     - 3
+     - sign-off, whole (SIGNOFF FAIL)
+     - +0.155 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.074 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.120 die
+     - ``closing_run.rst``
+   * - r2 frozen outline, chain ends
+     - 9964fb8
+     - 3
+     - final
+     - +0.155 clk_core (flow)
+     - 0
+     - +0.071
+     - none
+     - 0 (router)
+     - 9.060 die (3,010 um box)
+     - ``closing_run.rst``
+   * - close2 make signoff, closing run
+     - 4e9e74c
+     - 3
+     - sign-off, whole (SIGNOFF PASS)
+     - +0.201 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.102, SRAM 1.155
+     - ``closing_run.rst``, ``timing_paths.rst``
+
+``mutants.rst`` records the mutant survivors and their tests, and
+``timing_paths.rst`` the ten worst paths of each clock in the closing run.

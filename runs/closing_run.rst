@@ -1,0 +1,163 @@
+close2: the closing run
+=======================
+
+Run close2 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'``, run
+once as one command on a clean checkout of commit 4e9e74c with an empty
+``build/``. It synthesized the RTL, took it through every layout stage to
+the GDS and the hand-off views, ran the sign-off command with ``--record``,
+which wrote ``runs/signoff.csv``, and then the project's own checks. It
+took 40 minutes and ended with SIGNOFF PASS, every project check passing and
+``signoff/pending`` empty. Run close1, the same command on commit 9f65601,
+had failed on the outline goal (the die had grown to a 3,020 um box), on
+the committed views, which came from run full3's layout, on the mutants
+bar, and on one ``scan_out`` that was unknown after reset in the four-state
+simulation of the netlist. ``9964fb8`` and ``4e9e74c`` fixed those, and the
+bench commits up to ``17bcb86`` the mutants.
+
+The checkout had no ``../shared/lock``, so the sign-off command's ``lock``
+check had nothing to compare there. ``signoff lock`` in the working
+repository, on the same locked limits, printed ``LOCK PASS``.
+
+Sign-off verdict
+----------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  rebuilt      10 of 10 items passed, 3 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  bench        17 of 17 items passed, 110 s
+   PASS  placement    3 of 3 items passed, 131 s
+   PASS  grid         7 of 7 items passed, 204 s
+   PASS  crossings    10 of 10 items passed, 219 s
+   PASS  antenna      1 of 1 items passed, 225 s
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  equiv        6 of 6 items passed, 303 s
+   PASS  macros       7 of 7 items passed, 535 s
+   PASS  parasitics   3 of 3 items passed, 619 s
+   PASS  electrical   19 of 19 items passed, 619 s
+   PASS  corners      12 of 12 items passed, 622 s
+   PASS  slack        36 of 36 items passed, 622 s
+   PASS  power        5 of 5 items passed, 758 s
+   PASS  rtl          7 of 7 items passed, 884 s
+   PASS  routing      6 of 6 items passed, 1050 s
+   PASS  lvs          10 of 10 items passed, 1249 s
+   PASS  gatesim      24 of 24 items passed, 1286 s
+   PASS  clocks       22 of 22 items passed, 1298 s
+   PASS  constrained  19 of 19 items passed, 1298 s
+   PASS  exceptions   3 of 3 items passed, 1298 s
+   PASS  sdc          24 of 24 items passed, 1299 s
+   PASS  ir           2 of 2 items passed, 1343 s
+   PASS  mutants      2 of 2 items passed, 1726 s
+   PASS  drc          3 of 3 items passed, 1776 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 83 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS merger: 30 passed; not applicable: lock, frozen, levels, record
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, slow / typical / fast
+     - +0.201 / +1.984 / +2.362 ns
+   * - Hold slack, func, slow / typical / fast
+     - +0.161 / +0.161 / +0.063 ns
+   * - Setup slack, shift, slow
+     - +1.776 ns
+   * - Clock latency and skew (sign-off, clk_core at slow)
+     - 2.382 ns mean arrival, 0.396 ns skew
+   * - Port skew, worst
+     - 0.117 ns (clk_core, slow)
+   * - Clock pin slew at typical
+     - 67 ps (limit 150)
+   * - Synthesized cells, logic cells, placed cells
+     - 114,394, 107,588, 146,905
+   * - Registers
+     - 31,336
+   * - Die, core, cells, macros
+     - 9,060,100, 8,812,169, 3,102,176 and 1,155,200 um2
+   * - Wire length, vias
+     - 12.55 m, 1,333,724
+   * - Router violations, DRC, LVS
+     - 0, passed, passed
+   * - Power at the workload, typical
+     - 194.2 mW (clock 47.8, sequential 119.7, macros 8.1, leakage 0.04)
+   * - Static IR drop
+     - 0.130% (1.561 mV)
+   * - Coverage
+     - 99.56% of lines, 98.57% of branches
+   * - Mutants caught
+     - 26 of 30 (86.7%), 17 of 20 in control logic (85%)
+   * - Crossing issue, pop to hits readable
+     - 3 and 14 core cycles
+
+The worst setup path at slow runs from ``u_aligner.g_crossing[22].record[29]``
+to ``u_back.u_station_2.u_allocator.copy_lane[19]`` and the worst hold path at
+fast from ``scan_in[19]`` to ``u_bridge.core_ready`` (its scan input).
+``timing_paths.rst`` lists the ten worst paths of each clock.
+
+Project checks
+--------------
+
+Conformance report (``make conformance``):
+
+.. code-block:: text
+
+   clock trunks: PASS 1381 nets on Metal4-Metal5, 0 wires off them, 0 pins off them, 0 unrouted, 0 also clocking registers, 1924 pin landing pads inside their cells
+   padding: PASS 59057 listed cells, 1 site each side, 0 sides closer
+   reserved tracks: PASS Metal5 phase 3 of 4 (from the database), 271688 shapes checked, 0 on reserved tracks, 0 grid via pads outside straps
+   chip layer: PASS 0 shapes on TopMetal2 (wires, vias, special wires, pins, obstructions, fill, cell and macro abstracts), 1 notch blockages outside the outline passed over
+   conformance: PASS
+
+Clock report (``make clock-report``, func; shift gave the same figures), on
+extracted parasitics of the routed layout at each corner:
+
+.. code-block:: text
+
+   clock_report: func  slow  clk_core  14681 registers  insertion 2.336 to 2.741 ns (mean 2.503)  skew 0.405 ns
+   clock_report: func  slow  clk_link  16568 registers  insertion 1.823 to 1.998 ns (mean 1.896)  skew 0.175 ns
+   clock_report: func  slow  clk_ahb      87 registers  insertion 0.481 to 0.486 ns (mean 0.485)  skew 0.005 ns
+   clock_report: func  fast  clk_core  14681 registers  insertion 1.038 to 1.259 ns (mean 1.103)  skew 0.222 ns
+   clock_report: func  fast  clk_link  16568 registers  insertion 0.769 to 0.887 ns (mean 0.833)  skew 0.118 ns
+   clock_report: func  fast  clk_ahb      87 registers  insertion 0.207 to 0.212 ns (mean 0.210)  skew 0.004 ns
+   clock_report: PASS
+
+Every bank macro was clocked 0.244 to 0.289 ns ahead of its latest capture
+flop at slow and 0.097 to 0.113 ns at fast, and before its earliest one,
+inside the window of the plan (at most 0.35 ns after the earliest, at most
+1.5 ns ahead of the latest).
+
+The clock report's skew is the spread of the register clock pins' arrivals;
+sign-off's 0.396 ns comes from its own reading of the same tree.
+
+Utilization (``make utilization``), of the final layout:
+
+.. code-block:: text
+
+   utilization: core_l              6541875 um2  cells   3102176 um2  macros   1155200 um2  used  65.1%  cells in free area  57.6%
+   utilization: link_band           2055271 um2  cells   1410455 um2  macros         0 um2  used  68.6%  cells in free area  68.6%
+   utilization: station_north       1164105 um2  cells    747337 um2  macros         0 um2  used  64.2%  cells in free area  64.2%
+   utilization: station_south       1126176 um2  cells    737142 um2  macros         0 um2  used  65.5%  cells in free area  65.5%
+   utilization: bank_quarter        2196324 um2  cells    207243 um2  macros   1155200 um2  used  62.0%  cells in free area  19.9%
+
+The scan shift simulation (``make scan-sim``) flushed all 32 chains of the
+routed netlist: ``32 passed, 0 failed``. The four-state simulation
+(``make four-state``) passed 7 of 7 checks on the RTL and 7 of 7 on the
+routed netlist, ``scan_out`` included. The view checks (``make
+check-views``) passed: the LEF against the DEF, the Liberty models against
+static timing of the routed block at slow, typical and fast, the chain
+description against the scan shift simulation, and the SPEF files against
+the netlist.
+
+Not run in close2: the protocol models (``make model``, outside CI; last
+run for the aligner change, ``protocol.rst``) and the kit's extra DRC rules,
+which the configuration leaves out (``[decks] extra_rules = false``).
