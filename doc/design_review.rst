@@ -344,3 +344,11 @@ of their own, against the requirements, the plan and the specification.
        the macro and its capture flops parting only below it.
      - ``make clock-report`` at both corners on routed parasitics, runs s3
        and m1 (``runs/s3_bank_clock.rst``)
+
+Resolution: S1 fixed, S2 fixed and S3 fixed. The rules of S1 and S2 are
+settled together in the interface specification (section Alignment), the
+reference model and the Murphi models (``protocol.rst``), and the timed
+model fails under each earlier rule set. In the closing run
+(``runs/closing_run.rst``) ``+test=stop`` and ``+test=skew`` passed on the
+RTL and on both netlists, and the clock report met the bank window at both
+corners.

@@ -1,0 +1,103 @@
+Release 1.0
+===========
+
+Release 1.0 of the merger block is the layout of the closing run close2
+(``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit
+4e9e74c, which ended with SIGNOFF PASS and every project check passing.
+Later commits change documents and records only. ``make views`` writes every
+view below from the final routed database, and ``make views-copy`` copies
+the small ones into ``views/``, where the sign-off command's ``rebuilt``
+check holds them equal to a rebuild. The GDS, the netlist and the SPEF
+files are built by make and are not kept in the repository. Their sizes and
+SHA-256 checksums are those of run close2. A rebuild of the same commit at
+four threads gave the same netlist and SPEF files (run r2), but the GDS
+carries the time at which it was written, so its checksum changes with each
+rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 22 32
+
+   * - View
+     - File
+     - Bytes
+     - SHA-256
+     - Checked
+   * - GDS
+     - ``build/merger/views/merger.gds``
+     - 243,699,280
+     - ``3b1c68a8da29f778``
+     - DRC and LVS of the sign-off command (close2). Not checked: the kit's extra DRC rules, which the configuration leaves out.
+   * - scan netlist
+     - ``build/merger/views/merger.v``
+     - 32,463,315
+     - ``cc91cde399667941``
+     - scan shift simulation of all 32 chains and the four-state simulation (close2); the sign-off command proved and simulated its own netlist of the same layout against the RTL. Not checked: simulation with cell delays.
+   * - SPEF, slow
+     - ``build/merger/views/merger_slow.spef``
+     - 320,035,375
+     - ``97268198c9e30408``
+     - every net of the netlist present (``make check-views``), and used by the Liberty check. Not checked: a net-by-net comparison with the sign-off command's extraction of this layout (run x1 compared the method).
+   * - SPEF, typical
+     - ``build/merger/views/merger_typ.spef``
+     - 320,035,368
+     - ``9be8662bccd6377e``
+     - as the slow one. Not checked: as the slow one.
+   * - SPEF, fast
+     - ``build/merger/views/merger_fast.spef``
+     - 320,035,306
+     - ``4845b2dab813ecc7``
+     - as the slow one. Not checked: as the slow one.
+   * - LEF
+     - ``views/merger.lef``
+     - 688,216
+     - ``3e5f7ed19f28d42e``
+     - against the DEF: ports, outline with the notch, reserved Metal5 tracks open and used ones blocked, TopMetal1 pins, nothing on TopMetal2; equal to a rebuild. Not checked: not read by a chip router here beyond a small routing trial.
+   * - Liberty, slow
+     - ``views/merger_slow.lib``
+     - 4,224,383
+     - ``d9d00a2cf74e5f6d``
+     - every port's setup, hold and clock-to-output against static timing of the routed block with its SPEF, within 5 ps or 1%; equal to a rebuild. Not checked: no shift-mode arcs; not used in a chip-level run.
+   * - Liberty, typical
+     - ``views/merger_typ.lib``
+     - 4,248,821
+     - ``e83e0a126bc31ae5``
+     - as the slow one. Not checked: as the slow one.
+   * - Liberty, fast
+     - ``views/merger_fast.lib``
+     - 4,217,957
+     - ``13d9249f89682d70``
+     - as the slow one. Not checked: as the slow one.
+   * - SDC, func
+     - ``views/merger_func.sdc``
+     - 623,132
+     - ``89da47cf0fe8ccab``
+     - written from the constraints that sign-off timed; equal to a rebuild. Not checked: not read back in a chip-level run.
+   * - SDC, shift
+     - ``views/merger_shift.sdc``
+     - 622,972
+     - ``34ae8eb8ad0aac3e``
+     - as the functional one. Not checked: as the functional one.
+   * - pin order
+     - ``views/merger_pins.csv``
+     - 90,545
+     - ``88dfc28a2a69dbd5``
+     - written from the routed database; the LEF check compares the same pins; equal to a rebuild. Not checked: not read into a chip floorplan here.
+   * - scan chain description
+     - ``views/merger_scan_chains.txt``
+     - 1,557,580
+     - ``6983467cb332b421``
+     - traced in the routed netlist and equal to the order the scan shift simulation flushed; equal to a rebuild. Not checked: no tester program was made from it.
+   * - conformance report
+     - ``views/merger_conformance.txt``
+     - 595
+     - ``6e45a5b981b5e598``
+     - clean: trunks, padding, reserved tracks, TopMetal2; equal to a rebuild. Each of its checks was seen to fail on a planted fault (``tests/cases/conformance_faults.tcl``). Not checked: anything beyond its four items.
+
+The checksums are shortened to their first 16 hex digits; ``sha256sum``
+prints the whole value.
+
+The release bars of the sign-off command (``signoff run
+signoff/merger.toml --release``) are recorded in ``runs/closing_run.rst``.
+What the block leaves open is listed in the integration notes, section
+Known limits, and in the README.
