@@ -97,7 +97,8 @@ rebuild.
 The checksums are shortened to their first 16 hex digits; ``sha256sum``
 prints the whole value.
 
-The release bars of the sign-off command (``signoff run
-signoff/merger.toml --release``) are recorded in ``runs/closing_run.rst``.
+The sign-off command's release run (``signoff run signoff/merger.toml
+--release``) on this layout at commit 86eb617 ended with SIGNOFF PASS
+(``runs/closing_run.rst``).
 What the block leaves open is listed in the integration notes, section
 Known limits, and in the README.

@@ -158,6 +158,19 @@ static timing of the routed block at slow, typical and fast, the chain
 description against the scan shift simulation, and the SPEF files against
 the netlist.
 
+Release run
+-----------
+
+``signoff run signoff/merger.toml --release -j 8`` then ran on the same
+checkout and build, brought to commit 86eb617 (the closing run's
+``runs/signoff.csv`` committed), and ended with the release bars met:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 86 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS merger: 31 passed; not applicable: lock, frozen, levels
+
 Not run in close2: the protocol models (``make model``, outside CI; last
 run for the aligner change, ``protocol.rst``) and the kit's extra DRC rules,
 which the configuration leaves out (``[decks] extra_rules = false``).

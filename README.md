@@ -14,68 +14,83 @@ IHP SG13G2, with the core at 150 MHz and three conversion lanes per station
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run full3 (`make doc-picture`): the link
-band and stations in the west half, the twelve banks in two columns of six
-on the south edge of the south-east quarter, and the notch for the pattern
-unit in the north-east.
+The picture is the routed layout of the closing run (`make doc-picture`): the
+link band and stations in the west half, the twelve banks in two columns of
+six on the south edge of the south-east quarter, and the notch for the
+pattern unit in the north-east.
+
+## Release 1.0
+
+The block is signed off. The closing run, `make signoff` as one command on
+a clean checkout of commit 4e9e74c, ended with SIGNOFF PASS, with
+`signoff/pending` empty and every project check passing: the conformance
+report, the clock report, the scan shift and four-state simulations, the
+utilization report and the checks of the hand-off views
+(`runs/closing_run.rst`). The release run, `signoff run signoff/merger.toml --release` on
+that layout at commit 86eb617, ended with SIGNOFF PASS (31 checks, `record`
+among them). Later commits change documents and
+records only.
+
+The hand-off, built by `make views` from the final routed database and
+described in `doc/release.rst` with each file's checksum and in
+`doc/integration.rst` for the chip team:
+
+- `views/`: the LEF abstract with the reserved Metal5 tracks open, Liberty at
+  slow, typical and fast, the SDC of `func` and `shift`, the pin order
+  (`merger_pins.csv`, also `doc/pin_order.rst`), the scan chain description
+  and the conformance report.
+- Built, not committed: the GDS, the routed scan netlist and the SPEF of
+  each corner, under `build/merger/views/`.
+
+Open:
+
+- Four mutants of the revised aligner survive (#9, #24, #96, #98), and three
+  of the earlier survivors (#7, #14, #106) are shown unobservable only under
+  the specified clocks and reset lengths, not under every input
+  (`runs/mutants.rst`). The mutant bars pass, by one mutant in the all
+  draw.
+- A link more than 2 crossings early can drop records while the aligner
+  acquires, and a link 3 or more crossings early that is unmasked behind a
+  backlog loses records until it drains (interface specification, section
+  Alignment). These are stated limits, not checked by the timed model.
+- Setup slack of `clk_core` at slow is +0.201 ns, on the paths from the
+  aligned crossing register into station 2's allocator
+  (`runs/timing_paths.rst` says what would come next).
+- The kit's extra DRC rules are left out of the sign-off configuration, as
+  for a release above 10,000 cells.
 
 ## Targets and results
 
-Figures are from the sign-off command's run full3 on commit eaff300 (routed
-layout after the repair stage, extracted parasitics, 5% OCV), unless the row
-names another run. `runs/full_signoff.rst` has the report lines.
+Figures are from the closing run, `make signoff` as one command from a clean
+checkout of commit 4e9e74c at four threads (`runs/closing_run.rst`):
+the sign-off command's run on the routed layout after the repair stage, with
+extracted parasitics and 5% OCV, and the project's own checks.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= 0 | +0.034 ns | full3 |
-| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met (slack check 36 of 36 items) | full3 |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.070 ns | full3 |
-| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.927 ns | full3 |
-| Core clock skew | 0.6 ns | 0.273 ns | full3 |
-| Core insertion delay | 3.0 ns | 2.129 ns (mean arrival) | full3 |
-| Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | full3 |
-| Crossing issue | 3.0 core cycles | 3.00 | full3 bench |
-| Pop to hits readable | 16 core cycles | 14 | full3 bench |
-| Instances | about 110,000 | 111,897 synthesized, 141,009 placed | full3 |
-| Starting utilization of the L-shaped core | 60% | 59.8% | r6 |
-| Router violations, DRC, LVS | 0 | 0, passed, passed | full3 |
-| Slew, load, fanout | Liberty's limits | 1 slew miss (2.752 ns against 2.507), no load or fanout miss | full3 |
-| Static IR drop | 3% per rail | 0.12% (1.42 mV) at 190.4 mW | full3 |
-| RTL coverage | 90% lines and branches | 99.5% and 98.5% | full3 |
-| Mutants caught | 85% all, 70% control | 86.7% and 90% | full3 |
-| Clock trunks on Metal4 and Metal5 | no wire off them | one 2.84 um Metal3 jog | conformance on full3's layout |
-| Cell padding, reserved Metal5 tracks | clean | clean | conformance on full3's layout |
-| Bank clock window (R12) | macro no later than its capture flops, within 0.3 ns | 5 banks miss, worst by 41 ps | clock report on full3's layout |
-| Scan chains | 32, each flushed | 32 passed | scan-sim on full3's layout |
-
-## Status
-
-The design is not signed off: no run has given SIGNOFF PASS yet. Run full3
-failed only on pending rows that no longer had a failure under them, which
-are removed, and on the one slew miss, which is listed; with the rows as they
-are now it would read SIGNOFF OPEN.
-
-Closed: the specification, the protocol models (`make model`), the RTL at
-full size with `LANES = 3`, the testbench (12 runs, all passing on the RTL
-and on both netlists), synthesis, floorplan, scan (32 chains), clock trees,
-routing, the repair stage and the GDS, and in sign-off run full3: design,
-size, structure, equivalence, RTL against the final netlist, crossings,
-gate simulation, placement, macros, grid, antennas, routing, power, IR
-drop, corners, parasitics, setup and hold in both modes at every corner,
-clocks, the constraint checks, DRC, LVS, coverage, mutants and goals.
-
-Open, each listed in `signoff/pending` with its figure and cause:
-
-- One slew miss at the end of a 900 um hand-off wire, which the layout
-  tool's extraction reads 1 ns lighter than sign-off does.
-- The bank clock window of R12 on five banks, by up to 41 ps; sign-off
-  slack passes on those paths.
-- One 2.84 um Metal3 jog on a clock trunk net in the conformance report.
-- Setup slack at the slow corner is positive but thin (+0.034 ns).
-
-`make signoff` runs every stage from a clean checkout and then the sign-off
-command and the project's checks; its parts were run one by one for the
-figures above, not as that one command.
+| Target | Limit | Result |
+|---|---|---|
+| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= 0 | +0.201 ns |
+| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met (slack check 36 of 36 items) |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.063 ns |
+| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.776 ns |
+| Core clock skew | 0.6 ns | 0.396 ns at sign-off, 0.405 ns at slow in the clock report |
+| Core insertion delay | 3.0 ns | 2.382 ns (mean arrival) |
+| Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed |
+| Crossing issue | 3.0 core cycles | 3.00 |
+| Pop to hits readable | 16 core cycles | 14 |
+| Instances | about 110,000 | 114,394 synthesized (107,588 logic cells), 146,905 placed (clock tree, repeaters and repair buffers included, fill not counted) |
+| L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 (3,010 um box, notch 1,505 um) |
+| Starting utilization | 60% | 60.2% at the frozen outline |
+| Router violations, DRC, LVS | 0 | 0, passed, passed |
+| Slew, load, fanout | Liberty's limits | no miss |
+| Static IR drop | 3% per rail | 0.13% (1.56 mV) at 194.2 mW |
+| RTL coverage | 90% lines and branches | 99.56% and 98.57% |
+| Mutants caught | 85% all, 70% control | 86.7% and 85% |
+| Clock trunks on Metal4 and Metal5 | no wire off them | none off |
+| Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean |
+| Bank clock window (R12, S3) | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | 0.24 to 0.29 ns ahead at slow, 0.10 to 0.11 ns at fast, every bank |
+| Scan chains | 32, each flushed | 32 passed |
+| Four-state simulation | no control output unknown after reset | passed on the RTL and the netlist |
+| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed |
 
 ## Using the repository
 
@@ -88,15 +103,19 @@ testbench, coverage and mutants, then takes the design at full size through
 placement, the early sign-off, the floorplan and scan target check, the clock
 tree, routing and the routed-design repair, fails on negative slack or a
 routing miss that `signoff/pending` does not list, and proves the netlist of
-the last stage equal to the RTL. It took 13 minutes at four threads on a clean clone of commit 862c4ee.
+the last stage equal to the RTL. It took 13 minutes at four threads on a
+clean clone of commit 069754f, with an empty `HOME`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make gds`, `make views` (GDS, LEF,
 Liberty, netlist, SPEF and SDC for hand-off), `make bench` (the testbench in
 the simulator), `make equiv`, `make scan-sim`, `make four-state`,
-`make conformance`, `make utilization`, `make clock-report`, `make model`
-(the protocol models, outside CI) and `make signoff` (everything from a clean
-checkout to GDS, then the sign-off command and the project's own checks).
+`make conformance`, `make utilization`, `make clock-report`,
+`make worst-paths`, `make check-views` (the view checks), `make views-copy`
+(the small views into `views/`), `make model` (the protocol models, outside
+CI) and `make signoff` (everything from a clean checkout to GDS, then the
+sign-off command and the project's own checks; `SIGNOFF_FLAGS` passes options
+such as `--record` to the sign-off command).
 Every result goes to `build/`, which may be a link to a cache folder.
 
 The project needs these tools on the path:
@@ -125,5 +144,6 @@ Flat timing across a hierarchy does not apply: the block is one level.
 | `tests/` | scan shift and four-state benches, and test cases |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, generated feed points and the pending list |
-| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, protocol models, design review |
+| `views/` | the small hand-off views, written by `make views` |
+| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, pin order, release notes, protocol models, design review |
 | `runs/` | table and records of the runs |
