@@ -26,10 +26,10 @@ a clean checkout of commit 4e9e74c, ended with SIGNOFF PASS, with
 `signoff/pending` empty and every project check passing: the conformance
 report, the clock report, the scan shift and four-state simulations, the
 utilization report and the checks of the hand-off views
-(`runs/closing_run.rst`). The release run, `signoff run signoff/merger.toml --release` on
-that layout at commit 86eb617, ended with SIGNOFF PASS (31 checks, `record`
-among them). Later commits change documents and
-records only.
+(`runs/closing_run.rst`). The release run, `signoff run
+signoff/merger.toml --release` on that layout at commit 86eb617, ended with
+SIGNOFF PASS (31 checks, `record` among them). Later commits change
+documents and records only.
 
 The hand-off, built by `make views` from the final routed database and
 described in `doc/release.rst` with each file's checksum and in
@@ -44,11 +44,12 @@ described in `doc/release.rst` with each file's checksum and in
 
 Open:
 
-- Four mutants of the revised aligner survive (#9, #24, #96, #98), and three
-  of the earlier survivors (#7, #14, #106) are shown unobservable only under
-  the specified clocks and reset lengths, not under every input
-  (`runs/mutants.rst`). The mutant bars pass, by one mutant in the all
-  draw.
+- Seven mutants of the closing run's draw survive (`runs/mutants.rst`). Four
+  in the revised aligner (#9, #24, #96, #98) have no test yet. Three (#7,
+  #15 and #107, the #7, #14 and #106 of run full3) are argued unobservable
+  only under the specified clock periods and reset lengths, not under every
+  input, so they are not shown equivalent. The mutant bars pass, 26 of 30
+  and 17 of 20, by one mutant in the all draw.
 - A link more than 2 crossings early can drop records while the aligner
   acquires, and a link 3 or more crossings early that is unmasked behind a
   backlog loses records until it drains (interface specification, section
