@@ -105,7 +105,7 @@ placement, the early sign-off, the floorplan and scan target check, the clock
 tree, routing and the routed-design repair, fails on negative slack or a
 routing miss that `signoff/pending` does not list, and proves the netlist of
 the last stage equal to the RTL. It took 13 minutes at four threads on a
-clean clone of commit 069754f, with an empty `HOME`.
+clean clone of commit 2c104e7, with an empty `HOME`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make gds`, `make views` (GDS, LEF,
