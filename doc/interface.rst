@@ -326,17 +326,53 @@ issue back unless it is locked or behind.
 Mask. A write to ``MASK`` takes effect at the next decision, before the
 rules above. A masked link is unlocked and its FIFO is held flushed: every
 record that reaches the read side is discarded, one a cycle, without being
-counted. The flush stops while ``CTRL.hold`` is set. An
-unmasked link starts seeking. If the mask leaves no locked link, the
+counted. The flush stops while a hold holds the decisions, and runs again
+in a drain. An unmasked link starts seeking. If the mask leaves no locked link, the
 aligner acquires again.
 
-Hold. While ``CTRL.hold`` is set the aligner makes no decision, mask
-changes included, and discards no head. Records accumulate in the FIFOs and are dropped at 8.
-When it is cleared, the aligner issues one crossing every 3 ``clk_core``
-cycles while every locked FIFO holds the crossing ``T``. Keep a hold below
-6 crossings (150 ns). A longer one drops records at full FIFOs, and after
-more than 15 crossings records 16 crossings apart share a tag, so after such
-a hold mask and unmask every link to acquire again.
+Hold. Setting ``CTRL.hold`` stops the decisions, mask changes included,
+and the catch-up and flush discards, so that records accumulate in the
+FIFOs while software changes constants, zones or the delay. A hold that is
+cleared before any FIFO reaches the drain level of 6 records is lossless:
+the aligner then issues one crossing every 3 ``clk_core`` cycles while every
+locked FIFO holds the crossing ``T``, and the held crossings are issued late.
+
+Drain. Once any FIFO, masked or not, holds 6 or more records while
+``CTRL.hold`` is set, the hold turns into a drain, one ``clk_core`` cycle
+later, and stays one until ``CTRL.hold`` is cleared or a core reset. In a
+drain the aligner decides exactly as without a hold: mask changes, the
+masked flush, catch-up discards, acquisition and the rules above all apply,
+and ``LINK_STAT`` counts as usual. A crossing that rule 4 pops in a drain is
+dropped: it goes to no station, is not written to the banks or streamed, is
+not counted in ``CROSSINGS`` and does not advance the crossing number. ``T``
+advances and ``L`` is set as for an issued crossing, so the links stay
+locked, and when the hold is cleared no FIFO holds a record older than the
+drain level. The readout sees a gap in time and none in the crossing
+numbers. ``STATUS.drain`` reads 1 while the drain lasts, so software that
+reads ``STATUS`` before it clears the hold learns whether crossings were
+dropped. The number of dropped crossings is not counted. A link reset in a
+drain acts as in any decision cycle, and the drain goes on after it.
+
+The drain level follows from the FIFO loop of the plan, with the drain
+state register adding one ``clk_core`` cycle to it. Let the record that
+brings the fullest FIFO to the level be written at time 0. The first pop of
+the drain is seen by the write side at most 59.1 + 6.7 = 65.8 ns later. At
+a level of 6 the next two records fill the FIFO, and the third, written at
+74.9 ns, finds the entry freed, so no link on time drops a record. At a
+level of 7 the second record after it, written at 49.9 ns, would be
+dropped. The level can be no lower either: a locked link 4 crossings later
+than the earliest holds at least one visible record when the earliest holds
+6, so it is never empty at the first decision of a drain and rule 1 cannot
+take it for a silent link. In a drain the aligner pops one crossing per
+decision while records arrive once every 25 ns, so the FIFOs shrink by about
+one record every 100 ns, as after a hold of release 1.0. A drain that starts
+while the aligner acquires pops nothing until the vote ends, and can drop
+records at full FIFOs, as any acquisition can.
+
+Release 1.0 has no drain: there a hold of 6 or more crossings (150 ns)
+drops records at full FIFOs, and after one of more than 15 crossings records
+16 crossings apart share a tag, so that after such a hold every link must be
+masked and unmasked to acquire again.
 
 The order in which the 36 links' records arrive within a crossing is free.
 Once locked, links whose records of one crossing arrive within 4 crossings
@@ -486,7 +522,8 @@ wins over an event in the same cycle.
      - ``CTRL``
      - RW
      - 0
-     - [0] hold: the aligner makes no decision
+     - [0] hold: the aligner makes no decision until a FIFO holds 6
+       records, and then drains
    * - 0x008
      - ``DELAY``
      - RW
@@ -507,7 +544,8 @@ wins over an event in the same cycle.
      - ``STATUS``
      - RO
      - 1
-     - [0] acquiring, no enabled link is locked
+     - [0] acquiring, no enabled link is locked; [1] drain, the hold has
+       turned into a drain (release 1.1)
    * - 0x018
      - ``LOCK_LO``
      - RO
@@ -588,6 +626,10 @@ Requests that meet
      - Sampled between crossings; every crossing is streamed once, in order.
    * - ``CTRL.hold`` set during a decision
      - That decision completes; the next is held.
+   * - ``CTRL.hold`` cleared in a drain
+     - The drain ends one cycle after the write reaches the aligner. A
+       crossing popped in that cycle's decision is dropped, and those of later
+       decisions are issued.
    * - AHB access while the core is in reset
      - ERROR response, with no effect.
    * - AHB access while the bridge itself is in reset
