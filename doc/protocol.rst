@@ -20,7 +20,7 @@ Run ``make -C protocol`` (or ``make model`` from the top). It turns each
 model into C with Rumur, compiles it with ``cc -O2 -mcx16``, runs it with
 4 threads and fails when a model reports an error or runs longer than
 300 s. The aligner runs in three configurations and the timed aligner in
-four, all but the first of each derived by the Makefile. Generated C,
+six, all but the first of each derived by the Makefile. Generated C,
 binaries and logs are in ``build/protocol/``, and a log holds the full
 trace of a failure.
 The models are not part of CI.
@@ -41,41 +41,51 @@ The models are not part of CI.
    * - ``aligner_three_links``
      - 3 links, skew 1, 1 fault
      - 3,573,582
-     - 86 s
+     - 91 s
      - no error
    * - ``aligner_all_faults``
      - 2 links, skew 2, up to 2 faults, hold and double tag corruption added
      - 1,953,706
-     - 34 s
+     - 33 s
      - no error
    * - ``aligner_timing``
      - full size, early links and a stopping link, up to 2 faults
      - 544,168
-     - 47 s
+     - 53 s
      - no error
    * - ``aligner_timing_phases``
      - as above at every phase of the stopping link, 1 fault
      - 1,005,265
-     - 87 s
+     - 98 s
      - no error
    * - ``aligner_timing_late``
      - full size, late minority, up to 2 resets or masks
      - 4,772,718
-     - 57 s
+     - 55 s
      - no error
    * - ``aligner_timing_acquire``
      - full size, a link up to 2.47 crossings early at acquisition
      - 109,203
-     - 2 s
+     - 3 s
+     - no error
+   * - ``aligner_timing_drain``
+     - full size, masked links beside a hold of any length
+     - 3,684,506
+     - 48 s
+     - no error
+   * - ``aligner_timing_drain_long``
+     - full size, masked links unmasked inside a hold of 16 crossings or more
+     - 3,002,736
+     - 39 s
      - no error
    * - ``bank_readout``
      - full size, 64 crossings
      - 475,940
-     - 6 s
+     - 5 s
      - no error
 
 Run times are wall-clock times with 4 threads on the project machine, from
-one run of ``make model``, which took 6 min 10 s. The liveness proof after
+one run of ``make model``, which took 8 min 10 s. The liveness proof after
 the search takes most of the aligner's time. The three-link configuration
 is the one in which the backlog split can unlock the backlogged group and
 a majority can outvote the lowest link, and both were seen to be reached.
@@ -294,10 +304,30 @@ quorum and the split of rule 3 weigh each link by the size of its group.
    * - ``aligner_timing_acquire``
      - 33 on time and one 2 to 2.47 crossings early, both from a core reset
      - none
+   * - ``aligner_timing_drain``
+     - 27 on time, and station 0's 9 links masked and up to one crossing
+       earlier
+     - one hold set and cleared at any cycle, station 0 unmasked at any
+       cycle while the aligner tracks or holds
+   * - ``aligner_timing_drain_long``
+     - as above
+     - one hold of 60 cycles (16 crossings) or more, station 0 unmasked
+       inside it
 
 In the first two configurations the early links stay masked until the
 others are locked and their FIFOs hold at most one record, so that the
 early links join while the aligner tracks.
+
+The last two configurations model ``CTRL.hold``. While the hold stops the
+decisions, the catch-up discards and the masked flush stop as well, and a
+masked FIFO keeps every record written to it up to its depth. The drain
+starts one cycle after any FIFO, masked or not, shows 6 visible records,
+and from then on the aligner decides as without a hold. A crossing popped
+in a drain is checked as an issued one, because the model does not follow
+where it goes. The constant ``HOLD_RULES`` selects the rules of the hold:
+0 for release 1.0, 1 for the first form of the change, in which the
+enabled FIFOs are held flushed after 23 held cycles (about 6 crossings)
+and the aligner acquires again at the release, and 2 for the drain.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +349,11 @@ early links join while the aligner tracks.
        forgets the last issued one 30 cycles after it.
    * - tag
      - a locked aligner holds ``T``
+   * - hold
+     - no record 16 or more crossings older than its link's next record is
+       popped, no locked link is unlocked in a drain, and the no-loss check
+       holds through the hold for every link that was locked when it was
+       set. The lock check pauses while a hold stops the decisions.
 
 A stalled aligner fills a locked FIFO, so the no-loss check also covers the
 aligner issuing again. The constant ``CHANGES`` selects the rules: 0 for
@@ -332,7 +367,27 @@ What the timed model leaves out
 - the tag check of the receivers: a lost record and a record dropped for
   a tag error look the same to the FIFO, and a tag turned into ``E + 1`` is
   checked in the aligner model only
-- ``CTRL.hold`` and the records that a hold longer than the limit drops
+- a second hold. A hold that is set again right after a release, while a
+  FIFO still holds 6 or more records, stops the decisions until the drain
+  sets again, and the model then finds a record dropped at a full FIFO.
+- a hold that meets an acquisition. Its records add to the 3 or 4 of the
+  vote, so the locked FIFOs can fill and drop records after the vote even
+  when the hold is cleared before the drain level. Drops are not errors
+  from then until the aligner tracks with every FIFO below 6 records, and
+  station 0 is not unmasked in that time.
+- drops of a link that was not locked when the hold was set, such as one
+  unmasked shortly before it behind the backlog. It can lock in the drain
+  with a full FIFO, and its drops are not errors until it is locked below
+  6 records after the release.
+- a ``MASK`` write during a vote. It abandons the vote, and the FIFOs on
+  time reach 7 records in the vote that follows, so station 0 is unmasked
+  only while the aligner tracks or holds.
+- links early or late by more than one crossing across a hold, resets in a
+  hold, the one cycle by which the drain outlasts the write that clears
+  the hold, ``STATUS.drain``, and the crossing number. Records carry
+  crossing numbers modulo 32, so a record 32 crossings old passes the hold
+  check. The hold may last any number of cycles, so the case of 16 is
+  reached.
 - a link that is unmasked alone, or while the locked FIFOs hold a backlog.
   ``T`` trails their newest record by the backlog, so a link 3 or more
   crossings early that joins behind a backlog of 5 shows heads 8 or more
@@ -348,7 +403,7 @@ What the timed model leaves out
 Results
 ~~~~~~~
 
-The four configurations find no error (see the table in Running the
+The six configurations find no error (see the table in Running the
 models). ``make -C protocol record`` runs the timed model under the earlier
 rules, and each run fails as follows, with its trace in the log.
 
@@ -384,6 +439,22 @@ rules, and each run fails as follows, with its trace in the log.
      - current rules, a link 2.53 to 3 crossings early at acquisition
      - record dropped at a full FIFO, as the specification allows
      - 42,751
+   * - ``aligner_timing_drain_first``
+     - first form of the drain, on the long hold
+     - records of two crossings merged. The hold is set after an
+       acquisition with station 0 masked, the other FIFOs are flushed after
+       23 cycles, and station 0's FIFO keeps its 8 records from the start
+       of the hold. After 60 cycles station 0 is unmasked and the hold
+       cleared. The vote takes the tag of the others' next record, which
+       station 0's oldest record, 16 crossings older, also shows, and both
+       lock and pop into one crossing (review case E1).
+     - 1,288,780
+   * - ``aligner_timing_drain_release0``
+     - release 1.0, on the long hold
+     - record from before a hold issued: the other links' FIFOs keep the
+       8 records written at the start of the hold, and after the release
+       the aligner locks on them and pops them 16 or more crossings late
+     - 605,932
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search.
@@ -597,6 +668,15 @@ and a tag is ``c mod 16``. Links not named carry records on time.
      - With 2 crossings no link drops a record. With 4 crossings link 5 may
        drop records at its full FIFO before it locks, and the other links
        drop none.
+   * - long hold beside masked links
+     - Write ``MASK_LO`` = 0x1FF with every link locked, set ``CTRL.hold``,
+       wait 80 crossings, write ``MASK_LO`` = 0 and clear ``CTRL.hold``.
+       Repeat with the ``MASK_LO`` write after ``STATUS.drain`` reads 1,
+       and with the hold 16 crossings long.
+     - ``STATUS.drain`` reads 1 before the hold is cleared. Every streamed
+       crossing holds hits of its own crossing only, links 0 to 8 lock
+       with no record older than the release, and no link drops a record
+       at a full FIFO.
 
 The bank model found no counterexample, but these cases still need a test
 each:

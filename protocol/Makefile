@@ -6,12 +6,14 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD := ../build/protocol
 MODELS := aligner aligner_three_links aligner_all_faults aligner_timing \
-  aligner_timing_phases aligner_timing_late aligner_timing_acquire bank_readout
+  aligner_timing_phases aligner_timing_late aligner_timing_acquire \
+  aligner_timing_drain aligner_timing_drain_long bank_readout
 
 # Levels of the earlier aligner rules kept as a record, each expected to fail
 RECORD_LEVELS := 0 1 2 3
 TIMING_RECORD := aligner_timing_change0 aligner_timing_late_change1 \
-  aligner_timing_late_change2 aligner_timing_acquire_far
+  aligner_timing_late_change2 aligner_timing_acquire_far \
+  aligner_timing_drain_first aligner_timing_drain_release0
 
 .PHONY: all record clean
 .SECONDARY:
@@ -53,6 +55,23 @@ $(BUILD)/aligner_timing_acquire.m: aligner_timing.m | $(BUILD)
 
 $(BUILD)/aligner_timing_acquire_far.m: $(BUILD)/aligner_timing_acquire.m
 	sed -e 's/^  LEAD_EARLY: .*/  LEAD_EARLY: 38;/' $< > $@
+
+# Derive the hold configurations: a hold of any length beside masked
+# links, the long hold of a register update, and the first form of the
+# drain and the rules of release 1.0 on that long hold
+$(BUILD)/aligner_timing_drain.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  SCENARIO: .*/  SCENARIO: 3;/' \
+	    -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 2;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 1;/' $< > $@
+
+$(BUILD)/aligner_timing_drain_long.m: $(BUILD)/aligner_timing_drain.m
+	sed -e 's/^  LONG_HOLD: .*/  LONG_HOLD: true;/' $< > $@
+
+$(BUILD)/aligner_timing_drain_first.m: $(BUILD)/aligner_timing_drain_long.m
+	sed -e 's/^  HOLD_RULES: .*/  HOLD_RULES: 1;/' $< > $@
+
+$(BUILD)/aligner_timing_drain_release0.m: $(BUILD)/aligner_timing_drain_long.m
+	sed -e 's/^  HOLD_RULES: .*/  HOLD_RULES: 0;/' $< > $@
 
 $(BUILD)/aligner_timing_change0.m: aligner_timing.m | $(BUILD)
 	sed -e 's/^  CHANGES: .*/  CHANGES: 0;/' \

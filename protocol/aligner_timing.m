@@ -8,7 +8,23 @@
 const
   -- 1: links early by 3 and 4 crossings beside a link that stops
   -- 2: a minority late by 4 crossings after each re-acquisition
+  -- 3: station 0's links masked beside the others, with CTRL.hold set and
+  --    cleared at any cycle
   SCENARIO: 1;
+
+  -- Rules of CTRL.hold in scenario 3
+  -- 0: release 1.0, the hold stops every decision and discard
+  -- 1: and the enabled FIFOs are held flushed after FLUSH_CYCLES held
+  --    cycles, and the aligner acquires again at the release
+  -- 2: the hold turns into a drain once a FIFO holds DRAIN_LEVEL records
+  HOLD_RULES: 2;
+  FLUSH_CYCLES: 23;
+  DRAIN_LEVEL: 6;
+
+  -- Clear the hold only after HOLD_SHORTEST held cycles (16 crossings, so
+  -- that tags repeat) and unmask only inside it
+  LONG_HOLD: false;
+  HOLD_SHORTEST: 60;
 
   -- 0: rules of the deskew revision
   -- 1: locked links empty at two decisions in a row are unlocked when they
@@ -65,6 +81,14 @@ const
   SPREAD_ON_TIME: 0;
   SPREAD_STOPPING: 0;
   LEAD_MAJORITY: 46;
+
+  -- Leads in scenario 3: the 27 other links, and station 0's links, which
+  -- are unmasked once at any cycle when they start masked
+  LEAD_OTHERS: 0;
+  SPREAD_OTHERS: 0;
+  LEAD_STATION: 0;
+  SPREAD_STATION: 15;
+  STATION_MASKED: true;
 
 type
   link_t: 0..LINK_COUNT - 1;
@@ -128,14 +152,23 @@ var
   waiting: 0..LOCK_LIMIT;
   faults_left: fault_t;
 
+  -- CTRL.hold, the drain, the held cycles of the first form, and the
+  -- links that were not locked when the hold was set
+  hold: boolean;
+  drain: boolean;
+  held_cycles: 0..HOLD_SHORTEST;
+  joined_in_hold: array [link_t] of boolean;
+
 -- Links of each scenario
 
 function weight(i: link_t): weight_t;
 begin
   if SCENARIO = 1 then
     return i = 0 ? 33 : 1;
-  else
+  elsif SCENARIO = 2 then
     return i = 0 ? 28 : 8;
+  else
+    return i = 0 ? 27 : 9;
   end;
 end;
 
@@ -146,8 +179,10 @@ begin
     if i = 1 then return LEAD_EARLY; end;
     if i = 2 then return WINDOW; end;
     return 0;
-  else
+  elsif SCENARIO = 2 then
     return i = 0 ? LEAD_MAJORITY : 0;
+  else
+    return i = 0 ? LEAD_OTHERS : LEAD_STATION;
   end;
 end;
 
@@ -158,14 +193,17 @@ begin
     if i = 2 then return WINDOW; end;
     if i = 3 then return SPREAD_STOPPING; end;
     return SPREAD_ON_TIME;
-  else
+  elsif SCENARIO = 2 then
     return i = 0 ? WINDOW : 0;
+  else
+    return i = 0 ? LEAD_OTHERS + SPREAD_OTHERS : LEAD_STATION + SPREAD_STATION;
   end;
 end;
 
 function starts_masked(i: link_t): boolean;
 begin
-  return SCENARIO = 1 & JOIN_LATE & (i = 1 | i = 2);
+  return (SCENARIO = 1 & JOIN_LATE & (i = 1 | i = 2)) |
+    (SCENARIO = 3 & STATION_MASKED & i = 1);
 end;
 
 function may_stop(i: link_t): boolean;
@@ -222,6 +260,17 @@ begin
   return exists i: link_t do is_locked(i) end;
 end;
 
+-- A hold that has not turned into a drain stops decisions and discards
+function held(): boolean;
+begin
+  return hold & !drain;
+end;
+
+function enabled_flushed(i: link_t): boolean;
+begin
+  return !mask[i] & hold & HOLD_RULES = 1 & held_cycles >= FLUSH_CYCLES;
+end;
+
 -- FIFO
 
 procedure pop(i: link_t; delay: delay_t);
@@ -260,10 +309,17 @@ end;
 
 procedure write_fifo(i: link_t; latency: hidden_t);
 begin
-  if mask[i] then
+  -- A masked FIFO keeps its records while a hold stops the flush. Once
+  -- the flush runs, a record that would reach an empty masked FIFO is
+  -- discarded at once.
+  if mask[i] & fifo[i].level = 0 & !held() then
     return;
   end;
-  assert occupancy(i) < DEPTH | !(aligned[i] | ACQUISITION_CHECK)
+  if enabled_flushed(i) then
+    return;
+  end;
+  assert occupancy(i) < DEPTH | mask[i] | !(aligned[i] | ACQUISITION_CHECK) |
+    (held() & HOLD_RULES < 2) | joined_in_hold[i]
     "record dropped at a full FIFO";
   if occupancy(i) = DEPTH then
     return;
@@ -434,6 +490,7 @@ begin
     if silent_weight > 0 & silent_weight < rest_weight then
       for i: link_t do
         if is_locked(i) & level[i] = 0 & empty_before[i] then
+          assert !drain "locked link unlocked in a drain";
           link_state[i] := Seeking;
           unlocked[i] := true;
         end;
@@ -481,6 +538,7 @@ begin
         if is_locked(i) then
           if (unlock_backlog & level[i] >= BACKLOG_LEVEL) |
              (!unlock_backlog & level[i] = 0) then
+            assert !drain "locked link unlocked in a drain";
             link_state[i] := Seeking;
             unlocked[i] := true;
           end;
@@ -503,6 +561,9 @@ begin
         if filled then
           assert fifo[i].entry[0] = crossing "records of two crossings merged";
         end;
+        assert SCENARIO != 3 |
+          (source[i].next + CROSSING_COUNT - fifo[i].entry[0]) % CROSSING_COUNT < TAG_COUNT
+          "record from before a hold issued";
         filled := true;
         crossing := fifo[i].entry[0];
         pop(i, DECISION_FREE);
@@ -519,6 +580,14 @@ begin
     if filled then
       reacquired := false;
       issued_crossing := crossing;
+      issued_age := 0;
+    end;
+
+    -- A crossing that no link fills follows the last one in scenario 3,
+    -- where a hold that meets an acquisition can drop a record of every
+    -- enabled link
+    if !filled & SCENARIO = 3 & !isundefined(issued_crossing) then
+      issued_crossing := (issued_crossing + 1) % CROSSING_COUNT;
       issued_age := 0;
     end;
     quiet := 0;
@@ -621,6 +690,23 @@ begin
   end;
 end;
 
+-- Acquire again at the release of a hold in the first form
+
+procedure restart_acquisition();
+begin
+  for i: link_t do
+    aligned[i] := false;
+    was_empty[i] := false;
+    if !mask[i] then
+      link_state[i] := Seeking;
+    end;
+  end;
+  undefine expected_tag;
+  vote_left := 0;
+  undefine vote_tag;
+  silence := 0;
+end;
+
 -- Initial state
 
 procedure clear_aligner();
@@ -717,6 +803,12 @@ ruleset phase: phase_t; offset0: 0..CROSSING; offset1: 0..CROSSING;
     just_issued := false;
     waiting := 0;
     faults_left := FAULTS;
+    hold := false;
+    drain := false;
+    undefine held_cycles;
+    for i: link_t do
+      joined_in_hold[i] := false;
+    end;
     normalize();
   end;
 end;
@@ -730,6 +822,7 @@ ruleset late: choice_t do
   var
     before: array [link_t] of level_t;
     popped: array [link_t] of boolean;
+    full: boolean;
   begin
     just_issued := false;
 
@@ -747,11 +840,14 @@ ruleset late: choice_t do
       end;
     end;
 
+    -- sample the drain level
+    full := hold & exists i: link_t do visible(i) >= DRAIN_LEVEL end;
+
     -- decide on the heads of this cycle
     for i: link_t do
       before[i] := fifo[i].level;
     end;
-    if now % 3 = decision_phase & link_reset then
+    if now % 3 = decision_phase & (link_reset | held()) then
       age_last_tag();
     elsif now % 3 = decision_phase then
       decide();
@@ -764,18 +860,25 @@ ruleset late: choice_t do
     end;
 
     -- discard stale heads of unlocked links
-    if CHANGES >= 2 then
+    if CHANGES >= 2 & !held() then
       for i: link_t do
         popped[i] := fifo[i].level < before[i];
       end;
       discard_stale(popped);
     end;
 
+    -- flush masked FIFOs that a hold has filled
+    for i: link_t do
+      if mask[i] & !held() & visible(i) > 0 then
+        pop(i, DISCARD_FREE);
+      end;
+    end;
+
     -- Unmask the early links once the locked FIFOs have drained after the
     -- acquisition. Tags are compared with T, which trails the newest record
     -- by the backlog, so a link early by 4 crossings that joins behind a
     -- backlog of 4 records shows heads 8 ahead of T, which count as older.
-    if tracking() & forall j: link_t do !is_locked(j) | visible(j) <= 1 end then
+    if SCENARIO = 1 & tracking() & forall j: link_t do !is_locked(j) | visible(j) <= 1 end then
       for j: link_t do
         if starts_masked(j) & mask_register[j] then
           mask_register[j] := false;
@@ -793,6 +896,31 @@ ruleset late: choice_t do
         source[i].next := (source[i].next + 1) % CROSSING_COUNT;
       end;
     end;
+
+    -- turn the hold into a drain, or count it in the first form
+    if HOLD_RULES = 2 & full then
+      drain := true;
+    end;
+    if (HOLD_RULES = 1 | LONG_HOLD) & hold &
+       held_cycles < (LONG_HOLD ? HOLD_SHORTEST : FLUSH_CYCLES) then
+      held_cycles := held_cycles + 1;
+      if HOLD_RULES = 1 & held_cycles = FLUSH_CYCLES then
+        for i: link_t do
+          if !mask[i] then
+            flush(i);
+          end;
+        end;
+      end;
+    end;
+
+    -- A link that was not locked when the hold was set can lock with a
+    -- full FIFO and drop records until it is below the drain level again
+    for i: link_t do
+      if !hold & is_locked(i) & occupancy(i) < DRAIN_LEVEL then
+        joined_in_hold[i] := false;
+      end;
+    end;
+
     now := (now + 1) % CYCLES;
     normalize();
 
@@ -806,11 +934,14 @@ ruleset late: choice_t do
       end;
     end;
 
-    -- count the cycles that a running link stays unlocked
-    if !link_reset & exists i: link_t do !mask[i] & !source[i].dead & link_state[i] != Locked end then
-      waiting := waiting + 1;
-    else
-      waiting := 0;
+    -- count the cycles that a running link stays unlocked, not those of a
+    -- hold
+    if !held() then
+      if !link_reset & exists i: link_t do !mask[i] & !source[i].dead & link_state[i] != Locked end then
+        waiting := waiting + 1;
+      else
+        waiting := 0;
+      end;
     end;
   end;
 end;
@@ -884,6 +1015,47 @@ begin
   issued_age := 0;
 end;
 
+-- Hold and unmask
+
+rule "hold set"
+  SCENARIO = 3 & faults_left > 0 & !hold
+==>
+begin
+  faults_left := faults_left - 1;
+  hold := true;
+  for i: link_t do
+    if !is_locked(i) then
+      joined_in_hold[i] := true;
+    end;
+  end;
+  if HOLD_RULES = 1 | LONG_HOLD then
+    held_cycles := 0;
+  end;
+end;
+
+rule "hold cleared"
+  hold & (!LONG_HOLD | held_cycles >= HOLD_SHORTEST)
+==>
+begin
+  if HOLD_RULES = 1 & held_cycles >= FLUSH_CYCLES then
+    restart_acquisition();
+  end;
+  hold := false;
+  drain := false;
+  undefine held_cycles;
+end;
+
+-- Unmask only while the aligner tracks or holds, and not after a hold
+-- that met an acquisition. A mask change abandons a running vote, and the
+-- vote that follows lets the FIFOs fill. A hold in a vote leaves a backlog
+-- of up to 8 records, behind which the unmasked links show older heads.
+rule "station links unmasked"
+  SCENARIO = 3 & mask_register[1] & (tracking() | hold) & !joined_in_hold[0] &
+  (!LONG_HOLD | hold)
+==>
+begin
+  mask_register[1] := false;
+end;
 
 -- Properties
 
