@@ -367,7 +367,12 @@ take it for a silent link. In a drain the aligner pops one crossing per
 decision while records arrive once every 25 ns, so the FIFOs shrink by about
 one record every 100 ns, as after a hold of release 1.0. A drain that starts
 while the aligner acquires pops nothing until the vote ends, and can drop
-records at full FIFOs, as any acquisition can.
+records at full FIFOs, as any acquisition can. For the same reason a hold is
+lossless only while the aligner tracks: a hold set while a vote runs adds
+its records to the 3 or 4 of the vote's backlog, and a link that is not
+locked when the hold is set, such as one unmasked just before it, can lock
+in the drain with a full FIFO. Both can drop records at full FIFOs even
+when the hold ends before the drain level.
 
 Release 1.0 has no drain: there a hold of 6 or more crossings (150 ns)
 drops records at full FIFOs, and after one of more than 15 crossings records
