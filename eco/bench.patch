@@ -1,0 +1,493 @@
+Release 1.1 reference model and testbench: the drain, and the tests of review cases E1, E3 and E4
+
+diff --git a/model/merger_model.sv b/model/merger_model.sv
+index 582017c..a8da026 100644
+--- a/model/merger_model.sv
++++ b/model/merger_model.sv
+@@ -326,6 +326,8 @@ package merger_model_pkg;
+     int state[LINKS];
+     bit [35:0] mask;
+     bit hold;
++    bit drain;
++    bit drain_next;
+     bit acquiring;
+     int expected_tag;
+     int missing[LINKS];
+@@ -381,6 +383,8 @@ package merger_model_pkg;
+       end
+       mask = 0;
+       hold = 0;
++      drain = 0;
++      drain_next = 0;
+       acquiring = 1;
+       vote_left = -1;
+       expected_tag = 0;
+@@ -550,6 +554,8 @@ package merger_model_pkg;
+       bit has_head[LINKS];
+       int head_tag[LINKS];
+       int held[LINKS];
++      bit active;
++      bit dropping;
+ 
+       if (in_reset || now_edge < release_edge) return;
+       if (link_reset_at >= 0 && now_edge >= link_reset_at) begin
+@@ -558,9 +564,14 @@ package merger_model_pkg;
+         aligner_restart();
+       end
+ 
++      // turn the hold into a drain a cycle after a FIFO reached the level
++      if (drain_next && hold) drain = 1;
++      drain_next = 0;
++      active = !hold || drain;
++
+       // flush masked FIFOs
+       foreach (state[i]) begin
+-        if (!mask[i] || hold) continue;
++        if (!mask[i] || !active) continue;
+         if (fifo_count[i] > 0 && fifo_visible[i][fifo_read[i]] <= now_edge) void'(pop(i, t_ns));
+       end
+ 
+@@ -573,7 +584,7 @@ package merger_model_pkg;
+ 
+       // Discard one stale head a cycle: heads that are not fresh while
+       // acquiring, and heads older than T on unlocked links while tracking.
+-      if (!hold) begin
++      if (active) begin
+         foreach (state[i]) begin
+           if (mask[i] || !has_head[i]) continue;
+           if (acquiring) begin
+@@ -587,18 +598,25 @@ package merger_model_pkg;
+         end
+       end
+ 
++      // watch the drain level in every FIFO, masked ones included
++      if (hold && !drain) foreach (held[i]) if (held[i] >= 6) drain_next = 1;
++
+       if ((now_edge - release_edge) % 3 != phase) return;
+ 
+       // forget the last issued tag after quiet decision phases, held ones included
+       quiet_phases++;
+       if (quiet_phases >= forget_after) last_known = 0;
+       apply_pending(now_edge, 0);
+-      if (!hold) apply_pending(now_edge, 1);
++
++      // A hold cleared in a drain ends it after this decision, which still drops.
++      dropping = drain;
++      if (!hold) drain = 0;
++      if (!hold || dropping) apply_pending(now_edge, 1);
+       age_pending(now_edge);
+-      if (!hold) decide(now_edge, t_ns, has_head, head_tag, held);
++      if (!hold || dropping) decide(now_edge, t_ns, has_head, head_tag, held, dropping);
+     endfunction
+ 
+-    function void decide(int now_edge, real t_ns, bit has_head[LINKS], int head_tag[LINKS], int held[LINKS]);
++    function void decide(int now_edge, real t_ns, bit has_head[LINKS], int head_tag[LINKS], int held[LINKS], bit dropping);
+       int start_state[LINKS];
+       bit was_empty[LINKS];
+       int enabled = 0;
+@@ -774,10 +792,13 @@ package merger_model_pkg;
+         last_issued_tag = expected_tag;
+         last_known = 1;
+         quiet_phases = 0;
++        expected_tag = (expected_tag + 1) & 15;
++
++        // drop a crossing popped in a drain, with no crossing number
++        if (dropping) return;
+         issued.push_back(x);
+         issue_edges.push_back(now_edge);
+         crossings++;
+-        expected_tag = (expected_tag + 1) & 15;
+         return;
+       end
+ 
+@@ -790,6 +811,10 @@ package merger_model_pkg;
+       end
+     endfunction
+ 
++    function bit [1:0] status();
++      return {drain, acquiring};
++    endfunction
++
+     function bit locked(int i);
+       return !mask[i] && !acquiring && state[i] == LOCKED;
+     endfunction
+diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
+index 0b90384..84491cd 100644
+--- a/tb/merger_tb.sv
++++ b/tb/merger_tb.sv
+@@ -439,6 +439,15 @@ module merger_tb;
+     return -1;
+   endfunction
+ 
++  // hits of one crossing only, checked in the hold tests
++  bit one_crossing = 0;
++
++  function automatic bit word_of_slot(int bank, bit [31:0] w, int n);
++    int i = 9 * (bank / 3) + w[5:2];
++    if (w[5:2] > 8 || n < 0 || n >= SLOTS || !sent[i][n]) return 0;
++    return merger_hit_model::hit_word(regs, i, w[1], sent_prim[i][n][w[1]], w[0]) == w;
++  endfunction
++
+   function automatic int words_wrong();
+     int wrong = 0;
+     foreach (stream_words[k]) if (stream_words[k] != hits.word[k]) wrong++;
+@@ -482,6 +491,13 @@ module merger_tb;
+     last_slot = n;
+     if (first_slot_of_generation < 0) first_slot_of_generation = n;
+     streamed[n] = 1;
++
++    // check that no hit comes from another crossing
++    if (one_crossing)
++      foreach (stream_words[k])
++        if (stream_words[k][30])
++          check(word_of_slot(k / 3, stream_words[k], n), $sformatf("crossing %0d slot %0d tag %0d: bank %0d hit %0d %08h is from %s",
++                                                                j, n, tag, k / 3, k % 3, stream_words[k], explain_word(k / 3, stream_words[k])));
+     stream_slot.push_back(n);
+     stream_start.push_back(start);
+ 
+@@ -849,6 +865,8 @@ module merger_tb;
+     bit [35:0] lock_any = '0;
+     bit acq_all = 1;
+     bit acq_any = 0;
++    bit drain_all = 1;
++    bit drain_any = 0;
+     bit [35:0] lock;
+     foreach (members[m]) begin
+       bit [35:0] l = 0;
+@@ -857,6 +875,8 @@ module merger_tb;
+       lock_any |= l;
+       acq_all &= members[m].acquiring;
+       acq_any |= members[m].acquiring;
++      drain_all &= members[m].drain;
++      drain_any |= members[m].drain;
+     end
+     ahb_read(ADDR_LOCK_LO, r);
+     lock[31:0] = r;
+@@ -866,8 +886,8 @@ module merger_tb;
+     check((lock & lock_all) == lock_all && (lock & ~lock_any) == 0,
+           $sformatf("%s: LOCK %09h, the model allows %09h to %09h", when, lock, lock_all, lock_any));
+     ahb_read(ADDR_STATUS, r);
+-    check(r[31:1] == 0 && (r[0] == acq_all || acq_all != acq_any),
+-          $sformatf("%s: STATUS %08h, the model gives acquiring %0d..%0d", when, r, acq_all, acq_any));
++    check(r[31:2] == 0 && (r[0] == acq_all || acq_all != acq_any) && (r[1] == drain_all || drain_all != drain_any),
++          $sformatf("%s: STATUS %08h, the model gives acquiring %0d..%0d, drain %0d..%0d", when, r, acq_all, acq_any, drain_all, drain_any));
+     for (int i = 0; i < LINKS; i++) begin
+       int lo[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
+       int hi[4] = '{-1, -1, -1, -1};
+@@ -903,8 +923,8 @@ module merger_tb;
+     string line = "";
+     for (int i = 0; i < LINKS; i++)
+       line = {line, $sformatf(" %0d:%0d/%0d", i, members[m].state[i], members[m].fifo_count[i])};
+-    note($sformatf("model %0d: acquiring %0d T %0d crossings %0d last slot %0d mask %09h hold %0d states%s", m, members[m].acquiring,
+-                   members[m].expected_tag, members[m].crossings, members[m].last_slot, members[m].mask, members[m].hold, line));
++    note($sformatf("model %0d: acquiring %0d T %0d crossings %0d last slot %0d mask %09h hold %0d drain %0d states%s", m, members[m].acquiring,
++                   members[m].expected_tag, members[m].crossings, members[m].last_slot, members[m].mask, members[m].hold, members[m].drain, line));
+   endfunction
+ 
+   // crossings streamed against the CROSSINGS counter, after a drain
+@@ -1521,6 +1541,13 @@ module merger_tb;
+     check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
+     check_crossings("after the early links");
+     check_status("after the early links");
++
++    // skewed links across long holds
++    skewed_holds();
++    stop_links();
++    drain();
++    check_crossings("after the skewed holds");
++    check_status("after the skewed holds");
+   endtask
+ 
+   task automatic run_mask();
+@@ -1574,6 +1601,12 @@ module merger_tb;
+     for (int i = 0; i < LINKS; i++)
+       check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
+     ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
++
++    // station 0 masked and unmasked across holds that turn into drains
++    one_crossing = 1;
++    masked_station_hold(1);
++    masked_station_hold(0);
++    one_crossing = 0;
+     traffic_stop();
+     drain();
+     check_crossings("after the masks");
+@@ -2036,6 +2069,251 @@ module merger_tb;
+     check_status("after resets from a random state");
+   endtask
+ 
++  // the slot that link i sends next
++  function automatic int next_slot(int i);
++    return (link_edge - traffic_base - link_offset[i]) >>> 2;
++  endfunction
++
++  task automatic wait_for_slot(int n);
++    while (link_edge - traffic_base < 4 * n) @(posedge clk_link);
++    #0.5;
++  endtask
++
++  // stall the links in which for some slots from the boundary of slot at, losing no record
++  task automatic stall_links(bit [35:0] which, int slots, int at);
++    forever begin
++      @(posedge clk_link);
++      #0.5;
++      if (link_edge - traffic_base >= 4 * at) break;
++    end
++    check(link_edge - traffic_base == 4 * at, $sformatf("links stalled %0d link cycles after the boundary of slot %0d", link_edge - traffic_base - 4 * at, at));
++    foreach (which[i]) begin
++      int n;
++      if (!which[i]) continue;
++      n = next_slot(i);
++      link_offset[i] += 4 * slots;
++      link_pause_from[i] = n - slots;
++      link_pause_to[i] = n;
++    end
++  endtask
++
++  // stop every link after its own next slot, since stalls leave the links at different offsets
++  task automatic stop_links();
++    foreach (link_last[i]) if (link_last[i] > next_slot(i) + 1) link_last[i] = next_slot(i) + 1;
++  endtask
++
++  // read STATUS against a value that every model must agree on
++  task automatic expect_status(bit [1:0] expected, string when);
++    bit [31:0] r;
++    bit [1:0] all = '1;
++    bit [1:0] any = '0;
++    ahb_read(ADDR_STATUS, r);
++    foreach (members[m]) begin
++      all &= members[m].status();
++      any |= members[m].status();
++    end
++    check(all == expected && any == expected, $sformatf("%s: the models give STATUS %0d to %0d, expected %0d", when, all, any, expected));
++    check(r == {30'd0, expected}, $sformatf("%s: STATUS %08h, expected drain %0d and acquiring %0d", when, r, expected[1], expected[0]));
++  endtask
++
++  // clear LINK_STAT of the links in which, in the design and the models
++  task automatic clear_link_stats(bit [35:0] which);
++    foreach (which[i]) begin
++      if (!which[i]) continue;
++      ahb_write(ADDR_LINK_STAT + 4 * i, 0);
++      clear_model_link_stat(i);
++    end
++  endtask
++
++  // expect nothing counted on the links in which, as at least one model gives
++  // With discards set, only the models bound the discarded count.
++  task automatic expect_clean_counts(bit [35:0] which, string when, bit discards = 0);
++    foreach (which[i]) begin
++      bit [31:0] r;
++      int low[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
++      int high[4] = '{-1, -1, -1, -1};
++      if (!which[i]) continue;
++      ahb_read(ADDR_LINK_STAT + 4 * i, r);
++      foreach (members[m]) begin
++        int v[4] = '{members[m].missing[i], members[m].discarded[i], members[m].dropped[i], members[m].unlocks[i]};
++        foreach (v[k]) begin
++          if (v[k] < low[k]) low[k] = v[k];
++          if (v[k] > high[k]) high[k] = v[k];
++        end
++      end
++      if (discards) check(r[15:8] >= low[1] && r[15:8] <= high[1], $sformatf("%s: link %0d discarded %0d, the models give %0d to %0d", when, i, r[15:8], low[1], high[1]));
++      if (discards) begin
++        low[1] = 0;
++        high[1] = 0;
++        r[15:8] = 0;
++      end
++      check(low[0] == 0 && low[1] == 0 && low[2] == 0 && low[3] == 0, $sformatf("%s: every model counts on link %0d, missing %0d, discarded %0d, dropped %0d, unlocked %0d at least",
++                                            when, i, low[0], low[1], low[2], low[3]));
++      if (high[0] + high[1] + high[2] + high[3] > 0)
++        note($sformatf("%s: the slowest models count link %0d missing %0d, discarded %0d, dropped %0d, unlocked %0d",
++                       when, i, high[0], high[1], high[2], high[3]));
++      check(r[7:0] == 0 && r[15:8] == 0 && r[23:16] == 0 && r[31:28] == 0,
++            $sformatf("%s: LINK_STAT[%0d] %08h, expected no missing, discarded, dropped record or unlock", when, i, r));
++    end
++  endtask
++
++  // expect every link in the crossings from n to the last streamed one
++  task automatic expect_complete(int n, string when);
++    check(n >= 0 && last_slot > n + 4, $sformatf("%s: streaming resumes, first crossing %0d, last %0d", when, n, last_slot));
++    if (n < 0) return;
++    check(count_streamed(n, last_slot) == last_slot - n + 1, $sformatf("%s: crossings%s not streamed", when, unstreamed(n, last_slot)));
++    for (int i = 0; i < LINKS; i++)
++      check(count_missing(i, n, last_slot) == 0, $sformatf("%s: link %0d missing from %0d crossings from %0d on", when, i, count_missing(i, n, last_slot), n));
++  endtask
++
++  // A hold that starts on the level of the pilots' FIFOs and is cleared with
++  // one record below the drain level or at it. Every link is stopped while
++  // each CTRL write can reach the aligner, so that the level does not depend
++  // on the cycle in which it does.
++  task automatic level_hold(int level, bit reach, bit [35:0] pilots);
++    int stagger = level == 5 ? 1 : 0;
++    int more = (reach ? 6 : 5) - level;
++    int stop_slots = level > 0 ? 17 : 10;
++    int p;
++    int q;
++    int first;
++    int lost;
++    string name;
++    name = $sformatf("hold from level %0d to %0d", level, reach ? 6 : 5);
++
++    // stop the links, for level 5 the pilots one slot later
++    p = current_slot() + 2;
++    first = p - link_offset[0] / 4;
++    stall_links(stagger ? ~pilots : '1, 10, p);
++    if (stagger) stall_links(pilots, 10, p + 1);
++
++    // hold once the last records of the rest have been taken
++    wait_for_slot(p + 2);
++    ahb_write(ADDR_CTRL, 1);
++
++    // let the links run up to the level, then stop them for the release
++    q = p + stagger + 10 + more;
++    stall_links('1, stop_slots, q);
++    note($sformatf("%s: links stopped from slot %0d with the pilots at %0d records", name, first, level + more));
++    wait_slots(2);
++    if (level > 0) expect_status(reach ? 2'b10 : 2'b00, {name, ", before the release"});
++    ahb_write(ADDR_CTRL, 0);
++    expect_status(2'b00, {name, ", after the release"});
++    wait_slots(stop_slots + 8);
++
++    // The drain drops what the rest hold, or part of it where the release
++    // can come before the drain has taken all of it.
++    lost = stagger + more;
++    if (!reach) check(count_streamed(first, first + 5) == 6, $sformatf("%s: crossings%s not streamed", name, unstreamed(first, first + 5)));
++    else if (level > 0) check(count_streamed(first, first + lost - 1) == 0 && count_streamed(first + lost, first + lost + 5) == 6,
++                              $sformatf("%s: crossings %0d to %0d are dropped and the next six streamed, yet%s are not and %0d of them are",
++                                        name, first, first + lost - 1, unstreamed(first + lost, first + lost + 5), count_streamed(first, first + lost - 1)));
++    expect_complete(reach ? first + lost : first, name);
++    expect_clean_counts(36'd1 << 0 | 36'd1 << 17 | pilots & (36'd1 << 4 | 36'd1 << 22), name);
++  endtask
++
++  // holds from every level below the drain level, each ended just below and at it
++  task automatic level_holds();
++    bit [35:0] pilots = 36'd1 << 4 | 36'd1 << 13 | 36'd1 << 22 | 36'd1 << 31;
++    one_crossing = 1;
++    clear_link_stats(36'd1 << 0 | 36'd1 << 17 | 36'd1 << 4 | 36'd1 << 22);
++    for (int level = 0; level <= 5; level++) begin
++      // move the pilots one more crossing ahead of the rest, up to four
++      if (level >= 1 && level <= 4) begin
++        stall_links(~pilots, 1, current_slot() + 2);
++        wait_slots(6);
++      end
++      level_hold(level, 0, pilots);
++      level_hold(level, 1, pilots);
++    end
++    one_crossing = 0;
++    note("holds from levels 0 to 5 done");
++  endtask
++
++  // Station 0 masked through a hold that turns into a drain, and unmasked in
++  // the drain, either after many register writes or right after the drain starts.
++  task automatic masked_station_hold(bit long_hold);
++    int release_edge;
++    string name = long_hold ? "station 0 unmasked after a long hold" : "station 0 unmasked early in a drain";
++    ahb_write(ADDR_MASK_LO, 32'h1FF);
++    wait_slots(8);
++    ahb_write(ADDR_CTRL, 1);
++    note($sformatf("%s: links 0 to 8 masked, hold set at slot %0d", name, current_slot()));
++
++    // rewrite the phi constants of stations 1 and 2 with the values they hold
++    if (long_hold) begin
++      for (int i = 9; i < 27; i++) begin
++        bit known;
++        ahb_write(ADDR_PHI_CONST + 8 * i, regs.read(ADDR_PHI_CONST + 8 * i, known));
++      end
++    end else begin
++      wait_slots(8);
++    end
++    expect_status(2'b10, {name, ", masked"});
++
++    // unmask in the drain, where the links lock again
++    ahb_write(ADDR_MASK_LO, 0);
++    wait_slots(6);
++    expect_lock('1, {name, ", in the drain"});
++    check(lock_model() == '1, $sformatf("%s: the models lock %09h in the drain", name, lock_model()));
++    expect_status(2'b10, {name, ", unmasked"});
++    ahb_write(ADDR_CTRL, 0);
++    release_edge = core_edge;
++    expect_status(2'b00, {name, ", released"});
++    wait_slots(20);
++    expect_complete(first_issued_after(release_edge, 0), name);
++  endtask
++
++  // A long hold with links 2 and 4 crossings early or late: every link stays
++  // locked through the drain, and every crossing after the release is complete.
++  task automatic skewed_hold(string name, bit late);
++    int release_edge;
++    ahb_write(ADDR_CTRL, 1);
++    wait_slots(24);
++    expect_status(2'b10, {name, ", in the drain"});
++    expect_lock('1, {name, ", in the drain"});
++    ahb_write(ADDR_CTRL, 0);
++    release_edge = core_edge;
++    wait_slots(20);
++    expect_complete(first_issued_after(release_edge, 0), name);
++    expect_lock('1, {name, ", after the release"});
++    expect_clean_counts('1, name, late);
++  endtask
++
++  task automatic skewed_holds();
++    bit [35:0] two = 0;
++    bit [35:0] four = 0;
++    int first;
++    int two_list[9] = '{1, 6, 10, 15, 19, 24, 28, 33, 35};
++    int four_list[4] = '{3, 12, 21, 30};
++    foreach (two_list[k]) two[two_list[k]] = 1;
++    foreach (four_list[k]) four[four_list[k]] = 1;
++    one_crossing = 1;
++
++    // early links: hold the others back, which unlocks nobody
++    first = members[0].last_slot + 20;
++    restart_links(first);
++    wait_slots(12);
++    stall_links(~(two | four), 2, current_slot() + 2);
++    wait_slots(4);
++    stall_links(~four, 2, current_slot() + 2);
++    wait_slots(8);
++    note("nine links two crossings early and four links four crossings early");
++    clear_link_stats('1);
++    skewed_hold("links 2 and 4 crossings early through a drain", 0);
++
++    // late links, taken by the vote after a link reset, discard as they catch up
++    first = next_slot(0) + 8;
++    restart_links(first);
++    foreach (two[i]) if (two[i]) link_offset[i] = 8;
++    foreach (four[i]) if (four[i]) link_offset[i] = 16;
++    wait_slots(20);
++    expect_lock('1, "links 2 and 4 crossings late, before the hold");
++    note("nine links two crossings late and four links four crossings late");
++    skewed_hold("links 2 and 4 crossings late through a drain", 1);
++    one_crossing = 0;
++  endtask
++
+   // value of any address with the links quiet since reset and the counters still 0
+   function automatic bit [31:0] quiet_read(int addr);
+     bit known;
+@@ -2222,14 +2500,23 @@ module merger_tb;
+     ahb_read(ADDR_LATENCY_MAX, r);
+     check(r <= 16, "LATENCY_MAX after a clear");
+ 
+-    // hold until the FIFOs overflow, then release
++    // hold until the hold turns into a drain, then release
+     ahb_write(ADDR_CTRL, 1);
+     ahb_expect(ADDR_CTRL, 1, "CTRL.hold");
++    expect_status(2'b10, "a long hold");
++    expect_lock('1, "in a drain");
+     ahb_write(ADDR_CTRL, 0);
++    expect_status(2'b00, "after a drain");
+     wait_slots(30);
+-    for (int i = 0; i < LINKS; i++) check(count_missing(i, last_slot - 5, last_slot) == 0, $sformatf("link %0d aligned after an overflow", i));
+-    traffic_stop();
++    for (int i = 0; i < LINKS; i++) check(count_missing(i, last_slot - 5, last_slot) == 0, $sformatf("link %0d aligned after a drain", i));
++
++    level_holds();
++    stop_links();
+     drain();
++    for (int i = 0; i < LINKS; i++) begin
++      ahb_read(ADDR_LINK_STAT + 4 * i, r);
++      check(r[23:16] == 0, $sformatf("link %0d dropped %0d records at a full FIFO through the holds", i, r[23:16]));
++    end
+     check_crossings("after the register checks");
+     check_status("after the register checks");
+     ahb_write(ADDR_CROSSINGS, 0);
