@@ -16,8 +16,9 @@ PLATFORM_DIR := build/platform
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 CONFIG := signoff/$(DESIGN).toml
 
-# Sources from design.json
-design = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+# Sources from design.json, or from the ECO's copy of it
+DESIGN_JSON ?= design.json
+design = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print($(1))")
 RTL := $(call design,' '.join(d['files']))
 BENCH_TOP := $(call design,d['bench']['top'])
 BENCH_FILES := $(call design,' '.join(d['bench']['files']))
@@ -172,7 +173,7 @@ check-views-spef:
 # Testbench on the simulator, one run per entry of the bench's plusargs
 bench:
 	@mkdir -p $(BUILD)/bench
-	@python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" | \
+	@python3 -c "import json; [print(run) for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" | \
 	while read -r run; do \
 	  log=$(BUILD)/bench/$$(echo "$$run" | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	  echo "bench: $$run"; \
@@ -305,17 +306,115 @@ doc-picture: $(BUILD)/final/$(DESIGN).def
 	DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/layout.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
+# Release 1.1: functional ECO on release 1.0's final layout
+# The frozen RTL, model and testbench are copied with the patches of eco/
+# applied, the copy is synthesized, its cones are compared with the netlist
+# of release 1.0's final layout, and the patch is laid into that layout.
+# Release 1.0's stages and checks stay as they are.
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_PATCH := $(ECO_BUILD)/eco/patch.tcl
+ECO_DB := $(ECO_BUILD)/5_eco.odb
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+TYP_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_FLOW_ENV = DESIGN_NAME=$(DESIGN) BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$(ECO_NETLIST) SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc \
+  THREADS=$(THREADS) LANES=$(LANES)
+# The stages and checks of release 1.0, run on the ECO's folder and sources
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json NETLIST=$(ECO_NETLIST) \
+  SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt -o $(ECO_DB)
+.PHONY: eco-src eco-synth eco-cones eco-layout eco eco-checks eco-bench eco-signoff
+
+# Sources with the patches applied
+# The copy's design.json names its own files, so that sign-off reads the copy.
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 <$$patch || exit 1; done
+	python3 -c "import json, sys; path, prefix = sys.argv[1:]; d = json.load(open(path)); \
+	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
+	  d['model'] = prefix + d['model']; json.dump(d, open(path, 'w'), indent=2)" $@ $(ECO_SRC)/
+
+$(ECO_STAMPS)/src.sha: FORCE
+	@scripts/stamp $@ design.json $(RTL) $(BENCH_FILES) $(call design,d['model']) $(ECO_PATCHES)
+
+# Synthesis of the copy, with release 1.0's script and constraints
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
+	@mkdir -p $(ECO_BUILD)/synth $(ECO_LOGS)
+	$(SYNTH_RUN) top $(DESIGN) lanes $(LANES) threads $(THREADS) out $(ECO_BUILD)/synth \
+	  sdc constraints/func.sdc signoff_home $(SIGNOFF_HOME) files "$(ECO_RTL)" 2>&1 | tee $(ECO_LOGS)/synth.log; \
+	  exit $${PIPESTATUS[0]}
+
+$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/design.json FORCE
+	@scripts/stamp $@ $(ECO_SRC)/design.json $(ECO_RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS) =LANES=$(LANES) "=$(SYNTH_VERSION)"
+
+# Cones that differ from the layout's, as a patch
+eco-cones: $(ECO_PATCH)
+
+$(ECO_PATCH): $(ECO_STAMPS)/cones.sha
+	@mkdir -p $(dir $@)
+	python3 eco/cones.py --liberty $(TYP_CELL_LIB) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
+	  --layout $(BUILD)/final/$(DESIGN).v --after $(ECO_NETLIST) --ignore 'scan_out\[\d+\]' \
+	  --patch $@ --report $(ECO_BUILD)/eco/cones.txt
+
+$(ECO_STAMPS)/cones.sha: $(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v FORCE
+	@scripts/stamp $@ eco/cones.py $(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v
+
+# The patch laid into release 1.0's final database
+eco-layout: $(ECO_DB)
+
+$(ECO_DB): $(ECO_STAMPS)/layout.sha
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_FLOW_ENV) ECO_START=$(final_db) ECO_PATCH=$(ECO_PATCH) ECO_CHAINS=$(BUILD)/scan_chains.txt \
+	  $(PNR_RUN) -log $(ECO_LOGS)/eco.log eco/layout.tcl
+
+$(ECO_STAMPS)/layout.sha: $(ECO_PATCH) $(final_db) FORCE
+	@scripts/stamp $@ $(ECO_PATCH) $(final_db) $(BUILD)/scan_chains.txt eco/layout.tcl flow/yield.tcl \
+	  $(wildcard tools/hooks/route.tcl) $(FLOW_COMMON)
+
+# Final database and GDS of the ECO, by release 1.0's final stage and merge
+eco: $(ECO_DB)
+	$(ECO_MAKE) final gds
+
+# The project's checks on the ECO's layout and sources
+eco-checks:
+	@status=0; \
+	for check in scan-sim four-state conformance clock-report worst-paths; do \
+	  echo "eco-checks: $$check"; $(ECO_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+eco-bench: $(ECO_SRC)/design.json
+	$(ECO_MAKE) bench
+
+eco-signoff: eco
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
 # Everything from a clean checkout, then the sign-off command and the project's own checks
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
   "$(MAKE) clock-report" "$(MAKE) check-views" "$(MAKE) worst-paths"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(PLATFORM_DIR)
+	rm -rf $(BUILD) $(PLATFORM_DIR) $(ECO_BUILD)
 	$(MAKE) final gds views
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
+	$(MAKE) eco || exit 1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(PLATFORM_DIR)
+	rm -rf $(BUILD) $(PLATFORM_DIR) $(ECO_BUILD)
