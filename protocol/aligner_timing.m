@@ -712,19 +712,12 @@ end;
 procedure clear_aligner();
 begin
   for i: link_t do
-    aligned[i] := false;
     flush(i);
-    was_empty[i] := false;
     if mask[i] then
       undefine link_state[i];
-    else
-      link_state[i] := Seeking;
     end;
   end;
-  undefine expected_tag;
-  vote_left := 0;
-  undefine vote_tag;
-  silence := 0;
+  restart_acquisition();
 end;
 
 -- Rotate every crossing and tag so that link 0 sends crossing 0 next.
