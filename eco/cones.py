@@ -295,6 +295,9 @@ def main():
 
     # Take the new logic of the changed roots, and reuse a net of the layout
     # wherever one computes the same word
+    # A net that reads an added register is never reused: the layout has no
+    # such function, and a rare condition, such as an address decode, can
+    # hide the register from every random word.
     reuse = {}
     for net in after.driver:
         if net in after.outputs:
@@ -303,7 +306,7 @@ def main():
         if STATEFUL.match(after.cells[name][0]):
             continue
         word = hasher.net(after, net, memo_after)
-        if word in usable:
+        if word in usable and not reads_added(after, directions, net, layout):
             reuse[net] = usable[word]
     cells = set()
     for key in changed:
