@@ -208,17 +208,79 @@ foreach inst $added_insts {
 if {$fixed_count == 0} {
   error "eco: the patch touches no placed cell"
 }
-# A cell that drives a changed register goes beside that register, since
-# the paths into the aligner's registers are the long ones.
+# Registers and the cells that drive them
+# An added register goes beside the placed changed register whose new cone
+# shares the most of its own, and a cell that drives a changed register
+# goes beside that register, since the paths into the aligner's registers
+# are the long ones.
+proc patch_cone {net} {
+  global new_names
+  set cells [dict create]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || ![dict exists $new_names [$inst getName]] || [dict exists $cells [$inst getName]]
+          || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict set cells [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+set root_places [dict create]
+set root_cones [dict create]
 foreach entry $eco_roots {
   lassign $entry name pin kind ref
+  if {$kind eq "new"} {
+    dict set root_cones $name [patch_cone [$block findNet $ref]]
+  }
+}
+dict for {name cone} $root_cones {
   set root [$block findInst $name]
-  if {$kind ne "new" || ![$root isPlaced]} {
+  if {[$root isPlaced]} {
+    dict set root_places $name [inst_center $root]
+  }
+}
+dict for {name cone} $root_cones {
+  if {[dict exists $root_places $name]} {
+    continue
+  }
+  set best {}
+  set best_shared 0
+  dict for {other place} $root_places {
+    set shared 0
+    foreach cell [dict get $root_cones $other] {
+      if {$cell in $cone} {
+        incr shared
+      }
+    }
+    if {$shared > $best_shared} {
+      set best $other
+      set best_shared $shared
+    }
+  }
+  if {$best ne {}} {
+    dict set anchored $name [dict get $root_places $best]
+    dict set root_places $name [dict get $root_places $best]
+  }
+}
+foreach entry $eco_roots {
+  lassign $entry name pin kind ref
+  if {$kind ne "new" || ![dict exists $root_places $name]} {
     continue
   }
   foreach iterm [[$block findNet $ref] getITerms] {
     if {[$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
-      dict set anchored [[$iterm getInst] getName] [inst_center $root]
+      dict set anchored [[$iterm getInst] getName] [dict get $root_places $name]
     }
   }
 }
@@ -513,31 +575,41 @@ set global_route_args {}
 if {[file exists tools/hooks/route.tcl]} {
   source tools/hooks/route.tcl
 }
+proc unroute {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 global_route -start_incremental
-set rerouted 0
+set nets {}
 dict for {name _} $touched {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
+  if {$net ne "NULL"} {
+    lappend nets $net
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
+unroute $nets
 global_route -end_incremental
-puts "eco: $rerouted nets to route again"
+puts "eco: [llength $nets] nets to route again"
 
 # Fill the rows and route in detail
-filler_placement $route_fill_cells
-global_connect
-set start [clock seconds]
-detailed_route {*}$detailed_route_args
-puts "eco: detailed routing took [expr {[clock seconds] - $start}] s on $threads threads"
-if {[yield_mend_trunks $build_dir/reports/eco_drc.rpt] > 0} {
-  error "eco: clock trunks left off [join $yield_trunk_layers -]"
+# The trunks that step off Metal4 and Metal5 are routed again after each
+# detailed route.
+proc fill_and_route {pass} {
+  global route_fill_cells detailed_route_args threads build_dir yield_trunk_layers
+  filler_placement $route_fill_cells
+  global_connect
+  set start [clock seconds]
+  detailed_route {*}$detailed_route_args
+  puts "eco: $pass detailed routing took [expr {[clock seconds] - $start}] s on $threads threads"
+  if {[yield_mend_trunks $build_dir/reports/eco_drc.rpt] > 0} {
+    error "eco: clock trunks left off [join $yield_trunk_layers -]"
+  }
 }
+fill_and_route first
 
 # Repair the changed paths on the extracted wires
 # The patch's cells are the synthesized ones, and the nets that it adds or
@@ -595,34 +667,24 @@ foreach inst [$block getInsts] {
   if {[dict exists $names_before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
+  $inst rename eco_repair_[llength $repaired]
   lappend repaired $inst
   dict set targets [$inst getName] [inst_center $inst]
 }
 set moved_total [legalize $repaired $targets]
 puts [format "eco: %d repair cells placed, %.1f um from where repair put them in all" [llength $repaired] $moved_total]
 check_placement -verbose
-set rerouted 0
+set nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend nets $net
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
+unroute $nets
 global_route -end_incremental
-puts "eco: $rerouted nets changed by repair, to route again"
-filler_placement $route_fill_cells
-global_connect
-set start [clock seconds]
-detailed_route {*}$detailed_route_args
-puts "eco: second detailed routing took [expr {[clock seconds] - $start}] s on $threads threads"
-if {[yield_mend_trunks $build_dir/reports/eco_drc.rpt] > 0} {
-  error "eco: clock trunks left off [join $yield_trunk_layers -]"
-}
+puts "eco: [llength $nets] nets changed by repair, to route again"
+fill_and_route second
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
