@@ -265,6 +265,8 @@ equiv-layout:
 # Checks of every landing
 ci: tools
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
 	THREADS=$(THREADS) scripts/ci_flow
 
 # The project's own checks on the final layout
@@ -327,9 +329,12 @@ ECO_FLOW_ENV = DESIGN_NAME=$(DESIGN) BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATF
   THREADS=$(THREADS) LANES=$(LANES)
 # The stages and checks of release 1.0, run on the ECO's folder and sources
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json NETLIST=$(ECO_NETLIST) \
-  SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt -o $(ECO_DB)
+  SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt -o $(ECO_DB) -o $(ECO_BUILD)/scan_chains.txt
 .PHONY: eco-src eco-synth eco-cones eco-layout eco eco-checks eco-bench eco-signoff
 
+# The rules below are left out of the make that runs release 1.0's stages
+# and checks on the ECO's folder, whose files they would also name.
+ifneq ($(BUILD),$(ECO_BUILD))
 # Sources with the patches applied
 # The copy's design.json names its own files, so that sign-off reads the copy.
 eco-src: $(ECO_SRC)/design.json
@@ -383,9 +388,23 @@ $(ECO_STAMPS)/layout.sha: $(ECO_PATCH) $(final_db) FORCE
 	@scripts/stamp $@ $(ECO_PATCH) $(final_db) $(BUILD)/scan_chains.txt eco/layout.tcl flow/yield.tcl \
 	  $(wildcard tools/hooks/route.tcl) $(FLOW_COMMON)
 
+$(ECO_BUILD)/scan_chains.txt: $(ECO_DB)
+	@test -f $@ || { echo "eco: $@ was not written"; exit 1; }
+
 # Final database and GDS of the ECO, by release 1.0's final stage and merge
 eco: $(ECO_DB)
 	$(ECO_MAKE) final gds
+
+# Hand-off views of release 1.1, written and checked as release 1.0's, and
+# the small ones copied into their own folder for a commit
+ECO_VIEWS_DIR := views/release_1_1
+.PHONY: eco-views eco-views-copy
+eco-views: eco
+	$(ECO_MAKE) views check-views
+
+eco-views-copy:
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(addprefix $(ECO_BUILD)/views/,$(VIEW_FILES)) $(ECO_VIEWS_DIR)/
 
 # The project's checks on the ECO's layout and sources
 eco-checks:
@@ -400,6 +419,7 @@ eco-bench: $(ECO_SRC)/design.json
 
 eco-signoff: eco
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+endif
 
 # Everything from a clean checkout, then the sign-off command and the project's own checks
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
@@ -411,7 +431,7 @@ signoff:
 	$(MAKE) final gds views
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
-	$(MAKE) eco || exit 1; \
+	$(MAKE) eco-views || exit 1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -1,0 +1,40 @@
+# Release 1.1: the hold drain, as a functional ECO on release 1.0's layout
+include = ["signoff/merger.limits.toml", "signoff/power.toml", "signoff/merger_block.toml"]
+name = "merger-eco"
+design = "build/merger_eco/src/design.json"
+
+[vars]
+build = "build/merger_eco"
+
+[files]
+synth = "$build/synth/merger.v"
+def = "$build/final/merger.def"
+gds = "$build/final/merger.gds"
+
+# Release 1.0's layout stays in place: the ECO only adds the patch's cells and
+# their buffers, removes the logic that no register reads any more, and
+# routes the nets that these touch.
+[frozen]
+start = "build/merger/final/merger.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_aligner.draining$_DFF_PP0_", "eco_*", "_134418_", "_135073_", "_135074_", "_135501_", "_147472_",
+          "_148769_", "_156510_", "_160285_", "_163228_"]
+reason = "the ECO adds the drain register on a clock leaf of release 1.0 and names its patch, read buffers and repeaters eco_*; the nine gates of release 1.0 that it removes computed only the read data bit 1 of release 1.0, whose register now reads a new cone (build/merger_eco/eco/changed_cells.txt)"
+
+# The ECO's own targets: the patch stays small, and release 1.0's cells stay
+# as they are
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
