@@ -17,9 +17,9 @@ gds = "$build/final/merger.gds"
 [frozen]
 start = "build/merger/final/merger.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_aligner.draining$_DFF_PP0_", "eco_*", "_134418_", "_135073_", "_135074_", "_135501_", "_147472_",
-          "_148769_", "_156510_", "_160285_", "_163228_"]
-reason = "the ECO adds the drain register on a clock leaf of release 1.0 and names its patch, read buffers and repeaters eco_*; the nine gates of release 1.0 that it removes computed only the read data bit 1 of release 1.0, whose register now reads a new cone (build/merger_eco/eco/changed_cells.txt)"
+except = ["u_aligner.draining$_DFF_PP0_", "_134418_", "_135073_", "_135074_", "_135501_", "_147472_", "_148769_",
+          "_156510_", "_160285_", "_163228_"]
+reason = "the ECO adds the drain register on a clock leaf of release 1.0, and removes nine gates of release 1.0 that computed only the read data's bit 1, whose register now reads a new cone (build/merger_eco/eco/changed_cells.txt); it resizes no cell, and the cells that it adds, named eco_*, change no cell of release 1.0"
 
 # The ECO's own targets: the patch stays small, and release 1.0's cells stay
 # as they are
@@ -38,3 +38,29 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Hand-off views of release 1.1, as make eco-views writes them into
+# $build/views and make eco-views-copy commits them
+[[rebuilt]]
+committed = "views/release_1_1/merger.lef"
+built = "$build/views/merger.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/merger_*.lib"
+built = "$build/views/merger_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/merger_*.sdc"
+built = "$build/views/merger_*.sdc"
+
+[[rebuilt]]
+committed = "views/release_1_1/merger_pins.csv"
+built = "$build/views/merger_pins.csv"
+
+[[rebuilt]]
+committed = "views/release_1_1/merger_scan_chains.txt"
+built = "$build/views/merger_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/release_1_1/merger_conformance.txt"
+built = "$build/views/merger_conformance.txt"
