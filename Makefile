@@ -406,10 +406,11 @@ eco-views-copy:
 	@mkdir -p $(ECO_VIEWS_DIR)
 	cp $(addprefix $(ECO_BUILD)/views/,$(VIEW_FILES)) $(ECO_VIEWS_DIR)/
 
-# The project's checks on the ECO's layout and sources
+# The project's checks on the ECO's layout and sources, and the proof of its
+# final netlist against the patched RTL
 eco-checks:
 	@status=0; \
-	for check in scan-sim four-state conformance clock-report worst-paths; do \
+	for check in scan-sim four-state conformance clock-report worst-paths "equiv EQ_LAST=1"; do \
 	  echo "eco-checks: $$check"; $(ECO_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
