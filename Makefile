@@ -226,7 +226,7 @@ EQ_NETLIST ?= $(NETLIST)
 ifdef EQ_LAST
 EQ_NETLIST := $(lastword $(wildcard $(NETLIST) $(BUILD)/final/$(DESIGN).v))
 endif
-EQ_DIR = $(realpath build)/$(DESIGN)/equiv
+EQ_DIR = $(realpath $(BUILD))/equiv
 EQ_CLOCKS := clk_core clk_link clk_ahb
 equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)

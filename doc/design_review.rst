@@ -352,3 +352,93 @@ model fails under each earlier rule set. In the closing run
 (``runs/closing_run.rst``) ``+test=stop`` and ``+test=skew`` passed on the
 RTL and on both netlists, and the clock report met the bank window at both
 corners.
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 changes what ``CTRL.hold`` does once it lasts longer than the
+FIFOs can hold. Its first form, a hold-length counter after which every
+enabled FIFO was flushed and the aligner acquired afresh at the release, had
+an outside review against the requirements, the plan and the released
+specification. The five findings below replaced it with the drain of the
+interface specification (section Alignment, paragraphs Hold and Drain). The
+change is made as a functional ECO on release 1.0's layout
+(``doc/release.rst``, release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Station 0's links are masked, the hold is set at crossing X and 18
+       constants are written, about 80 crossings. ``MASK_LO`` is then
+       cleared and the hold released. The masked flush stops in a hold and
+       the first form flushed only enabled links, so links 0 to 8 still
+       hold crossings X to X+7. The others show X+80, equal to X modulo 16,
+       the vote takes that tag, and links 0 to 8 lock on records 80
+       crossings old without any count.
+     - serious
+     - The drain is triggered by any FIFO, masked or not, and runs the
+       masked flush, so no FIFO holds a record older than the drain level
+       when the hold ends.
+     - ``+test=mask`` (this sequence, and an unmask inside the drain, with
+       every streamed crossing checked for records of its own crossing),
+       ``aligner_timing_drain_long`` and the record run
+       ``aligner_timing_drain_first``, which fails on this case
+   * - E2
+     - The change rewrites the flush and pop control of all 36 links with
+       four- and five-input cells. In an ECO the free site beside a fixed
+       padded cell is its keep-clear site, so an ECO placer fills it, and
+       new wide cells get no padding.
+     - serious
+     - The ECO's placement blocks the padding sites of every fixed cell,
+       pads every added or resized flop, clock gate and four-input cell,
+       and the ECO's routing keeps the reserved Metal5 tracks and the trunk
+       layers.
+     - the conformance report on the ECO's database
+   * - E3
+     - A hold-length threshold ignores how full the FIFOs are. After an
+       acquisition the backlog is 3 or 4 records, so a hold of 5 crossings
+       counts as short but fills the FIFO at 100 ns and drops a crossing,
+       and every long hold adds 3 or 4 full-FIFO drops to all 36 links'
+       counts, which saturate after about 70 reloads.
+     - moderate
+     - The drain is triggered by the FIFO level of 6 records, which the
+       specification derives from the FIFO loop.
+     - ``+test=registers`` (holds that start at levels 0 to 5 and end one
+       record below and at the drain level, with STATUS, the streamed and
+       dropped crossings and ``LINK_STAT`` checked against the model)
+   * - E4
+     - With 9 links 2 crossings early, the first form flushed their
+       records of Y and Y+1, the vote took ``T`` = Y from the links on
+       time, and crossings Y and Y+1 were issued without the early links,
+       which were seeking and never counted missing.
+     - moderate
+     - In a drain the aligner decides as without a hold with the issue
+       suppressed, so links stay locked and nothing is acquired again.
+     - ``+test=stop`` (links 2 and 4 crossings early and late across a
+       long hold, every crossing after the release complete, no unlock,
+       drop or missing count)
+   * - E5
+     - The 1.0 bench's hold-until-overflow step fails against the ECO's
+       netlist, because the 1.0 model keeps the held records, and the
+       frozen placement check fails on the removed cells.
+     - moderate
+     - The bench and model changes are a patch in ``eco/`` beside the RTL
+       patch, and the ECO's sign-off configuration names the added,
+       removed and resized cells as exceptions of its ``[frozen]`` table.
+     - the ECO's sign-off run with its frozen check
+
+Resolution: E1 to E5 fixed. The drain is settled in the interface
+specification (section Alignment) and modelled in the timed aligner model,
+where the first form fails on E1 (``aligner_timing_drain_first``). The tests
+of E1, E3 and E4 failed when the patched bench ran on release 1.0's RTL,
+except the holds of E3 that end below the drain level, which are lossless
+in both releases. The ECO's own runs are recorded in
+``runs/eco_release_1_1.rst``, and its closing run in
+``runs/closing_run.rst``.

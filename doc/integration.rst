@@ -404,6 +404,27 @@ The model leaves out:
   ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``), which have no arcs
 - the path exceptions given with ``-through`` or ``-to`` inside the block
 
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour: a hold that lasts until any FIFO holds 6
+records turns into a drain, in which the aligner keeps deciding and drops
+the crossings that it pops, so that the links stay locked through a long
+register update (interface specification, section Alignment). Software sees
+it in ``STATUS[1]``, which reads 1 while the drain lasts. Read ``STATUS``
+before you clear ``CTRL.hold``: a 1 means that crossings were dropped. You no
+longer need to mask and unmask every link after a long hold.
+
+The change is an ECO on release 1.0's routed layout, so everything above
+holds for both releases: the outline, the pins and their order, the clocks
+and their insertion delays, the resets, the power grid and its feed points,
+the reserved Metal5 tracks and the scan ports. The ECO adds one register,
+``u_aligner.draining``, to the scan chain that runs through
+``u_aligner.snap_silent[21]``, which is one flop longer. Use release 1.1's
+views, listed in the release notes, in place of release 1.0's: the GDS,
+the netlist, the SPEF and the scan chain description change, and the
+Liberty files are rebuilt from the new layout.
+
 Known limits
 ------------
 
@@ -417,3 +438,10 @@ Known limits
 - Setup slack of ``clk_core`` at the slow corner is +0.201 ns, on the paths from
   the aligned crossing register into station 2's allocator.
 - The fast views combine cells at -40 C with the SRAM at -55 C.
+- Release 1.1: a hold is lossless only while the aligner tracks. A hold set
+  during an acquisition, or beside a link that is not locked, can drop
+  records even when it ends below the drain level (interface
+  specification, section Alignment).
+- Release 1.1 is not signed off: its sign-off leaves one multiplier bit
+  outside the ECO undecided in the equivalence check, and the equivalence
+  tool proves the netlist instead (``runs/closing_run.rst``).

@@ -1,5 +1,102 @@
+Merger release notes
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the hold drain of the interface specification (section
+Alignment) to release 1.0 as a functional ECO: the layout of release 1.0,
+rebuilt by ``make``, with the patch of ``make eco`` laid into it. It is the
+layout of the closing run close3 (``runs/closing_run.rst``): ``make
+signoff`` on a clean checkout of commit 1054607, which rebuilt release 1.0,
+signed it off again, built the ECO and its views and signed the ECO off.
+Release 1.1 is not signed off: its sign-off ended SIGNOFF OPEN, with 29
+checks passing and equiv open on one undecided register outside the ECO,
+which the equivalence tool proves instead (``signoff/pending``).
+
+The ECO changed release 1.0's layout by 261 added cells (80 patch gates,
+the drain register ``u_aligner.draining``, 115 buffers that read release
+1.0's nets beside their drivers and 65 repeaters), 9 removed gates that
+computed only the old read data bit 1, and no resized or moved cell. The
+outline, pins and their order, clock tree, power grid and reserved tracks
+are release 1.0's. The drain register lengthens one scan chain by one flop.
+
+``make eco-views`` writes release 1.1's views from the ECO's final database
+in ``build/merger_eco/views``, and ``make eco-views-copy`` copies the small
+ones into ``views/release_1_1``, where the ECO configuration's ``rebuilt``
+check holds them equal to a rebuild. The LEF and the pin table equal release
+1.0's. The checks are those of release 1.0's views, run on the ECO's
+(``make eco-views`` runs ``check-views``), and the sizes and checksums are
+those of run close3. A rebuild gave the same netlist (runs eco7 and close3);
+the GDS carries the time at which it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 20
+
+   * - View
+     - File
+     - Bytes
+     - SHA-256
+   * - GDS
+     - ``build/merger_eco/views/merger.gds``
+     - 244,143,990
+     - ``d8b9a9add64d9014``
+   * - scan netlist
+     - ``build/merger_eco/views/merger.v``
+     - 32,483,668
+     - ``36bc17c834be1048``
+   * - SPEF, slow
+     - ``build/merger_eco/views/merger_slow.spef``
+     - 321,059,986
+     - ``fea75ab487563e7b``
+   * - SPEF, typical
+     - ``build/merger_eco/views/merger_typ.spef``
+     - 321,059,973
+     - ``ec7ad47235d634c2``
+   * - SPEF, fast
+     - ``build/merger_eco/views/merger_fast.spef``
+     - 321,059,918
+     - ``be8ccbd172cd0359``
+   * - LEF
+     - ``views/release_1_1/merger.lef``
+     - 688,216
+     - ``3e5f7ed19f28d42e``
+   * - Liberty, slow
+     - ``views/release_1_1/merger_slow.lib``
+     - 4,224,712
+     - ``b143faabda10a07e``
+   * - Liberty, typical
+     - ``views/release_1_1/merger_typ.lib``
+     - 4,248,589
+     - ``b6b90a78789f887d``
+   * - Liberty, fast
+     - ``views/release_1_1/merger_fast.lib``
+     - 4,217,858
+     - ``e0b34565e18b2912``
+   * - SDC, func
+     - ``views/release_1_1/merger_func.sdc``
+     - 620,642
+     - ``b460960fc817224e``
+   * - SDC, shift
+     - ``views/release_1_1/merger_shift.sdc``
+     - 620,482
+     - ``f72b59cf600a66ae``
+   * - pin order
+     - ``views/release_1_1/merger_pins.csv``
+     - 90,545
+     - ``88dfc28a2a69dbd5``
+   * - scan chain description
+     - ``views/release_1_1/merger_scan_chains.txt``
+     - 1,557,611
+     - ``c590f7d2cb357693``
+   * - conformance report
+     - ``views/release_1_1/merger_conformance.txt``
+     - 599
+     - ``85ee56695b991530``
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the merger block is the layout of the closing run close2
 (``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit

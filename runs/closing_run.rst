@@ -1,5 +1,107 @@
-close2: the closing run
-=======================
+Closing runs
+============
+
+close3: the closing run of release 1.1
+--------------------------------------
+
+Run close3 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit 1054607 with an empty ``build/``. It rebuilt
+release 1.0 from the RTL to the GDS and its views, signed it off, ran
+release 1.0's project checks, then built release 1.1 by ``make eco-views``
+(the patched copy, its synthesis, the cone patch, the layout ECO, the final
+stage, the GDS and the views with their checks), signed the ECO off and ran
+``make eco-checks``. It took 80 minutes.
+
+Release 1.0 ended with SIGNOFF PASS (30 checks passed; lock, frozen, levels
+and record not applicable) and every project check passing. Its netlist and
+slow SPEF have close2's checksums, and its figures equal close2's (setup
++0.201 ns at slow, hold +0.063 ns at fast).
+
+Release 1.1 ended with SIGNOFF FAIL on one check, equiv, with 29 checks
+passing, frozen and the ECO's goals among them:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 425 s
+           error registers: 1 of 31337 registers' next states are undecided: u_back.u_station_2.g_lane[0].u_lane.product_phi[4]
+   SIGNOFF FAIL merger-eco (not signed off): 29 passed; failed: equiv; not applicable: lock, levels, faults, record
+
+The undecided register is a multiplier bit outside the ECO. Release 1.1's
+resynthesis maps that lane's multiplier differently from release 1.0's
+synthesis (158 against 161 cells in the cone), the final netlist keeps
+release 1.0's, and the engine stops at its conflict limit. With ``patience
+= 4`` (a trial in the same checkout) the limit and the outcome were the
+same. In run s-eco1, with a smaller patch, the same register was proved,
+so the outcome depends on the rest of the netlist that the engine reads.
+The equivalence tool proves the ECO's final netlist equal to release 1.1's
+RTL (``make eco-checks``, the step ``equiv EQ_LAST=1``: EQUIVALENT in 90 s
+on the same netlist, byte for byte, in the working build), and sign-off's
+``rtl`` check, which compares the same netlist with the RTL, passed. The
+point stands in ``signoff/pending`` as a ``tool:`` row.
+
+With that row in ``signoff/pending``, the ECO's sign-off was run again on
+the same build (``signoff run signoff/merger_eco.toml --record -j 8``),
+which wrote the ECO's rows of ``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 370 s
+   PASS  frozen       7 of 7 items passed, 460 s
+   PASS  slack        36 of 36 items passed, 568 s
+   PASS  gatesim      24 of 24 items passed, 702 s
+   PASS  rtl          7 of 7 items passed, 868 s
+   PASS  drc          3 of 3 items passed, 1444 s
+   PASS  mutants      2 of 2 items passed, 1864 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF OPEN merger-eco (not signed off): 29 passed; open: equiv; not applicable: lock, levels, faults, record
+
+Release 1.1's main figures (sign-off, 5% OCV, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (close3)
+     - Release 1.1 (close3)
+   * - clk_core setup at slow
+     - +0.201 ns, crossing register into station 2's allocator
+     - +0.172 ns, ``g_link[32]``'s write pointer synchronizer into
+       ``u_aligner.draining``
+   * - hold at fast
+     - +0.063 ns
+     - +0.063 ns
+   * - shift setup at slow
+     - +1.776 ns
+     - +1.758 ns
+   * - clk_core skew, mean insertion
+     - 0.396 ns, 2.382 ns
+     - 0.395 ns, 2.383 ns
+   * - power, static drop
+     - 194.2 mW, 0.13% (1.56 mV)
+     - 194.2 mW, 0.13% (1.56 mV)
+   * - coverage, lines and branches
+     - 99.56%, 98.57%
+     - 99.56%, 98.57%
+   * - mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 15 of 20
+   * - cells placed, cell area
+     - 146,905, 3.102 mm2
+     - 147,157, 3.105 mm2
+   * - ECO: added, removed, resized, moved
+     - not applicable
+     - 261, 9, 0, 0 (goals at most 300, 20, 0, 0)
+
+The project's checks on the ECO's layout passed: the conformance report
+(clean), the clock report, the scan shift simulation of all 32 chains, the
+four-state simulation on the RTL copy and the netlist, the ten worst paths
+and the checks of release 1.1's views (LEF, Liberty at three corners within
+5.6 ps, scan description, SPEF). The equivalence tool's proof of the ECO's
+final netlist against release 1.1's RTL, run afterwards in the same
+checkout, ended EQUIVALENT.
+
+close2: the closing run of release 1.0
+--------------------------------------
 
 Run close2 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'``, run
 once as one command on a clean checkout of commit 4e9e74c with an empty
@@ -19,7 +121,7 @@ check had nothing to compare there. ``signoff lock`` in the working
 repository, on the same locked limits, printed ``LOCK PASS``.
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -60,7 +162,7 @@ Sign-off verdict
    SIGNOFF PASS merger: 30 passed; not applicable: lock, frozen, levels, record
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +208,7 @@ fast from ``scan_in[19]`` to ``u_bridge.core_ready`` (its scan input).
 ``timing_paths.rst`` lists the ten worst paths of each clock.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 Conformance report (``make conformance``):
 
@@ -159,7 +261,7 @@ description against the scan shift simulation, and the SPEF files against
 the netlist.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``signoff run signoff/merger.toml --release -j 8`` then ran on the same
 checkout and build, brought to commit 86eb617 (the closing run's

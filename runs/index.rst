@@ -4,8 +4,9 @@ Runs
 Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
-run close2, written by the sign-off command's ``--record`` in ``make
-signoff``; the sign-off check ``record`` holds later runs to it.
+run close3 for both releases (``merger`` and ``merger-eco``), written by the
+sign-off command's ``--record`` in ``make signoff``; the sign-off check
+``record`` holds later runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +220,127 @@ signoff``; the sign-off check ``record`` holds later runs to it.
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.102, SRAM 1.155
      - ``closing_run.rst``, ``timing_paths.rst``
+   * - eco1 release 1.1 ECO, patch as synthesized
+     - 895e83f and the ECO scripts before fa38528
+     - 3
+     - ECO on close2, final stage
+     - -4.425
+     - -7.877
+     - +0.092 (fast)
+     - none
+     - 0 (router)
+     - 57 cells added
+     - ``eco_release_1_1.rst``
+   * - eco2 repeaters every 300 um
+     - as eco1
+     - 3
+     - ECO on close2, final stage
+     - -2.574
+     - -4.740
+     - +0.092 (fast)
+     - none
+     - 0 (router)
+     - 129 cells added
+     - ``eco_release_1_1.rst``
+   * - eco3 larger gates, placement by drivers and loads
+     - as eco1
+     - 3
+     - ECO on close2, final stage
+     - -1.447
+     - -2.550
+     - +0.092 (fast)
+     - none
+     - 0 (router)
+     - 69 cells added
+     - ``eco_release_1_1.rst``
+   * - eco4 read buffers beside release 1.0 drivers
+     - as eco1
+     - 3
+     - ECO on close2, final stage
+     - -0.119
+     - -0.119
+     - +0.092 (fast)
+     - none
+     - 0 (router)
+     - 179 cells added
+     - ``eco_release_1_1.rst``
+   * - eco5 driving gates beside their registers
+     - as eco1
+     - 3
+     - ECO on close2, final stage
+     - +0.154
+     - 0
+     - +0.092 (fast)
+     - none
+     - 0 (router)
+     - 180 cells added
+     - ``eco_release_1_1.rst``
+   * - eco6 make eco
+     - fa38528
+     - 3
+     - ECO, final stage, GDS
+     - +0.154
+     - 0
+     - +0.092 (fast)
+     - none
+     - 0 (router)
+     - 180 cells added
+     - ``eco_release_1_1.rst``
+   * - s-eco1 sign-off of eco6
+     - 9eaf8ad
+     - 3
+     - sign-off, whole (SIGNOFF FAIL: gatesim, equiv, rtl, frozen, record)
+     - +0.201 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - die 9.060, cells 3.105
+     - ``eco_release_1_1.rst``
+   * - eco7 make eco, cones that read the drain register copied
+     - bfba285
+     - 3
+     - ECO, final stage, GDS
+     - +0.151
+     - 0
+     - +0.092 (fast)
+     - none
+     - 0 (router)
+     - 261 cells added, 9 removed
+     - ``eco_release_1_1.rst``
+   * - s-eco2 sign-off of eco7
+     - bfba285
+     - 3
+     - sign-off, stopped before equiv (frozen failed on an exception)
+     - met (slack 36 of 36 items)
+     - 0
+     - met
+     - none
+     - 0 (router), LVS passed, DRC not reached
+     - die 9.060
+     - ``eco_release_1_1.rst``
+   * - close3 make signoff, release 1.0
+     - 1054607
+     - 3
+     - sign-off, whole (SIGNOFF PASS)
+     - +0.201 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.102, SRAM 1.155
+     - ``closing_run.rst``
+   * - close3 make signoff, release 1.1 (ECO)
+     - 1054607
+     - 3
+     - sign-off, whole (SIGNOFF FAIL on equiv, one undecided register); rerun with the pending row: SIGNOFF OPEN
+     - +0.172 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.105, SRAM 1.155
+     - ``closing_run.rst``, ``eco_release_1_1.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock in the closing run.

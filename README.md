@@ -14,22 +14,97 @@ IHP SG13G2, with the core at 150 MHz and three conversion lanes per station
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the closing run (`make doc-picture`): the
-link band and stations in the west half, the twelve banks in two columns of
-six on the south edge of the south-east quarter, and the notch for the
-pattern unit in the north-east.
+The picture is the routed layout of release 1.1 (`make doc-picture
+BUILD=build/merger_eco -o build/merger_eco/5_eco.odb`), which is release
+1.0's layout with the ECO below: the link band and stations in the west
+half, the twelve banks in two columns of six on the south edge of the
+south-east quarter, and the notch for the pattern unit in the north-east.
+
+## Release 1.1
+
+Release 1.1 keeps the aligner tracking through a long `CTRL.hold`: once any
+FIFO holds 6 records, the hold turns into a drain, in which the aligner
+decides as without a hold and drops the crossings that it pops, and
+`STATUS[1]` shows it (interface specification, section Alignment). It is a
+functional ECO on release 1.0's routed database: `rtl/`, `tb/`, `model/`
+and the flow stay frozen, so that `make` still
+builds release 1.0, and `make eco` applies the patches of `eco/` to a copy,
+synthesizes it, compares its cones with release 1.0's final netlist
+(`eco/cones.py`) and lays the difference into the final database
+(`eco/layout.tcl`) with every cell of release 1.0 kept in place.
+`signoff/merger_eco.toml` signs it off with the same locked limits, a
+`[frozen]` table against release 1.0's layout and its own goals on the
+changed cells. The review of the change (cases E1 to E5) is in
+`doc/design_review.rst`, and the ECO's development runs in
+`runs/eco_release_1_1.rst`.
+
+Release 1.1 is not signed off. In the closing run close3, `make signoff` as
+one command on a clean checkout of commit 1054607 (`runs/closing_run.rst`),
+release 1.0 was rebuilt and signed off again (SIGNOFF PASS, the same
+figures and view checksums as close2), and release 1.1's sign-off failed
+only on equiv: one register outside the ECO, a multiplier bit of station 2's
+lane 0, stays undecided, because the resynthesis maps that multiplier
+differently from release 1.0's layout and the proof stops at its conflict
+limit. The equivalence tool proves the ECO's final netlist equal to release
+1.1's RTL instead (`make eco-checks`), sign-off's `rtl` check passes, and
+the point stands in `signoff/pending` as a `tool:` row. With it, the ECO's
+sign-off on the same build ended SIGNOFF OPEN, 29 checks passing, `frozen`
+and the ECO's goals among them. The project's checks on the ECO's layout
+passed: conformance clean, clock report, scan shift of all 32 chains,
+four-state on the RTL copy and the netlist, worst paths, and the checks of
+release 1.1's views.
+
+The ECO added 261 cells (80 patch gates, the drain register, 115 buffers
+that read release 1.0's nets beside their drivers, 65 repeaters, all named
+`eco_*` but the register), removed 9 gates that only computed the old read
+data bit 1, and resized or moved none; the outline, pins, clock tree, grid
+and reserved tracks are release 1.0's. Release 1.1's hand-off views are
+built by `make eco-views`; the small ones are in `views/release_1_1`, and
+`doc/release.rst` gives the others' sizes and checksums.
+
+Open in release 1.1:
+
+- The undecided equivalence point above (`tool:` row).
+- Nine mutants of release 1.1's draw survive (26 of 30 and 15 of 20 caught,
+  both bars met). Two are new, #94 and #109 (a FIFO's drop report, and its
+  pending drop, held at 0): the 1.1 bench's hold step drains instead of
+  overflowing every FIFO, so only the few links that a test drives past
+  the FIFO depth have their drops checked. The other seven
+  are release 1.0's survivors, the same mutations under other numbers:
+  #7, #15 and #107 (#7, #14 and #106 of `runs/mutants.rst`, argued only
+  under the specified operation) and #9, #25, #96 and #98 in the aligner
+  (#9, #24, #96 and #98 there, without a test).
+- The E3 test ends its holds one record, not one cycle, before and at the
+  drain level, because the bench places a `CTRL` write only within an AHB
+  access; the reference model's slowest timing members predict one drop
+  and one missing record in the E4 test that the specification's loop
+  excludes, so the bench requires none on the RTL and at least one member
+  without them.
+- The timed model leaves out a link reset in a hold, links early or late by
+  more than one crossing across a hold, a second hold right after a
+  release, and holds and mask writes during an acquisition, which the
+  specification states can drop records (`doc/protocol.rst`). No test sets
+  a link reset inside a drain.
+- Setup slack of `clk_core` at slow is +0.172 ns, on the drain path from
+  link 32's FIFO pointer synchronizer to `u_aligner.draining`; the OR tree
+  of the 36 FIFO levels keeps synthesis's grouping, not one by place
+  (`runs/eco_release_1_1.rst`).
+- The drain register hangs on a clock leaf 126 um away, the nearest with
+  room under the fanout limit of 8.
 
 ## Release 1.0
 
-The block is signed off. The closing run, `make signoff` as one command on
+Release 1.0 is signed off. Its closing run, `make signoff` as one command on
 a clean checkout of commit 4e9e74c, ended with SIGNOFF PASS, with
 `signoff/pending` empty and every project check passing: the conformance
 report, the clock report, the scan shift and four-state simulations, the
 utilization report and the checks of the hand-off views
 (`runs/closing_run.rst`). The release run, `signoff run
 signoff/merger.toml --release` on that layout at commit 86eb617, ended with
-SIGNOFF PASS (31 checks, `record` among them). Later commits change
-documents and records only.
+SIGNOFF PASS (31 checks, `record` among them). Release 1.1 leaves its RTL,
+bench and layout scripts as they are; it moved the sign-off settings that
+both releases share into `signoff/merger_block.toml`, and close3 rebuilt
+release 1.0 and signed it off again with the same figures and checksums.
 
 The hand-off, built by `make views` from the final routed database and
 described in `doc/release.rst` with each file's checksum and in
@@ -62,36 +137,40 @@ Open:
 
 ## Targets and results
 
-Figures are from the closing run, `make signoff` as one command from a clean
-checkout of commit 4e9e74c at four threads (`runs/closing_run.rst`):
-the sign-off command's run on the routed layout after the repair stage, with
-extracted parasitics and 5% OCV, and the project's own checks.
+Release 1.0's figures are from its closing run close2 (commit 4e9e74c), and
+release 1.1's from close3 (commit 1054607), each `make signoff` as one
+command from a clean checkout at four threads (`runs/closing_run.rst`): the
+sign-off command's run on the routed layout, with extracted parasitics and
+5% OCV, and the project's own checks. Close3 gave release 1.0 the same
+figures again.
 
-| Target | Limit | Result |
-|---|---|---|
-| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= 0 | +0.201 ns |
-| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met (slack check 36 of 36 items) |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.063 ns |
-| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.776 ns |
-| Core clock skew | 0.6 ns | 0.396 ns at sign-off, 0.405 ns at slow in the clock report |
-| Core insertion delay | 3.0 ns | 2.382 ns (mean arrival) |
-| Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed |
-| Crossing issue | 3.0 core cycles | 3.00 |
-| Pop to hits readable | 16 core cycles | 14 |
-| Instances | about 110,000 | 114,394 synthesized (107,588 logic cells), 146,905 placed (clock tree, repeaters and repair buffers included, fill not counted) |
-| L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 (3,010 um box, notch 1,505 um) |
-| Starting utilization | 60% | 60.2% at the frozen outline |
-| Router violations, DRC, LVS | 0 | 0, passed, passed |
-| Slew, load, fanout | Liberty's limits | no miss |
-| Static IR drop | 3% per rail | 0.13% (1.56 mV) at 194.2 mW |
-| RTL coverage | 90% lines and branches | 99.56% and 98.57% |
-| Mutants caught | 85% all, 70% control | 86.7% and 85% |
-| Clock trunks on Metal4 and Metal5 | no wire off them | none off |
-| Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean |
-| Bank clock window (R12, S3) | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | 0.24 to 0.29 ns ahead at slow, 0.10 to 0.11 ns at fast, every bank |
-| Scan chains | 32, each flushed | 32 passed |
-| Four-state simulation | no control output unknown after reset | passed on the RTL and the netlist |
-| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed |
+| Target | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= 0 | +0.201 ns | +0.172 ns |
+| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met (slack check 36 of 36 items) | met (36 of 36) |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.063 ns | +0.063 ns |
+| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.776 ns | +1.758 ns |
+| Core clock skew | 0.6 ns | 0.396 ns at sign-off, 0.405 ns at slow in the clock report | 0.395 ns, 0.405 ns |
+| Core insertion delay | 3.0 ns | 2.382 ns (mean arrival) | 2.383 ns |
+| Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | passed |
+| Crossing issue | 3.0 core cycles | 3.00 | 3.00 |
+| Pop to hits readable | 16 core cycles | 14 | 14 |
+| Instances | about 110,000 | 114,394 synthesized (107,588 logic cells), 146,905 placed (clock tree, repeaters and repair buffers included, fill not counted) | 147,157 placed |
+| L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 (3,010 um box, notch 1,505 um) | unchanged |
+| Starting utilization | 60% | 60.2% at the frozen outline | unchanged |
+| Router violations, DRC, LVS | 0 | 0, passed, passed | 0, passed, passed |
+| Slew, load, fanout | Liberty's limits | no miss | no miss |
+| Static IR drop | 3% per rail | 0.13% (1.56 mV) at 194.2 mW | 0.13% (1.56 mV) at 194.2 mW |
+| RTL coverage | 90% lines and branches | 99.56% and 98.57% | 99.56% and 98.57% |
+| Mutants caught | 85% all, 70% control | 86.7% and 85% | 86.7% and 75% |
+| Equivalence with the synthesized netlist | proved | proved | one register undecided (pending, `tool:`); the equivalence tool proves the netlist against the RTL |
+| Clock trunks on Metal4 and Metal5 | no wire off them | none off | none off |
+| Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean |
+| Bank clock window (R12, S3) | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | 0.24 to 0.29 ns ahead at slow, 0.10 to 0.11 ns at fast, every bank | met, clock report passed |
+| Scan chains | 32, each flushed | 32 passed | 32 passed |
+| Four-state simulation | no control output unknown after reset | passed on the RTL and the netlist | passed on the RTL copy and the netlist |
+| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed | rebuilt 9 of 9, the same checks passed |
+| ECO changes (release 1.1's goals) | at most 300 added, 20 removed, none resized or moved | not applicable | 261 added, 9 removed, 0 resized, 0 moved; frozen check passed |
 
 ## Using the repository
 
@@ -100,12 +179,15 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants, then takes the design at full size through
+testbench, coverage and mutants, then on release 1.1's lock, design
+description and testbench (the patched copy, `make eco-src`), then takes the
+design at full size through
 placement, the early sign-off, the floorplan and scan target check, the clock
 tree, routing and the routed-design repair, fails on negative slack or a
 routing miss that `signoff/pending` does not list, and proves the netlist of
-the last stage equal to the RTL. It took 13 minutes at four threads on a
-clean clone of commit 2c104e7, with an empty `HOME`.
+the last stage equal to the RTL. It took 14 minutes at four threads on a
+clean clone of commit 1054607, with an empty `HOME` (run ci6). CI does not
+build the ECO's layout, which needs release 1.0's final database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, `make gds`, `make views` (GDS, LEF,
@@ -115,14 +197,20 @@ the simulator), `make equiv`, `make scan-sim`, `make four-state`,
 `make worst-paths`, `make check-views` (the view checks), `make views-copy`
 (the small views into `views/`), `make model` (the protocol models, outside
 CI) and `make signoff` (everything from a clean checkout to GDS, then the
-sign-off command and the project's own checks; `SIGNOFF_FLAGS` passes options
-such as `--record` to the sign-off command).
+sign-off command and the project's own checks, for release 1.0 and then for
+release 1.1; `SIGNOFF_FLAGS` passes options such as `--record` to the
+sign-off command). Release 1.1's targets: `make eco-src`, `eco-synth`,
+`eco-cones`, `eco-layout`, `eco` (final database and GDS in
+`build/merger_eco`), `eco-bench`, `eco-views`, `eco-views-copy`,
+`eco-checks` and `eco-signoff`.
 Every result goes to `build/`, which may be a link to a cache folder.
 
 The project needs these tools on the path:
 
-- `signoff`, the sign-off command, configured in `signoff/merger.toml`.
-  Only its SIGNOFF PASS counts as signed off.
+- `signoff`, the sign-off command, configured in `signoff/merger.toml`
+  (release 1.0) and `signoff/merger_eco.toml` (release 1.1), which share
+  `signoff/merger_block.toml`. Only its SIGNOFF PASS counts as signed off.
+- `patch`, which applies the patches of `eco/` to the copy.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step that each runs.
 - OpenROAD, KLayout and Verilator for pictures, the GDS merge and the checks
@@ -138,6 +226,7 @@ Flat timing across a hierarchy does not apply: the block is one level.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | testbench and its reference model |
+| `eco/` | release 1.1: the RTL, model and bench patches, the cone comparison and the layout ECO |
 | `protocol/` | Murphi models of the alignment and readout |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts and settings by stage |
@@ -145,6 +234,6 @@ Flat timing across a hierarchy does not apply: the block is one level.
 | `tests/` | scan shift and four-state benches, and test cases |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, generated feed points and the pending list |
-| `views/` | the small hand-off views, written by `make views` |
+| `views/` | the small hand-off views, written by `make views`, and release 1.1's in `views/release_1_1` |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, pin order, release notes, protocol models, design review |
 | `runs/` | table and records of the runs |
