@@ -439,6 +439,10 @@ specification (section Alignment) and modelled in the timed aligner model,
 where the first form fails on E1 (``aligner_timing_drain_first``). The tests
 of E1, E3 and E4 failed when the patched bench ran on release 1.0's RTL,
 except the holds of E3 that end below the drain level, which are lossless
-in both releases. The ECO's own runs are recorded in
-``runs/eco_release_1_1.rst``, and its closing run in
+in both releases. In the closing run close3 the bench, with these tests,
+passed on the patched RTL and, in sign-off's gate simulation, on the ECO's
+synthesized and final netlists; the conformance report on the ECO's
+database was clean (E2); and the ECO's frozen check passed, with the added
+register and the nine removed gates as its exceptions (E5). The ECO's own
+runs are recorded in ``runs/eco_release_1_1.rst``, and its closing run in
 ``runs/closing_run.rst``.
