@@ -1,4 +1,4 @@
-Release 1.1 reference model and testbench: the drain, and the tests of review cases E1, E3 and E4
+Release 1.1 reference model and testbench: the drain, and the tests of review cases E1, E3 and E4, and of drops at a full FIFO
 
 diff --git a/model/merger_model.sv b/model/merger_model.sv
 index 582017c..a8da026 100644
@@ -112,7 +112,7 @@ index 582017c..a8da026 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 0b90384..84491cd 100644
+index 0b90384..4599b4e 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
 @@ -439,6 +439,15 @@ module merger_tb;
@@ -185,7 +185,68 @@ index 0b90384..84491cd 100644
    endfunction
  
    // crossings streamed against the CROSSINGS counter, after a drain
-@@ -1521,6 +1541,13 @@ module merger_tb;
+@@ -1322,6 +1342,52 @@ module merger_tb;
+     end
+   endtask
+ 
++  // Twelve links deliver while the other 24 stay silent, so no vote starts and
++  // nothing is popped. Each FIFO of the twelve fills to 8 records and drops the
++  // rest. Link i sends 9 + i % 5 records, so the counts differ between neighbours.
++  task automatic full_fifo_case();
++    int first;
++    int extra[LINKS];
++
++    // one group of twelve links at a time, flushed by a link reset after it
++    foreach (extra[i]) extra[i] = 1 + i % 5;
++    for (int g = 0; g < 3; g++) begin
++      schedule_clear();
++      first = g == 0 ? 0 : current_slot() + 2;
++      traffic_start(first);
++      foreach (link_last[i]) link_last[i] = i % 3 == g ? first + 8 + extra[i] : 0;
++      note($sformatf("full FIFOs: links %0d, %0d, %0d and every third on send 9 to 13 records alone", g, g + 3, g + 6));
++      wait_slots(8 + 5 + 4);
++      if (g == 2) begin
++        expect_lock('0, "full FIFOs: twelve links with heads");
++        ahb_expect(ADDR_STATUS, 1, "full FIFOs: twelve links with heads");
++      end
++      pulse_resets(30.0, 0, 0);
++      wait_slots(2);
++    end
++
++    // dropped counts against the link schedule and the models
++    check(stream_count == 0, $sformatf("full FIFOs: %0d crossings streamed without a vote", stream_count));
++    for (int i = 0; i < LINKS; i++) begin
++      int low = 1 << 30;
++      int high = -1;
++      foreach (members[m]) begin
++        if (members[m].dropped[i] < low) low = members[m].dropped[i];
++        if (members[m].dropped[i] > high) high = members[m].dropped[i];
++      end
++      check(low == extra[i] && high == extra[i],
++            $sformatf("full FIFOs: the models drop %0d to %0d records on link %0d, expected %0d", low, high, i, extra[i]));
++      expect_link_stat(i, 0, 0, extra[i], 0, 0, "full FIFOs", 0);
++    end
++    note("full FIFOs: records dropped and counted on every link");
++
++    // clear every LINK_STAT for the cases that follow
++    for (int i = 0; i < LINKS; i++) begin
++      ahb_write(ADDR_LINK_STAT + 4 * i, 0);
++      clear_model_link_stat(i);
++    end
++  endtask
++
+   task automatic run_acquire();
+     int first;
+     bit [35:0] tie_group = 0;
+@@ -1333,6 +1399,7 @@ module merger_tb;
+     int tie_list[18] = '{0, 2, 4, 6, 8, 9, 11, 13, 15, 18, 20, 22, 24, 27, 29, 31, 33, 35};
+     bench_start(VISIBLE, 1);
+     ahb_write(ADDR_DELAY, 4);
++    full_fifo_case();
+ 
+     // a tie at start-up goes to the tag of link 0
+     foreach (tie_list[k]) tie_group[tie_list[k]] = 1;
+@@ -1521,6 +1588,13 @@ module merger_tb;
      check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
      check_crossings("after the early links");
      check_status("after the early links");
@@ -199,7 +260,7 @@ index 0b90384..84491cd 100644
    endtask
  
    task automatic run_mask();
-@@ -1574,6 +1601,12 @@ module merger_tb;
+@@ -1574,6 +1648,12 @@ module merger_tb;
      for (int i = 0; i < LINKS; i++)
        check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
      ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
@@ -212,7 +273,7 @@ index 0b90384..84491cd 100644
      traffic_stop();
      drain();
      check_crossings("after the masks");
-@@ -2036,6 +2069,251 @@ module merger_tb;
+@@ -2036,6 +2116,251 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -464,7 +525,7 @@ index 0b90384..84491cd 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2222,14 +2500,23 @@ module merger_tb;
+@@ -2222,14 +2547,23 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
