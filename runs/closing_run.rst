@@ -92,6 +92,15 @@ Release 1.1's main figures (sign-off, 5% OCV, extracted parasitics):
      - not applicable
      - 261, 9, 0, 0 (goals at most 300, 20, 0, 0)
 
+Close3's mutant run left #94 and #109 alive, a FIFO's drop report and its
+pending drop held at 0: release 1.1's hold step no longer overflows every
+FIFO. Commit c18e9e9 added a full-FIFO drop test over all 36 links to the
+bench patch, and ``signoff run signoff/merger_eco.toml --only
+bench,gatesim,coverage,mutants -j 8`` on close3's build with that patch
+passed all four checks: bench 17 of 17, gate simulation 24 of 24, coverage
+99.56% and 98.57%, mutants 26 of 30 and 17 of 20, with release 1.0's seven
+survivors left.
+
 The project's checks on the ECO's layout passed: the conformance report
 (clean), the clock report, the scan shift simulation of all 32 chains, the
 four-state simulation on the RTL copy and the netlist, the ten worst paths

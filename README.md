@@ -65,15 +65,16 @@ built by `make eco-views`; the small ones are in `views/release_1_1`, and
 Open in release 1.1:
 
 - The undecided equivalence point above (`tool:` row).
-- Nine mutants of release 1.1's draw survive (26 of 30 and 15 of 20 caught,
-  both bars met). Two are new, #94 and #109 (a FIFO's drop report, and its
-  pending drop, held at 0): the 1.1 bench's hold step drains instead of
-  overflowing every FIFO, so only the few links that a test drives past
-  the FIFO depth have their drops checked. The other seven
-  are release 1.0's survivors, the same mutations under other numbers:
-  #7, #15 and #107 (#7, #14 and #106 of `runs/mutants.rst`, argued only
-  under the specified operation) and #9, #25, #96 and #98 in the aligner
-  (#9, #24, #96 and #98 there, without a test).
+- Seven mutants of release 1.1's draw survive (26 of 30 and 17 of 20
+  caught, in a sign-off rerun of bench, gate simulation, coverage and
+  mutants on close3's build after the full-FIFO drop test landed at
+  c18e9e9; close3 itself, before that test, caught 15 of 20). They are
+  release 1.0's survivors, the same mutations under other numbers: #7, #15
+  and #107 (#7, #14 and #106 of `runs/mutants.rst`, argued only under the
+  specified operation) and #9, #25, #96 and #98 in the aligner (#9, #24,
+  #96 and #98 there, without a test). The specification gives no rule for
+  a drop that meets a link or core reset on its way to the counter, which
+  #107 would need.
 - The E3 test ends its holds one record, not one cycle, before and at the
   drain level, because the bench places a `CTRL` write only within an AHB
   access; the reference model's slowest timing members predict one drop
@@ -162,7 +163,7 @@ figures again.
 | Slew, load, fanout | Liberty's limits | no miss | no miss |
 | Static IR drop | 3% per rail | 0.13% (1.56 mV) at 194.2 mW | 0.13% (1.56 mV) at 194.2 mW |
 | RTL coverage | 90% lines and branches | 99.56% and 98.57% | 99.56% and 98.57% |
-| Mutants caught | 85% all, 70% control | 86.7% and 85% | 86.7% and 75% |
+| Mutants caught | 85% all, 70% control | 86.7% and 85% | 86.7% and 85% (sign-off rerun with the drop test; 75% in close3) |
 | Equivalence with the synthesized netlist | proved | proved | one register undecided (pending, `tool:`); the equivalence tool proves the netlist against the RTL |
 | Clock trunks on Metal4 and Metal5 | no wire off them | none off | none off |
 | Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean |
