@@ -187,7 +187,7 @@ placement, the early sign-off, the floorplan and scan target check, the clock
 tree, routing and the routed-design repair, fails on negative slack or a
 routing miss that `signoff/pending` does not list, and proves the netlist of
 the last stage equal to the RTL. It took 14 minutes at four threads on a
-clean clone of commit 1054607, with an empty `HOME` (run ci6). CI does not
+clean clone of commit c18e9e9, with an empty `HOME` (run ci8). CI does not
 build the ECO's layout, which needs release 1.0's final database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
