@@ -602,7 +602,9 @@ Unused bits read as 0. ``LATENCY_MAX`` counts from the decision that pops a
 crossing (cycle 0) to the first cycle in which all its hits are readable in
 every bank. The missing, discarded and unlock counts of ``LINK_STAT`` count
 only while the link is enabled; the dropped and tag error counts count in
-any state.
+any state. A dropped record or a tag error is reported to the core through a
+synchronizer and counted 4 to 5 ``clk_core`` cycles after the ``clk_link``
+edge at which the record was dropped or the error found.
 
 Requests that meet
 ------------------
@@ -625,6 +627,16 @@ Requests that meet
      - The link reset wins: the FIFO is cleared and nothing is popped.
        A crossing popped before the synchronized reset reaches the aligner is
        completed and streamed.
+   * - Drop or tag error report against a link reset
+     - The link reset discards the reports on their way to the core. An
+       event at least 2 ``clk_core`` cycles (13.3 ns) before ``rst_link_n``
+       is asserted is counted, one less than 1 ``clk_core`` cycle (6.7 ns)
+       before it is not, and one in between may be either. At most one
+       count results from each event, and the link reset itself counts
+       nothing.
+   * - Drop or tag error report against a core reset
+     - The core reset clears the counts and every report on its way. No
+       event from before the core reset or during it is counted after it.
    * - ``MASK`` write against an aligner decision
      - The new mask applies from the next decision on, never within one.
    * - ``DELAY`` write in traffic
