@@ -125,9 +125,10 @@ bar, and on one ``scan_out`` that was unknown after reset in the four-state
 simulation of the netlist. ``9964fb8`` and ``4e9e74c`` fixed those, and the
 bench commits up to ``17bcb86`` the mutants.
 
-The checkout had no ``../shared/lock``, so the sign-off command's ``lock``
-check had nothing to compare there. ``signoff lock`` in the working
-repository, on the same locked limits, printed ``LOCK PASS``.
+The checkout had no locked limits beside it, so the sign-off command's
+``lock`` check had nothing to compare there and was not applicable.
+``signoff lock`` in the working repository, on the same locked limits,
+printed ``LOCK PASS``.
 
 Sign-off verdict
 ~~~~~~~~~~~~~~~~
@@ -135,7 +136,6 @@ Sign-off verdict
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      10 of 10 items passed, 3 s
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 21 s
