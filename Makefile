@@ -330,7 +330,7 @@ ECO_FLOW_ENV = DESIGN_NAME=$(DESIGN) BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATF
 # The stages and checks of release 1.0, run on the ECO's folder and sources
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json NETLIST=$(ECO_NETLIST) \
   SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt -o $(ECO_DB) -o $(ECO_BUILD)/scan_chains.txt
-.PHONY: eco-src eco-synth eco-cones eco-layout eco eco-checks eco-bench eco-signoff
+.PHONY: eco-src eco-synth eco-cones eco-layout eco eco-checks eco-bench eco-signoff eco-picture
 
 # The rules below are left out of the make that runs release 1.0's stages
 # and checks on the ECO's folder, whose files they would also name.
@@ -408,6 +408,11 @@ eco-views-copy:
 
 # The project's checks on the ECO's layout and sources, and the proof of its
 # final netlist against the patched RTL
+# Placement of the added cells, for the ECO's run record
+eco-picture:
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final/$(DESIGN).def \
+	  --changed $(ECO_BUILD)/eco/changed_cells.txt --picture runs/eco_placement.png
+
 eco-checks:
 	@status=0; \
 	for check in scan-sim four-state conformance clock-report worst-paths "equiv EQ_LAST=1"; do \

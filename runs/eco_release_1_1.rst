@@ -132,6 +132,21 @@ exception ``eco_*``, which matches no change; it was stopped before equiv
 to free memory for the closing run. The closing run of release 1.1 is
 recorded in ``closing_run.rst``.
 
+The picture below (``make eco-picture``, from the final DEF of the closing
+run close3's ECO) shows where the added cells went. Red marks the 261 added
+cells, blue the aligner's cells and green the read sides of the 36 FIFOs
+(read pointers, write pointer synchronizers, head registers and the event
+counters), over release 1.0's placement in grey. The read buffers and the
+OR tree follow the FIFO read sides up the west edge, the patch gates and the
+drain register sit in the aligner, and the cluster on the right, beside the
+register file, holds the 24 gates of the cone of the register file's read
+data bit 1 (``u_regfile.own_rdata[1]``), which now also reads the drain
+state. The picture spans
+x = 162 to 1,440 um and y = 96 to 2,822 um at 4 um a pixel.
+
+.. image:: eco_placement.png
+   :alt: Release 1.1's added cells on release 1.0's placement
+
 Not done
 --------
 
