@@ -282,13 +282,22 @@ module merger_tb;
   end
 
   // aligner ensemble over the timing that the ports leave open
+  // The set stops at the FIFO loop: a record popped at the first decision that sees it
+  // is freed to the write side at most 59.1 ns after it was written. A member takes its
+  // visibility, up to 2 cycles to that decision and a pop lag of 3 * k link cycles.
+  // Slower members drop records inside the 4-crossing window and before a drain pops.
+  localparam real FIFO_LOOP_NS = 59.1;
+
   function automatic void build_members();
     real after[6] = '{0.0, 0.0, 0.0, 0.0, LINK_PERIOD, LINK_PERIOD};
     int edges[6] = '{1, 2, 3, 4, 2, 3};
     for (int v = 0; v < 6; v++)
       for (int p = 0; p < 3; p++)
         for (int k = 0; k < 4; k++) begin
-          merger_aligner_model m = new(after[v], edges[v], p, k, CORE_FIRST_EDGE, core_period, LINK_PERIOD);
+          real loop_ns = after[v] + (edges[v] + 2) * core_period + 3 * k * LINK_PERIOD;
+          merger_aligner_model m;
+          if (loop_ns > FIFO_LOOP_NS) continue;
+          m = new(after[v], edges[v], p, k, CORE_FIRST_EDGE, core_period, LINK_PERIOD);
           members.push_back(m);
         end
   endfunction
