@@ -1,19 +1,20 @@
 Release 1.1 reference model and testbench: the drain, and the tests of review cases E1, E3 and E4, and of drops at a full FIFO
 
 diff --git a/model/merger_model.sv b/model/merger_model.sv
-index 582017c..a8da026 100644
+index 582017c..1e41758 100644
 --- a/model/merger_model.sv
 +++ b/model/merger_model.sv
-@@ -326,6 +326,8 @@ package merger_model_pkg;
+@@ -326,6 +326,9 @@ package merger_model_pkg;
      int state[LINKS];
      bit [35:0] mask;
      bit hold;
 +    bit drain;
 +    bit drain_next;
++    int drained[$];
      bit acquiring;
      int expected_tag;
      int missing[LINKS];
-@@ -381,6 +383,8 @@ package merger_model_pkg;
+@@ -381,6 +384,8 @@ package merger_model_pkg;
        end
        mask = 0;
        hold = 0;
@@ -22,7 +23,7 @@ index 582017c..a8da026 100644
        acquiring = 1;
        vote_left = -1;
        expected_tag = 0;
-@@ -550,6 +554,8 @@ package merger_model_pkg;
+@@ -550,6 +555,8 @@ package merger_model_pkg;
        bit has_head[LINKS];
        int head_tag[LINKS];
        int held[LINKS];
@@ -31,7 +32,7 @@ index 582017c..a8da026 100644
  
        if (in_reset || now_edge < release_edge) return;
        if (link_reset_at >= 0 && now_edge >= link_reset_at) begin
-@@ -558,9 +564,14 @@ package merger_model_pkg;
+@@ -558,9 +565,14 @@ package merger_model_pkg;
          aligner_restart();
        end
  
@@ -47,7 +48,7 @@ index 582017c..a8da026 100644
          if (fifo_count[i] > 0 && fifo_visible[i][fifo_read[i]] <= now_edge) void'(pop(i, t_ns));
        end
  
-@@ -573,7 +584,7 @@ package merger_model_pkg;
+@@ -573,7 +585,7 @@ package merger_model_pkg;
  
        // Discard one stale head a cycle: heads that are not fresh while
        // acquiring, and heads older than T on unlocked links while tracking.
@@ -56,7 +57,7 @@ index 582017c..a8da026 100644
          foreach (state[i]) begin
            if (mask[i] || !has_head[i]) continue;
            if (acquiring) begin
-@@ -587,18 +598,25 @@ package merger_model_pkg;
+@@ -587,18 +599,25 @@ package merger_model_pkg;
          end
        end
  
@@ -85,14 +86,17 @@ index 582017c..a8da026 100644
        int start_state[LINKS];
        bit was_empty[LINKS];
        int enabled = 0;
-@@ -774,10 +792,13 @@ package merger_model_pkg;
+@@ -774,10 +793,16 @@ package merger_model_pkg;
          last_issued_tag = expected_tag;
          last_known = 1;
          quiet_phases = 0;
 +        expected_tag = (expected_tag + 1) & 15;
 +
 +        // drop a crossing popped in a drain, with no crossing number
-+        if (dropping) return;
++        if (dropping) begin
++          drained.push_back(x.slot);
++          return;
++        end
          issued.push_back(x);
          issue_edges.push_back(now_edge);
          crossings++;
@@ -100,7 +104,7 @@ index 582017c..a8da026 100644
          return;
        end
  
-@@ -790,6 +811,10 @@ package merger_model_pkg;
+@@ -790,6 +815,10 @@ package merger_model_pkg;
        end
      endfunction
  
@@ -112,10 +116,10 @@ index 582017c..a8da026 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 0b90384..4599b4e 100644
+index 2cd7932..bfcbf71 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
-@@ -439,6 +439,15 @@ module merger_tb;
+@@ -448,6 +448,15 @@ module merger_tb;
      return -1;
    endfunction
  
@@ -131,7 +135,7 @@ index 0b90384..4599b4e 100644
    function automatic int words_wrong();
      int wrong = 0;
      foreach (stream_words[k]) if (stream_words[k] != hits.word[k]) wrong++;
-@@ -482,6 +491,13 @@ module merger_tb;
+@@ -491,6 +500,13 @@ module merger_tb;
      last_slot = n;
      if (first_slot_of_generation < 0) first_slot_of_generation = n;
      streamed[n] = 1;
@@ -145,7 +149,7 @@ index 0b90384..4599b4e 100644
      stream_slot.push_back(n);
      stream_start.push_back(start);
  
-@@ -849,6 +865,8 @@ module merger_tb;
+@@ -858,6 +874,8 @@ module merger_tb;
      bit [35:0] lock_any = '0;
      bit acq_all = 1;
      bit acq_any = 0;
@@ -154,7 +158,7 @@ index 0b90384..4599b4e 100644
      bit [35:0] lock;
      foreach (members[m]) begin
        bit [35:0] l = 0;
-@@ -857,6 +875,8 @@ module merger_tb;
+@@ -866,6 +884,8 @@ module merger_tb;
        lock_any |= l;
        acq_all &= members[m].acquiring;
        acq_any |= members[m].acquiring;
@@ -163,7 +167,7 @@ index 0b90384..4599b4e 100644
      end
      ahb_read(ADDR_LOCK_LO, r);
      lock[31:0] = r;
-@@ -866,8 +886,8 @@ module merger_tb;
+@@ -875,8 +895,8 @@ module merger_tb;
      check((lock & lock_all) == lock_all && (lock & ~lock_any) == 0,
            $sformatf("%s: LOCK %09h, the model allows %09h to %09h", when, lock, lock_all, lock_any));
      ahb_read(ADDR_STATUS, r);
@@ -174,7 +178,7 @@ index 0b90384..4599b4e 100644
      for (int i = 0; i < LINKS; i++) begin
        int lo[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
        int hi[4] = '{-1, -1, -1, -1};
-@@ -903,8 +923,8 @@ module merger_tb;
+@@ -912,8 +932,8 @@ module merger_tb;
      string line = "";
      for (int i = 0; i < LINKS; i++)
        line = {line, $sformatf(" %0d:%0d/%0d", i, members[m].state[i], members[m].fifo_count[i])};
@@ -185,7 +189,7 @@ index 0b90384..4599b4e 100644
    endfunction
  
    // crossings streamed against the CROSSINGS counter, after a drain
-@@ -1322,6 +1342,52 @@ module merger_tb;
+@@ -1331,6 +1351,52 @@ module merger_tb;
      end
    endtask
  
@@ -238,7 +242,7 @@ index 0b90384..4599b4e 100644
    task automatic run_acquire();
      int first;
      bit [35:0] tie_group = 0;
-@@ -1333,6 +1399,7 @@ module merger_tb;
+@@ -1342,6 +1408,7 @@ module merger_tb;
      int tie_list[18] = '{0, 2, 4, 6, 8, 9, 11, 13, 15, 18, 20, 22, 24, 27, 29, 31, 33, 35};
      bench_start(VISIBLE, 1);
      ahb_write(ADDR_DELAY, 4);
@@ -246,7 +250,7 @@ index 0b90384..4599b4e 100644
  
      // a tie at start-up goes to the tag of link 0
      foreach (tie_list[k]) tie_group[tie_list[k]] = 1;
-@@ -1521,6 +1588,13 @@ module merger_tb;
+@@ -1530,6 +1597,13 @@ module merger_tb;
      check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
      check_crossings("after the early links");
      check_status("after the early links");
@@ -260,7 +264,7 @@ index 0b90384..4599b4e 100644
    endtask
  
    task automatic run_mask();
-@@ -1574,6 +1648,12 @@ module merger_tb;
+@@ -1583,6 +1657,12 @@ module merger_tb;
      for (int i = 0; i < LINKS; i++)
        check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
      ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
@@ -273,7 +277,7 @@ index 0b90384..4599b4e 100644
      traffic_stop();
      drain();
      check_crossings("after the masks");
-@@ -2036,6 +2116,251 @@ module merger_tb;
+@@ -2045,6 +2125,319 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -472,10 +476,77 @@ index 0b90384..4599b4e 100644
 +    expect_complete(first_issued_after(release_edge, 0), name);
 +  endtask
 +
++  // LINK_STAT of the links in which against the models, which must agree and
++  // count no missing or dropped record and no unlock, and no discard unless allowed
++  task automatic expect_model_counts(bit [35:0] which, string when, bit discards = 0);
++    foreach (which[i]) begin
++      int low[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
++      int high[4] = '{-1, -1, -1, -1};
++      if (!which[i]) continue;
++      foreach (members[m]) begin
++        int v[4] = '{members[m].missing[i], members[m].discarded[i], members[m].dropped[i], members[m].unlocks[i]};
++        foreach (v[k]) begin
++          if (v[k] < low[k]) low[k] = v[k];
++          if (v[k] > high[k]) high[k] = v[k];
++        end
++      end
++      check(model_counts_agree(i), $sformatf("%s: the models count link %0d missing %0d to %0d, discarded %0d to %0d, dropped %0d to %0d, unlocked %0d to %0d",
++                                           when, i, low[0], high[0], low[1], high[1], low[2], high[2], low[3], high[3]));
++      check(high[0] == 0 && high[2] == 0 && high[3] == 0 && (discards || high[1] == 0),
++            $sformatf("%s: the models count link %0d missing %0d, discarded %0d, dropped %0d, unlocked %0d", when, i, high[0], high[1], high[2], high[3]));
++      expect_link_stat(i, members[0].missing[i], members[0].discarded[i], members[0].dropped[i], rx.tag_errors[i], members[0].unlocks[i], when, 0);
++    end
++  endtask
++
++  // From slot from to the last one streamed, the models must agree on the links of
++  // every crossing that they issue, and the drain must drop one run of crossings. Each
++  // model drops one run as well, and they differ only in its first and last crossing,
++  // which follow the arrival of the two CTRL writes at the aligner. The ports leave
++  // that open for each write, so the run must start as one model's does and end as
++  // one model's does.
++  task automatic expect_model_crossings(int from, string when);
++    int first = -1;
++    int last = -1;
++    int gaps = 0;
++    int starts = 0;
++    int ends = 0;
++    int first_low = 1 << 30;
++    int first_high = -1;
++    int last_low = 1 << 30;
++    int last_high = -1;
++    for (int n = from; n <= last_slot; n++) begin
++      int issued = slot_generation[n] == generation ? slot_members[n] : 0;
++      check(issued == 0 || slot_all[n] == slot_any[n], $sformatf("%s: the models disagree on the links of crossing %0d, %09h to %09h", when, n, slot_all[n], slot_any[n]));
++      if (streamed[n]) continue;
++      if (first < 0 || n != last + 1) gaps++;
++      if (first < 0) first = n;
++      last = n;
++    end
++    check(gaps == 1, $sformatf("%s: %0d runs of crossings are not streamed from %0d to %0d:%s", when, gaps, from, last_slot, unstreamed(from, last_slot)));
++    foreach (members[m]) begin
++      int size = members[m].drained.size();
++      bit run = size > 0;
++      for (int k = 1; k < size; k++) if (members[m].drained[k] != members[m].drained[k - 1] + 1) run = 0;
++      check(run, $sformatf("%s: model %0d drops %0d crossings, not one run", when, m, size));
++      if (size == 0) continue;
++      if (members[m].drained[0] == first) starts++;
++      if (members[m].drained[size - 1] == last) ends++;
++      if (members[m].drained[0] < first_low) first_low = members[m].drained[0];
++      if (members[m].drained[0] > first_high) first_high = members[m].drained[0];
++      if (members[m].drained[size - 1] < last_low) last_low = members[m].drained[size - 1];
++      if (members[m].drained[size - 1] > last_high) last_high = members[m].drained[size - 1];
++    end
++    check(starts > 0 && ends > 0, $sformatf("%s: crossings %0d to %0d dropped, the models drop from %0d..%0d to %0d..%0d",
++                                            when, first, last, first_low, first_high, last_low, last_high));
++    note($sformatf("%s: crossings %0d to %0d dropped, as %0d models start and %0d end", when, first, last, starts, ends));
++  endtask
++
 +  // A long hold with links 2 and 4 crossings early or late: every link stays
 +  // locked through the drain, and every crossing after the release is complete.
 +  task automatic skewed_hold(string name, bit late);
 +    int release_edge;
++    int from = last_slot + 1;
++    foreach (members[m]) members[m].drained.delete();
 +    ahb_write(ADDR_CTRL, 1);
 +    wait_slots(24);
 +    expect_status(2'b10, {name, ", in the drain"});
@@ -485,7 +556,8 @@ index 0b90384..4599b4e 100644
 +    wait_slots(20);
 +    expect_complete(first_issued_after(release_edge, 0), name);
 +    expect_lock('1, {name, ", after the release"});
-+    expect_clean_counts('1, name, late);
++    expect_model_crossings(from, name);
++    expect_model_counts('1, name, late);
 +  endtask
 +
 +  task automatic skewed_holds();
@@ -525,7 +597,7 @@ index 0b90384..4599b4e 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2222,14 +2547,23 @@ module merger_tb;
+@@ -2231,14 +2624,23 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
