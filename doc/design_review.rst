@@ -418,12 +418,27 @@ change is made as a functional ECO on release 1.0's layout
        records of Y and Y+1, the vote took ``T`` = Y from the links on
        time, and crossings Y and Y+1 were issued without the early links,
        which were seeking and never counted missing.
+
+       The test of the drain then passed the RTL with no count while 21
+       of the bench's 72 aligner models counted one dropped and one
+       missing record on each link 4 crossings ahead of the latest. In
+       these models a record's pop reached the write side 76 to 96 ns
+       after the record, so the first pop of the drain came after the
+       third record past the drain level (74.9 ns), which was dropped.
+       The FIFO loop allows 59.1 ns, and 65.8 ns to the first pop of a
+       drain.
      - moderate
      - In a drain the aligner decides as without a hold with the issue
        suppressed, so links stay locked and nothing is acquired again.
+
+       The interface specification states the FIFO loop of 59.1 ns as a
+       bound, and the bench builds no aligner model beyond it (33 of 72
+       go). The drain level of 6 stands.
      - ``+test=stop`` (links 2 and 4 crossings early and late across a
-       long hold, every crossing after the release complete, no unlock,
-       drop or missing count)
+       long hold, every crossing after the release complete, ``LINK_STAT``
+       of every link equal to the models' count, which must agree and be
+       clean, and the dropped crossings one run that starts and ends as
+       in the models)
    * - E5
      - The 1.0 bench's hold-until-overflow step fails against the ECO's
        netlist, because the 1.0 model keeps the held records, and the
@@ -446,3 +461,15 @@ database was clean (E2); and the ECO's frozen check passed, with the added
 register and the nine removed gates as its exceptions (E5). The ECO's own
 runs are recorded in ``runs/eco_release_1_1.rst``, and its closing run in
 ``runs/closing_run.rst``.
+
+E4 was reopened after the closing run, because the bench accepted a drain
+with no count on the RTL while its slowest aligner models predicted drops.
+Those models broke the FIFO loop, so the case stays fixed and the level as
+derived. With the narrower model set the E4 checks are exact. They passed
+on the patched RTL and, in sign-off's gate simulation, on the ECO's
+synthesized and final netlists, in the bench and gatesim groups run after
+the change. Every other test passed in both releases except
+``+test=skew``. There, link 8 runs 7 crossings early, beyond the window,
+and drops records at its full FIFO in crossings that only the removed
+models predicted, so 3 crossings fail their word check on the RTL and on
+both netlists. This is open.

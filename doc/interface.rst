@@ -216,6 +216,16 @@ and the FIFO reads and writes of one entry never meet, because the read
 side only addresses entries that the synchronized write pointer shows as
 written.
 
+FIFO loop. The write side sees a pop only after the read pointer has
+crossed back into ``clk_link``, and until then it counts the popped entry
+as held. A record that is popped at the first decision at which it is
+visible frees its entry for every record of the same link whose last word
+is sampled 59.1 ns or more after its own. This bound is the sum of the
+plan's FIFO stages, and the drain level, the trigger of rule 3 and the
+deskew window below rest on it. The bound includes the visibility, so a
+record that becomes visible only after 4 cycles (26.7 ns) leaves 32.4 ns
+for its decision and for the pop to reach the write side.
+
 Alignment
 ---------
 
@@ -319,7 +329,7 @@ rule 1 only releases locked links that have all stopped for that long. The split
 compares backlog rather than emptiness because links on time are empty for
 part of every crossing: a link that runs early beyond the window is then
 outvoted by the links on time. The trigger is 6 and not 7 because
-a record freed by a pop takes up to 60 ns to reach the write side, and a
+the FIFO loop takes up to 59.1 ns, and a
 link delivers a record every 25 ns. A link whose FIFO is empty never holds
 issue back unless it is locked or behind.
 
@@ -353,7 +363,7 @@ reads ``STATUS`` before it clears the hold learns whether crossings were
 dropped. The number of dropped crossings is not counted. A link reset in a
 drain acts as in any decision cycle, and the drain goes on after it.
 
-The drain level follows from the FIFO loop of the plan, with the drain
+The drain level follows from the FIFO loop, with the drain
 state register adding one ``clk_core`` cycle to it. Let the record that
 brings the fullest FIFO to the level be written at time 0. The first pop of
 the drain is seen by the write side at most 59.1 + 6.7 = 65.8 ns later. At
