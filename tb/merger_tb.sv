@@ -463,6 +463,8 @@ module merger_tb;
     return 1;
   endfunction
 
+  bit [35:0] free_links = 0;
+
   function automatic void score_crossing(int tag, int start);
     int n = -1;
     bit [35:0] must;
@@ -495,7 +497,7 @@ module merger_tb;
     stream_start.push_back(start);
 
     // take every link that must be in, and the optional ones that show
-    must = slot_all[n];
+    must = slot_all[n] & ~free_links;
     may = slot_any[n] & ~must;
     foreach (prim[k]) prim[k] = 0;
     for (int i = 0; i < LINKS; i++) begin
@@ -1663,6 +1665,10 @@ module merger_tb;
     restart_links(first, 34);
     link_offset[8] = -28;
     link_offset[0] = -4;
+
+    // Link 8 waits beyond the window and may drop records at its full FIFO,
+    // so its records are optional in these crossings.
+    free_links[8] = 1;
     link_first[0] = first + 1;
     wait_slots(36);
     for (int i = 0; i < LINKS; i++) if (i != 8) check(count_missing(i, first + 2, last_slot) == 0, $sformatf("link %0d complete beside a link 7 crossings early", i));
@@ -1683,6 +1689,7 @@ module merger_tb;
     // The eight neighbor copies run four crossings behind the 28 own links.
     // Their primitive 0 is the best of the station, so that their hits stay
     // visible in every zone once a core reset has cleared the constants.
+    free_links = 0;
     quality_set = 2;
     first = current_slot() + 2;
     event_edge = core_edge;
