@@ -226,7 +226,8 @@ EQ_NETLIST ?= $(NETLIST)
 ifdef EQ_LAST
 EQ_NETLIST := $(lastword $(wildcard $(NETLIST) $(BUILD)/final/$(DESIGN).v))
 endif
-EQ_DIR = $(realpath $(BUILD))/equiv
+EQ_NAME ?= equiv
+EQ_DIR = $(realpath $(BUILD))/$(EQ_NAME)
 EQ_CLOCKS := clk_core clk_link clk_ahb
 equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
@@ -321,16 +322,19 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_PATCH := $(ECO_BUILD)/eco/patch.tcl
+ECO_GOLDEN := $(ECO_BUILD)/golden/$(DESIGN).v
 ECO_DB := $(ECO_BUILD)/5_eco.odb
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 TYP_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_CELL_VIEWS = --liberty $(TYP_CELL_LIB) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(MACRO).lef
 ECO_FLOW_ENV = DESIGN_NAME=$(DESIGN) BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$(ECO_NETLIST) SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc \
   THREADS=$(THREADS) LANES=$(LANES)
 # The stages and checks of release 1.0, run on the ECO's folder and sources
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json NETLIST=$(ECO_NETLIST) \
   SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt -o $(ECO_DB) -o $(ECO_BUILD)/scan_chains.txt
-.PHONY: eco-src eco-synth eco-cones eco-layout eco eco-checks eco-bench eco-signoff
+.PHONY: eco-src eco-synth eco-cones eco-golden eco-layout eco eco-checks eco-bench eco-signoff
 
 # The rules below are left out of the make that runs release 1.0's stages
 # and checks on the ECO's folder, whose files they would also name.
@@ -368,13 +372,26 @@ eco-cones: $(ECO_PATCH)
 
 $(ECO_PATCH): $(ECO_STAMPS)/cones.sha
 	@mkdir -p $(dir $@)
-	python3 eco/cones.py --liberty $(TYP_CELL_LIB) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
+	python3 eco/cones.py $(ECO_CELL_VIEWS) \
 	  --layout $(BUILD)/final/$(DESIGN).v --after $(ECO_NETLIST) --ignore 'scan_out\[\d+\]' \
 	  --patch $@ --report $(ECO_BUILD)/eco/cones.txt
 
 $(ECO_STAMPS)/cones.sha: $(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v FORCE
 	@scripts/stamp $@ eco/cones.py $(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v
+
+# Golden netlist for sign-off's equivalence check
+# Release 1.0's synthesized netlist keeps its structure outside the change,
+# and the changed cones are taken from the copy's synthesis. The whole
+# netlist is proved equal to the patched RTL in eco-checks.
+eco-golden: $(ECO_GOLDEN)
+
+$(ECO_GOLDEN): $(ECO_STAMPS)/golden.sha
+	@mkdir -p $(dir $@)
+	python3 eco/golden.py $(ECO_CELL_VIEWS) --before $(NETLIST) --after $(ECO_NETLIST) \
+	  --output $@ --report $(ECO_BUILD)/golden/golden.txt
+
+$(ECO_STAMPS)/golden.sha: $(ECO_NETLIST) $(NETLIST) FORCE
+	@scripts/stamp $@ eco/golden.py eco/cones.py $(ECO_NETLIST) $(NETLIST)
 
 # The patch laid into release 1.0's final database
 eco-layout: $(ECO_DB)
@@ -406,11 +423,12 @@ eco-views-copy:
 	@mkdir -p $(ECO_VIEWS_DIR)
 	cp $(addprefix $(ECO_BUILD)/views/,$(VIEW_FILES)) $(ECO_VIEWS_DIR)/
 
-# The project's checks on the ECO's layout and sources, and the proof of its
-# final netlist against the patched RTL
-eco-checks:
+# The project's checks on the ECO's layout and sources, and the proofs of its
+# final and golden netlists against the patched RTL
+eco-checks: $(ECO_GOLDEN)
 	@status=0; \
-	for check in scan-sim four-state conformance clock-report worst-paths "equiv EQ_LAST=1"; do \
+	for check in scan-sim four-state conformance clock-report worst-paths "equiv EQ_LAST=1" \
+	  "equiv EQ_NETLIST=$(ECO_GOLDEN) EQ_NAME=equiv_golden"; do \
 	  echo "eco-checks: $$check"; $(ECO_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -418,7 +436,7 @@ eco-checks:
 eco-bench: $(ECO_SRC)/design.json
 	$(ECO_MAKE) bench
 
-eco-signoff: eco
+eco-signoff: eco $(ECO_GOLDEN)
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 endif
 
@@ -432,7 +450,7 @@ signoff:
 	$(MAKE) final gds views
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
-	$(MAKE) eco-views || exit 1; \
+	$(MAKE) eco-views eco-golden || exit 1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

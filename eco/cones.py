@@ -51,10 +51,13 @@ class Netlist:
         self.inputs = set()
         self.outputs = set()
         self.cells = {}
+        self.spans = {}
         self.driver = {}
         self.loads = {}
         text = open(path).read()
-        body = text[text.index(");") + 2:]
+        self.text = text
+        start = text.index(");") + 2
+        body = text[start:]
         for kind, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
             for name in names.split(","):
                 name = name.strip()
@@ -66,7 +69,8 @@ class Netlist:
         if re.search(r"^\s*assign\s", body, re.M):
             sys.exit(f"cones: {path} holds assign statements, which this reader does not take")
         pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-        for master, name, pins in pattern.findall(body):
+        for match in pattern.finditer(body):
+            master, name, pins = match.groups()
             if master in ("module", "input", "output", "wire"):
                 continue
             if master not in directions:
@@ -77,6 +81,7 @@ class Netlist:
                 if net:
                     connections[pin] = plain(net)
             self.cells[name] = (master, connections)
+            self.spans[name] = (start + match.start(), start + match.end())
             for pin, net in connections.items():
                 if directions[master].get(pin) == "OUTPUT":
                     self.driver[net] = (name, pin)
@@ -230,11 +235,95 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def main():
+def compare(before, after, directions, hasher, memo_before, memo_after, ignored=()):
+    """Roots of the new netlist whose cones differ, and the registers that it adds"""
+
+    # Scan pins and the scan outputs exist only in the layout and are left out.
+    roots_before = roots(before, directions)
+    roots_after = roots(after, directions)
+    changed = []
+    for key in sorted(roots_after):
+        if key[0] == "port" and any(pattern.fullmatch(key[1]) for pattern in ignored):
+            continue
+        if key not in roots_before:
+            changed.append(key)
+            continue
+        if hasher.net(after, roots_after[key], memo_after) != hasher.net(before, roots_before[key], memo_before):
+            changed.append(key)
+            continue
+        if reads_added(after, directions, roots_after[key], before):
+            changed.append(key)
+    added = sorted(name for name, (master, _) in after.cells.items()
+                   if STATEFUL.match(master) and name not in before.cells)
+    removed = sorted(name for name, (master, _) in before.cells.items()
+                     if STATEFUL.match(master) and name not in after.cells and not master.startswith("sg13g2_dll"))
+    if removed:
+        sys.exit(f"cones: registers removed by the change, which this patch does not handle: {removed[:5]}")
+    return changed, added, roots_after
+
+
+def reusable(before, after, directions, hasher, memo_before, memo_after):
+    """Nets of the new netlist mapped to nets of the frozen one with the same word"""
+
+    # Index the frozen netlist's nets by their words
+    # A word with few ones or few zeros is left out, because a rare function
+    # can share it with a different one.
+    for net in list(before.driver):
+        hasher.net(before, net, memo_before)
+    usable = {}
+    least = 16
+    for net, word in memo_before.items():
+        if net not in before.driver:
+            continue
+        ones = bin(word).count("1")
+        if ones < least or ones > hasher.bits - least:
+            continue
+        name, _ = before.driver[net]
+        master, _ = before.cells[name]
+        if STATEFUL.match(master):
+            continue
+        usable.setdefault(word, net)
+
+    # A net that reads an added register is never reused: the frozen netlist
+    # has no such function, and a rare condition, such as an address decode,
+    # can hide the register from every random word.
+    reuse = {}
+    for net in after.driver:
+        if net in after.outputs:
+            continue
+        name, _ = after.driver[net]
+        if STATEFUL.match(after.cells[name][0]):
+            continue
+        word = hasher.net(after, net, memo_after)
+        if word in usable and not reads_added(after, directions, net, before):
+            reuse[net] = usable[word]
+    return reuse
+
+
+def patch_roots(changed, added):
+    """Changed roots that get a cone, which leaves out an added register's clock and reset"""
+    return [key for key in changed if not (key[0] in added and key[1] in ("CLK", "RESET_B"))]
+
+
+def patch_cells(after, directions, roots_after, roots_written, reuse):
+    """The new netlist's cells of the changed cones, cut at reused nets"""
+    cells = set()
+    for key in roots_written:
+        cone(after, directions, roots_after[key], cells, reuse)
+    return cells
+
+
+def cell_arguments():
+    """A parser with the options of the cell views and the random words"""
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--bits", type=int, default=4096)
+    return parser
+
+
+def main():
+    parser = cell_arguments()
     parser.add_argument("--layout", required=True, help="netlist of the frozen layout")
     parser.add_argument("--after", required=True, help="synthesized netlist of the new RTL")
     parser.add_argument("--ignore", action="append", default=[], help="output ports that the layout rewires")
@@ -252,67 +341,13 @@ def main():
     ignored = [re.compile(pattern) for pattern in args.ignore]
 
     # Compare every cone root of the new netlist with the layout's
-    # Scan pins and the scan outputs exist only in the layout and are left out.
-    roots_layout = roots(layout, directions)
-    roots_after = roots(after, directions)
-    changed = []
-    for key in sorted(roots_after):
-        if key[0] == "port" and any(pattern.fullmatch(key[1]) for pattern in ignored):
-            continue
-        if key not in roots_layout:
-            changed.append(key)
-            continue
-        if hasher.net(after, roots_after[key], memo_after) != hasher.net(layout, roots_layout[key], memo_layout):
-            changed.append(key)
-            continue
-        if reads_added(after, directions, roots_after[key], layout):
-            changed.append(key)
-    added = sorted(name for name, (master, _) in after.cells.items()
-                   if STATEFUL.match(master) and name not in layout.cells)
-    removed = sorted(name for name, (master, _) in layout.cells.items()
-                     if STATEFUL.match(master) and name not in after.cells and not master.startswith("sg13g2_dll"))
-    if removed:
-        sys.exit(f"cones: registers removed by the change, which this patch does not handle: {removed[:5]}")
-
-    # Index the layout's nets by their words
-    # A word with few ones or few zeros is left out, because a rare function
-    # can share it with a different one.
-    for net in list(layout.driver):
-        hasher.net(layout, net, memo_layout)
-    usable = {}
-    least = 16
-    for net, word in memo_layout.items():
-        if net not in layout.driver:
-            continue
-        ones = bin(word).count("1")
-        if ones < least or ones > args.bits - least:
-            continue
-        name, _ = layout.driver[net]
-        master, _ = layout.cells[name]
-        if STATEFUL.match(master):
-            continue
-        usable.setdefault(word, net)
+    changed, added, roots_after = compare(layout, after, directions, hasher, memo_layout, memo_after, ignored)
 
     # Take the new logic of the changed roots, and reuse a net of the layout
     # wherever one computes the same word
-    # A net that reads an added register is never reused: the layout has no
-    # such function, and a rare condition, such as an address decode, can
-    # hide the register from every random word.
-    reuse = {}
-    for net in after.driver:
-        if net in after.outputs:
-            continue
-        name, _ = after.driver[net]
-        if STATEFUL.match(after.cells[name][0]):
-            continue
-        word = hasher.net(after, net, memo_after)
-        if word in usable and not reads_added(after, directions, net, layout):
-            reuse[net] = usable[word]
-    cells = set()
-    for key in changed:
-        if key[0] in added and key[1] in ("CLK", "RESET_B"):
-            continue
-        cone(after, directions, roots_after[key], cells, reuse)
+    reuse = reusable(layout, after, directions, hasher, memo_layout, memo_after)
+    roots_written = patch_roots(changed, added)
+    cells = patch_cells(after, directions, roots_after, roots_written, reuse)
 
     # Find, for each added register, the layout's registers that share its clock and reset
     siblings = {}
@@ -344,7 +379,6 @@ def main():
             return ("state", f"{name} {pin}")
         return ("new", args.prefix + net)
 
-    roots_written = [key for key in changed if not (key[0] in added and key[1] in ("CLK", "RESET_B"))]
     with open(args.patch, "w") as out:
         out.write("# Functional patch, generated by eco/cones.py; do not edit\n")
         out.write("set eco_added_registers [list \\\n")

@@ -6,8 +6,11 @@ design = "build/merger_eco/src/design.json"
 [vars]
 build = "build/merger_eco"
 
+# The golden netlist is release 1.0's synthesized netlist with the changed
+# cones of the ECO's synthesis put in (make eco-golden), and make eco-checks
+# proves it equal to release 1.1's RTL.
 [files]
-synth = "$build/synth/merger.v"
+synth = "$build/golden/merger.v"
 def = "$build/final/merger.def"
 gds = "$build/final/merger.gds"
 
