@@ -341,6 +341,18 @@ sign-off command's ``--record`` in ``make signoff``; the sign-off check
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.105, SRAM 1.155
      - ``closing_run.rst``, ``eco_release_1_1.rst``
+   * - golden1 release 1.1's golden netlist as ``files.synth``
+     - cb33b76
+     - 3
+     - sign-off's equiv, rtl, size and gatesim on the close3 build, all
+       passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - golden netlist 114,481 cells
+     - ``eco_golden.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock in the closing run.
