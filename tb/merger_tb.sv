@@ -1074,6 +1074,19 @@ module merger_tb;
     return 1;
   endfunction
 
+  // discarded counts over the models
+  function automatic int discarded_low(int i);
+    int low = 1 << 30;
+    foreach (members[m]) if (members[m].discarded[i] < low) low = members[m].discarded[i];
+    return low;
+  endfunction
+
+  function automatic int discarded_high(int i);
+    int high = -1;
+    foreach (members[m]) if (members[m].discarded[i] > high) high = members[m].discarded[i];
+    return high;
+  endfunction
+
   // clear the counters of the model after a write to LINK_STAT[i]
   function automatic void clear_model_link_stat(int i);
     rx.tag_errors[i] = 0;
@@ -1521,6 +1534,191 @@ module merger_tb;
     check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
     check_crossings("after the early links");
     check_status("after the early links");
+    older_heads_beside_stop();
+    stop_beside_split();
+  endtask
+
+  // wait for the link edge that starts slot n of the schedule
+  task automatic wait_slot_start(int n);
+    forever begin
+      @(posedge clk_link);
+      #0.5;
+      if (link_edge - traffic_base == 4 * n) break;
+    end
+  endtask
+
+  // Link 35 stops after slot p-1, and link 20, three crossings early, sends
+  // p-3, p-2 and p-1 again. The receiver drops the first repeat and takes the
+  // other two, which are older than T at the two decisions after crossing
+  // p-1 and are popped as discarded there. The second of these decisions
+  // also releases link 35 as silent, and issues nothing because link 20
+  // popped an older head. Crossing p then carries link 20.
+  task automatic older_heads_beside_stop();
+    localparam int SILENT = 35;
+    localparam int REPEAT = 20;
+    int first;
+    int p;
+    int discarded_before[];
+    bit [31:0] r;
+    bit [35:0] expected;
+
+    // restart with link 20 three crossings early
+    first = link_last[0] + 2;
+    restart_links(first, 6);
+    link_offset[REPEAT] = -12;
+    link_first[REPEAT] = first + 3;
+    note($sformatf("links restart at slot %0d, link %0d three crossings early", first, REPEAT));
+    wait_slots(16);
+    expect_lock('1, "before the older heads beside a stop");
+    discarded_before = new[members.size()];
+    foreach (members[m]) discarded_before[m] = members[m].discarded[REPEAT];
+
+    // link 35 stops, and link 20 repeats three slots
+    p = current_slot() + 6;
+    link_last[SILENT] = p;
+    wait_slot_start(p - 3);
+    link_offset[REPEAT] = 0;
+    note($sformatf("link %0d sends slots %0d to %0d again, link %0d stops after slot %0d", REPEAT, p - 3, p - 1, SILENT, p - 1));
+    wait_slots(12);
+
+    foreach (members[m])
+      check(members[m].discarded[REPEAT] - discarded_before[m] == 2,
+            $sformatf("older heads beside a stop: model %0d discards %0d records on link %0d, expected 2", m, members[m].discarded[REPEAT] - discarded_before[m], REPEAT));
+    ahb_read(ADDR_LINK_STAT + 4 * REPEAT, r);
+    check(discarded_low(REPEAT) == discarded_high(REPEAT) && r[15:8] == discarded_low(REPEAT),
+          $sformatf("older heads beside a stop: link %0d discarded %0d records, the models give %0d to %0d",
+                    REPEAT, r[15:8], discarded_low(REPEAT), discarded_high(REPEAT)));
+    ahb_read(ADDR_LINK_STAT + 4 * SILENT, r);
+    check(model_unlocks_agree(SILENT) && r[31:28] == members[0].unlocks[SILENT],
+          $sformatf("older heads beside a stop: link %0d unlocked %0d times, the models give %0d", SILENT, r[31:28], members[0].unlocks[SILENT]));
+    expected = '1;
+    expected[SILENT] = 0;
+    check(links_seen(p - 1) == '1, $sformatf("older heads beside a stop: crossing %0d carries links %09h, expected all", p - 1, links_seen(p - 1)));
+    check(links_seen(p) == expected, $sformatf("older heads beside a stop: crossing %0d carries links %09h, expected %09h", p, links_seen(p), expected));
+    for (int i = 0; i < LINKS; i++)
+      if (i != SILENT) check(count_missing(i, first + 4, last_slot) == 0, $sformatf("link %0d complete beside older heads and a stop", i));
+    traffic_stop();
+    drain();
+    check_crossings("after the older heads beside a stop");
+    check_status("after the older heads beside a stop");
+  endtask
+
+  // Link 35 stops after slot p-1, and link 20, two crossings early, sends
+  // p-2 and p-1 again and then skips p and p+1, so it pops an older head at
+  // the next decision and is empty at the one after. Seventeen links are
+  // unlocked before and resume five crossings early with head p, so they
+  // lock without a pop at the first decision and hold 6 records at the
+  // second. There rule 1 releases link 35 and rule 3 weighs the 17 early
+  // links against the 17 on time and link 20. The early links are the
+  // smaller group and are unlocked, and nothing is issued while link 20 is
+  // empty.
+  task automatic stop_beside_split();
+    localparam int SILENT = 35;
+    localparam int REPEAT = 20;
+    bit [35:0] early = 0;
+    bit [35:0] on_time;
+    int first;
+    int c;
+    int p;
+    int unlocks_before[][LINKS];
+    int discarded_before[][LINKS];
+    int missing_before[][LINKS];
+    int tag_errors_before;
+    foreach (early[i]) early[i] = (i >= 4 && i <= 19) || i == 21;
+    on_time = ~early;
+    on_time[SILENT] = 0;
+    on_time[REPEAT] = 0;
+
+    // restart with link 20 two crossings early
+    first = link_last[0] + 2;
+    restart_links(first, 6);
+    link_offset[REPEAT] = -8;
+    link_first[REPEAT] = first + 2;
+    note($sformatf("links restart at slot %0d, link %0d two crossings early", first, REPEAT));
+    wait_slots(16);
+    expect_lock('1, "before the stop beside a split");
+    unlocks_before = new[members.size()];
+    discarded_before = new[members.size()];
+    missing_before = new[members.size()];
+    foreach (members[m]) foreach (unlocks_before[m][i]) begin
+      unlocks_before[m][i] = members[m].unlocks[i];
+      discarded_before[m][i] = members[m].discarded[i];
+      missing_before[m][i] = members[m].missing[i];
+    end
+    tag_errors_before = rx.tag_errors[REPEAT];
+
+    // stop the early group, and let it resume five crossings early with head p
+    c = current_slot() + 2;
+    p = c + 12;
+    wait_slot_start(c);
+    foreach (early[i]) begin
+      if (!early[i]) continue;
+      link_offset[i] = -20;
+      link_pause_from[i] = c;
+      link_pause_to[i] = p - 1;
+    end
+    link_last[SILENT] = p;
+    link_skip[REPEAT][p] = 1;
+    link_skip[REPEAT][p + 1] = 1;
+    note($sformatf("17 links stop after slot %0d and resume five crossings early at slot %0d, link %0d stops after slot %0d", c - 1, p, SILENT, p - 1));
+    wait_slot_start(p - 2);
+    link_offset[REPEAT] = 0;
+    note($sformatf("link %0d sends slots %0d and %0d again", REPEAT, p - 2, p - 1));
+
+    // Move the early group back into the deskew window once it has locked
+    // again, skipping the record that it would send twice.
+    wait_slot_start(p + 3);
+    foreach (early[i]) begin
+      if (!early[i]) continue;
+      link_offset[i] = -16;
+      link_skip[i][p + 7] = 1;
+    end
+    wait_slots(12);
+
+    // The models must agree on the unlocks and discards that the case sets.
+    // The early group can drop records at full FIFOs before it moves back,
+    // so its missing count is left to the range of the models.
+    for (int i = 0; i < LINKS; i++) begin
+      int unlocks = early[i] ? 2 : (i == SILENT || i == REPEAT) ? 1 : 0;
+      int discarded = i == REPEAT ? 1 : 0;
+      foreach (members[m]) begin
+        check(members[m].unlocks[i] - unlocks_before[m][i] == unlocks && members[m].discarded[i] - discarded_before[m][i] == discarded &&
+              (early[i] || members[m].missing[i] == missing_before[m][i]),
+              $sformatf("stop beside a split: model %0d counts %0d unlocks, %0d discarded and %0d missing on link %0d, expected %0d, %0d and 0",
+                        m, members[m].unlocks[i] - unlocks_before[m][i], members[m].discarded[i] - discarded_before[m][i],
+                        members[m].missing[i] - missing_before[m][i], i, unlocks, discarded));
+      end
+    end
+    check(rx.tag_errors[REPEAT] - tag_errors_before == 2,
+          $sformatf("stop beside a split: the receiver model counts %0d tag errors on link %0d, expected 2", rx.tag_errors[REPEAT] - tag_errors_before, REPEAT));
+
+    // the design against the models, and the crossings around the split
+    for (int i = 0; i < LINKS; i++) begin
+      bit [31:0] r;
+      int low[2] = '{1 << 30, 1 << 30};
+      int high[2] = '{-1, -1};
+      foreach (members[m]) begin
+        int v[2] = '{members[m].missing[i], members[m].dropped[i]};
+        foreach (v[k]) begin
+          if (v[k] < low[k]) low[k] = v[k];
+          if (v[k] > high[k]) high[k] = v[k];
+        end
+      end
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      check(model_unlocks_agree(i) && r[31:28] == members[0].unlocks[i] && r[15:8] == members[0].discarded[i] && r[27:24] == rx.tag_errors[i] &&
+            r[7:0] >= low[0] && r[7:0] <= high[0] && r[23:16] >= low[1] && r[23:16] <= high[1],
+            $sformatf("stop beside a split: LINK_STAT[%0d] %08h, the models give unlocks %0d, discarded %0d, tag errors %0d, missing %0d to %0d, dropped %0d to %0d",
+                      i, r, members[0].unlocks[i], members[0].discarded[i], rx.tag_errors[i], low[0], high[0], low[1], high[1]));
+    end
+    check(links_seen(p - 1) == ~early, $sformatf("stop beside a split: crossing %0d carries links %09h, expected %09h", p - 1, links_seen(p - 1), ~early));
+    check(links_seen(p) == (early | on_time), $sformatf("stop beside a split: crossing %0d carries links %09h, expected %09h", p, links_seen(p), early | on_time));
+    check(count_streamed(first + 4, last_slot) == last_slot - first - 3, $sformatf("stop beside a split: crossings%s not streamed", unstreamed(first + 4, last_slot)));
+    for (int i = 0; i < LINKS; i++)
+      if (i != SILENT) check(count_missing(i, p + 4, last_slot) == 0, $sformatf("link %0d aligned again after the stop beside a split", i));
+    traffic_stop();
+    drain();
+    check_crossings("after the stop beside a split");
+    check_status("after the stop beside a split");
   endtask
 
   task automatic run_mask();
@@ -1574,10 +1772,69 @@ module merger_tb;
     for (int i = 0; i < LINKS; i++)
       check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
     ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
+
+    // link 32 acquires alone while the last issued tag is known
+    ahb_write(ADDR_MASK_LO, 32'hFFFF_FFFF);
+    begin
+      bit done = 0;
+      for (int attempt = 0; attempt < 4 && !done; attempt++) unmask_beside_last_tag(attempt, done);
+      check(done, "link 32 acquired once on a head with tag bit 1 set");
+    end
+    ahb_write(ADDR_MASK_LO, 0);
+    ahb_write(ADDR_MASK_HI, 0);
+    note("all links unmasked after the acquisitions of link 32");
+    wait_slots(24);
+    for (int i = 0; i < LINKS; i++)
+      check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the acquisitions of link 32", i));
     traffic_stop();
     drain();
     check_crossings("after the masks");
     check_status("after the masks");
+  endtask
+
+  // Link 33 tracks alone, and one write unmasks link 32 and masks link 33, so
+  // the aligner acquires on link 32 with the last issued tag L known. Its
+  // first heads are 1 or 2 crossings past L, fresh, so link 32 must discard
+  // none of them. done is set once that first head had tag bit 1 set, the
+  // case that needs every bit of the distance to L.
+  task automatic unmask_beside_last_tag(int attempt, output bit done);
+    int before_low;
+    int before_high;
+    int from;
+    int first;
+    int head;
+    bit [31:0] r;
+    string name = $sformatf("link 32 unmasked as link 33 is masked, attempt %0d", attempt);
+    ahb_write(ADDR_MASK_HI, 4'b1100);
+    wait_slots(4);
+    ahb_write(ADDR_MASK_HI, 4'b1101);
+    wait_slots(4);
+
+    // shift the write by one crossing at each attempt
+    while (current_slot() % 4 != attempt % 4) wait_slots(1);
+    before_low = discarded_low(32);
+    before_high = discarded_high(32);
+    ahb_read(ADDR_LINK_STAT + 4 * 32, r);
+    from = last_slot + 1;
+    ahb_write(ADDR_MASK_HI, 4'b1110);
+    wait_slots(12);
+
+    first = first_seen(32, from, last_slot);
+    head = first >= 0 ? slot_tag(first) : -1;
+    note($sformatf("%s: first crossing of link 32 is slot %0d, tag %0d", name, first, head));
+    check(first >= 0 && count_missing(32, first, last_slot) == 0,
+          $sformatf("%s: link 32 streamed from slot %0d to %0d with %0d missing", name, first, last_slot, count_missing(32, first, last_slot)));
+    check(before_low == before_high && discarded_low(32) == before_low && discarded_high(32) == before_low,
+          $sformatf("%s: the models discard %0d to %0d on link 32, %0d to %0d before", name,
+                    discarded_low(32), discarded_high(32), before_low, before_high));
+    begin
+      bit [31:0] now;
+      ahb_read(ADDR_LINK_STAT + 4 * 32, now);
+      check(now[15:8] == r[15:8], $sformatf("%s: link 32 discarded %0d fresh heads, LINK_STAT[32] %08h then %08h", name, now[15:8] - r[15:8], r, now));
+    end
+    expect_lock(36'h1_0000_0000, name);
+    ahb_expect(ADDR_STATUS, 0, name);
+    done = head >= 0 && head[1];
   endtask
 
   task automatic restart_links(int first, int lead = 6);
