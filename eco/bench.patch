@@ -112,7 +112,7 @@ index 582017c..a8da026 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 0b90384..4599b4e 100644
+index 20375ce..06cddd1 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
 @@ -439,6 +439,15 @@ module merger_tb;
@@ -185,7 +185,7 @@ index 0b90384..4599b4e 100644
    endfunction
  
    // crossings streamed against the CROSSINGS counter, after a drain
-@@ -1322,6 +1342,52 @@ module merger_tb;
+@@ -1335,6 +1355,52 @@ module merger_tb;
      end
    endtask
  
@@ -238,7 +238,7 @@ index 0b90384..4599b4e 100644
    task automatic run_acquire();
      int first;
      bit [35:0] tie_group = 0;
-@@ -1333,6 +1399,7 @@ module merger_tb;
+@@ -1346,6 +1412,7 @@ module merger_tb;
      int tie_list[18] = '{0, 2, 4, 6, 8, 9, 11, 13, 15, 18, 20, 22, 24, 27, 29, 31, 33, 35};
      bench_start(VISIBLE, 1);
      ahb_write(ADDR_DELAY, 4);
@@ -246,10 +246,10 @@ index 0b90384..4599b4e 100644
  
      // a tie at start-up goes to the tag of link 0
      foreach (tie_list[k]) tie_group[tie_list[k]] = 1;
-@@ -1521,6 +1588,13 @@ module merger_tb;
-     check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
-     check_crossings("after the early links");
+@@ -1536,6 +1603,13 @@ module merger_tb;
      check_status("after the early links");
+     older_heads_beside_stop();
+     stop_beside_split();
 +
 +    // skewed links across long holds
 +    skewed_holds();
@@ -259,21 +259,21 @@ index 0b90384..4599b4e 100644
 +    check_status("after the skewed holds");
    endtask
  
-   task automatic run_mask();
-@@ -1574,6 +1648,12 @@ module merger_tb;
-     for (int i = 0; i < LINKS; i++)
+   // wait for the link edge that starts slot n of the schedule
+@@ -1773,6 +1847,12 @@ module merger_tb;
        check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
      ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
-+
+ 
 +    // station 0 masked and unmasked across holds that turn into drains
 +    one_crossing = 1;
 +    masked_station_hold(1);
 +    masked_station_hold(0);
 +    one_crossing = 0;
-     traffic_stop();
-     drain();
-     check_crossings("after the masks");
-@@ -2036,6 +2116,251 @@ module merger_tb;
++
+     // link 32 acquires alone while the last issued tag is known
+     ahb_write(ADDR_MASK_LO, 32'hFFFF_FFFF);
+     begin
+@@ -2293,6 +2373,251 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -525,7 +525,7 @@ index 0b90384..4599b4e 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2222,14 +2547,23 @@ module merger_tb;
+@@ -2479,14 +2804,23 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
