@@ -213,8 +213,8 @@ mutated copy:
   ``T`` has passed and locks again, so its discarded count is not 0 when it
   is cleared.
 
-Four survivors of the revised draw remain. None is equivalent, and each
-needs a case that the bench does not yet build:
+Four survivors of the revised draw remained. None is equivalent, and each
+needed a case that the bench did not build then:
 
 - 9, one bit of a ``count3`` in the kept links' backlog balance. It shifts
   the balance by one only in a decision that releases silent links and
@@ -237,12 +237,114 @@ needs a case that the bench does not yet build:
   stop was tried, but holding it back with the others unlocked it as well,
   so that case was dropped too.
 
+Tests for the four survivors
+----------------------------
+
+Three cases now reach them, two at the end of the ``stop`` run and one at
+the end of the ``mask`` run. Each was first run on a copy of the RTL of
+both releases with the mutant written in by hand, outside the repository,
+and failed there, then passed on the unchanged RTL. The sign-off draws of
+both releases then caught all four: mutants 9, 24, 96 and 98 of
+``signoff/merger.toml`` in run mut10, and mutants 9, 25, 96 and 98 of
+``signoff/merger_eco.toml`` in run mut11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (release 1.0, 1.1)
+     - Run
+     - Case
+   * - 9, 9
+     - ``test=stop``
+     - stop beside a split
+   * - 24, 25
+     - ``test=mask``
+     - link 32 unmasked as link 33 is masked
+   * - 96, 96
+     - ``test=stop``
+     - older heads beside a stop (the split case fails as well)
+   * - 98, 98
+     - ``test=stop``
+     - older heads beside a stop
+
+Older heads beside a stop. Link 20 runs three crossings early and then
+sends its records of crossings ``p-3`` to ``p-1`` again, while link 35
+stops after ``p-1``. The receiver drops the repeat of ``p-3`` with a tag
+error and takes the other two. They reach the head of link 20's FIFO at the
+two decisions after crossing ``p-1``, both older than ``T``, so rule 2 pops
+each as discarded and neither decision issues. The second of them finds
+link 35 empty for the second time and releases it. Crossing ``p`` follows
+at the next decision and carries link 20. The case checks that every aligner
+model discards exactly two records on link 20, that ``LINK_STAT[20]``
+agrees, and that crossings ``p-1`` and ``p`` carry link 20. Mutant 96 never
+discards an older head of a locked link, so link 20 holds the aligner and
+no crossing is issued until the next link reset. Mutant 98 issues at every decision that
+releases a silent link, so crossing ``p`` goes out at the second decision
+without link 20, whose record of ``p`` is then discarded too.
+
+Stop beside a split. Link 20 runs two crossings early, repeats ``p-2`` and
+``p-1`` and skips ``p`` and ``p+1``, so it pops an older head at the first
+decision after crossing ``p-1`` and is empty at the second. Seventeen links
+(4 to 19 and 21) stop earlier, are released as silent, and resume five
+crossings early with ``p`` as their first record. They lock without a pop
+at the first decision and hold 6 or 7 records at the second in every
+aligner model, while link 35 stops after ``p-1``. At the second decision rule 1
+releases link 35 and rule 3 weighs the 17 early links against the 17 links
+on time and link 20, so the early links are the smaller group and are
+unlocked, and nothing is issued while link 20 is empty. The mutated adder
+of mutant 9 (as the draw's mutated netlist shows) counts links 3 to 5 among the other kept links of station 0 and
+loses one when exactly one of links 3 and 4 is counted, so link 3 is on time
+and link 4 early. With the mutant the groups tie, the empty link 20 is
+unlocked instead and the crossing is issued at once, so each early link
+shows one unlock fewer than every model gives. The case checks the unlocks
+and discards of every link against the models, which must agree, and the
+links of crossings ``p-1`` and ``p``. The early links can drop records at
+their full FIFOs after the split, so their missing and dropped counts are
+held to the range of the models, and they move back to four crossings early
+soon after.
+
+Link 32 unmasked as link 33 is masked. Links 0 to 31 are masked, link 33
+tracks alone, and one write of ``MASK_HI`` unmasks link 32 and masks link
+33. The aligner then acquires with ``L`` known, on link 32's first head,
+which is 1 or 2 crossings past ``L`` and so fresh. Mutant 24 clears bit 1
+of link 32's head in the distance to ``L``, so such a head with that bit set
+reads as not fresh and is discarded. The case is repeated with the write one
+crossing later, up to four times, until link 32's first streamed crossing
+has a tag with bit 1 set, and checks that ``LINK_STAT[32]`` counts no
+discarded record, as every model gives. The first attempt reaches such a
+tag in both releases. In release 1.1 the case runs after the masked station
+holds of the drain tests, so that those start from the same state as
+before. Gate-level simulation was not run with the new cases.
+
+The lines below are the first that each mutant printed in the sign-off
+draw of release 1.0 (run mut10). In release 1.1's draw (run mut11) mutants
+9, 96 and 98 printed the same lines, and mutant 25 the two lines after them.
+
+.. code-block:: text
+
+   mutant 9:  CHECK FAIL 45227.5 ns: stop beside a split: LINK_STAT[4] 41000000, the models give unlocks 5, discarded 0, tag errors 1, missing 0 to 2, dropped 0 to 2
+   mutant 24: CHECK FAIL 17787.5 ns: link 32 unmasked as link 33 is masked, attempt 0: link 32 discarded 1 fresh heads, LINK_STAT[32] 00000000 then 00000100
+   mutant 96: CHECK FAIL 36207.5 ns: older heads beside a stop: link 20 discarded 0 records, the models give 2 to 2
+   mutant 98: CHECK FAIL 36148.1 ns: crossing 644 slot 680 tag 2: 2 words differ: bank 6 hit 1 got 5a422a40 (link 18 slot 680) expected 4e9c6ac8 (link 20 slot 680); ...
+   mutant 98: CHECK FAIL 36207.5 ns: older heads beside a stop: link 20 discarded 3 records, the models give 2 to 2
+
+   mutant 25: CHECK FAIL 24645.4 ns: link 32 unmasked as link 33 is masked, attempt 0: link 32 streamed from slot -1 to 483 with 31 missing
+   mutant 25: CHECK FAIL 24787.5 ns: link 32 unmasked as link 33 is masked, attempt 0: link 32 discarded 2 fresh heads, LINK_STAT[32] 00000000 then 00000200
+
+Each new check was also seen to fail once: those above on the mutants, and
+the others on a copy of the bench, outside the repository, with each
+expectation changed.
+
 Results
 -------
 
 ``signoff run signoff/merger.toml --only design,bench,coverage,mutants -j 4``
 on commit c618690, and on commit 17bcb86 with the revised aligner, against
-run full3 on commit eaff300:
+run full3 on commit eaff300. Runs mut10 and mut11 are ``signoff run
+signoff/merger.toml --only bench,mutants -j 4`` and ``signoff run
+signoff/merger_eco.toml --only bench,mutants -j 4`` (after ``make
+eco-src``) on commit 43183e3, with the tests for the four survivors. They
+left coverage out.
 
 .. list-table::
    :header-rows: 1
@@ -251,22 +353,32 @@ run full3 on commit eaff300:
      - full3
      - c618690
      - 17bcb86
+     - mut10 (release 1.0)
+     - mut11 (release 1.1)
    * - mutants caught, all (at least 85%)
      - 26 of 30 (86.7%)
      - 28 of 30 (93.3%)
      - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
    * - mutants caught, control (at least 70%)
      - 18 of 20 (90%)
      - 19 of 20 (95%)
      - 17 of 20 (85%)
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
    * - lines and branches covered
      - 99.5% and 98.5%
      - 99.5% and 98.5%
      - 99.6% and 98.6%
+     - not run
+     - not run
    * - all 12 runs in the RTL simulation
      - 17.9 s
      - 17.8 s
      - 22.4 s
+     - 24.1 s
+     - 32.8 s
 
 The report of c618690:
 
@@ -292,3 +404,14 @@ for mutants 7, 14 and 106 were not checked by a formal tool.
 The ``ahbresets`` run, which sweeps each reset over every core cycle of a
 write, passes with each of them, which agrees with the arguments but does
 not prove them. Gate-level runs were not repeated for the new tests.
+
+The report of mut10, where release 1.1's report of mut11 names the same
+three survivors in its patched copy of the RTL:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 891 s
+           note: survivor 7 (all): rtl/merger_ahb_bridge.sv:135: u_bridge.ahb_running stuck at 1
+           note: survivor 15 (all): rtl/merger_back.sv:280: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0', in the logic of u_back.cfg_rdata
+           note: survivor 107 (control): rtl/merger_deskew_fifo.sv:207: g_link[20].u_fifo.drop_event is never reset
