@@ -116,7 +116,7 @@ index 582017c..1e41758 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 2cd7932..bfcbf71 100644
+index 02e88b8..6758339 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
 @@ -448,6 +448,15 @@ module merger_tb;
@@ -135,7 +135,7 @@ index 2cd7932..bfcbf71 100644
    function automatic int words_wrong();
      int wrong = 0;
      foreach (stream_words[k]) if (stream_words[k] != hits.word[k]) wrong++;
-@@ -491,6 +500,13 @@ module merger_tb;
+@@ -493,6 +502,13 @@ module merger_tb;
      last_slot = n;
      if (first_slot_of_generation < 0) first_slot_of_generation = n;
      streamed[n] = 1;
@@ -149,7 +149,7 @@ index 2cd7932..bfcbf71 100644
      stream_slot.push_back(n);
      stream_start.push_back(start);
  
-@@ -858,6 +874,8 @@ module merger_tb;
+@@ -860,6 +876,8 @@ module merger_tb;
      bit [35:0] lock_any = '0;
      bit acq_all = 1;
      bit acq_any = 0;
@@ -158,7 +158,7 @@ index 2cd7932..bfcbf71 100644
      bit [35:0] lock;
      foreach (members[m]) begin
        bit [35:0] l = 0;
-@@ -866,6 +884,8 @@ module merger_tb;
+@@ -868,6 +886,8 @@ module merger_tb;
        lock_any |= l;
        acq_all &= members[m].acquiring;
        acq_any |= members[m].acquiring;
@@ -167,7 +167,7 @@ index 2cd7932..bfcbf71 100644
      end
      ahb_read(ADDR_LOCK_LO, r);
      lock[31:0] = r;
-@@ -875,8 +895,8 @@ module merger_tb;
+@@ -877,8 +897,8 @@ module merger_tb;
      check((lock & lock_all) == lock_all && (lock & ~lock_any) == 0,
            $sformatf("%s: LOCK %09h, the model allows %09h to %09h", when, lock, lock_all, lock_any));
      ahb_read(ADDR_STATUS, r);
@@ -178,7 +178,7 @@ index 2cd7932..bfcbf71 100644
      for (int i = 0; i < LINKS; i++) begin
        int lo[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
        int hi[4] = '{-1, -1, -1, -1};
-@@ -912,8 +932,8 @@ module merger_tb;
+@@ -914,8 +934,8 @@ module merger_tb;
      string line = "";
      for (int i = 0; i < LINKS; i++)
        line = {line, $sformatf(" %0d:%0d/%0d", i, members[m].state[i], members[m].fifo_count[i])};
@@ -189,7 +189,7 @@ index 2cd7932..bfcbf71 100644
    endfunction
  
    // crossings streamed against the CROSSINGS counter, after a drain
-@@ -1331,6 +1351,52 @@ module merger_tb;
+@@ -1346,6 +1366,52 @@ module merger_tb;
      end
    endtask
  
@@ -242,7 +242,7 @@ index 2cd7932..bfcbf71 100644
    task automatic run_acquire();
      int first;
      bit [35:0] tie_group = 0;
-@@ -1342,6 +1408,7 @@ module merger_tb;
+@@ -1357,6 +1423,7 @@ module merger_tb;
      int tie_list[18] = '{0, 2, 4, 6, 8, 9, 11, 13, 15, 18, 20, 22, 24, 27, 29, 31, 33, 35};
      bench_start(VISIBLE, 1);
      ahb_write(ADDR_DELAY, 4);
@@ -250,10 +250,10 @@ index 2cd7932..bfcbf71 100644
  
      // a tie at start-up goes to the tag of link 0
      foreach (tie_list[k]) tie_group[tie_list[k]] = 1;
-@@ -1530,6 +1597,13 @@ module merger_tb;
-     check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
-     check_crossings("after the early links");
+@@ -1547,6 +1614,13 @@ module merger_tb;
      check_status("after the early links");
+     older_heads_beside_stop();
+     stop_beside_split();
 +
 +    // skewed links across long holds
 +    skewed_holds();
@@ -263,21 +263,21 @@ index 2cd7932..bfcbf71 100644
 +    check_status("after the skewed holds");
    endtask
  
-   task automatic run_mask();
-@@ -1583,6 +1657,12 @@ module merger_tb;
-     for (int i = 0; i < LINKS; i++)
+   // wait for the link edge that starts slot n of the schedule
+@@ -1784,6 +1858,12 @@ module merger_tb;
        check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
      ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
-+
+ 
 +    // station 0 masked and unmasked across holds that turn into drains
 +    one_crossing = 1;
 +    masked_station_hold(1);
 +    masked_station_hold(0);
 +    one_crossing = 0;
-     traffic_stop();
-     drain();
-     check_crossings("after the masks");
-@@ -2045,6 +2125,319 @@ module merger_tb;
++
+     // link 32 acquires alone while the last issued tag is known
+     ahb_write(ADDR_MASK_LO, 32'hFFFF_FFFF);
+     begin
+@@ -2309,6 +2389,319 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -597,7 +597,7 @@ index 2cd7932..bfcbf71 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2231,14 +2624,23 @@ module merger_tb;
+@@ -2495,14 +2888,23 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
