@@ -216,6 +216,12 @@ package merger_model_pkg;
     int tag_errors[LINKS];
     bit [31:0] prim0, prim1;
 
+    // tag error reports on their way to the core, and those a link reset may have lost
+    real now_ns;
+    int tag_errors_open[LINKS];
+    int report_link[$];
+    real report_time[$];
+
     function new();
       foreach (words_held[i]) begin
         clear_link(i);
@@ -232,11 +238,54 @@ package merger_model_pkg;
     endfunction
 
     function void clear_counters();
-      foreach (tag_errors[i]) tag_errors[i] = 0;
+      foreach (tag_errors[i]) begin
+        tag_errors[i] = 0;
+        tag_errors_open[i] = 0;
+      end
+      report_link.delete();
+      report_time.delete();
     endfunction
 
     function void count_error(int i, bit counting);
-      if (counting) tag_errors[i] = saturate(tag_errors[i] + 1, 15);
+      if (!counting || tag_errors[i] >= 15) return;
+      tag_errors[i]++;
+      while (report_time.size() > 0 && now_ns - report_time[0] > 100.0) begin
+        void'(report_link.pop_front());
+        void'(report_time.pop_front());
+      end
+      report_link.push_back(i);
+      report_time.push_back(now_ns);
+    endfunction
+
+    // A link reset loses the reports of the last core cycle before it, and may
+    // lose those of the cycle before that. The ports do not show whether a
+    // record is dropped at the edge that samples its last word or at the next
+    // one, so the second window is taken one link cycle longer.
+    function void link_reset_reports(real t_ns, real core_period, real link_period);
+      int k = 0;
+      while (k < report_link.size()) begin
+        real age = t_ns - report_time[k];
+        int i = report_link[k];
+        if (age < 2.0 * core_period + link_period) begin
+          if (tag_errors[i] > 0) tag_errors[i]--;
+          if (age >= core_period) tag_errors_open[i]++;
+          report_link.delete(k);
+          report_time.delete(k);
+        end else begin
+          k++;
+        end
+      end
+    endfunction
+
+    // the tag error count that a read at t_ns can show: reports arrive 4 to 5 core cycles after the event
+    function int tag_errors_low(int i, real t_ns, real core_period);
+      int low = tag_errors[i];
+      foreach (report_link[k]) if (report_link[k] == i && t_ns - report_time[k] < 5.0 * core_period) low--;
+      return low < 0 ? 0 : low;
+    endfunction
+
+    function int tag_errors_high(int i);
+      return saturate(tag_errors[i] + tag_errors_open[i], 15);
     endfunction
 
     // one sampled word; returns 1 for an accepted record (prim0, prim1), 2 for a dropped one
@@ -332,6 +381,9 @@ package merger_model_pkg;
     int discarded[LINKS];
     int dropped[LINKS];
     int unlocks[LINKS];
+    int dropped_open[LINKS];
+    int drop_link[$];
+    real drop_time[$];
     bit in_reset;
     int release_edge;
     int crossings;
@@ -377,6 +429,7 @@ package merger_model_pkg;
         discarded[i] = 0;
         dropped[i] = 0;
         unlocks[i] = 0;
+        dropped_open[i] = 0;
         for (int k = 0; k < 4; k++) last_pops[i][k] = -1.0e9;
       end
       mask = 0;
@@ -400,6 +453,8 @@ package merger_model_pkg;
       pending_id.delete();
       issued.delete();
       issue_edges.delete();
+      drop_link.delete();
+      drop_time.delete();
     endfunction
 
     function void core_reset_assert();
@@ -449,6 +504,33 @@ package merger_model_pkg;
       write_blocked = 0;
     endfunction
 
+    // drop reports against a link reset at t_ns, as for the tag errors of the receivers
+    function void link_reset_reports(real t_ns);
+      int k = 0;
+      while (k < drop_link.size()) begin
+        real age = t_ns - drop_time[k];
+        int i = drop_link[k];
+        if (age < 2.0 * core_period + link_period) begin
+          if (dropped[i] > 0) dropped[i]--;
+          if (age >= core_period) dropped_open[i]++;
+          drop_link.delete(k);
+          drop_time.delete(k);
+        end else begin
+          k++;
+        end
+      end
+    endfunction
+
+    function int dropped_low(int i, real t_ns);
+      int low = dropped[i];
+      foreach (drop_link[k]) if (drop_link[k] == i && t_ns - drop_time[k] < 5.0 * core_period) low--;
+      return low < 0 ? 0 : low;
+    endfunction
+
+    function int dropped_high(int i);
+      return saturate(dropped[i] + dropped_open[i], 255);
+    endfunction
+
     // accepted record at time t_ns on link i
     function void write_record(int i, int slot, int tag, real t_ns);
       int count;
@@ -458,7 +540,15 @@ package merger_model_pkg;
       for (int k = 0; k < 4; k++)
         if (last_pops[i][k] > t_ns - pop_lag * link_period) count++;
       if (count >= FIFO_DEPTH) begin
-        dropped[i] = saturate(dropped[i] + 1, 255);
+        if (dropped[i] < 255) begin
+          dropped[i]++;
+          while (drop_time.size() > 0 && t_ns - drop_time[0] > 5.0 * core_period) begin
+            void'(drop_link.pop_front());
+            void'(drop_time.pop_front());
+          end
+          drop_link.push_back(i);
+          drop_time.push_back(t_ns);
+        end
         return;
       end
       w = (fifo_read[i] + fifo_count[i]) % FIFO_DEPTH;

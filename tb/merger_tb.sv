@@ -263,6 +263,7 @@ module merger_tb;
     core_quiet_edges = rst_core_n ? core_quiet_edges + 1 : 0;
     taken = core_reset_keeps_framing ? link_ok : link_ok && core_ok;
     counting = rst_core_n;
+    rx.now_ns = $realtime;
     for (int i = 0; i < LINKS; i++) begin
       int result;
       if (!rst_link_n) begin
@@ -624,6 +625,12 @@ module merger_tb;
 
   always @(posedge rst_ahb_n) ahb_rise_time = $realtime;
 
+  // A write that starts within 2 clk_ahb cycles after rst_core_n rises gets
+  // ERROR, so it is not passed to the aligner models.
+  real core_rise_time = -1.0e9;
+
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+
   // AHB edges since rst_ahb_n rose, counting the edge at time t
   function automatic int ahb_edges_since_rise(real t);
     if (!rst_ahb_n) return 0;
@@ -659,6 +666,8 @@ module merger_tb;
     rst_link_n = 0;
     foreach (members[m]) members[m].link_reset_assert(core_edge);
     for (int i = 0; i < LINKS; i++) rx.clear_link(i);
+    foreach (members[m]) members[m].link_reset_reports($realtime);
+    rx.link_reset_reports($realtime, core_period, LINK_PERIOD);
   endtask
 
   task automatic link_reset_release();
@@ -713,7 +722,7 @@ module merger_tb;
     do @(posedge clk_ahb); while (!ahb_hready && rst_ahb_n);
     t_address = $realtime;
     accepted = ahb_edges_since_rise(t_address) >= 3;
-    notify = write && size == 2 && rst_core_n && accepted &&
+    notify = write && size == 2 && rst_core_n && accepted && $rtoi((t_address - core_rise_time) / AHB_PERIOD) >= 2 &&
              ((addr & 'hFFC) == ADDR_CTRL || (addr & 'hFFC) == ADDR_MASK_LO || (addr & 'hFFC) == ADDR_MASK_HI);
     if (notify) begin
       int kind = (addr & 'hFFC) == ADDR_MASK_LO ? 0 : (addr & 'hFFC) == ADDR_MASK_HI ? 1 : 2;
@@ -880,12 +889,17 @@ module merger_tb;
           if (v[k] < lo[k]) lo[k] = v[k];
           if (v[k] > hi[k]) hi[k] = v[k];
         end
+
+        // drop reports still on their way, or met by a link reset
+        if (members[m].dropped_low(i, $realtime) < lo[2]) lo[2] = members[m].dropped_low(i, $realtime);
+        if (members[m].dropped_high(i) > hi[2]) hi[2] = members[m].dropped_high(i);
       end
       check(got[0] >= lo[0] && got[0] <= hi[0], $sformatf("%s: link %0d missing %0d, model %0d..%0d", when, i, got[0], lo[0], hi[0]));
       check(got[1] >= lo[1] && got[1] <= hi[1], $sformatf("%s: link %0d discarded %0d, model %0d..%0d", when, i, got[1], lo[1], hi[1]));
       check(got[2] >= lo[2] && got[2] <= hi[2], $sformatf("%s: link %0d dropped %0d, model %0d..%0d", when, i, got[2], lo[2], hi[2]));
       check(got[3] >= lo[3] && got[3] <= hi[3], $sformatf("%s: link %0d unlocks %0d, model %0d..%0d", when, i, got[3], lo[3], hi[3]));
-      check(r[27:24] == rx.tag_errors[i], $sformatf("%s: link %0d tag errors %0d, model %0d", when, i, r[27:24], rx.tag_errors[i]));
+      check(r[27:24] >= rx.tag_errors_low(i, $realtime, core_period) && r[27:24] <= rx.tag_errors_high(i),
+            $sformatf("%s: link %0d tag errors %0d, model %0d..%0d", when, i, r[27:24], rx.tag_errors_low(i, $realtime, core_period), rx.tag_errors_high(i)));
     end
     for (int s = 0; s < STATIONS; s++) begin
       int pending = 0;
@@ -1077,12 +1091,14 @@ module merger_tb;
   // clear the counters of the model after a write to LINK_STAT[i]
   function automatic void clear_model_link_stat(int i);
     rx.tag_errors[i] = 0;
+    rx.tag_errors_open[i] = 0;
     foreach (members[m]) begin
       merger_aligner_model a = members[m];
       a.missing[i] = 0;
       a.discarded[i] = 0;
       a.dropped[i] = 0;
       a.unlocks[i] = 0;
+      a.dropped_open[i] = 0;
     end
   endfunction
 
@@ -1799,6 +1815,203 @@ module merger_tb;
     return lo == 32'hFFFF_FFFF && hi == 32'hF;
   endfunction
 
+  // STATUS as read, against the range of the models
+  function automatic void check_status_value(bit [31:0] r, string when);
+    bit acq_all = 1;
+    bit acq_any = 0;
+    foreach (members[m]) begin
+      acq_all &= members[m].acquiring;
+      acq_any |= members[m].acquiring;
+    end
+    check(r[31:1] == 0 && (r[0] == acq_all || acq_all != acq_any),
+          $sformatf("%s: STATUS %08h, the models give acquiring %0d..%0d", when, r, acq_all, acq_any));
+  endfunction
+
+  // rst_link_n and then rst_core_n alone inside a long hold in traffic, each
+  // followed by an access in the first clk_ahb cycle after it ends
+  task automatic hold_resets();
+    bit [31:0] r;
+    bit e;
+    bit abandoned;
+    int release_edge;
+    int from;
+
+    // clear the crossings that the readout still holds back, then program
+    pulse_resets(0, 80.0, 0);
+    repeat (6) @(posedge clk_ahb);
+    program_constants(VISIBLE);
+    ahb_write(ADDR_DELAY, 3);
+    restart_links(members[0].last_slot + 20);
+    wait_slots(20);
+    expect_lock('1, "before the long holds");
+
+    // rst_link_n at its minimum length, ending 5 ns after a clk_ahb edge
+    ahb_write(ADDR_CTRL, 1);
+    wait_slots(12);
+    note("rst_link_n alone inside a long hold, then a read of STATUS in the first clk_ahb cycle after it");
+    @(negedge clk_ahb);
+    #5.0;
+    link_reset_assert();
+    #30.0;
+    link_reset_release();
+    ahb_transfer_now(0, ADDR_STATUS, 0, r, e, 3'd2, abandoned);
+    check(!e && !abandoned, "a read in the first cycle after rst_link_n inside a hold answers OKAY");
+    check(r[0], $sformatf("STATUS %08h in the first cycle after rst_link_n inside a hold, expected acquiring", r));
+    check_status_value(r, "first cycle after rst_link_n inside a hold");
+    wait_slots(3);
+    ahb_write(ADDR_CTRL, 0);
+    release_edge = core_edge;
+    // Records dropped in the hold leave crossings with missing links, as the
+    // models give, so only the scoreboard and the counters judge them.
+    wait_slots(40);
+    from = first_issued_after(release_edge, 0);
+    check(from >= 0 && last_slot > from + 8, $sformatf("streaming resumes after rst_link_n inside a hold, first crossing %0d, last %0d", from, last_slot));
+    expect_lock('1, "after rst_link_n inside a hold");
+    check_status("after rst_link_n inside a hold");
+
+    // rst_core_n at its minimum length, and a write of the hold that must have no effect
+    ahb_write(ADDR_CTRL, 1);
+    wait_slots(12);
+    note("rst_core_n alone inside a long hold, then a write of CTRL.hold in the first clk_ahb cycle after it");
+    @(negedge clk_ahb);
+    core_reset_assert();
+    #80.0;
+    core_reset_release();
+    ahb_transfer_now(1, ADDR_CTRL, 1, r, e, 3'd2, abandoned);
+    check(e, "a write of CTRL.hold in the first cycle after rst_core_n inside a hold answers ERROR");
+    repeat (5) @(posedge clk_ahb);
+    ahb_expect(ADDR_CTRL, 0, "CTRL after the ERROR write that followed rst_core_n");
+    wait_slots(30);
+    check(stream_count > 10, $sformatf("streaming resumes after rst_core_n inside a hold, %0d crossings", stream_count));
+    expect_lock('1, "after rst_core_n inside a hold");
+
+    // Every FIFO dropped records up to the core reset; none of them may be counted after it.
+    for (int i = 0; i < LINKS; i++) begin
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      check(r == 0, $sformatf("LINK_STAT[%0d] %08h after rst_core_n inside a hold, expected 0", i, r));
+    end
+    traffic_stop();
+    drain();
+    check_crossings("after the resets inside holds");
+    check_status("after the resets inside holds");
+  endtask
+
+  // Records dropped at a full FIFO and tag errors at chosen distances before a
+  // reset. Sixteen links deliver, too few for a vote, so nothing is popped and
+  // their FIFOs fill. Links 10 to 17 drop the record of slot first + 8 at the
+  // full FIFO, and links 18 to 25 send it with a tag error. The four links of
+  // each kind end that record 0 to 3 link cycles before a reference edge, and
+  // the reset comes a fraction of a link cycle after that edge.
+  localparam int PROBE_LINK = 10;
+
+  task automatic probe_reports(int first, bit core_reset, real phase, output real age[16]);
+    int reference;
+    real t_reset;
+    schedule_clear();
+    traffic_start(first);
+    foreach (link_last[i]) link_last[i] = 0;
+    for (int k = 0; k < 16; k++) begin
+      int i = PROBE_LINK + k;
+      link_last[i] = first + (core_reset ? 12 : 10);
+      link_offset[i] = -(k % 4);
+      if (k >= 8) for (int n = first + 8; n < first + 12; n++) link_corrupt[i][n] = 2;
+    end
+
+    // assert the reset phase ns after the last word of the probe records of offset 0
+    reference = traffic_base + 4 * (first + 8) + 3;
+    t_reset = LINK_FIRST_EDGE + reference * LINK_PERIOD + phase;
+    #(t_reset - $realtime);
+    for (int k = 0; k < 16; k++) age[k] = t_reset - (LINK_FIRST_EDGE + (reference + link_offset[PROBE_LINK + k]) * LINK_PERIOD);
+    if (core_reset) begin
+      core_reset_assert();
+      #80.0;
+      core_reset_release();
+    end else begin
+      link_reset_assert();
+      #30.0;
+      link_reset_release();
+    end
+    wait_core(20);
+    for (int k = 8; k < 16; k++)
+      for (int n = first + 8; n < first + 12; n++) link_corrupt[PROBE_LINK + k][n] = 0;
+  endtask
+
+  task automatic report_reset_sweep();
+    real phases[8] = '{0.2, 1.0, 1.8, 2.6, 3.4, 4.2, 5.0, 5.8};
+    int seen[2][3];
+    string kinds[2] = '{"drop", "tag error"};
+    string outcomes[3] = '{"lost", "either", "counted"};
+    real age[16];
+    bit [31:0] r;
+    string line;
+    int first = members[0].last_slot + 20;
+    foreach (seen[kind, c]) seen[kind][c] = 0;
+    traffic_stop();
+    wait_slots(4);
+    pulse_resets(30.0, 0, 0);
+    wait_slots(8);
+    for (int k = 0; k < 16; k++) begin
+      ahb_write(ADDR_LINK_STAT + 4 * (PROBE_LINK + k), 0);
+      clear_model_link_stat(PROBE_LINK + k);
+    end
+
+    // against rst_link_n
+    foreach (phases[p]) begin
+      probe_reports(first, 0, phases[p], age);
+      first += 16;
+      line = "";
+      for (int k = 0; k < 16; k++) begin
+        int i = PROBE_LINK + k;
+        int kind = k >= 8;
+        int outcome = age[k] >= 2.0 * core_period + LINK_PERIOD ? 2 : age[k] < core_period ? 0 : 1;
+        int low = outcome == 2;
+        int high = outcome > 0;
+        int model_low = 1 << 30;
+        int model_high = -1;
+        int got;
+        if (kind == 1) begin
+          model_low = rx.tag_errors_low(i, $realtime, core_period);
+          model_high = rx.tag_errors_high(i);
+        end else begin
+          foreach (members[m]) begin
+            if (members[m].dropped_low(i, $realtime) < model_low) model_low = members[m].dropped_low(i, $realtime);
+            if (members[m].dropped_high(i) > model_high) model_high = members[m].dropped_high(i);
+          end
+        end
+        ahb_read(ADDR_LINK_STAT + 4 * i, r);
+        got = kind == 1 ? r[27:24] : r[23:16];
+        line = {line, $sformatf(" %0.2f:%0d", age[k], got)};
+        seen[kind][outcome]++;
+        check(got >= low && got <= high, $sformatf("%s %0.2f ns before rst_link_n on link %0d: counted %0d, expected %0d to %0d",
+                                                   kinds[kind], age[k], i, got, low, high));
+        check(model_low == low && model_high == high, $sformatf("%s %0.2f ns before rst_link_n on link %0d: the models give %0d to %0d, expected %0d to %0d",
+                                                                kinds[kind], age[k], i, model_low, model_high, low, high));
+        check(r[7:0] == 0 && r[15:8] == 0 && r[31:28] == 0 && (kind == 1 ? r[23:16] : r[27:24]) == 0,
+              $sformatf("%s %0.2f ns before rst_link_n: LINK_STAT[%0d] %08h counts more than the probe", kinds[kind], age[k], i, r));
+      end
+      for (int k = 0; k < 16; k++) begin
+        ahb_write(ADDR_LINK_STAT + 4 * (PROBE_LINK + k), 0);
+        clear_model_link_stat(PROBE_LINK + k);
+      end
+      note($sformatf("reports against rst_link_n %0.1f ns after the reference edge, ns before it and count:%s", phases[p], line));
+    end
+    foreach (seen[kind, c])
+      check(seen[kind][c] > 0, $sformatf("no %s report %s by rst_link_n in the sweep", kinds[kind], outcomes[c]));
+
+    // against rst_core_n, where no report from before it is counted
+    probe_reports(first, 1, 3.0, age);
+    repeat (3) @(posedge clk_ahb);
+    for (int i = 0; i < LINKS; i++) begin
+      int model_high = rx.tag_errors_high(i);
+      foreach (members[m]) if (members[m].dropped_high(i) > model_high) model_high = members[m].dropped_high(i);
+      check(model_high == 0, $sformatf("link %0d: the models count a report from before rst_core_n", i));
+      ahb_read(ADDR_LINK_STAT + 4 * i, r);
+      check(r == 0, $sformatf("LINK_STAT[%0d] %08h after drops and tag errors up to rst_core_n, expected 0", i, r));
+    end
+    note("reports against rst_core_n done");
+    pulse_resets(30.0, 0, 0);
+  endtask
+
   task automatic run_resets();
     bit [31:0] r;
     bit [31:0] r2;
@@ -1873,6 +2086,11 @@ module merger_tb;
     drain();
     check_crossings("after the resets");
     check_status("after the resets");
+
+    // resets inside long holds, and reports that meet a reset
+    hold_resets();
+    report_reset_sweep();
+    check_status("after the reports against resets");
   endtask
 
   // a write to DELAY with a reset asserted a given time after its address phase
