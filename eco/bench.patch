@@ -1,10 +1,10 @@
-Release 1.1 reference model and testbench: the drain, and the tests of review cases E1, E3 and E4, and of drops at a full FIFO
+Release 1.1 reference model and testbench: the drain, and the tests of review cases E1, E3 (with a release sweep at one core cycle) and E4, of drops at a full FIFO, and of resets in a drain
 
 diff --git a/model/merger_model.sv b/model/merger_model.sv
-index 582017c..a8da026 100644
+index 1bdb576..075c5b2 100644
 --- a/model/merger_model.sv
 +++ b/model/merger_model.sv
-@@ -326,6 +326,8 @@ package merger_model_pkg;
+@@ -375,6 +375,8 @@ package merger_model_pkg;
      int state[LINKS];
      bit [35:0] mask;
      bit hold;
@@ -13,7 +13,7 @@ index 582017c..a8da026 100644
      bit acquiring;
      int expected_tag;
      int missing[LINKS];
-@@ -381,6 +383,8 @@ package merger_model_pkg;
+@@ -434,6 +436,8 @@ package merger_model_pkg;
        end
        mask = 0;
        hold = 0;
@@ -22,7 +22,28 @@ index 582017c..a8da026 100644
        acquiring = 1;
        vote_left = -1;
        expected_tag = 0;
-@@ -550,6 +554,8 @@ package merger_model_pkg;
+@@ -555,6 +559,8 @@ package merger_model_pkg;
+       fifo_record[i][w] = slot;
+       fifo_tag[i][w] = tag;
+       fifo_visible[i][w] = edge_after(t_ns + visible_after_ns) + visible_edges - 1;
++      level_count[i]++;
++      if (level_count[i] == 6 && (level_edge < 0 || fifo_visible[i][w] < level_edge)) level_edge = fifo_visible[i][w];
+       fifo_count[i]++;
+     endfunction
+ 
+@@ -613,6 +619,11 @@ package merger_model_pkg;
+       while (k < pending_kind.size()) begin
+         bit due = now_edge >= pending_early[k] && (pending_done[k] || pending_seen[k] >= write_lag);
+         if (due && ((pending_kind[k] == 2) != masks)) begin
++          if (pending_kind[k] == 2 && hold && !pending_value[k][0]) hold_cleared_edge = now_edge;
++          if (pending_kind[k] == 2 && !hold && pending_value[k][0]) begin
++            foreach (level_count[i]) level_count[i] = fifo_count[i];
++            level_edge = -1;
++          end
+           if (pending_kind[k] == 2) hold = pending_value[k][0];
+           else if (pending_kind[k] == 0) apply_mask({mask[35:32], pending_value[k][31:0]});
+           else apply_mask({pending_value[k][3:0], mask[31:0]});
+@@ -640,6 +651,8 @@ package merger_model_pkg;
        bit has_head[LINKS];
        int head_tag[LINKS];
        int held[LINKS];
@@ -31,7 +52,7 @@ index 582017c..a8da026 100644
  
        if (in_reset || now_edge < release_edge) return;
        if (link_reset_at >= 0 && now_edge >= link_reset_at) begin
-@@ -558,9 +564,14 @@ package merger_model_pkg;
+@@ -648,9 +661,14 @@ package merger_model_pkg;
          aligner_restart();
        end
  
@@ -47,7 +68,7 @@ index 582017c..a8da026 100644
          if (fifo_count[i] > 0 && fifo_visible[i][fifo_read[i]] <= now_edge) void'(pop(i, t_ns));
        end
  
-@@ -573,7 +584,7 @@ package merger_model_pkg;
+@@ -663,7 +681,7 @@ package merger_model_pkg;
  
        // Discard one stale head a cycle: heads that are not fresh while
        // acquiring, and heads older than T on unlocked links while tracking.
@@ -56,7 +77,7 @@ index 582017c..a8da026 100644
          foreach (state[i]) begin
            if (mask[i] || !has_head[i]) continue;
            if (acquiring) begin
-@@ -587,18 +598,25 @@ package merger_model_pkg;
+@@ -677,18 +695,25 @@ package merger_model_pkg;
          end
        end
  
@@ -85,14 +106,17 @@ index 582017c..a8da026 100644
        int start_state[LINKS];
        bit was_empty[LINKS];
        int enabled = 0;
-@@ -774,10 +792,13 @@ package merger_model_pkg;
+@@ -864,10 +889,16 @@ package merger_model_pkg;
          last_issued_tag = expected_tag;
          last_known = 1;
          quiet_phases = 0;
 +        expected_tag = (expected_tag + 1) & 15;
 +
 +        // drop a crossing popped in a drain, with no crossing number
-+        if (dropping) return;
++        if (dropping) begin
++          drained++;
++          return;
++        end
          issued.push_back(x);
          issue_edges.push_back(now_edge);
          crossings++;
@@ -100,10 +124,18 @@ index 582017c..a8da026 100644
          return;
        end
  
-@@ -790,6 +811,10 @@ package merger_model_pkg;
+@@ -880,6 +911,18 @@ package merger_model_pkg;
        end
      endfunction
  
++    // The cycle in which the record that brings a FIFO to 6 records since the
++    // hold was set becomes visible, whether or not the hold still stands, the
++    // cycle in which the hold is cleared, and the crossings dropped in drains.
++    int level_count[LINKS];
++    int level_edge = -1;
++    int hold_cleared_edge = -1;
++    int drained = 0;
++
 +    function bit [1:0] status();
 +      return {drain, acquiring};
 +    endfunction
@@ -112,10 +144,10 @@ index 582017c..a8da026 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 0b90384..4599b4e 100644
+index 443d340..cde4cfc 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
-@@ -439,6 +439,15 @@ module merger_tb;
+@@ -440,6 +440,15 @@ module merger_tb;
      return -1;
    endfunction
  
@@ -131,7 +163,7 @@ index 0b90384..4599b4e 100644
    function automatic int words_wrong();
      int wrong = 0;
      foreach (stream_words[k]) if (stream_words[k] != hits.word[k]) wrong++;
-@@ -482,6 +491,13 @@ module merger_tb;
+@@ -483,6 +492,13 @@ module merger_tb;
      last_slot = n;
      if (first_slot_of_generation < 0) first_slot_of_generation = n;
      streamed[n] = 1;
@@ -145,7 +177,7 @@ index 0b90384..4599b4e 100644
      stream_slot.push_back(n);
      stream_start.push_back(start);
  
-@@ -849,6 +865,8 @@ module merger_tb;
+@@ -858,6 +874,8 @@ module merger_tb;
      bit [35:0] lock_any = '0;
      bit acq_all = 1;
      bit acq_any = 0;
@@ -154,7 +186,7 @@ index 0b90384..4599b4e 100644
      bit [35:0] lock;
      foreach (members[m]) begin
        bit [35:0] l = 0;
-@@ -857,6 +875,8 @@ module merger_tb;
+@@ -866,6 +884,8 @@ module merger_tb;
        lock_any |= l;
        acq_all &= members[m].acquiring;
        acq_any |= members[m].acquiring;
@@ -163,7 +195,7 @@ index 0b90384..4599b4e 100644
      end
      ahb_read(ADDR_LOCK_LO, r);
      lock[31:0] = r;
-@@ -866,8 +886,8 @@ module merger_tb;
+@@ -875,8 +895,8 @@ module merger_tb;
      check((lock & lock_all) == lock_all && (lock & ~lock_any) == 0,
            $sformatf("%s: LOCK %09h, the model allows %09h to %09h", when, lock, lock_all, lock_any));
      ahb_read(ADDR_STATUS, r);
@@ -174,7 +206,7 @@ index 0b90384..4599b4e 100644
      for (int i = 0; i < LINKS; i++) begin
        int lo[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
        int hi[4] = '{-1, -1, -1, -1};
-@@ -903,8 +923,8 @@ module merger_tb;
+@@ -917,8 +937,8 @@ module merger_tb;
      string line = "";
      for (int i = 0; i < LINKS; i++)
        line = {line, $sformatf(" %0d:%0d/%0d", i, members[m].state[i], members[m].fifo_count[i])};
@@ -185,7 +217,7 @@ index 0b90384..4599b4e 100644
    endfunction
  
    // crossings streamed against the CROSSINGS counter, after a drain
-@@ -1322,6 +1342,52 @@ module merger_tb;
+@@ -1338,6 +1358,52 @@ module merger_tb;
      end
    endtask
  
@@ -238,7 +270,7 @@ index 0b90384..4599b4e 100644
    task automatic run_acquire();
      int first;
      bit [35:0] tie_group = 0;
-@@ -1333,6 +1399,7 @@ module merger_tb;
+@@ -1349,6 +1415,7 @@ module merger_tb;
      int tie_list[18] = '{0, 2, 4, 6, 8, 9, 11, 13, 15, 18, 20, 22, 24, 27, 29, 31, 33, 35};
      bench_start(VISIBLE, 1);
      ahb_write(ADDR_DELAY, 4);
@@ -246,7 +278,7 @@ index 0b90384..4599b4e 100644
  
      // a tie at start-up goes to the tag of link 0
      foreach (tie_list[k]) tie_group[tie_list[k]] = 1;
-@@ -1521,6 +1588,13 @@ module merger_tb;
+@@ -1537,6 +1604,13 @@ module merger_tb;
      check(count_streamed(first + 2, last_slot) == last_slot - first - 1, $sformatf("no crossing skipped beside early links, missing%s", unstreamed(first + 2, last_slot)));
      check_crossings("after the early links");
      check_status("after the early links");
@@ -260,7 +292,7 @@ index 0b90384..4599b4e 100644
    endtask
  
    task automatic run_mask();
-@@ -1574,6 +1648,12 @@ module merger_tb;
+@@ -1590,6 +1664,12 @@ module merger_tb;
      for (int i = 0; i < LINKS; i++)
        check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
      ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
@@ -273,7 +305,65 @@ index 0b90384..4599b4e 100644
      traffic_stop();
      drain();
      check_crossings("after the masks");
-@@ -2036,6 +2116,251 @@ module merger_tb;
+@@ -1819,12 +1899,16 @@ module merger_tb;
+   function automatic void check_status_value(bit [31:0] r, string when);
+     bit acq_all = 1;
+     bit acq_any = 0;
++    bit drain_all = 1;
++    bit drain_any = 0;
+     foreach (members[m]) begin
+       acq_all &= members[m].acquiring;
+       acq_any |= members[m].acquiring;
++      drain_all &= members[m].drain;
++      drain_any |= members[m].drain;
+     end
+-    check(r[31:1] == 0 && (r[0] == acq_all || acq_all != acq_any),
+-          $sformatf("%s: STATUS %08h, the models give acquiring %0d..%0d", when, r, acq_all, acq_any));
++    check(r[31:2] == 0 && (r[0] == acq_all || acq_all != acq_any) && (r[1] == drain_all || drain_all != drain_any),
++          $sformatf("%s: STATUS %08h, the models give acquiring %0d..%0d, drain %0d..%0d", when, r, acq_all, acq_any, drain_all, drain_any));
+   endfunction
+ 
+   // rst_link_n and then rst_core_n alone inside a long hold in traffic, each
+@@ -1848,6 +1932,7 @@ module merger_tb;
+     // rst_link_n at its minimum length, ending 5 ns after a clk_ahb edge
+     ahb_write(ADDR_CTRL, 1);
+     wait_slots(12);
++    expect_status(2'b10, "a long hold before rst_link_n");
+     note("rst_link_n alone inside a long hold, then a read of STATUS in the first clk_ahb cycle after it");
+     @(negedge clk_ahb);
+     #5.0;
+@@ -1856,7 +1941,7 @@ module merger_tb;
+     link_reset_release();
+     ahb_transfer_now(0, ADDR_STATUS, 0, r, e, 3'd2, abandoned);
+     check(!e && !abandoned, "a read in the first cycle after rst_link_n inside a hold answers OKAY");
+-    check(r[0], $sformatf("STATUS %08h in the first cycle after rst_link_n inside a hold, expected acquiring", r));
++    check(r == 32'h3, $sformatf("STATUS %08h in the first cycle after rst_link_n in a drain, expected drain and acquiring", r));
+     check_status_value(r, "first cycle after rst_link_n inside a hold");
+     wait_slots(3);
+     ahb_write(ADDR_CTRL, 0);
+@@ -1867,11 +1952,13 @@ module merger_tb;
+     from = first_issued_after(release_edge, 0);
+     check(from >= 0 && last_slot > from + 8, $sformatf("streaming resumes after rst_link_n inside a hold, first crossing %0d, last %0d", from, last_slot));
+     expect_lock('1, "after rst_link_n inside a hold");
++    expect_complete(from, "after rst_link_n in a drain");
+     check_status("after rst_link_n inside a hold");
+ 
+     // rst_core_n at its minimum length, and a write of the hold that must have no effect
+     ahb_write(ADDR_CTRL, 1);
+     wait_slots(12);
++    expect_status(2'b10, "a long hold before rst_core_n");
+     note("rst_core_n alone inside a long hold, then a write of CTRL.hold in the first clk_ahb cycle after it");
+     @(negedge clk_ahb);
+     core_reset_assert();
+@@ -1884,6 +1971,7 @@ module merger_tb;
+     wait_slots(30);
+     check(stream_count > 10, $sformatf("streaming resumes after rst_core_n inside a hold, %0d crossings", stream_count));
+     expect_lock('1, "after rst_core_n inside a hold");
++    expect_status(2'b00, "after rst_core_n in a drain and an ERROR write of CTRL.hold");
+ 
+     // Every FIFO dropped records up to the core reset; none of them may be counted after it.
+     for (int i = 0; i < LINKS; i++) begin
+@@ -2254,6 +2342,361 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -438,6 +528,116 @@ index 0b90384..4599b4e 100644
 +    note("holds from levels 0 to 5 done");
 +  endtask
 +
++  // One hold whose release is placed offset ns after the last word of the
++  // record that brings every FIFO to the drain level. The links stall on the
++  // boundary of slot p, the hold is set once their FIFOs are empty, and they
++  // resume so that slot p + 5 ends offset ns before a clk_ahb edge, at which
++  // the write that clears the hold is sampled.
++  task automatic release_step(real offset, output real placed, output int dropped, output int cases[72]);
++    int p = next_slot(0) + 2;
++    int stall_edge;
++    int best_edge = -1;
++    real best_release = 0.0;
++    real first_edge_time;
++    bit [31:0] r;
++    bit e;
++    bit abandoned;
++    int drained_before[72];
++
++    // stall every link from slot p on, with no slot lost
++    while (link_edge - traffic_base - link_offset[0] < 4 * p) begin
++      @(posedge clk_link);
++      #0.5;
++    end
++    stall_edge = link_edge;
++    foreach (link_offset[i]) begin
++      link_offset[i] += 400;
++      link_pause_from[i] = p - 110;
++      link_pause_to[i] = p;
++    end
++    ahb_write(ADDR_CTRL, 1);
++
++    // choose the clk_ahb edge and the restart edge that come nearest the offset
++    first_edge_time = $realtime + 40.0;
++    for (int k = 0; k < 16; k++) begin
++      real release_time = AHB_FIRST_EDGE + AHB_PERIOD * ($rtoi(($realtime - AHB_FIRST_EDGE) / AHB_PERIOD) + 10 + k);
++      int last_word = $rtoi((release_time - offset - LINK_FIRST_EDGE) / LINK_PERIOD + 0.5);
++      real error = release_time - (LINK_FIRST_EDGE + last_word * LINK_PERIOD) - offset;
++      if (LINK_FIRST_EDGE + (last_word - 23) * LINK_PERIOD < first_edge_time) continue;
++      if (best_edge < 0 || (error < 0 ? -error : error) < (best_release - (LINK_FIRST_EDGE + best_edge * LINK_PERIOD) - offset < 0 ?
++                                                           offset - best_release + (LINK_FIRST_EDGE + best_edge * LINK_PERIOD) :
++                                                           best_release - (LINK_FIRST_EDGE + best_edge * LINK_PERIOD) - offset)) begin
++        best_edge = last_word;
++        best_release = release_time;
++      end
++    end
++    placed = best_release - (LINK_FIRST_EDGE + best_edge * LINK_PERIOD);
++    foreach (link_offset[i]) link_offset[i] = best_edge - 23 - traffic_base - 4 * p;
++
++    // release the hold at the chosen edge
++    foreach (members[m]) begin
++      members[m].hold_cleared_edge = -1;
++      drained_before[m] = members[m].drained;
++    end
++    #(best_release - AHB_PERIOD / 2.0 - $realtime);
++    ahb_transfer_now(1, ADDR_CTRL, 0, r, e, 3'd2, abandoned);
++    check(!e && !abandoned, $sformatf("release %0.2f ns after the level record: the write answers OKAY", placed));
++    regs.write(ADDR_CTRL, 0);
++    wait_slots(12);
++
++    // crossings dropped from slot p on, as the design and each model give
++    dropped = 0;
++    while (dropped < 6 && !streamed[p + dropped]) dropped++;
++    check(count_streamed(p + dropped, p + 8) == 9 - dropped, $sformatf("release %0.2f ns after the level record: crossings%s of %0d to %0d not streamed",
++                                                                       placed, unstreamed(p + dropped, p + 8), p + dropped, p + 8));
++    foreach (members[m]) begin
++      cases[m] = members[m].hold_cleared_edge - members[m].level_edge;
++      if (members[m].drained - drained_before[m] != dropped) cases[m] = 99;
++      if (members[m].level_edge < 0 || members[m].hold_cleared_edge < 0) cases[m] = 98;
++    end
++    expect_status(2'b00, $sformatf("release %0.2f ns after the level record", placed));
++  endtask
++
++  // Sweep the release of a hold over the cycle in which the FIFOs reach the
++  // drain level. Each step is classified by the models that drop as many
++  // crossings as the design, by the core cycle of the release against that
++  // of the level record, and each of the cycle before, the same cycle and
++  // the cycle after must be met.
++  task automatic release_sweep();
++    int met[3] = '{0, 0, 0};
++    int agree[72];
++    string names[3] = '{"one cycle before", "in the same cycle as", "one cycle after"};
++    restart_links(members[0].last_slot + 20);
++    wait_slots(16);
++    expect_lock('1, "before the release sweep");
++    clear_link_stats('1);
++    foreach (agree[m]) agree[m] = 1;
++    for (int step = 0; step < 40; step++) begin
++      real placed;
++      int dropped;
++      int cases[72];
++      int low = 1 << 30;
++      int high = -1;
++      bit any = 0;
++      release_step(-30.0 + step * 1.0, placed, dropped, cases);
++      foreach (cases[m]) begin
++        if (cases[m] >= 98) begin
++          agree[m] = 0;
++          continue;
++        end
++        any = 1;
++        if (cases[m] < low) low = cases[m];
++        if (cases[m] > high) high = cases[m];
++        if (cases[m] >= -1 && cases[m] <= 1) met[cases[m] + 1]++;
++      end
++      check(any, $sformatf("release %0.2f ns after the level record: %0d crossings dropped, which no model gives", placed, dropped));
++      note($sformatf("release %0.2f ns after the level record: %0d crossings dropped, release minus level %0d to %0d core cycles in the models that agree",
++                     placed, dropped, low, high));
++    end
++    foreach (met[c]) check(met[c] > 0, $sformatf("the release sweep never meets the drain level %s the release", names[c]));
++    expect_clean_counts('1, "after the release sweep");
++  endtask
++
 +  // Station 0 masked through a hold that turns into a drain, and unmasked in
 +  // the drain, either after many register writes or right after the drain starts.
 +  task automatic masked_station_hold(bit long_hold);
@@ -525,7 +725,7 @@ index 0b90384..4599b4e 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2222,14 +2547,23 @@ module merger_tb;
+@@ -2440,14 +2883,24 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
@@ -543,6 +743,7 @@ index 0b90384..4599b4e 100644
 +    for (int i = 0; i < LINKS; i++) check(count_missing(i, last_slot - 5, last_slot) == 0, $sformatf("link %0d aligned after a drain", i));
 +
 +    level_holds();
++    release_sweep();
 +    stop_links();
      drain();
 +    for (int i = 0; i < LINKS; i++) begin
@@ -552,3 +753,12 @@ index 0b90384..4599b4e 100644
      check_crossings("after the register checks");
      check_status("after the register checks");
      ahb_write(ADDR_CROSSINGS, 0);
+@@ -2498,7 +2951,7 @@ module merger_tb;
+   // watchdog and run selection
+   initial begin
+     int limit_us;
+-    limit_us = 200;
++    limit_us = 300;
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("failprints=%d", max_fail_prints));
