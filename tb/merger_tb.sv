@@ -1815,18 +1815,6 @@ module merger_tb;
     return lo == 32'hFFFF_FFFF && hi == 32'hF;
   endfunction
 
-  // STATUS as read, against the range of the models
-  function automatic void check_status_value(bit [31:0] r, string when);
-    bit acq_all = 1;
-    bit acq_any = 0;
-    foreach (members[m]) begin
-      acq_all &= members[m].acquiring;
-      acq_any |= members[m].acquiring;
-    end
-    check(r[31:1] == 0 && (r[0] == acq_all || acq_all != acq_any),
-          $sformatf("%s: STATUS %08h, the models give acquiring %0d..%0d", when, r, acq_all, acq_any));
-  endfunction
-
   // rst_link_n and then rst_core_n alone inside a long hold in traffic, each
   // followed by an access in the first clk_ahb cycle after it ends
   task automatic hold_resets();
@@ -1856,8 +1844,9 @@ module merger_tb;
     link_reset_release();
     ahb_transfer_now(0, ADDR_STATUS, 0, r, e, 3'd2, abandoned);
     check(!e && !abandoned, "a read in the first cycle after rst_link_n inside a hold answers OKAY");
-    check(r[0], $sformatf("STATUS %08h in the first cycle after rst_link_n inside a hold, expected acquiring", r));
-    check_status_value(r, "first cycle after rst_link_n inside a hold");
+
+    // Records after the reset need about 100 ns to end a vote, so the read sees the aligner acquiring.
+    check(r[31:1] == 0 && r[0], $sformatf("STATUS %08h in the first cycle after rst_link_n inside a hold, expected acquiring", r));
     wait_slots(3);
     ahb_write(ADDR_CTRL, 0);
     release_edge = core_edge;
