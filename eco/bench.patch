@@ -144,7 +144,7 @@ index 1bdb576..075c5b2 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 443d340..cde4cfc 100644
+index 29a6482..abffc02 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
 @@ -440,6 +440,15 @@ module merger_tb;
@@ -305,26 +305,7 @@ index 443d340..cde4cfc 100644
      traffic_stop();
      drain();
      check_crossings("after the masks");
-@@ -1819,12 +1899,16 @@ module merger_tb;
-   function automatic void check_status_value(bit [31:0] r, string when);
-     bit acq_all = 1;
-     bit acq_any = 0;
-+    bit drain_all = 1;
-+    bit drain_any = 0;
-     foreach (members[m]) begin
-       acq_all &= members[m].acquiring;
-       acq_any |= members[m].acquiring;
-+      drain_all &= members[m].drain;
-+      drain_any |= members[m].drain;
-     end
--    check(r[31:1] == 0 && (r[0] == acq_all || acq_all != acq_any),
--          $sformatf("%s: STATUS %08h, the models give acquiring %0d..%0d", when, r, acq_all, acq_any));
-+    check(r[31:2] == 0 && (r[0] == acq_all || acq_all != acq_any) && (r[1] == drain_all || drain_all != drain_any),
-+          $sformatf("%s: STATUS %08h, the models give acquiring %0d..%0d, drain %0d..%0d", when, r, acq_all, acq_any, drain_all, drain_any));
-   endfunction
- 
-   // rst_link_n and then rst_core_n alone inside a long hold in traffic, each
-@@ -1848,6 +1932,7 @@ module merger_tb;
+@@ -1836,6 +1916,7 @@ module merger_tb;
      // rst_link_n at its minimum length, ending 5 ns after a clk_ahb edge
      ahb_write(ADDR_CTRL, 1);
      wait_slots(12);
@@ -332,16 +313,16 @@ index 443d340..cde4cfc 100644
      note("rst_link_n alone inside a long hold, then a read of STATUS in the first clk_ahb cycle after it");
      @(negedge clk_ahb);
      #5.0;
-@@ -1856,7 +1941,7 @@ module merger_tb;
-     link_reset_release();
-     ahb_transfer_now(0, ADDR_STATUS, 0, r, e, 3'd2, abandoned);
+@@ -1846,7 +1927,7 @@ module merger_tb;
      check(!e && !abandoned, "a read in the first cycle after rst_link_n inside a hold answers OKAY");
--    check(r[0], $sformatf("STATUS %08h in the first cycle after rst_link_n inside a hold, expected acquiring", r));
+ 
+     // Records after the reset need about 100 ns to end a vote, so the read sees the aligner acquiring.
+-    check(r[31:1] == 0 && r[0], $sformatf("STATUS %08h in the first cycle after rst_link_n inside a hold, expected acquiring", r));
 +    check(r == 32'h3, $sformatf("STATUS %08h in the first cycle after rst_link_n in a drain, expected drain and acquiring", r));
-     check_status_value(r, "first cycle after rst_link_n inside a hold");
      wait_slots(3);
      ahb_write(ADDR_CTRL, 0);
-@@ -1867,11 +1952,13 @@ module merger_tb;
+     release_edge = core_edge;
+@@ -1856,11 +1937,13 @@ module merger_tb;
      from = first_issued_after(release_edge, 0);
      check(from >= 0 && last_slot > from + 8, $sformatf("streaming resumes after rst_link_n inside a hold, first crossing %0d, last %0d", from, last_slot));
      expect_lock('1, "after rst_link_n inside a hold");
@@ -355,7 +336,7 @@ index 443d340..cde4cfc 100644
      note("rst_core_n alone inside a long hold, then a write of CTRL.hold in the first clk_ahb cycle after it");
      @(negedge clk_ahb);
      core_reset_assert();
-@@ -1884,6 +1971,7 @@ module merger_tb;
+@@ -1873,6 +1956,7 @@ module merger_tb;
      wait_slots(30);
      check(stream_count > 10, $sformatf("streaming resumes after rst_core_n inside a hold, %0d crossings", stream_count));
      expect_lock('1, "after rst_core_n inside a hold");
@@ -363,7 +344,7 @@ index 443d340..cde4cfc 100644
  
      // Every FIFO dropped records up to the core reset; none of them may be counted after it.
      for (int i = 0; i < LINKS; i++) begin
-@@ -2254,6 +2342,361 @@ module merger_tb;
+@@ -2243,6 +2327,361 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -725,7 +706,7 @@ index 443d340..cde4cfc 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2440,14 +2883,24 @@ module merger_tb;
+@@ -2429,14 +2868,24 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
@@ -753,7 +734,7 @@ index 443d340..cde4cfc 100644
      check_crossings("after the register checks");
      check_status("after the register checks");
      ahb_write(ADDR_CROSSINGS, 0);
-@@ -2498,7 +2951,7 @@ module merger_tb;
+@@ -2487,7 +2936,7 @@ module merger_tb;
    // watchdog and run selection
    initial begin
      int limit_us;
