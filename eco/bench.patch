@@ -144,7 +144,7 @@ index 1bdb576..075c5b2 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 29a6482..abffc02 100644
+index 29a6482..a080004 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
 @@ -440,6 +440,15 @@ module merger_tb;
@@ -344,7 +344,7 @@ index 29a6482..abffc02 100644
  
      // Every FIFO dropped records up to the core reset; none of them may be counted after it.
      for (int i = 0; i < LINKS; i++) begin
-@@ -2243,6 +2327,361 @@ module merger_tb;
+@@ -2243,6 +2327,369 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -580,42 +580,50 @@ index 29a6482..abffc02 100644
 +  endtask
 +
 +  // Sweep the release of a hold over the cycle in which the FIFOs reach the
-+  // drain level. Each step is classified by the models that drop as many
-+  // crossings as the design, by the core cycle of the release against that
-+  // of the level record, and each of the cycle before, the same cycle and
-+  // the cycle after must be met.
++  // drain level. A model agrees with a step when it drops as many crossings
++  // as the design, and the models that agree at every step classify each
++  // step by the core cycle of the release against that of the level record.
++  // For each of them the sweep must meet the cycle before, the same cycle
++  // and the cycle after.
 +  task automatic release_sweep();
-+    int met[3] = '{0, 0, 0};
-+    int agree[72];
++    int cases[40][72];
++    bit agree[72];
++    int agreeing = 0;
 +    string names[3] = '{"one cycle before", "in the same cycle as", "one cycle after"};
 +    restart_links(members[0].last_slot + 20);
 +    wait_slots(16);
 +    expect_lock('1, "before the release sweep");
 +    clear_link_stats('1);
 +    foreach (agree[m]) agree[m] = 1;
-+    for (int step = 0; step < 40; step++) begin
++    foreach (cases[step]) begin
 +      real placed;
 +      int dropped;
-+      int cases[72];
 +      int low = 1 << 30;
 +      int high = -1;
-+      bit any = 0;
-+      release_step(-30.0 + step * 1.0, placed, dropped, cases);
-+      foreach (cases[m]) begin
-+        if (cases[m] >= 98) begin
++      release_step(-30.0 + step * 1.0, placed, dropped, cases[step]);
++      foreach (agree[m]) begin
++        if (cases[step][m] >= 98) begin
 +          agree[m] = 0;
 +          continue;
 +        end
-+        any = 1;
-+        if (cases[m] < low) low = cases[m];
-+        if (cases[m] > high) high = cases[m];
-+        if (cases[m] >= -1 && cases[m] <= 1) met[cases[m] + 1]++;
++        if (cases[step][m] < low) low = cases[step][m];
++        if (cases[step][m] > high) high = cases[step][m];
 +      end
-+      check(any, $sformatf("release %0.2f ns after the level record: %0d crossings dropped, which no model gives", placed, dropped));
++      check(low <= high, $sformatf("release %0.2f ns after the level record: %0d crossings dropped, which no model gives", placed, dropped));
 +      note($sformatf("release %0.2f ns after the level record: %0d crossings dropped, release minus level %0d to %0d core cycles in the models that agree",
 +                     placed, dropped, low, high));
 +    end
-+    foreach (met[c]) check(met[c] > 0, $sformatf("the release sweep never meets the drain level %s the release", names[c]));
++
++    // every case for every model that agrees throughout
++    foreach (agree[m]) begin
++      int met[3] = '{0, 0, 0};
++      if (!agree[m]) continue;
++      agreeing++;
++      foreach (cases[step]) if (cases[step][m] >= -1 && cases[step][m] <= 1) met[cases[step][m] + 1]++;
++      foreach (met[c]) check(met[c] > 0, $sformatf("model %0d: the release sweep never meets the drain level %s the release", m, names[c]));
++      note($sformatf("model %0d agrees at every step, with %0d, %0d and %0d steps one cycle before, in and one cycle after the level", m, met[0], met[1], met[2]));
++    end
++    check(agreeing > 0, "no model agrees with the crossings dropped at every step of the release sweep");
 +    expect_clean_counts('1, "after the release sweep");
 +  endtask
 +
@@ -706,7 +714,7 @@ index 29a6482..abffc02 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2429,14 +2868,24 @@ module merger_tb;
+@@ -2429,14 +2876,24 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
@@ -734,7 +742,7 @@ index 29a6482..abffc02 100644
      check_crossings("after the register checks");
      check_status("after the register checks");
      ahb_write(ADDR_CROSSINGS, 0);
-@@ -2487,7 +2936,7 @@ module merger_tb;
+@@ -2487,7 +2944,7 @@ module merger_tb;
    // watchdog and run selection
    initial begin
      int limit_us;
