@@ -1850,6 +1850,7 @@ module merger_tb;
     wait_slots(3);
     ahb_write(ADDR_CTRL, 0);
     release_edge = core_edge;
+
     // Records dropped in the hold leave crossings with missing links, as the
     // models give, so only the scoreboard and the counters judge them.
     wait_slots(40);
@@ -1874,7 +1875,7 @@ module merger_tb;
     check(stream_count > 10, $sformatf("streaming resumes after rst_core_n inside a hold, %0d crossings", stream_count));
     expect_lock('1, "after rst_core_n inside a hold");
 
-    // Every FIFO dropped records up to the core reset; none of them may be counted after it.
+    // no drop or tag error from before the core reset is counted after it
     for (int i = 0; i < LINKS; i++) begin
       ahb_read(ADDR_LINK_STAT + 4 * i, r);
       check(r == 0, $sformatf("LINK_STAT[%0d] %08h after rst_core_n inside a hold, expected 0", i, r));
@@ -1982,7 +1983,7 @@ module merger_tb;
         ahb_write(ADDR_LINK_STAT + 4 * (PROBE_LINK + k), 0);
         clear_model_link_stat(PROBE_LINK + k);
       end
-      note($sformatf("reports against rst_link_n %0.1f ns after the reference edge, ns before it and count:%s", phases[p], line));
+      note($sformatf("reports against rst_link_n %0.1f ns after the reference edge, as ns before the reset and count:%s", phases[p], line));
     end
     foreach (seen[kind, c])
       check(seen[kind][c] > 0, $sformatf("no %s report %s by rst_link_n in the sweep", kinds[kind], outcomes[c]));
