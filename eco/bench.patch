@@ -144,7 +144,7 @@ index 1bdb576..075c5b2 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 29a6482..a080004 100644
+index a6d6049..ae48c12 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
 @@ -440,6 +440,15 @@ module merger_tb;
@@ -322,7 +322,7 @@ index 29a6482..a080004 100644
      wait_slots(3);
      ahb_write(ADDR_CTRL, 0);
      release_edge = core_edge;
-@@ -1856,11 +1937,13 @@ module merger_tb;
+@@ -1857,11 +1938,13 @@ module merger_tb;
      from = first_issued_after(release_edge, 0);
      check(from >= 0 && last_slot > from + 8, $sformatf("streaming resumes after rst_link_n inside a hold, first crossing %0d, last %0d", from, last_slot));
      expect_lock('1, "after rst_link_n inside a hold");
@@ -336,15 +336,15 @@ index 29a6482..a080004 100644
      note("rst_core_n alone inside a long hold, then a write of CTRL.hold in the first clk_ahb cycle after it");
      @(negedge clk_ahb);
      core_reset_assert();
-@@ -1873,6 +1956,7 @@ module merger_tb;
+@@ -1874,6 +1957,7 @@ module merger_tb;
      wait_slots(30);
      check(stream_count > 10, $sformatf("streaming resumes after rst_core_n inside a hold, %0d crossings", stream_count));
      expect_lock('1, "after rst_core_n inside a hold");
 +    expect_status(2'b00, "after rst_core_n in a drain and an ERROR write of CTRL.hold");
  
-     // Every FIFO dropped records up to the core reset; none of them may be counted after it.
+     // no drop or tag error from before the core reset is counted after it
      for (int i = 0; i < LINKS; i++) begin
-@@ -2243,6 +2327,369 @@ module merger_tb;
+@@ -2244,6 +2328,366 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -511,15 +511,16 @@ index 29a6482..a080004 100644
 +
 +  // One hold whose release is placed offset ns after the last word of the
 +  // record that brings every FIFO to the drain level. The links stall on the
-+  // boundary of slot p, the hold is set once their FIFOs are empty, and they
-+  // resume so that slot p + 5 ends offset ns before a clk_ahb edge, at which
-+  // the write that clears the hold is sampled.
++  // boundary of slot p, the hold is set while their FIFOs empty, and they
++  // resume so that slot p + 5, whose last word comes 23 link cycles after the
++  // restart, ends offset ns before the clk_ahb edge at which the write that
++  // clears the hold is sampled.
 +  task automatic release_step(real offset, output real placed, output int dropped, output int cases[72]);
 +    int p = next_slot(0) + 2;
-+    int stall_edge;
 +    int best_edge = -1;
++    real best_error = 1.0e9;
 +    real best_release = 0.0;
-+    real first_edge_time;
++    real earliest_restart;
 +    bit [31:0] r;
 +    bit e;
 +    bit abandoned;
@@ -530,7 +531,6 @@ index 29a6482..a080004 100644
 +      @(posedge clk_link);
 +      #0.5;
 +    end
-+    stall_edge = link_edge;
 +    foreach (link_offset[i]) begin
 +      link_offset[i] += 400;
 +      link_pause_from[i] = p - 110;
@@ -539,18 +539,16 @@ index 29a6482..a080004 100644
 +    ahb_write(ADDR_CTRL, 1);
 +
 +    // choose the clk_ahb edge and the restart edge that come nearest the offset
-+    first_edge_time = $realtime + 40.0;
++    earliest_restart = $realtime + 40.0;
 +    for (int k = 0; k < 16; k++) begin
 +      real release_time = AHB_FIRST_EDGE + AHB_PERIOD * ($rtoi(($realtime - AHB_FIRST_EDGE) / AHB_PERIOD) + 10 + k);
 +      int last_word = $rtoi((release_time - offset - LINK_FIRST_EDGE) / LINK_PERIOD + 0.5);
 +      real error = release_time - (LINK_FIRST_EDGE + last_word * LINK_PERIOD) - offset;
-+      if (LINK_FIRST_EDGE + (last_word - 23) * LINK_PERIOD < first_edge_time) continue;
-+      if (best_edge < 0 || (error < 0 ? -error : error) < (best_release - (LINK_FIRST_EDGE + best_edge * LINK_PERIOD) - offset < 0 ?
-+                                                           offset - best_release + (LINK_FIRST_EDGE + best_edge * LINK_PERIOD) :
-+                                                           best_release - (LINK_FIRST_EDGE + best_edge * LINK_PERIOD) - offset)) begin
-+        best_edge = last_word;
-+        best_release = release_time;
-+      end
++      if (error < 0.0) error = -error;
++      if (LINK_FIRST_EDGE + (last_word - 23) * LINK_PERIOD < earliest_restart || error >= best_error) continue;
++      best_error = error;
++      best_edge = last_word;
++      best_release = release_time;
 +    end
 +    placed = best_release - (LINK_FIRST_EDGE + best_edge * LINK_PERIOD);
 +    foreach (link_offset[i]) link_offset[i] = best_edge - 23 - traffic_base - 4 * p;
@@ -563,7 +561,6 @@ index 29a6482..a080004 100644
 +    #(best_release - AHB_PERIOD / 2.0 - $realtime);
 +    ahb_transfer_now(1, ADDR_CTRL, 0, r, e, 3'd2, abandoned);
 +    check(!e && !abandoned, $sformatf("release %0.2f ns after the level record: the write answers OKAY", placed));
-+    regs.write(ADDR_CTRL, 0);
 +    wait_slots(12);
 +
 +    // crossings dropped from slot p on, as the design and each model give
@@ -714,7 +711,7 @@ index 29a6482..a080004 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2429,14 +2876,24 @@ module merger_tb;
+@@ -2430,14 +2874,24 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
@@ -742,7 +739,7 @@ index 29a6482..a080004 100644
      check_crossings("after the register checks");
      check_status("after the register checks");
      ahb_write(ADDR_CROSSINGS, 0);
-@@ -2487,7 +2944,7 @@ module merger_tb;
+@@ -2488,7 +2942,7 @@ module merger_tb;
    // watchdog and run selection
    initial begin
      int limit_us;
