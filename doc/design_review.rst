@@ -412,7 +412,12 @@ change is made as a functional ECO on release 1.0's layout
        specification derives from the FIFO loop.
      - ``+test=registers`` (holds that start at levels 0 to 5 and end one
        record below and at the drain level, with STATUS, the streamed and
-       dropped crossings and ``LINK_STAT`` checked against the model)
+       dropped crossings and ``LINK_STAT`` checked against the model, and a
+       sweep of the write that clears the hold in steps of 1 ns across the
+       record that brings the FIFOs to the drain level, in which every
+       aligner model that agrees with the design at all 40 steps sees the
+       release one core cycle before, in and one cycle after that record's
+       cycle)
    * - E4
      - With 9 links 2 crossings early, the first form flushed their
        records of Y and Y+1, the vote took ``T`` = Y from the links on
@@ -446,3 +451,10 @@ database was clean (E2); and the ECO's frozen check passed, with the added
 register and the nine removed gates as its exceptions (E5). The ECO's own
 runs are recorded in ``runs/eco_release_1_1.rst``, and its closing run in
 ``runs/closing_run.rst``.
+
+The release sweep of E3 was added after the closing run. On the patched RTL
+six of the 72 aligner models agree with the design at every step, and each
+of them sees 6 to 8 steps in each of the three cycles. The same six agree
+in sign-off's gate simulation of the ECO's synthesized and final netlists
+(run ``drain_gs``, all 24 runs passed). On release 1.0's RTL no model
+agrees, because without a drain no crossing is dropped at any step.

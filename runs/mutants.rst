@@ -189,6 +189,58 @@ in test mode the port's 80 ns span twelve), so ``drop_event`` is 0 when the
 counter leaves reset, as in the RTL. Out of reset the two have the same
 logic. From a start of zeros both hold 0 until the first reset.
 
+Mutant 107 against the report rule
+----------------------------------
+
+The specification states when a drop or tag error report that is on its way
+to the core meets a link reset or a core reset, and the resets run now tests
+that rule. Sixteen links fill their FIFOs without a vote, and links 10 to 17
+drop a record at the full FIFO while links 18 to 25 send one with a tag
+error, 0.2 to 24.5 ns before ``rst_link_n`` is asserted in eight rounds and
+before ``rst_core_n`` in a ninth. Release 1.1's draw keeps the change of
+mutant 106 as mutant 107, and sign-off's mutants run ``drain_mut`` on the
+bench of commit bb5537e leaves it alive, as did a hand-mutated copy of
+release 1.1's RTL in the resets, registers and acquisition runs. The rule's
+test cannot see it, for two reasons:
+
+#. A link reset reaches ``drop_event`` only through ``core_clear``, which the
+   mutant keeps. A report met by a link reset is lost or counted exactly as
+   in the RTL, in every round of the sweep.
+#. The mutant removes only the asynchronous clear by the core reset, which
+   the argument for mutant 106 above covers. A report that sits in
+   ``drop_event`` when the core reset is asserted meets a counter that is
+   held at 0, and ``drop_pending`` is 0 from the first edge of the reset on,
+   so ``drop_event`` is 0 again before the counter leaves reset. The ninth
+   round, with reports on their way at the assertion, reads 0 in every
+   ``LINK_STAT`` with the mutant as without it.
+
+The same run caught mutant 96 (``snap_older`` never loaded) in the
+registers run. For the release sweep of review finding E3 that run now
+stops the links after the holds from levels 0 to 5, in which links 4, 13,
+22 and 31 run four crossings ahead, and restarts all of them on time after
+a link reset. On a hand-mutated copy of release 1.1's RTL those four links
+do not lock again, and the first failure is the lock check before the
+sweep:
+
+.. code-block:: text
+
+   CHECK FAIL 159547.5 ns: before the release sweep: LOCK f7fbfdfef, expected fffffffff
+
+The report of ``drain_mut``, with the paths shortened:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1259 s
+           note: survivor 7 (all): rtl/merger_ahb_bridge.sv:135: u_bridge.ahb_running stuck at 1
+           note: survivor 9 (all): rtl/merger_pkg.sv:76: bit 0 of '{1'b0, bits[0]} + {1'b0, bits[1]}' stuck at 0 [...]
+           note: survivor 15 (all): rtl/merger_back.sv:280: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0' [...]
+           note: survivor 25 (all): rtl/merger_aligner.sv:122: g_link[32].u_fifo.head_tag[1] stuck at 0 [...]
+           note: survivor 98 (control): rtl/merger_aligner.sv:278: 'kept_split && unlock_empty_kept' stuck at 1 [...]
+           note: survivor 107 (control): rtl/merger_deskew_fifo.sv:207: g_link[20].u_fifo.drop_event is never reset
+
+That is 26 of 30 over all modules and 18 of 20 in control logic, against 26
+of 30 and 17 of 20 for the bench before these tests.
+
 Revised aligner
 ---------------
 
