@@ -1,10 +1,10 @@
 Release 1.1 reference model and testbench: the drain, and the tests of review cases E1, E3 and E4, and of drops at a full FIFO
 
 diff --git a/model/merger_model.sv b/model/merger_model.sv
-index 582017c..1e41758 100644
+index 14fa007..bade920 100644
 --- a/model/merger_model.sv
 +++ b/model/merger_model.sv
-@@ -326,6 +326,9 @@ package merger_model_pkg;
+@@ -374,6 +374,9 @@ package merger_model_pkg;
      int state[LINKS];
      bit [35:0] mask;
      bit hold;
@@ -14,7 +14,7 @@ index 582017c..1e41758 100644
      bit acquiring;
      int expected_tag;
      int missing[LINKS];
-@@ -381,6 +384,8 @@ package merger_model_pkg;
+@@ -433,6 +436,8 @@ package merger_model_pkg;
        end
        mask = 0;
        hold = 0;
@@ -23,7 +23,28 @@ index 582017c..1e41758 100644
        acquiring = 1;
        vote_left = -1;
        expected_tag = 0;
-@@ -550,6 +555,8 @@ package merger_model_pkg;
+@@ -554,6 +559,8 @@ package merger_model_pkg;
+       fifo_record[i][w] = slot;
+       fifo_tag[i][w] = tag;
+       fifo_visible[i][w] = edge_after(t_ns + visible_after_ns) + visible_edges - 1;
++      level_count[i]++;
++      if (level_count[i] == 6 && (level_edge < 0 || fifo_visible[i][w] < level_edge)) level_edge = fifo_visible[i][w];
+       fifo_count[i]++;
+     endfunction
+ 
+@@ -612,6 +619,11 @@ package merger_model_pkg;
+       while (k < pending_kind.size()) begin
+         bit due = now_edge >= pending_early[k] && (pending_done[k] || pending_seen[k] >= write_lag);
+         if (due && ((pending_kind[k] == 2) != masks)) begin
++          if (pending_kind[k] == 2 && hold && !pending_value[k][0]) hold_cleared_edge = now_edge;
++          if (pending_kind[k] == 2 && !hold && pending_value[k][0]) begin
++            foreach (level_count[i]) level_count[i] = fifo_count[i];
++            level_edge = -1;
++          end
+           if (pending_kind[k] == 2) hold = pending_value[k][0];
+           else if (pending_kind[k] == 0) apply_mask({mask[35:32], pending_value[k][31:0]});
+           else apply_mask({pending_value[k][3:0], mask[31:0]});
+@@ -639,6 +651,8 @@ package merger_model_pkg;
        bit has_head[LINKS];
        int head_tag[LINKS];
        int held[LINKS];
@@ -32,7 +53,7 @@ index 582017c..1e41758 100644
  
        if (in_reset || now_edge < release_edge) return;
        if (link_reset_at >= 0 && now_edge >= link_reset_at) begin
-@@ -558,9 +565,14 @@ package merger_model_pkg;
+@@ -647,9 +661,14 @@ package merger_model_pkg;
          aligner_restart();
        end
  
@@ -48,7 +69,7 @@ index 582017c..1e41758 100644
          if (fifo_count[i] > 0 && fifo_visible[i][fifo_read[i]] <= now_edge) void'(pop(i, t_ns));
        end
  
-@@ -573,7 +585,7 @@ package merger_model_pkg;
+@@ -662,7 +681,7 @@ package merger_model_pkg;
  
        // Discard one stale head a cycle: heads that are not fresh while
        // acquiring, and heads older than T on unlocked links while tracking.
@@ -57,7 +78,7 @@ index 582017c..1e41758 100644
          foreach (state[i]) begin
            if (mask[i] || !has_head[i]) continue;
            if (acquiring) begin
-@@ -587,18 +599,25 @@ package merger_model_pkg;
+@@ -676,18 +695,25 @@ package merger_model_pkg;
          end
        end
  
@@ -86,7 +107,7 @@ index 582017c..1e41758 100644
        int start_state[LINKS];
        bit was_empty[LINKS];
        int enabled = 0;
-@@ -774,10 +793,16 @@ package merger_model_pkg;
+@@ -863,10 +889,16 @@ package merger_model_pkg;
          last_issued_tag = expected_tag;
          last_known = 1;
          quiet_phases = 0;
@@ -104,10 +125,17 @@ index 582017c..1e41758 100644
          return;
        end
  
-@@ -790,6 +815,10 @@ package merger_model_pkg;
+@@ -879,6 +911,17 @@ package merger_model_pkg;
        end
      endfunction
  
++    // The cycle in which the record that brings a FIFO to 6 records since the
++    // hold was set becomes visible, whether or not the hold still stands, and
++    // the cycle in which the hold is cleared.
++    int level_count[LINKS];
++    int level_edge = -1;
++    int hold_cleared_edge = -1;
++
 +    function bit [1:0] status();
 +      return {drain, acquiring};
 +    endfunction
@@ -116,10 +144,10 @@ index 582017c..1e41758 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index 02e88b8..6758339 100644
+index ec71579..4ddb8fa 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
-@@ -448,6 +448,15 @@ module merger_tb;
+@@ -449,6 +449,15 @@ module merger_tb;
      return -1;
    endfunction
  
@@ -135,7 +163,7 @@ index 02e88b8..6758339 100644
    function automatic int words_wrong();
      int wrong = 0;
      foreach (stream_words[k]) if (stream_words[k] != hits.word[k]) wrong++;
-@@ -493,6 +502,13 @@ module merger_tb;
+@@ -494,6 +503,13 @@ module merger_tb;
      last_slot = n;
      if (first_slot_of_generation < 0) first_slot_of_generation = n;
      streamed[n] = 1;
@@ -149,7 +177,7 @@ index 02e88b8..6758339 100644
      stream_slot.push_back(n);
      stream_start.push_back(start);
  
-@@ -860,6 +876,8 @@ module merger_tb;
+@@ -869,6 +885,8 @@ module merger_tb;
      bit [35:0] lock_any = '0;
      bit acq_all = 1;
      bit acq_any = 0;
@@ -158,7 +186,7 @@ index 02e88b8..6758339 100644
      bit [35:0] lock;
      foreach (members[m]) begin
        bit [35:0] l = 0;
-@@ -868,6 +886,8 @@ module merger_tb;
+@@ -877,6 +895,8 @@ module merger_tb;
        lock_any |= l;
        acq_all &= members[m].acquiring;
        acq_any |= members[m].acquiring;
@@ -167,7 +195,7 @@ index 02e88b8..6758339 100644
      end
      ahb_read(ADDR_LOCK_LO, r);
      lock[31:0] = r;
-@@ -877,8 +897,8 @@ module merger_tb;
+@@ -886,8 +906,8 @@ module merger_tb;
      check((lock & lock_all) == lock_all && (lock & ~lock_any) == 0,
            $sformatf("%s: LOCK %09h, the model allows %09h to %09h", when, lock, lock_all, lock_any));
      ahb_read(ADDR_STATUS, r);
@@ -178,7 +206,7 @@ index 02e88b8..6758339 100644
      for (int i = 0; i < LINKS; i++) begin
        int lo[4] = '{1 << 30, 1 << 30, 1 << 30, 1 << 30};
        int hi[4] = '{-1, -1, -1, -1};
-@@ -914,8 +934,8 @@ module merger_tb;
+@@ -928,8 +948,8 @@ module merger_tb;
      string line = "";
      for (int i = 0; i < LINKS; i++)
        line = {line, $sformatf(" %0d:%0d/%0d", i, members[m].state[i], members[m].fifo_count[i])};
@@ -189,7 +217,7 @@ index 02e88b8..6758339 100644
    endfunction
  
    // crossings streamed against the CROSSINGS counter, after a drain
-@@ -1346,6 +1366,52 @@ module merger_tb;
+@@ -1362,6 +1382,52 @@ module merger_tb;
      end
    endtask
  
@@ -242,7 +270,7 @@ index 02e88b8..6758339 100644
    task automatic run_acquire();
      int first;
      bit [35:0] tie_group = 0;
-@@ -1357,6 +1423,7 @@ module merger_tb;
+@@ -1373,6 +1439,7 @@ module merger_tb;
      int tie_list[18] = '{0, 2, 4, 6, 8, 9, 11, 13, 15, 18, 20, 22, 24, 27, 29, 31, 33, 35};
      bench_start(VISIBLE, 1);
      ahb_write(ADDR_DELAY, 4);
@@ -250,7 +278,7 @@ index 02e88b8..6758339 100644
  
      // a tie at start-up goes to the tag of link 0
      foreach (tie_list[k]) tie_group[tie_list[k]] = 1;
-@@ -1547,6 +1614,13 @@ module merger_tb;
+@@ -1563,6 +1630,13 @@ module merger_tb;
      check_status("after the early links");
      older_heads_beside_stop();
      stop_beside_split();
@@ -264,7 +292,7 @@ index 02e88b8..6758339 100644
    endtask
  
    // wait for the link edge that starts slot n of the schedule
-@@ -1784,6 +1858,12 @@ module merger_tb;
+@@ -1800,6 +1874,12 @@ module merger_tb;
        check(count_missing(i, last_slot - 8, last_slot) == 0, $sformatf("link %0d aligned again after the unmask", i));
      ahb_expect(ADDR_STATUS, 0, "locked again after the unmask");
  
@@ -277,7 +305,46 @@ index 02e88b8..6758339 100644
      // link 32 acquires alone while the last issued tag is known
      ahb_write(ADDR_MASK_LO, 32'hFFFF_FFFF);
      begin
-@@ -2309,6 +2389,319 @@ module merger_tb;
+@@ -2109,6 +2189,7 @@ module merger_tb;
+     // rst_link_n at its minimum length, ending 5 ns after a clk_ahb edge
+     ahb_write(ADDR_CTRL, 1);
+     wait_slots(12);
++    expect_status(2'b10, "a long hold before rst_link_n");
+     note("rst_link_n alone inside a long hold, then a read of STATUS in the first clk_ahb cycle after it");
+     @(negedge clk_ahb);
+     #5.0;
+@@ -2119,7 +2200,7 @@ module merger_tb;
+     check(!e && !abandoned, "a read in the first cycle after rst_link_n inside a hold answers OKAY");
+ 
+     // Records after the reset need about 100 ns to end a vote, so the read sees the aligner acquiring.
+-    check(r[31:1] == 0 && r[0], $sformatf("STATUS %08h in the first cycle after rst_link_n inside a hold, expected acquiring", r));
++    check(r == 32'h3, $sformatf("STATUS %08h in the first cycle after rst_link_n in a drain, expected drain and acquiring", r));
+     wait_slots(3);
+     ahb_write(ADDR_CTRL, 0);
+     release_edge = core_edge;
+@@ -2130,11 +2211,13 @@ module merger_tb;
+     from = first_issued_after(release_edge, 0);
+     check(from >= 0 && last_slot > from + 8, $sformatf("streaming resumes after rst_link_n inside a hold, first crossing %0d, last %0d", from, last_slot));
+     expect_lock('1, "after rst_link_n inside a hold");
++    expect_complete(from, "after rst_link_n in a drain");
+     check_status("after rst_link_n inside a hold");
+ 
+     // rst_core_n at its minimum length, and a write of the hold that must have no effect
+     ahb_write(ADDR_CTRL, 1);
+     wait_slots(12);
++    expect_status(2'b10, "a long hold before rst_core_n");
+     note("rst_core_n alone inside a long hold, then a write of CTRL.hold in the first clk_ahb cycle after it");
+     @(negedge clk_ahb);
+     core_reset_assert();
+@@ -2147,6 +2230,7 @@ module merger_tb;
+     wait_slots(30);
+     check(stream_count > 10, $sformatf("streaming resumes after rst_core_n inside a hold, %0d crossings", stream_count));
+     expect_lock('1, "after rst_core_n inside a hold");
++    expect_status(2'b00, "after rst_core_n in a drain and an ERROR write of CTRL.hold");
+ 
+     // no drop or tag error from before the core reset is counted after it
+     for (int i = 0; i < LINKS; i++) begin
+@@ -2517,6 +2601,435 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -442,6 +509,122 @@ index 02e88b8..6758339 100644
 +    note("holds from levels 0 to 5 done");
 +  endtask
 +
++  // One hold whose release is placed offset ns after the last word of the
++  // record that brings every FIFO to the drain level. The links stall on the
++  // boundary of slot p, the hold is set while their FIFOs empty, and they
++  // resume so that slot p + 5, whose last word comes 23 link cycles after the
++  // restart, ends offset ns before the clk_ahb edge at which the write that
++  // clears the hold is sampled.
++  task automatic release_step(real offset, output real placed, output int dropped, output int cases[72]);
++    int p = next_slot(0) + 2;
++    int best_edge = -1;
++    real best_error = 1.0e9;
++    real best_release = 0.0;
++    real earliest_restart;
++    bit [31:0] r;
++    bit e;
++    bit abandoned;
++    int drained_before[72];
++
++    // stall every link from slot p on, with no slot lost
++    while (link_edge - traffic_base - link_offset[0] < 4 * p) begin
++      @(posedge clk_link);
++      #0.5;
++    end
++    foreach (link_offset[i]) begin
++      link_offset[i] += 400;
++      link_pause_from[i] = p - 110;
++      link_pause_to[i] = p;
++    end
++    ahb_write(ADDR_CTRL, 1);
++
++    // choose the clk_ahb edge and the restart edge that come nearest the offset
++    earliest_restart = $realtime + 40.0;
++    for (int k = 0; k < 16; k++) begin
++      real release_time = AHB_FIRST_EDGE + AHB_PERIOD * ($rtoi(($realtime - AHB_FIRST_EDGE) / AHB_PERIOD) + 10 + k);
++      int last_word = $rtoi((release_time - offset - LINK_FIRST_EDGE) / LINK_PERIOD + 0.5);
++      real error = release_time - (LINK_FIRST_EDGE + last_word * LINK_PERIOD) - offset;
++      if (error < 0.0) error = -error;
++      if (LINK_FIRST_EDGE + (last_word - 23) * LINK_PERIOD < earliest_restart || error >= best_error) continue;
++      best_error = error;
++      best_edge = last_word;
++      best_release = release_time;
++    end
++    placed = best_release - (LINK_FIRST_EDGE + best_edge * LINK_PERIOD);
++    foreach (link_offset[i]) link_offset[i] = best_edge - 23 - traffic_base - 4 * p;
++
++    // release the hold at the chosen edge
++    foreach (members[m]) begin
++      members[m].hold_cleared_edge = -1;
++      drained_before[m] = members[m].drained.size();
++    end
++    #(best_release - AHB_PERIOD / 2.0 - $realtime);
++    ahb_transfer_now(1, ADDR_CTRL, 0, r, e, 3'd2, abandoned);
++    check(!e && !abandoned, $sformatf("release %0.2f ns after the level record: the write answers OKAY", placed));
++    wait_slots(12);
++
++    // crossings dropped from slot p on, as the design and each model give
++    dropped = 0;
++    while (dropped < 6 && !streamed[p + dropped]) dropped++;
++    check(count_streamed(p + dropped, p + 8) == 9 - dropped, $sformatf("release %0.2f ns after the level record: crossings%s of %0d to %0d not streamed",
++                                                                       placed, unstreamed(p + dropped, p + 8), p + dropped, p + 8));
++    foreach (members[m]) begin
++      cases[m] = members[m].hold_cleared_edge - members[m].level_edge;
++      if (members[m].drained.size() - drained_before[m] != dropped) cases[m] = 99;
++      if (members[m].level_edge < 0 || members[m].hold_cleared_edge < 0) cases[m] = 98;
++    end
++    expect_status(2'b00, $sformatf("release %0.2f ns after the level record", placed));
++  endtask
++
++  // Sweep the release of a hold over the cycle in which the FIFOs reach the
++  // drain level. A model agrees with a step when it drops as many crossings
++  // as the design, and the models that agree at every step classify each
++  // step by the core cycle of the release against that of the level record.
++  // For each of them the sweep must meet the cycle before, the same cycle
++  // and the cycle after.
++  task automatic release_sweep();
++    int cases[40][72];
++    bit agree[72];
++    int agreeing = 0;
++    string names[3] = '{"one cycle before", "in the same cycle as", "one cycle after"};
++    restart_links(members[0].last_slot + 20);
++    wait_slots(16);
++    expect_lock('1, "before the release sweep");
++    clear_link_stats('1);
++    foreach (agree[m]) agree[m] = m < members.size();
++    foreach (cases[step]) begin
++      real placed;
++      int dropped;
++      int low = 1 << 30;
++      int high = -1;
++      release_step(-30.0 + step * 1.0, placed, dropped, cases[step]);
++      foreach (agree[m]) begin
++        if (m >= members.size()) continue;
++        if (cases[step][m] >= 98) begin
++          agree[m] = 0;
++          continue;
++        end
++        if (cases[step][m] < low) low = cases[step][m];
++        if (cases[step][m] > high) high = cases[step][m];
++      end
++      check(low <= high, $sformatf("release %0.2f ns after the level record: %0d crossings dropped, which no model gives", placed, dropped));
++      note($sformatf("release %0.2f ns after the level record: %0d crossings dropped, release minus level %0d to %0d core cycles in the models that agree",
++                     placed, dropped, low, high));
++    end
++
++    // every case for every model that agrees throughout
++    foreach (agree[m]) begin
++      int met[3] = '{0, 0, 0};
++      if (!agree[m]) continue;
++      agreeing++;
++      foreach (cases[step]) if (cases[step][m] >= -1 && cases[step][m] <= 1) met[cases[step][m] + 1]++;
++      foreach (met[c]) check(met[c] > 0, $sformatf("model %0d: the release sweep never meets the drain level %s the release", m, names[c]));
++      note($sformatf("model %0d agrees at every step, with %0d, %0d and %0d steps one cycle before, in and one cycle after the level", m, met[0], met[1], met[2]));
++    end
++    check(agreeing > 0, "no model agrees with the crossings dropped at every step of the release sweep");
++    expect_clean_counts('1, "after the release sweep");
++  endtask
++
 +  // Station 0 masked through a hold that turns into a drain, and unmasked in
 +  // the drain, either after many register writes or right after the drain starts.
 +  task automatic masked_station_hold(bit long_hold);
@@ -597,7 +780,7 @@ index 02e88b8..6758339 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2495,14 +2888,23 @@ module merger_tb;
+@@ -2703,14 +3216,24 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
@@ -615,6 +798,7 @@ index 02e88b8..6758339 100644
 +    for (int i = 0; i < LINKS; i++) check(count_missing(i, last_slot - 5, last_slot) == 0, $sformatf("link %0d aligned after a drain", i));
 +
 +    level_holds();
++    release_sweep();
 +    stop_links();
      drain();
 +    for (int i = 0; i < LINKS; i++) begin
@@ -624,3 +808,12 @@ index 02e88b8..6758339 100644
      check_crossings("after the register checks");
      check_status("after the register checks");
      ahb_write(ADDR_CROSSINGS, 0);
+@@ -2761,7 +3284,7 @@ module merger_tb;
+   // watchdog and run selection
+   initial begin
+     int limit_us;
+-    limit_us = 200;
++    limit_us = 300;
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("failprints=%d", max_fail_prints));
