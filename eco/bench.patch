@@ -144,7 +144,7 @@ index 14fa007..bade920 100644
        return !mask[i] && !acquiring && state[i] == LOCKED;
      endfunction
 diff --git a/tb/merger_tb.sv b/tb/merger_tb.sv
-index ec71579..4ddb8fa 100644
+index ec71579..40a9976 100644
 --- a/tb/merger_tb.sv
 +++ b/tb/merger_tb.sv
 @@ -449,6 +449,15 @@ module merger_tb;
@@ -344,7 +344,7 @@ index ec71579..4ddb8fa 100644
  
      // no drop or tag error from before the core reset is counted after it
      for (int i = 0; i < LINKS; i++) begin
-@@ -2517,6 +2601,435 @@ module merger_tb;
+@@ -2517,6 +2601,466 @@ module merger_tb;
      check_status("after resets from a random state");
    endtask
  
@@ -625,11 +625,39 @@ index ec71579..4ddb8fa 100644
 +    expect_clean_counts('1, "after the release sweep");
 +  endtask
 +
++  // The scoreboard finds a streamed crossing by its tag. After a drain of 16k
++  // crossings the first crossing streamed has the tag of the first one dropped,
++  // and is taken for it wherever some model still issues that one. The dropped
++  // run must stay clear of a multiple of 16 by the spread of its start.
++  function automatic void expect_drain_apart(string when);
++    int start_low = 1 << 30;
++    int start_high = -1;
++    int end_low = 1 << 30;
++    int end_high = -1;
++    bit apart = 1;
++    foreach (members[m]) begin
++      int size = members[m].drained.size();
++      if (size == 0) continue;
++      if (members[m].drained[0] < start_low) start_low = members[m].drained[0];
++      if (members[m].drained[0] > start_high) start_high = members[m].drained[0];
++      if (members[m].drained[size - 1] < end_low) end_low = members[m].drained[size - 1];
++      if (members[m].drained[size - 1] > end_high) end_high = members[m].drained[size - 1];
++    end
++    check(start_high >= 0, $sformatf("%s: no model drops a crossing", when));
++    if (start_high < 0) return;
++    for (int length = end_low - start_high + 1; length <= end_high - start_low + 1; length++)
++      if (length % 16 < start_high - start_low) apart = 0;
++    check(apart, $sformatf("%s: the models drop crossings %0d..%0d to %0d..%0d, a run that can end 16k crossings after a crossing that a model issues",
++                           when, start_low, start_high, end_low, end_high));
++    note($sformatf("%s: the models drop crossings %0d..%0d to %0d..%0d", when, start_low, start_high, end_low, end_high));
++  endfunction
++
 +  // Station 0 masked through a hold that turns into a drain, and unmasked in
-+  // the drain, either after many register writes or right after the drain starts.
++  // the drain, either after many register writes or early in the drain.
 +  task automatic masked_station_hold(bit long_hold);
 +    int release_edge;
 +    string name = long_hold ? "station 0 unmasked after a long hold" : "station 0 unmasked early in a drain";
++    foreach (members[m]) members[m].drained.delete();
 +    ahb_write(ADDR_MASK_LO, 32'h1FF);
 +    wait_slots(8);
 +    ahb_write(ADDR_CTRL, 1);
@@ -641,9 +669,11 @@ index ec71579..4ddb8fa 100644
 +        bit known;
 +        ahb_write(ADDR_PHI_CONST + 8 * i, regs.read(ADDR_PHI_CONST + 8 * i, known));
 +      end
-+    end else begin
-+      wait_slots(8);
 +    end
++
++    // Extend the drain to about 153 or 57 crossings, 9 past a multiple of 16,
++    // so that expect_drain_apart holds at any phase of the writes.
++    wait_slots(long_hold ? 12 : 17);
 +    expect_status(2'b10, {name, ", masked"});
 +
 +    // unmask in the drain, where the links lock again
@@ -655,6 +685,7 @@ index ec71579..4ddb8fa 100644
 +    ahb_write(ADDR_CTRL, 0);
 +    release_edge = core_edge;
 +    expect_status(2'b00, {name, ", released"});
++    expect_drain_apart(name);
 +    wait_slots(20);
 +    expect_complete(first_issued_after(release_edge, 0), name);
 +  endtask
@@ -780,7 +811,7 @@ index ec71579..4ddb8fa 100644
    // value of any address with the links quiet since reset and the counters still 0
    function automatic bit [31:0] quiet_read(int addr);
      bit known;
-@@ -2703,14 +3216,24 @@ module merger_tb;
+@@ -2703,14 +3247,24 @@ module merger_tb;
      ahb_read(ADDR_LATENCY_MAX, r);
      check(r <= 16, "LATENCY_MAX after a clear");
  
@@ -808,7 +839,7 @@ index ec71579..4ddb8fa 100644
      check_crossings("after the register checks");
      check_status("after the register checks");
      ahb_write(ADDR_CROSSINGS, 0);
-@@ -2761,7 +3284,7 @@ module merger_tb;
+@@ -2761,7 +3315,7 @@ module merger_tb;
    // watchdog and run selection
    initial begin
      int limit_us;

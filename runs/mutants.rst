@@ -363,10 +363,13 @@ of link 32's head in the distance to ``L``, so such a head with that bit set
 reads as not fresh and is discarded. The case is repeated with the write one
 crossing later, up to four times, until link 32's first streamed crossing
 has a tag with bit 1 set, and checks that ``LINK_STAT[32]`` counts no
-discarded record, as every model gives. The first attempt reaches such a
-tag in both releases. In release 1.1 the case runs after the masked station
-holds of the drain tests, so that those start from the same state as
-before. Gate-level simulation was not run with the new cases.
+discarded record, as every model gives. In release 1.0 the first attempt
+reaches such a tag. In release 1.1 the case runs after the masked station
+holds of the drain tests, and since those holds were lengthened (so that a
+drain does not drop a multiple of 16 crossings, which the tag-based
+scoreboard would misread) the second attempt does. Gate-level simulation
+was not run with the new cases in runs mut10 and mut11. The lines below
+come from those runs, on the bench before the holds were lengthened.
 
 The lines below are the first that each mutant printed in the sign-off
 draw of release 1.0 (run mut10). In release 1.1's draw (run mut11) mutants
