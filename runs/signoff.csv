@@ -26,6 +26,6 @@ merger-eco,max_delays_ns,6
 merger-eco,period_ns,6.666
 merger-eco,power_mw,194.243
 merger-eco,setup_slack_ns,0.172287
-merger-eco,synth_cells,114698
+merger-eco,synth_cells,114469
 merger-eco,timed_endpoints,138499
 merger-eco,wire_length_um,1.26015e+07
