@@ -485,3 +485,23 @@ six of the 39 aligner models (6, 9, 18, 26, 30 and 38) agree with the
 design at every step, and each of them sees 6 to 8 steps in each of the
 three cycles. On release 1.0's RTL no model agrees, because without a drain
 no crossing is dropped at any step.
+
+Two further findings came from the bench after close3, and neither changed
+the RTL or the drain level. The rule for a drop or tag error report that
+meets a link reset was first stated from the edge at which the record is
+dropped, which the ports do not show. The report test, timed from the edge
+that samples the record's last word, found the design losing reports up to
+18.9 ns before the reset, which the first statement's 13.3 ns allows only
+when the event is taken one link cycle later. The specification now names the event as the link edge after the
+last word and gives both forms of the bounds (lost below 12.9 ns from the
+last word, counted from 19.6 ns), and the model and the test follow it.
+The scoreboard finds a streamed crossing by its 4-bit tag, and one mask
+case's drain dropped 48 crossings, so that the first crossing after it was
+taken for the first one dropped whenever the case started later. Both mask
+cases now end their holds clear of a multiple of 16 crossings and check
+that their drains stay so; the other drain cases have no such check.
+
+In the closing run close4 (``runs/closing_run.rst``) the bench with all of
+these tests passed on both releases' RTL and, in sign-off's gate
+simulation, on release 1.1's golden and final netlists, and both releases
+ended with SIGNOFF PASS.

@@ -442,6 +442,6 @@ Known limits
   during an acquisition, or beside a link that is not locked, can drop
   records even when it ends below the drain level (interface
   specification, section Alignment).
-- Release 1.1 is not signed off: its sign-off leaves one multiplier bit
-  outside the ECO undecided in the equivalence check, and the equivalence
-  tool proves the netlist instead (``runs/closing_run.rst``).
+- Release 1.1's setup slack of ``clk_core`` at the slow corner is
+  +0.172 ns, on the drain path from link 32's FIFO into
+  ``u_aligner.draining``.

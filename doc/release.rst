@@ -7,12 +7,12 @@ Release 1.1
 Release 1.1 adds the hold drain of the interface specification (section
 Alignment) to release 1.0 as a functional ECO: the layout of release 1.0,
 rebuilt by ``make``, with the patch of ``make eco`` laid into it. It is the
-layout of the closing run close3 (``runs/closing_run.rst``): ``make
-signoff`` on a clean checkout of commit 1054607, which rebuilt release 1.0,
+layout of the closing run close4 (``runs/closing_run.rst``): ``make
+signoff`` on a clean checkout of commit 1cb5f4d, which rebuilt release 1.0,
 signed it off again, built the ECO and its views and signed the ECO off.
-Release 1.1 is not signed off: its sign-off ended SIGNOFF OPEN, with 29
-checks passing and equiv open on one undecided register outside the ECO,
-which the equivalence tool proves instead (``signoff/pending``).
+Release 1.1 is signed off: its sign-off ended SIGNOFF PASS with 31 checks
+passing and ``signoff/pending`` empty, and the release run on the same
+build ended with SIGNOFF PASS (32 checks, ``record`` among them).
 
 The ECO changed release 1.0's layout by 261 added cells (80 patch gates,
 the drain register ``u_aligner.draining``, 115 buffers that read release
@@ -27,8 +27,8 @@ ones into ``views/release_1_1``, where the ECO configuration's ``rebuilt``
 check holds them equal to a rebuild. The LEF and the pin table equal release
 1.0's. The checks are those of release 1.0's views, run on the ECO's
 (``make eco-views`` runs ``check-views``), and the sizes and checksums are
-those of run close3. A rebuild gave the same netlist (runs eco7 and close3);
-the GDS carries the time at which it was written.
+those of run close4. Close4 gave the same netlist and SPEF files as close3
+and eco7; the GDS carries the time at which it was written.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ the GDS carries the time at which it was written.
    * - GDS
      - ``build/merger_eco/views/merger.gds``
      - 244,143,990
-     - ``d8b9a9add64d9014``
+     - ``f2a7b098d68309cf``
    * - scan netlist
      - ``build/merger_eco/views/merger.v``
      - 32,483,668
@@ -101,7 +101,10 @@ Release 1.0
 Release 1.0 of the merger block is the layout of the closing run close2
 (``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit
 4e9e74c, which ended with SIGNOFF PASS and every project check passing.
-Later commits change documents and records only. ``make views`` writes every
+Later commits change neither its RTL nor any step that writes its layout
+(the final stage's rule check now counts its markers), and the closing runs
+close3 and close4 rebuilt it with the same netlist and SPEF checksums and
+signed it off again. ``make views`` writes every
 view below from the final routed database, and ``make views-copy`` copies
 the small ones into ``views/``, where the sign-off command's ``rebuilt``
 check holds them equal to a rebuild. The GDS, the netlist and the SPEF

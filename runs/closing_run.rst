@@ -1,6 +1,115 @@
 Closing runs
 ============
 
+close4: release 1.1 signed off
+------------------------------
+
+Run close4 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit 1cb5f4d with an empty ``build/``, in a checkout
+that had the locked limits beside it, so that the sign-off command's
+``lock`` check compared them (``PASS lock``, both releases). It rebuilt
+release 1.0 from the RTL to the GDS and its views, signed it off and ran
+its project checks, then built release 1.1 (``make eco-views`` and the
+golden netlist of ``make eco-golden``), signed it off and ran ``make
+eco-checks``. It took 76 minutes. ``signoff/pending`` was empty.
+
+Both releases ended with SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1672 s
+   PASS  faults       6 of 6 items passed, 82 s
+   SIGNOFF PASS merger: 31 passed; not applicable: frozen, levels, record
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 239 s
+   PASS  frozen       7 of 7 items passed, 458 s
+   PASS  slack        36 of 36 items passed, 513 s
+   PASS  rtl          7 of 7 items passed, 863 s
+   PASS  gatesim      24 of 24 items passed, 1432 s
+   PASS  mutants      2 of 2 items passed, 1749 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS merger-eco: 31 passed; not applicable: levels, faults, record
+
+Release 1.0's netlist and SPEF files have close2's checksums (netlist
+``cc91cde399667941``, slow SPEF ``97268198c9e30408``), and release 1.1's
+netlist and SPEF files have close3's. The equiv check of release 1.1, which
+close3 left with one undecided register, now compares the final netlist
+with the golden netlist of ``eco_golden.rst`` and proved all 6 items in
+239 s. The final stage of both releases printed ``final: 0 routing rule
+markers``, counted in the router's report.
+
+Every project check passed on both databases: the conformance report
+(clean), the utilization report (release 1.0), the clock report, the scan
+shift simulation of all 32 chains (32 passed, 0 failed), the four-state
+simulation on the RTL and the netlist (7 passed, 0 failed each), the ten
+worst paths, and the checks of both releases' views (LEF, Liberty at three
+corners, scan description, SPEF). ``make eco-checks`` proved release 1.1's
+final netlist and its golden netlist equal to release 1.1's RTL with the
+equivalence tool (EQUIVALENT twice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (close4)
+     - Release 1.1 (close4)
+   * - clk_core setup at slow
+     - +0.201 ns
+     - +0.172 ns
+   * - hold at fast
+     - +0.063 ns
+     - +0.063 ns
+   * - shift setup at slow
+     - +1.776 ns
+     - +1.758 ns
+   * - clk_core skew, mean insertion
+     - 0.396 ns, 2.382 ns
+     - 0.395 ns, 2.383 ns
+   * - power, static drop
+     - 194.2 mW, 0.13% (1.56 mV)
+     - 194.2 mW, 0.13% (1.56 mV)
+   * - coverage, lines and branches
+     - 99.56%, 98.57%
+     - 99.56%, 98.57%
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - synthesized cells (``files.synth``), cell area
+     - 114,394, 3.102 mm2
+     - 114,469 (golden netlist), 3.105 mm2
+   * - ECO: added, removed, resized, moved
+     - not applicable
+     - 261, 9, 0, 0 (goals at most 300, 20, 0, 0)
+
+The survivors of both draws are #7, #15 and #107, which ``mutants.rst``
+argues unobservable under the specified operation; #9, #24 (#25 in release
+1.1's draw), #96 and #98 are caught by the tests recorded there.
+
+The release run, ``signoff run signoff/merger_eco.toml --release -j 8`` on
+close4's build at commit e29e48c (``runs/signoff.csv`` from close4
+committed), took 35 minutes and ended with
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS merger-eco: 32 passed; not applicable: levels, faults
+
+The routing rule count of the final stage was seen to fail once, outside
+the repository: on release 1.0's final database with a piece of ground
+strap drawn across signal wires on Metal2, the final stage's hook stopped
+with
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6.
+   final: 6 routing rule markers
+   Error: final: 6 routing rule markers in .../reports/final_drc.rpt
+
+and on the unchanged database it printed ``final: 0 routing rule markers``.
+
 close3: the closing run of release 1.1
 --------------------------------------
 

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
-run close3 for both releases (``merger`` and ``merger-eco``), written by the
+run close4 for both releases (``merger`` and ``merger-eco``), written by the
 sign-off command's ``--record`` in ``make signoff``; the sign-off check
 ``record`` holds later runs to it.
 
@@ -353,6 +353,29 @@ sign-off command's ``--record`` in ``make signoff``; the sign-off check
      - not run
      - golden netlist 114,481 cells
      - ``eco_golden.rst``
+
+   * - close4 make signoff, release 1.0
+     - 1cb5f4d
+     - 3
+     - sign-off, whole (SIGNOFF PASS, lock compared)
+     - +0.201 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.102, SRAM 1.155
+     - ``closing_run.rst``
+   * - close4 make signoff, release 1.1 (ECO), and its release run at e29e48c
+     - 1cb5f4d
+     - 3
+     - sign-off, whole (SIGNOFF PASS, lock compared); release run SIGNOFF PASS
+     - +0.172 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.105, SRAM 1.155
+     - ``closing_run.rst``, ``eco_golden.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock in the closing run.

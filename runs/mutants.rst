@@ -399,7 +399,8 @@ run full3 on commit eaff300. Runs mut10 and mut11 are ``signoff run
 signoff/merger.toml --only bench,mutants -j 4`` and ``signoff run
 signoff/merger_eco.toml --only bench,mutants -j 4`` (after ``make
 eco-src``) on commit 43183e3, with the tests for the four survivors. They
-left coverage out.
+left coverage out. Close4 is the closing run of both releases (commit
+1cb5f4d, ``closing_run.rst``), with every test above.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +411,14 @@ left coverage out.
      - 17bcb86
      - mut10 (release 1.0)
      - mut11 (release 1.1)
+     - close4 (release 1.0)
+     - close4 (release 1.1)
    * - mutants caught, all (at least 85%)
      - 26 of 30 (86.7%)
      - 28 of 30 (93.3%)
      - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
      - 28 of 30 (93.3%)
      - 28 of 30 (93.3%)
    * - mutants caught, control (at least 70%)
@@ -422,18 +427,24 @@ left coverage out.
      - 17 of 20 (85%)
      - 19 of 20 (95%)
      - 19 of 20 (95%)
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
    * - lines and branches covered
      - 99.5% and 98.5%
      - 99.5% and 98.5%
      - 99.6% and 98.6%
      - not run
      - not run
+     - 99.6% and 98.6%
+     - 99.6% and 98.6%
    * - all 12 runs in the RTL simulation
      - 17.9 s
      - 17.8 s
      - 22.4 s
      - 24.1 s
      - 32.8 s
+     - 16.5 s
+     - 25.2 s
 
 The report of c618690:
 

@@ -26,33 +26,33 @@ Release 1.1 keeps the aligner tracking through a long `CTRL.hold`: once any
 FIFO holds 6 records, the hold turns into a drain, in which the aligner
 decides as without a hold and drops the crossings that it pops, and
 `STATUS[1]` shows it (interface specification, section Alignment). It is a
-functional ECO on release 1.0's routed database: `rtl/`, `tb/`, `model/`
-and the flow stay frozen, so that `make` still
-builds release 1.0, and `make eco` applies the patches of `eco/` to a copy,
-synthesizes it, compares its cones with release 1.0's final netlist
-(`eco/cones.py`) and lays the difference into the final database
-(`eco/layout.tcl`) with every cell of release 1.0 kept in place.
-`signoff/merger_eco.toml` signs it off with the same locked limits, a
-`[frozen]` table against release 1.0's layout and its own goals on the
-changed cells. The review of the change (cases E1 to E5) is in
-`doc/design_review.rst`, and the ECO's development runs in
-`runs/eco_release_1_1.rst`.
+functional ECO on release 1.0's routed database: `rtl/` and the flow stay
+frozen, so that `make` still builds release 1.0, and `make eco` applies the
+patches of `eco/` to a copy, synthesizes it, compares its cones with
+release 1.0's final netlist (`eco/cones.py`) and lays the difference into
+the final database (`eco/layout.tcl`) with every cell of release 1.0 kept in
+place. `make eco-golden` builds the ECO's golden netlist, release 1.0's
+synthesized netlist with the changed cones of the resynthesis put in
+(`eco/golden.py`, `runs/eco_golden.rst`), which the sign-off's equivalence
+check compares with the final netlist. `signoff/merger_eco.toml` signs the
+ECO off with the same locked limits, a `[frozen]` table against release
+1.0's layout and its own goals on the changed cells. The review of the
+change (cases E1 to E5) is in `doc/design_review.rst`, and the ECO's
+development runs in `runs/eco_release_1_1.rst`, with a picture of where the
+added cells went.
 
-Release 1.1 is not signed off. In the closing run close3, `make signoff` as
-one command on a clean checkout of commit 1054607 (`runs/closing_run.rst`),
-release 1.0 was rebuilt and signed off again (SIGNOFF PASS, the same
-figures and view checksums as close2), and release 1.1's sign-off failed
-only on equiv: one register outside the ECO, a multiplier bit of station 2's
-lane 0, stays undecided, because the resynthesis maps that multiplier
-differently from release 1.0's layout and the proof stops at its conflict
-limit. The equivalence tool proves the ECO's final netlist equal to release
-1.1's RTL instead (`make eco-checks`), sign-off's `rtl` check passes, and
-the point stands in `signoff/pending` as a `tool:` row. With it, the ECO's
-sign-off on the same build ended SIGNOFF OPEN, 29 checks passing, `frozen`
-and the ECO's goals among them. The project's checks on the ECO's layout
-passed: conformance clean, clock report, scan shift of all 32 chains,
-four-state on the RTL copy and the netlist, worst paths, and the checks of
-release 1.1's views.
+Release 1.1 is signed off. In the closing run close4, `make signoff` as one
+command on a clean checkout of commit 1cb5f4d with the locked limits beside
+it (`runs/closing_run.rst`), release 1.0 was rebuilt and signed off again
+(SIGNOFF PASS, close2's netlist and SPEF checksums), and release 1.1 ended
+with SIGNOFF PASS, 31 checks passing, `lock`, `equiv`, `frozen` and the
+ECO's goals among them, with `signoff/pending` empty. The release run,
+`signoff run signoff/merger_eco.toml --release` on that build at commit
+e29e48c, ended with SIGNOFF PASS (32 checks, `record` among them). The project's checks passed on both
+databases: conformance clean, clock report, scan shift of all 32 chains,
+four-state on the RTL and the netlist, worst paths, the checks of the
+views, and the equivalence tool's proofs of release 1.1's final and golden
+netlists against its RTL (`make eco-checks`).
 
 The ECO added 261 cells (80 patch gates, the drain register, 115 buffers
 that read release 1.0's nets beside their drivers, 65 repeaters, all named
@@ -62,30 +62,34 @@ and reserved tracks are release 1.0's. Release 1.1's hand-off views are
 built by `make eco-views`; the small ones are in `views/release_1_1`, and
 `doc/release.rst` gives the others' sizes and checksums.
 
+Since close3 the testbench and reference model of both releases were
+mended; release 1.0's layout does not depend on them. The aligner models
+now stop at the FIFO loop of 59.1 ns, which the specification states (E4);
+the E3 test sweeps the release of a hold across the drain level in steps of
+1 ns; drop and tag error reports against link and core resets follow a rule
+that the specification now gives, with a test; resets inside a drain are
+tested; and mutants #9, #24, #96 and #98 have tests (`runs/mutants.rst`).
+
 Open in release 1.1:
 
-- The undecided equivalence point above (`tool:` row).
-- Seven mutants of release 1.1's draw survive (26 of 30 and 17 of 20
-  caught, in a sign-off rerun of bench, gate simulation, coverage and
-  mutants on close3's build after the full-FIFO drop test landed at
-  c18e9e9; close3 itself, before that test, caught 15 of 20). They are
-  release 1.0's survivors, the same mutations under other numbers: #7, #15
-  and #107 (#7, #14 and #106 of `runs/mutants.rst`, argued only under the
-  specified operation) and #9, #25, #96 and #98 in the aligner (#9, #24,
-  #96 and #98 there, without a test). The specification gives no rule for
-  a drop that meets a link or core reset on its way to the counter, which
-  #107 would need.
-- The E3 test ends its holds one record, not one cycle, before and at the
-  drain level, because the bench places a `CTRL` write only within an AHB
-  access; the reference model's slowest timing members predict one drop
-  and one missing record in the E4 test that the specification's loop
-  excludes, so the bench requires none on the RTL and at least one member
-  without them.
+- Three mutants survive in both releases' draws, #7, #15 and #107 (28 of
+  30 and 19 of 20 caught in close4). They are argued unobservable under the
+  specified clock periods and reset lengths in `runs/mutants.rst`, not
+  shown equivalent under every input; the test of the drop report rule
+  does not reach #107.
 - The timed model leaves out a link reset in a hold, links early or late by
   more than one crossing across a hold, a second hold right after a
-  release, and holds and mask writes during an acquisition, which the
-  specification states can drop records (`doc/protocol.rst`). No test sets
-  a link reset inside a drain.
+  release, and holds and mask writes during an acquisition
+  (`doc/protocol.rst`). The bench tests a link reset and a core reset
+  inside a drain; the model checker does not.
+- The bench's scoreboard finds a streamed crossing by its 4-bit tag, so a
+  drain that drops a multiple of 16 crossings can make it take one crossing
+  for another. The mask cases check that their drains stay clear of that;
+  the other drain cases are not checked for it.
+- With the aligner models bounded by the FIFO loop, none predicts the
+  records that the design drops for a link 7 crossings early, beyond the
+  deskew window, in the skew run. The specification leaves such drops free,
+  and the bench takes that link's records as optional there.
 - Setup slack of `clk_core` at slow is +0.172 ns, on the drain path from
   link 32's FIFO pointer synchronizer to `u_aligner.draining`; the OR tree
   of the 36 FIFO levels keeps synthesis's grouping, not one by place
@@ -102,10 +106,13 @@ report, the clock report, the scan shift and four-state simulations, the
 utilization report and the checks of the hand-off views
 (`runs/closing_run.rst`). The release run, `signoff run
 signoff/merger.toml --release` on that layout at commit 86eb617, ended with
-SIGNOFF PASS (31 checks, `record` among them). Release 1.1 leaves its RTL,
-bench and layout scripts as they are; it moved the sign-off settings that
-both releases share into `signoff/merger_block.toml`, and close3 rebuilt
-release 1.0 and signed it off again with the same figures and checksums.
+SIGNOFF PASS (31 checks, `record` among them). Release 1.1 leaves its RTL
+and layout scripts as they are; it moved the sign-off settings that both
+releases share into `signoff/merger_block.toml`. The bench and model were
+mended after close3, and the final stage's rule check now counts its
+markers (`tools/hooks/final.tcl`). Close3 and close4 rebuilt release 1.0
+and signed it off again with close2's netlist and SPEF checksums; close4
+with the mended bench caught 28 of 30 and 19 of 20 mutants.
 
 The hand-off, built by `make views` from the final routed database and
 described in `doc/release.rst` with each file's checksum and in
@@ -120,12 +127,12 @@ described in `doc/release.rst` with each file's checksum and in
 
 Open:
 
-- Seven mutants of the closing run's draw survive (`runs/mutants.rst`). Four
-  in the revised aligner (#9, #24, #96, #98) have no test yet. Three (#7,
-  #15 and #107, the #7, #14 and #106 of run full3) are argued unobservable
+- Three mutants of the draw survive in close4 (`runs/mutants.rst`): #7,
+  #15 and #107 (the #7, #14 and #106 of run full3) are argued unobservable
   only under the specified clock periods and reset lengths, not under every
-  input, so they are not shown equivalent. The mutant bars pass, 26 of 30
-  and 17 of 20, by one mutant in the all draw.
+  input, so they are not shown equivalent. The four aligner survivors of
+  close2 (#9, #24, #96, #98) now have tests. The mutant bars pass, 28 of 30
+  and 19 of 20.
 - A link more than 2 crossings early can drop records while the aligner
   acquires, and a link 3 or more crossings early that is unmasked behind a
   backlog loses records until it drains (interface specification, section
@@ -138,12 +145,11 @@ Open:
 
 ## Targets and results
 
-Release 1.0's figures are from its closing run close2 (commit 4e9e74c), and
-release 1.1's from close3 (commit 1054607), each `make signoff` as one
-command from a clean checkout at four threads (`runs/closing_run.rst`): the
-sign-off command's run on the routed layout, with extracted parasitics and
-5% OCV, and the project's own checks. Close3 gave release 1.0 the same
-figures again.
+Both releases' figures are from the closing run close4 (commit 1cb5f4d),
+`make signoff` as one command from a clean checkout at four threads
+(`runs/closing_run.rst`): the sign-off command's run on the routed layout,
+with extracted parasitics and 5% OCV, and the project's own checks. Release
+1.0's layout figures equal those of its first closing run close2.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -156,15 +162,15 @@ figures again.
 | Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | passed |
 | Crossing issue | 3.0 core cycles | 3.00 | 3.00 |
 | Pop to hits readable | 16 core cycles | 14 | 14 |
-| Instances | about 110,000 | 114,394 synthesized (107,588 logic cells), 146,905 placed (clock tree, repeaters and repair buffers included, fill not counted) | 147,157 placed |
+| Instances | about 110,000 | 114,394 synthesized (107,588 logic cells), 146,905 placed (clock tree, repeaters and repair buffers included, fill not counted) | 114,469 in the golden netlist (107,663 logic cells), 147,157 placed |
 | L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 (3,010 um box, notch 1,505 um) | unchanged |
 | Starting utilization | 60% | 60.2% at the frozen outline | unchanged |
 | Router violations, DRC, LVS | 0 | 0, passed, passed | 0, passed, passed |
 | Slew, load, fanout | Liberty's limits | no miss | no miss |
 | Static IR drop | 3% per rail | 0.13% (1.56 mV) at 194.2 mW | 0.13% (1.56 mV) at 194.2 mW |
 | RTL coverage | 90% lines and branches | 99.56% and 98.57% | 99.56% and 98.57% |
-| Mutants caught | 85% all, 70% control | 86.7% and 85% | 86.7% and 85% (sign-off rerun with the drop test; 75% in close3) |
-| Equivalence with the synthesized netlist | proved | proved | one register undecided (pending, `tool:`); the equivalence tool proves the netlist against the RTL |
+| Mutants caught | 85% all, 70% control | 93.3% and 95% | 93.3% and 95% |
+| Equivalence with the synthesized netlist | proved | proved | proved against the golden netlist, which the equivalence tool proves equal to the RTL |
 | Clock trunks on Metal4 and Metal5 | no wire off them | none off | none off |
 | Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean |
 | Bank clock window (R12, S3) | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | 0.24 to 0.29 ns ahead at slow, 0.10 to 0.11 ns at fast, every bank | met, clock report passed |
@@ -187,7 +193,7 @@ placement, the early sign-off, the floorplan and scan target check, the clock
 tree, routing and the routed-design repair, fails on negative slack or a
 routing miss that `signoff/pending` does not list, and proves the netlist of
 the last stage equal to the RTL. It took 14 minutes at four threads on a
-clean clone of commit c18e9e9, with an empty `HOME` (run ci8). CI does not
+clean clone of commit 1cb5f4d, with an empty `HOME` (run ci9). CI does not
 build the ECO's layout, which needs release 1.0's final database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
@@ -201,9 +207,10 @@ CI) and `make signoff` (everything from a clean checkout to GDS, then the
 sign-off command and the project's own checks, for release 1.0 and then for
 release 1.1; `SIGNOFF_FLAGS` passes options such as `--record` to the
 sign-off command). Release 1.1's targets: `make eco-src`, `eco-synth`,
-`eco-cones`, `eco-layout`, `eco` (final database and GDS in
-`build/merger_eco`), `eco-bench`, `eco-views`, `eco-views-copy`,
-`eco-checks` and `eco-signoff`.
+`eco-cones`, `eco-golden` (the golden netlist), `eco-layout`, `eco` (final
+database and GDS in `build/merger_eco`), `eco-bench`, `eco-views`,
+`eco-views-copy`, `eco-checks`, `eco-picture` (the placement picture of the
+added cells) and `eco-signoff`.
 Every result goes to `build/`, which may be a link to a cache folder.
 
 The project needs these tools on the path:
