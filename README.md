@@ -33,7 +33,7 @@ release 1.0's final netlist (`eco/cones.py`) and lays the difference into
 the final database (`eco/layout.tcl`) with every cell of release 1.0 kept in
 place. `make eco-golden` builds the ECO's golden netlist, release 1.0's
 synthesized netlist with the changed cones of the resynthesis put in
-(`eco/golden.py`, `runs/eco_golden.rst`), which the sign-off's equivalence
+(`eco/golden.py`, `runs/eco_golden.rst`), which sign-off's equivalence
 check compares with the final netlist. `signoff/merger_eco.toml` signs the
 ECO off with the same locked limits, a `[frozen]` table against release
 1.0's layout and its own goals on the changed cells. The review of the
@@ -48,8 +48,9 @@ it (`runs/closing_run.rst`), release 1.0 was rebuilt and signed off again
 with SIGNOFF PASS, 31 checks passing, `lock`, `equiv`, `frozen` and the
 ECO's goals among them, with `signoff/pending` empty. The release run,
 `signoff run signoff/merger_eco.toml --release` on that build at commit
-e29e48c, ended with SIGNOFF PASS (32 checks, `record` among them). The project's checks passed on both
-databases: conformance clean, clock report, scan shift of all 32 chains,
+e29e48c, ended with SIGNOFF PASS (32 checks, `record` among them). The
+project's checks passed on both databases: conformance clean, clock
+report, scan shift of all 32 chains,
 four-state on the RTL and the netlist, worst paths, the checks of the
 views, and the equivalence tool's proofs of release 1.1's final and golden
 netlists against its RTL (`make eco-checks`).
