@@ -193,8 +193,9 @@ design at full size through
 placement, the early sign-off, the floorplan and scan target check, the clock
 tree, routing and the routed-design repair, fails on negative slack or a
 routing miss that `signoff/pending` does not list, and proves the netlist of
-the last stage equal to the RTL. It took 14 minutes at four threads on a
-clean clone of commit 1cb5f4d, with an empty `HOME` (run ci9). CI does not
+the last stage equal to the RTL. It took 13 minutes at four threads on a
+clean clone of commit c65b79d, with an empty `HOME` (run ci10; run ci9 on
+1cb5f4d, the commit of close4, took 14). CI does not
 build the ECO's layout, which needs release 1.0's final database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
