@@ -16,7 +16,7 @@ PLATFORM_DIR := build/platform
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 CONFIG := signoff/$(DESIGN).toml
 
-# Sources from design.json, or from the ECO's copy of it
+# Sources from design.json
 DESIGN_JSON ?= design.json
 design = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print($(1))")
 RTL := $(call design,' '.join(d['files']))
@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: worst-paths eco doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: worst-paths doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -266,8 +266,6 @@ equiv-layout:
 # Checks of every landing
 ci: tools
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
 	THREADS=$(THREADS) scripts/ci_flow
 
 # The project's own checks on the final layout
@@ -309,156 +307,17 @@ doc-picture: $(BUILD)/final/$(DESIGN).def
 	DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/layout.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
-# Release 1.1: functional ECO on release 1.0's final layout
-# The frozen RTL, model and testbench are copied with the patches of eco/
-# applied, the copy is synthesized, its cones are compared with the netlist
-# of release 1.0's final layout, and the patch is laid into that layout.
-# Release 1.0's stages and checks stay as they are.
-ECO_BUILD := build/$(DESIGN)_eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))")
-ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_PATCH := $(ECO_BUILD)/eco/patch.tcl
-ECO_GOLDEN := $(ECO_BUILD)/golden/$(DESIGN).v
-ECO_DB := $(ECO_BUILD)/5_eco.odb
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-TYP_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_CELL_VIEWS = --liberty $(TYP_CELL_LIB) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(MACRO).lef
-ECO_FLOW_ENV = DESIGN_NAME=$(DESIGN) BUILD_DIR=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-  NETLIST=$(ECO_NETLIST) SDC_FILE=constraints/func.sdc SHIFT_SDC_FILE=constraints/shift.sdc \
-  THREADS=$(THREADS) LANES=$(LANES)
-# The stages and checks of release 1.0, run on the ECO's folder and sources
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json NETLIST=$(ECO_NETLIST) \
-  SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt -o $(ECO_DB) -o $(ECO_BUILD)/scan_chains.txt
-.PHONY: eco-src eco-synth eco-cones eco-golden eco-layout eco eco-checks eco-bench eco-signoff eco-picture
-
-# The rules below are left out of the make that runs release 1.0's stages
-# and checks on the ECO's folder, whose files they would also name.
-ifneq ($(BUILD),$(ECO_BUILD))
-# Sources with the patches applied
-# The copy's design.json names its own files, so that sign-off reads the copy.
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 <$$patch || exit 1; done
-	python3 -c "import json, sys; path, prefix = sys.argv[1:]; d = json.load(open(path)); \
-	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
-	  d['model'] = prefix + d['model']; json.dump(d, open(path, 'w'), indent=2)" $@ $(ECO_SRC)/
-
-$(ECO_STAMPS)/src.sha: FORCE
-	@scripts/stamp $@ design.json $(RTL) $(BENCH_FILES) $(call design,d['model']) $(ECO_PATCHES)
-
-# Synthesis of the copy, with release 1.0's script and constraints
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
-	@mkdir -p $(ECO_BUILD)/synth $(ECO_LOGS)
-	$(SYNTH_RUN) top $(DESIGN) lanes $(LANES) threads $(THREADS) out $(ECO_BUILD)/synth \
-	  sdc constraints/func.sdc signoff_home $(SIGNOFF_HOME) files "$(ECO_RTL)" 2>&1 | tee $(ECO_LOGS)/synth.log; \
-	  exit $${PIPESTATUS[0]}
-
-$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/design.json FORCE
-	@scripts/stamp $@ $(ECO_SRC)/design.json $(ECO_RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS) =LANES=$(LANES) "=$(SYNTH_VERSION)"
-
-# Cones that differ from the layout's, as a patch
-eco-cones: $(ECO_PATCH)
-
-$(ECO_PATCH): $(ECO_STAMPS)/cones.sha
-	@mkdir -p $(dir $@)
-	python3 eco/cones.py $(ECO_CELL_VIEWS) \
-	  --layout $(BUILD)/final/$(DESIGN).v --after $(ECO_NETLIST) --ignore 'scan_out\[\d+\]' \
-	  --patch $@ --report $(ECO_BUILD)/eco/cones.txt
-
-$(ECO_STAMPS)/cones.sha: $(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v FORCE
-	@scripts/stamp $@ eco/cones.py $(ECO_NETLIST) $(BUILD)/final/$(DESIGN).v
-
-# Golden netlist for sign-off's equivalence check
-# Release 1.0's synthesized netlist keeps its structure outside the change,
-# and the changed cones are taken from the copy's synthesis. The whole
-# netlist is proved equal to the patched RTL in eco-checks.
-eco-golden: $(ECO_GOLDEN)
-
-$(ECO_GOLDEN): $(ECO_STAMPS)/golden.sha
-	@mkdir -p $(dir $@)
-	python3 eco/golden.py $(ECO_CELL_VIEWS) --before $(NETLIST) --after $(ECO_NETLIST) \
-	  --output $@ --report $(ECO_BUILD)/golden/golden.txt
-
-$(ECO_STAMPS)/golden.sha: $(ECO_NETLIST) $(NETLIST) FORCE
-	@scripts/stamp $@ eco/golden.py eco/cones.py $(ECO_NETLIST) $(NETLIST)
-
-# The patch laid into release 1.0's final database
-eco-layout: $(ECO_DB)
-
-$(ECO_DB): $(ECO_STAMPS)/layout.sha
-	@mkdir -p $(ECO_LOGS)
-	$(ECO_FLOW_ENV) ECO_START=$(final_db) ECO_PATCH=$(ECO_PATCH) ECO_CHAINS=$(BUILD)/scan_chains.txt \
-	  $(PNR_RUN) -log $(ECO_LOGS)/eco.log eco/layout.tcl
-
-$(ECO_STAMPS)/layout.sha: $(ECO_PATCH) $(final_db) FORCE
-	@scripts/stamp $@ $(ECO_PATCH) $(final_db) $(BUILD)/scan_chains.txt eco/layout.tcl flow/yield.tcl \
-	  $(wildcard tools/hooks/route.tcl) $(FLOW_COMMON)
-
-$(ECO_BUILD)/scan_chains.txt: $(ECO_DB)
-	@test -f $@ || { echo "eco: $@ was not written"; exit 1; }
-
-# Final database and GDS of the ECO, by release 1.0's final stage and merge
-eco: $(ECO_DB)
-	$(ECO_MAKE) final gds
-
-# Hand-off views of release 1.1, written and checked as release 1.0's, and
-# the small ones copied into their own folder for a commit
-ECO_VIEWS_DIR := views/release_1_1
-.PHONY: eco-views eco-views-copy
-eco-views: eco
-	$(ECO_MAKE) views check-views
-
-eco-views-copy:
-	@mkdir -p $(ECO_VIEWS_DIR)
-	cp $(addprefix $(ECO_BUILD)/views/,$(VIEW_FILES)) $(ECO_VIEWS_DIR)/
-
-# Placement of the added cells, for the ECO's run record
-eco-picture:
-	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final/$(DESIGN).def \
-	  --changed $(ECO_BUILD)/eco/changed_cells.txt --picture runs/eco_placement.png
-
-# The project's checks on the ECO's layout and sources, and the proofs of its
-# final and golden netlists against the patched RTL
-eco-checks: $(ECO_GOLDEN)
-	@status=0; \
-	for check in scan-sim four-state conformance clock-report worst-paths "equiv EQ_LAST=1" \
-	  "equiv EQ_NETLIST=$(ECO_GOLDEN) EQ_NAME=equiv_golden"; do \
-	  echo "eco-checks: $$check"; $(ECO_MAKE) $$check || status=1; \
-	done; \
-	exit $$status
-
-eco-bench: $(ECO_SRC)/design.json
-	$(ECO_MAKE) bench
-
-eco-signoff: eco $(ECO_GOLDEN)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
-endif
-
 # Everything from a clean checkout, then the sign-off command and the project's own checks
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
   "$(MAKE) clock-report" "$(MAKE) check-views" "$(MAKE) worst-paths"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(PLATFORM_DIR) $(ECO_BUILD)
+	rm -rf $(BUILD) $(PLATFORM_DIR)
 	$(MAKE) final gds views
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
-	$(MAKE) eco-views eco-golden || exit 1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(PLATFORM_DIR) $(ECO_BUILD)
+	rm -rf $(BUILD) $(PLATFORM_DIR)

@@ -374,6 +374,9 @@ package merger_model_pkg;
     int state[LINKS];
     bit [35:0] mask;
     bit hold;
+    bit drain;
+    bit drain_next;
+    int drained[$];
     bit acquiring;
     int expected_tag;
     int missing[LINKS];
@@ -433,6 +436,8 @@ package merger_model_pkg;
       end
       mask = 0;
       hold = 0;
+      drain = 0;
+      drain_next = 0;
       acquiring = 1;
       vote_left = -1;
       expected_tag = 0;
@@ -554,6 +559,8 @@ package merger_model_pkg;
       fifo_record[i][w] = slot;
       fifo_tag[i][w] = tag;
       fifo_visible[i][w] = edge_after(t_ns + visible_after_ns) + visible_edges - 1;
+      level_count[i]++;
+      if (level_count[i] == 6 && (level_edge < 0 || fifo_visible[i][w] < level_edge)) level_edge = fifo_visible[i][w];
       fifo_count[i]++;
     endfunction
 
@@ -612,6 +619,11 @@ package merger_model_pkg;
       while (k < pending_kind.size()) begin
         bit due = now_edge >= pending_early[k] && (pending_done[k] || pending_seen[k] >= write_lag);
         if (due && ((pending_kind[k] == 2) != masks)) begin
+          if (pending_kind[k] == 2 && hold && !pending_value[k][0]) hold_cleared_edge = now_edge;
+          if (pending_kind[k] == 2 && !hold && pending_value[k][0]) begin
+            foreach (level_count[i]) level_count[i] = fifo_count[i];
+            level_edge = -1;
+          end
           if (pending_kind[k] == 2) hold = pending_value[k][0];
           else if (pending_kind[k] == 0) apply_mask({mask[35:32], pending_value[k][31:0]});
           else apply_mask({pending_value[k][3:0], mask[31:0]});
@@ -639,6 +651,8 @@ package merger_model_pkg;
       bit has_head[LINKS];
       int head_tag[LINKS];
       int held[LINKS];
+      bit active;
+      bit dropping;
 
       if (in_reset || now_edge < release_edge) return;
       if (link_reset_at >= 0 && now_edge >= link_reset_at) begin
@@ -647,9 +661,14 @@ package merger_model_pkg;
         aligner_restart();
       end
 
+      // turn the hold into a drain a cycle after a FIFO reached the level
+      if (drain_next && hold) drain = 1;
+      drain_next = 0;
+      active = !hold || drain;
+
       // flush masked FIFOs
       foreach (state[i]) begin
-        if (!mask[i] || hold) continue;
+        if (!mask[i] || !active) continue;
         if (fifo_count[i] > 0 && fifo_visible[i][fifo_read[i]] <= now_edge) void'(pop(i, t_ns));
       end
 
@@ -662,7 +681,7 @@ package merger_model_pkg;
 
       // Discard one stale head a cycle: heads that are not fresh while
       // acquiring, and heads older than T on unlocked links while tracking.
-      if (!hold) begin
+      if (active) begin
         foreach (state[i]) begin
           if (mask[i] || !has_head[i]) continue;
           if (acquiring) begin
@@ -676,18 +695,25 @@ package merger_model_pkg;
         end
       end
 
+      // watch the drain level in every FIFO, masked ones included
+      if (hold && !drain) foreach (held[i]) if (held[i] >= 6) drain_next = 1;
+
       if ((now_edge - release_edge) % 3 != phase) return;
 
       // forget the last issued tag after quiet decision phases, held ones included
       quiet_phases++;
       if (quiet_phases >= forget_after) last_known = 0;
       apply_pending(now_edge, 0);
-      if (!hold) apply_pending(now_edge, 1);
+
+      // A hold cleared in a drain ends it after this decision, which still drops.
+      dropping = drain;
+      if (!hold) drain = 0;
+      if (!hold || dropping) apply_pending(now_edge, 1);
       age_pending(now_edge);
-      if (!hold) decide(now_edge, t_ns, has_head, head_tag, held);
+      if (!hold || dropping) decide(now_edge, t_ns, has_head, head_tag, held, dropping);
     endfunction
 
-    function void decide(int now_edge, real t_ns, bit has_head[LINKS], int head_tag[LINKS], int held[LINKS]);
+    function void decide(int now_edge, real t_ns, bit has_head[LINKS], int head_tag[LINKS], int held[LINKS], bit dropping);
       int start_state[LINKS];
       bit was_empty[LINKS];
       int enabled = 0;
@@ -863,10 +889,16 @@ package merger_model_pkg;
         last_issued_tag = expected_tag;
         last_known = 1;
         quiet_phases = 0;
+        expected_tag = (expected_tag + 1) & 15;
+
+        // drop a crossing popped in a drain, with no crossing number
+        if (dropping) begin
+          drained.push_back(x.slot);
+          return;
+        end
         issued.push_back(x);
         issue_edges.push_back(now_edge);
         crossings++;
-        expected_tag = (expected_tag + 1) & 15;
         return;
       end
 
@@ -877,6 +909,17 @@ package merger_model_pkg;
         if (head_tag[i] == expected_tag) state[i] = LOCKED;
         else if (state[i] == BEHIND && tag_newer(head_tag[i], expected_tag)) state[i] = SEEKING;
       end
+    endfunction
+
+    // The cycle in which the record that brings a FIFO to 6 records since the
+    // hold was set becomes visible, whether or not the hold still stands, and
+    // the cycle in which the hold is cleared.
+    int level_count[LINKS];
+    int level_edge = -1;
+    int hold_cleared_edge = -1;
+
+    function bit [1:0] status();
+      return {drain, acquiring};
     endfunction
 
     function bit locked(int i);

@@ -207,6 +207,7 @@ module merger
   logic             hold;
   logic [LINKS-1:0] mask;
   logic             acquiring;
+  logic             draining;
   logic [LINKS-1:0] locked;
   logic [LINKS-1:0] missing_event;
   logic [LINKS-1:0] discard_event;
@@ -224,6 +225,7 @@ module merger
     .hold            (hold),
     .mask            (mask),
     .acquiring       (acquiring),
+    .draining        (draining),
     .locked          (locked),
     .missing_event   (missing_event),
     .discard_event   (discard_event),
@@ -251,6 +253,7 @@ module merger
     .head_backlog   (head_backlog),
     .pop            (pop),
     .acquiring      (acquiring),
+    .draining       (draining),
     .locked         (locked),
     .missing_event  (missing_event),
     .discard_event  (discard_event),

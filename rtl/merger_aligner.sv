@@ -22,6 +22,7 @@ module merger_aligner
 
   // state and events
   output logic                     acquiring,
+  output logic                     draining,
   output logic [LINKS-1:0]         locked,
   output logic [LINKS-1:0]         missing_event,
   output logic [LINKS-1:0]         discard_event,
@@ -53,15 +54,23 @@ module merger_aligner
 
   // Sample the control registers beside the aligner, since they come from the
   // register file across the block. A write then acts one cycle later.
+  // A hold turns into a drain once any FIFO, masked or not, holds the drain
+  // level, and stays one until it is cleared. A drain releases the hold, so
+  // the aligner decides as without it, and only the issue is suppressed.
   logic             hold_sampled;
   logic [LINKS-1:0] mask_sampled;
+  logic             drain_next;
+
+  assign drain_next = hold && (draining || (|head_near_full));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_sampled <= 1'b0;
+      draining <= 1'b0;
       mask_sampled <= '0;
     end else begin
-      hold_sampled <= hold;
+      hold_sampled <= hold && !drain_next;
+      draining <= drain_next;
       mask_sampled <= mask;
     end
   end
@@ -524,7 +533,7 @@ module merger_aligner
       crossing_valid <= 1'b0;
       crossing_tag <= '0;
     end else begin
-      crossing_valid <= issue;
+      crossing_valid <= issue && !draining;
       if (load_crossing) begin
         crossing_tag <= clear_crossing ? '0 : expected;
       end

@@ -18,6 +18,7 @@ module merger_regfile
   output logic                 hold,
   output logic [LINKS-1:0]     mask,
   input  logic                 acquiring,
+  input  logic                 draining,
   input  logic [LINKS-1:0]     locked,
 
   // link events
@@ -125,7 +126,7 @@ module merger_regfile
         ADDR_CTRL: read_value = {31'd0, hold};
         ADDR_MASK_LO: read_value = mask[31:0];
         ADDR_MASK_HI: read_value = {{(64-LINKS){1'b0}}, mask[LINKS-1:32]};
-        ADDR_STATUS: read_value = {31'd0, acquiring};
+        ADDR_STATUS: read_value = {30'd0, draining, acquiring};
         ADDR_LOCK_LO: read_value = locked[31:0];
         ADDR_LOCK_HI: read_value = {{(64-LINKS){1'b0}}, locked[LINKS-1:32]};
         default: read_value = '0;

@@ -14,18 +14,3 @@ merger,setup_slack_ns,0.200813
 merger,synth_cells,114394
 merger,timed_endpoints,138494
 merger,wire_length_um,1.25532e+07
-merger-eco,bench_crossing_cycles,3
-merger-eco,bench_latency_cycles,14
-merger-eco,cell_area_um2,3.10515e+06
-merger-eco,core_area_um2,8.81217e+06
-merger-eco,die_area_um2,9.0601e+06
-merger-eco,excepted_endpoints,8262
-merger-eco,exceptions,23
-merger-eco,hold_slack_ns,0.063349
-merger-eco,max_delays_ns,6
-merger-eco,period_ns,6.666
-merger-eco,power_mw,194.243
-merger-eco,setup_slack_ns,0.172287
-merger-eco,synth_cells,114469
-merger-eco,timed_endpoints,138499
-merger-eco,wire_length_um,1.26015e+07
