@@ -128,6 +128,7 @@ module merger
     merger_link_rx u_rx (
       .clk          (clk_link),
       .rst_n        (link_rst_n),
+      .scan_en      (scan_en),
       .core_reset   (core_reset_link),
       .lnk_word     (lnk_data[WORD_BITS*i +: WORD_BITS]),
       .lnk_sof      (lnk_sof[i]),
@@ -216,6 +217,7 @@ module merger
   merger_regfile u_regfile (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cfg_we          (cfg_we),
     .cfg_re          (cfg_re),
     .cfg_addr        (cfg_addr),

@@ -247,6 +247,7 @@ module merger_back
   ) u_readout (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .crossing_valid  (crossing_valid),
     .crossing_tag    (crossing_tag),
     .bank_write_last (bank_write_last),

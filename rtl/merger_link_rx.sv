@@ -5,6 +5,7 @@ module merger_link_rx
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   core_reset,
   input  logic [WORD_BITS-1:0]   lnk_word,
   input  logic                   lnk_sof,
@@ -63,16 +64,33 @@ module merger_link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_sof) begin
-      word0 <= in_word;
-    end
-    if (open && !in_sof && (position == 2'd1)) begin
-      word1 <= in_word;
-    end
-    if (open && !in_sof && (position == 2'd2)) begin
-      word2 <= in_word;
-    end
+  // record slices, each clocked only in the cycle that loads it
+  logic [2:0] word_load;
+  logic [2:0] word_clk;
+
+  assign word_load[0] = in_sof;
+  assign word_load[1] = open && !in_sof && (position == 2'd1);
+  assign word_load[2] = open && !in_sof && (position == 2'd2);
+
+  for (genvar w = 0; w < 3; w++) begin : g_word
+    merger_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load[w]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[w])
+    );
+  end
+
+  always_ff @(posedge word_clk[0]) begin
+    word0 <= in_word;
+  end
+
+  always_ff @(posedge word_clk[1]) begin
+    word1 <= in_word;
+  end
+
+  always_ff @(posedge word_clk[2]) begin
+    word2 <= in_word;
   end
 
   // tag check

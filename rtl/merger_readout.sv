@@ -7,6 +7,7 @@ module merger_readout
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    crossing_valid,
   input  logic [TAG_BITS-1:0]     crossing_tag,
   input  logic [BANKS-1:0]        bank_write_last,
@@ -53,10 +54,18 @@ module merger_readout
     end
   end
 
-  // CROSSINGS, wraps
+  // CROSSINGS, wraps, clocked only on a clear or a crossing
   logic [31:0] crossings;
+  logic        crossings_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  merger_clock_gate u_crossings_gate (
+    .clk         (clk),
+    .enable      ((cfg_we && crossings_selected) || crossing_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crossings_clk)
+  );
+
+  always_ff @(posedge crossings_clk or negedge rst_n) begin
     if (!rst_n) begin
       crossings <= '0;
     end else if (cfg_we && crossings_selected) begin
@@ -84,10 +93,20 @@ module merger_readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (crossing_valid) begin
-      pending_stamp[issued] <= cycle;
-      pending_tag[issued] <= crossing_tag;
+  // one clock gate for each entry
+  for (genvar e = 0; e < 8; e++) begin : g_pending
+    logic entry_clk;
+
+    merger_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (crossing_valid && (issued == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      pending_stamp[e] <= cycle;
+      pending_tag[e] <= crossing_tag;
     end
   end
 
@@ -129,9 +148,23 @@ module merger_readout
   // must still hold crossing W - 63.
   logic [63:0][TAG_BITS-1:0] tag_table;
 
-  always_ff @(posedge clk) begin
-    if (written_all) begin
-      tag_table[written[5:0]] <= pending_tag[written[2:0]];
+  // one clock gate for each group of eight entries
+  for (genvar g = 0; g < 8; g++) begin : g_tag_group
+    logic group_clk;
+
+    merger_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (written_all && (written[5:3] == 3'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int k = 0; k < 8; k++) begin
+        if (written[2:0] == 3'(k)) begin
+          tag_table[8 * g + k] <= pending_tag[k];
+        end
+      end
     end
   end
 

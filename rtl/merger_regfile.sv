@@ -5,6 +5,7 @@ module merger_regfile
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // configuration bus
   input  logic                 cfg_we,
@@ -46,17 +47,42 @@ module merger_regfile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
-      mask <= '0;
+    end else if (write_ctrl) begin
+      hold <= cfg_wdata[0];
+    end
+  end
+
+  // mask words, each clocked only when written
+  logic mask_lo_clk;
+  logic mask_hi_clk;
+
+  merger_clock_gate u_mask_lo_gate (
+    .clk         (clk),
+    .enable      (write_mask_lo),
+    .test_enable (scan_en),
+    .gated_clk   (mask_lo_clk)
+  );
+
+  merger_clock_gate u_mask_hi_gate (
+    .clk         (clk),
+    .enable      (write_mask_hi),
+    .test_enable (scan_en),
+    .gated_clk   (mask_hi_clk)
+  );
+
+  always_ff @(posedge mask_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask[31:0] <= '0;
     end else begin
-      if (write_ctrl) begin
-        hold <= cfg_wdata[0];
-      end
-      if (write_mask_lo) begin
-        mask[31:0] <= cfg_wdata;
-      end
-      if (write_mask_hi) begin
-        mask[LINKS-1:32] <= cfg_wdata[LINKS-33:0];
-      end
+      mask[31:0] <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge mask_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask[LINKS-1:32] <= '0;
+    end else begin
+      mask[LINKS-1:32] <= cfg_wdata[LINKS-33:0];
     end
   end
 
@@ -72,11 +98,25 @@ module merger_regfile
     logic [TAG_ERROR_BITS-1:0] tag_errors;
     logic [UNLOCK_BITS-1:0]    unlocks;
     logic [TAG_ERROR_BITS:0]   tag_error_sum;
+    logic                      counter_event;
+    logic                      counter_clk;
 
     assign clear = cfg_we && stat_block && (stat_index == 6'(i));
     assign tag_error_sum = {1'b0, tag_errors} + {3'b000, tag_error_count[2*i +: 2]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the counters only on a clear or an event. Without either,
+    // every counter keeps its value, tag_errors included.
+    assign counter_event = clear || missing_event[i] || discard_event[i] || drop_event[i] || unlock_event[i]
+                           || (tag_error_count[2*i +: 2] != 2'b00);
+
+    merger_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_event),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         missing <= '0;
         discarded <= '0;

@@ -69,6 +69,7 @@ module merger_station
   ) u_registers (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_we       (cfg_we),
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
@@ -130,6 +131,7 @@ module merger_station
   ) u_select_0 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .last           (select_last),
     .lane_member    (zone_member[0]),
     .lane_duplicate (zone_duplicate[0]),
@@ -143,6 +145,7 @@ module merger_station
   ) u_select_1 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .last           (select_last),
     .lane_member    (zone_member[1]),
     .lane_duplicate (zone_duplicate[1]),
@@ -156,6 +159,7 @@ module merger_station
   ) u_select_2 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .last           (select_last),
     .lane_member    (zone_member[2]),
     .lane_duplicate (zone_duplicate[2]),

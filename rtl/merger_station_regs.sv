@@ -8,6 +8,7 @@ module merger_station_regs
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           cfg_we,
   input  logic [11:2]                    cfg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -48,40 +49,66 @@ module merger_station_regs
     drop_selected = (cfg_addr == DROP_WORD);
   end
 
-  // chamber constants
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phi_offset <= '0;
-      phi_slope <= '0;
-      phi_dir <= '0;
-      theta_offset <= '0;
-      theta_slope <= '0;
-    end else if (cfg_we) begin
-      for (int c = 0; c < STATION_LINKS; c++) begin
-        if (phi_selected[c]) begin
-          phi_offset[c] <= cfg_wdata[12:0];
-          phi_slope[c] <= cfg_wdata[23:16];
-          phi_dir[c] <= cfg_wdata[31];
-        end
-        if (theta_selected[c]) begin
-          theta_offset[c] <= cfg_wdata[6:0];
-          theta_slope[c] <= cfg_wdata[13:8];
-        end
+  // chamber constants, one clock gate for each word
+  for (genvar c = 0; c < STATION_LINKS; c++) begin : g_chamber
+    logic phi_clk;
+    logic theta_clk;
+
+    merger_clock_gate u_phi_gate (
+      .clk         (clk),
+      .enable      (cfg_we && phi_selected[c]),
+      .test_enable (scan_en),
+      .gated_clk   (phi_clk)
+    );
+
+    merger_clock_gate u_theta_gate (
+      .clk         (clk),
+      .enable      (cfg_we && theta_selected[c]),
+      .test_enable (scan_en),
+      .gated_clk   (theta_clk)
+    );
+
+    always_ff @(posedge phi_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phi_offset[c] <= '0;
+        phi_slope[c] <= '0;
+        phi_dir[c] <= 1'b0;
+      end else begin
+        phi_offset[c] <= cfg_wdata[12:0];
+        phi_slope[c] <= cfg_wdata[23:16];
+        phi_dir[c] <= cfg_wdata[31];
+      end
+    end
+
+    always_ff @(posedge theta_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        theta_offset[c] <= '0;
+        theta_slope[c] <= '0;
+      end else begin
+        theta_offset[c] <= cfg_wdata[6:0];
+        theta_slope[c] <= cfg_wdata[13:8];
       end
     end
   end
 
-  // zone bounds
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      zone_low <= '0;
-      zone_high <= '0;
-    end else if (cfg_we) begin
-      for (int z = 0; z < 3; z++) begin
-        if (zone_selected[z]) begin
-          zone_low[z] <= cfg_wdata[6:0];
-          zone_high[z] <= cfg_wdata[14:8];
-        end
+  // zone bounds, one clock gate for each zone
+  for (genvar z = 0; z < 3; z++) begin : g_zone
+    logic zone_clk;
+
+    merger_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cfg_we && zone_selected[z]),
+      .test_enable (scan_en),
+      .gated_clk   (zone_clk)
+    );
+
+    always_ff @(posedge zone_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        zone_low[z] <= '0;
+        zone_high[z] <= '0;
+      end else begin
+        zone_low[z] <= cfg_wdata[6:0];
+        zone_high[z] <= cfg_wdata[14:8];
       end
     end
   end
@@ -91,12 +118,20 @@ module merger_station_regs
 
   if (3 * LANES < 2 * STATION_LINKS) begin : g_drop
     logic [16:0] drop_sum;
+    logic        drop_clk;
 
     always_comb begin
       drop_sum = 17'(drop_total) + 17'(drop_count);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    merger_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((cfg_we && drop_selected) || drop_valid),
+      .test_enable (scan_en),
+      .gated_clk   (drop_clk)
+    );
+
+    always_ff @(posedge drop_clk or negedge rst_n) begin
       if (!rst_n) begin
         drop_total <= '0;
       end else if (cfg_we && drop_selected) begin

@@ -5,6 +5,7 @@ module merger_zone_select #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   last,
   input  logic [LANES-1:0]       lane_member,
   input  logic [LANES-1:0]       lane_duplicate,
@@ -22,7 +23,6 @@ module merger_zone_select #(
   logic [2:0][LANES-1:0]            pick;
   logic [2:0][30:0]                 incoming;
   logic [2:0]                       keep_next;
-  logic [2:0][30:0]                 hit_next;
 
   // The allocator issues a crossing in rank order and the lanes keep that
   // order, so the members of this zone arrive best first. The three best hits
@@ -64,10 +64,9 @@ module merger_zone_select #(
     end
   end
 
-  // keep taken slots, fill free ones
+  // keep taken slots
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
-      hit_next[slot] = keep[slot] ? hit[slot] : incoming[slot];
       keep_next[slot] = !last && (keep[slot] || (|pick[slot]));
     end
   end
@@ -83,8 +82,22 @@ module merger_zone_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    hit <= hit_next;
+  // Fill each free slot. A free slot loads every cycle, so that it reloads
+  // zero after the last cycle of a crossing, in reset too, and only a kept
+  // slot stops its clock.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    logic slot_clk;
+
+    merger_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!keep[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      hit[slot] <= incoming[slot];
+    end
   end
 
   assign handoff_hit = hit;
