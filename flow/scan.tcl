@@ -141,6 +141,14 @@ proc scan_known_after_reset {inst no_reset} {
   return 1
 }
 
+# Tell whether a flop may end a chain
+proc scan_end_ready {inst first_stage unreset no_reset} {
+  if {[dict exists $first_stage $inst] || [dict exists $unreset $inst]} {
+    return 0
+  }
+  return [scan_known_after_reset $inst $no_reset]
+}
+
 # Stitch the chains by location
 # Runs after the first global placement. Each domain's flops are ordered along
 # strips of scan_strip_rows rows, east and west in turn, and cut into equal
@@ -246,6 +254,53 @@ proc scan_stitch {} {
     if {$total < $count} {
       error "scan: $root has $total flops for $count chains"
     }
+
+    # Give every piece a flop that may end it
+    # A piece of the link band can hold only FIFO entries, record slices and
+    # synchronizers, so it swaps its last flop for the nearest such flop of a
+    # piece that has more than one.
+    set ready {}
+    set piece_of {}
+    set ready_count [lrepeat $count 0]
+    for {set piece 0} {$piece < $count} {incr piece} {
+      for {set index [expr {$piece * $total / $count}]} {$index < ($piece + 1) * $total / $count} {incr index} {
+        lappend piece_of $piece
+        set flag [scan_end_ready [lindex $order $index] $first_stage $unreset $no_reset]
+        lappend ready $flag
+        if {$flag} {
+          lset ready_count $piece [expr {[lindex $ready_count $piece] + 1}]
+        }
+      }
+    }
+    for {set piece 0} {$piece < $count} {incr piece} {
+      if {[lindex $ready_count $piece] > 0} {
+        continue
+      }
+      set last [expr {($piece + 1) * $total / $count - 1}]
+      set found -1
+      for {set distance 1} {$distance < $total && $found < 0} {incr distance} {
+        foreach index [list [expr {$last + $distance}] [expr {$last - $distance}]] {
+          if {$index >= 0 && $index < $total && [lindex $ready $index] &&
+              [lindex $ready_count [lindex $piece_of $index]] > 1} {
+            set found $index
+            break
+          }
+        }
+      }
+      if {$found < 0} {
+        error "scan: chain $piece of $root holds no flop with a reset that is no first stage and loads known data"
+      }
+      set donor [lindex $piece_of $found]
+      set moved [lindex $order $found]
+      lset order $found [lindex $order $last]
+      lset order $last $moved
+      lset ready $found 0
+      lset ready $last 1
+      lset ready_count $donor [expr {[lindex $ready_count $donor] - 1}]
+      lset ready_count $piece 1
+      puts "scan: piece $piece of $root ends on [$moved getName], borrowed from piece $donor"
+    }
+
     set start 0
     for {set piece 0} {$piece < $count} {incr piece} {
       set end [expr {($piece + 1) * $total / $count}]
@@ -258,12 +313,11 @@ proc scan_stitch {} {
       # close1 ended a chain on an aligner register loaded from FIFO entries).
       set last [expr {[llength $members] - 1}]
       set spot $last
-      while {$spot > 0 && ([dict exists $first_stage [lindex $members $spot]] || [dict exists $unreset [lindex $members $spot]] ||
-                           ![scan_known_after_reset [lindex $members $spot] $no_reset])} {
+      while {$spot > 0 && ![scan_end_ready [lindex $members $spot] $first_stage $unreset $no_reset]} {
         incr spot -1
       }
       set keep [lindex $members $spot]
-      if {[dict exists $first_stage $keep] || [dict exists $unreset $keep] || ![scan_known_after_reset $keep $no_reset]} {
+      if {![scan_end_ready $keep $first_stage $unreset $no_reset]} {
         error "scan: chain $chain holds no flop with a reset that is no first stage and loads known data"
       }
       if {$spot != $last} {
