@@ -72,22 +72,37 @@ module merger_deskew_fifo
   logic       drop_toggle;
   logic [1:0] tag_error_gray;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
+  // advance the write pointer, clocked only in reset, on a clear or on a write
+  logic pointer_clk;
+
+  merger_clock_gate u_pointer_gate (
+    .clk         (link_clk),
+    .enable      (!link_rst_n || link_clear || write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
-      drop_toggle <= 1'b0;
-      tag_error_gray <= '0;
     end else if (link_clear) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      write_pointer_gray <= to_gray(write_pointer_next);
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      drop_toggle <= 1'b0;
+      tag_error_gray <= '0;
+    end else if (link_clear) begin
       drop_toggle <= 1'b0;
       tag_error_gray <= '0;
     end else begin
-      if (write_enable) begin
-        write_pointer <= write_pointer_next;
-        write_pointer_gray <= to_gray(write_pointer_next);
-      end
       if (drop) begin
         drop_toggle <= !drop_toggle;
       end

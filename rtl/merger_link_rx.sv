@@ -118,13 +118,23 @@ module merger_link_rx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // update the tag state in reset and once a record completes
+  logic tag_clk;
+
+  merger_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (!rst_n || complete),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       expected <= '0;
       expected_set <= 1'b0;
       candidate <= '0;
       candidate_set <= 1'b0;
-    end else if (complete) begin
+    end else begin
       if (tags_differ) begin
         if (expected_set) begin
           expected <= expected + 4'd1;

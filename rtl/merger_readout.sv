@@ -54,13 +54,13 @@ module merger_readout
     end
   end
 
-  // CROSSINGS, wraps, clocked only on a clear or a crossing
+  // CROSSINGS, wraps, clocked only in reset, on a clear or on a crossing
   logic [31:0] crossings;
   logic        crossings_clk;
 
   merger_clock_gate u_crossings_gate (
     .clk         (clk),
-    .enable      ((cfg_we && crossings_selected) || crossing_valid),
+    .enable      (!rst_n || (cfg_we && crossings_selected) || crossing_valid),
     .test_enable (scan_en),
     .gated_clk   (crossings_clk)
   );

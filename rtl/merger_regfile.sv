@@ -58,14 +58,14 @@ module merger_regfile
 
   merger_clock_gate u_mask_lo_gate (
     .clk         (clk),
-    .enable      (write_mask_lo),
+    .enable      (!rst_n || write_mask_lo),
     .test_enable (scan_en),
     .gated_clk   (mask_lo_clk)
   );
 
   merger_clock_gate u_mask_hi_gate (
     .clk         (clk),
-    .enable      (write_mask_hi),
+    .enable      (!rst_n || write_mask_hi),
     .test_enable (scan_en),
     .gated_clk   (mask_hi_clk)
   );
@@ -104,9 +104,9 @@ module merger_regfile
     assign clear = cfg_we && stat_block && (stat_index == 6'(i));
     assign tag_error_sum = {1'b0, tag_errors} + {3'b000, tag_error_count[2*i +: 2]};
 
-    // Clock the counters only on a clear or an event. Without either,
-    // every counter keeps its value, tag_errors included.
-    assign counter_event = clear || missing_event[i] || discard_event[i] || drop_event[i] || unlock_event[i]
+    // Clock the counters only in reset, on a clear or on an event. Without
+    // these, every counter keeps its value, tag_errors included.
+    assign counter_event = !rst_n || clear || missing_event[i] || discard_event[i] || drop_event[i] || unlock_event[i]
                            || (tag_error_count[2*i +: 2] != 2'b00);
 
     merger_clock_gate u_gate (

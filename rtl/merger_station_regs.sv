@@ -50,20 +50,22 @@ module merger_station_regs
   end
 
   // chamber constants, one clock gate for each word
+  // Every gate is also open in reset, so that the reset reaches registers
+  // whose reset is only seen at a clock edge, as in simulation.
   for (genvar c = 0; c < STATION_LINKS; c++) begin : g_chamber
     logic phi_clk;
     logic theta_clk;
 
     merger_clock_gate u_phi_gate (
       .clk         (clk),
-      .enable      (cfg_we && phi_selected[c]),
+      .enable      (!rst_n || (cfg_we && phi_selected[c])),
       .test_enable (scan_en),
       .gated_clk   (phi_clk)
     );
 
     merger_clock_gate u_theta_gate (
       .clk         (clk),
-      .enable      (cfg_we && theta_selected[c]),
+      .enable      (!rst_n || (cfg_we && theta_selected[c])),
       .test_enable (scan_en),
       .gated_clk   (theta_clk)
     );
@@ -97,7 +99,7 @@ module merger_station_regs
 
     merger_clock_gate u_gate (
       .clk         (clk),
-      .enable      (cfg_we && zone_selected[z]),
+      .enable      (!rst_n || (cfg_we && zone_selected[z])),
       .test_enable (scan_en),
       .gated_clk   (zone_clk)
     );
@@ -126,7 +128,7 @@ module merger_station_regs
 
     merger_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((cfg_we && drop_selected) || drop_valid),
+      .enable      (!rst_n || (cfg_we && drop_selected) || drop_valid),
       .test_enable (scan_en),
       .gated_clk   (drop_clk)
     );
