@@ -50,8 +50,9 @@ module merger_station_regs
   end
 
   // chamber constants, one clock gate for each word
-  // Every gate is also open in reset, so that the reset reaches registers
-  // whose reset is only seen at a clock edge, as in simulation.
+  // Every gate is also open in reset, so that a reset that is low from the
+  // start still meets a clock edge in simulation. The write condition stays
+  // on the data, since the reset opens the gate without a write.
   for (genvar c = 0; c < STATION_LINKS; c++) begin : g_chamber
     logic phi_clk;
     logic theta_clk;
@@ -75,7 +76,7 @@ module merger_station_regs
         phi_offset[c] <= '0;
         phi_slope[c] <= '0;
         phi_dir[c] <= 1'b0;
-      end else begin
+      end else if (cfg_we && phi_selected[c]) begin
         phi_offset[c] <= cfg_wdata[12:0];
         phi_slope[c] <= cfg_wdata[23:16];
         phi_dir[c] <= cfg_wdata[31];
@@ -86,7 +87,7 @@ module merger_station_regs
       if (!rst_n) begin
         theta_offset[c] <= '0;
         theta_slope[c] <= '0;
-      end else begin
+      end else if (cfg_we && theta_selected[c]) begin
         theta_offset[c] <= cfg_wdata[6:0];
         theta_slope[c] <= cfg_wdata[13:8];
       end
@@ -108,7 +109,7 @@ module merger_station_regs
       if (!rst_n) begin
         zone_low[z] <= '0;
         zone_high[z] <= '0;
-      end else begin
+      end else if (cfg_we && zone_selected[z]) begin
         zone_low[z] <= cfg_wdata[6:0];
         zone_high[z] <= cfg_wdata[14:8];
       end
