@@ -27,6 +27,9 @@ SIM_SEED_FLAGS = --seed $(SIM_SEED)
 EQUIV := eqcheck
 EQUIV_REF = $(SYNTH) ref --threads $(THREADS)
 EQUIV_JOB := tools/eqcheck.yaml
+# Job line that reads each clock gate as the enable of its registers, as
+# name=value, for a proof against RTL that has no such gates
+EQUIV_GATES_AS_ENABLES := clock_gates:=as_enables
 EQUIV_PORTS := python3 tools/eqcheck_ports.py
 EQUIV_RUN = $(EQUIV) --config
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
