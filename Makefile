@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: worst-paths doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: equiv-release worst-paths doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -221,7 +221,9 @@ model:
 	$(MAKE) -C protocol
 
 # Equivalence of a netlist with the RTL, in a real folder with its inputs one folder below.
-# EQ_LAST takes the last netlist that the flow has written.
+# EQ_LAST takes the last netlist that the flow has written. EQ_SOURCE_DIR
+# names a folder that holds other sources with their design.json, and
+# EQ_JOB_EXTRA adds lines to the job.
 EQ_NETLIST ?= $(NETLIST)
 ifdef EQ_LAST
 EQ_NETLIST := $(lastword $(wildcard $(NETLIST) $(BUILD)/final/$(DESIGN).v))
@@ -229,17 +231,33 @@ endif
 EQ_NAME ?= equiv
 EQ_DIR = $(realpath $(BUILD))/$(EQ_NAME)
 EQ_CLOCKS := clk_core clk_link clk_ahb
+EQ_SOURCE_DIR ?= .
+EQ_JOB_EXTRA ?=
+EQ_SOURCES = $(shell cd $(EQ_SOURCE_DIR) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(EQUIV_REF) --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL)
+	cd $(EQ_SOURCE_DIR) && $(EQUIV_REF) --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_SOURCES)
 	$(EQUIV_PORTS) --top $(DESIGN) --remove scan_out $(EQ_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|' \
 	  -e 's|@CLOCKS@|$(foreach clock,$(EQ_CLOCKS),"$(clock)",)|' -e 's|,\]|]|g' \
 	  -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) >$(EQ_DIR)/job.yaml
+	for line in $(EQ_JOB_EXTRA); do echo "$$line" | tr '=' ' ' >>$(EQ_DIR)/job.yaml; done
 	cd $(EQ_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee log.txt; exit $${PIPESTATUS[0]}
+
+# Equivalence of the synthesized netlist with release 1.1's RTL
+# Release 1.1's sources are those of the commit that folded its ECO into
+# rtl/, and each clock gate is read as the enable of its registers.
+RELEASE_1_1 := 9cb7ab3
+RELEASE_1_1_DIR = $(realpath $(BUILD))/release_1_1
+equiv-release: $(NETLIST)
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)
+	git archive $(RELEASE_1_1) design.json rtl | tar -x -C $(RELEASE_1_1_DIR)
+	$(MAKE) --no-print-directory equiv EQ_NAME=equiv_release EQ_SOURCE_DIR=$(RELEASE_1_1_DIR) \
+	  EQ_JOB_EXTRA="$(EQUIV_GATES_AS_ENABLES)"
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place.def
