@@ -199,6 +199,56 @@ puts "cts: [llength $mixed] trunk nets split from their registers"
 global_connect
 detailed_placement
 
+# Mean clock arrival at a clock's register pins at one corner
+# Every fourth register is sampled.
+proc cts_mean_insertion {clock scene} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
+    if {[incr index] % 4 != 0} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+      set total [expr {$total + $late}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: $clock has no register with a clock arrival at $scene"
+  }
+  return [expr {$total / $count}]
+}
+
+# Hold each clock's mean insertion at release 1.1's
+# The chip balances its own tree to the block's mean insertion, so a clock
+# whose tree comes out faster gets buffers after its root buffer until its
+# mean at the slow corner lies within half a buffer of release 1.1's at this
+# stage. Gating the record slices took about 0.19 ns off clk_link (run a2).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {clock target} $cts_insertion_targets {
+  set mean [cts_mean_insertion $clock slow]
+  set added 0
+  while {$target - $mean > $cts_insertion_step / 2.0} {
+    if {$added >= $cts_insertion_buffers} {
+      error [format "cts: %s mean insertion %.3f ns is still below %.3f ns after %d buffers" $clock $mean $target $added]
+    }
+    set root [$block findInst ${clock}_root]
+    lassign [$root getLocation] x y
+    insert_buffer -net [[[$root findITerm X] getNet] getName] -buffer_cell $cts_root_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3.78 * ($added + 1)}]] \
+      -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [cts_mean_insertion $clock slow]
+  }
+  puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d buffers added at the root" \
+    $clock $mean $target $added]
+}
+
 # Time with the built tree
 # Port budgets count from the mean clock arrival, which the constraints read
 # only once the tree is built.

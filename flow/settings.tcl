@@ -165,6 +165,11 @@ set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_bank_buffer sg13g2_buf_8
 set cts_setup_margin 0.0
+# Mean insertion of release 1.1's trees at slow after this stage (run close4),
+# which the chip balances to, and the delay of one root buffer there
+set cts_insertion_targets {clk_core 2.354 clk_link 1.861}
+set cts_insertion_step 0.06
+set cts_insertion_buffers 6
 set cts_hold_margin 0.1
 
 # Routing
