@@ -1,7 +1,8 @@
 # Clock tree report
 
 # Run on its own, the script loads a saved stage (CLOCK_REPORT_DB, the final
-# database by default) with the mode of CLOCK_REPORT_MODE and exits 1 when a
+# database by default) with the mode of CLOCK_REPORT_MODE, writes its lines
+# to reports/clock_report_MODE.txt in the build folder and exits 1 when a
 # target is missed. Sourced at the end of a stage, it reports on the loaded
 # design and leaves the stage to go on.
 set clock_report_alone [expr {[ord::get_db_block] eq "NULL"}]
@@ -42,6 +43,14 @@ set report_insertion 3.0
 set report_bank_late 0.35
 set report_bank_early 1.5
 set report_misses {}
+set report_lines {}
+
+# Print a report line and keep it for the report file
+proc report_line {text} {
+  global report_lines
+  puts $text
+  lappend report_lines $text
+}
 
 # Early and late arrival of a rising clock edge at a pin
 proc report_clock_arrival {pin scene clock} {
@@ -73,6 +82,11 @@ proc report_register_clock_pins {inst} {
 # tree and are left out.
 set block [ord::get_db_block]
 set mode_name [expr {[info exists ::env(CLOCK_REPORT_MODE)] ? $::env(CLOCK_REPORT_MODE) : "func"}]
+set report_file $build_dir/reports/clock_report_$mode_name.txt
+if {$clock_report_alone} {
+  file mkdir $build_dir/reports
+  file delete $report_file
+}
 foreach clock [lmap clock_object [all_clocks] {get_name $clock_object}] {
   set pins {}
   foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
@@ -104,7 +118,7 @@ foreach scene {slow fast} {
     set high [tcl::mathfunc::max {*}$lates]
     set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
     set skew [expr {$high - $low}]
-    puts [format "clock_report: %-5s %-5s %-8s %6d registers  insertion %.3f to %.3f ns (mean %.3f)  skew %.3f ns" \
+    report_line [format "clock_report: %-5s %-5s %-8s %6d registers  insertion %.3f to %.3f ns (mean %.3f)  skew %.3f ns" \
       $mode_name $scene $clock [llength $lates] $low $high $mean $skew]
     if {$clock eq "clk_core" && $skew > $report_core_skew} {
       lappend report_misses [format "%s skew %.3f ns at %s is over %.1f ns" $clock $skew $scene $report_core_skew]
@@ -157,7 +171,7 @@ foreach scene {slow fast} {
     set macro_early [tcl::mathfunc::min {*}$macro_clocks]
     set after [expr {$macro_late - $earliest}]
     set ahead [expr {$latest - $macro_early}]
-    puts [format "clock_report: %-5s %-5s %-34s macro %.3f ns  capture flops %.3f to %.3f ns  after the earliest %+.3f  ahead of the latest %+.3f" \
+    report_line [format "clock_report: %-5s %-5s %-34s macro %.3f ns  capture flops %.3f to %.3f ns  after the earliest %+.3f  ahead of the latest %+.3f" \
       $mode_name $scene [$inst getName] $macro_late $earliest $latest $after $ahead]
     if {$after > $report_bank_late} {
       lappend report_misses [format "%s clock at %s is %.3f ns after its earliest capture flop, over %.2f ns" \
@@ -192,20 +206,30 @@ if {$clock_slew_limit ne ""} {
       }
     }
   }
-  puts "clock_report: $over clock tree pins over the $clock_slew_limit ns slew limit"
+  report_line "clock_report: $over clock tree pins over the $clock_slew_limit ns slew limit"
 } else {
-  puts "clock_report: the constraints set no clock path slew limit"
+  report_line "clock_report: the constraints set no clock path slew limit"
 }
 
 # Report the misses
 foreach miss $report_misses {
-  puts "clock_report: MISS $miss"
+  report_line "clock_report: MISS $miss"
 }
 if {[llength $report_misses] == 0} {
-  puts "clock_report: PASS"
+  report_line "clock_report: PASS"
 } elseif {$clock_report_alone} {
-  puts "clock_report: FAIL"
-  exit 1
+  report_line "clock_report: FAIL"
 } else {
-  puts "clock_report: FAIL ([llength $report_misses] misses)"
+  report_line "clock_report: FAIL ([llength $report_misses] misses)"
+}
+
+# Write the report file of a run on its own
+if {$clock_report_alone} {
+  set handle [open $report_file w]
+  puts $handle [join $report_lines "\n"]
+  close $handle
+  puts "clock_report: wrote $report_file"
+  if {[llength $report_misses] > 0} {
+    exit 1
+  }
 }
