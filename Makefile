@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: worst-paths doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: drop-in worst-paths doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -290,6 +290,12 @@ clock-report: $(FINAL_DB)
 	    scripts/clock_report.tcl || exit 1; \
 	done
 
+# Drop-in check of the built views and functional clock report against release 1.1
+DROP_IN_REFERENCE := views/release_1_1
+drop-in:
+	python3 scripts/drop_in.py --design $(DESIGN) --reference $(DROP_IN_REFERENCE) --views $(VIEWS) \
+	  --clock-report $(BUILD)/reports/clock_report_func.txt
+
 # Supply feed points where the chip grid meets the block, for the IR analysis
 power-sources: $(FINAL_DB)
 	FEED_DB=$(FINAL_DB) FEED_OUTPUT=$(BUILD)/reports/feed_points.toml $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/feed_points.log scripts/feed_points.tcl
@@ -308,14 +314,17 @@ doc-picture: $(BUILD)/final/$(DESIGN).def
 	  openroad -no_init -exit scripts/picture.tcl
 
 # Everything from a clean checkout, then the sign-off command and the project's own checks
+# The clock report is made ahead of the sign-off command, because the
+# drop-in faults that the command plants read it.
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
-  "$(MAKE) clock-report" "$(MAKE) check-views" "$(MAKE) worst-paths"
+  "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) $(PLATFORM_DIR)
 	$(MAKE) final gds views
-	@status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; echo "signoff: $(MAKE) clock-report"; $(MAKE) clock-report || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
 	exit $$status
 
