@@ -81,3 +81,21 @@ build = "tclsh tests/cases/views_spef_fault.tcl $build/views/merger_slow.spef"
 command = "make check-views-spef BUILD=$build VIEW_CORNERS=slow"
 says = "have no parasitics"
 needs = ["$build/views/merger.v", "$build/views/merger_slow.spef"]
+
+# Faults of the drop-in check against release 1.1, one planted in the built
+# abstract and one in the built clock report. The insertion is raised by over
+# twice the limit, so that it fails wherever the clean build is within it,
+# and the message names release 1.1's clk_core slow mean of 2.504 ns.
+[[fault]]
+name = "drop_in_pin_moved"
+build = "python3 tests/cases/drop_in_fault.py pin 'lnk_data[3]' $build/views/merger.lef"
+command = "make drop-in BUILD=$build"
+says = "pin lnk_data[3] moved"
+needs = ["$build/views/merger.lef", "$build/views/merger_pins.csv", "$build/reports/clock_report_func.txt"]
+
+[[fault]]
+name = "drop_in_insertion_shifted"
+build = "python3 tests/cases/drop_in_fault.py insertion clk_core slow 120 $build/reports/clock_report_func.txt"
+command = "make drop-in BUILD=$build"
+says = "against 2.504 ns"
+needs = ["$build/views/merger.lef", "$build/views/merger_pins.csv", "$build/reports/clock_report_func.txt"]
