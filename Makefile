@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: worst-paths doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -289,6 +289,13 @@ clock-report: $(FINAL_DB)
 	  CLOCK_REPORT_DB=$(FINAL_DB) CLOCK_REPORT_MODE=$$mode $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/clock_report_$$mode.log \
 	    scripts/clock_report.tcl || exit 1; \
 	done
+
+# Power of the final layout by unit and by class, from a sign-off run's power per instance
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+POWER_TABLE ?= $(BUILD)/reports/power_table.rst
+power-table:
+	scripts/power_table.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_TABLE)
 
 # Supply feed points where the chip grid meets the block, for the IR analysis
 power-sources: $(FINAL_DB)
