@@ -718,9 +718,9 @@ def main():
         say(f"reading {power_path}")
         power = read_power(power_path)
         grand = sum(row[4] for row in power.values())
-        say(f"{len(power)} instances, {grand * 1e3:.2f} mW")
+        say(f"{len(power)} instances, {milliwatts(grand)} mW")
         if grand <= 0:
-            raise InputError(f"the rows sum to {grand * 1e3:.4f} mW")
+            raise InputError(f"the rows sum to {milliwatts(grand)} mW")
         figures = read_figures(arguments.run, grand)
 
         # Read the netlist and match its instances

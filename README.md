@@ -203,7 +203,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 Liberty, netlist, SPEF and SDC for hand-off), `make bench` (the testbench in
 the simulator), `make equiv`, `make scan-sim`, `make four-state`,
 `make conformance`, `make utilization`, `make clock-report`,
-`make worst-paths`, `make check-views` (the view checks), `make views-copy`
+`make worst-paths`, `make power-table` (a sign-off run's power by unit and by
+class, from `POWER_RUN` and the final netlist `POWER_NETLIST`),
+`make check-views` (the view checks), `make views-copy`
 (the small views into `views/`), `make model` (the protocol models, outside
 CI) and `make signoff` (everything from a clean checkout to GDS, then the
 sign-off command and the project's own checks, for release 1.0 and then for
