@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: drop-in equiv-release worst-paths doc-picture power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -314,6 +314,13 @@ drop-in:
 	python3 scripts/drop_in.py --design $(DESIGN) --reference $(DROP_IN_REFERENCE) --views $(VIEWS) \
 	  --clock-report $(BUILD)/reports/clock_report_func.txt
 
+# Power of the final layout by unit and by class, from a sign-off run's power per instance
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+POWER_TABLE ?= $(BUILD)/reports/power_table.rst
+power-table:
+	scripts/power_table.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_TABLE)
+
 # Supply feed points where the chip grid meets the block, for the IR analysis
 power-sources: $(FINAL_DB)
 	FEED_DB=$(FINAL_DB) FEED_OUTPUT=$(BUILD)/reports/feed_points.toml $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/feed_points.log scripts/feed_points.tcl
@@ -335,7 +342,7 @@ doc-picture: $(BUILD)/final/$(DESIGN).def
 # The clock report is made ahead of the sign-off command, because the
 # drop-in faults that the command plants read it.
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
-  "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in"
+  "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in" "$(MAKE) equiv-release"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
 signoff:
