@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -321,6 +321,10 @@ POWER_TABLE ?= $(BUILD)/reports/power_table.rst
 power-table:
 	scripts/power_table.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_TABLE)
 
+# Power over the whole workload run, by the sign-off command's power check
+power-whole-run:
+	signoff run signoff/$(DESIGN)_whole_run.toml --only power --out build/signoff/$(DESIGN)-whole-run
+
 # Supply feed points where the chip grid meets the block, for the IR analysis
 power-sources: $(FINAL_DB)
 	FEED_DB=$(FINAL_DB) FEED_OUTPUT=$(BUILD)/reports/feed_points.toml $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/feed_points.log scripts/feed_points.tcl
@@ -342,7 +346,8 @@ doc-picture: $(BUILD)/final/$(DESIGN).def
 # The clock report is made ahead of the sign-off command, because the
 # drop-in faults that the command plants read it.
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
-  "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in" "$(MAKE) equiv-release"
+  "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in" "$(MAKE) equiv-release" \
+  "$(MAKE) power-table" "$(MAKE) power-whole-run"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
 signoff:

@@ -9,6 +9,26 @@ synth = "$build/synth/merger.v"
 def = "$build/final/merger.def"
 gds = "$build/final/merger.gds"
 
+# Power window: the traffic interval of the workload run (+test=workload),
+# from its own log on release 1.1's final netlist (run close4). The log
+# prints "traffic on all 36 links" at 11987.5 ns, where the bench starts the
+# first crossing (its first words reach the links six link cycles later), and
+# "after the workload" at 21807.5 ns, once traffic has stopped and the
+# pipeline and readout have drained. Before and after, the run writes
+# constants and reads status with no crossing in flight (design review P2).
+[power]
+from_ns = 11987.5
+to_ns = 21807.5
+
+# Release 1.2's power goal: at least 12% below release 1.1's routed layout
+# on the same window, 305.29 mW in sign-off run base_window (the power check
+# of signoff/merger_eco.toml at commit 4d1bdda on run close4's build,
+# runs/power_baseline.rst). The whole run is measured beside it by
+# signoff/merger_whole_run.toml (release 1.1: 194.2 mW, run close4).
+[[goal]]
+figure = "power_mw"
+max = 268.65
+
 # Hand-off views, as make views writes them into $build/views and
 # make views-copy commits them
 [[rebuilt]]

@@ -115,14 +115,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are inserted by the layout flow"
-
-# Power window: the traffic interval of the workload run (+test=workload),
-# from its own log on release 1.1's final netlist (run close4). The log
-# prints "traffic on all 36 links" at 11987.5 ns, where the bench starts the
-# first crossing (its first words reach the links six link cycles later), and
-# "after the workload" at 21807.5 ns, once traffic has stopped and the
-# pipeline and readout have drained. Before and after, the run writes
-# constants and reads status with no crossing in flight (design review P2).
-[power]
-from_ns = 11987.5
-to_ns = 21807.5
