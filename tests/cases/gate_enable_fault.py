@@ -2,8 +2,8 @@
 # Clock gate enable fault
 
 # Usage: python3 tests/cases/gate_enable_fault.py NETLIST [INSTANCE]
-# Ties the enable of one clock gate high in the netlist, in place, so that its
-# registers load in every cycle. The proof against release 1.1's RTL must fail.
+# Ties the enable of one clock gate low in the netlist, in place, so that its
+# registers never load. The proof against release 1.1's RTL must fail.
 import re
 import sys
 
@@ -18,7 +18,7 @@ if match is None:
     print(f"fault: no clock gate {instance} in {path}")
     sys.exit(1)
 
-# Tie it high
-text = text[: match.start(2)] + "1'b1" + text[match.end(2):]
+# Tie it low
+text = text[: match.start(2)] + "1'b0" + text[match.end(2):]
 open(path, "w").write(text)
-print(f"fault: enable of {instance} tied high in {path} (was {match.group(2).strip()})")
+print(f"fault: enable of {instance} tied low in {path} (was {match.group(2).strip()})")
