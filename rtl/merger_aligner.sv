@@ -183,6 +183,25 @@ module merger_aligner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+    end else if (link_reset) begin
+      active <= 1'b0;
+    end else if (phase == 2'd0) begin
+      active <= decide;
+    end
+  end
+
+  // Clock the snapshot only where a decision loads it, and in reset
+  logic snapshot_clk;
+
+  merger_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (!rst_n || decide),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tracking <= 1'b0;
       full_trigger <= 1'b0;
       split <= 1'b0;
@@ -207,37 +226,32 @@ module merger_aligner
       station_silent <= '0;
       station_enabled <= '0;
       station_heads <= '0;
-    end else if (link_reset) begin
-      active <= 1'b0;
-    end else if (phase == 2'd0) begin
-      active <= decide;
-      if (decide) begin
-        tracking <= tracking_now;
-        full_trigger <= full_now;
-        split <= split_now;
-        split_kept <= split_kept_now;
-        issue_whole <= tracking_now && !split_now && locked_ready_now && (full_now || behind_ready_now);
-        issue_split <= tracking_now && split_now && holding_ready_now;
-        kept_whole <= (|held_locked) && !split_kept_now && kept_ready_now && (full_now || behind_ready_now);
-        kept_split <= (|held_locked) && split_kept_now && holding_ready_now;
-        silent <= silent_now;
-        snap_locked <= new_locked;
-        snap_silent <= new_silent;
-        snap_present <= head_present;
-        snap_fresh <= head_fresh;
-        snap_backlog <= head_backlog;
-        snap_older <= head_older;
-        snap_newer <= head_newer;
-        snap_equal <= head_equal;
-        snap_tag <= head_tag;
-        for (int s = 0; s < STATIONS; s++) begin
-          station_balance[s] <= {1'b0, count9(new_locked[STATION_LINKS*s +: STATION_LINKS] & head_backlog[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(new_locked[STATION_LINKS*s +: STATION_LINKS] & ~head_backlog[STATION_LINKS*s +: STATION_LINKS])};
-          station_balance_kept[s] <= {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS] & head_backlog[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS] & ~head_backlog[STATION_LINKS*s +: STATION_LINKS])};
-          station_margin[s] <= {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(new_silent[STATION_LINKS*s +: STATION_LINKS])};
-          station_silent[s] <= |new_silent[STATION_LINKS*s +: STATION_LINKS];
-          station_enabled[s] <= count9(~mask_sampled[STATION_LINKS*s +: STATION_LINKS]);
-          station_heads[s] <= count9(new_present[STATION_LINKS*s +: STATION_LINKS]);
-        end
+    end else if (decide) begin
+      tracking <= tracking_now;
+      full_trigger <= full_now;
+      split <= split_now;
+      split_kept <= split_kept_now;
+      issue_whole <= tracking_now && !split_now && locked_ready_now && (full_now || behind_ready_now);
+      issue_split <= tracking_now && split_now && holding_ready_now;
+      kept_whole <= (|held_locked) && !split_kept_now && kept_ready_now && (full_now || behind_ready_now);
+      kept_split <= (|held_locked) && split_kept_now && holding_ready_now;
+      silent <= silent_now;
+      snap_locked <= new_locked;
+      snap_silent <= new_silent;
+      snap_present <= head_present;
+      snap_fresh <= head_fresh;
+      snap_backlog <= head_backlog;
+      snap_older <= head_older;
+      snap_newer <= head_newer;
+      snap_equal <= head_equal;
+      snap_tag <= head_tag;
+      for (int s = 0; s < STATIONS; s++) begin
+        station_balance[s] <= {1'b0, count9(new_locked[STATION_LINKS*s +: STATION_LINKS] & head_backlog[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(new_locked[STATION_LINKS*s +: STATION_LINKS] & ~head_backlog[STATION_LINKS*s +: STATION_LINKS])};
+        station_balance_kept[s] <= {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS] & head_backlog[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS] & ~head_backlog[STATION_LINKS*s +: STATION_LINKS])};
+        station_margin[s] <= {1'b0, count9(held_locked[STATION_LINKS*s +: STATION_LINKS])} - {1'b0, count9(new_silent[STATION_LINKS*s +: STATION_LINKS])};
+        station_silent[s] <= |new_silent[STATION_LINKS*s +: STATION_LINKS];
+        station_enabled[s] <= count9(~mask_sampled[STATION_LINKS*s +: STATION_LINKS]);
+        station_heads[s] <= count9(new_present[STATION_LINKS*s +: STATION_LINKS]);
       end
     end
   end
