@@ -35,6 +35,15 @@ foreach clock [lmap clock_object [all_clocks] {get_name $clock_object}] {
   insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
     -buffer_name ${clock}_root -net_name ${clock}_root
   puts [format "cts: root buffer of %s at (%.1f, %.1f)" $clock $x $y]
+
+  # Keep the root at the pin where the tree builder would move it inward
+  # Left free, clk_core's root went 2 mm north of its pin, fed by three
+  # buffers of its own, which cost 0.15 ns more than release 1.1's (run a4).
+  if {$clock in $cts_fixed_roots} {
+    foreach load [[$block findNet $clock] getITerms] {
+      [$load getInst] setPlacementStatus FIRM
+    }
+  }
 }
 
 # Centre of a box in microns
@@ -161,14 +170,16 @@ detailed_placement
 
 # Build the trees
 # IHP's fanout limit of 8 holds on clock nets too, so clusters take 8 sinks
-# at most. No buffer distance is given: a cap of 160 to 200 um strung the
+# at most. Every cluster is driven by a buf_4: in run a4, 127 leaves of
+# buf_16 drew 4.4 mW and 1,929 of buf_8 another 8.2 mW, where a buf_4 meets
+# the slew of eight flops. No buffer distance is given: a cap of 160 to 200 um strung the
 # clk_core trunk into 43 levels and 5 ns of insertion, where the builder's own
 # spacing gives about 2 ns.
 # Trunk nets get no wider spacing rule. At a crowded buffer input the double
 # spacing could not be kept beside a neighbour's Metal4 wire, and the router
 # stepped 2.84 um aside on Metal3 to climb (conformance report, run full3).
 set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
-  -apply_ndr none]
+  -sink_clustering_buffer $cts_leaf_buffer -apply_ndr none]
 if {[file exists tools/hooks/cts.tcl]} {
   source tools/hooks/cts.tcl
 }
@@ -223,8 +234,8 @@ proc cts_mean_insertion {clock scene} {
 
 # Hold each clock's mean insertion at release 1.1's
 # The chip balances its own tree to the block's mean insertion, so a clock
-# whose tree comes out faster gets buffers after its root buffer until its
-# mean at the slow corner lies within half a buffer of release 1.1's at this
+# whose tree comes out faster gets buffers at its clock pin until its mean
+# at the slow corner lies within half a buffer of release 1.1's at this
 # stage. Gating the record slices took about 0.19 ns off clk_link (run a2).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -235,17 +246,15 @@ foreach {clock target} $cts_insertion_targets {
     if {$added >= $cts_insertion_buffers} {
       error [format "cts: %s mean insertion %.3f ns is still below %.3f ns after %d buffers" $clock $mean $target $added]
     }
-    set root [$block findInst ${clock}_root]
-    lassign [$root getLocation] x y
-    insert_buffer -net [[[$root findITerm X] getNet] getName] -buffer_cell $cts_root_buffer \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3.78 * ($added + 1)}]] \
+    lassign [box_center [[$block findBTerm $clock] getBBox]] x y
+    insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
       -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
     incr added
     detailed_placement
     estimate_parasitics -placement
     set mean [cts_mean_insertion $clock slow]
   }
-  puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d buffers added at the root" \
+  puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d buffers added at the clock pin" \
     $clock $mean $target $added]
 }
 

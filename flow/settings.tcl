@@ -164,6 +164,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_bank_buffer sg13g2_buf_8
+set cts_fixed_roots {clk_core}
 set cts_setup_margin 0.0
 # Mean insertion of release 1.1's trees at slow after this stage (run close4),
 # which the chip balances to, and the delay of one root buffer there
