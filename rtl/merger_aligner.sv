@@ -338,6 +338,7 @@ module merger_aligner
   merger_vote u_vote (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .abort      (vote_abort),
     .launch     (vote_launch),
     .accept     (vote_accept),

@@ -5,6 +5,7 @@ module merger_vote
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           abort,
   input  logic                           launch,
   input  logic                           accept,
@@ -29,7 +30,17 @@ module merger_vote
   logic [LINKS-1:0][TAG_BITS-1:0] tag;
   logic [2:0]                     step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the heads only at a launch, and in reset
+  logic heads_clk;
+
+  merger_clock_gate u_heads_gate (
+    .clk         (clk),
+    .enable      (!rst_n || launch),
+    .test_enable (scan_en),
+    .gated_clk   (heads_clk)
+  );
+
+  always_ff @(posedge heads_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       tag <= '0;
