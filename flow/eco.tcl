@@ -32,6 +32,12 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Downsize cells off the critical paths
+# Cells on paths with more setup slack than eco_power_margin at the slow
+# corner give it up for power, so that every path keeps that margin on the
+# extracted wires.
+repair_timing -recover_power 100 -setup_margin $eco_power_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
