@@ -35,15 +35,6 @@ foreach clock [lmap clock_object [all_clocks] {get_name $clock_object}] {
   insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
     -buffer_name ${clock}_root -net_name ${clock}_root
   puts [format "cts: root buffer of %s at (%.1f, %.1f)" $clock $x $y]
-
-  # Keep the root at the pin where the tree builder would move it inward
-  # Left free, clk_core's root went 2 mm north of its pin, fed by three
-  # buffers of its own, which cost 0.15 ns more than release 1.1's (run a4).
-  if {$clock in $cts_fixed_roots} {
-    foreach load [[$block findNet $clock] getITerms] {
-      [$load getInst] setPlacementStatus FIRM
-    }
-  }
 }
 
 # Centre of a box in microns
@@ -52,117 +43,180 @@ proc box_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Give each bank a subtree of its own
-# The macro and its read capture flops hang on one bank buffer: the flops on
-# leaf buffers in runs along the read data pins, the macro on a buffer beside
-# its clock pins. They part only below the bank buffer, wherever the tree
-# builder taps the bank in, so the read path sees only the skew of that short
-# subtree.
+# Give each bank street a subtree of its own
+# A street is the channel between two rows of bank macros, open only at its
+# west and east ends. Left to the tree builder, one buffer clocked registers
+# of two streets, and its net ran 2 to 3 mm round a macro on the trunk
+# layers, which put the latest registers 0.7 ns behind the others (runs a5
+# and a6). Every register and clock gate on the core root net in a street,
+# and the clock pins of its macros, therefore hang on one street buffer at
+# the street's west end: the flops on leaf buffers in runs along the street,
+# each macro on a buffer beside its clock pins, and these under middle
+# buffers of up to eight. The read path of every bank sees only the skew of
+# that subtree.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $sram_boxes] == 0} {
+  error "cts: no bank macros"
+}
+
+# Find the streets between rows of macros
+set rows [lsort -unique -integer -index 0 [lmap entry $sram_boxes {list [lindex $entry 2] [lindex $entry 4]}]]
+set streets_x0 [tcl::mathfunc::min {*}[lmap entry $sram_boxes {lindex $entry 1}]]
+set streets_x1 [tcl::mathfunc::max {*}[lmap entry $sram_boxes {lindex $entry 3}]]
+set streets {}
+for {set i 1} {$i < [llength $rows]} {incr i} {
+  set bottom [lindex $rows [expr {$i - 1}] 1]
+  set top [lindex $rows $i 0]
+  if {$top - $bottom > $cts_street_min_height * $dbu} {
+    lappend streets [list $bottom $top]
+  }
+}
+
+# Group nodes along x into parents of at most cts_cluster_size
+# A node is a list of x and y in microns followed by its own fields; each
+# parent stands at the centre of its group.
+proc street_groups {nodes} {
+  global cts_cluster_size
+  set nodes [lsort -real -index 0 $nodes]
+  set groups [expr {int(ceil([llength $nodes] / double($cts_cluster_size)))}]
+  set per_group [expr {int(ceil([llength $nodes] / double($groups)))}]
+  set parents {}
+  for {set i 0} {$i * $per_group < [llength $nodes]} {incr i} {
+    set group [lrange $nodes [expr {$i * $per_group}] [expr {($i + 1) * $per_group - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+    lappend parents [list $x $y $group]
+  }
+  return $parents
+}
+
+# Create a node's buffer on an input net, and the middle level's children
+# A node is x, y, buffer name, master, the net that the buffer drives and
+# the child nodes of a middle buffer.
+proc street_create {node input} {
+  global block dbu
+  lassign $node x y name master net children
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  set count 1
+  foreach child $children {
+    incr count [street_create $child $net]
+  }
+  return $count
+}
+
+# New clock net of a street buffer
+proc street_net {name} {
+  global block
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  return $net
+}
+
 set bank_buffers 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  set bank [string map {. _} [$macro getName]]
+set street_index 0
+foreach street $streets {
+  lassign $street bottom top
+  set name street$street_index
 
-  # Find the macro's clock pins and the clock pins of its capture flops
-  set clock_pins {}
-  set captures {}
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getNet] eq "NULL"} {
+  # Find the macros that face the street and their clock net
+  set macro_pins {}
+  foreach entry $sram_boxes {
+    lassign $entry macro x0 y0 x1 y1
+    if {abs($y1 - $bottom) >= $dbu && abs($y0 - $top) >= $dbu} {
       continue
     }
-    if {[$iterm isInputSignal] && [yield_pin_role $iterm] eq "register"} {
-      lappend clock_pins $iterm
-    }
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {![$load isInputSignal] || ![[$inst getMaster] isSequential]} {
-        continue
-      }
-      foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [yield_pin_role $pin] eq "register"} {
-          lappend captures $pin
-        }
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [yield_pin_role $iterm] eq "register"} {
+        lappend macro_pins [list $macro $iterm]
       }
     }
   }
-  set captures [lsort -unique $captures]
-  if {[llength $clock_pins] == 0 || [llength $captures] == 0} {
-    error "cts: [$macro getName] has [llength $clock_pins] clock pins and [llength $captures] capture flops"
+  if {[llength $macro_pins] == 0} {
+    error "cts: street $street_index has no macro clock pins"
   }
-  set clock_net [[lindex $clock_pins 0] getNet]
-  foreach pin [concat $clock_pins $captures] {
-    if {[$pin getNet] ne $clock_net} {
-      error "cts: [[$pin getInst] getName] is not clocked from [$clock_net getName] as [$macro getName] is"
+  set clock_net [[lindex $macro_pins 0 1] getNet]
+
+  # Find the register and gate clock pins on that net in the street
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [box_center [$inst getBBox]] x y
+    if {$x * $dbu >= $streets_x0 && $x * $dbu <= $streets_x1 && $y * $dbu > $bottom && $y * $dbu < $top} {
+      lappend sinks [list $x $y $iterm]
     }
   }
-
-  # Order the flops along the row that they form at the pins
-  set flops {}
-  foreach pin $captures {
-    lappend flops [list $pin {*}[box_center [[$pin getInst] getBBox]]]
-  }
-  set span_x [expr {[tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 1}]] - [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 1}]]}]
-  set span_y [expr {[tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 2}]] - [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 2}]]}]
-  set flops [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $flops]
-  set groups [expr {int(ceil([llength $flops] / double($cts_cluster_size)))}]
-  if {$groups + 1 > $cts_cluster_size} {
-    error "cts: [$macro getName] has [llength $flops] capture flops, more than one bank buffer can clock"
-  }
-  set per_group [expr {int(ceil([llength $flops] / double($groups)))}]
-
-  # Put the macro's buffer just outside the macro at its clock pins
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $clock_pins {
-    lassign [box_center [$iterm getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set macro_x [expr {$sum_x / [llength $clock_pins]}]
-  set macro_y [expr {$sum_y / [llength $clock_pins]}]
-  set box [$macro getBBox]
-  if {$macro_y * $dbu - [$box yMin] < [$box yMax] - $macro_y * $dbu} {
-    set macro_y [expr {double([$box yMin]) / $dbu - 4.0}]
-  } else {
-    set macro_y [expr {double([$box yMax]) / $dbu + 4.0}]
+  if {[llength $sinks] == 0} {
+    error "cts: street $street_index has no clock sinks"
   }
 
-  # Place the leaf buffers at their runs and the bank buffer among them
-  set leaves {}
-  for {set i 0} {$i < $groups} {incr i} {
-    set run [lrange $flops [expr {$i * $per_group}] [expr {($i + 1) * $per_group - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 1}]] / [llength $run]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap flop $run {lindex $flop 2}]] / [llength $run]}]
-    lappend leaves [list $x $y [lmap flop $run {lindex $flop 0}]]
-  }
-  set root_x [expr {([tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 0}]] + $macro_x) / ($groups + 1)}]
-  set root_y [expr {([tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] + $macro_y) / ($groups + 1)}]
-  set bank_net [clock_buffer ${bank}_bank_root $cts_root_buffer $root_x $root_y $clock_net]
-
-  # Move the flops and the macro onto the subtree
-  set i 0
-  foreach leaf $leaves {
-    lassign $leaf x y pins
-    set leaf_net [clock_buffer ${bank}_bank_leaf$i $cts_bank_buffer $x $y $bank_net]
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $leaf_net
+  # Put the sinks on leaf buffers in runs along the street
+  set nodes {}
+  set index 0
+  foreach parent [street_groups $sinks] {
+    lassign $parent x y group
+    set net [street_net ${name}_leaf$index]
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $net
     }
-    incr i
+    lappend nodes [list $x $y ${name}_leaf$index $cts_leaf_buffer $net {}]
+    incr index
   }
-  set macro_net [clock_buffer ${bank}_bank_macro $cts_bank_buffer $macro_x $macro_y $bank_net]
-  foreach pin $clock_pins {
-    $pin disconnect
-    $pin connect $macro_net
+
+  # Put each macro on a buffer in the street beside its clock pins
+  foreach macro [lsort -unique [lmap pin $macro_pins {lindex $pin 0}]] {
+    set pins [lmap pin $macro_pins {expr {[lindex $pin 0] eq $macro ? [lindex $pin 1] : [continue]}}]
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [box_center [$iterm getBBox]] 0}]] / [llength $pins]}]
+    set y [expr {[[$macro getBBox] yMin] == $top ? $top / double($dbu) - 4.0 : $bottom / double($dbu) + 4.0}]
+    set macro_name [string map {. _} [$macro getName]]_bank_macro
+    set net [street_net $macro_name]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend nodes [list $x $y $macro_name $cts_bank_buffer $net {}]
   }
-  incr bank_buffers [expr {$groups + 2}]
-  puts [format "cts: %-34s %d capture flops on %d leaf buffers, bank buffer at (%.1f, %.1f)" \
-    [$macro getName] [llength $flops] $groups $root_x $root_y]
+
+  # Group the nodes under middle buffers until the street buffer can drive them
+  set level 0
+  while {[llength $nodes] > $cts_cluster_size} {
+    set next {}
+    set index 0
+    foreach parent [street_groups $nodes] {
+      lassign $parent x y group
+      set mid_name ${name}_mid${level}_$index
+      lappend next [list $x $y $mid_name $cts_bank_buffer [street_net $mid_name] $group]
+      incr index
+    }
+    set nodes $next
+    incr level
+  }
+
+  # Hang the subtree on a street buffer at the street's west end
+  set root_x [expr {$streets_x0 / double($dbu) - $cts_street_entry}]
+  set root_y [expr {($bottom + $top) / 2.0 / $dbu}]
+  set root_net [clock_buffer ${name}_root $cts_root_buffer $root_x $root_y $clock_net]
+  incr bank_buffers
+  foreach node $nodes {
+    incr bank_buffers [street_create $node $root_net]
+  }
+  puts [format "cts: street %d (%.1f to %.1f um): %d sinks, %d macros, %d levels, street buffer at (%.1f, %.1f)" \
+    $street_index [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] [llength $sinks] \
+    [llength [lsort -unique [lmap pin $macro_pins {lindex $pin 0}]]] [expr {$level + 2}] $root_x $root_y]
+  incr street_index
 }
 puts "cts: $bank_buffers bank buffers"
 global_connect

@@ -164,7 +164,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_bank_buffer sg13g2_buf_8
-set cts_fixed_roots {clk_core}
+# Streets between bank rows, at least this high, get a subtree entered this
+# far west of the macros
+set cts_street_min_height 50.0
+set cts_street_entry 15.0
 set cts_setup_margin 0.0
 # Mean insertion of release 1.1's trees at slow after this stage (run close4),
 # which the chip balances to, and the delay of one root buffer there
@@ -193,6 +196,9 @@ set eco_cap_margin 5
 # +0.017 ns, with weak gates left on long read-mux wires by the repair on
 # the global routes)
 set eco_setup_margin 0.15
+# Setup slack that the downsizing for power leaves on every path, above the
+# 0.15 ns that release 1.2 keeps at sign-off
+set eco_power_margin 0.25
 # Hold is met at sign-off with the routed wires, so only true misses are mended
 # here; the 0.1 ns margin of the tree stage added 3,217 buffers on this pass.
 set eco_hold_margin 0.0
