@@ -50,7 +50,8 @@ RULES = (
     (SHARED_ROW, "unnamed logic whose endpoints lie in more than one row, or include output ports"),
     (TOP_ROW, "cells of no unit and no row below, such as the u_back.cfg_rdata registers"),
     (CLOCK_TREE_ROW, "buffers and inverters on a traced clock net that carry no unit name "
-     "(clkbuf_*, clone_*, clk_*_root*, the banks' u_back_u_bank_*_u_sram_u_macro_bank_* subtrees)"),
+     "(clkbuf_*, clone_*, clk_*_root*, clk_*_delay*, the banks' u_back_u_bank_*_u_sram_u_macro_bank_* "
+     "subtrees of release 1.1 and the streets' street*_* subtrees of release 1.2)"),
     (REPAIR_ROW, "fanoutN, rebufferN, load_slewN, max_capN, holdN, handoff_repeaterN, eco_tap_N, eco_repair_N"),
     (PORT_ROW, "inputN and outputN"),
     (TIE_ROW, "sg13g2_tiehi and sg13g2_tielo, whatever their name"),
