@@ -224,16 +224,15 @@ detailed_placement
 
 # Build the trees
 # IHP's fanout limit of 8 holds on clock nets too, so clusters take 8 sinks
-# at most. Every cluster is driven by a buf_4: in run a4, 127 leaves of
-# buf_16 drew 4.4 mW and 1,929 of buf_8 another 8.2 mW, where a buf_4 meets
-# the slew of eight flops. No buffer distance is given: a cap of 160 to 200 um strung the
+# at most. The tree gets no buf_2: in run a7 two of them in a row put
+# clk_link's mean 0.12 ns above release 1.1's. No buffer distance is given: a cap of 160 to 200 um strung the
 # clk_core trunk into 43 levels and 5 ns of insertion, where the builder's own
 # spacing gives about 2 ns.
 # Trunk nets get no wider spacing rule. At a crowded buffer input the double
 # spacing could not be kept beside a neighbour's Metal4 wire, and the router
 # stepped 2.84 um aside on Metal3 to climb (conformance report, run full3).
 set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_buffer $cts_leaf_buffer -apply_ndr none]
+  -apply_ndr none]
 if {[file exists tools/hooks/cts.tcl]} {
   source tools/hooks/cts.tcl
 }
@@ -286,30 +285,78 @@ proc cts_mean_insertion {clock scene} {
   return [expr {$total / $count}]
 }
 
+# Cluster buffers of a clock, which drive only its register clock pins
+# The list is ordered along x, so that every n-th entry spreads over the die.
+proc cts_cluster_buffers {clock} {
+  global block cts_buffers cts_leaf_buffer
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $cts_leaf_buffer || [$master getName] ni $cts_buffers} {
+      continue
+    }
+    set registers {}
+    set others 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![[[$iterm getInst] getMaster] isBlock] && [yield_pin_role $iterm] eq "register"} {
+        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } else {
+        incr others
+      }
+    }
+    if {[llength $registers] == 0 || $others > 0} {
+      continue
+    }
+    set clocks [lmap object [get_property [get_pins [lindex $registers 0]] clocks] {get_name $object}]
+    if {$clock in $clocks} {
+      lassign [$inst getLocation] x y
+      lappend buffers [list $x $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $buffers] {lindex $entry 1}]
+}
+
 # Hold each clock's mean insertion at release 1.1's
 # The chip balances its own tree to the block's mean insertion, so a clock
-# whose tree comes out faster gets buffers at its clock pin until its mean
-# at the slow corner lies within half a buffer of release 1.1's at this
-# stage. Gating the record slices took about 0.19 ns off clk_link (run a2).
+# whose tree comes out faster is slowed down to release 1.1's mean at the
+# slow corner after this stage. Its cluster buffers go down to buf_4 in
+# steps spread over the die, which also saves power (in run a4, 127 buf_16
+# and 1,929 buf_8 drove clusters, 12.6 mW on the traffic window), and only
+# then do buffers go in at its clock pin. Gating the record slices took
+# about 0.19 ns off clk_link (run a2).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
 foreach {clock target} $cts_insertion_targets {
   set mean [cts_mean_insertion $clock slow]
+  set clusters [cts_cluster_buffers $clock]
+  set step 0
+  set resized 0
   set added 0
-  while {$target - $mean > $cts_insertion_step / 2.0} {
-    if {$added >= $cts_insertion_buffers} {
-      error [format "cts: %s mean insertion %.3f ns is still below %.3f ns after %d buffers" $clock $mean $target $added]
+  while {$target - $mean > $cts_insertion_tolerance} {
+    if {$step < $cts_insertion_steps} {
+      for {set index $step} {$index < [llength $clusters]} {incr index $cts_insertion_steps} {
+        [lindex $clusters $index] swapMaster $leaf_master
+        incr resized
+      }
+      incr step
+    } elseif {$added < $cts_insertion_buffers} {
+      lassign [box_center [[$block findBTerm $clock] getBBox]] x y
+      insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
+        -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
+      incr added
+    } else {
+      error [format "cts: %s mean insertion %.3f ns is still below %.3f ns" $clock $mean $target]
     }
-    lassign [box_center [[$block findBTerm $clock] getBBox]] x y
-    insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
-      -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
-    incr added
     detailed_placement
     estimate_parasitics -placement
     set mean [cts_mean_insertion $clock slow]
   }
-  puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d buffers added at the clock pin" \
-    $clock $mean $target $added]
+  puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d of %d cluster buffers resized, %d buffers at the clock pin" \
+    $clock $mean $target $resized [llength $clusters] $added]
 }
 
 # Time with the built tree

@@ -160,7 +160,7 @@ set scan_sync_pattern {*sync_stage1*}
 # Clock trees
 set cts_root_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_4
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set cts_bank_buffer sg13g2_buf_8
@@ -170,9 +170,12 @@ set cts_street_min_height 50.0
 set cts_street_entry 15.0
 set cts_setup_margin 0.0
 # Mean insertion of release 1.1's trees at slow after this stage (run close4),
-# which the chip balances to, and the delay of one root buffer there
+# which the chip balances to
 set cts_insertion_targets {clk_core 2.354 clk_link 1.861}
-set cts_insertion_step 0.06
+# The cluster buffers are resized in this many steps before buffers go in at
+# the pin, and the mean may stay this far below the figure
+set cts_insertion_steps 6
+set cts_insertion_tolerance 0.02
 set cts_insertion_buffers 6
 set cts_hold_margin 0.1
 
