@@ -285,6 +285,7 @@ equiv-layout:
 ci: tools
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	THREADS=$(THREADS) scripts/ci_flow
+	$(MAKE) --no-print-directory equiv-release
 
 # The project's own checks on the final layout
 FINAL_DB := $(BUILD)/6_final.odb
