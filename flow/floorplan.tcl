@@ -44,7 +44,10 @@ set a [expr {0.75 * $floorplan_aspect}]
 set b [expr {-2.0 * $m * (1.0 + $floorplan_aspect)}]
 set c [expr {4.0 * $m * $m - $core_target}]
 set die_width [expr {10.0 * ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 10.0)}]
-if {$die_width > $floorplan_frozen_width} {
+# The outline is frozen either way: a netlist that needs less keeps it, so
+# that the pins, straps and tracks stay where the chip has them (release
+# 1.2's synthesis wanted 3,000 um in run a9, and every pin moved).
+if {$die_width != $floorplan_frozen_width} {
   puts [format "floorplan: %.0f um wanted, held to the frozen outline of %.0f um" $die_width $floorplan_frozen_width]
   set die_width $floorplan_frozen_width
 }
