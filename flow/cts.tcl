@@ -286,7 +286,8 @@ proc cts_mean_insertion {clock scene} {
 }
 
 # Cluster buffers of a clock, which drive only its register clock pins
-# The list is ordered along x, so that every n-th entry spreads over the die.
+# Returns those behind clock gates and the others, each ordered along x, so
+# that every n-th entry spreads over the die.
 proc cts_cluster_buffers {clock} {
   global block cts_buffers cts_leaf_buffer
   set buffers {}
@@ -313,50 +314,90 @@ proc cts_cluster_buffers {clock} {
     set clocks [lmap object [get_property [get_pins [lindex $registers 0]] clocks] {get_name $object}]
     if {$clock in $clocks} {
       lassign [$inst getLocation] x y
-      lappend buffers [list $x $inst]
+      lappend buffers [list [cts_behind_gate $inst] $x $inst]
     }
   }
-  return [lmap entry [lsort -integer -index 0 $buffers] {lindex $entry 1}]
+  set gated {}
+  set free {}
+  foreach entry [lsort -integer -index 1 $buffers] {
+    if {[lindex $entry 0]} {
+      lappend gated [lindex $entry 2]
+    } else {
+      lappend free [lindex $entry 2]
+    }
+  }
+  return [list $gated $free]
 }
 
-# Hold each clock's mean insertion at release 1.1's
-# The chip balances its own tree to the block's mean insertion, so a clock
-# whose tree comes out faster is slowed down to release 1.1's mean at the
-# slow corner after this stage. Its cluster buffers go down to buf_4 in
-# steps spread over the die, which also saves power (in run a4, 127 buf_16
-# and 1,929 buf_8 drove clusters, 12.6 mW on the traffic window), and only
-# then do buffers go in at its clock pin. Gating the record slices took
-# about 0.19 ns off clk_link (run a2).
+# Tell whether a tree buffer is clocked through a clock gate
+proc cts_behind_gate {inst} {
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [[[$inst findITerm A] getNet] getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+      return 1
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+# Resize the cluster buffers and hold each clock's mean insertion at release 1.1's
+# Every cluster buffer goes down to buf_4 for power: in run a10 the builder
+# left 879 buf_8 and buf_16 on clk_core's clusters, and the window drew
+# 2.7 mW more than in run a9, where it had left 260. The chip balances its
+# own tree to the block's mean insertion, so a clock that is then faster
+# than release 1.1's mean at the slow corner after this stage gets buffers
+# at its clock pin, and one that is slower gets some of its cluster buffers
+# back at their own size: first those behind clock gates, which toggle
+# least, then the others, in steps spread over the die.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
 foreach {clock target} $cts_insertion_targets {
+  lassign [cts_cluster_buffers $clock] gated free
+  set clusters [concat $gated $free]
+  set masters [lmap inst $clusters {$inst getMaster}]
+  foreach inst $clusters {
+    $inst swapMaster $leaf_master
+  }
+  detailed_placement
+  estimate_parasitics -placement
   set mean [cts_mean_insertion $clock slow]
-  set clusters [cts_cluster_buffers $clock]
-  set step 0
-  set resized 0
   set added 0
   while {$target - $mean > $cts_insertion_tolerance} {
-    if {$step < $cts_insertion_steps} {
-      for {set index $step} {$index < [llength $clusters]} {incr index $cts_insertion_steps} {
-        [lindex $clusters $index] swapMaster $leaf_master
-        incr resized
-      }
-      incr step
-    } elseif {$added < $cts_insertion_buffers} {
-      lassign [box_center [[$block findBTerm $clock] getBBox]] x y
-      insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
-        -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
-      incr added
-    } else {
+    if {$added >= $cts_insertion_buffers} {
       error [format "cts: %s mean insertion %.3f ns is still below %.3f ns" $clock $mean $target]
     }
+    lassign [box_center [[$block findBTerm $clock] getBBox]] x y
+    insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
+      -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
+    incr added
     detailed_placement
     estimate_parasitics -placement
     set mean [cts_mean_insertion $clock slow]
   }
-  puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d of %d cluster buffers resized, %d buffers at the clock pin" \
-    $clock $mean $target $resized [llength $clusters] $added]
+  set step 0
+  set restored 0
+  while {$mean - $target > $cts_insertion_tolerance && $step < 2 * $cts_insertion_steps} {
+    set part [expr {$step < $cts_insertion_steps ? 0 : [llength $gated]}]
+    set end [expr {$step < $cts_insertion_steps ? [llength $gated] : [llength $clusters]}]
+    for {set index [expr {$part + $step % $cts_insertion_steps}]} {$index < $end} {incr index $cts_insertion_steps} {
+      [lindex $clusters $index] swapMaster [lindex $masters $index]
+      incr restored
+    }
+    incr step
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [cts_mean_insertion $clock slow]
+  }
+  puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d of %d cluster buffers at buf_4, %d buffers at the clock pin" \
+    $clock $mean $target [expr {[llength $clusters] - $restored}] [llength $clusters] $added]
 }
 
 # Time with the built tree

@@ -172,8 +172,8 @@ set cts_setup_margin 0.0
 # Mean insertion of release 1.1's trees at slow after this stage (run close4),
 # which the chip balances to
 set cts_insertion_targets {clk_core 2.354 clk_link 1.861}
-# The cluster buffers are resized in this many steps before buffers go in at
-# the pin, and the mean may stay this far below the figure
+# Cluster buffers go back to their own size in this many steps, and the mean
+# may stay this far from the figure
 set cts_insertion_steps 6
 set cts_insertion_tolerance 0.02
 set cts_insertion_buffers 6
