@@ -505,3 +505,94 @@ In the closing run close4 (``runs/closing_run.rst``) the bench with all of
 these tests passed on both releases' RTL and, in sign-off's gate
 simulation, on release 1.1's golden and final netlists, and both releases
 ended with SIGNOFF PASS.
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 is the next full implementation of the block from RTL, and its
+one purpose is lower power at the same function, outline, pins, clock
+insertion and timing margins (``doc/release.rst``). Its plan had one outside
+review against the requirements, the plan and the project as released, by
+reading only. The four findings below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A selector gate on the lane valid bits alone leaves stale hits. A
+       hit slot loads ``keep ? hit : incoming`` in every cycle, so after
+       the last cycle of crossing k a slot with no new member reloads zero.
+       Gated on the valid bits, crossing k+1 with no member in the zone
+       keeps k's three hits, and the bank writes them at k+1's address.
+       From an all-ones start the slots are not flushed in reset either.
+     - serious
+     - A gate's enable is the condition under which release 1.1's RTL
+       changes its registers, reset included. A hit slot's gate is open
+       whenever the slot is not kept, so the slot reloads zero after a
+       crossing and in reset. The gate of every register with a reset is
+       open in reset too, and such a register keeps its write condition
+       on its data.
+     - The locked bench, the gate-level runs from random starts and from
+       all ones (sign-off ``gatesim``), and ``make equiv-release``
+   * - P2
+     - The power goal would be measured mostly on an idle block. About
+       65% of the workload run writes constants and reads status with no
+       crossing in flight, so gates that shut while idle meet a goal on
+       the whole-run average while the traffic power barely moves.
+     - moderate
+     - The power check counts the traffic window only, 11,987.5 to
+       21,807.5 ns of the workload run, from its log. Release 1.1 measured
+       on that window draws 305.29 mW, and the goal is 268.65 mW, 12% below.
+       The whole-run figure is reported beside it.
+     - Run base_window (``runs/power_baseline.rst``) and the power check
+       of release 1.2 on the same window
+   * - P3
+     - The drop-in check left out the clock insertion that the chip
+       balances to, about 2.50 ns at slow and 1.10 ns at fast for
+       ``clk_core``. A gate level on some 7,000 core registers and the
+       rebalancing would make ``ro_*`` reach the pattern unit later than
+       its budget assumes.
+     - moderate
+     - ``make drop-in`` compares the mean insertion of ``clk_core`` and
+       ``clk_link`` at slow and fast with release 1.1's
+       (``views/release_1_1/merger_clock_report.txt``), within 50 ps,
+       beside the outline, pins, pin order, supply pins and reserved
+       tracks. The clock tree stage holds each clock's mean at release
+       1.1's figure for that stage, with buffers at the clock pin and the
+       size of the cluster buffers, and each bank street gets a subtree of
+       its own. The floorplan holds the frozen outline also where the
+       netlist needs less, which the check found in run a9.
+     - ``make drop-in`` in ``make signoff``, and the sign-off faults
+       ``drop_in_pin_moved`` and ``drop_in_insertion_shifted``
+   * - P4
+     - The RTL-to-RTL proof could not run as written. The equivalence tool
+       reads word-level cells on the golden side only, and a newly gated
+       register's clock differs from its release 1.1 form unless clock
+       gates are read as enables.
+     - minor
+     - ``make equiv-release`` proves release 1.2's synthesized netlist
+       against release 1.1's RTL, taken from commit 9cb7ab3, with clock
+       gates read as the enables of their registers, which the proof's
+       verdict line states.
+     - ``make equiv-release`` in ``make signoff``, seen to fail once with
+       one gate's enable tied low (``tests/cases/gate_enable_fault.py``)
+
+Resolution: P1 to P4 fixed. Two points of the fixes differ from the plan's
+wording and had no outside review. First, the gates of registers with a
+reset are open in reset, and these registers keep their write condition on
+their data: a gate shut in reset left the link receivers' tag state at its
+start value in the bench's random-start run, since a reset that is low from
+the start meets no clock edge there, and without the write condition the
+proof found the mask words different. Second, the proof matches registers
+as the project's other proofs do, not one to one by name. Strict pairing
+does not run on this design: synthesis removes 6,912 register bits of
+release 1.1's RTL that nothing reads (FIFO entry and aligned crossing bits
+of the unused half of word 1), the reference and the netlist name the bits
+of vectors that do not start at 0 differently (``cfg_addr[11:2]``), and the
+tool spares unread registers only with registers matched freely.
