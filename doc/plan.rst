@@ -451,19 +451,31 @@ root buffer, which stands at (1143, 1667) um.
 and the forward pipes. ``clk_ahb`` stays local to the bridge beside the AHB
 pins.
 
-Each bank has a subtree of its own, built before the rest of the tree. The
-bank's 32 read capture flops stand along its ``B_DOUT`` pins over about
-700 um, and are clocked in runs of eight along the pin row by four leaf
-buffers (``sg13g2_buf_8``). A fifth buffer just outside the macro at its clock
-pins drives ``A_CLK`` and ``B_CLK``. One bank buffer (``sg13g2_buf_16``) among
-them drives all five, and the tree builder takes it as one sink with the
-delay below it. The macro and its capture flops therefore part only below
-the bank buffer, wherever the builder taps the bank in, and the bank clock
-window (see Timing margins) holds by this construction on any placement. In
-run s3 the builder put one more buffer ahead of the four leaf buffers, so each
-macro is clocked 0.18 to 0.26 ns ahead of its capture flops at the slow
-corner and 0.08 to 0.10 ns at the fast corner, and the flops of one bank lie
-within 20 ps of each other.
+Each bank street, the channel between two rows of bank macros, has a
+subtree of its own, built before the rest of the tree. A street is open only
+at its west and east ends, and only Metal5 crosses a macro, running east to
+west, so a tree net that clocks registers in two streets runs round a macro
+on the trunk layers. In release 1.2's first layouts such nets ran 2 to 3 mm
+and left the latest registers 0.7 to 1.0 ns behind the others. Every
+register and clock gate on the ``clk_core`` root net inside a street, about
+570, and the clock pins of its four macros therefore hang on one street
+buffer (``sg13g2_buf_16``) 15 um west of the macros: the flops on leaf
+buffers (``sg13g2_buf_4``) in runs of eight along the street, each macro on a
+buffer beside its clock pins (``sg13g2_buf_8``), and these under two levels
+of middle buffers of up to eight. The tree builder takes each street buffer
+as one sink with the delay below it, so each bank and its read capture flops
+part only below the street buffer, and the bank clock window (see Timing
+margins) holds by this construction on any placement.
+
+The chip balances its own tree to the block's mean insertion, so each clock
+keeps release 1.1's mean. After the tree, every cluster buffer, which drives
+only register clock pins, goes down to ``sg13g2_buf_4`` for power. A clock
+whose mean at the slow corner then lies more than 20 ps below release 1.1's
+at this stage (``clk_core`` 2.354 ns, ``clk_link`` 1.861 ns) gets buffers at
+its clock pin, and one that lies more than 20 ps above gets cluster buffers
+back at the builder's size, those behind clock gates first, in steps spread
+over the die. The tree uses ``sg13g2_buf_4`` to ``sg13g2_buf_16``, no
+``sg13g2_buf_2``.
 
 Trunk nets get no non-default routing rule. With the builder's double
 spacing, a trunk could not reach a crowded buffer input beside a neighbour's
@@ -502,10 +514,68 @@ corner.
      - 0.204 to 0.207 ns
      - 0.003 ns
 
-The latest ``clk_core`` registers stand in the street under bank 0, whose
-tree comes from a buffer in the channel above the bank. Only Metal5 crosses a
-bank, and it runs east to west, so that net goes round the macro (1,298 um
-routed). At the clock tree stage the skew was 0.112 ns.
+In run s3, before the street subtrees, the latest ``clk_core`` registers
+stood in the street under bank 0, whose tree came from a buffer in the
+channel above the bank, and that net went round the macro (1,298 um routed).
+
+Clock gates
+-----------
+
+Release 1.2 stops the clock of each register group that its release 1.1 RTL
+loads only under a condition, and leaves groups that load in every cycle
+alone. Every gate is a ``merger_clock_gate`` (``sg13g2_slgcp_1``) with
+``scan_en`` on its test enable, so shift mode clocks every register. A gate's
+enable is the condition under which release 1.1 changes its registers,
+built from registers of the same clock, and it is also open in reset.
+Registers with a reset keep that condition on their data, since the reset
+opens the gate without a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - chamber constants and zone bounds
+     - one for each constant word and zone
+     - AHB write to that word
+   * - station drop totals
+     - one for each station
+     - clear or drop report
+   * - link receivers' record slices
+     - one for each slice
+     - the slice's word position
+   * - link receivers' tag state
+     - one for each link
+     - a record completes
+   * - FIFO write pointers
+     - one for each link
+     - a write or a clear
+   * - link counters
+     - one for each link
+     - clear or any counted event
+   * - ``MASK_LO``, ``MASK_HI``
+     - one for each word
+     - AHB write to that word
+   * - readout ``CROSSINGS``, pending entries, tag table
+     - one, one for each entry, one for each eight entries
+     - clear or crossing, issue into the entry, write into the group
+   * - selector hit slots
+     - one for each slot
+     - the slot is not kept, so it reloads zero after a crossing
+   * - aligner decision snapshot
+     - one
+     - the decision cycle
+   * - vote heads
+     - one
+     - a vote launch
+
+The groups that release 1.1 already gated (FIFO entries, the aligned
+crossing, the allocators' copies) keep their gates. Gates of three to eight
+flops on the link receivers' framing, the FIFO event counts and the banks'
+crossing counts were tried and taken out: each adds a level that the tree
+builder balances the other registers to, and the link tree came out 0.09 ns
+slower for about 1 mW.
 
 Yield rules
 -----------
