@@ -481,3 +481,38 @@ three survivors in its patched copy of the RTL:
            note: survivor 7 (all): rtl/merger_ahb_bridge.sv:135: u_bridge.ahb_running stuck at 1
            note: survivor 15 (all): rtl/merger_back.sv:280: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0', in the logic of u_back.cfg_rdata
            note: survivor 107 (control): rtl/merger_deskew_fifo.sv:207: g_link[20].u_fifo.drop_event is never reset
+
+Release 1.2
+-----------
+
+Release 1.2's RTL adds clock gates, so the mutants check draws a new set. The
+draw of run close5, which close6 repeats on the same RTL, left two of 30
+mutants over all modules and three of 20 in control logic alive, both bars
+passing (28 of 30 and 17 of 20):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1888 s
+           note: survivor 6 (all): rtl/merger_ahb_bridge.sv:135: u_bridge.ahb_running stuck at 1
+           note: survivor 16 (all): rtl/merger_back.sv:281: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0', in the logic of u_back.cfg_rdata
+           note: survivor 100 (control): rtl/merger_readout.sv:165: 'written[2:0] == 3'(k)' stuck at 1 as the condition of 'tag_table[8 * g + k] <= pending_tag[k];', in the logic of u_back.u_readout.tag_table
+           note: survivor 103 (control): rtl/merger_readout.sv:164: 'written[2:0] == 3'(k)' stuck at 1, in the logic of u_back.u_readout.tag_table
+           note: survivor 110 (control): rtl/merger_deskew_fifo.sv:222: g_link[20].u_fifo.drop_event is never reset
+
+Mutants 6, 16 and 110 are release 1.1's survivors 7, 15 and 107 under new
+numbers, with the arguments above. Mutants 100 and 103 are in the tag table
+of the readout, which release 1.2 writes through one clock gate for each
+group of eight entries, with each entry selected by ``written[2:0]`` inside
+its group. With the select held at 1, every write into a group also writes
+entry 8g+k with ``pending_tag[k]``, the tag of the last crossing issued into
+pending slot k. By reading the RTL, this changes a streamed tag only when
+crossing C = 8g+k has been written but not yet streamed and crossing C+8 has
+already been issued. At most five crossings are in flight between issue and
+write, so that needs about four crossings written after C while C waits to
+be streamed, a ``DELAY`` of about 4 or more with the pipeline full.
+No run of the locked testbench reached that case, and the testbench cannot
+take a new test while it is locked. Both mutants stay listed in
+``signoff/pending`` with this reason, as rows of the project's own: the
+sign-off command removes a row of its own checks under which nothing fails,
+and the mutants check passes. The argument was not checked by a formal tool
+or a simulation of the mutant.
