@@ -596,3 +596,11 @@ release 1.1's RTL that nothing reads (FIFO entry and aligned crossing bits
 of the unused half of word 1), the reference and the netlist name the bits
 of vectors that do not start at 0 differently (``cfg_addr[11:2]``), and the
 tool spares unread registers only with registers matched freely.
+
+The layout work of release 1.2 also changed the plan's clock trees beyond
+these findings (``doc/plan.rst``, Clock trees): one subtree for each bank
+street in place of one for each bank, every cluster buffer resized to
+``sg13g2_buf_4`` after the tree, and the mean insertion held at release
+1.1's by buffers at the clock pin or by cluster buffers restored to their
+size. These changes had no outside review. They are covered by the clock
+report, the drop-in check and the bank clock window of the closing run.

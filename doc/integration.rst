@@ -52,28 +52,32 @@ figures hold in ``func`` and ``shift``. Balance your own tree to the mean.
      - Fast: insertion, mean
      - Fast: skew
    * - ``clk_core``
-     - 14,681
-     - 2.336 to 2.741 ns, 2.503 ns
-     - 0.405 ns
-     - 1.038 to 1.259 ns, 1.103 ns
-     - 0.222 ns
+     - 14,682
+     - 2.310 to 2.646 ns, 2.495 ns
+     - 0.336 ns
+     - 1.023 to 1.156 ns, 1.090 ns
+     - 0.133 ns
    * - ``clk_link``
      - 16,568
-     - 1.823 to 1.998 ns, 1.896 ns
-     - 0.175 ns
-     - 0.769 to 0.887 ns, 0.833 ns
-     - 0.118 ns
+     - 1.769 to 2.001 ns, 1.891 ns
+     - 0.232 ns
+     - 0.761 to 0.862 ns, 0.817 ns
+     - 0.101 ns
    * - ``clk_ahb``
      - 87
-     - 0.481 to 0.486 ns, 0.485 ns
-     - 0.005 ns
-     - 0.207 to 0.212 ns, 0.210 ns
-     - 0.004 ns
+     - 0.466 to 0.472 ns, 0.468 ns
+     - 0.007 ns
+     - 0.201 to 0.204 ns, 0.203 ns
+     - 0.003 ns
 
-The typical corner was not measured by the clock report. Its figures lie
-between these and are carried in the typical timing model. The bank macros
-are clocked from subtrees of their own, 0.1 to 0.3 ns ahead of their read
-capture flops, and are not among the registers above.
+These are release 1.2's figures, from the closing run close5. Release 1.1's
+means were 2.504 and 1.103 ns for ``clk_core`` and 1.898 and 0.834 ns for
+``clk_link`` at slow and fast, so a chip tree balanced to release 1.1 stays
+within 17 ps of release 1.2's means. The typical corner was not
+measured by the clock report. Its figures lie between these and are carried
+in the typical timing model. The bank macros are clocked from the subtrees
+of their streets, ahead of their read capture flops, and are not among the
+registers above.
 
 Resets
 ------
@@ -237,12 +241,15 @@ of the L where it stands. The block uses Metal1 to Metal5 for signals and
 Metal5 and TopMetal1 for its grid. TopMetal2 is left to the chip, both for
 your grid and for your signals.
 
-At the activity of the testbench's sustained workload run, the block
-draws 194.2 mW at the typical corner, 162 mA from its 1.2 V supply, of
-which 47.8 mW is clock power and 8.1 mW the twelve SRAMs. Its own static
-drop from its TopMetal1 pins at that current is 1.56 mV (0.13% of the
-supply) on the worse rail, in the sign-off command's analysis of the
-closing run. Your grid's drop to those pins adds to it.
+Release 1.2 draws 268.29 mW at the typical corner over the traffic window of
+the testbench's workload run (11,987.5 to 21,807.5 ns, from the first
+crossing on the links to the end of traffic), of which 46.95 mW is clock
+power and 60.56 mW the twelve SRAMs, and 159.72 mW averaged over the whole
+run, which is mostly register writes and status reads with no crossing in
+flight. Release 1.1 drew 305.29 mW on the window and 194.2 mW over the whole
+run. The block's own static drop from its TopMetal1 pins at the window's
+current is 0.18% (2.11 mV) on the worse rail, in the sign-off command's analysis of
+the closing run. Your grid's drop to those pins adds to it.
 
 The block's static IR drop is held to 3% on each rail, measured from its
 TopMetal1 pins, and the analysis feeds the block only where the chip grid
@@ -425,6 +432,22 @@ views, listed in the release notes, in place of release 1.0's: the GDS,
 the netlist, the SPEF and the scan chain description change, and the
 Liberty files are rebuilt from the new layout.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function at lower power, with
+clock gates on the register groups that hold most cycles. Nothing in your
+floorplan changes: the outline, the pins and their order, the supply pins
+and their feed points, the reserved Metal5 tracks and the scan ports are
+release 1.1's, and each clock's mean insertion lies within 17 ps of release
+1.1's (table above), so a tree balanced to release 1.1 needs no change. The
+block's 689 clock gates each take ``scan_en`` on their test enable, so shift
+mode clocks every register, and the 32 chains hold the same 31,337 flops in
+a new order. Use release 1.2's views in place of release 1.1's: the GDS, the
+netlist, the SPEF, the Liberty files, both SDC files and the scan chain
+description change, and the LEF differs from release 1.1's in its antenna
+figures only.
+
 Known limits
 ------------
 
@@ -435,8 +458,9 @@ Known limits
   while the aligner acquires, and a link 3 or more crossings early that is
   unmasked while the locked links drain a backlog loses records until the
   backlog has drained (interface specification, section Alignment).
-- Setup slack of ``clk_core`` at the slow corner is +0.201 ns, on the paths from
-  the aligned crossing register into station 2's allocator.
+- Release 1.0's setup slack of ``clk_core`` at the slow corner is
+  +0.201 ns, on the paths from the aligned crossing register into station
+  2's allocator.
 - The fast views combine cells at -40 C with the SRAM at -55 C.
 - Release 1.1: a hold is lossless only while the aligner tracks. A hold set
   during an acquisition, or beside a link that is not locked, can drop
@@ -444,4 +468,4 @@ Known limits
   specification, section Alignment).
 - Release 1.1's setup slack of ``clk_core`` at the slow corner is
   +0.172 ns, on the drain path from link 32's FIFO into
-  ``u_aligner.draining``.
+  ``u_aligner.draining``. Release 1.2's is +0.280 ns.

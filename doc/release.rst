@@ -1,6 +1,150 @@
 Merger release notes
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the next full implementation of ``merger`` from RTL, and its
+one purpose is lower power at release 1.1's function, outline, pins, clock
+insertion and margins. ``rtl/`` holds release 1.1's RTL with the hold drain
+folded in and clock gates added (``doc/plan.rst``, Clock gates), and ``tb/``
+and ``model/`` are release 1.1's testbench and reference model, which the
+locked limits now hold unchanged. It is the layout of the closing run close6
+(``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit
+a30498a. Its sign-off ended SIGNOFF PASS
+with 31 checks passing, ``lock``, ``goals`` (the power goal among them) and
+``faults`` included, and every project check passed, the drop-in check and
+the proof against release 1.1's RTL among them.
+
+Drop-in. The outline, the pins and their order, the supply pins and the
+reserved Metal5 tracks are release 1.1's, and the mean insertion of each
+clock lies within 50 ps of release 1.1's at both corners; ``make drop-in``
+compares these with ``views/release_1_1`` and passed in close5.
+
+``make views`` writes every view below from the final routed database, and
+``make views-copy`` copies the small ones into ``views/``, where the
+sign-off command's ``rebuilt`` check holds them equal to a rebuild (10 of 10
+in close6). The GDS, the netlist and the SPEF files are built by make and are
+not kept in the repository; their sizes and checksums are those of close6,
+whose netlist equals run a12's. The GDS carries the time at which it was
+written, so its checksum changes with each rebuild. The checks are those of ``make check-views``
+(LEF against the DEF, Liberty against static timing of the routed block at
+each corner, scan chains flushed in the netlist, every net in the SPEF),
+which passed in close6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 14 38
+
+   * - View
+     - File
+     - Bytes
+     - SHA-256
+     - Change from release 1.1
+   * - GDS
+     - ``build/merger/views/merger.gds``
+     - 241,148,970
+     - ``5283279fb25a40ca``
+     - new layout on release 1.1's outline, pins, supply straps and
+       reserved tracks
+   * - scan netlist
+     - ``build/merger/views/merger.v``
+     - 31,647,444
+     - ``dc59d320d9405650``
+     - new netlist: 689 clock gates, the same 31,337 flops in 32 chains
+   * - SPEF, slow
+     - ``build/merger/views/merger_slow.spef``
+     - 309,814,259
+     - ``b00fa8e439f996f9``
+     - new layout
+   * - SPEF, typical
+     - ``build/merger/views/merger_typ.spef``
+     - 309,814,258
+     - ``1efd66d57094d9d0``
+     - new layout
+   * - SPEF, fast
+     - ``build/merger/views/merger_fast.spef``
+     - 309,814,263
+     - ``59559ec7b6faa762``
+     - new layout
+   * - LEF
+     - ``views/merger.lef``
+     - 692,362
+     - ``f7fb0c974935d263``
+     - the antenna figures of the pins only; outline, pin shapes, supply
+       pins and the Metal5 obstruction are equal (``make drop-in``)
+   * - Liberty, slow
+     - ``views/merger_slow.lib``
+     - 4,232,445
+     - ``cb506d0a65e11138``
+     - the arcs' values of the new layout; the same pins
+   * - Liberty, typical
+     - ``views/merger_typ.lib``
+     - 4,225,676
+     - ``0a10375d46b9199b``
+     - as the slow one
+   * - Liberty, fast
+     - ``views/merger_fast.lib``
+     - 4,237,708
+     - ``524c7c09673401a9``
+     - as the slow one
+   * - SDC, func
+     - ``views/merger_func.sdc``
+     - 634,942
+     - ``2bb7b6adde3613a8``
+     - the register clock pins that the port budgets take as reference
+   * - SDC, shift
+     - ``views/merger_shift.sdc``
+     - 634,782
+     - ``ac7a547e8cd12441``
+     - as the functional one
+   * - pin order
+     - ``views/merger_pins.csv``
+     - 90,545
+     - ``88dfc28a2a69dbd5``
+     - none
+   * - scan chain description
+     - ``views/merger_scan_chains.txt``
+     - 1,552,307
+     - ``32d1c53199b36d8c``
+     - the order of the flops in each chain
+   * - conformance report
+     - ``views/merger_conformance.txt``
+     - 595
+     - ``acaa41c2fc2e1574``
+     - the counts of the new layout, every item passing
+
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+Release 1.2 replaces the hand-off views in ``views/``. Release 1.1's small
+views stay in ``views/release_1_1``, where the drop-in check reads them.
+The ECO machinery that built release 1.1 left the head with release 1.2, so
+the earlier releases are rebuilt from the commits that signed them off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Command
+     - Run
+   * - 1.0
+     - 4e9e74c
+     - ``make signoff``
+     - close2; the release run at 86eb617
+   * - 1.0 and 1.1
+     - 1cb5f4d
+     - ``make signoff``, which builds release 1.0 and then lays release 1.1's
+       ECO into its final database
+     - close4; the release run of 1.1 at e29e48c
+       (``signoff run signoff/merger_eco.toml --release``)
+
+Commit 4d1bdda is the last with the ECO machinery. The locked files that
+``signoff lock`` compares now hold release 1.1's testbench and model, so the
+``lock`` check fails at those commits, while every other check runs as it
+did.
+
 Release 1.1
 -----------
 

@@ -4,9 +4,9 @@ Runs
 Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
-run close4 for both releases (``merger`` and ``merger-eco``), written by the
-sign-off command's ``--record`` in ``make signoff``; the sign-off check
-``record`` holds later runs to it.
+release 1.2's closing run close6, written by the sign-off command's
+``--record`` in ``make signoff``; the sign-off check ``record`` holds later
+runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +376,95 @@ sign-off command's ``--record`` in ``make signoff``; the sign-off check
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.105, SRAM 1.155
      - ``closing_run.rst``, ``eco_golden.rst``
+
+   * - base_window, release 1.1's power on the traffic window
+     - 4d1bdda
+     - 3
+     - sign-off's power check on close4's release 1.1 layout: 305.29 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as close4
+     - ``power_baseline.rst``
+   * - a4, release 1.2 gates on constants, record slices, counters, selectors, readout
+     - 5772aae
+     - 3
+     - final, power 271.41 mW
+     - +0.161 clk_core (flow)
+     - 0
+     - +0.065 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_2.rst``
+   * - a5, aligner snapshot gated, root fixed, buf_4 clusters
+     - 043beeb
+     - 3
+     - final, power 268.79 mW, core skew 0.698 ns (street detour)
+     - +0.166 clk_core (flow)
+     - 0
+     - +0.072 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_2.rst``
+   * - a7, vote heads gated, downsizing, street subtrees
+     - 1b1730e
+     - 3
+     - final, power 268.94 mW, clk_link mean +169 ps
+     - +0.243 clk_core (flow)
+     - 0
+     - +0.084 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_2.rst``
+   * - a9, insertion held by cluster sizes and pin buffers
+     - 1b1730e
+     - 3
+     - final, power 267.36 mW; drop-in failed (outline 3,000 um)
+     - +0.203 clk_core (flow)
+     - 0
+     - +0.090 (fast)
+     - none
+     - 0 (router)
+     - 9.000 die
+     - ``release_1_2.rst``
+   * - a10, frozen outline both ways
+     - 1b1730e
+     - 3
+     - final, power 270.06 mW; drop-in passed
+     - +0.245 clk_core (flow)
+     - 0
+     - +0.069 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_2.rst``
+   * - a12, every cluster at buf_4, gated ones restored first
+     - 1b1730e
+     - 3
+     - final, power 268.29 mW; drop-in passed
+     - +0.274 clk_core (flow)
+     - 0
+     - +0.088 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_2.rst``
+   * - close6 make signoff, release 1.2, and its release run
+     - a30498a
+     - 3
+     - @@CLOSE6_STAGE@@
+     - @@CLOSE6_SETUP@@
+     - 0
+     - @@CLOSE6_HOLD@@
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells @@CLOSE6_CELLAREA@@, SRAM 1.155
+     - ``closing_run.rst``, ``release_1_2.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock in the closing run.
