@@ -14,7 +14,9 @@ locked limits now hold unchanged. It is the layout of the closing run close6
 a30498a. Its sign-off ended SIGNOFF PASS
 with 31 checks passing, ``lock``, ``goals`` (the power goal among them) and
 ``faults`` included, and every project check passed, the drop-in check and
-the proof against release 1.1's RTL among them.
+the proof against release 1.1's RTL among them. The release run on that
+build at commit 55d44d5 ended with SIGNOFF PASS (32 checks, ``record``
+among them).
 
 Drop-in. The outline, the pins and their order, the supply pins and the
 reserved Metal5 tracks are release 1.1's, and the mean insertion of each

@@ -1,6 +1,58 @@
 Closing runs
 ============
 
+close6: release 1.2 signed off
+------------------------------
+
+Run close6 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit a30498a with an empty ``build/``, in a checkout
+that had the locked limits and the locked testbench beside it, so that the
+sign-off command's ``lock`` check compared them. It built release 1.2 from
+the RTL to the GDS and its views, ran the clock report, signed the layout
+off and ran the project's checks. It took 49 minutes. ``signoff/pending``
+was empty; the two project rows of ``mutants.rst`` came after it.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 177 s
+   PASS  power        5 of 5 items passed, 722 s
+   PASS  mutants      2 of 2 items passed, 1855 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 80 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=268.29 period_ns=6.666 setup_slack_ns=0.27983 hold_slack_ns=0.065193 ...
+   SIGNOFF PASS merger: 31 passed; not applicable: frozen, levels, record
+
+Every project check passed: the scan shift of all 32 chains, the four-state
+simulation on the RTL and the netlist, the conformance report, the
+utilization report, the checks of the views (LEF, Liberty at three corners,
+scan description, SPEF), the ten worst paths, the drop-in check against
+release 1.1 (outline, 1,304 signal pins, 149 supply pin shapes, 2,449
+reserved-track rectangles and 1,453 pin table rows equal; mean insertion
+within 17 ps), the proof of the synthesized netlist against release 1.1's
+RTL (EQUIVALENT, with clock gates read as enables), the power table by unit
+and class (``power_release_1_2.rst``) and the power over the whole workload
+run, 159.72 mW. The netlist equals that of run a12. The faults check now
+counts eight faults, the drop-in check's two among them.
+
+Run close5, the same command on commit 63fad3b, built the same netlist and
+passed 30 checks, but its faults check could not copy the project because
+the disk was full of earlier builds, and it ended SIGNOFF FAIL. The old
+builds were removed and close6 run from a clean checkout.
+
+The release run, ``signoff run signoff/merger.toml --release -j 8 --out
+build/signoff/release`` on close6's build at commit 55d44d5, which commits
+close6's ``runs/signoff.csv`` and the two project rows of ``mutants.rst`` in
+``signoff/pending``, took 32 minutes:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 84 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS merger: 32 passed; not applicable: frozen, levels
+
 close4: release 1.1 signed off
 ------------------------------
 

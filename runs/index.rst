@@ -457,13 +457,13 @@ runs to it.
    * - close6 make signoff, release 1.2, and its release run
      - a30498a
      - 3
-     - @@CLOSE6_STAGE@@
-     - @@CLOSE6_SETUP@@
+     - sign-off, whole (SIGNOFF PASS, lock compared, power 268.29 mW); release run at 55d44d5 SIGNOFF PASS (32 checks)
+     - +0.280 clk_core (sign-off, 5% OCV)
      - 0
-     - @@CLOSE6_HOLD@@
+     - +0.065 (fast)
      - none
      - 0 (router, DRC, LVS)
-     - 9.060 die, cells @@CLOSE6_CELLAREA@@, SRAM 1.155
+     - 9.060 die, cells 3.056, SRAM 1.155
      - ``closing_run.rst``, ``release_1_2.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and

@@ -14,171 +14,167 @@ IHP SG13G2, with the core at 150 MHz and three conversion lanes per station
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (`make doc-picture
-BUILD=build/merger_eco -o build/merger_eco/5_eco.odb`), which is release
-1.0's layout with the ECO below: the link band and stations in the west
-half, the twelve banks in two columns of six on the south edge of the
-south-east quarter, and the notch for the pattern unit in the north-east.
+The picture is the routed layout of release 1.2 (`make doc-picture`, run
+a12, whose layout the closing run close5 rebuilt with the same netlist): the
+link band and stations in the west half, the twelve banks in two columns of
+six in the south-east quarter with a street of bank registers between each
+pair of rows, and the notch for the pattern unit in the north-east.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 keeps the aligner tracking through a long `CTRL.hold`: once any
-FIFO holds 6 records, the hold turns into a drain, in which the aligner
-decides as without a hold and drops the crossings that it pops, and
-`STATUS[1]` shows it (interface specification, section Alignment). It is a
-functional ECO on release 1.0's routed database: `rtl/` and the flow stay
-frozen, so that `make` still builds release 1.0, and `make eco` applies the
-patches of `eco/` to a copy, synthesizes it, compares its cones with
-release 1.0's final netlist (`eco/cones.py`) and lays the difference into
-the final database (`eco/layout.tcl`) with every cell of release 1.0 kept in
-place. `make eco-golden` builds the ECO's golden netlist, release 1.0's
-synthesized netlist with the changed cones of the resynthesis put in
-(`eco/golden.py`, `runs/eco_golden.rst`), which sign-off's equivalence
-check compares with the final netlist. `signoff/merger_eco.toml` signs the
-ECO off with the same locked limits, a `[frozen]` table against release
-1.0's layout and its own goals on the changed cells. The review of the
-change (cases E1 to E5) is in `doc/design_review.rst`, and the ECO's
-development runs in `runs/eco_release_1_1.rst`, with a picture of where the
-added cells went.
+Release 1.2 is the next full implementation of the block from RTL, and its
+one purpose is lower power at release 1.1's function, outline, pins, clock
+insertion and margins. `rtl/` is release 1.1's RTL (the hold drain of the
+interface specification, section Alignment, folded in) with clock gates on
+every register group whose release 1.1 RTL loads it only under a condition:
+the chamber constants and zone bounds, the link receivers' record slices and
+tag state, the FIFO write pointers, the link counters, the mask words, the
+readout's counters and tables, the selector slots while they are free, the
+aligner's decision snapshot and the vote heads (`doc/plan.rst`, Clock gates).
+Each enable is the condition under which release 1.1 changes the registers,
+from registers of the same clock, and is open in reset. `tb/` and `model/`
+are release 1.1's testbench and reference model, which the locked limits
+hold unchanged.
 
-Release 1.1 is signed off. In the closing run close4, `make signoff` as one
-command on a clean checkout of commit 1cb5f4d with the locked limits beside
-it (`runs/closing_run.rst`), release 1.0 was rebuilt and signed off again
-(SIGNOFF PASS, close2's netlist and SPEF checksums), and release 1.1 ended
-with SIGNOFF PASS, 31 checks passing, `lock`, `equiv`, `frozen` and the
-ECO's goals among them, with `signoff/pending` empty. The release run,
-`signoff run signoff/merger_eco.toml --release` on that build at commit
-e29e48c, ended with SIGNOFF PASS (32 checks, `record` among them). The
-project's checks passed on both databases: conformance clean, clock
-report, scan shift of all 32 chains,
-four-state on the RTL and the netlist, worst paths, the checks of the
-views, and the equivalence tool's proofs of release 1.1's final and golden
-netlists against its RTL (`make eco-checks`).
+Release 1.2 is signed off. In the closing run close6, `make signoff
+SIGNOFF_FLAGS='--record -j 8'` as one command on a clean checkout of commit
+a30498a with the locked limits and the locked testbench beside it
+(`runs/closing_run.rst`), the sign-off command ended with SIGNOFF PASS (31
+checks passed, `lock`, `goals` with the power goal, and `faults` among
+them), and every project check passed, the drop-in check and the proof
+against release 1.1's RTL among them. The release run, `signoff run signoff/merger.toml --release` on that build
+at commit 55d44d5 (close6's `runs/signoff.csv` committed, and the two
+project rows below in `signoff/pending`), ended with SIGNOFF PASS (32
+checks, `record` among them). The figures below are
+those of close6 unless a line names another run.
 
-The ECO added 261 cells (80 patch gates, the drain register, 115 buffers
-that read release 1.0's nets beside their drivers, 65 repeaters, all named
-`eco_*` but the register), removed 9 gates that only computed the old read
-data bit 1, and resized or moved none; the outline, pins, clock tree, grid
-and reserved tracks are release 1.0's. Release 1.1's hand-off views are
-built by `make eco-views`; the small ones are in `views/release_1_1`, and
-`doc/release.rst` gives the others' sizes and checksums.
+Power, by the sign-off command's power check at the typical corner on the
+traffic window of the workload run (11,987.5 to 21,807.5 ns, from the first
+crossing on the links to the end of traffic):
 
-Since close3 the testbench and reference model of both releases were
-mended; release 1.0's layout does not depend on them. The aligner models
-now stop at the FIFO loop of 59.1 ns, which the specification states (E4);
-the E3 test sweeps the release of a hold across the drain level in steps of
-1 ns; drop and tag error reports against link and core resets follow a rule
-that the specification now gives, with a test; resets inside a drain are
-tested; and mutants #9, #24, #96 and #98 have tests (`runs/mutants.rst`).
+| | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Traffic window (goal: at most 268.65 mW) | 305.29 mW | 268.29 mW (-12.1%) |
+| Clock tree buffers and gates | 50.51 mW | 46.95 mW |
+| Flops | 151.27 mW | 122.28 mW |
+| Combinational | 42.95 mW | 38.50 mW |
+| SRAMs | 60.56 mW | 60.56 mW |
+| Whole workload run, reported beside the goal | 194.2 mW | 159.72 mW |
 
-Open in release 1.1:
+Release 1.1's window figure is run base_window on close4's layout, release
+1.2's is run close6; `runs/power_release_1_2.rst` has release 1.2's table by
+unit and class.
 
-- Three mutants survive in both releases' draws, #7, #15 and #107 (28 of
-  30 and 19 of 20 caught in close4). They are argued unobservable under the
-  specified clock periods and reset lengths in `runs/mutants.rst`, not
-  shown equivalent under every input; the test of the drop report rule
-  does not reach #107.
-- The timed model leaves out a link reset in a hold, links early or late by
-  more than one crossing across a hold, a second hold right after a
-  release, and holds and mask writes during an acquisition
-  (`doc/protocol.rst`). The bench tests a link reset and a core reset
-  inside a drain; the model checker does not.
-- The bench's scoreboard finds a streamed crossing by its 4-bit tag, so a
-  drain that drops a multiple of 16 crossings can make it take one crossing
-  for another. The mask cases check that their drains stay clear of that;
-  the other drain cases are not checked for it.
-- With the aligner models bounded by the FIFO loop, none predicts the
-  records that the design drops for a link 7 crossings early, beyond the
-  deskew window, in the skew run. The specification leaves such drops free,
-  and the bench takes that link's records as optional there.
-- Setup slack of `clk_core` at slow is +0.172 ns, on the drain path from
-  link 32's FIFO pointer synchronizer to `u_aligner.draining`; the OR tree
-  of the 36 FIFO levels keeps synthesis's grouping, not one by place
-  (`runs/eco_release_1_1.rst`).
-- The drain register hangs on a clock leaf 126 um away, the nearest with
-  room under the fanout limit of 8.
+The baseline and the table by unit and class that the gates were chosen
+from are in `runs/power_baseline.rst`; the development runs, and the
+before-and-after table, in `runs/release_1_2.rst`.
 
-## Release 1.0
+Drop-in: `make drop-in` compares the built LEF, pin table and clock report
+with release 1.1's (`views/release_1_1`). The outline, every pin shape, the
+pin order, the supply pins and the reserved Metal5 tracks are equal, and
+the mean insertion of `clk_core` and `clk_link` lies within 17 ps of release
+1.1's at slow and fast (limit 50 ps). The check failed with 7,582
+differences in run a9, where the floorplan had taken a smaller outline, and
+the sign-off faults `drop_in_pin_moved` and `drop_in_insertion_shifted` show
+it failing on a moved pin and a shifted insertion.
 
-Release 1.0 is signed off. Its closing run, `make signoff` as one command on
-a clean checkout of commit 4e9e74c, ended with SIGNOFF PASS, with
-`signoff/pending` empty and every project check passing: the conformance
-report, the clock report, the scan shift and four-state simulations, the
-utilization report and the checks of the hand-off views
-(`runs/closing_run.rst`). The release run, `signoff run
-signoff/merger.toml --release` on that layout at commit 86eb617, ended with
-SIGNOFF PASS (31 checks, `record` among them). Release 1.1 leaves its RTL
-and layout scripts as they are; it moved the sign-off settings that both
-releases share into `signoff/merger_block.toml`. The bench and model were
-mended after close3, and the final stage's rule check now counts its
-markers (`tools/hooks/final.tcl`). Close3 and close4 rebuilt release 1.0
-and signed it off again with close2's netlist and SPEF checksums; close4
-with the mended bench caught 28 of 30 and 19 of 20 mutants.
+Equivalence: `make equiv-release` proves release 1.2's synthesized netlist
+equal to release 1.1's RTL (commit 9cb7ab3), with each clock gate read as
+the enable of its registers, a reading that the proof's verdict line states.
+Registers are matched by the tool, as in the project's other proofs, not one
+to one by name: synthesis removes 6,912 unread register bits of release
+1.1's RTL, and the tool refuses to spare them beside strict pairing
+(`doc/design_review.rst`, P4). The proof failed with one gate's enable tied
+low.
 
-The hand-off, built by `make views` from the final routed database and
-described in `doc/release.rst` with each file's checksum and in
-`doc/integration.rst` for the chip team:
+Open in release 1.2:
 
-- `views/`: the LEF abstract with the reserved Metal5 tracks open, Liberty at
-  slow, typical and fast, the SDC of `func` and `shift`, the pin order
-  (`merger_pins.csv`, also `doc/pin_order.rst`), the scan chain description
-  and the conformance report.
-- Built, not committed: the GDS, the routed scan netlist and the SPEF of
-  each corner, under `build/merger/views/`.
-
-Open:
-
-- Three mutants of the draw survive in close4 (`runs/mutants.rst`): #7,
-  #15 and #107 (the #7, #14 and #106 of run full3) are argued unobservable
-  only under the specified clock periods and reset lengths, not under every
-  input, so they are not shown equivalent. The four aligner survivors of
-  close2 (#9, #24, #96, #98) now have tests. The mutant bars pass, 28 of 30
-  and 19 of 20.
-- A link more than 2 crossings early can drop records while the aligner
-  acquires, and a link 3 or more crossings early that is unmasked behind a
-  backlog loses records until it drains (interface specification, section
-  Alignment). These are stated limits, not checked by the timed model.
-- Setup slack of `clk_core` at slow is +0.201 ns, on the paths from the
-  aligned crossing register into station 2's allocator
-  (`runs/timing_paths.rst` says what would come next).
+- Mutants 100 and 103 of the draw, which hold the entry select of the
+  readout's gated tag table groups at 1, survive the locked testbench. By
+  reading the RTL they change a streamed tag only with a `DELAY` of about 4
+  or more and a full pipeline, which no run reaches, and the bench cannot
+  take a test while it is locked. They stand in `signoff/pending` as rows of
+  the project's own (the sign-off command makes a project remove a row of
+  its own checks under which nothing fails, and the mutants check passes,
+  28 of 30 and 17 of 20). Mutants 6, 16 and 110 are release 1.1's survivors
+  7, 15 and 107, argued in `runs/mutants.rst`.
+- The proof against release 1.1's RTL matches registers as the tool finds
+  them, not one to one by name as the plan's finding P4 asks, and the gates
+  of registers with a reset are open in reset with the write condition kept
+  on the data. Both differ from the plan's wording and had no outside
+  review, nor did the street subtrees and the insertion steps of the clock
+  tree (`doc/design_review.rst`).
+- The power goal is met by 0.36 mW. The register groups that release 1.1
+  loads in every cycle (bank hand-off words, link receivers' input words,
+  forward pipes, lane stages, bank and readout output registers, about
+  38 mW of the baseline window) have no enable in its RTL and stay ungated.
+- Branch coverage is 95.29% against release 1.1's 98.57%. Most of the 16
+  branches left are the else arms of write conditions kept on the data of
+  gated registers, which never run: their gate opens only for the write or
+  in reset.
+- The bench's scoreboard finds a streamed crossing by its 4-bit tag, the
+  timed model leaves out a link reset in a hold and other cases, and no
+  aligner model reproduces the drops of a link beyond the window, as in
+  release 1.1 (`doc/design_review.rst`, `doc/protocol.rst`).
 - The kit's extra DRC rules are left out of the sign-off configuration, as
   for a release above 10,000 cells.
 
+## Release 1.1
+
+Release 1.1 added the hold drain to release 1.0 as a functional ECO on its
+routed layout, and was signed off in the closing run close4 (`make signoff`
+on a clean checkout of commit 1cb5f4d) and its release run at e29e48c. Its
+RTL is the fold of the ECO's patch that release 1.2 starts from, and its
+small views stay in `views/release_1_1`, where the drop-in check reads them.
+The ECO machinery left the head with release 1.2; `doc/release.rst` names
+the commits that rebuild and sign off releases 1.0 and 1.1, and
+`runs/eco_release_1_1.rst` and `runs/eco_golden.rst` keep the ECO's records.
+
+## Release 1.0
+
+Release 1.0 was signed off in the closing run close2 (`make signoff` on a
+clean checkout of commit 4e9e74c) and its release run at 86eb617, and
+rebuilt with the same netlist and SPEF checksums in close3 and close4
+(`runs/closing_run.rst`).
+
 ## Targets and results
 
-Both releases' figures are from the closing run close4 (commit 1cb5f4d),
+Release 1.2's figures are from the closing run close6 (commit a30498a),
 `make signoff` as one command from a clean checkout at four threads
 (`runs/closing_run.rst`): the sign-off command's run on the routed layout,
 with extracted parasitics and 5% OCV, and the project's own checks. Release
-1.0's layout figures equal those of its first closing run close2.
+1.1's are from close4 (commit 1cb5f4d), with its power on the traffic window
+from run base_window.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
+| Target | Limit | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= 0 | +0.201 ns | +0.172 ns |
-| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met (slack check 36 of 36 items) | met (36 of 36) |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.063 ns | +0.063 ns |
-| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.776 ns | +1.758 ns |
-| Core clock skew | 0.6 ns | 0.396 ns at sign-off, 0.405 ns at slow in the clock report | 0.395 ns, 0.405 ns |
-| Core insertion delay | 3.0 ns | 2.382 ns (mean arrival) | 2.383 ns |
+| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= +0.15 ns in release 1.2 | +0.172 ns | +0.280 ns |
+| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met (36 of 36) | met (36 of 36) |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.063 ns | +0.065 ns |
+| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.758 ns | +1.637 ns |
+| Core clock skew | 0.6 ns | 0.395 ns at sign-off, 0.405 ns at slow in the clock report | 0.325 ns at sign-off, 0.336 ns at slow in the clock report |
+| Core insertion delay | 3.0 ns | latest 2.741 ns, mean 2.504 ns | latest 2.646 ns, mean 2.495 ns |
+| Mean insertion against release 1.1 | within 50 ps at slow and fast | reference | clk_core -9 and -13 ps, clk_link -7 and -17 ps |
+| Outline, pins, pin order, supply pins, reserved tracks | release 1.1's | reference | equal (`make drop-in`) |
+| Power on the traffic window, typical corner | 268.65 mW, 12% below release 1.1 | 305.29 mW | 268.29 mW (-12.1%) |
+| Power over the whole workload run | reported | 194.2 mW | 159.72 mW |
 | Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | passed |
 | Crossing issue | 3.0 core cycles | 3.00 | 3.00 |
 | Pop to hits readable | 16 core cycles | 14 | 14 |
-| Instances | about 110,000 | 114,394 synthesized (107,588 logic cells), 146,905 placed (clock tree, repeaters and repair buffers included, fill not counted) | 114,469 in the golden netlist (107,663 logic cells), 147,157 placed |
+| Instances | about 110,000 | 114,481 in the golden netlist, 147,157 placed | 109,115 synthesized (102,922 logic cells), 140,943 placed |
 | L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 (3,010 um box, notch 1,505 um) | unchanged |
-| Starting utilization | 60% | 60.2% at the frozen outline | unchanged |
 | Router violations, DRC, LVS | 0 | 0, passed, passed | 0, passed, passed |
 | Slew, load, fanout | Liberty's limits | no miss | no miss |
-| Static IR drop | 3% per rail | 0.13% (1.56 mV) at 194.2 mW | 0.13% (1.56 mV) at 194.2 mW |
-| RTL coverage | 90% lines and branches | 99.56% and 98.57% | 99.56% and 98.57% |
-| Mutants caught | 85% all, 70% control | 93.3% and 95% | 93.3% and 95% |
-| Equivalence with the synthesized netlist | proved | proved | proved against the golden netlist, which the equivalence tool proves equal to the RTL |
+| Static IR drop | 3% per rail | 0.13% at 194.2 mW | 0.18% (2.11 mV) at 268.29 mW |
+| RTL coverage | 90% lines and branches | 99.56% and 98.57% | 99.56% and 95.29% |
+| Mutants caught | 85% all, 70% control | 93.3% and 95% | 93.3% and 85% |
+| Equivalence | proved | the golden netlist, proved equal to the RTL | the synthesized netlist to the RTL, and to release 1.1's RTL with clock gates read as enables |
 | Clock trunks on Metal4 and Metal5 | no wire off them | none off | none off |
 | Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean |
-| Bank clock window (R12, S3) | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | 0.24 to 0.29 ns ahead at slow, 0.10 to 0.11 ns at fast, every bank | met, clock report passed |
+| Bank clock window (R12, S3) | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | met | macro 0.05 to 0.24 ns ahead of its earliest capture flop at slow, every bank |
 | Scan chains | 32, each flushed | 32 passed | 32 passed |
-| Four-state simulation | no control output unknown after reset | passed on the RTL and the netlist | passed on the RTL copy and the netlist |
-| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed | rebuilt 9 of 9, the same checks passed |
-| ECO changes (release 1.1's goals) | at most 300 added, 20 removed, none resized or moved | not applicable | 261 added, 9 removed, 0 resized, 0 moved; frozen check passed |
+| Four-state simulation | no control output unknown after reset | passed | passed on the RTL and the netlist |
+| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 9 of 9, checks passed | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed |
 
 ## Using the repository
 
@@ -187,42 +183,38 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants, then on release 1.1's lock, design
-description and testbench (the patched copy, `make eco-src`), then takes the
-design at full size through
-placement, the early sign-off, the floorplan and scan target check, the clock
-tree, routing and the routed-design repair, fails on negative slack or a
-routing miss that `signoff/pending` does not list, and proves the netlist of
-the last stage equal to the RTL. It took 13 minutes at four threads on a
-clean clone of commit c65b79d, with an empty `HOME` (run ci10; run ci9 on
-1cb5f4d, the commit of close4, took 14). CI does not
-build the ECO's layout, which needs release 1.0's final database.
+testbench, coverage and mutants, then takes the design at full size through
+placement, the early sign-off, the floorplan and scan target check, the
+clock tree, routing and the routed-design repair, fails on negative slack or
+a routing miss that `signoff/pending` does not list, proves the netlist of
+the last stage equal to the RTL, and proves the synthesized netlist equal to
+release 1.1's RTL (`make equiv-release`, which reads release 1.1's sources
+from the repository's history). It took 18 minutes at four threads on a
+clean clone of commit 63fad3b, with an empty `HOME` (run ci11).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco`, `make final`, `make gds`, `make views` (GDS, LEF,
-Liberty, netlist, SPEF and SDC for hand-off), `make bench` (the testbench in
-the simulator), `make equiv`, `make scan-sim`, `make four-state`,
-`make conformance`, `make utilization`, `make clock-report`,
+`make route`, `make eco` (the routed-design repair), `make final`,
+`make gds`, `make views` (GDS, LEF, Liberty, netlist, SPEF and SDC for
+hand-off), `make views-copy` (the small views into `views/`), `make bench`
+(the testbench in the simulator), `make equiv`, `make equiv-release`,
+`make scan-sim`, `make four-state`, `make conformance`, `make utilization`,
+`make clock-report`, `make drop-in` (the drop-in check against release 1.1),
 `make worst-paths`, `make power-table` (a sign-off run's power by unit and by
 class, from `POWER_RUN` and the final netlist `POWER_NETLIST`),
-`make check-views` (the view checks), `make views-copy`
-(the small views into `views/`), `make model` (the protocol models, outside
-CI) and `make signoff` (everything from a clean checkout to GDS, then the
-sign-off command and the project's own checks, for release 1.0 and then for
-release 1.1; `SIGNOFF_FLAGS` passes options such as `--record` to the
-sign-off command). Release 1.1's targets: `make eco-src`, `eco-synth`,
-`eco-cones`, `eco-golden` (the golden netlist), `eco-layout`, `eco` (final
-database and GDS in `build/merger_eco`), `eco-bench`, `eco-views`,
-`eco-views-copy`, `eco-checks`, `eco-picture` (the placement picture of the
-added cells) and `eco-signoff`.
+`make power-whole-run` (the power check over the whole workload run),
+`make check-views` (the view checks), `make model` (the protocol models,
+outside CI) and `make signoff` (everything from a clean checkout to GDS and
+the views, then the sign-off command and the project's own checks;
+`SIGNOFF_FLAGS` passes options such as `--record` to the sign-off command).
 Every result goes to `build/`, which may be a link to a cache folder.
 
 The project needs these tools on the path:
 
-- `signoff`, the sign-off command, configured in `signoff/merger.toml`
-  (release 1.0) and `signoff/merger_eco.toml` (release 1.1), which share
-  `signoff/merger_block.toml`. Only its SIGNOFF PASS counts as signed off.
-- `patch`, which applies the patches of `eco/` to the copy.
+- `signoff`, the sign-off command, configured in `signoff/merger.toml`,
+  which includes the locked limits, the feed points of `signoff/power.toml`
+  and the settings of `signoff/merger_block.toml`. Only its SIGNOFF PASS
+  counts as signed off.
+- `git`, from which `make equiv-release` takes release 1.1's sources.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step that each runs.
 - OpenROAD, KLayout and Verilator for pictures, the GDS merge and the checks
@@ -237,15 +229,14 @@ Flat timing across a hierarchy does not apply: the block is one level.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `model/` | testbench and its reference model |
-| `eco/` | release 1.1: the RTL, model and bench patches, the cone comparison and the layout ECO |
+| `tb/`, `model/` | testbench and its reference model, locked for release 1.2 |
 | `protocol/` | Murphi models of the alignment and readout |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts and settings by stage |
 | `scripts/` | the project's own checks |
 | `tests/` | scan shift and four-state benches, and test cases |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits, generated feed points and the pending list |
+| `signoff/` | sign-off configuration, locked limits, generated feed points, the whole-run power configuration and the pending list |
 | `views/` | the small hand-off views, written by `make views`, and release 1.1's in `views/release_1_1` |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, pin order, release notes, protocol models, design review |
 | `runs/` | table and records of the runs |
