@@ -189,8 +189,9 @@ clock tree, routing and the routed-design repair, fails on negative slack or
 a routing miss that `signoff/pending` does not list, proves the netlist of
 the last stage equal to the RTL, and proves the synthesized netlist equal to
 release 1.1's RTL (`make equiv-release`, which reads release 1.1's sources
-from the repository's history). It took 18 minutes at four threads on a
-clean clone of commit 63fad3b, with an empty `HOME` (run ci11).
+from the repository's history). It took 17 minutes at four threads on a
+clean clone of commit 7dc542b, with an empty `HOME` (run ci12; run ci11 on
+63fad3b took 18). Later commits change the README only.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (the routed-design repair), `make final`,
