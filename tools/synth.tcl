@@ -60,6 +60,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep the spare cell groups, whose cells drive nothing and would be swept
+set spare_groups [get_cells -quiet g_spare*.u_group]
+puts "synthesis: [llength $spare_groups] spare cell groups kept"
+if {![llength $spare_groups]} {
+    error "synthesis: no spare cell group found"
+}
+set_dont_touch $spare_groups
+
 # Build, with the inner stages that guide the equivalence check
 synthesize -stages $out/stages
 
@@ -72,8 +80,9 @@ report_checks -path_count 20 > $out/paths.txt
 report_cell_usage -flat > $out/cell_usage.txt
 report_self_check > $out/self_check.txt
 
-# Count cells, logic cells without buffers and ties
+# Count cells: spare cells apart, and logic cells of the function without buffers and ties
 set total 0
+set spares 0
 set buffers 0
 set inverters 0
 set ties 0
@@ -81,7 +90,9 @@ set macros 0
 foreach cell [get_cells *] {
     incr total
     set master [get_property $cell ref_name]
-    if {[get_property $cell is_macro]} {
+    if {[string match g_spare* [get_property $cell full_name]]} {
+        incr spares
+    } elseif {[get_property $cell is_macro]} {
         incr macros
     } elseif {[string match sg13g2_tie* $master]} {
         incr ties
@@ -95,7 +106,9 @@ set registers [llength [all_registers -cells]]
 set handle [open $out/counts.txt w]
 puts $handle "lanes $lanes"
 puts $handle "cells $total"
-puts $handle "logic_cells [expr {$total - $buffers - $ties}]"
+puts $handle "spare_cells $spares"
+puts $handle "function_cells [expr {$total - $spares}]"
+puts $handle "logic_cells [expr {$total - $spares - $buffers - $ties}]"
 puts $handle "buffers $buffers"
 puts $handle "inverters $inverters"
 puts $handle "ties $ties"
@@ -103,4 +116,4 @@ puts $handle "registers $registers"
 puts $handle "macros $macros"
 puts $handle "worst_slack_ns [format %.3f [worst_slack -max]]"
 close $handle
-puts "synthesis: LANES=$lanes cells $total, logic cells [expr {$total - $buffers - $ties}], buffers $buffers, ties $ties"
+puts "synthesis: LANES=$lanes cells $total, spare cells $spares, function logic cells [expr {$total - $spares - $buffers - $ties}], buffers $buffers, ties $ties"
