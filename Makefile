@@ -257,7 +257,7 @@ equiv-release: $(NETLIST)
 	mkdir -p $(RELEASE_1_1_DIR)
 	git archive $(RELEASE_1_1) design.json rtl | tar -x -C $(RELEASE_1_1_DIR)
 	$(MAKE) --no-print-directory equiv EQ_NAME=equiv_release EQ_SOURCE_DIR=$(RELEASE_1_1_DIR) \
-	  EQ_JOB_EXTRA="$(EQUIV_GATES_AS_ENABLES)"
+	  EQ_JOB_EXTRA="$(EQUIV_GATES_AS_ENABLES) $(EQUIV_RESET_SETTLED)"
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place.def

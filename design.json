@@ -5,6 +5,7 @@
     "rtl/merger_reset_sync.sv",
     "rtl/merger_sync.sv",
     "rtl/merger_clock_gate.sv",
+    "rtl/merger_spare_group.sv",
     "rtl/merger_link_rx.sv",
     "rtl/merger_deskew_fifo.sv",
     "rtl/merger_vote.sv",

@@ -287,6 +287,31 @@ module merger
     .ro_data        (ro_data)
   );
 
+  // spare cells for metal-only changes
+  // The groups serve no function. The placement script spreads them over the
+  // block and fixes them; the flop groups of each clock go where that
+  // clock's logic lies.
+  for (genvar g = 0; g < SPARE_PLAIN_GROUPS; g++) begin : g_spare
+    merger_spare_group #(.FLOPS (1'b0)) u_group (
+      .clk     (1'b0),
+      .scan_en (scan_en)
+    );
+  end
+
+  for (genvar g = 0; g < SPARE_CORE_FLOP_GROUPS; g++) begin : g_spare_core
+    merger_spare_group #(.FLOPS (1'b1)) u_group (
+      .clk     (clk_core),
+      .scan_en (scan_en)
+    );
+  end
+
+  for (genvar g = 0; g < SPARE_LINK_FLOP_GROUPS; g++) begin : g_spare_link
+    merger_spare_group #(.FLOPS (1'b1)) u_group (
+      .clk     (clk_link),
+      .scan_en (scan_en)
+    );
+  end
+
   // scan chains are stitched after placement
   assign scan_out = '0;
 

@@ -226,7 +226,7 @@ module merger_aligner
       station_silent <= '0;
       station_enabled <= '0;
       station_heads <= '0;
-    end else if (decide) begin
+    end else begin
       tracking <= tracking_now;
       full_trigger <= full_now;
       split <= split_now;

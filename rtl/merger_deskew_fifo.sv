@@ -89,7 +89,7 @@ module merger_deskew_fifo
     end else if (link_clear) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
-    end else if (write_enable) begin
+    end else begin
       write_pointer <= write_pointer_next;
       write_pointer_gray <= to_gray(write_pointer_next);
     end

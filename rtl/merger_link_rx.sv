@@ -134,7 +134,7 @@ module merger_link_rx
       expected_set <= 1'b0;
       candidate <= '0;
       candidate_set <= 1'b0;
-    end else if (complete) begin
+    end else begin
       if (tags_differ) begin
         if (expected_set) begin
           expected <= expected + 4'd1;

@@ -36,6 +36,13 @@ package merger_pkg;
   localparam int FIFO_UNLOCK_LEVEL = 6;
   localparam int FIFO_BACKLOG_LEVEL = 4;
 
+  // spare cell groups for metal-only changes (doc/plan.rst, Spare cells):
+  // plain groups, and groups that also hold spare flops of clk_core or of
+  // clk_link, one group in four in all
+  localparam int SPARE_PLAIN_GROUPS = 120;
+  localparam int SPARE_CORE_FLOP_GROUPS = 20;
+  localparam int SPARE_LINK_FLOP_GROUPS = 20;
+
   // register map, byte addresses
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;

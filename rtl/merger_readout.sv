@@ -70,7 +70,7 @@ module merger_readout
       crossings <= '0;
     end else if (cfg_we && crossings_selected) begin
       crossings <= '0;
-    end else if (crossing_valid) begin
+    end else begin
       crossings <= crossings + 32'd1;
     end
   end

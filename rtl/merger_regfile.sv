@@ -73,7 +73,7 @@ module merger_regfile
   always_ff @(posedge mask_lo_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask[31:0] <= '0;
-    end else if (write_mask_lo) begin
+    end else begin
       mask[31:0] <= cfg_wdata;
     end
   end
@@ -81,7 +81,7 @@ module merger_regfile
   always_ff @(posedge mask_hi_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask[LINKS-1:32] <= '0;
-    end else if (write_mask_hi) begin
+    end else begin
       mask[LINKS-1:32] <= cfg_wdata[LINKS-33:0];
     end
   end

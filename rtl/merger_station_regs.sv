@@ -51,8 +51,9 @@ module merger_station_regs
 
   // chamber constants, one clock gate for each word
   // Every gate is also open in reset, so that a reset that is low from the
-  // start still meets a clock edge in simulation. The write condition stays
-  // on the data, since the reset opens the gate without a write.
+  // start still meets a clock edge in simulation. Out of reset a gate opens
+  // only for its word's write, so the register needs no hold of its own: in
+  // reset it takes its reset value, whatever its data pin holds.
   for (genvar c = 0; c < STATION_LINKS; c++) begin : g_chamber
     logic phi_clk;
     logic theta_clk;
@@ -76,7 +77,7 @@ module merger_station_regs
         phi_offset[c] <= '0;
         phi_slope[c] <= '0;
         phi_dir[c] <= 1'b0;
-      end else if (cfg_we && phi_selected[c]) begin
+      end else begin
         phi_offset[c] <= cfg_wdata[12:0];
         phi_slope[c] <= cfg_wdata[23:16];
         phi_dir[c] <= cfg_wdata[31];
@@ -87,7 +88,7 @@ module merger_station_regs
       if (!rst_n) begin
         theta_offset[c] <= '0;
         theta_slope[c] <= '0;
-      end else if (cfg_we && theta_selected[c]) begin
+      end else begin
         theta_offset[c] <= cfg_wdata[6:0];
         theta_slope[c] <= cfg_wdata[13:8];
       end
@@ -109,7 +110,7 @@ module merger_station_regs
       if (!rst_n) begin
         zone_low[z] <= '0;
         zone_high[z] <= '0;
-      end else if (cfg_we && zone_selected[z]) begin
+      end else begin
         zone_low[z] <= cfg_wdata[6:0];
         zone_high[z] <= cfg_wdata[14:8];
       end
@@ -139,7 +140,7 @@ module merger_station_regs
         drop_total <= '0;
       end else if (cfg_we && drop_selected) begin
         drop_total <= '0;
-      end else if (drop_valid) begin
+      end else begin
         drop_total <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
       end
     end

@@ -44,7 +44,7 @@ module merger_vote
     if (!rst_n) begin
       valid <= '0;
       tag <= '0;
-    end else if (launch) begin
+    end else begin
       valid <= head_valid;
       tag <= head_tag;
     end
