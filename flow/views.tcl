@@ -297,6 +297,15 @@ switch $part {
     puts $target "# Shift with scan_en, test_mode and the three resets high and every clock at 25 MHz."
     puts $target "# Each chain line gives the chain, its clock, its length, its scan input and"
     puts $target "# its scan output, and the flops follow from the scan input to the scan output."
+    set spare_flops 0
+    foreach entry $chains {
+      foreach flop [lindex $entry 2] {
+        if {[string match g_spare* $flop]} {
+          incr spare_flops
+        }
+      }
+    }
+    puts $target "# $spare_flops of the flops are spare flops for metal-only changes (g_spare*)."
     foreach entry $chains {
       lassign $entry chain clock flops inverted
       if {$inverted} {

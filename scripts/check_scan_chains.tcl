@@ -210,6 +210,35 @@ dict for {chain entry} $chains {
   }
 }
 
+# Count the spare flops
+# Every spare flop of the netlist must lie on a chain, so that a flop that a
+# metal-only change takes into use keeps its scan path.
+set spare_flops {}
+dict for {instance kind} $kinds {
+  if {$kind eq "flop" && [string match g_spare* $instance]} {
+    lappend spare_flops $instance
+  }
+}
+set chained [dict create]
+dict for {chain entry} $chains {
+  foreach flop [dict get $entry flops] {
+    if {[string match g_spare* $flop]} {
+      dict incr chained $flop
+    }
+  }
+}
+set unchained 0
+foreach flop $spare_flops {
+  if {![dict exists $chained $flop]} {
+    incr unchained
+    fail "spare flop $flop is on no chain"
+  }
+}
+if {[llength $spare_flops] == 0} {
+  fail "no spare flop with a scan input in $netlist"
+}
+puts "scan: [llength $spare_flops] spare flops in $netlist, [dict size $chained] of them on chains"
+
 # Read the simulation's report
 # The simulation must have read this description and shifted every chain at
 # its length, after the netlist and the description were written.
