@@ -14,6 +14,7 @@ CLOCK_PORTS = ("clk_core", "clk_link", "clk_ahb")
 
 # Unit of an instance from its hierarchical name, first match wins
 UNITS = (
+    ("spare cells", r"g_spare\w*\[\d+\]\.u_group\."),
     ("link receivers", r"g_link\[\d+\]\.u_rx\."),
     ("link FIFOs", r"g_link\[\d+\]\.u_fifo\."),
     ("aligner", r"u_aligner\."),
@@ -54,7 +55,8 @@ RULES = (
      "subtrees of release 1.1 and the streets' street*_* subtrees of release 1.2)"),
     (REPAIR_ROW, "fanoutN, rebufferN, load_slewN, max_capN, holdN, handoff_repeaterN, eco_tap_N, eco_repair_N"),
     (PORT_ROW, "inputN and outputN"),
-    (TIE_ROW, "sg13g2_tiehi and sg13g2_tielo, whatever their name"),
+    (UNITS[0][0], "every cell of a spare group (g_spare*.u_group), its tie cells, clock gate and flops included"),
+    (TIE_ROW, "sg13g2_tiehi and sg13g2_tielo outside the spare groups, whatever their name"),
     (PHYSICAL_ROW, "sg13g2_fill_*, sg13g2_decap_* and sg13g2_antennanp"),
 )
 
@@ -471,7 +473,9 @@ class Design:
             self.classes.append(group)
 
             match = UNIT_PATTERN.match(name)
-            if kind == "physical":
+            if match and match.lastgroup == "unit0":
+                row = UNITS[0][0]
+            elif kind == "physical":
                 row = PHYSICAL_ROW
             elif kind == "tie":
                 row = TIE_ROW
