@@ -604,3 +604,75 @@ street in place of one for each bank, every cluster buffer resized to
 1.1's by buffers at the clock pin or by cluster buffers restored to their
 size. These changes had no outside review. They are covered by the clock
 report, the drop-in check and the bank clock window of the closing run.
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 adds spare cells for metal-only changes and takes the hold
+multiplexers off the gated registers. Its plan, and the choices of release
+1.2 listed above that differ from release 1.2's plan (gates open in reset
+with hold multiplexers, registers matched freely in the proof, the street
+subtrees and the insertion steps), had an outside review against the
+requirements, the plan and the project's documents and run records, by
+reading only. It found the four faults below, all in the release 1.3 plan,
+and the plan was changed for each. It showed no fault in the removal of the
+hold multiplexers or in release 1.2's as-built choices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - Spare flops with tied clock pins fail sign-off's ``constrained``
+       check. The timer lists every register clock pin that no clock
+       reaches, with no exception for a tied pin and no allow list, so
+       about 100 groups with a flop each give unclocked register pins in
+       both modes at every corner. A clock defined on the tie pins times
+       no path and gets no tree.
+     - serious
+     - The spare flops hang behind a spare ``merger_clock_gate`` whose
+       enable is tied low and whose test enable is ``scan_en``, on their
+       domain's clock tree.
+     - The timer's setup check on the first placed database, and
+       sign-off's ``constrained`` and ``clocks`` checks
+   * - T2
+     - The power goal leaves no room for a spare clock. Release 1.2 meets
+       the 12% goal by 0.36 mW. An ungated flop's clock pin draws about
+       7 uW and a shut gate's about 2.4 uW, so one ungated spare flop in
+       each of about 93 groups would add 0.65 mW, and a goal at release
+       1.2's 268.29 mW could not be met.
+     - serious
+     - Spare flops and their gate go in one group in four (40 gates, about
+       0.1 mW), that load is budgeted and reported beside the goal, and the
+       goal stays 12% below release 1.1 (268.65 mW) with no second goal.
+     - Sign-off's power check on the traffic window, with the spares' row
+       of ``make power-table``
+   * - T3
+     - A register added by a metal-only change would fall out of full
+       scan. Spare flops kept off the chains stay plain flops, so a flop
+       added in metal cannot be stitched without a spare multiplexer, a
+       ``scan_en`` tap and a chain break, and the floorplan check counts
+       unchained flops only among scan flops, so nothing reports the loss.
+     - moderate
+     - The spare flops are scan flops on their domain's chains, stitched
+       by location; their gate opens in shift through ``scan_en``. A
+       metal-only change rewires only data, output and enable.
+     - The scan chain description and its check, which count the spare
+       flops and fail on one off every chain, and the scan shift simulation
+   * - T4
+     - Spare cells against the rule that every cell serves the function:
+       about 2,200 cells that no output depends on, in the release that
+       removes multiplexers because they serve no function.
+     - moderate
+     - The specification states spare cells as the block's provision for
+       metal-only revision, with count, mix and spacing, the size figures
+       count them apart from the function's cells, and each sign-off
+       listing that names them gives that reason.
+     - The size figures of synthesis (``counts.txt``) and of the release
+       notes, with spare and function cells apart
+

@@ -10,8 +10,9 @@ registers is specified in the interface specification (``interface.rst``).
 This plan gives the units, the floorplan, the clock and power structure, and
 the sizes and margins that follow from them.
 
-The block is built in IHP SG13G2 as one flat level, ``merger``, with 111,909
-cells at synthesis and twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros. One
+The block is built in IHP SG13G2 as one flat level, ``merger``, with 106,123
+cells at synthesis (102,963 of the function and 3,160 spare cells, release
+1.3) and twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros. One
 level fits the sign-off command, so no partition is hardened, and flat timing
 across a hierarchy does not apply while the block stays one level.
 
@@ -526,9 +527,21 @@ loads only under a condition, and leaves groups that load in every cycle
 alone. Every gate is a ``merger_clock_gate`` (``sg13g2_slgcp_1``) with
 ``scan_en`` on its test enable, so shift mode clocks every register. A gate's
 enable is the condition under which release 1.1 changes its registers,
-built from registers of the same clock, and it is also open in reset.
-Registers with a reset keep that condition on their data, since the reset
-opens the gate without a write.
+built from registers of the same clock.
+
+A gate is also open in reset where its registers have a reset. The
+testbench's random-start runs hold the reset low from time zero, and an
+asynchronous-reset register that sees no clock edge then keeps its start
+value in simulation (in release 1.2's run a2, link 6's first record was lost
+to the tag state). A gate of registers without a reset keeps the bare
+condition, which is exactly when release 1.1 loads them, in reset as well.
+The selector slots' condition is open in reset, because ``keep`` is cleared
+there.
+
+Since release 1.3 the data pin of a gated register carries no hold of its
+own. Out of reset the gate opens only under the write condition, and in
+reset the asynchronous clear holds the register, so a hold multiplexer would
+never be selected. Release 1.2 had one on about 4,000 flops.
 
 .. list-table::
    :header-rows: 1
@@ -536,39 +549,55 @@ opens the gate without a write.
    * - Registers
      - Gates
      - Enable
+     - In reset
    * - chamber constants and zone bounds
      - one for each constant word and zone
      - AHB write to that word
+     - open (reset)
    * - station drop totals
      - one for each station
      - clear or drop report
+     - open (reset)
    * - link receivers' record slices
      - one for each slice
      - the slice's word position
+     - condition only (no reset)
    * - link receivers' tag state
      - one for each link
      - a record completes
+     - open (reset)
    * - FIFO write pointers
      - one for each link
      - a write or a clear
+     - open (reset)
    * - link counters
      - one for each link
      - clear or any counted event
+     - open (reset)
    * - ``MASK_LO``, ``MASK_HI``
      - one for each word
      - AHB write to that word
-   * - readout ``CROSSINGS``, pending entries, tag table
-     - one, one for each entry, one for each eight entries
-     - clear or crossing, issue into the entry, write into the group
+     - open (reset)
+   * - readout ``CROSSINGS``
+     - one
+     - clear or crossing
+     - open (reset)
+   * - readout pending entries, tag table
+     - one for each entry, one for each eight entries
+     - issue into the entry, write into the group
+     - condition only (no reset)
    * - selector hit slots
      - one for each slot
      - the slot is not kept, so it reloads zero after a crossing
+     - open, since ``keep`` is cleared (no reset)
    * - aligner decision snapshot
      - one
      - the decision cycle
+     - open (reset)
    * - vote heads
      - one
      - a vote launch
+     - open (reset)
 
 The groups that release 1.1 already gated (FIFO entries, the aligned
 crossing, the allocators' copies) keep their gates. Gates of three to eight
@@ -675,6 +704,64 @@ every chain.
      - 87
 
 The 32 chains hold all 31,213 flops.
+
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a later functional
+change can be made in the metal layers alone. They serve no function in this
+release: every input is tied by a tie cell of its group and no output is
+connected. The top instantiates them in the RTL as ``merger_spare_group``, so
+synthesis, the equivalence checks and the gate-level runs see them, and the
+size figures count them apart from the function's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Cells in each group
+   * - ``g_spare[0..119]``
+     - 120
+     - 14 gates and 4 tie-low cells
+   * - ``g_spare_core[0..19]``
+     - 20
+     - the same, and 4 flops on ``clk_core`` behind a spare clock gate, with
+       a tie-low and a tie-high cell
+   * - ``g_spare_link[0..19]``
+     - 20
+     - the same, and 4 flops on ``clk_link`` behind a spare clock gate, with
+       a tie-low and a tie-high cell
+
+The 14 gates follow the kinds of cell that release 1.1's drain change added:
+two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_inv_2``, and
+one each of ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_xor2_1``,
+``sg13g2_xnor2_1``, ``sg13g2_mux2_2``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``
+and ``sg13g2_buf_4``. No tie cell drives more than eight pins. In all there
+are 2,240 spare gates, 160 spare flops, 40 spare clock gates and 720 tie
+cells, 3,160 cells or about 2% of the placed block.
+
+The spare flops are ``sg13g2_dfrbp_1`` in the RTL, with data tied low and the
+reset tied high. Scan insertion swaps them for scan flops and stitches them
+into their own clock's chains by location like every other flop. Their gate
+has its enable tied low and ``scan_en`` on its test enable, so they shift in
+scan mode and hold in functional mode, and every register clock pin has a
+clock for the timer. The spare gates hang on the clock trees like the other
+gates and count in the mean insertion. A flop group lies in its clock's area:
+``clk_link`` groups over the link band and ``clk_core`` groups elsewhere.
+
+Spacing. The placement script places the groups by query before global
+placement and fixes them, spread by the function's cell density, so that
+every placed cell lies within 150 um of a spare cell and within 300 um of a
+spare flop. ``make check-spares`` measures both distances on the final layout.
+The spare cells are padded by the yield rule like any flop, clock gate or
+four-input cell.
+
+A metal-only change rewires a spare gate's inputs from its tie cell to the
+change's nets, and its output to its load. A spare flop gets its data, its
+output and its gate's enable, and stays on its chain. The change is made by
+the layout's metal-only stage on the routed database with every cell in its
+place, and is signed off with the base layers, pins and outline frozen.
 
 Timing margins
 --------------
