@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -110,17 +110,58 @@ $(BUILD)/scan_chains.txt: $(place_db)
 # GDS, merged from the final DEF and the kit's cell and macro layouts
 # The kit's SRAM layout holds these leaf cells empty, as the platform states.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+# The layer file is written beside the DEF, since its LEF paths count from there.
+define merge_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(dir $(1))klayout.lyt --reference-dir $(patsubst %/,%,$(dir $(1))) \
+	  --lef-files $(abspath $(PLATFORM_DIR))/lef/sg13g2_tech.lef $(abspath $(PLATFORM_DIR))/lef/sg13g2_stdcell.lef \
+	  $(abspath $(PLATFORM_DIR))/lef/$(MACRO).lef --map-files $(abspath $(PLATFORM_DIR))/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1) \
+	  -rd in_files="$(abspath $(PLATFORM_DIR))/gds/sg13g2_stdcell.gds $(abspath $(PLATFORM_DIR))/gds/$(MACRO).gds" \
+	  -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(dir $(1))klayout.lyt \
+	  -rd layer_map=$(abspath $(PLATFORM_DIR))/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+endef
+
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(PLATFORM_DIR)/yield_rules.tcl
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final \
-	  --lef-files $(abspath $(PLATFORM_DIR))/lef/sg13g2_tech.lef $(abspath $(PLATFORM_DIR))/lef/sg13g2_stdcell.lef \
-	  $(abspath $(PLATFORM_DIR))/lef/$(MACRO).lef --map-files $(abspath $(PLATFORM_DIR))/sg13g2.map
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
-	  -rd in_files="$(abspath $(PLATFORM_DIR))/gds/sg13g2_stdcell.gds $(abspath $(PLATFORM_DIR))/gds/$(MACRO).gds" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
-	  -rd layer_map=$(abspath $(PLATFORM_DIR))/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py
+	$(call merge_gds,$(BUILD)/final/$(DESIGN).def,$@)
+
+# Metal-only change on a routed database, onto the spare cells
+# METAL_ECO_CHANGE names the change file (tests/cases/metal_eco_example.tcl
+# shows its form). The stage keeps every cell in its place and writes its
+# database, DEF, netlist and report of the spares used into $(METAL_ECO_DIR).
+METAL_ECO_START ?= $(BUILD)/6_final.odb
+METAL_ECO_CHANGE ?=
+METAL_ECO_REACH ?= 300
+METAL_ECO_DIR := $(BUILD)/metal_eco
+ifneq ($(filter metal-eco metal-eco-gds,$(MAKECMDGOALS)),)
+ifeq ($(METAL_ECO_CHANGE),)
+$(error metal-eco: give the change file as METAL_ECO_CHANGE)
+endif
+endif
+metal_eco_db := $(METAL_ECO_DIR)/$(DESIGN).odb
+metal_eco_in = $(METAL_ECO_START) $(METAL_ECO_CHANGE) flow/metal_eco.tcl flow/yield.tcl \
+  $(wildcard tools/hooks/route.tcl tools/hooks/metal_eco.tcl tools/hooks/final.tcl)
+
+metal-eco: $(metal_eco_db)
+
+$(metal_eco_db): $(STAMPS)/metal_eco.sha
+	@mkdir -p $(METAL_ECO_DIR) $(LOGS)
+	@echo "layout: metal-only change $(METAL_ECO_CHANGE) on $(METAL_ECO_START)"
+	METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_CHANGE=$(METAL_ECO_CHANGE) METAL_ECO_REACH=$(METAL_ECO_REACH) \
+	  $(FLOW_ENV) $(PNR_RUN) -log $(LOGS)/metal_eco.log flow/metal_eco.tcl
+
+$(STAMPS)/metal_eco.sha: $(metal_eco_in) FORCE
+	@scripts/stamp $@ $(metal_eco_in) $(FLOW_COMMON) =METAL_ECO_REACH=$(METAL_ECO_REACH)
+
+$(METAL_ECO_DIR)/$(DESIGN).def: $(metal_eco_db)
+	@test -f $@ || { echo "layout: $@ was not written"; exit 1; }
+
+metal-eco-gds: $(METAL_ECO_DIR)/$(DESIGN).gds
+
+$(METAL_ECO_DIR)/$(DESIGN).gds: $(METAL_ECO_DIR)/$(DESIGN).def $(PLATFORM_DIR)/yield_rules.tcl
+	$(call merge_gds,$(METAL_ECO_DIR)/$(DESIGN).def,$@)
 
 # Hand-off views
 # Each corner's parasitics and timing model, each mode's SDC and the layout
