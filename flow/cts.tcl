@@ -347,6 +347,27 @@ proc cts_behind_gate {inst} {
   return 0
 }
 
+# Put a delay buffer at a clock pin
+# Returns the buffer's instance name, which the tool makes from the given name
+# and a number.
+proc cts_pin_buffer {clock index} {
+  global block cts_root_buffer
+  set before [lmap inst [$block getInsts] {$inst getName}]
+  lassign [box_center [[$block findBTerm $clock] getBBox]] x y
+  insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
+    -buffer_name ${clock}_delay$index -net_name ${clock}_delay$index
+  set made {}
+  foreach inst [$block getInsts] {
+    if {[string match ${clock}_delay$index* [$inst getName]] && [$inst getName] ni $before} {
+      lappend made [$inst getName]
+    }
+  }
+  if {[llength $made] != 1} {
+    error "cts: the pin buffer ${clock}_delay$index made [llength $made] instances"
+  }
+  return [lindex $made 0]
+}
+
 # Resize the cluster buffers and hold each clock's mean insertion at release 1.1's
 # Every cluster buffer goes down to buf_4 for power: in run a10 the builder
 # left 879 buf_8 and buf_16 on clk_core's clusters, and the window drew
@@ -370,17 +391,17 @@ foreach {clock target} $cts_insertion_targets {
   estimate_parasitics -placement
   set mean [cts_mean_insertion $clock slow]
   set added 0
+  set pin_buffers {}
   while {$target - $mean > $cts_insertion_tolerance} {
     if {$added >= $cts_insertion_buffers} {
       error [format "cts: %s mean insertion %.3f ns is still below %.3f ns" $clock $mean $target]
     }
-    lassign [box_center [[$block findBTerm $clock] getBBox]] x y
-    insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list $x $y] \
-      -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
+    lappend pin_buffers [cts_pin_buffer $clock $added]
     incr added
     detailed_placement
     estimate_parasitics -placement
     set mean [cts_mean_insertion $clock slow]
+    puts [format "cts: %s mean insertion at slow %.3f ns with %d pin buffers" $clock $mean $added]
   }
   set step 0
   set restored 0
@@ -395,6 +416,45 @@ foreach {clock target} $cts_insertion_targets {
     detailed_placement
     estimate_parasitics -placement
     set mean [cts_mean_insertion $clock slow]
+  }
+
+  # Take the last pin buffer out where it overshoots by more than it falls short
+  # The step of one pin buffer can be larger than the whole range of the
+  # cluster sizes (run b2: four pin buffers and every cluster buffer restored
+  # left clk_core 62 ps above its target). The other side of that step is
+  # one pin buffer less with every cluster buffer at buf_4, and the nearer of
+  # the two is kept.
+  if {$mean - $target > $cts_insertion_tolerance && $added > 0} {
+    set above $mean
+    incr added -1
+    set count [llength [$block getInsts]]
+    remove_buffers [lindex $pin_buffers end]
+    if {[$block findInst [lindex $pin_buffers end]] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
+      error "cts: removing the pin buffer [lindex $pin_buffers end] did not remove exactly that buffer"
+    }
+    set pin_buffers [lrange $pin_buffers 0 end-1]
+    foreach inst $clusters {
+      $inst swapMaster $leaf_master
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set below [cts_mean_insertion $clock slow]
+    puts [format "cts: %s mean insertion at slow %.3f ns with %d pin buffers and every cluster buffer restored, %.3f ns with one less and none" \
+      $clock $above [expr {$added + 1}] $below]
+    if {$target - $below <= $above - $target} {
+      set mean $below
+      set restored 0
+    } else {
+      lappend pin_buffers [cts_pin_buffer $clock $added]
+      incr added
+      foreach inst $clusters master $masters {
+        $inst swapMaster $master
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      set mean [cts_mean_insertion $clock slow]
+      set restored [llength $clusters]
+    }
   }
   puts [format "cts: %s mean insertion at slow %.3f ns against %.3f ns, %d of %d cluster buffers at buf_4, %d buffers at the clock pin" \
     $clock $mean $target [expr {[llength $clusters] - $restored}] [llength $clusters] $added]
