@@ -10,8 +10,8 @@ registers is specified in the interface specification (``interface.rst``).
 This plan gives the units, the floorplan, the clock and power structure, and
 the sizes and margins that follow from them.
 
-The block is built in IHP SG13G2 as one flat level, ``merger``, with 106,123
-cells at synthesis (102,963 of the function and 3,160 spare cells, release
+The block is built in IHP SG13G2 as one flat level, ``merger``, with 106,333
+cells at synthesis (103,057 of the function and 3,276 spare cells, release
 1.3) and twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros. One
 level fits the sign-off command, so no partition is hardened, and flat timing
 across a hierarchy does not apply while the block stays one level.
@@ -721,11 +721,11 @@ size figures count them apart from the function's cells.
    * - Group
      - Count
      - Cells in each group
-   * - ``g_spare[0..119]``
-     - 120
-     - 14 gates and 4 tie-low cells
-   * - ``g_spare_core[0..19]``
-     - 20
+   * - ``g_spare[0..155]``
+     - 156
+     - 11 gates and 3 tie-low cells
+   * - ``g_spare_core[0..31]``
+     - 32
      - the same, and 4 flops on ``clk_core`` behind a spare clock gate, with
        a tie-low and a tie-high cell
    * - ``g_spare_link[0..19]``
@@ -733,22 +733,26 @@ size figures count them apart from the function's cells.
      - the same, and 4 flops on ``clk_link`` behind a spare clock gate, with
        a tie-low and a tie-high cell
 
-The 14 gates follow the kinds of cell that release 1.1's drain change added:
-two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_inv_2``, and
-one each of ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_xor2_1``,
-``sg13g2_xnor2_1``, ``sg13g2_mux2_2``, ``sg13g2_a21oi_2``, ``sg13g2_a22oi_1``
-and ``sg13g2_buf_4``. No tie cell drives more than eight pins. In all there
-are 2,240 spare gates, 160 spare flops, 40 spare clock gates and 720 tie
-cells, 3,160 cells or about 2% of the placed block.
+The 11 gates follow the kinds of cell that release 1.1's drain change added:
+two ``sg13g2_nand2_2`` and one each of ``sg13g2_nor2_2``, ``sg13g2_and2_2``,
+``sg13g2_or2_2``, ``sg13g2_xor2_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_2``,
+``sg13g2_a21oi_2``, ``sg13g2_a22oi_1`` and ``sg13g2_buf_4``. No tie cell
+drives more than eight pins. In all there are 2,288 spare gates, 208 spare
+flops, 52 spare clock gates and 728 tie cells, 3,276 cells or about 2% of the
+placed block. The counts follow from the spacing below: 208 groups keep every
+cell within reach, and 32 ``clk_core`` and 20 ``clk_link`` flop groups give
+each clock's cells a flop of their own clock within reach, one group in four.
 
 The spare flops are ``sg13g2_dfrbp_1`` in the RTL, with data tied low and the
 reset tied high. Scan insertion swaps them for scan flops and stitches them
 into their own clock's chains by location like every other flop. Their gate
 has its enable tied low and ``scan_en`` on its test enable, so they shift in
-scan mode and hold in functional mode, and every register clock pin has a
-clock for the timer. The spare gates hang on the clock trees like the other
-gates and count in the mean insertion. A flop group lies in its clock's area:
-``clk_link`` groups over the link band and ``clk_core`` groups elsewhere.
+scan mode and hold in functional mode. The constraints make the spare gates'
+enables don't-care, since the timer takes a gate with both enables constant
+as shut, and the spare flops are then clocked and timed in both modes. The
+spare gates hang on the clock trees like the other gates and count in the
+mean insertion. A flop group lies in its clock's area: ``clk_link`` groups
+over the link band and ``clk_core`` groups elsewhere.
 
 Spacing. The placement script places the groups by query before global
 placement and fixes them, spread by the function's cell density, so that

@@ -39,8 +39,8 @@ package merger_pkg;
   // spare cell groups for metal-only changes (doc/plan.rst, Spare cells):
   // plain groups, and groups that also hold spare flops of clk_core or of
   // clk_link, one group in four in all
-  localparam int SPARE_PLAIN_GROUPS = 120;
-  localparam int SPARE_CORE_FLOP_GROUPS = 20;
+  localparam int SPARE_PLAIN_GROUPS = 156;
+  localparam int SPARE_CORE_FLOP_GROUPS = 32;
   localparam int SPARE_LINK_FLOP_GROUPS = 20;
 
   // register map, byte addresses

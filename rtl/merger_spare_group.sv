@@ -24,10 +24,10 @@ module merger_spare_group #(
   input  logic scan_en
 );
 
-  // Tie cells: 29 gate inputs over four tie-low cells
-  logic [3:0] low;
+  // Tie cells: 24 gate inputs over three tie-low cells
+  logic [2:0] low;
 
-  for (genvar t = 0; t < 4; t++) begin : g_tie
+  for (genvar t = 0; t < 3; t++) begin : g_tie
     sg13g2_tielo u_tie_lo (.L_LO (low[t]));
   end
 
@@ -35,25 +35,22 @@ module merger_spare_group #(
   sg13g2_nand2_2 u_nand2_0 (.A (low[0]), .B (low[0]), .Y ());
   sg13g2_nand2_2 u_nand2_1 (.A (low[0]), .B (low[0]), .Y ());
   sg13g2_nor2_2  u_nor2_0  (.A (low[0]), .B (low[0]), .Y ());
-  sg13g2_nor2_2  u_nor2_1  (.A (low[0]), .B (low[0]), .Y ());
-  sg13g2_and2_2  u_and2_0  (.A (low[1]), .B (low[1]), .X ());
+  sg13g2_and2_2  u_and2_0  (.A (low[0]), .B (low[0]), .X ());
   sg13g2_or2_2   u_or2_0   (.A (low[1]), .B (low[1]), .X ());
   sg13g2_xor2_1  u_xor2_0  (.A (low[1]), .B (low[1]), .X ());
-  sg13g2_xnor2_1 u_xnor2_0 (.A (low[1]), .B (low[1]), .Y ());
 
-  // Inverters
-  sg13g2_inv_2 u_inv_0 (.A (low[2]), .Y ());
-  sg13g2_inv_2 u_inv_1 (.A (low[2]), .Y ());
+  // Inverter
+  sg13g2_inv_2 u_inv_0 (.A (low[1]), .Y ());
 
   // Multiplexer
-  sg13g2_mux2_2 u_mux2_0 (.A0 (low[2]), .A1 (low[2]), .S (low[2]), .X ());
+  sg13g2_mux2_2 u_mux2_0 (.A0 (low[1]), .A1 (low[1]), .S (low[1]), .X ());
 
   // And-or-invert cells
-  sg13g2_a21oi_2 u_a21oi_0 (.A1 (low[2]), .A2 (low[2]), .B1 (low[3]), .Y ());
-  sg13g2_a22oi_1 u_a22oi_0 (.A1 (low[3]), .A2 (low[3]), .B1 (low[3]), .B2 (low[3]), .Y ());
+  sg13g2_a21oi_2 u_a21oi_0 (.A1 (low[2]), .A2 (low[2]), .B1 (low[2]), .Y ());
+  sg13g2_a22oi_1 u_a22oi_0 (.A1 (low[2]), .A2 (low[2]), .B1 (low[2]), .B2 (low[2]), .Y ());
 
   // Buffer
-  sg13g2_buf_4 u_buf_0 (.A (low[3]), .X ());
+  sg13g2_buf_4 u_buf_0 (.A (low[2]), .X ());
 
   // Spare flops behind a spare clock gate
   if (FLOPS) begin : g_flops
