@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -76,7 +76,7 @@ FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/rc.tcl $(CONSTRAINTS) =THREA
 floorplan_db := $(BUILD)/2_floorplan.odb
 floorplan_in := $(NETLIST) $(PLATFORM_DIR)/yield_rules.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl flow/yield.tcl
 place_db := $(BUILD)/3_place.odb
-place_in := $(floorplan_db) flow/place.tcl flow/scan.tcl scripts/utilization.tcl
+place_in := $(floorplan_db) flow/place.tcl flow/spares.tcl flow/scan.tcl scripts/utilization.tcl
 cts_db := $(BUILD)/4_cts.odb
 cts_in := $(place_db) flow/cts.tcl flow/yield.tcl $(wildcard tools/hooks/cts.tcl) scripts/clock_report.tcl
 route_db := $(BUILD)/5_route.odb
@@ -308,6 +308,12 @@ early: $(BUILD)/3_place.def
 check-floorplan: $(BUILD)/3_place.def
 	DEF=$(BUILD)/3_place.def $(FLOW_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Reach of every placed cell to the spare cells and spare flops, on the final
+# layout unless DEF names another
+DEF ?= $(BUILD)/final/$(DESIGN).def
+check-spares:
+	DEF=$(DEF) $(FLOW_ENV) openroad -no_init -exit scripts/check_spares.tcl
+
 # Worst setup slack at the slow corner and hold at the fast one of a stage's database
 LAYOUT_DB ?= $(BUILD)/4_cts.odb
 ROUTED ?= 0
@@ -389,7 +395,7 @@ doc-picture: $(BUILD)/final/$(DESIGN).def
 # drop-in faults that the command plants read it.
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
   "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in" "$(MAKE) equiv-release" \
-  "$(MAKE) power-table" "$(MAKE) power-whole-run"
+  "$(MAKE) power-table" "$(MAKE) power-whole-run" "$(MAKE) check-spares"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
 signoff:

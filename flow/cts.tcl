@@ -222,6 +222,48 @@ puts "cts: $bank_buffers bank buffers"
 global_connect
 detailed_placement
 
+# Clock port behind a net through buffers, and the buffers between
+proc cts_clock_of {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $depth]
+    }
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Take the spare clock gates off the clock nets
+# The tree builder strung the spare clk_core gates of the channel onto one
+# branch with the selectors' gates in the west half, and the long wire put
+# clk_core's latest registers 0.69 ns behind its earliest at the final
+# stage. The spare gates of cts_spare_gate_clocks outside the streets are
+# therefore left out of the trees and joined to the nearest trunk net of
+# their clock afterwards. The link band's spare gates stay in, because they
+# lie among the link registers, and joined afterwards they found trunk nets
+# with room only up to 680 um away.
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp $spare_group_pattern [$inst getName]] || [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [cts_clock_of $net] clock depth
+  if {$clock in $cts_spare_gate_clocks && $depth <= 1} {
+    lappend spare_gates [list $inst $clock]
+    $pin disconnect
+  }
+}
+puts "cts: [llength $spare_gates] spare clock gates held out of the trees"
+
 # Build the trees
 # IHP's fanout limit of 8 holds on clock nets too, so clusters take 8 sinks
 # at most. The tree gets no buf_2: in run a7 two of them in a row put
@@ -238,6 +280,66 @@ if {[file exists tools/hooks/cts.tcl]} {
 }
 clock_tree_synthesis {*}$cts_args
 report_cts
+
+# Join each spare clock gate to the nearest last trunk net of its clock
+# A last trunk net drives the buffers of register leaves and clocks no
+# register itself, so the spare flops behind the gate see about the
+# insertion of the registers round them. Only nets with room under the
+# fanout limit are taken.
+lassign [yield_trunk_nets] trunks mixed
+set last_trunks {}
+set trunk_loads [dict create]
+foreach net $trunks {
+  if {$net in $mixed} {
+    continue
+  }
+  set loads {}
+  set feeds_leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    lappend loads [box_center [$load getBBox]]
+    set output [$load findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach sink [[$output getNet] getITerms] {
+        if {[$sink isInputSignal] && [yield_pin_role $sink] eq "register"} {
+          set feeds_leaf 1
+        }
+      }
+    }
+  }
+  if {$feeds_leaf} {
+    lappend last_trunks [list $net [lindex [cts_clock_of $net] 0] $loads]
+    dict set trunk_loads $net [llength $loads]
+  }
+}
+foreach entry $spare_gates {
+  lassign $entry inst clock
+  lassign [box_center [$inst getBBox]] x y
+  set nearest ""
+  set nearest_distance 1e9
+  foreach trunk $last_trunks {
+    lassign $trunk net trunk_clock loads
+    if {$trunk_clock ne $clock || [dict get $trunk_loads $net] >= $cts_cluster_size} {
+      continue
+    }
+    foreach point $loads {
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $net
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no trunk net of $clock for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $nearest
+  dict incr trunk_loads $nearest
+  puts [format "cts: %s on %s, %.1f um away" [$inst getName] [$nearest getName] $nearest_distance]
+}
 
 # Full name of an instance pin for the timer
 proc pin_name {iterm} {

@@ -90,6 +90,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $readout_registers] readout registers pulled onto their ports"
 
+# Place the spare cell groups
+# They are fixed before global placement, which then places the logic
+# round them.
+source flow/spares.tcl
+
 # Place for timing from the guides made in the floorplan
 # Buffers that the placer would add on its own could not enter the street
 # fences, so the netlist is left alone until the fences are lifted.

@@ -145,6 +145,36 @@ set place_padding_min_inputs 4
 set place_density 0.68
 set place_seed 1
 
+# Spare cells
+# Every placed cell must lie within spare_cell_reach of a spare cell and
+# within spare_flop_reach of a spare flop on the final layout. The seeded
+# cells and the free rows are served to the smaller targets below, because
+# global placement moves the cells and the repairs add buffers. Where the
+# groups cannot meet a target, it rises in steps of spare_target_step (half
+# a step for the cells) up to the limit. The lattice's covering radius is
+# its pitch over the square root of 3 (130 um), and its sub-lattice of
+# double pitch takes the flop groups (260 um).
+set spare_cell_reach 150.0
+set spare_flop_reach 300.0
+set spare_seed_reach 130.0
+set spare_seed_flop_reach 260.0
+set spare_lattice_pitch 225.0
+set spare_target_step 10.0
+set spare_density_pull 0.5
+# Farthest that a lattice point off the cells is moved onto them
+set spare_move 65.0
+set spare_bin 10.0
+# Rounds of moving the sites to the centres of their cells
+set spare_refine_rounds 40
+# Distance that each cluster keeps from row ends and from the core edge,
+# which keeps it off the macro halos and the rows of the port registers
+set spare_clearance 10.0
+# Instances of the spare groups
+set spare_group_pattern {^g_spare[a-z_]*\\?\[[0-9]+\\?\]\.u_group\.}
+# Flop groups of this clock serve the cells of the link units
+set spare_band_clock clk_link
+set spare_band_units {^g_link\\?\[}
+
 # Scan
 set scan_chains {clk_link 19 clk_core 12 clk_ahb 1}
 set scan_pairs {
@@ -178,6 +208,9 @@ set cts_insertion_steps 6
 set cts_insertion_tolerance 0.02
 set cts_insertion_buffers 6
 set cts_hold_margin 0.1
+# Spare clock gates of these clocks outside the streets join the trees only
+# once they are built
+set cts_spare_gate_clocks {clk_core}
 
 # Routing
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -119,3 +119,13 @@ build = "python3 tests/cases/drop_in_fault.py insertion clk_core slow 120 $build
 command = "make drop-in BUILD=$build"
 says = "against 2.504 ns"
 needs = ["$build/views/merger.lef", "$build/views/merger_pins.csv", "$build/reports/clock_report_func.txt"]
+
+# Fault of the spare cells' reach: five spare groups round g_spare_core[3]
+# are moved into a corner of the final DEF, so that cells round them lose
+# their spare cells and flops within reach.
+[[fault]]
+name = "spare_reach_groups_moved"
+build = "python3 tests/cases/spare_reach_fault.py $build/final/merger.def $build/final/merger.def"
+command = "make check-spares BUILD=$build"
+says = "farther than 150 um from a spare cell"
+needs = ["$build/final/merger.def", "build/platform/yield_rules.tcl"]
