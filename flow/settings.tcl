@@ -199,9 +199,12 @@ set cts_bank_buffer sg13g2_buf_8
 set cts_street_min_height 50.0
 set cts_street_entry 15.0
 set cts_setup_margin 0.0
-# Mean insertion of release 1.1's trees at slow after this stage (run close4),
-# which the chip balances to
-set cts_insertion_targets {clk_core 2.354 clk_link 1.861}
+# Mean insertion at slow after this stage that gives release 1.1's routed
+# means, which the chip balances to. clk_core's is release 1.1's figure after
+# its tree (run close4). The link tree grew 0.039 ns from here to the routed
+# layout in release 1.2 and 0.105 ns in run b3, with the spare groups in the
+# link band, so clk_link aims 61 ps below release 1.1's 1.861 ns.
+set cts_insertion_targets {clk_core 2.354 clk_link 1.800}
 # Cluster buffers go back to their own size in this many steps, and the mean
 # may stay this far from the figure
 set cts_insertion_steps 6
