@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: spare-picture check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -389,6 +389,11 @@ picture: $(BUILD)/final/$(DESIGN).def
 doc-picture: $(BUILD)/final/$(DESIGN).def
 	DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/layout.png PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
+
+# The spare groups over the placement of the routed layout
+spare-picture: $(BUILD)/final/$(DESIGN).def
+	python3 scripts/spare_picture.py --def $(BUILD)/final/$(DESIGN).def \
+	  --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef --picture doc/spare_cells.png
 
 # Everything from a clean checkout, then the sign-off command and the project's own checks
 # The clock report is made ahead of the sign-off command, because the
