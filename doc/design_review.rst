@@ -676,3 +676,26 @@ hold multiplexers or in release 1.2's as-built choices.
      - The size figures of synthesis (``counts.txt``) and of the release
        notes, with spare and function cells apart
 
+
+Resolution: T1 to T4 fixed, with two points that differ from the plan's
+wording and had no outside review. First, T1's fix alone did not time the
+spare flops: the timer takes a clock gate whose enable and test enable are
+both constants as shut, in shift mode too, so the flop after each spare flop
+on its chain had an untimed scan input in both modes (run b1, sign-off's
+``constrained`` check, 49 inputs). The constraints make the spare gates'
+enables don't-care, with a written reason, and the spare flops are clocked
+and timed in both modes. Second, the spacing asked for more groups than
+the plan's estimate: 208 groups, 52 of them with flops (32 on ``clk_core``
+and 20 on ``clk_link``), so that every cell lies within 150 um of a spare cell
+and 300 um of a spare flop on the routed layout, with 11 gates a group to
+keep the spare cells near 2% of the block. The 52 spare gates drew
+0.119 mW on the traffic window in run b4, against 0.125 mW budgeted at
+2.4 uW a gate. A ``clk_core`` cell can still lie up to 437 um from a spare
+flop of its own clock (the placement's own figure on its seeds in run b3),
+since the reach is held to a spare flop of either clock.
+
+The cause of release 1.2's proof difference, which had led to the hold
+multiplexers, was found (``runs/release_1_3.rst``): the equivalence tool let
+a clock edge that meets the end of an asynchronous clear load the data pin.
+The proof now states that assumption (``race: hold``), which the timer's
+removal checks hold in the hardware, and the hold multiplexers are gone.

@@ -307,10 +307,10 @@ from ``scan_in[i]`` to ``scan_out[i]``.
      - Flops in each chain
    * - 0 to 18
      - ``clk_link``
-     - 872
+     - 876 or 877
    * - 19 to 30
      - ``clk_core``
-     - 1,223 or 1,224
+     - 1,234 or 1,235
    * - 31
      - ``clk_ahb``
      - 87
@@ -447,6 +447,41 @@ a new order. Use release 1.2's views in place of release 1.1's: the GDS, the
 netlist, the SPEF, the Liberty files, both SDC files and the scan chain
 description change, and the LEF differs from release 1.1's in its antenna
 figures only.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.1's function with spare cells in
+its base layers, for later changes made in the metal layers alone, and
+without the hold multiplexers that release 1.2 kept behind its clock gates.
+Nothing in your floorplan changes: the outline, the pins and their order, the
+supply pins and their feed points, the reserved Metal5 tracks and the scan
+ports are release 1.1's, and each clock's mean insertion lies within 50 ps of
+release 1.1's (``make drop-in``). The 32 chains hold 208 more flops, the spare
+flops, and the scan chain description counts them. Use release 1.3's views
+in place of release 1.2's; the release notes list each view's change.
+
+Metal-only changes
+------------------
+
+The block holds 208 groups of spare cells, placed so that every cell lies
+within 150 um of a spare cell and within 300 um of a spare flop
+(``doc/plan.rst``, Spare cells): 2,288 gates of eleven kinds, and 208 scan
+flops in groups of four behind a spare clock gate each, 128 on ``clk_core``
+and 80 on ``clk_link``. A functional change that fits into them can be made
+in the metal and via layers alone, with every base layer, the outline and
+the pins unchanged.
+
+To ask for one, give the block owner the change as RTL against the release
+that you hold, the release's name, and the date by which you need new views.
+The block owner maps the change onto the nearest free spare cells with the
+layout's metal-only stage (``make metal-eco``) on that release's routed
+database, signs the block off again with sign-off's frozen check holding the
+base layers, pins and outline, and hands back the GDS, netlist, SPEF, Liberty
+files and SDC of the new revision. Only the metal and via masks of the block
+change. A change that needs more cells of one kind than lie within reach of
+its logic, a flop on a clock other than ``clk_core`` or ``clk_link``, or two
+different enables on the four flops of one group cannot be made in metal.
 
 Known limits
 ------------

@@ -692,18 +692,18 @@ every chain.
 
    * - Chains
      - Clock
-     - Flops in each chain (run r6)
+     - Flops in each chain (release 1.3, run b4)
    * - 0 to 18
      - ``clk_link``
-     - 872
+     - 876 or 877
    * - 19 to 30
      - ``clk_core``
-     - 1,213 or 1,214
+     - 1,234 or 1,235
    * - 31
      - ``clk_ahb``
      - 87
 
-The 32 chains hold all 31,213 flops.
+The 32 chains hold all 31,545 flops, 208 of them spare flops.
 
 Spare cells
 -----------

@@ -516,3 +516,48 @@ take a new test while it is locked. Both mutants stay listed in
 sign-off command removes a row of its own checks under which nothing fails,
 and the mutants check passes. The argument was not checked by a formal tool
 or a simulation of the mutant.
+
+Release 1.3
+-----------
+
+Release 1.3's RTL takes the hold arms off the gated registers and adds the
+spare groups, which hold no operator, so the draw changes little: release
+1.2's mutants 100, 103 and 110 are 99, 102 and 108 now. The locked testbench
+alone (run b1fn, ``--only lock,design,bench,coverage,mutants`` on 3e7f5f8)
+left three of 30 and three of 20 alive, both bars passing (27 of 30, 17 of
+20):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 742 s
+           note: survivor 6 (all): rtl/merger_ahb_bridge.sv:135: u_bridge.ahb_running stuck at 1
+           note: survivor 16 (all): rtl/merger_back.sv:281: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0', in the logic of u_back.cfg_rdata
+           note: survivor 23 (all): rtl/merger_aligner.sv:428: 'vote_lock ? LOCKED : SEEKING' inverted in 'state_next[i] = vote_lock ? LOCKED : SEEKING;', in the logic of u_aligner.state_next (Yosys's $mux, pin B, bit 0 of 2)
+           note: survivor 99 (control): rtl/merger_readout.sv:165: 'written[2:0] == 3'(k)' stuck at 1 as the condition of 'tag_table[8 * g + k] <= pending_tag[k];', in the logic of u_back.u_readout.tag_table
+           note: survivor 102 (control): rtl/merger_readout.sv:164: 'written[2:0] == 3'(k)' stuck at 1, in the logic of u_back.u_readout.tag_table
+           note: survivor 108 (control): rtl/merger_deskew_fifo.sv:222: g_link[20].u_fifo.drop_event is never reset
+
+Mutant 23 was caught in release 1.2 (by ``test=acquire``), but the draw now
+puts it on link 33's copy of the state update, where it was on link 3's.
+With it, link 33 stays seeking at the acquisition vote and joins at the next
+decision. The locked testbench gives link 3 a role of its own in its
+acquisition cases and link 33 none, and it accepts a missing record while a
+link locks, so nothing fails.
+
+The locked testbench cannot take a new test, so the answer is an extra
+testbench, ``tests/merger_extra_tb.sv``, written from the interface
+specification and run by the coverage and mutants checks as an
+``[[extra_bench]]`` (a release counts only the locked testbench). Its run
+``test=acquire_each`` enables each link alone and must see it locked and
+streaming, and sweeps ``LOCK_LO`` and ``LOCK_HI`` reads across the end of the
+vote, which must show every link or none. Its ``test=readout_delay`` runs
+check every streamed tag and hit word at ``DELAY`` 5, 8 and 62. In the
+worktree's mutants run with the extra testbench, 23 failed in
+``test=acquire_each`` (link 33 alone never locks, ``STATUS.acquiring`` never
+clears) and 99 and 102 failed in ``test=readout_delay`` (a streamed tag 8
+away from the sent one), only in its ``DELAY`` 62 phase with records 100 ns
+apart, not at ``DELAY`` 4 to 11 with the pipeline full as release 1.2's
+reading of the RTL had expected. The bars then read 28 of 30 and 19 of 20.
+Mutants 6, 16 and 108 are release 1.1's 7, 15 and 107, with the arguments
+above; the extra testbench's reset runs (``test=ahb_resets``,
+``test=report_resets``) did not expose them either.
