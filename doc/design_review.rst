@@ -683,8 +683,11 @@ spare flops: the timer takes a clock gate whose enable and test enable are
 both constants as shut, in shift mode too, so the flop after each spare flop
 on its chain had an untimed scan input in both modes (run b1, sign-off's
 ``constrained`` check, 49 inputs). The constraints make the spare gates'
-enables don't-care, with a written reason, and the spare flops are clocked
-and timed in both modes. Second, the spacing asked for more groups than
+enables don't-care, with a written reason, and sign-off's modes also read
+``constraints/spares.sdc``, which gives the tie outputs behind them the
+arrival of a register of their clock, since the enables were otherwise
+unconstrained endpoints (closing run close7). The spare flops are then
+clocked and timed in both modes. Second, the spacing asked for more groups than
 the plan's estimate: 208 groups, 52 of them with flops (32 on ``clk_core``
 and 20 on ``clk_link``), so that every cell lies within 150 um of a spare cell
 and 300 um of a spare flop on the routed layout, with 11 gates a group to

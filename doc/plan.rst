@@ -749,7 +749,9 @@ into their own clock's chains by location like every other flop. Their gate
 has its enable tied low and ``scan_en`` on its test enable, so they shift in
 scan mode and hold in functional mode. The constraints make the spare gates'
 enables don't-care, since the timer takes a gate with both enables constant
-as shut, and the spare flops are then clocked and timed in both modes. The
+as shut, and sign-off's modes give the tie outputs behind them the arrival of
+a register of their clock (``constraints/spares.sdc``), so the spare flops
+are clocked and timed in both modes. The
 spare gates hang on the clock trees like the other gates and count in the
 mean insertion. A flop group lies in its clock's area: ``clk_link`` groups
 over the link band and ``clk_core`` groups elsewhere.
