@@ -17,14 +17,6 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold the resets released, since the tester keeps them high while the chains shift.
 set_case_analysis 1 [get_ports {rst_core_n rst_link_n rst_ahb_n}]
 
-# Spare clock gates
-# Their enables are tied low, and the timer takes a gate whose enable and
-# test enable are both constants as shut, in shift mode too. The spare flops
-# would then launch nothing and the scan input after each would go untimed,
-# so the enables are made don't-care, and the spare flops are clocked and
-# their scan paths timed as for a gate that a metal-only change has enabled.
-set_logic_dc [get_pins g_spare*.u_group.g_flops.u_gate.u_cell/GATE]
-
 # Ports
 source [file join [file dirname [info script]] common.sdc]
 

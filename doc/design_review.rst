@@ -678,16 +678,16 @@ hold multiplexers or in release 1.2's as-built choices.
 
 
 Resolution: T1 to T4 fixed, with two points that differ from the plan's
-wording and had no outside review. First, T1's fix alone did not time the
-spare flops: the timer takes a clock gate whose enable and test enable are
-both constants as shut, in shift mode too, so the flop after each spare flop
-on its chain had an untimed scan input in both modes (run b1, sign-off's
-``constrained`` check, 49 inputs). The constraints make the spare gates'
-enables don't-care, with a written reason, and sign-off's modes also read
-``constraints/spares.sdc``, which gives the tie outputs behind them the
-arrival of a register of their clock, since the enables were otherwise
-unconstrained endpoints (closing run close7). The spare flops are then
-clocked and timed in both modes. Second, the spacing asked for more groups than
+wording and had no outside review. First, a spare gate with its enable tied
+low did not time the spare flops: the timer takes a clock gate whose enable
+and test enable are both constants as shut, in shift mode too, so the scan
+input after each spare flop went untimed in both modes (run b1, sign-off's
+``constrained`` check, 49 inputs). Making the enables don't-care in the
+constraints left the 52 enables themselves unconstrained (closing run
+close7), and giving the tie outputs an input delay is refused by sign-off's
+``sdc`` check. The gate now takes its enable from its group's first flop,
+whose data is tied low, so it is shut in operation and every spare pin is
+timed. Second, the spacing asked for more groups than
 the plan's estimate: 208 groups, 52 of them with flops (32 on ``clk_core``
 and 20 on ``clk_link``), so that every cell lies within 150 um of a spare cell
 and 300 um of a spare flop on the routed layout, with 11 gates a group to

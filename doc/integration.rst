@@ -501,12 +501,6 @@ Known limits
   during an acquisition, or beside a link that is not locked, can drop
   records even when it ends below the drain level (interface
   specification, section Alignment).
-- Release 1.3: the views' SDC files make the spare gates' enables
-  don't-care, so that the timer clocks the spare flops, but they leave out
-  the arrival that sign-off gives the tie cells behind those enables
-  (``constraints/spares.sdc``). A flat timing run of the chip with the
-  block's netlist reports the 52 enables as unconstrained endpoints; read
-  that file after the block's SDC to time them.
 - Release 1.1's setup slack of ``clk_core`` at the slow corner is
   +0.172 ns, on the drain path from link 32's FIFO into
   ``u_aligner.draining``. Release 1.2's is +0.280 ns, and release 1.3's

@@ -740,19 +740,21 @@ two ``sg13g2_nand2_2`` and one each of ``sg13g2_nor2_2``, ``sg13g2_and2_2``,
 drives more than eight pins. In all there are 2,288 spare gates, 208 spare
 flops, 52 spare clock gates and 728 tie cells, 3,276 cells or about 2% of the
 placed block. The counts follow from the spacing below: 208 groups keep every
-cell within reach, and 32 ``clk_core`` and 20 ``clk_link`` flop groups give
-each clock's cells a flop of their own clock within reach, one group in four.
+cell within reach, and 32 ``clk_core`` and 20 ``clk_link`` flop groups, one
+group in four, put a ``clk_link`` spare flop within 300 um of every cell of
+the link band and a ``clk_core`` one within about 440 um of every other cell.
 
 The spare flops are ``sg13g2_dfrbp_1`` in the RTL, with data tied low and the
 reset tied high. Scan insertion swaps them for scan flops and stitches them
 into their own clock's chains by location like every other flop. Their gate
-has its enable tied low and ``scan_en`` on its test enable, so they shift in
-scan mode and hold in functional mode. The constraints make the spare gates'
-enables don't-care, since the timer takes a gate with both enables constant
-as shut, and sign-off's modes give the tie outputs behind them the arrival of
-a register of their clock (``constraints/spares.sdc``), so the spare flops
-are clocked and timed in both modes. The
-spare gates hang on the clock trees like the other gates and count in the
+has ``scan_en`` on its test enable and takes its enable from the group's
+first flop, so it is shut in operation (from a start state of one it opens
+for one edge, which loads that flop's zero). A tied enable would not do: the
+timer takes a gate whose enable and test enable are both constants as shut,
+in shift mode too, and the flops behind it and the gate's enable were then
+untimed (runs b1 and close7). The spare flops shift in scan mode, hold in
+functional mode, and are clocked and timed in both modes. The spare
+gates hang on the clock trees like the other gates and count in the
 mean insertion. A flop group lies in its clock's area: ``clk_link`` groups
 over the link band and ``clk_core`` groups elsewhere.
 

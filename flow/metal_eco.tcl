@@ -121,6 +121,25 @@ proc on_group_tie {iterm group} {
   return 0
 }
 
+# Tell whether a spare gate's enable still hangs on its group's first flop
+# That flop, with its data tied low, holds the gate shut until a change
+# gives the gate an enable of its own.
+proc on_group_hold {iterm group} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [net_drivers $net] {
+    if {[$driver getTypeName] ne "dbITerm"} {
+      return 0
+    }
+    if {[plain_name [[$driver getInst] getName]] eq "$group.g_flops.g_flop\[0\].u_flop" && [[$driver getMTerm] getName] eq "Q"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # List each cell with its master and place
 # Fill and every other cell without a net count too, so that the base layers
 # are compared whole.
@@ -307,7 +326,7 @@ foreach inst [$block getInsts] {
   } elseif {$leaf eq "g_flops.u_gate.u_cell"} {
     # Record the enable that a gate carries already
     set gate [$inst findITerm GATE]
-    if {![on_group_tie $gate $group]} {
+    if {![on_group_tie $gate $group] && ![on_group_hold $gate $group]} {
       dict set gate_enables $group [plain_name [[$gate getNet] getName]]
     }
   } elseif {[has_prefix $leaf u_] && [signal_output $master] ne ""} {

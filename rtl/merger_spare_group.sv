@@ -9,7 +9,7 @@
 // is connected.
 //
 // With FLOPS set the group also holds spare flops, clocked through a spare
-// clock gate whose enable is tied low and whose test enable is scan_en. Scan
+// clock gate that is shut in operation and whose test enable is scan_en. Scan
 // insertion swaps them for scan flops and stitches them into their domain's
 // chains like any other flop, so they shift in scan mode and hold in
 // functional mode, and every register clock pin has a clock. A metal-only
@@ -53,17 +53,22 @@ module merger_spare_group #(
   sg13g2_buf_4 u_buf_0 (.A (low[2]), .X ());
 
   // Spare flops behind a spare clock gate
+  // The gate's enable comes from the group's first flop, whose data is tied
+  // low, so the gate stays shut after the first edge, where it had opened
+  // from a start state of one. A tied enable would leave the gate's enable
+  // and the flops that it clocks untimed.
   if (FLOPS) begin : g_flops
-    logic flop_low;
-    logic flop_high;
-    logic flop_clk;
+    logic                  flop_low;
+    logic                  flop_high;
+    logic                  flop_clk;
+    logic [FLOP_COUNT-1:0] flop_state;
 
     sg13g2_tielo u_tie_lo (.L_LO (flop_low));
     sg13g2_tiehi u_tie_hi (.L_HI (flop_high));
 
     merger_clock_gate u_gate (
       .clk         (clk),
-      .enable      (flop_low),
+      .enable      (flop_state[0]),
       .test_enable (scan_en),
       .gated_clk   (flop_clk)
     );
@@ -73,7 +78,7 @@ module merger_spare_group #(
         .CLK     (flop_clk),
         .D       (flop_low),
         .RESET_B (flop_high),
-        .Q       (),
+        .Q       (flop_state[f]),
         .Q_N     ()
       );
     end

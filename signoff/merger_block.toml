@@ -20,17 +20,13 @@ plusargs = [
   "+test=report_resets +seed=1",
 ]
 
-# constraints/spares.sdc gives the spare flop groups' tie outputs, which the
-# mode files make don't-care at the spare gates' enables, an arrival from a
-# register of their clock, so that no enable is an unconstrained endpoint.
-# The layout stages read the mode files alone.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/spares.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/spares.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 # Port budgets that the specification leaves to the block: the interfaces in
 # shift mode keep their functional budgets, scan ports get 2.0 ns each way,
