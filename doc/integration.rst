@@ -504,4 +504,4 @@ Known limits
 - Release 1.1's setup slack of ``clk_core`` at the slow corner is
   +0.172 ns, on the drain path from link 32's FIFO into
   ``u_aligner.draining``. Release 1.2's is +0.280 ns, and release 1.3's
-  +0.239 ns.
+  +0.227 ns.

@@ -10,8 +10,8 @@ registers is specified in the interface specification (``interface.rst``).
 This plan gives the units, the floorplan, the clock and power structure, and
 the sizes and margins that follow from them.
 
-The block is built in IHP SG13G2 as one flat level, ``merger``, with 106,333
-cells at synthesis (103,057 of the function and 3,276 spare cells, release
+The block is built in IHP SG13G2 as one flat level, ``merger``, with 106,343
+cells at synthesis (103,067 of the function and 3,276 spare cells, release
 1.3) and twelve ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros. One
 level fits the sign-off command, so no partition is hardened, and flat timing
 across a hierarchy does not apply while the block stays one level.
@@ -692,7 +692,7 @@ every chain.
 
    * - Chains
      - Clock
-     - Flops in each chain (release 1.3, run b4)
+     - Flops in each chain (release 1.3, run close9)
    * - 0 to 18
      - ``clk_link``
      - 876 or 877

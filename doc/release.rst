@@ -1,6 +1,114 @@
 Merger release notes
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is the next full implementation of ``merger`` from RTL, at
+release 1.2's function, outline, pins, clock insertion and margins, with
+spare cells for metal-only changes (``doc/plan.rst``, Spare cells) and
+without the hold multiplexers that release 1.2 kept behind its clock gates
+(``runs/release_1_3.rst``). ``tb/`` and ``model/`` stay release 1.1's locked
+testbench and model. It is the layout of the closing run close9
+(``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit
+c295218, which rebuilt run b6's layout. Release 1.3 is not signed off: that
+run ended SIGNOFF FAIL on the power goal alone (269.38 mW against at most
+268.65 mW), with every other check and every project check passing, and the
+release run was not made.
+
+``make views`` writes every view below from the final routed database, and
+``make views-copy`` copies the small ones into ``views/``, where the sign-off
+command's ``rebuilt`` check holds them equal to a rebuild (10 of 10). The
+GDS, the netlist and the SPEF files are built by make and are not kept in the
+repository; their sizes and checksums are those of close9. The GDS carries the time at which it was written, so its
+checksum changes with each rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 14 38
+
+   * - View
+     - File
+     - Bytes
+     - SHA-256
+     - Change from release 1.2
+   * - GDS
+     - ``build/merger/views/merger.gds``
+     - 230,588,588
+     - ``564631e50445b7b3``
+     - new layout on the same outline, pins, supply straps and reserved tracks, with 208 spare groups in the base layers
+   * - scan netlist
+     - ``build/merger/views/merger.v``
+     - 31,243,214
+     - ``407330edb08fbbb9``
+     - new netlist: no hold multiplexers, 3,276 spare cells, 741 clock gates (52 spare), 31,545 flops (208 spare) in 32 chains
+   * - SPEF, slow
+     - ``build/merger/views/merger_slow.spef``
+     - 292,376,093
+     - ``e907087dc78e59ab``
+     - new layout
+   * - SPEF, typical
+     - ``build/merger/views/merger_typ.spef``
+     - 292,376,081
+     - ``1a2037d687e4bfa6``
+     - new layout
+   * - SPEF, fast
+     - ``build/merger/views/merger_fast.spef``
+     - 292,376,099
+     - ``75e8ccfaf3aa2160``
+     - new layout
+   * - LEF
+     - ``views/merger.lef``
+     - 702,142
+     - ``4b509370c587f1fe``
+     - the antenna figures of the pins only; outline, pin shapes, supply pins and the Metal5 obstruction are equal (``make drop-in``)
+   * - Liberty, slow
+     - ``views/merger_slow.lib``
+     - 4,208,800
+     - ``19769dc8dd01c70b``
+     - new timing arcs of the same pins
+   * - Liberty, typical
+     - ``views/merger_typ.lib``
+     - 4,222,148
+     - ``ecd96b70f6b98cb6``
+     - new timing arcs of the same pins
+   * - Liberty, fast
+     - ``views/merger_fast.lib``
+     - 4,209,329
+     - ``b24f45870c74d43c``
+     - new timing arcs of the same pins
+   * - SDC, func
+     - ``views/merger_func.sdc``
+     - 633,282
+     - ``879d2ad7de8a183a``
+     - new reference pins for the mean clock arrival
+   * - SDC, shift
+     - ``views/merger_shift.sdc``
+     - 633,122
+     - ``f2c74c52300fca28``
+     - as for func
+   * - pin table
+     - ``views/merger_pins.csv``
+     - 90,545
+     - ``88dfc28a2a69dbd5``
+     - unchanged
+   * - scan chain description
+     - ``views/merger_scan_chains.txt``
+     - 1,557,983
+     - ``87e68ce402552a87``
+     - new order, 876 to 877 and 1,234 to 1,235 flops a chain, 208 spare flops counted
+   * - conformance report
+     - ``views/merger_conformance.txt``
+     - 595
+     - ``6838804b6b375bbc``
+     - the counts of the new layout, every rule clean
+
+Release 1.2 is rebuilt and signed off from commit 6552be5, the last commit
+of release 1.2 (its closing run close6 used a30498a, which differs from it
+in documents and run records only): ``make signoff`` there, then ``signoff
+run signoff/merger.toml --release``. The locked limits and files are the
+same for both releases, so ``lock`` passes at that commit.
+
 Release 1.2
 -----------
 
@@ -119,7 +227,8 @@ which passed in close6.
 Rebuilding releases 1.0 and 1.1
 -------------------------------
 
-Release 1.2 replaces the hand-off views in ``views/``. Release 1.1's small
+Release 1.2 replaced the hand-off views in ``views/``, and release 1.3
+replaces them again. Release 1.1's small
 views stay in ``views/release_1_1``, where the drop-in check reads them.
 The ECO machinery that built release 1.1 left the head with release 1.2, so
 the earlier releases are rebuilt from the commits that signed them off:

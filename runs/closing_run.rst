@@ -1,6 +1,70 @@
 Closing runs
 ============
 
+close9: release 1.3, power goal missed
+--------------------------------------
+
+Run close9 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit c295218 with an empty ``build/``, in a checkout
+that had the locked limits and the locked testbench beside it. It rebuilt
+run b6's layout (the same insertion after the tree and the same routed
+means), signed it off and ran the project's checks. ``signoff/pending`` was
+empty.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 4 s
+   PASS  power        5 of 5 items passed, 714 s
+   PASS  mutants      2 of 2 items passed, 1767 s
+   PASS  constrained  19 of 19 items passed, 1938 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail power_mw: 269.38 (at most 268.65)
+   PASS  faults       9 of 9 items passed, 79 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=269.38 period_ns=6.666 setup_slack_ns=0.22713 hold_slack_ns=0.074228 ...
+   SIGNOFF FAIL merger (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, record
+
+Every project check passed: the scan shift of all 32 chains with the 208
+spare flops on them, the four-state simulation on the RTL and the netlist,
+the conformance report, the utilization report, the checks of the views,
+the ten worst paths, the drop-in check against release 1.1 (outline, pins,
+supply pins, reserved tracks and pin order equal; ``clk_core`` -47 and
+-22 ps, ``clk_link`` -37 and -28 ps at slow and fast), the proof of the
+synthesized netlist against release 1.1's RTL (EQUIVALENT, with clock gates
+read as enables and clears settled at the clock edge), the power table, the
+power over the whole workload run (160.69 mW) and ``make check-spares``
+(126.9 um to a spare cell, 242.6 um to a spare flop). It took 53 minutes.
+
+The power goal's miss stands in ``signoff/pending`` with its figure, and the
+release run was not made. ``runs/signoff.csv`` holds close9's figures.
+
+
+close7 and close8: release 1.3, not signed off
+----------------------------------------------
+
+Run close7 was ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit b832ffc. It rebuilt run b4's layout (the same
+insertion after the tree, the same routed means) in 54 minutes, and every
+check but one passed, the project checks included (drop-in, check-spares at
+121.0 and 238.4 um, the proof against release 1.1's RTL, the scan shift with
+208 spare flops on the chains):
+
+.. code-block:: text
+
+   FAIL  constrained  17 of 19 items passed, 1339 s
+           fail endpoints/func: 52 endpoints are unconstrained: g_spare_core[0].u_group.g_flops.u_gate.u_cell/GATE, [...]
+   PASS  faults       9 of 9 items passed, 79 s
+   SIGNOFF FAIL merger (not signed off): 30 passed; failed: constrained; not applicable: frozen, levels, record
+
+The spare gates' enables, tied low and made don't-care in the constraints so
+that the timer would clock the spare flops, had no arrival. Run close8 (commit
+c336103) read a sign-off constraint file that gave the tie outputs an input
+delay; CI run ci14's early sign-off on the same commit showed that
+``constrained`` then passed and ``sdc`` failed ("set_input_delay on an inner
+pin replaces the paths that reach it"), and close8 was stopped. The gates now
+take their enable from their group's first flop (run b6, commit 68d949b).
+
 close6: release 1.2 signed off
 ------------------------------
 

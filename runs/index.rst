@@ -4,7 +4,7 @@ Runs
 Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
-release 1.2's closing run close6, written by the sign-off command's
+release 1.3's closing run close9, written by the sign-off command's
 ``--record`` in ``make signoff``; the sign-off check ``record`` holds later
 runs to it.
 
@@ -465,6 +465,83 @@ runs to it.
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.056, SRAM 1.155
      - ``closing_run.rst``, ``release_1_2.rst``
+   * - b1, release 1.3 RTL, spares placed by the placer alone
+     - 3e7f5f8
+     - 3
+     - final, power 267.39 mW; drop-in failed (clk_core +73 ps), constrained failed (49 scan inputs)
+     - +0.223 clk_core (flow)
+     - 0
+     - +0.085 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - s2, 160 spare groups placed, core spare gates joined after the tree
+     - 3e7f5f8
+     - 3
+     - final; reach 138.3 and 283.7 um; clock report passed
+     - +0.250 clk_core (flow)
+     - 0
+     - +0.082 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - b3, 208 spare groups
+     - 2865ac8
+     - 3
+     - final; reach 121.0 and 238.4 um; drop-in failed (clk_link +88 ps)
+     - +0.229 clk_core (flow)
+     - 0
+     - +0.083 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - b4, clk_link's tree aimed 61 ps lower
+     - 2865ac8
+     - 3
+     - final, power 267.10 mW; drop-in passed
+     - +0.250 clk_core (flow)
+     - 0
+     - +0.083 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - close7 make signoff, release 1.3
+     - b832ffc
+     - 3
+     - sign-off, whole: SIGNOFF FAIL on constrained alone (52 spare gate enables unconstrained)
+     - +0.239 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.077 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die
+     - ``closing_run.rst``
+   * - b6, spare gates enabled from their first flop
+     - 68d949b
+     - 3
+     - final; drop-in passed (clk_core -47 ps at slow); reach 126.9 and 242.6 um
+     - +0.266 clk_core (flow)
+     - 0
+     - +0.076 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - close9 make signoff, release 1.3
+     - c295218
+     - 3
+     - sign-off, whole: SIGNOFF FAIL on goals alone (power 269.38 mW against 268.65 mW); every project check passed
+     - +0.227 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.074 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.064, SRAM 1.155
+     - ``closing_run.rst``, ``release_1_3.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock in the closing run.

@@ -81,8 +81,9 @@ Runs
        ``constrained`` check failed on 49 scan inputs, each behind a spare
        flop, in both modes: the timer takes a spare gate whose enable is
        tied low and whose test enable is constant as shut, in shift mode
-       too. The constraints now make the spare gates' enables don't-care
-       (42d62bd), which a trial session on b1's database confirmed.
+       too. The constraints then made the spare gates' enables don't-care
+       (42d62bd), which a trial session on b1's database confirmed, but see
+       close7 and b6.
    * - b1c
      - 3e7f5f8
      - Clock tree stage alone on b1's placement, with the nearer side of
@@ -116,8 +117,7 @@ Runs
      - The link tree ended at 1.866 ns with every cluster buffer at its own
        size. Routed: setup +0.250 ns, hold +0.083 ns, ``clk_core``
        2.502/1.124 ns, skew 0.461 ns, latest 2.792 ns; ``clk_link``
-       1.945/0.833 ns. ``make drop-in`` passed. Views, pictures and the
-       scan chain description are from this run.
+       1.945/0.833 ns. ``make drop-in`` passed.
    * - b5
      - 2865ac8
      - Clock tree stage alone on b4's placement with the ``clk_link`` spare
@@ -125,7 +125,150 @@ Runs
      - ``clk_core`` 2.498 ns and ``clk_link`` 2.002 ns after the stage, both
        slower. Not kept.
 
+   * - close7
+     - 2865ac8
+     - ``make signoff`` on a clean checkout of b832ffc, b4's inputs
+     - Rebuilt b4's layout. SIGNOFF FAIL on ``constrained`` alone: with the
+       enables don't-care, the 52 spare gates' enables had no arrival and
+       were unconstrained endpoints in both modes. Every other check and
+       every project check passed. An input delay on the tie outputs, tried
+       next (close8 and CI run ci14), passed ``constrained`` but failed
+       ``sdc``: an input delay on an inner pin is refused.
+   * - b6
+     - 68d949b
+     - Each spare gate takes its enable from its group's first flop; no
+       spare constraint left
+     - The tree builder made another tree (727 ``clk_core`` cluster
+       buffers, pin buffers on both clocks): 2.350 and 1.819 ns after the
+       stage. Routed: setup +0.266 ns, hold +0.076 ns, ``clk_core``
+       2.457/1.081 ns, skew 0.458 ns, latest 2.777 ns; ``clk_link``
+       1.861/0.806 ns; ``make drop-in`` passed, ``clk_core`` at slow 47 ps
+       below release 1.1. Reach 126.9 and 242.6 um. A trial session found
+       no spare pin unconstrained in either mode, the enables' hold slack
+       +0.52 ns. Views and pictures are from this run.
+
 Runs b3 to b5 start from the same synthesized netlist. The tree builder's
 latency again moved with small changes of its input (``clk_core`` 2.396 ns
 in b3 and 2.498 ns in b5 from the same placement, with only the link gates
 handled differently), so each result stands for its own inputs only.
+
+Power
+-----
+
+Before layout, the spare clock load was budgeted from release 1.2's close6
+figures: a shut gate's clock pin draws about 2.4 uW, so the 52 spare gates
+would take about 0.125 mW, and the spare flops behind them little more than
+leakage. In the power check of close9 on the traffic window (``make
+power-table``, ``power_release_1_3.rst``), the spare cells drew 0.161 mW, of
+which 0.119 mW in the 52 spare gates (2.3 uW each), and 0.0006 mW of
+leakage, summed from the check's power per instance.
+
+Taking the hold multiplexers off cut the combinational power of the six
+units that had them by 0.84 mW against release 1.2's close6 table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3 (close9)
+   * - aligner
+     - 4.41 mW
+     - 3.92 mW
+   * - link FIFOs
+     - 1.40 mW
+     - 1.20 mW
+   * - link receivers
+     - 1.11 mW
+     - 0.98 mW
+   * - readout
+     - 0.91 mW
+     - 0.92 mW
+   * - station registers (3,778 and 358 combinational cells)
+     - 0.08 mW
+     - 0.04 mW
+   * - register file
+     - 0.00 mW
+     - 0.01 mW
+   * - the six units
+     - 7.91 mW
+     - 7.07 mW
+
+The power goal is missed in close9: 269.38 mW against at most 268.65 mW.
+Run b4, with tied spare enables, drew 267.10 mW; run b6, which close9
+rebuilt, drew 2.28 mW more (269.38 mW), 1.52 mW of it in the clock trees (48.22 against
+46.70 mW, 6,679 tree buffers against 6,267). The tree builder made a
+different tree for b6's netlist (727 ``clk_core`` cluster buffers, where b4
+had 204 larger ones, and 670 ``clk_link`` cluster buffers restored to their
+own size to bring the link tree down to its target), so the insertion step
+kept more and larger buffers.
+
+Before and after
+----------------
+
+Release 1.2 is the closing run close6, release 1.3 the closing run close9
+(commit c295218), which rebuilt run b6's layout. Power is the sign-off
+command's at the typical corner, timing and clock figures are the sign-off
+command's and the clock report's of the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power on the traffic window (goal at most 268.65 mW)
+     - 268.29 mW
+     - 269.38 mW, missed
+   * - Power over the whole workload run
+     - 159.72 mW
+     - 160.69 mW
+   * - Clock, sequential, combinational, SRAM power (window)
+     - 46.95, 122.28, 38.50, 60.56 mW
+     - 48.22, 122.33, 38.28, 60.56 mW
+   * - Cells synthesized: function, spare
+     - 109,115, none
+     - 103,067, 3,276
+   * - Cells placed, fill aside
+     - 140,943
+     - 137,782
+   * - Clock gates
+     - 689
+     - 741 (689 and 52 spare)
+   * - ``clk_core`` setup slack at slow, hold slack at fast
+     - +0.280 ns, +0.065 ns
+     - +0.227 ns, +0.074 ns
+   * - Core skew at sign-off, in the clock report at slow
+     - 0.325 ns, 0.336 ns
+     - 0.437 ns, 0.458 ns
+   * - ``clk_core`` mean insertion slow and fast, latest at slow
+     - 2.495, 1.090 ns, 2.646 ns
+     - 2.457, 1.081 ns, 2.777 ns
+   * - ``clk_link`` mean insertion slow and fast
+     - 1.891, 0.817 ns
+     - 1.861, 0.806 ns
+   * - Static IR drop, worse rail
+     - 0.18%
+     - 0.173% (2.08 mV)
+   * - Coverage, lines and branches
+     - 99.56%, 95.29%
+     - 99.56%, 98.48% (5 branches missed, none of them a hold arm)
+
+Release 1.3's core skew is higher than release 1.2's, with the spare groups'
+fixed clusters in the streets and the channel and the spare gates joined to
+the trees after they are built, and stays within the 0.6 ns limit.
+
+Metal-only change stage
+-----------------------
+
+``make metal-eco`` was tried on run b6's final database with
+``tests/cases/metal_eco_example.tcl``, a change that feeds a spare flop with
+the NAND of two lane bits and gives its gate a third as enable, so that no
+output changes. It took ``g_spare[24].u_group.u_nand2_1`` (148.6 um from its
+pins) and ``g_spare_core[21].u_group.g_flops.g_flop[0].u_flop`` (269.2 um),
+touched 7 nets, kept all 383,370 cells and fill in place and rerouted the 7
+nets in 13 s. An earlier trial of the stage on a 160-group layout passed
+sign-off's frozen check (``signoff/merger_metal_trial.toml``, base layers,
+pins and outline unchanged). The bad change
+``tests/cases/metal_eco_bad_change.tcl`` stops it with "no spare group holds
+sg13g2_nand3_1". The stage is first used by release 1.3.1.

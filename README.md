@@ -14,110 +14,132 @@ IHP SG13G2, with the core at 150 MHz and three conversion lanes per station
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2 (`make doc-picture`, run
-a12, whose layout the closing run close5 rebuilt with the same netlist): the
-link band and stations in the west half, the twelve banks in two columns of
-six in the south-east quarter with a street of bank registers between each
-pair of rows, and the notch for the pattern unit in the north-east.
+The picture is the routed layout of release 1.3 (`make doc-picture`, run
+b4, whose layout the closing runs rebuilt): the link band and stations in
+the west half, the twelve banks in two columns of six in the south-east
+quarter with a street of bank registers between each pair of rows, and the
+notch for the pattern unit in the north-east. `doc/spare_cells.png` shows the
+208 spare groups over the same placement (`make spare-picture`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the next full implementation of the block from RTL, and its
-one purpose is lower power at release 1.1's function, outline, pins, clock
-insertion and margins. `rtl/` is release 1.1's RTL (the hold drain of the
-interface specification, section Alignment, folded in) with clock gates on
-every register group whose release 1.1 RTL loads it only under a condition:
-the chamber constants and zone bounds, the link receivers' record slices and
-tag state, the FIFO write pointers, the link counters, the mask words, the
-readout's counters and tables, the selector slots while they are free, the
-aligner's decision snapshot and the vote heads (`doc/plan.rst`, Clock gates).
-Each enable is the condition under which release 1.1 changes the registers,
-from registers of the same clock, and is open in reset. `tb/` and `model/`
-are release 1.1's testbench and reference model, which the locked limits
-hold unchanged.
+Release 1.3 is the next full implementation of the block from RTL, at
+release 1.2's function, outline, pins, clock insertion and margins, with two
+changes:
 
-Release 1.2 is signed off. In the closing run close6, `make signoff
-SIGNOFF_FLAGS='--record -j 8'` as one command on a clean checkout of commit
-a30498a with the locked limits and the locked testbench beside it
-(`runs/closing_run.rst`), the sign-off command ended with SIGNOFF PASS (31
-checks passed, `lock`, `goals` with the power goal, and `faults` among
-them), and every project check passed, the drop-in check and the proof
-against release 1.1's RTL among them. The release run, `signoff run signoff/merger.toml --release` on that build
-at commit 55d44d5 (close6's `runs/signoff.csv` committed, and the two
-project rows below in `signoff/pending`), ended with SIGNOFF PASS (32
-checks, `record` among them). The figures below are
-those of close6 unless a line names another run.
+- Spare cells for metal-only changes (`doc/plan.rst`, Spare cells): 208
+  groups of `merger_spare_group`, 2,288 gates and 208 scan flops behind 52
+  spare clock gates, 3,276 cells in all, placed before global placement so
+  that every cell lies within 150 um of a spare cell and within 300 um of a
+  spare flop (`make check-spares`). `make metal-eco` is the layout stage that
+  will map a later change onto them; `doc/integration.rst` says how the chip
+  asks for one.
+- No hold multiplexers behind the clock gates. Release 1.2 kept the write
+  condition on the data of every gated register with a reset, because the
+  proof against release 1.1's RTL had found the mask words different. The
+  cause was the equivalence tool's default for a clock edge that meets the
+  end of an asynchronous clear, which the timer's removal checks rule out in
+  the hardware (`runs/release_1_3.rst`). The proof now states that
+  assumption (`race: hold`), and about 4,000 multiplexers are gone.
+
+`tb/` and `model/` stay release 1.1's locked testbench and model. An extra
+testbench, `tests/merger_extra_tb.sv`, written from the interface
+specification, covers cases that the locked one does not reach, and counts
+in the coverage and mutants checks outside a release.
+
+Status: release 1.3 is not signed off. In the closing run close9, `make
+signoff SIGNOFF_FLAGS='--record -j 8'` as one command on a clean checkout of
+commit c295218 with the locked limits and the locked testbench beside it
+(`runs/closing_run.rst`), the sign-off command ended SIGNOFF FAIL with 30
+checks passing (`lock`, `constrained`, `faults` with the spare-reach fault
+among them) and one failing: `goals`, on the power goal, 269.38 mW against
+at most 268.65 mW. Every project check passed, the drop-in check, the
+spare-reach check and the proof against release 1.1's RTL among them. The
+miss stands in `signoff/pending`, and the release run was not made.
+Run b4, whose spare gates had tied enables, met the goal at 267.10 mW; its
+closing run close7 failed on untimed spare enables (`runs/release_1_3.rst`).
+
+The figures below are those of close9 unless a line names another run.
 
 Power, by the sign-off command's power check at the typical corner on the
-traffic window of the workload run (11,987.5 to 21,807.5 ns, from the first
-crossing on the links to the end of traffic):
+traffic window of the workload run (11,987.5 to 21,807.5 ns):
 
-| | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Traffic window (goal: at most 268.65 mW) | 305.29 mW | 268.29 mW (-12.1%) |
-| Clock tree buffers and gates | 50.51 mW | 46.95 mW |
-| Flops | 151.27 mW | 122.28 mW |
-| Combinational | 42.95 mW | 38.50 mW |
-| SRAMs | 60.56 mW | 60.56 mW |
-| Whole workload run, reported beside the goal | 194.2 mW | 159.72 mW |
+| | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Traffic window (goal: at most 268.65 mW) | 305.29 mW | 268.29 mW | 269.38 mW (-11.8%), missed |
+| Clock tree buffers and gates | 50.51 mW | 46.95 mW | 48.22 mW |
+| Flops | 151.27 mW | 122.28 mW | 122.33 mW |
+| Combinational | 42.95 mW | 38.50 mW | 38.28 mW |
+| SRAMs | 60.56 mW | 60.56 mW | 60.56 mW |
+| Spare cells (in the rows above) | | | 0.161 mW, 0.119 mW of it in the 52 spare gates, leakage 0.0006 mW |
+| Whole workload run, reported beside the goal | 194.2 mW | 159.72 mW | 160.69 mW |
 
-Release 1.1's window figure is run base_window on close4's layout, release
-1.2's is run close6; `runs/power_release_1_2.rst` has release 1.2's table by
-unit and class.
-
-The baseline and the table by unit and class that the gates were chosen
-from are in `runs/power_baseline.rst`; the development runs, and the
-before-and-after table, in `runs/release_1_2.rst`.
+The spare clock load was budgeted at 0.125 mW before layout (52 gates at
+2.4 uW). Taking the hold multiplexers off cut the combinational power of the
+six units that had them by 0.84 mW against release 1.2
+(`runs/power_release_1_3.rst`, `runs/release_1_3.rst`). The goal is missed in
+the clock trees: the tree builder made a different tree for the final
+netlist, and its clock power is 1.52 mW above run b4's.
 
 Drop-in: `make drop-in` compares the built LEF, pin table and clock report
 with release 1.1's (`views/release_1_1`). The outline, every pin shape, the
-pin order, the supply pins and the reserved Metal5 tracks are equal, and
-the mean insertion of `clk_core` and `clk_link` lies within 17 ps of release
-1.1's at slow and fast (limit 50 ps). The check failed with 7,582
-differences in run a9, where the floorplan had taken a smaller outline, and
-the sign-off faults `drop_in_pin_moved` and `drop_in_insertion_shifted` show
-it failing on a moved pin and a shifted insertion.
+pin order, the supply pins and the reserved Metal5 tracks are equal, and the
+mean insertion of `clk_core` is -47 ps and -22 ps from release 1.1's at slow
+and fast, and that of `clk_link` -37 ps and -28 ps (limit 50 ps).
+`clk_core` at slow is the closest to the limit. The link tree's stage aims
+61 ps below release 1.1's figure (`flow/settings.tcl`), set from run b3's
+growth to the routed layout, which run b6's tree did not repeat.
 
-Equivalence: `make equiv-release` proves release 1.2's synthesized netlist
-equal to release 1.1's RTL (commit 9cb7ab3), with each clock gate read as
-the enable of its registers, a reading that the proof's verdict line states.
-Registers are matched by the tool, as in the project's other proofs, not one
-to one by name: synthesis removes 6,912 unread register bits of release
-1.1's RTL, and the tool refuses to spare them beside strict pairing
-(`doc/design_review.rst`, P4). The proof failed with one gate's enable tied
-low.
+Equivalence: `make equiv-release` proves release 1.3's synthesized netlist
+equal to release 1.1's RTL (commit 9cb7ab3), with clock gates read as the
+enables of their registers and an asynchronous clear taken as settled at a
+clock edge that meets its end, both stated in the verdict line. The spare
+cells drive nothing that the comparison reaches. Registers are matched by
+the tool, not one to one by name (`doc/design_review.rst`, P4).
 
-Open in release 1.2:
+Open in release 1.3:
 
-- Mutants 100 and 103 of the draw, which hold the entry select of the
-  readout's gated tag table groups at 1, survive the locked testbench. By
-  reading the RTL they change a streamed tag only with a `DELAY` of about 4
-  or more and a full pipeline, which no run reaches, and the bench cannot
-  take a test while it is locked. They stand in `signoff/pending` as rows of
-  the project's own (the sign-off command makes a project remove a row of
-  its own checks under which nothing fails, and the mutants check passes,
-  28 of 30 and 17 of 20). Mutants 6, 16 and 110 are release 1.1's survivors
-  7, 15 and 107, argued in `runs/mutants.rst`.
-- The proof against release 1.1's RTL matches registers as the tool finds
-  them, not one to one by name as the plan's finding P4 asks, and the gates
-  of registers with a reset are open in reset with the write condition kept
-  on the data. Both differ from the plan's wording and had no outside
-  review, nor did the street subtrees and the insertion steps of the clock
-  tree (`doc/design_review.rst`).
-- The power goal is met by 0.36 mW. The register groups that release 1.1
-  loads in every cycle (bank hand-off words, link receivers' input words,
-  forward pipes, lane stages, bank and readout output registers, about
-  38 mW of the baseline window) have no enable in its RTL and stay ungated.
-- Branch coverage is 95.29% against release 1.1's 98.57%. Most of the 16
-  branches left are the else arms of write conditions kept on the data of
-  gated registers, which never run: their gate opens only for the write or
-  in reset.
-- The bench's scoreboard finds a streamed crossing by its 4-bit tag, the
-  timed model leaves out a link reset in a hold and other cases, and no
-  aligner model reproduces the drops of a link beyond the window, as in
-  release 1.1 (`doc/design_review.rst`, `doc/protocol.rst`).
-- The kit's extra DRC rules are left out of the sign-off configuration, as
-  for a release above 10,000 cells.
+- The power goal: 269.38 mW in close9 against at most 268.65 mW, listed in
+  `signoff/pending`. Run b4 met it at 267.10 mW; the final netlist (spare
+  gates enabled from their own first flop) got a different tree from the
+  tree builder, 1.52 mW above b4's in clock power. Release 1.3 needs another
+  closing run once the trees are brought back under the goal, and then its
+  release run.
+- A `clk_core` cell can lie up to 437 um from a spare flop of its own clock
+  (the placement's figure on its seeds); the 300 um reach holds to a spare
+  flop of either clock.
+- A spare gate takes its enable from its group's first flop, not from a
+  tie cell as the plan has it, since the timer took a gate with tied enables
+  as shut and left its flops untimed (`doc/design_review.rst`, T1). From a
+  start state of one the gate opens for one edge.
+- Mutants 6, 16 and 108 (release 1.1's 7, 15 and 107) survive every bench,
+  argued in `runs/mutants.rst`. Mutants 23, 99 and 102 survive the locked
+  testbench, which counts alone at a release, and the extra testbench
+  catches them.
+- The extra testbench found the interface specification's sentence on
+  records that start in a core reset ("not counted") unclear about their tag
+  errors: the design and the locked model count a tag error found at the
+  third link edge after the release or later. The wording was not changed,
+  and the bench's check there is narrowed, with a comment.
+- The extra testbench repeats the locked bench's port declarations and DUT
+  hookup (the duplicates listing), since the locked bench cannot be split.
+- The metal-only change stage ran only on a trial change
+  (`tests/cases/metal_eco_example.tcl`); release 1.3.1 will be its first use.
+- Release 1.1's and 1.2's open items stand: the bench's scoreboard finds a
+  streamed crossing by its 4-bit tag, the timed model leaves out a link reset
+  in a hold, no aligner model reproduces the drops of a link beyond the
+  window, and the registers that release 1.1 loads in every cycle stay
+  ungated. The kit's extra DRC rules are left out of the sign-off
+  configuration, as for a release above 10,000 cells.
+
+## Release 1.2
+
+Release 1.2 (power re-spin with the drain in the RTL) was signed off in the
+closing run close6 (`make signoff` on a clean checkout of commit a30498a)
+and its release run at 55d44d5: 268.29 mW on the traffic window against
+release 1.1's 305.29 mW. `doc/release.rst` names commit 6552be5 as the one
+that rebuilds it, and `runs/release_1_2.rst` and `runs/power_release_1_2.rst`
+keep its records.
 
 ## Release 1.1
 
@@ -139,42 +161,42 @@ rebuilt with the same netlist and SPEF checksums in close3 and close4
 
 ## Targets and results
 
-Release 1.2's figures are from the closing run close6 (commit a30498a),
-`make signoff` as one command from a clean checkout at four threads
-(`runs/closing_run.rst`): the sign-off command's run on the routed layout,
-with extracted parasitics and 5% OCV, and the project's own checks. Release
-1.1's are from close4 (commit 1cb5f4d), with its power on the traffic window
-from run base_window.
+Release 1.3's figures are from the closing run close9 (commit
+c295218), `make signoff` as one command from a clean checkout at four
+threads (`runs/closing_run.rst`): the sign-off command's run on the routed
+layout, with extracted parasitics and 5% OCV, and the project's own checks.
+Release 1.2's are from close6 (commit a30498a).
 
-| Target | Limit | Release 1.1 | Release 1.2 |
+| Target | Limit | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= +0.15 ns in release 1.2 | +0.172 ns | +0.280 ns |
-| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met (36 of 36) | met (36 of 36) |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.063 ns | +0.065 ns |
-| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.758 ns | +1.637 ns |
-| Core clock skew | 0.6 ns | 0.395 ns at sign-off, 0.405 ns at slow in the clock report | 0.325 ns at sign-off, 0.336 ns at slow in the clock report |
-| Core insertion delay | 3.0 ns | latest 2.741 ns, mean 2.504 ns | latest 2.646 ns, mean 2.495 ns |
-| Mean insertion against release 1.1 | within 50 ps at slow and fast | reference | clk_core -9 and -13 ps, clk_link -7 and -17 ps |
-| Outline, pins, pin order, supply pins, reserved tracks | release 1.1's | reference | equal (`make drop-in`) |
-| Power on the traffic window, typical corner | 268.65 mW, 12% below release 1.1 | 305.29 mW | 268.29 mW (-12.1%) |
-| Power over the whole workload run | reported | 194.2 mW | 159.72 mW |
+| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= +0.15 ns | +0.280 ns | +0.227 ns |
+| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met | met |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.065 ns | +0.074 ns |
+| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.637 ns | +2.623 ns |
+| Core clock skew | 0.6 ns | 0.325 ns at sign-off, 0.336 ns in the clock report | 0.437 ns at sign-off, 0.458 ns in the clock report |
+| Core insertion delay | 3.0 ns | latest 2.646 ns, mean 2.495 ns | latest 2.777 ns, mean 2.457 ns |
+| Mean insertion against release 1.1 | within 50 ps at slow and fast | clk_core -9 and -13 ps, clk_link -7 and -17 ps | clk_core -47 and -22 ps, clk_link -37 and -28 ps |
+| Outline, pins, pin order, supply pins, reserved tracks | release 1.1's | equal | equal (`make drop-in`) |
+| Power on the traffic window, typical corner | 268.65 mW, 12% below release 1.1 | 268.29 mW | 269.38 mW, missed (listed in `signoff/pending`) |
+| Power over the whole workload run | reported | 159.72 mW | 160.69 mW |
+| Spare cells within reach | 150 um to a spare cell, 300 um to a spare flop | no spare cells | 126.9 um and 242.6 um (`make check-spares`) |
 | Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | passed |
 | Crossing issue | 3.0 core cycles | 3.00 | 3.00 |
 | Pop to hits readable | 16 core cycles | 14 | 14 |
-| Instances | about 110,000 | 114,481 in the golden netlist, 147,157 placed | 109,115 synthesized (102,922 logic cells), 140,943 placed |
-| L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 (3,010 um box, notch 1,505 um) | unchanged |
+| Instances | about 110,000 | 109,115 synthesized, 140,943 placed | 106,343 synthesized (103,067 of the function, 3,276 spare), 137,782 placed |
+| L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 | unchanged |
 | Router violations, DRC, LVS | 0 | 0, passed, passed | 0, passed, passed |
 | Slew, load, fanout | Liberty's limits | no miss | no miss |
-| Static IR drop | 3% per rail | 0.13% at 194.2 mW | 0.18% (2.11 mV) at 268.29 mW |
-| RTL coverage | 90% lines and branches | 99.56% and 98.57% | 99.56% and 95.29% |
-| Mutants caught | 85% all, 70% control | 93.3% and 95% | 93.3% and 85% |
-| Equivalence | proved | the golden netlist, proved equal to the RTL | the synthesized netlist to the RTL, and to release 1.1's RTL with clock gates read as enables |
+| Static IR drop | 3% per rail | 0.18% | 0.173% (2.08 mV) |
+| RTL coverage | 90% lines and branches | 99.56% and 95.29% | 99.56% and 98.48% |
+| Mutants caught | 85% all, 70% control | 93.3% and 85% | 93.3% and 95% with the extra testbench; 90% and 85% with the locked one alone |
+| Equivalence | proved | synthesized netlist to the RTL and to release 1.1's RTL | the same, with clears settled at the clock edge in the proof against release 1.1 |
 | Clock trunks on Metal4 and Metal5 | no wire off them | none off | none off |
-| Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean |
-| Bank clock window (R12, S3) | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | met | macro 0.05 to 0.24 ns ahead of its earliest capture flop at slow, every bank |
-| Scan chains | 32, each flushed | 32 passed | 32 passed |
+| Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean, spare cells padded |
+| Bank clock window | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | met | met |
+| Scan chains | 32, each flushed | 32 passed | 32 passed, 208 spare flops on them |
 | Four-state simulation | no control output unknown after reset | passed | passed on the RTL and the netlist |
-| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 9 of 9, checks passed | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed |
+| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 10 of 10 | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed |
 
 ## Using the repository
 
@@ -189,9 +211,10 @@ clock tree, routing and the routed-design repair, fails on negative slack or
 a routing miss that `signoff/pending` does not list, proves the netlist of
 the last stage equal to the RTL, and proves the synthesized netlist equal to
 release 1.1's RTL (`make equiv-release`, which reads release 1.1's sources
-from the repository's history). It took 17 minutes at four threads on a
-clean clone of commit 7dc542b, with an empty `HOME` (run ci12; run ci11 on
-63fad3b took 18). Later commits change the README only.
+from the repository's history). After the final stage it also runs
+`make check-spares`. It took 17 minutes 33 seconds at four threads on a
+clean clone of commit c295218 with an empty `HOME` (run ci15); the commits
+after it change documents, run records and the pending list only.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (the routed-design repair), `make final`,
@@ -203,7 +226,10 @@ hand-off), `make views-copy` (the small views into `views/`), `make bench`
 `make worst-paths`, `make power-table` (a sign-off run's power by unit and by
 class, from `POWER_RUN` and the final netlist `POWER_NETLIST`),
 `make power-whole-run` (the power check over the whole workload run),
-`make check-views` (the view checks), `make model` (the protocol models,
+`make check-views` (the view checks), `make check-spares` (the spare cells'
+reach on the final layout), `make spare-picture`, `make metal-eco` and
+`make metal-eco-gds` (a metal-only change onto the spare cells, from the
+change file `METAL_ECO_CHANGE`), `make model` (the protocol models,
 outside CI) and `make signoff` (everything from a clean checkout to GDS and
 the views, then the sign-off command and the project's own checks;
 `SIGNOFF_FLAGS` passes options such as `--record` to the sign-off command).
@@ -230,12 +256,12 @@ Flat timing across a hierarchy does not apply: the block is one level.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `model/` | testbench and its reference model, locked for release 1.2 |
+| `tb/`, `model/` | testbench and its reference model, locked since release 1.2 |
 | `protocol/` | Murphi models of the alignment and readout |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the spare flops' arrivals that sign-off reads |
 | `flow/` | layout scripts and settings by stage |
 | `scripts/` | the project's own checks |
-| `tests/` | scan shift and four-state benches, and test cases |
+| `tests/` | the extra testbench, scan shift and four-state benches, and test cases |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, generated feed points, the whole-run power configuration and the pending list |
 | `views/` | the small hand-off views, written by `make views`, and release 1.1's in `views/release_1_1` |
