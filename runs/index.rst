@@ -531,6 +531,17 @@ runs to it.
      - 0 (router)
      - 9.060 die
      - ``release_1_3.rst``
+   * - b7, b6 with clk_link aimed at release 1.1's figure
+     - 68d949b
+     - 3
+     - final, power 269.13 mW (goal missed); not kept
+     - +0.251 clk_core (flow)
+     - 0
+     - +0.072 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
    * - close9 make signoff, release 1.3
      - c295218
      - 3

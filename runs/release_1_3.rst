@@ -146,6 +146,16 @@ Runs
        below release 1.1. Reach 126.9 and 242.6 um. A trial session found
        no spare pin unconstrained in either mode, the enables' hold slack
        +0.52 ns. Views and pictures are from this run.
+   * - b7
+     - 68d949b
+     - b6 with ``clk_link`` aimed at release 1.1's 1.861 ns again
+     - ``clk_link`` ended its stage at 1.831 ns with every cluster buffer at
+       buf_4 and two pin buffers; ``clk_core``'s tree was b6's. Routed:
+       setup +0.251 ns, hold +0.072 ns, ``clk_core`` 2.470 ns and
+       ``clk_link`` 1.870 ns at slow, core skew 0.399 ns. Power 269.13 mW,
+       0.25 mW below b6 and still 0.48 mW over the goal: most of b6's extra
+       clock power is in ``clk_core``'s tree of 727 cluster buffers. Not
+       kept.
 
 Runs b3 to b5 start from the same synthesized netlist. The tree builder's
 latency again moved with small changes of its input (``clk_core`` 2.396 ns
@@ -201,7 +211,9 @@ rebuilt, drew 2.28 mW more (269.38 mW), 1.52 mW of it in the clock trees (48.22 
 different tree for b6's netlist (727 ``clk_core`` cluster buffers, where b4
 had 204 larger ones, and 670 ``clk_link`` cluster buffers restored to their
 own size to bring the link tree down to its target), so the insertion step
-kept more and larger buffers.
+kept more and larger buffers. Run b7, with ``clk_link`` aimed at release
+1.1's figure again so that no link cluster buffer was restored, drew
+269.13 mW, so most of the excess lies in ``clk_core``'s tree.
 
 Before and after
 ----------------
