@@ -15,7 +15,7 @@ IHP SG13G2, with the core at 150 MHz and three conversion lanes per station
 ![Routed layout](doc/layout.png)
 
 The picture is the routed layout of release 1.3 (`make doc-picture`, run
-b4, whose layout the closing runs rebuilt): the link band and stations in
+b6, whose layout the closing run close9 rebuilt): the link band and stations in
 the west half, the twelve banks in two columns of six in the south-east
 quarter with a street of bank registers between each pair of rows, and the
 notch for the pattern unit in the north-east. `doc/spare_cells.png` shows the
