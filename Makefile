@@ -78,11 +78,11 @@ floorplan_in := $(NETLIST) $(PLATFORM_DIR)/yield_rules.tcl flow/floorplan.tcl fl
 place_db := $(BUILD)/3_place.odb
 place_in := $(floorplan_db) flow/place.tcl flow/spares.tcl flow/scan.tcl scripts/utilization.tcl
 cts_db := $(BUILD)/4_cts.odb
-cts_in := $(place_db) flow/cts.tcl flow/yield.tcl $(wildcard tools/hooks/cts.tcl) scripts/clock_report.tcl
+cts_in := $(place_db) flow/cts.tcl flow/clock_tree.tcl flow/yield.tcl $(wildcard tools/hooks/cts.tcl) scripts/clock_report.tcl
 route_db := $(BUILD)/5_route.odb
 route_in := $(cts_db) flow/route.tcl flow/yield.tcl $(wildcard tools/hooks/route.tcl)
 eco_db := $(BUILD)/5_eco.odb
-eco_in := $(route_db) flow/eco.tcl flow/yield.tcl $(wildcard tools/hooks/route.tcl)
+eco_in := $(route_db) flow/eco.tcl flow/clock_tree.tcl flow/yield.tcl views/release_1_1/merger_clock_report.txt $(wildcard tools/hooks/route.tcl)
 final_db := $(BUILD)/6_final.odb
 final_in := $(eco_db) flow/final.tcl $(wildcard tools/hooks/final.tcl) scripts/clock_report.tcl
 

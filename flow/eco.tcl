@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set setup_input $build_dir/5_route.odb
 source flow/setup.tcl
 source flow/yield.tcl
+source flow/clock_tree.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
@@ -30,6 +31,121 @@ if {[file exists tools/hooks/route.tcl]} {
 # global routes read some long nets far heavier or lighter than they route.
 remove_fillers
 global_route -start_incremental
+
+# Drop the wires of a cell's nets, which are then routed again
+proc eco_unwire {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] + [$iterm isOutputSignal] > 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Size the clock trees for power on the routed wires
+# The tree builder gives most clock gates a buf_16 that drives three to eight
+# tree buffers nearby. In run b6 these 644 buffers drew 2.9 mW on the
+# traffic window, 1.75 mW of it their own internal power; at buf_8 the
+# gated registers come no later (run b10), at buf_4 up to 90 ps later and
+# clk_core failed setup (run b11). Each such buffer goes to
+# eco_gate_driver_buffer.
+set gate_driver_master [[ord::get_db] findMaster $eco_gate_driver_buffer]
+set gate_drivers 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$gclk getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$load getMaster] getName] ni $eco_gate_driver_from} {
+      continue
+    }
+    set tree_loads 1
+    foreach sink [[[$load findITerm X] getNet] getITerms] {
+      if {[$sink isInputSignal] && [yield_pin_role $sink] ne "tree"} {
+        set tree_loads 0
+      }
+    }
+    if {$tree_loads} {
+      $load swapMaster $gate_driver_master
+      eco_unwire $load
+      incr gate_drivers
+    }
+  }
+}
+puts "eco: $gate_drivers buffers behind clock gates at $eco_gate_driver_buffer"
+
+# The tree stage restores cluster buffers to their own size where a clock's
+# mean insertion is above its figure with estimated wires: 670 clk_link
+# cluster buffers in run b6, for 12 ps. On the routed wires every cluster
+# buffer of the trimmed clocks goes back to the leaf size, and the pin
+# buffers below trim the means.
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set_propagated_clock [all_clocks]
+foreach clock $eco_trimmed_clocks {
+  lassign [cts_cluster_buffers $clock] gated free
+  foreach inst [concat $gated $free] {
+    $inst swapMaster $leaf_master
+    eco_unwire $inst
+  }
+  puts "eco: [llength [concat $gated $free]] $clock cluster buffers back at $cts_leaf_buffer"
+}
+
+# Trim each clock's mean insertion by the size of its pin buffers
+# The tree stage aims each mean with estimated wires, and the routed mean
+# can end near the 50 ps that the chip allows from release 1.1's routed mean
+# (eco_insertion_reference): clk_core was 51 ps early at slow in run b10.
+# All pin buffers of a clock take the size of cts_buffers whose means at slow
+# and fast lie nearest to release 1.1's, by the larger of the two differences.
+set references [dict create]
+set reference_file [open $eco_insertion_reference r]
+while {[gets $reference_file line] >= 0} {
+  if {[regexp {^clock_report: func\s+(\S+)\s+(\S+)\s.*\(mean ([-0-9.]+)\)} $line -> corner clock mean]} {
+    dict set references $clock $corner $mean
+  }
+}
+close $reference_file
+foreach clock $eco_trimmed_clocks {
+  if {![dict exists $references $clock slow] || ![dict exists $references $clock fast]} {
+    error "eco: $eco_insertion_reference gives no mean insertion of $clock at slow and fast"
+  }
+  set pin_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match ${clock}_delay* [$inst getName]]} {
+      lappend pin_buffers $inst
+    }
+  }
+  if {[llength $pin_buffers] == 0} {
+    puts "eco: $clock has no pin buffer to trim"
+    continue
+  }
+  set original [[lindex $pin_buffers 0] getMaster]
+  set best ""
+  set best_error 1e9
+  foreach name $cts_buffers {
+    set master [[ord::get_db] findMaster $name]
+    foreach inst $pin_buffers {
+      $inst swapMaster $master
+    }
+    set slow [cts_mean_insertion $clock slow]
+    set fast [cts_mean_insertion $clock fast]
+    set error [expr {max(abs($slow - [dict get $references $clock slow]), abs($fast - [dict get $references $clock fast]))}]
+    puts [format "eco: %s with %d pin buffers at %s: mean insertion %.3f ns at slow, %.3f ns at fast, at most %.0f ps from release 1.1's" \
+      $clock [llength $pin_buffers] $name $slow $fast [expr {$error * 1000}]]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  foreach inst $pin_buffers {
+    $inst swapMaster $best
+    if {$best ne $original} {
+      eco_unwire $inst
+    }
+  }
+  puts "eco: $clock pin buffers at [$best getName]"
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 

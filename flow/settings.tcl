@@ -241,6 +241,15 @@ set eco_power_margin 0.25
 # Hold is met at sign-off with the routed wires, so only true misses are mended
 # here; the 0.1 ns margin of the tree stage added 3,217 buffers on this pass.
 set eco_hold_margin 0.0
+# Buffers of these sizes that a clock gate drives, and that drive only tree
+# buffers, go to this size in the routed-design repair
+set eco_gate_driver_from {sg13g2_buf_16}
+set eco_gate_driver_buffer sg13g2_buf_8
+# Clocks whose cluster buffers go back to the leaf size in the routed-design
+# repair, and whose pin buffers are sized there to bring their mean insertion
+# nearest to that of release 1.1's clock report
+set eco_trimmed_clocks {clk_core clk_link}
+set eco_insertion_reference views/release_1_1/merger_clock_report.txt
 set route_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Views
