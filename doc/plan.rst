@@ -478,6 +478,21 @@ back at the builder's size, those behind clock gates first, in steps spread
 over the die. The tree uses ``sg13g2_buf_4`` to ``sg13g2_buf_16``, no
 ``sg13g2_buf_2``.
 
+On the routed wires, the routed-design repair sizes the trees once more,
+before its timing repairs (release 1.3). Each buffer that a clock gate
+drives and that drives only tree buffers goes from ``sg13g2_buf_16`` to
+``sg13g2_buf_8``: the builder gives most gates one such buffer for three to
+eight tree buffers nearby, and in run b6 these 644 buffers drew 2.9 mW on
+the traffic window. At ``sg13g2_buf_8`` the gated registers come no later
+(run b10); at ``sg13g2_buf_4`` they came up to 90 ps later and ``clk_core``
+missed setup (run b11). Every cluster buffer of ``clk_core`` and
+``clk_link`` then goes back to ``sg13g2_buf_4``, and the buffers at each
+clock pin take the size, ``sg13g2_buf_4``, ``sg13g2_buf_8`` or
+``sg13g2_buf_16``, whose routed mean insertion at slow and fast lies nearest
+to release 1.1's routed clock report (``views/release_1_1``), by the larger
+of the two differences. The tree stage's figures are aims with estimated
+wires; this step sets the means that the chip balances to.
+
 Trunk nets get no non-default routing rule. With the builder's double
 spacing, a trunk could not reach a crowded buffer input beside a neighbour's
 Metal4 wire, and the router stepped 2.84 um along Metal3 to a free track (run

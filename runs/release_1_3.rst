@@ -156,8 +156,60 @@ Runs
        0.25 mW below b6 and still 0.48 mW over the goal: most of b6's extra
        clock power is in ``clk_core``'s tree of 727 cluster buffers. Not
        kept.
+   * - b8
+     - 68d949b
+     - Clock tree stage on b6's placement with the tree builder told to
+       make no copies of gates: its 402 copies in b6 were the street
+       leaves' and middle buffers' (391, drawing 3.67 mW on the window)
+     - ``clk_core``'s tree got 3,021 buffers and no copies, against 2,883
+       and 402 copies, with skew 0.295 ns at the stage; its clock power at
+       the typical corner with the timer's default activity read 57.0
+       against 58.3 mW. Global routing ended with one gcell edge short of
+       free tracks (GRT-0116) at the west mouth of the third street, the
+       same with all 50 rounds allowed; the router named 579 nets across
+       that mouth and 572 tracks. b6's global route had ended with every
+       edge within its free tracks (GRT-9010). Not kept.
+   * - b9
+     - 68d949b
+     - b6 with the routed-design repair's power downsizing down to 0.20 ns
+       of setup slack, from 0.25 ns
+     - 3,687 cells downsized against 3,536; 269.33 mW. Not kept.
+   * - b10
+     - 68d949b
+     - b6 with each ``sg13g2_buf_16`` that a clock gate drives, and that
+       drives only tree buffers, at ``sg13g2_buf_8`` in the routed-design
+       repair
+     - 602 buffers. 268.46 mW, clock trees 47.38 mW. Final stage: setup
+       +0.248 ns, hold +0.056 ns (``clk_link``); ``clk_core`` 2.453/1.075
+       ns, ``clk_link`` 1.860/0.797 ns. ``make drop-in`` failed on
+       ``clk_core`` at slow, 51 ps below release 1.1's 2.504 ns.
+   * - b11, b12
+     - 68d949b
+     - As b10 with ``sg13g2_buf_4``; b12 also with the 670 restored
+       ``clk_link`` cluster buffers back at ``sg13g2_buf_4``
+     - Gated registers up to 90 ps later: ``clk_link`` 1.948 ns at slow,
+       and ``clk_core`` setup -0.704 ns (b11) and -0.791 ns (b12) at the
+       final stage. Not kept.
+   * - b13
+     - 68d949b
+     - b10 with the 670 restored ``clk_link`` cluster buffers back at
+       ``sg13g2_buf_4``
+     - 268.18 mW. ``clk_core`` 2.451/1.074 ns, 53 ps below release 1.1's at
+       slow; ``clk_link`` 1.869/0.800 ns.
+   * - b14
+     - 68d949b
+     - b13 with each clock's pin buffers sized in the routed-design repair
+       to the mean nearest release 1.1's (932fe92)
+     - ``clk_core``'s pin buffer at ``sg13g2_buf_4`` (estimate 2.484/1.084
+       ns), ``clk_link``'s two at ``sg13g2_buf_8`` (1.894/0.801 ns).
+       268.15 mW, clock trees 47.01 mW. Final stage: setup +0.253 ns, hold
+       +0.081 ns (``clk_core``) and +0.057 ns (``clk_link``), core skew
+       0.466 ns, latest register 2.813 ns. ``make drop-in`` passed:
+       ``clk_core`` -15/-18 ps, ``clk_link`` +3/-29 ps (slow/fast).
+       Conformance clean.
 
-Runs b3 to b5 start from the same synthesized netlist. The tree builder's
+Runs b9 to b14 keep b6's routed database (the layout flow repeats it
+exactly at four threads) and change only the routed-design repair. Runs b3 to b5 start from the same synthesized netlist. The tree builder's
 latency again moved with small changes of its input (``clk_core`` 2.396 ns
 in b3 and 2.498 ns in b5 from the same placement, with only the link gates
 handled differently), so each result stands for its own inputs only.
