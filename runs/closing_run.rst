@@ -1,6 +1,42 @@
 Closing runs
 ============
 
+close10: release 1.3 signed off
+-------------------------------
+
+Run close10 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit 1b24b25 with an empty ``build/``, in a checkout
+that had the locked limits and the locked testbench beside it. It rebuilt
+run b14's layout (the same routed-design repair, the same routed means),
+signed it off and ran the project's checks. ``signoff/pending`` was empty.
+It took 49 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 4 s
+   PASS  slack        36 of 36 items passed, 644 s
+   PASS  power        5 of 5 items passed, 647 s
+   PASS  clocks       22 of 22 items passed, 1435 s
+   PASS  constrained  19 of 19 items passed, 1435 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 79 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=268.15 period_ns=6.666 setup_slack_ns=0.25698 hold_slack_ns=0.054087 ...
+   SIGNOFF PASS merger: 31 passed; not applicable: frozen, levels, record
+
+Every project check passed: the scan shift of all 32 chains with the 208
+spare flops on them, the four-state simulation on the RTL and the netlist,
+the conformance report, the utilization report, the checks of the views,
+the ten worst paths, the drop-in check against release 1.1 (outline, pins,
+supply pins, reserved tracks and pin order equal; ``clk_core`` -15 and
+-18 ps, ``clk_link`` +3 and -29 ps at slow and fast), the proof of the
+synthesized netlist against release 1.1's RTL (EQUIVALENT, with clock gates
+read as enables and clears settled at the clock edge), the power table
+(``power_release_1_3.rst``), the power over the whole workload run
+(159.91 mW) and ``make check-spares`` (126.9 um to a spare cell, 242.6 um to
+a spare flop). ``runs/signoff.csv`` holds close10's figures.
+
 close9: release 1.3, power goal missed
 --------------------------------------
 

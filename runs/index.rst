@@ -4,7 +4,7 @@ Runs
 Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
-release 1.3's closing run close9, written by the sign-off command's
+release 1.3's closing run close10, written by the sign-off command's
 ``--record`` in ``make signoff``; the sign-off check ``record`` holds later
 runs to it.
 
@@ -552,6 +552,83 @@ runs to it.
      - none
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.064, SRAM 1.155
+     - ``closing_run.rst``, ``release_1_3.rst``
+   * - b8, tree builder without copies of gates
+     - 68d949b
+     - 3
+     - global route failed (one gcell edge short of free tracks); not kept
+     - not reached
+     - 0
+     - not reached
+     - 1 edge short
+     - not run
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - b9, b6 with power downsizing to 0.20 ns
+     - 68d949b
+     - 3
+     - final, power 269.33 mW; not kept
+     - +0.223 clk_core (repair)
+     - 0
+     - +0.076 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - b10, b6 with gate drivers at buf_8
+     - 68d949b
+     - 3
+     - final, power 268.46 mW; drop-in failed (clk_core -51 ps at slow)
+     - +0.248 clk_core (flow)
+     - 0
+     - +0.056 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - b11, b12, gate drivers at buf_4
+     - 68d949b
+     - 3
+     - final, clk_core setup failed; not kept
+     - -0.704, -0.791 clk_core (flow)
+     - 0
+     - +0.036, +0.044 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - b13, b10 with link clusters at buf_4
+     - 68d949b
+     - 3
+     - final, power 268.18 mW (clk_core -53 ps at slow)
+     - +0.237 clk_core (flow)
+     - 0
+     - +0.056 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - b14, b13 with pin buffers sized to release 1.1's means
+     - 932fe92
+     - 3
+     - final, power 268.15 mW; drop-in passed (-15/-18 and +3/-29 ps)
+     - +0.253 clk_core (flow)
+     - 0
+     - +0.057 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_3.rst``
+   * - close10 make signoff, release 1.3
+     - 1b24b25
+     - 3
+     - sign-off, whole: SIGNOFF PASS (31 checks; power 268.15 mW against 268.65 mW); every project check passed
+     - +0.257 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.054 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.044, SRAM 1.155
      - ``closing_run.rst``, ``release_1_3.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and

@@ -1,16 +1,16 @@
 name,figure,value
 merger,bench_crossing_cycles,3
 merger,bench_latency_cycles,14
-merger,cell_area_um2,3.06422e+06
+merger,cell_area_um2,3.04409e+06
 merger,core_area_um2,8.81217e+06
 merger,die_area_um2,9.0601e+06
 merger,excepted_endpoints,8262
 merger,exceptions,23
-merger,hold_slack_ns,0.074228
+merger,hold_slack_ns,0.054087
 merger,max_delays_ns,6
 merger,period_ns,6.666
-merger,power_mw,269.379
-merger,setup_slack_ns,0.227132
+merger,power_mw,268.154
+merger,setup_slack_ns,0.256976
 merger,synth_cells,106331
 merger,timed_endpoints,139717
-merger,wire_length_um,1.18828e+07
+merger,wire_length_um,1.18963e+07
