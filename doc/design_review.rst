@@ -695,7 +695,12 @@ keep the spare cells near 2% of the block. The 52 spare gates drew
 0.119 mW on the traffic window in run b4, against 0.125 mW budgeted at
 2.4 uW a gate. A ``clk_core`` cell can still lie up to 437 um from a spare
 flop of its own clock (the placement's own figure on its seeds in run b3),
-since the reach is held to a spare flop of either clock.
+since the reach is held to a spare flop of either clock. The power goal
+(T2) was missed by the closing run close9 at 269.38 mW, with the spare cells
+within their budget: the excess lay in the tree builder's trees for the
+final netlist. The routed-design repair now sizes the trees for power and
+trims each clock's mean insertion (``doc/plan.rst``, Clock trees), and the
+closing run close10 met the goal at 268.15 mW.
 
 The cause of release 1.2's proof difference, which had led to the hold
 multiplexers, was found (``runs/release_1_3.rst``): the equivalence tool let

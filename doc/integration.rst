@@ -52,28 +52,29 @@ figures hold in ``func`` and ``shift``. Balance your own tree to the mean.
      - Fast: insertion, mean
      - Fast: skew
    * - ``clk_core``
-     - 14,682
-     - 2.310 to 2.646 ns, 2.495 ns
-     - 0.336 ns
-     - 1.023 to 1.156 ns, 1.090 ns
-     - 0.133 ns
+     - 14,810
+     - 2.347 to 2.813 ns, 2.489 ns
+     - 0.466 ns
+     - 1.019 to 1.256 ns, 1.085 ns
+     - 0.237 ns
    * - ``clk_link``
-     - 16,568
-     - 1.769 to 2.001 ns, 1.891 ns
-     - 0.232 ns
-     - 0.761 to 0.862 ns, 0.817 ns
-     - 0.101 ns
+     - 16,648
+     - 1.762 to 2.050 ns, 1.901 ns
+     - 0.287 ns
+     - 0.733 to 0.878 ns, 0.805 ns
+     - 0.145 ns
    * - ``clk_ahb``
      - 87
-     - 0.466 to 0.472 ns, 0.468 ns
+     - 0.487 to 0.492 ns, 0.490 ns
+     - 0.005 ns
+     - 0.209 to 0.216 ns, 0.212 ns
      - 0.007 ns
-     - 0.201 to 0.204 ns, 0.203 ns
-     - 0.003 ns
 
-These are release 1.2's figures, from the closing run close5. Release 1.1's
-means were 2.504 and 1.103 ns for ``clk_core`` and 1.898 and 0.834 ns for
-``clk_link`` at slow and fast, so a chip tree balanced to release 1.1 stays
-within 17 ps of release 1.2's means. The typical corner was not
+These are release 1.3's figures, from the closing run close10; the 208
+spare flops are among the registers. Release 1.1's means were 2.504 and
+1.103 ns for ``clk_core`` and 1.898 and 0.834 ns for ``clk_link`` at slow
+and fast, so a chip tree balanced to release 1.1 stays within 29 ps of
+release 1.3's means (release 1.2: within 17 ps). The typical corner was not
 measured by the clock report. Its figures lie between these and are carried
 in the typical timing model. The bank macros are clocked from the subtrees
 of their streets, ahead of their read capture flops, and are not among the
@@ -241,14 +242,15 @@ of the L where it stands. The block uses Metal1 to Metal5 for signals and
 Metal5 and TopMetal1 for its grid. TopMetal2 is left to the chip, both for
 your grid and for your signals.
 
-Release 1.2 draws 268.29 mW at the typical corner over the traffic window of
+Release 1.3 draws 268.15 mW at the typical corner over the traffic window of
 the testbench's workload run (11,987.5 to 21,807.5 ns, from the first
-crossing on the links to the end of traffic), of which 46.95 mW is clock
-power and 60.56 mW the twelve SRAMs, and 159.72 mW averaged over the whole
+crossing on the links to the end of traffic), of which 47.01 mW is clock
+power and 60.56 mW the twelve SRAMs, and 159.91 mW averaged over the whole
 run, which is mostly register writes and status reads with no crossing in
-flight. Release 1.1 drew 305.29 mW on the window and 194.2 mW over the whole
+flight (closing run close10). Release 1.2 drew 268.29 mW and 159.72 mW, and
+release 1.1 305.29 mW on the window and 194.2 mW over the whole
 run. The block's own static drop from its TopMetal1 pins at the window's
-current is 0.18% (2.11 mV) on the worse rail, in the sign-off command's analysis of
+current is 0.173% (2.08 mV) on the worse rail, in the sign-off command's analysis of
 the closing run. Your grid's drop to those pins adds to it.
 
 The block's static IR drop is held to 3% on each rail, measured from its

@@ -472,7 +472,8 @@ The chip balances its own tree to the block's mean insertion, so each clock
 keeps release 1.1's mean. After the tree, every cluster buffer, which drives
 only register clock pins, goes down to ``sg13g2_buf_4`` for power. A clock
 whose mean at the slow corner then lies more than 20 ps below release 1.1's
-at this stage (``clk_core`` 2.354 ns, ``clk_link`` 1.861 ns) gets buffers at
+at this stage (``clk_core`` 2.354 ns, ``clk_link`` 1.861 ns; in release 1.3
+``clk_link`` aims at 1.800 ns, ``flow/settings.tcl``) gets buffers at
 its clock pin, and one that lies more than 20 ps above gets cluster buffers
 back at the builder's size, those behind clock gates first, in steps spread
 over the die. The tree uses ``sg13g2_buf_4`` to ``sg13g2_buf_16``, no

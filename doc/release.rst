@@ -9,18 +9,25 @@ release 1.2's function, outline, pins, clock insertion and margins, with
 spare cells for metal-only changes (``doc/plan.rst``, Spare cells) and
 without the hold multiplexers that release 1.2 kept behind its clock gates
 (``runs/release_1_3.rst``). ``tb/`` and ``model/`` stay release 1.1's locked
-testbench and model. It is the layout of the closing run close9
+testbench and model. It is the layout of the closing run close10
 (``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit
-c295218, which rebuilt run b6's layout. Release 1.3 is not signed off: that
-run ended SIGNOFF FAIL on the power goal alone (269.38 mW against at most
-268.65 mW), with every other check and every project check passing, and the
-release run was not made.
+1b24b25, which rebuilt run b14's layout. Its sign-off ended SIGNOFF PASS with
+31 checks passing, ``lock``, ``goals`` (the power goal, 268.15 mW against at
+most 268.65 mW) and ``faults`` included, and every project check passed, the
+drop-in check, the spare-reach check and the proof against release 1.1's RTL
+among them. The release run on that build at commit 2c2c5a2, which commits
+close10's ``runs/signoff.csv``, is recorded in ``runs/closing_run.rst``.
+
+Against the layout of the earlier closing run close9, which missed the power
+goal, only the routed-design repair changed: it sizes the clock trees for
+power on the routed wires and sizes each clock's pin buffers to the mean
+insertion nearest release 1.1's (``doc/plan.rst``, Clock trees).
 
 ``make views`` writes every view below from the final routed database, and
 ``make views-copy`` copies the small ones into ``views/``, where the sign-off
 command's ``rebuilt`` check holds them equal to a rebuild (10 of 10). The
 GDS, the netlist and the SPEF files are built by make and are not kept in the
-repository; their sizes and checksums are those of close9. The GDS carries the time at which it was written, so its
+repository; their sizes and checksums are those of close10. The GDS carries the time at which it was written, so its
 checksum changes with each rebuild.
 
 .. list-table::
@@ -34,58 +41,58 @@ checksum changes with each rebuild.
      - Change from release 1.2
    * - GDS
      - ``build/merger/views/merger.gds``
-     - 230,588,588
-     - ``564631e50445b7b3``
+     - 231,049,700
+     - ``9df977e52c4ba409``
      - new layout on the same outline, pins, supply straps and reserved tracks, with 208 spare groups in the base layers
    * - scan netlist
      - ``build/merger/views/merger.v``
-     - 31,243,214
-     - ``407330edb08fbbb9``
+     - 31,310,256
+     - ``33ea122a104dff8b``
      - new netlist: no hold multiplexers, 3,276 spare cells, 741 clock gates (52 spare), 31,545 flops (208 spare) in 32 chains
    * - SPEF, slow
      - ``build/merger/views/merger_slow.spef``
-     - 292,376,093
-     - ``e907087dc78e59ab``
+     - 292,803,055
+     - ``32da77020f3083bb``
      - new layout
    * - SPEF, typical
      - ``build/merger/views/merger_typ.spef``
-     - 292,376,081
-     - ``1a2037d687e4bfa6``
+     - 292,803,044
+     - ``ceb7f3ebec71443e``
      - new layout
    * - SPEF, fast
      - ``build/merger/views/merger_fast.spef``
-     - 292,376,099
-     - ``75e8ccfaf3aa2160``
+     - 292,803,061
+     - ``a89a303076a46f5a``
      - new layout
    * - LEF
      - ``views/merger.lef``
-     - 702,142
-     - ``4b509370c587f1fe``
+     - 702,138
+     - ``b319b78253b20287``
      - the antenna figures of the pins only; outline, pin shapes, supply pins and the Metal5 obstruction are equal (``make drop-in``)
    * - Liberty, slow
      - ``views/merger_slow.lib``
-     - 4,208,800
-     - ``19769dc8dd01c70b``
+     - 4,209,772
+     - ``bd2cedcff4828903``
      - new timing arcs of the same pins
    * - Liberty, typical
      - ``views/merger_typ.lib``
-     - 4,222,148
-     - ``ecd96b70f6b98cb6``
+     - 4,228,507
+     - ``05e8619d08c8377c``
      - new timing arcs of the same pins
    * - Liberty, fast
      - ``views/merger_fast.lib``
-     - 4,209,329
-     - ``b24f45870c74d43c``
+     - 4,214,687
+     - ``a7f57f6bee4f2fd2``
      - new timing arcs of the same pins
    * - SDC, func
      - ``views/merger_func.sdc``
-     - 633,282
-     - ``879d2ad7de8a183a``
+     - 615,852
+     - ``f9b6aa60c1a4f1c0``
      - new reference pins for the mean clock arrival
    * - SDC, shift
      - ``views/merger_shift.sdc``
-     - 633,122
-     - ``f2c74c52300fca28``
+     - 615,692
+     - ``c372af618833af51``
      - as for func
    * - pin table
      - ``views/merger_pins.csv``
@@ -100,7 +107,7 @@ checksum changes with each rebuild.
    * - conformance report
      - ``views/merger_conformance.txt``
      - 595
-     - ``6838804b6b375bbc``
+     - ``c374b16fbd0c9f1c``
      - the counts of the new layout, every rule clean
 
 Release 1.2 is rebuilt and signed off from commit 6552be5, the last commit

@@ -220,7 +220,7 @@ Power
 Before layout, the spare clock load was budgeted from release 1.2's close6
 figures: a shut gate's clock pin draws about 2.4 uW, so the 52 spare gates
 would take about 0.125 mW, and the spare flops behind them little more than
-leakage. In the power check of close9 on the traffic window (``make
+leakage. In the power check of close10 on the traffic window (``make
 power-table``, ``power_release_1_3.rst``), the spare cells drew 0.161 mW, of
 which 0.119 mW in the 52 spare gates (2.3 uW each), and 0.0006 mW of
 leakage, summed from the check's power per instance.
@@ -233,7 +233,7 @@ units that had them by 0.84 mW against release 1.2's close6 table:
 
    * - Unit
      - Release 1.2
-     - Release 1.3 (close9)
+     - Release 1.3 (close10, as in close9)
    * - aligner
      - 4.41 mW
      - 3.92 mW
@@ -256,9 +256,9 @@ units that had them by 0.84 mW against release 1.2's close6 table:
      - 7.91 mW
      - 7.07 mW
 
-The power goal is missed in close9: 269.38 mW against at most 268.65 mW.
+The power goal was missed in close9: 269.38 mW against at most 268.65 mW.
 Run b4, with tied spare enables, drew 267.10 mW; run b6, which close9
-rebuilt, drew 2.28 mW more (269.38 mW), 1.52 mW of it in the clock trees (48.22 against
+rebuilt, drew 2.28 mW more, 1.52 mW of it in the clock trees (48.22 against
 46.70 mW, 6,679 tree buffers against 6,267). The tree builder made a
 different tree for b6's netlist (727 ``clk_core`` cluster buffers, where b4
 had 204 larger ones, and 670 ``clk_link`` cluster buffers restored to their
@@ -267,56 +267,86 @@ kept more and larger buffers. Run b7, with ``clk_link`` aimed at release
 1.1's figure again so that no link cluster buffer was restored, drew
 269.13 mW, so most of the excess lies in ``clk_core``'s tree.
 
+b6's ``clk_core`` tree was read by level and fanout against b4's: it had
+420 more buffers on the ungated branches (2,030 against 1,610, 2.29 mW more),
+with 247 buffers driving one pin and 241 driving two (94 and 112 in b4).
+Most of the small ones lie in the streets, where the tree builder had made
+391 copies of the street subtrees' buffers (282 in b4), drawing 3.67 mW.
+A tree without copies (run b8) failed global routing at a street mouth, so
+the trees were kept and sized on the routed wires instead, where every run
+repeats b6's placement, tree and routes (runs b9 to b14). The 644
+``sg13g2_buf_16`` that clock gates drive drew 2.9 mW; at ``sg13g2_buf_8``
+(602 of them, the rest drive registers) they took 0.92 mW off the window
+(b10), and the 670 restored ``clk_link`` cluster buffers at ``sg13g2_buf_4``
+0.28 mW more (b13). That left ``clk_core`` 53 ps early at slow, and sizing
+each clock's pin buffers to the mean nearest release 1.1's brought both
+clocks within 29 ps of it (b14). Closing run close10 rebuilt b14's layout:
+268.15 mW, 0.50 mW under the goal, with clock trees at 47.01 mW.
+
 Before and after
 ----------------
 
-Release 1.2 is the closing run close6, release 1.3 the closing run close9
-(commit c295218), which rebuilt run b6's layout. Power is the sign-off
-command's at the typical corner, timing and clock figures are the sign-off
-command's and the clock report's of the routed layouts.
+Release 1.2 is the closing run close6, release 1.3 the closing run close10
+(commit 1b24b25), which rebuilt run b14's layout; close9's figures (commit
+c295218, run b6's layout, power goal missed) stand beside them. Power is the
+sign-off command's at the typical corner, timing and clock figures are the
+sign-off command's and the clock report's of the routed layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Release 1.3
+     - Release 1.3 (close10)
+     - close9
    * - Power on the traffic window (goal at most 268.65 mW)
      - 268.29 mW
+     - 268.15 mW
      - 269.38 mW, missed
    * - Power over the whole workload run
      - 159.72 mW
+     - 159.91 mW
      - 160.69 mW
    * - Clock, sequential, combinational, SRAM power (window)
      - 46.95, 122.28, 38.50, 60.56 mW
+     - 47.01, 122.31, 38.28, 60.56 mW
      - 48.22, 122.33, 38.28, 60.56 mW
    * - Cells synthesized: function, spare
      - 109,115, none
      - 103,067, 3,276
+     - the same
    * - Cells placed, fill aside
      - 140,943
+     - 137,789
      - 137,782
    * - Clock gates
      - 689
      - 741 (689 and 52 spare)
+     - the same
    * - ``clk_core`` setup slack at slow, hold slack at fast
      - +0.280 ns, +0.065 ns
+     - +0.257 ns, +0.054 ns
      - +0.227 ns, +0.074 ns
    * - Core skew at sign-off, in the clock report at slow
      - 0.325 ns, 0.336 ns
+     - 0.449 ns, 0.466 ns
      - 0.437 ns, 0.458 ns
    * - ``clk_core`` mean insertion slow and fast, latest at slow
      - 2.495, 1.090 ns, 2.646 ns
+     - 2.489, 1.085 ns, 2.813 ns
      - 2.457, 1.081 ns, 2.777 ns
    * - ``clk_link`` mean insertion slow and fast
      - 1.891, 0.817 ns
+     - 1.901, 0.805 ns
      - 1.861, 0.806 ns
    * - Static IR drop, worse rail
      - 0.18%
      - 0.173% (2.08 mV)
+     - 0.173% (2.08 mV)
    * - Coverage, lines and branches
      - 99.56%, 95.29%
      - 99.56%, 98.48% (5 branches missed, none of them a hold arm)
+     - the same
 
 Release 1.3's core skew is higher than release 1.2's, with the spare groups'
 fixed clusters in the streets and the channel and the spare gates joined to
