@@ -708,7 +708,7 @@ every chain.
 
    * - Chains
      - Clock
-     - Flops in each chain (release 1.3, run close9)
+     - Flops in each chain (release 1.3, runs close9 and close10)
    * - 0 to 18
      - ``clk_link``
      - 876 or 877
