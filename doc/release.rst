@@ -16,7 +16,10 @@ testbench and model. It is the layout of the closing run close10
 most 268.65 mW) and ``faults`` included, and every project check passed, the
 drop-in check, the spare-reach check and the proof against release 1.1's RTL
 among them. The release run on that build at commit 2c2c5a2, which commits
-close10's ``runs/signoff.csv``, is recorded in ``runs/closing_run.rst``.
+close10's ``runs/signoff.csv``, ended with SIGNOFF PASS (32 checks,
+``record`` among them). Release 1.3 is rebuilt and signed off from commit
+2c2c5a2 or any later commit of release 1.3: ``make signoff`` there, then
+``signoff run signoff/merger.toml --release``.
 
 Against the layout of the earlier closing run close9, which missed the power
 goal, only the routed-design repair changed: it sizes the clock trees for

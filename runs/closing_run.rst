@@ -37,6 +37,21 @@ read as enables and clears settled at the clock edge), the power table
 (159.91 mW) and ``make check-spares`` (126.9 um to a spare cell, 242.6 um to
 a spare flop). ``runs/signoff.csv`` holds close10's figures.
 
+The release run, ``signoff run signoff/merger.toml --release -j 8 --out
+build/signoff/release`` on close10's build at commit 2c2c5a2, which commits
+close10's ``runs/signoff.csv``, took 30 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 4 s
+   PASS  power        5 of 5 items passed, 648 s
+   PASS  mutants      2 of 2 items passed, 1699 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 81 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS merger: 32 passed; not applicable: frozen, levels
+
 close9: release 1.3, power goal missed
 --------------------------------------
 

@@ -15,7 +15,7 @@ IHP SG13G2, with the core at 150 MHz and three conversion lanes per station
 ![Routed layout](doc/layout.png)
 
 The picture is the routed layout of release 1.3 (`make doc-picture`, run
-b6, whose layout the closing run close9 rebuilt): the link band and stations in
+b14, whose layout the closing run close10 rebuilt): the link band and stations in
 the west half, the twelve banks in two columns of six in the south-east
 quarter with a street of bank registers between each pair of rows, and the
 notch for the pattern unit in the north-east. `doc/spare_cells.png` shows the
@@ -42,53 +42,63 @@ changes:
   the hardware (`runs/release_1_3.rst`). The proof now states that
   assumption (`race: hold`), and about 4,000 multiplexers are gone.
 
+The routed-design repair also sizes the clock trees for power on the routed
+wires: the buffers that clock gates drive go from `sg13g2_buf_16` to
+`sg13g2_buf_8`, every cluster buffer goes back to `sg13g2_buf_4`, and each
+clock's pin buffers take the size whose routed mean insertion lies nearest
+release 1.1's (`doc/plan.rst`, Clock trees).
+
 `tb/` and `model/` stay release 1.1's locked testbench and model. An extra
 testbench, `tests/merger_extra_tb.sv`, written from the interface
 specification, covers cases that the locked one does not reach, and counts
 in the coverage and mutants checks outside a release.
 
-Status: release 1.3 is not signed off. In the closing run close9, `make
+Status: release 1.3 is signed off. In the closing run close10, `make
 signoff SIGNOFF_FLAGS='--record -j 8'` as one command on a clean checkout of
-commit c295218 with the locked limits and the locked testbench beside it
-(`runs/closing_run.rst`), the sign-off command ended SIGNOFF FAIL with 30
-checks passing (`lock`, `constrained`, `faults` with the spare-reach fault
-among them) and one failing: `goals`, on the power goal, 269.38 mW against
-at most 268.65 mW. Every project check passed, the drop-in check, the
-spare-reach check and the proof against release 1.1's RTL among them. The
-miss stands in `signoff/pending`, and the release run was not made.
-Run b4, whose spare gates had tied enables, met the goal at 267.10 mW; its
-closing run close7 failed on untimed spare enables (`runs/release_1_3.rst`).
+commit 1b24b25 with the locked limits and the locked testbench beside it
+(`runs/closing_run.rst`), the sign-off command ended SIGNOFF PASS with 31
+checks passing, `lock`, `goals` (the power goal, 268.15 mW against at most
+268.65 mW) and `faults` with the spare-reach fault among them, and every
+project check passed, the drop-in check, the spare-reach check and the proof
+against release 1.1's RTL among them. `signoff/pending` is empty.
+The release run, `signoff run signoff/merger.toml --release` on close10's
+build at commit 2c2c5a2, ended SIGNOFF PASS with 32 checks, `record` among
+them.
+The earlier closing run close9 (commit c295218) missed the power goal at
+269.38 mW; the routed-design repair's clock sizing took 1.23 mW off that
+layout (`runs/release_1_3.rst`, runs b8 to b14).
 
-The figures below are those of close9 unless a line names another run.
+The figures below are those of close10 unless a line names another run.
 
 Power, by the sign-off command's power check at the typical corner on the
 traffic window of the workload run (11,987.5 to 21,807.5 ns):
 
 | | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Traffic window (goal: at most 268.65 mW) | 305.29 mW | 268.29 mW | 269.38 mW (-11.8%), missed |
-| Clock tree buffers and gates | 50.51 mW | 46.95 mW | 48.22 mW |
-| Flops | 151.27 mW | 122.28 mW | 122.33 mW |
+| Traffic window (goal: at most 268.65 mW) | 305.29 mW | 268.29 mW | 268.15 mW (-12.2%), met |
+| Clock tree buffers and gates | 50.51 mW | 46.95 mW | 47.01 mW |
+| Flops | 151.27 mW | 122.28 mW | 122.31 mW |
 | Combinational | 42.95 mW | 38.50 mW | 38.28 mW |
 | SRAMs | 60.56 mW | 60.56 mW | 60.56 mW |
 | Spare cells (in the rows above) | | | 0.161 mW, 0.119 mW of it in the 52 spare gates, leakage 0.0006 mW |
-| Whole workload run, reported beside the goal | 194.2 mW | 159.72 mW | 160.69 mW |
+| Whole workload run, reported beside the goal | 194.2 mW | 159.72 mW | 159.91 mW |
 
 The spare clock load was budgeted at 0.125 mW before layout (52 gates at
 2.4 uW). Taking the hold multiplexers off cut the combinational power of the
 six units that had them by 0.84 mW against release 1.2
-(`runs/power_release_1_3.rst`, `runs/release_1_3.rst`). The goal is missed in
-the clock trees: the tree builder made a different tree for the final
-netlist, and its clock power is 1.52 mW above run b4's.
+(`runs/power_release_1_3.rst`, `runs/release_1_3.rst`). The goal is met by
+0.50 mW. In close9 it was missed in the clock trees, which the tree builder
+had made 1.52 mW heavier for the final netlist than for run b4's; sizing
+them on the routed wires took 1.21 mW off the clock power.
 
 Drop-in: `make drop-in` compares the built LEF, pin table and clock report
 with release 1.1's (`views/release_1_1`). The outline, every pin shape, the
 pin order, the supply pins and the reserved Metal5 tracks are equal, and the
-mean insertion of `clk_core` is -47 ps and -22 ps from release 1.1's at slow
-and fast, and that of `clk_link` -37 ps and -28 ps (limit 50 ps).
-`clk_core` at slow is the closest to the limit. The link tree's stage aims
-61 ps below release 1.1's figure (`flow/settings.tcl`), set from run b3's
-growth to the routed layout, which run b6's tree did not repeat.
+mean insertion of `clk_core` is -15 ps and -18 ps from release 1.1's at slow
+and fast, and that of `clk_link` +3 ps and -29 ps (limit 50 ps). The
+routed-design repair sizes each clock's pin buffers to the mean nearest
+release 1.1's: in close9, without that step, `clk_core` was 47 ps early at
+slow.
 
 Equivalence: `make equiv-release` proves release 1.3's synthesized netlist
 equal to release 1.1's RTL (commit 9cb7ab3), with clock gates read as the
@@ -99,12 +109,16 @@ the tool, not one to one by name (`doc/design_review.rst`, P4).
 
 Open in release 1.3:
 
-- The power goal: 269.38 mW in close9 against at most 268.65 mW, listed in
-  `signoff/pending`. Run b4 met it at 267.10 mW; the final netlist (spare
-  gates enabled from their own first flop) got a different tree from the
-  tree builder, 1.52 mW above b4's in clock power. Release 1.3 needs another
-  closing run once the trees are brought back under the goal, and then its
-  release run.
+- Global routing passes with little room at the west mouths of the bank
+  streets: a tree without the tree builder's copies of the street buffers
+  (run b8, 1.3 mW less clock power in its estimate) failed global routing
+  there, the router naming 579 nets across one mouth against 572 tracks.
+  The trees of close10 keep those 391 copies, which draw 3.67 mW. A change
+  to the tree or the placement can fail global routing on the same
+  floorplan; it is release 1.2's, and the drop-in holds it.
+- The tree stage still restores cluster buffers to reach its aim with
+  estimated wires, and the routed-design repair puts them back at
+  `sg13g2_buf_4` (670 on `clk_link`); the tree stage's step could go.
 - A `clk_core` cell can lie up to 437 um from a spare flop of its own clock
   (the placement's figure on its seeds); the 300 um reach holds to a spare
   flop of either clock.
@@ -161,29 +175,29 @@ rebuilt with the same netlist and SPEF checksums in close3 and close4
 
 ## Targets and results
 
-Release 1.3's figures are from the closing run close9 (commit
-c295218), `make signoff` as one command from a clean checkout at four
+Release 1.3's figures are from the closing run close10 (commit
+1b24b25), `make signoff` as one command from a clean checkout at four
 threads (`runs/closing_run.rst`): the sign-off command's run on the routed
 layout, with extracted parasitics and 5% OCV, and the project's own checks.
 Release 1.2's are from close6 (commit a30498a).
 
 | Target | Limit | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= +0.15 ns | +0.280 ns | +0.227 ns |
+| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= +0.15 ns | +0.280 ns | +0.257 ns |
 | clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met | met |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.065 ns | +0.074 ns |
-| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.637 ns | +2.623 ns |
-| Core clock skew | 0.6 ns | 0.325 ns at sign-off, 0.336 ns in the clock report | 0.437 ns at sign-off, 0.458 ns in the clock report |
-| Core insertion delay | 3.0 ns | latest 2.646 ns, mean 2.495 ns | latest 2.777 ns, mean 2.457 ns |
-| Mean insertion against release 1.1 | within 50 ps at slow and fast | clk_core -9 and -13 ps, clk_link -7 and -17 ps | clk_core -47 and -22 ps, clk_link -37 and -28 ps |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.065 ns | +0.054 ns |
+| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.637 ns | +2.586 ns |
+| Core clock skew | 0.6 ns | 0.325 ns at sign-off, 0.336 ns in the clock report | 0.449 ns at sign-off, 0.466 ns in the clock report |
+| Core insertion delay | 3.0 ns | latest 2.646 ns, mean 2.495 ns | latest 2.813 ns, mean 2.489 ns |
+| Mean insertion against release 1.1 | within 50 ps at slow and fast | clk_core -9 and -13 ps, clk_link -7 and -17 ps | clk_core -15 and -18 ps, clk_link +3 and -29 ps |
 | Outline, pins, pin order, supply pins, reserved tracks | release 1.1's | equal | equal (`make drop-in`) |
-| Power on the traffic window, typical corner | 268.65 mW, 12% below release 1.1 | 268.29 mW | 269.38 mW, missed (listed in `signoff/pending`) |
-| Power over the whole workload run | reported | 159.72 mW | 160.69 mW |
+| Power on the traffic window, typical corner | 268.65 mW, 12% below release 1.1 | 268.29 mW | 268.15 mW, met |
+| Power over the whole workload run | reported | 159.72 mW | 159.91 mW |
 | Spare cells within reach | 150 um to a spare cell, 300 um to a spare flop | no spare cells | 126.9 um and 242.6 um (`make check-spares`) |
 | Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | passed |
 | Crossing issue | 3.0 core cycles | 3.00 | 3.00 |
 | Pop to hits readable | 16 core cycles | 14 | 14 |
-| Instances | about 110,000 | 109,115 synthesized, 140,943 placed | 106,343 synthesized (103,067 of the function, 3,276 spare), 137,782 placed |
+| Instances | about 110,000 | 109,115 synthesized, 140,943 placed | 106,343 synthesized (103,067 of the function, 3,276 spare), 137,789 placed |
 | L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 | unchanged |
 | Router violations, DRC, LVS | 0 | 0, passed, passed | 0, passed, passed |
 | Slew, load, fanout | Liberty's limits | no miss | no miss |
@@ -212,9 +226,9 @@ a routing miss that `signoff/pending` does not list, proves the netlist of
 the last stage equal to the RTL, and proves the synthesized netlist equal to
 release 1.1's RTL (`make equiv-release`, which reads release 1.1's sources
 from the repository's history). After the final stage it also runs
-`make check-spares`. It took 17 minutes 33 seconds at four threads on a
-clean clone of commit c295218 with an empty `HOME` (run ci15); the commits
-after it change documents, run records and the pending list only.
+`make check-spares`. It took 16 minutes 9 seconds at four threads on a
+clean clone of commit ae0f518 with an empty `HOME` (run ci16); the commits
+after it change documents and run records only.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (the routed-design repair), `make final`,
@@ -258,7 +272,7 @@ Flat timing across a hierarchy does not apply: the block is one level.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | testbench and its reference model, locked since release 1.2 |
 | `protocol/` | Murphi models of the alignment and readout |
-| `constraints/` | SDC for the `func` and `shift` modes, and the spare flops' arrivals that sign-off reads |
+| `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts and settings by stage |
 | `scripts/` | the project's own checks |
 | `tests/` | the extra testbench, scan shift and four-state benches, and test cases |
