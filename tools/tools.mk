@@ -20,6 +20,8 @@ SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 
 # Netlists run on the cells' functions in zero delay, from unknown state
 SIM_GATE_FLAGS := -nospecify
+# Runs whose registers in module $(2) start at 1 or at random (random:SEED), by $(1)
+SIM_START_FLAGS = --two-state=$(1) --two-state-module $(2)
 SIM_SEED ?= 1
 SIM_SEED_FLAGS = --seed $(SIM_SEED)
 
