@@ -14,13 +14,8 @@ if {![info exists ::env(METAL_ECO_CHANGE)] || ![file exists $::env(METAL_ECO_CHA
 }
 set change_file $::env(METAL_ECO_CHANGE)
 
-# Set the reach and the spare groups
-# A new gate or flop goes to the nearest free spare within this many microns
-# of the pins that it connects. Flop groups are named by their clock.
-set reach 300.0
-if {[info exists ::env(METAL_ECO_REACH)] && $::env(METAL_ECO_REACH) ne ""} {
-  set reach $::env(METAL_ECO_REACH)
-}
+# Name the spare groups
+# Flop groups are named by their clock.
 set group_pattern {^(g_spare[^.]*\[[0-9]+\]\.u_group)\.(.+)$}
 set flop_groups {clk_core g_spare_core clk_link g_spare_link}
 
@@ -36,7 +31,6 @@ file mkdir $eco_dir/reports
 foreach output [list $design.odb $design.def $design.v spares.txt] {
   file delete -force $eco_dir/$output
 }
-puts "metal_eco: $change_file on $setup_input, reach $reach um"
 
 # Drop the database's escapes from a name, as the change file writes it
 proc plain_name {name} {
@@ -198,20 +192,44 @@ proc new_gate {name master args} {
 }
 
 proc new_flop {name clock args} {
-  set options [change_options $name $args {-data -enable -output -spare} {-data -enable -output}]
+  set options [change_options $name $args {-data -enable -output -spare -register} {-data -enable -output}]
   lappend ::changes [dict create kind flop name $name clock $clock data [dict get $options -data] \
     enable [dict get $options -enable] output [dict get $options -output] \
-    spare [expr {[dict exists $options -spare] ? [dict get $options -spare] : ""}]]
+    spare [expr {[dict exists $options -spare] ? [dict get $options -spare] : ""}] \
+    register [expr {[dict exists $options -register] ? [dict get $options -register] : ""}]]
 }
 
 proc move_pin {pin net} {
   lappend ::changes [dict create kind move name $pin pin $pin net $net]
 }
 
+proc reach {microns} {
+  if {![string is double -strict $microns] || $microns <= 0} {
+    error "metal_eco: reach $microns is not a positive distance in microns"
+  }
+  set ::change_reach $microns
+}
+
 source $change_file
 if {[llength $changes] == 0} {
   error "metal_eco: $change_file holds no change"
 }
+
+# Set the reach
+# A new gate or flop goes to the nearest free spare within this many microns
+# of the centre of the pins that it connects: 300 um, the reach that the
+# change file states, or METAL_ECO_REACH where that is given.
+set reach 300.0
+set reach_from "the stage's default"
+if {[info exists change_reach]} {
+  set reach $change_reach
+  set reach_from $change_file
+}
+if {[info exists ::env(METAL_ECO_REACH)] && $::env(METAL_ECO_REACH) ne ""} {
+  set reach $::env(METAL_ECO_REACH)
+  set reach_from METAL_ECO_REACH
+}
+puts "metal_eco: $change_file on $setup_input, reach $reach um from $reach_from"
 
 # Name the nets that the change brings
 # A gate's output is a new net unless it exists already. A flop's output
@@ -365,16 +383,28 @@ proc flop_free {inst} {
 }
 
 # Find the points that a new cell connects to
-# An input net counts by its driver, an output net by its loads, and a net
-# of the change by the spare that drives it once that is chosen.
+# An output net counts by its loads and a net of the change by the spare
+# that drives it once that is chosen. An input net of the start counts by
+# the pin of it nearest the cell's other points, since a new load can join
+# its wire there: a net that crosses the block, such as the drain state,
+# would otherwise pull the cell towards its far driver. The taps are chosen
+# in resolve_taps.
 set chosen [dict create]
+set taps {}
+proc pin_centre {pin} {
+  return [centre [expr {[$pin getTypeName] eq "dbITerm" ? [$pin getInst] : $pin}]]
+}
+
 proc driver_points {net_name} {
   if {[dict exists $::new_nets $net_name]} {
     set producer [dict get $::new_nets $net_name]
   } elseif {[dict exists $::flop_outputs $net_name]} {
     set producer [dict get $::flop_outputs $net_name]
   } else {
-    return [lmap driver [net_drivers [$::block findNet $net_name]] {centre [expr {[$driver getTypeName] eq "dbITerm" ? [$driver getInst] : $driver}]}]
+    set net [$::block findNet $net_name]
+    set drivers [lmap driver [net_drivers $net] {pin_centre $driver}]
+    lappend ::taps [list $drivers [concat $drivers [lmap load [net_loads $net] {pin_centre $load}]]]
+    return {}
   }
   if {[dict exists $::chosen $producer]} {
     return [list [centre [dict get $::chosen $producer]]]
@@ -391,12 +421,56 @@ proc load_points {net_name} {
     }
   }
   foreach change $::changes {
-    if {[dict get $change kind] eq "move" && [dict get $change net] eq $net_name} {
+    set kind [dict get $change kind]
+    if {$kind eq "move" && [dict get $change net] eq $net_name} {
       set pin [dict get $change pin]
       lappend points [centre [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    } elseif {$kind ne "move" && [dict exists $::chosen [dict get $change name]]} {
+      # count a cell of the change, already chosen, that the net feeds
+      set inputs [expr {$kind eq "gate" ? [dict values [dict get $change inputs]] :
+                        [list [dict get $change data] [dict get $change enable]]}]
+      if {$net_name in $inputs} {
+        lappend points [centre [dict get $::chosen [dict get $change name]]]
+      }
     }
   }
   return $points
+}
+
+# Add the tap of each input net to the points
+# Where nothing else places the cell, the drivers give the first centre.
+proc point_centre {points} {
+  set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  return [list $x $y]
+}
+
+proc resolve_taps {points} {
+  if {[llength $::taps] == 0} {
+    return $points
+  }
+  set base $points
+  if {[llength $base] == 0} {
+    foreach tap $::taps {
+      lappend base {*}[lindex $tap 0]
+    }
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [point_centre $base] x y
+    set picked {}
+    foreach tap $::taps {
+      set best {}
+      foreach point [lindex $tap 1] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {[llength $best] == 0 || $distance < [lindex $best 1]} {
+          set best [list $point $distance]
+        }
+      }
+      lappend picked [lindex $best 0]
+    }
+    set base [concat $points $picked]
+  }
+  return $base
 }
 
 # Find the candidate nearest to the centre of the points
@@ -427,6 +501,7 @@ foreach change $changes {
 
   # Gather the points and the free spares of the kind
   set points {}
+  set taps {}
   set skipped 0
   set candidates {}
   if {$kind eq "gate"} {
@@ -465,6 +540,7 @@ foreach change $changes {
     }
     set what "free spare flop on $clock"
   }
+  set points [resolve_taps $points]
   if {[llength $points] == 0} {
     error "metal_eco: $kind $name: none of its nets has a placed pin to place it by"
   }
@@ -591,8 +667,12 @@ foreach change $changes {
       set gate [$block findInst $group.g_flops.u_gate.u_cell]
       reconnect [$gate findITerm GATE] [change_net [dict get $change enable]]
       set chain [[[$inst findITerm Q] getNet] getName]
-      lappend report_rows [list $name $inst [list D=[dict get $change data] Q=[dict get $change output] \
-        Q_chain=[plain_name $chain] GATE=[dict get $change enable] gate=[plain_name [$gate getName]]]]
+      set nets [list D=[dict get $change data] Q=[dict get $change output] \
+        Q_chain=[plain_name $chain] GATE=[dict get $change enable] gate=[plain_name [$gate getName]]]
+      if {[dict get $change register] ne ""} {
+        lappend nets register=[dict get $change register]
+      }
+      lappend report_rows [list $name $inst $nets]
     }
     move {
       set pin [dict get $change pin]

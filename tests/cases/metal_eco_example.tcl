@@ -4,8 +4,9 @@
 # It holds one command for each edit, in this form:
 #
 #   new_gate NAME MASTER -inputs {PIN NET ...} -output NET ?-spare INSTANCE?
-#   new_flop NAME CLOCK -data NET -enable NET -output NET ?-spare INSTANCE?
+#   new_flop NAME CLOCK -data NET -enable NET -output NET ?-spare INSTANCE? ?-register NAME?
 #   move_pin INSTANCE/PIN NET
+#   reach MICRONS
 #
 # new_gate takes the free spare of the kit cell MASTER (sg13g2_nand2_2, say)
 # that lies nearest to the pins that it will connect, and puts each input PIN
@@ -18,7 +19,8 @@
 # taken where its gate is free or carries the same enable already. The flop
 # keeps its scan input, scan enable and reset, and its Q keeps driving the
 # next flop of its chain. The output is a new name for that Q net, which
-# later lines can use.
+# later lines can use. -register names the RTL register that the flop
+# holds, which the stage's report passes on to the reference netlist.
 #
 # move_pin moves a pin of an existing instance onto a net, for example a
 # load onto the output of a new gate.
@@ -27,8 +29,8 @@
 # Nets and instances are named as in the netlist, without escapes, and in
 # braces where they hold brackets. New nets take letters, digits and
 # underscores only. -spare takes that spare instance in place of the nearest
-# one. A spare must lie within the reach (METAL_ECO_REACH, 300 um unless
-# given) of the centre of its pins.
+# one. A spare must lie within the reach of the centre of its pins: 300 um,
+# the distance that a reach line gives, or METAL_ECO_REACH where that is set.
 #
 # This change feeds one spare flop on clk_core with the NAND of two theta
 # product bits of lane 1 of station 0, and enables its clock gate with a
