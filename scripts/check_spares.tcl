@@ -83,9 +83,94 @@ if {$block eq "NULL" || $block eq ""} {
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# Tell whether a pin hangs on a tie cell of its spare group
+proc on_tie {iterm group} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set name [string map {\\ {}} [[$driver getInst] getName]]
+      return [expr {[string first "$group.u_group." $name] == 0 && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+    }
+  }
+  return 0
+}
+
+# Tell whether a spare is still free
+# A gate is free while every signal input hangs on its group's ties and its
+# output drives nothing, a flop while its data hangs on the tie. A change
+# that takes a spare makes it a cell of the function.
+proc spare_free {inst group} {
+  set master [$inst getMaster]
+  if {[string match sg13g2_tie* [$master getName]]} {
+    return 1
+  }
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+    return [on_tie [$inst findITerm D] $group]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal] && ![on_tie $iterm $group]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Find the clock port behind a clock pin
+# The trace goes back through buffers, inverters and clock gates.
+proc clock_of {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[info exists ::clock_net([$net getName])]} {
+      return $::clock_net([$net getName])
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      foreach pin {A CLK} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc register_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set clock [clock_of $net]
+  set ::clock_net([$net getName]) $clock
+  return $clock
+}
+
 # Sort the instances
-# Spare cells are every cell of a group; fill, decap and antenna cells are
-# left out of the measure.
+# Spare cells are the free cells of a group; fill, decap and antenna cells
+# are left out of the measure, and taken spares are measured as cells of the
+# function.
 set spare_bucket 50.0
 set flop_bucket 150.0
 set groups [dict create]
@@ -93,7 +178,9 @@ set spare_names [dict create]
 set spare_count 0
 set flop_count_found 0
 set unplaced_spares 0
+set taken {}
 set measured {}
+set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isCore]} {
@@ -103,6 +190,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set is_register [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
   if {[regexp {^(g_spare\w*\[[0-9]+\])\.u_group\.} $name -> group]} {
     if {![$inst isPlaced]} {
       incr unplaced_spares
@@ -110,13 +198,22 @@ foreach inst [$block getInsts] {
     }
     dict set groups $group 1
     dict set spare_names $name 1
-    incr spare_count
-    lappend spare_points([expr {int(floor($x / $spare_bucket))}],[expr {int(floor($y / $spare_bucket))}]) [list $x $y]
-    if {[regexp {\.g_flops\.g_flop\[[0-9]+\]\.u_flop$} $name] && [$master findMTerm CLK] ne "NULL"} {
-      incr flop_count_found
-      lappend flop_points([expr {int(floor($x / $flop_bucket))}],[expr {int(floor($y / $flop_bucket))}]) [list $x $y]
+    if {[string match *.g_flops.u_gate.u_cell $name]} {
+      # the group's clock gate serves its flops
+      continue
     }
-    continue
+    if {[spare_free $inst $group]} {
+      incr spare_count
+      lappend spare_points([expr {int(floor($x / $spare_bucket))}],[expr {int(floor($y / $spare_bucket))}]) [list $x $y]
+      if {[regexp {\.g_flops\.g_flop\[[0-9]+\]\.u_flop$} $name] && $is_register} {
+        incr flop_count_found
+        lappend flop_points([expr {int(floor($x / $flop_bucket))}],[expr {int(floor($y / $flop_bucket))}]) [list $x $y]
+        set clock [register_clock $inst]
+        lappend clock_flop_points($clock,[expr {int(floor($x / $flop_bucket))}],[expr {int(floor($y / $flop_bucket))}]) [list $x $y]
+      }
+      continue
+    }
+    lappend taken $name
   }
   if {![$inst isPlaced] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL} ||
       [string match -nocase *fill* [$master getName]] || [string match -nocase *decap* [$master getName]] ||
@@ -124,9 +221,15 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend measured [list $x $y $name]
+  if {$is_register} {
+    lappend registers [list $x $y $name [register_clock $inst]]
+  }
 }
-puts [format "check-spares: %d cells measured, %d spare groups, %d spare cells, %d spare flops" \
+puts [format "check-spares: %d cells measured, %d spare groups, %d free spare cells, %d free spare flops" \
   [llength $measured] [dict size $groups] $spare_count $flop_count_found]
+foreach name $taken {
+  puts "check-spares: taken by a change, measured as a cell: $name"
+}
 
 # Check that every group of the RTL is there
 set missing [lmap group $expected_groups {expr {[dict exists $groups $group] ? [continue] : $group}}]
@@ -141,10 +244,10 @@ if {$unplaced_spares > 0} {
   lappend failures "$unplaced_spares spare cells unplaced"
 }
 if {$spare_count == 0} {
-  lappend failures "no spare cell found"
+  lappend failures "no free spare cell found"
 }
 if {$flop_count_found == 0} {
-  lappend failures "no spare flop found"
+  lappend failures "no free spare flop found"
 }
 if {[llength $measured] == 0} {
   lappend failures "no placed cell to measure"
@@ -179,6 +282,50 @@ proc nearest {grid size x y} {
     }
   }
   return $best
+}
+
+# Measure the registers of each clock against that clock's free spare flops
+# A spare flop on another clock's chain and tree cannot serve them. These
+# figures are reported for the next change, which states the reach that it
+# uses; the limits above hold for spares of either clock.
+foreach clock [lsort -unique [lmap register $registers {lindex $register 3}]] {
+  if {$clock eq ""} {
+    continue
+  }
+  array unset per_clock
+  foreach key [array names clock_flop_points "$clock,*"] {
+    set per_clock([string range $key [string length "$clock,"] end]) $clock_flop_points($key)
+  }
+  set count 0
+  set worst -1.0
+  set worst_name ""
+  set beyond {300 0 440 0}
+  foreach register $registers {
+    lassign $register x y name register_clock
+    if {$register_clock ne $clock} {
+      continue
+    }
+    incr count
+    if {[array size per_clock] == 0} {
+      continue
+    }
+    set distance [nearest per_clock $flop_bucket $x $y]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name [format "%s at (%.1f, %.1f)" $name $x $y]
+    }
+    foreach limit {300 440} {
+      if {$distance > $limit} {
+        dict incr beyond $limit
+      }
+    }
+  }
+  if {[array size per_clock] == 0} {
+    puts "check-spares: $clock: $count registers, no free spare flop on $clock"
+  } else {
+    puts [format "check-spares: %s: %d registers, farthest from a free %s spare flop %.1f um, %s; %d beyond 300 um, %d beyond 440 um" \
+      $clock $count $clock $worst $worst_name [dict get $beyond 300] [dict get $beyond 440]]
+  }
 }
 
 # Measure every cell
