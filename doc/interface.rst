@@ -360,7 +360,13 @@ locked, and when the hold is cleared no FIFO holds a record older than the
 drain level. The readout sees a gap in time and none in the crossing
 numbers. ``STATUS.drain`` reads 1 while the drain lasts, so software that
 reads ``STATUS`` before it clears the hold learns whether crossings were
-dropped. The number of dropped crossings is not counted. A link reset in a
+dropped. From release 1.3.1 on, ``STATUS.drained`` keeps that record after
+the hold is cleared: it is set at each ``clk_core`` edge at which the drain
+state is active and stays set until the next hold write (a write to
+``CTRL`` with bit 0 set) or a core reset, so software that sets a hold,
+reloads constants and clears the hold can read afterwards whether crossings
+were dropped in the meantime. The number of dropped crossings is not
+counted. A link reset in a
 drain acts as in any decision cycle, and the drain goes on after it.
 
 The drain level follows from the FIFO loop, with the drain
@@ -560,7 +566,9 @@ wins over an event in the same cycle.
      - RO
      - 1
      - [0] acquiring, no enabled link is locked; [1] drain, the hold has
-       turned into a drain (release 1.1)
+       turned into a drain (release 1.1); [2] drained, a drain has been
+       active since the last hold write or core reset, read as the sticky
+       bit OR the drain state (release 1.3.1; earlier releases read 0)
    * - 0x018
      - ``LOCK_LO``
      - RO
@@ -581,6 +589,12 @@ wins over an event in the same cycle.
      - RO, clear on write
      - 0
      - [31:0] crossings issued, wraps
+   * - 0x028
+     - ``REVISION``
+     - RO
+     - 0x00010301
+     - [23:16] major 1, [15:8] minor 3, [7:0] revision 1 (release 1.3.1;
+       earlier releases read 0, as at an unmapped address)
    * - 0x040 + 4s
      - ``STATION_DROP[s]``
      - RO, clear on write
@@ -616,6 +630,19 @@ any state. A record is dropped, or its tag error found, at the ``clk_link``
 edge after the one that samples its last word (the event). The event is
 reported to the core through a synchronizer and counted 4 to 5 ``clk_core``
 cycles after it.
+
+``STATUS.drained`` (release 1.3.1). The sticky bit is a register in the
+``clk_core`` domain. At each ``clk_core`` edge at which the drain state is
+active it is set. At an edge at which the core serves a write to ``CTRL``
+with bit 0 set (a hold write, whether it starts a hold or repeats one) and
+the drain state is not active, it is cleared; when such a write meets an
+active drain in the same cycle, the set wins. A write to ``CTRL`` with bit 0
+clear leaves it. A core reset clears it and a link reset leaves it. A read
+of ``STATUS`` returns in bit 2 the sticky bit OR the drain state, both as
+they stand at the edge that serves the read, so that ``STATUS[2]`` is 1 in
+every read in which ``STATUS[1]`` is, the read in the cycle in which the
+drain begins included, and it stays 1 after the drain ends until the next
+hold write or core reset.
 
 Requests that meet
 ------------------
@@ -658,7 +685,24 @@ Requests that meet
    * - ``CTRL.hold`` cleared in a drain
      - The drain ends one cycle after the write reaches the aligner. A
        crossing popped in that cycle's decision is dropped, and those of later
-       decisions are issued.
+       decisions are issued. ``STATUS.drained`` stays 1 (release 1.3.1).
+   * - Hold write (``CTRL`` written with bit 0 set) against an active drain
+       (release 1.3.1)
+     - The set wins: ``STATUS.drained`` stays 1, and the drain goes on.
+   * - Hold write with no drain active (release 1.3.1)
+     - ``STATUS.drained`` is cleared at the edge that serves the write, and
+       reads 0 from the next read on until a drain begins.
+   * - Core reset in a drain (release 1.3.1)
+     - The core reset ends the drain and clears ``STATUS.drained``; the first
+       read after the reset returns ``STATUS`` = 0x1.
+   * - Link reset in a drain (release 1.3.1)
+     - The drain goes on, and ``STATUS.drained`` is left as it is.
+   * - ``STATUS`` read in the first cycle of a drain (release 1.3.1)
+     - ``STATUS[2:1]`` reads 11: bit 2 carries the drain state as well as
+       the sticky bit, which is set one edge later.
+   * - ``STATUS`` read in the first cycle after a core reset ends (release 1.3.1)
+     - ``STATUS[2]`` reads 0, whatever the sticky bit held before or during
+       the reset.
    * - AHB access while the core is in reset
      - ERROR response, with no effect.
    * - AHB access while the bridge itself is in reset
@@ -685,12 +729,13 @@ see is passed through a two-stage synchronizer there as well.
        ``T``, link states and the aligned register (the aligner acquires
        again), forward pipes
      - crossings already popped, the crossing number, banks, readout,
-       registers and counters
+       registers and counters, ``STATUS.drained`` and a drain in progress
      - 30 ns, with ``clk_link`` and ``clk_core`` running
    * - ``rst_core_n``
      - FIFO read and write sides, aligner, allocators, lanes, selectors,
        bank sequencers, readout (``R`` and ``W``), crossing number, all
-       registers and counters, the bridge's handshake state
+       registers and counters, ``STATUS.drained`` (release 1.3.1), the
+       bridge's handshake state
      - link receivers and their tag state, forward pipes, SRAM contents
        (never read before they are written again)
      - 80 ns, with all three clocks running
@@ -709,8 +754,15 @@ Ports in and after reset:
   the first 2 ``clk_link`` cycles after it rises, are ignored. Records whose
   ``lnk_sof`` is sampled while ``rst_core_n`` is low, or in the first 2
   ``clk_link`` cycles after it rises, are framed and pass the tag check, so
-  the receiver keeps its tag state, but they are not written to the FIFO and
-  not counted. From the third cycle on, links are framed normally.
+  the receiver keeps its tag state, but they are not written to the FIFO, so
+  none of them is dropped at a full FIFO or counted as a drop. Their tag
+  check counts like any other once the core reset has reached the link
+  side: a tag error whose event (the ``clk_link`` edge after the one that
+  samples the record's last word) falls at the third ``clk_link`` edge after
+  ``rst_core_n`` rises, or later, is counted in ``LINK_STAT``, whether the
+  record started before, in or after the reset; one whose event falls
+  while ``rst_core_n`` is low or at the first two ``clk_link`` edges after
+  it rises is not. From the third cycle on, links are framed normally.
 - ``ro_*`` outputs are low during a core reset. Streaming starts once
   ``D + 1`` crossings have been written.
 - An AHB transfer whose address phase is sampled while ``rst_ahb_n`` is low
@@ -768,3 +820,15 @@ carries them as SystemVerilog assertions on the ports.
 
    -- reset: no output toggles while its domain is in reset
    assert always (!rst_core_n -> !ro_valid) @(posedge clk_core);
+
+   -- STATUS.drained (release 1.3.1), over completed AHB accesses in their
+   -- order: status_read is an OKAY read of STATUS with data rd, hold_write an
+   -- OKAY write to CTRL with bit 0 set, hold_clear one with bit 0 clear, and
+   -- core_reset a low rst_core_n between two accesses
+   -- never below the drain bit
+   assert always (status_read && rd[1] -> rd[2]);
+   -- cleared only by a hold write or the core reset
+   assert always ({status_read && rd[2]; (!hold_write && !core_reset)[*]; status_read} |-> rd[2]);
+   -- set wins: hold writes that meet a drain leave it set past the drain
+   assert always ({status_read && rd[1]; (!hold_clear && !core_reset)[*]; hold_clear;
+                   (!hold_write && !core_reset)[*]; status_read} |-> rd[2]);
