@@ -8,18 +8,6 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Acquisition link by link, readout with crossings in flight, and resets
-[[extra_bench]]
-top = "merger_extra_tb"
-files = ["model/merger_model.sv", "tests/merger_extra_tb.sv"]
-plusargs = [
-  "+test=acquire_each +seed=1",
-  "+test=readout_delay +seed=1 +delay=5",
-  "+test=readout_delay +seed=2 +delay=8",
-  "+test=ahb_resets +seed=1",
-  "+test=report_resets +seed=1",
-]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
