@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: spare-picture check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: reset-start signoff-1-3 spare-picture check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -133,7 +133,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def $(PLATFORM_DIR)/yield
 # database, DEF, netlist and report of the spares used into $(METAL_ECO_DIR).
 METAL_ECO_START ?= $(BUILD)/6_final.odb
 METAL_ECO_CHANGE ?=
-METAL_ECO_REACH ?= 300
+METAL_ECO_REACH ?=
 METAL_ECO_DIR := $(BUILD)/metal_eco
 ifneq ($(filter metal-eco metal-eco-gds,$(MAKECMDGOALS)),)
 ifeq ($(METAL_ECO_CHANGE),)
@@ -162,6 +162,111 @@ metal-eco-gds: $(METAL_ECO_DIR)/$(DESIGN).gds
 
 $(METAL_ECO_DIR)/$(DESIGN).gds: $(METAL_ECO_DIR)/$(DESIGN).def $(PLATFORM_DIR)/yield_rules.tcl
 	$(call merge_gds,$(METAL_ECO_DIR)/$(DESIGN).def,$@)
+
+# Release 1.3.1: a functional change in the metal layers alone
+# Release 1.3's RTL, model, testbench and flow stay in the tree, so that the
+# stages above rebuild release 1.3 exactly. The patches of eco/ make release
+# 1.3.1's copy of the sources, and the metal-only stage lays the change file
+# into release 1.3's routed database. Release 1.3.1's final stage, views and
+# checks then run with BUILD set to its own folder.
+METAL := build/$(DESIGN)_1_3_1
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := eco/rtl.patch eco/bench.patch
+METAL_CHANGE := eco/metal_change.tcl
+METAL_CONFIG := signoff/$(DESIGN)_metal.toml
+METAL_NETLIST := $(METAL)/synth/$(DESIGN).v
+METAL_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(METAL_SRC)/design.json'))['files']))")
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) DESIGN_JSON=$(METAL_SRC)/design.json NETLIST=$(METAL_NETLIST) \
+  SCAN_CHAINS=$(BUILD)/scan_chains.txt -o $(METAL)/5_eco.odb
+.PHONY: metal-golden metal-src metal-synth metal-layout metal-gds metal-views metal-views-copy metal-equiv-rtl metal-checks \
+  metal-picture check-base
+
+# The rules below are left out of the make that runs the stages and checks
+# on release 1.3.1's folder, whose files they would also name.
+ifneq ($(BUILD),$(METAL))
+# Sources with the patches applied
+# The copy's design.json names its own files, so that sign-off reads the copy.
+metal-src: $(METAL_SRC)/design.json
+
+$(METAL_SRC)/design.json: $(STAMPS)/metal_src.sha
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl model tb design.json $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -d $(METAL_SRC) -p1 <$$patch || exit 1; done
+	python3 -c "import json, sys; path, prefix = sys.argv[1:]; d = json.load(open(path)); \
+	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
+	  d['model'] = prefix + d['model']; json.dump(d, open(path, 'w'), indent=2)" $@ $(METAL_SRC)/
+
+$(STAMPS)/metal_src.sha: FORCE
+	@scripts/stamp $@ design.json $(RTL) $(BENCH_FILES) $(call design,d['model']) $(METAL_PATCHES)
+
+# Synthesis of the copy, the reference of the sign-off command's equivalence
+metal-synth: $(METAL_SRC)/design.json
+	$(METAL_MAKE) synth
+
+# The change on release 1.3's final database, then release 1.3's final stage
+# on the changed database, and its GDS merge
+metal-layout: $(final_db) $(METAL_SRC)/design.json
+	$(METAL_MAKE) metal-eco METAL_ECO_START=$(final_db) METAL_ECO_CHANGE=$(METAL_CHANGE)
+	cmp -s $(METAL)/metal_eco/$(DESIGN).odb $(METAL)/5_eco.odb || cp $(METAL)/metal_eco/$(DESIGN).odb $(METAL)/5_eco.odb
+	$(METAL_MAKE) final
+
+metal-gds: metal-layout
+	$(METAL_MAKE) gds
+
+# Hand-off views of release 1.3.1, written and checked as release 1.3's, and
+# the small ones copied into their own folder for a commit
+METAL_VIEWS_DIR := views/release_1_3_1
+metal-views: metal-gds
+	$(METAL_MAKE) views check-views
+
+metal-views-copy:
+	@mkdir -p $(METAL_VIEWS_DIR)
+	cp $(addprefix $(METAL)/views/,$(VIEW_FILES)) $(METAL_VIEWS_DIR)/
+
+# Reference netlist of the change: release 1.3's synthesized netlist with
+# the change made in it as in the layout (eco/golden.py). The sign-off
+# command's equivalence check compares the changed layout with it, and its
+# rtl check compares the layout with release 1.3.1's RTL.
+METAL_GOLDEN := $(METAL)/golden/$(DESIGN).v
+TYP_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+metal-golden: $(METAL)/final/$(DESIGN).v $(NETLIST)
+	@mkdir -p $(dir $(METAL_GOLDEN))
+	python3 eco/golden.py --synth $(NETLIST) --layout $(METAL)/final/$(DESIGN).v --spares $(METAL)/metal_eco/spares.txt \
+	  --change $(METAL_CHANGE) --liberty $(TYP_CELL_LIB) --output $(METAL_GOLDEN)
+
+# Proof of release 1.3.1's synthesized RTL against release 1.3's RTL, with
+# the two new read values left open in release 1.3's copy (eco/open_reads.patch)
+METAL_OPEN := $(METAL)/open_reads
+metal-equiv-rtl: $(METAL_SRC)/design.json
+	rm -rf $(METAL_OPEN)
+	mkdir -p $(METAL_OPEN)
+	cp -r rtl design.json $(METAL_OPEN)/
+	patch -s -d $(METAL_OPEN) -p1 <eco/open_reads.patch
+	$(METAL_MAKE) synth
+	$(METAL_MAKE) equiv EQ_SOURCE_DIR=$(METAL_OPEN) EQ_NETLIST=$(METAL_NETLIST) EQ_NAME=equiv_open_reads \
+	  EQ_JOB_EXTRA="$(EQUIV_RESET_SETTLED)"
+
+# Release 1.3's base against the checksums of its release notes
+check-base:
+	python3 scripts/check_base.py --notes doc/release.rst --release 1.3 --views $(VIEWS)
+
+# The project's checks on release 1.3.1's layout and sources
+METAL_CHECKS ?= check-base metal-equiv-rtl
+METAL_BUILD_CHECKS ?= scan-sim four-state reset-start conformance worst-paths drop-in check-spares \
+  "power-table POWER_RUN=build/signoff/$(DESIGN)-metal" power-whole-run
+metal-checks:
+	@status=0; \
+	for check in $(METAL_CHECKS); do echo "metal-checks: $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(METAL_BUILD_CHECKS); do echo "metal-checks: $$check"; $(METAL_MAKE) $$check || status=1; done; \
+	exit $$status
+
+# The changed nets over the layout, for the run record
+metal-picture: $(METAL)/final/$(DESIGN).def
+	python3 scripts/spare_picture.py --def $(METAL)/final/$(DESIGN).def --spares $(METAL)/metal_eco/spares.txt \
+	  --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef --window 850,200,1500,1650 --pixels 500 \
+	  --picture runs/metal_release_1_3_1.png
+endif
 
 # Hand-off views
 # Each corner's parasitics and timing model, each mode's SDC and the layout
@@ -257,13 +362,31 @@ four-state: $(if $(filter netlist,$(FOUR_STATE_VIEWS)),$(SIM_NETLIST))
 	done; \
 	exit $$status
 
+# Resets released alone and together from a start state of all ones and
+# from random ones, each followed by reads in the first cycles that the
+# bridge serves
+RESET_START_ORDERS ?= together core link ahb
+RESET_START_STATES ?= 1 random:1 random:2
+reset-start: $(SIM_NETLIST)
+	@status=0; \
+	for order in $(RESET_START_ORDERS); do \
+	  for state in $(RESET_START_STATES); do \
+	    echo "reset-start: resets $$order, start state $$state, $(SIM_NETLIST)"; \
+	    scripts/run_check $(SIM_DIR)/reset_start_$${order}_$${state/:/_}.log $(SIM_RUN) $(SIM_GATE_FLAGS) \
+	      $(call SIM_START_FLAGS,$$state,$(DESIGN)) --top reset_start_tb $(CELL_MODELS) $(SIM_NETLIST) \
+	      tests/reset_start_tb.sv +order=$$order || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # Protocol models
 model:
 	$(MAKE) -C protocol
 
 # Equivalence of a netlist with the RTL, in a real folder with its inputs one folder below.
 # EQ_LAST takes the last netlist that the flow has written. EQ_SOURCE_DIR
-# names a folder that holds other sources with their design.json, and
+# names a folder that holds other sources with their design.json (or
+# EQ_DESIGN_JSON names one whose paths count from here), and
 # EQ_JOB_EXTRA adds lines to the job.
 EQ_NETLIST ?= $(NETLIST)
 ifdef EQ_LAST
@@ -274,7 +397,8 @@ EQ_DIR = $(realpath $(BUILD))/$(EQ_NAME)
 EQ_CLOCKS := clk_core clk_link clk_ahb
 EQ_SOURCE_DIR ?= .
 EQ_JOB_EXTRA ?=
-EQ_SOURCES = $(shell cd $(EQ_SOURCE_DIR) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EQ_DESIGN_JSON ?= design.json
+EQ_SOURCES = $(shell cd $(EQ_SOURCE_DIR) && python3 -c "import json; print(' '.join(json.load(open('$(EQ_DESIGN_JSON)'))['files']))")
 equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -329,10 +453,21 @@ equiv-layout:
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/equiv_netlist/$(notdir $(basename $(LAYOUT_DB))).v
 
 # Checks of every landing
+# Release 1.3.1's metal-only stage runs on the database that the flow has
+# just built from the tree, and its frozen check, bench, spare reach and
+# proofs run on the changed netlist.
 ci: tools
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	THREADS=$(THREADS) scripts/ci_flow
 	$(MAKE) --no-print-directory equiv-release
+	$(MAKE) --no-print-directory ci-metal
+
+.PHONY: ci-metal
+ci-metal:
+	$(MAKE) --no-print-directory metal-layout metal-golden
+	signoff run $(METAL_CONFIG) --only lock,design,bench,frozen,equiv -j 4 --out build/signoff/ci_metal
+	$(METAL_MAKE) check-spares
+	$(MAKE) --no-print-directory metal-equiv-rtl
 
 # The project's own checks on the final layout
 FINAL_DB := $(BUILD)/6_final.odb
@@ -371,7 +506,7 @@ power-table:
 
 # Power over the whole workload run, by the sign-off command's power check
 power-whole-run:
-	signoff run signoff/$(DESIGN)_whole_run.toml --only power --out build/signoff/$(DESIGN)-whole-run
+	signoff run signoff/$(DESIGN)_whole_run.toml -D build=$(BUILD) --only power --out build/signoff/$(notdir $(BUILD))-whole-run
 
 # Supply feed points where the chip grid meets the block, for the IR analysis
 power-sources: $(FINAL_DB)
@@ -395,7 +530,7 @@ spare-picture: $(BUILD)/final/$(DESIGN).def
 	python3 scripts/spare_picture.py --def $(BUILD)/final/$(DESIGN).def \
 	  --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef --picture doc/spare_cells.png
 
-# Everything from a clean checkout, then the sign-off command and the project's own checks
+# Release 1.3 from a clean checkout, then the sign-off command and the project's own checks
 # The clock report is made ahead of the sign-off command, because the
 # drop-in faults that the command plants read it.
 SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
@@ -403,7 +538,7 @@ SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" 
   "$(MAKE) power-table" "$(MAKE) power-whole-run" "$(MAKE) check-spares"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
-signoff:
+signoff-1-3:
 	rm -rf $(BUILD) $(PLATFORM_DIR)
 	$(MAKE) final gds views
 	@status=0; echo "signoff: $(MAKE) clock-report"; $(MAKE) clock-report || status=1; \
@@ -411,5 +546,18 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
 	exit $$status
 
+# Release 1.3.1 from a clean checkout: release 1.3's base, held to the
+# checksums of its release notes, the change on it, then the sign-off
+# command and the project's own checks on release 1.3.1
+signoff:
+	rm -rf $(BUILD) $(PLATFORM_DIR) $(METAL)
+	$(MAKE) final gds views
+	@status=0; echo "signoff: $(MAKE) check-base"; $(MAKE) check-base || status=1; \
+	$(MAKE) metal-views metal-synth metal-golden || exit 1; \
+	echo "signoff: clock report of release 1.3.1"; $(METAL_MAKE) clock-report || status=1; \
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: $(MAKE) metal-checks"; $(MAKE) metal-checks || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(BUILD) $(PLATFORM_DIR)
+	rm -rf $(BUILD) $(PLATFORM_DIR) $(METAL)

@@ -810,11 +810,11 @@ set stage_seconds [expr {[clock seconds] - $stage_start}]
 # Report the spares used
 set report [open $eco_dir/spares.txt w]
 puts $report "# Spare cells used by $change_file on $setup_input"
-puts $report [format "%-16s %-52s %-16s %10s %10s %9s  %s" change spare master x_um y_um from_um nets]
+puts $report [format "%-20s %-52s %-16s %10s %10s %9s  %s" change spare master x_um y_um from_um nets]
 foreach row $report_rows {
   lassign $row name inst nets
   lassign [centre $inst] x y
-  puts $report [format "%-16s %-52s %-16s %10.2f %10.2f %9.1f  %s" $name [plain_name [$inst getName]] \
+  puts $report [format "%-20s %-52s %-16s %10.2f %10.2f %9.1f  %s" $name [plain_name [$inst getName]] \
     [[$inst getMaster] getName] $x $y [dict get $distances $name] [join $nets " "]]
 }
 puts $report ""

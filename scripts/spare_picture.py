@@ -4,6 +4,9 @@
 # Draws the placement of a DEF as a PNG, one dot per cell: the function's
 # cells in grey, the SRAMs as outlines, and the spare groups over them, plain
 # groups in blue and the flop groups of clk_core and clk_link in red and green.
+# With --spares, the spares that a metal-only change took are drawn in orange
+# with a line from each to every other pin of its nets, and --window draws
+# only a part of the die.
 
 import argparse
 import re
@@ -19,6 +22,8 @@ COLORS = {
     "plain": (30, 80, 220),
     "core": (220, 30, 30),
     "link": (20, 150, 50),
+    "taken": (240, 130, 0),
+    "net": (40, 40, 40),
 }
 SPARE = re.compile(r"^g_spare(_core|_link)?\\?\[\d+\\?\]\.u_group\.")
 COMPONENT = re.compile(r"\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -47,6 +52,48 @@ def read_def(path):
     if units is None or die is None or not cells:
         sys.exit(f"spare_picture: no units, die area or placed cells in {path}")
     return units, die, cells
+
+
+def read_nets(path, wanted):
+    # pins of the wanted nets, by component
+    nets = {}
+    in_nets = False
+    current = None
+    with open(path) as def_file:
+        for line in def_file:
+            if line.startswith("NETS"):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                name = words[1].replace("\\", "")
+                current = name if name in wanted else None
+                if current:
+                    nets[current] = []
+            if current:
+                for component, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                    if component != "PIN":
+                        nets[current].append(component.replace("\\", ""))
+                if line.rstrip().endswith(";"):
+                    current = None
+    return nets
+
+
+def read_taken(path):
+    # spare instance and nets of each row of the metal-only stage's report
+    taken = []
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) < 7 or not words[1].startswith("g_spare"):
+                continue
+            nets = [word.split("=", 1)[1] for word in words[6:] if "=" in word and not word.startswith(("gate=", "Q_chain="))]
+            taken.append((words[1], nets))
+    return taken
 
 
 def read_macro_sizes(path):
@@ -91,13 +138,21 @@ def main():
     parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM macro, for its outline")
     parser.add_argument("--picture", required=True)
     parser.add_argument("--pixels", type=int, default=600, help="width of the picture")
+    parser.add_argument("--spares", help="spares.txt of a metal-only change")
+    parser.add_argument("--window", help="x0,y0,x1,y1 of the part to draw, in microns")
     args = parser.parse_args()
 
     # Read the layout
     units, die, cells = read_def(args.def_path)
     sizes = read_macro_sizes(args.macro_lef)
-    die_width = max(x for x, _ in die) - min(x for x, _ in die)
-    die_height = max(y for _, y in die) - min(y for _, y in die)
+    left, bottom = min(x for x, _ in die), min(y for _, y in die)
+    die_width = max(x for x, _ in die) - left
+    die_height = max(y for _, y in die) - bottom
+    if args.window:
+        wx0, wy0, wx1, wy1 = [float(value) * units for value in args.window.split(",")]
+        left, bottom, die_width, die_height = wx0, wy0, wx1 - wx0, wy1 - wy0
+        die = [(x - left, y - bottom) for x, y in die]
+        cells = [(name, master, x - left, y - bottom, orient) for name, master, x, y, orient in cells]
     scale = args.pixels / die_width
     width = args.pixels
     height = int(round(die_height * scale))
@@ -151,6 +206,33 @@ def main():
                 paint(px + dx, py + dy, color)
     if not dots:
         sys.exit(f"spare_picture: no spare cell in {args.def_path}")
+
+    # Paint the taken spares and their nets
+    if args.spares:
+        taken = read_taken(args.spares)
+        if not taken:
+            sys.exit(f"spare_picture: no taken spare in {args.spares}")
+        places = {name.replace("\\", ""): (x, y) for name, _, x, y, _ in cells}
+        nets = read_nets(args.def_path, {net for _, names in taken for net in names})
+        for spare, names in taken:
+            if spare not in places:
+                sys.exit(f"spare_picture: {spare} is not placed in {args.def_path}")
+            x0, y0 = places[spare]
+            for net in names:
+                for component in nets.get(net, []):
+                    if component == spare or component not in places:
+                        continue
+                    x1, y1 = places[component]
+                    steps = max(1, int(max(abs(x1 - x0), abs(y1 - y0)) * scale))
+                    for step in range(steps + 1):
+                        paint(int((x0 + (x1 - x0) * step / steps) * scale), int((y0 + (y1 - y0) * step / steps) * scale),
+                              COLORS["net"])
+        for spare, _ in taken:
+            x0, y0 = places[spare]
+            for dx in range(-3, 4):
+                for dy in range(-3, 4):
+                    paint(int(x0 * scale) + dx, int(y0 * scale) + dy, COLORS["taken"])
+        print(f"spare_picture: {len(taken)} taken spares and {len(nets)} of their nets drawn")
 
     write_png(args.picture, width, height, pixels)
     print(f"spare_picture: {spares['plain']} cells of plain groups, {spares['core']} of clk_core flop groups, "
