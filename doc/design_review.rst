@@ -707,3 +707,83 @@ multiplexers, was found (``runs/release_1_3.rst``): the equivalence tool let
 a clock edge that meets the end of an asynchronous clear load the data pin.
 The proof now states that assumption (``race: hold``), which the timer's
 removal checks hold in the hardware, and the hold multiplexers are gone.
+
+Review of the release 1.3.1 plan
+--------------------------------
+
+Release 1.3.1 adds a sticky record of a drain in ``STATUS[2]`` and a
+``REVISION`` register, made on release 1.3's routed database with spare cells
+only. Its plan, and the two choices of release 1.3 that differ from its plan,
+had one outside review against the requirements, the plan, the project's
+specification and the register file, aligner, spare group and metal-only
+stage sources, by reading only. It found four faults in the plan and one in
+an as-built choice, and the plan was changed for each. It showed no fault in
+the spare gate taking its enable from its group's first flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - The shipped netlist would not be the one that CI runs. With release
+       1.3.1's RTL at the head, CI synthesizes and places it, a base-layer
+       revision that is never shipped, and the metal-only netlist gets no
+       CI run; ``make`` no longer rebuilds release 1.3.
+     - serious
+     - The tree stays release 1.3's. Release 1.3.1's RTL, model and
+       testbench are patches in ``eco/`` applied to a copy, the metal-only
+       stage runs on the database that ``make`` builds from the tree, and
+       CI runs that stage and its checks (``make ci-metal``).
+     - ``make check-base`` against the release notes' checksums in the
+       closing run; CI's frozen, bench, equivalence and reach checks on the
+       changed netlist
+   * - U2
+     - The sticky bit's gate had no reset term: a gate-level run whose core
+       reset is low from time zero gives the spare flop no edge in reset, so
+       a start state of 1 would read back as 0x5.
+     - serious
+     - The spare gate takes draining OR hold write OR NOT ``rst_n``, with
+       data ``draining``, and the flop's reset pin moves to the core reset.
+     - ``make reset-start`` (each reset alone and together, from all ones
+       and random starts, reads in the first cycles served); the bench's
+       ``drained`` test. The kit's flop model clears on any input change in
+       reset, so the runs do not separate a gate without the term
+       (``runs/metal_release_1_3_1.rst``).
+   * - U3
+     - The used group's other three flops would fail a one-to-one proof: the
+       RTL's group keeps its first flop on the gate's enable, while the
+       netlist puts the new enable there.
+     - moderate
+     - The 1.3.1 RTL takes the group's first flop out (``TAKEN``) and gives
+       its gate the register file's ``drained_enable``.
+     - Sign-off ``rtl`` and ``equiv`` on the changed layout
+   * - U4
+     - A read in the cycle in which a drain begins gave ``STATUS[2:1] = 01``,
+       since the sticky bit is set one edge after the drain state.
+     - moderate
+     - ``STATUS[2]`` reads ``drained`` OR the drain state.
+     - The bench's reads in each of the first four cycles of a drain (0x6 in
+       each) and the property that ``STATUS[2]`` is never below ``STATUS[1]``
+   * - U5
+     - A ``clk_core`` change can find no ``clk_core`` spare flop within the
+       stage's reach: a ``clk_link`` spare flop cannot serve it, so the reach
+       that counts is 437 um, against the stage's default of 300 um.
+     - moderate
+     - The change file states its reach (440 um), and ``make check-spares``
+       gives the reach per clock over each clock's registers, which the
+       specification lists.
+     - ``make check-spares`` on the changed layout and the stage's report
+       (the drained flop 199.1 um from its pins)
+
+Resolution: U1 to U5 fixed. Two results differ from the plan. The reach per
+clock, measured over each clock's registers, is 904.9 um for ``clk_core`` (a
+synchronizer in the link band, where the flop groups are ``clk_link``'s),
+not 437 um, which was the placement's figure over the cells outside the
+band. And the change's address decode is new rather than release 1.3's: a
+load on release 1.3's own decode terms cost up to 0.6 ns of setup on the
+read data's critical paths (runs m1 and m2).

@@ -463,6 +463,27 @@ release 1.1's (``make drop-in``). The 32 chains hold 208 more flops, the spare
 flops, and the scan chain description counts them. Use release 1.3's views
 in place of release 1.2's; the release notes list each view's change.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with two additions that software sees, made in
+the metal and via layers alone. ``STATUS[2]`` (``drained``) reads 1 once a
+hold has turned into a drain, and stays 1 after the hold is cleared until the
+next write to ``CTRL`` with bit 0 set or a core reset, so you can set a hold,
+reload constants, clear the hold and then read whether crossings were
+dropped meanwhile. It reads 1 in every read in which ``STATUS[1]`` does.
+``REVISION`` at 0x028 reads 0x00010301; release 1.3 and earlier read 0
+there, so software can tell the two apart. Nothing else changes at the pins
+or in the registers (interface specification, AHB-Lite registers).
+
+Only the Metal1 to Metal5 and Via1 to Via4 masks of the block change. Every
+base layer, every cell and its place, the fill, the outline, the pins and
+their order, the supply straps on TopMetal1 and the reserved Metal5 tracks
+are release 1.3's, so a chip that holds release 1.3 needs no other change.
+Use release 1.3.1's views in place of release 1.3's; the release notes list
+each view's change. The scan chains are release 1.3's: the flop that holds
+``drained`` is a spare flop that keeps its place on its chain.
+
 Metal-only changes
 ------------------
 
@@ -470,7 +491,8 @@ The block holds 208 groups of spare cells, placed so that every cell lies
 within 150 um of a spare cell and within 300 um of a spare flop
 (``doc/plan.rst``, Spare cells): 2,288 gates of eleven kinds, and 208 scan
 flops in groups of four behind a spare clock gate each, 128 on ``clk_core``
-and 80 on ``clk_link``. A functional change that fits into them can be made
+and 80 on ``clk_link``. Release 1.3.1 took 26 gates and one ``clk_core``
+flop, and its group's three other flops now share that flop's enable. A functional change that fits into them can be made
 in the metal and via layers alone, with every base layer, the outline and
 the pins unchanged.
 
@@ -506,4 +528,4 @@ Known limits
 - Release 1.1's setup slack of ``clk_core`` at the slow corner is
   +0.172 ns, on the drain path from link 32's FIFO into
   ``u_aligner.draining``. Release 1.2's is +0.280 ns, and release 1.3's
-  +0.227 ns.
+  +0.257 ns.
