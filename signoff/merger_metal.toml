@@ -89,7 +89,7 @@ name = "base_netlist_changed"
 build = "python3 tests/cases/base_fault.py $base/views/merger.v"
 command = "make check-base"
 says = "differs from the release notes"
-needs = ["$base/views/merger.v", "$base/views/merger_slow.spef"]
+needs = ["$base/views/merger.v", "$base/views/merger_slow.spef", "$base/views/merger_typ.spef", "$base/views/merger_fast.spef"]
 
 # Faults of the view checks on release 1.3.1's views
 [[fault]]

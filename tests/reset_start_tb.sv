@@ -135,7 +135,7 @@ module reset_start_tb;
       rst_ahb_n = 1'b1;
     end else begin
       for (int step = 0; step < 3; step++) begin
-        string name = step == 0 ? order : next_reset(name_before);
+        automatic string name = step == 0 ? order : next_reset(name_before);
         release_reset(name);
         name_before = name;
         if (step < 2) #200.0;
