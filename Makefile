@@ -506,7 +506,8 @@ power-table:
 
 # Power over the whole workload run, by the sign-off command's power check
 power-whole-run:
-	signoff run signoff/$(DESIGN)_whole_run.toml -D build=$(BUILD) --only power --out build/signoff/$(notdir $(BUILD))-whole-run
+	signoff run signoff/$(DESIGN)_whole_run.toml -D build=$(BUILD) -D sources=$(DESIGN_JSON) --only power \
+	  --out build/signoff/$(notdir $(BUILD))-whole-run
 
 # Supply feed points where the chip grid meets the block, for the IR analysis
 power-sources: $(FINAL_DB)

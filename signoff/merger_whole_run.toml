@@ -2,10 +2,12 @@
 # Run only its power check: signoff run signoff/merger_whole_run.toml --only power
 include = ["signoff/merger.limits.toml", "signoff/power.toml", "signoff/merger_block.toml"]
 name = "merger-whole-run"
-design = "design.json"
+design = "$sources"
 
+# Release 1.3.1's copy of the sources and its build: -D sources=... -D build=...
 [vars]
 build = "build/merger"
+sources = "design.json"
 
 [files]
 synth = "$build/synth/merger.v"
