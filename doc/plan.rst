@@ -817,7 +817,8 @@ register's write condition with the reset in it, draining OR hold write OR
 NOT ``rst_n``, as every gated register with a reset does, so that the flop
 sees an edge in reset from any start state. The group's other three flops
 keep their tied data and share that enable, and the 1.3.1 RTL gives the
-group the same enable, so that the proof pairs every register. The flop
+group the same enable, so that the sign-off command's proof against the RTL pairs
+every register, the spare flop with ``drained`` among them. The flop
 stays on its scan chain.
 
 The address decode is new. Release 1.3's own decode terms of ``STATUS`` and

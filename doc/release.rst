@@ -1,6 +1,124 @@
 Merger release notes
 ====================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 with ``STATUS[2]`` (``drained``) and the
+``REVISION`` register at 0x028, made on release 1.3's routed database with
+spare cells and new wires only (``doc/plan.rst``, Release 1.3.1 in the metal
+layers; ``runs/metal_release_1_3_1.rst``). It takes 26 spare gates and one
+spare flop, and adds, removes, resizes and moves no cell. The masks that
+change are Metal1 to Metal5 and Via1 to Via4; every base layer, the
+TopMetal1 straps and their vias, the pins, their order and the outline are
+release 1.3's, which sign-off's frozen check holds against release 1.3's
+database. It is the layout of the closing run close13
+(``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit
+051816e, which rebuilt release 1.3 with the checksums of its release notes
+below and laid the change into it. Its sign-off ended SIGNOFF PASS with
+32 checks passing, ``lock``, ``frozen``, ``goals`` (no cell added, removed,
+resized or moved, and 268.16 mW against at most 268.65 mW) and ``faults``
+included, and every project check passed.
+
+The tree stays release 1.3's: ``rtl/``, ``tb/``, ``model/`` and the flow
+build release 1.3, and release 1.3.1's sources are ``eco/rtl.patch`` and
+``eco/bench.patch`` applied to a copy, with the change file
+``eco/metal_change.tcl``. ``make metal-views`` writes the views below from
+the changed database and ``make metal-views-copy`` copies the small ones into
+``views/release_1_3_1``, where the sign-off command's ``rebuilt`` check holds
+them equal to a rebuild. The GDS, the netlist and the SPEF files are built by
+make; their sizes and checksums are those of close13, and the GDS carries
+the time at which it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 14 38
+
+   * - View
+     - File
+     - Bytes
+     - SHA-256
+     - Change from release 1.3
+   * - GDS
+     - ``build/merger_1_3_1/views/merger.gds``
+     - 231,166,968
+     - ``7a10f0565f0b38ec``
+     - metal and via shapes of 150 nets, the change's 68 and 82 that the
+       router rerouted beside them, on Metal1 to Metal5 and Via1 to Via4; no
+       base layer, TopMetal1 or TopVia1 shape changes
+   * - scan netlist
+     - ``build/merger_1_3_1/views/merger.v``
+     - 31,310,580
+     - ``f61e619f13e4ddc0``
+     - 27 spare cells wired into the function; the same instances, and the
+       same 32 chains with the flop of ``drained`` in its place on its chain
+   * - SPEF, slow
+     - ``build/merger_1_3_1/views/merger_slow.spef``
+     - 293,135,751
+     - ``570493737c482258``
+     - the nets of the change and the rerouted nets
+   * - SPEF, typical
+     - ``build/merger_1_3_1/views/merger_typ.spef``
+     - 293,135,740
+     - ``bfd2d6d7735efd7f``
+     - as the slow SPEF
+   * - SPEF, fast
+     - ``build/merger_1_3_1/views/merger_fast.spef``
+     - 293,135,759
+     - ``508107c98bacddf8``
+     - as the slow SPEF
+   * - LEF
+     - ``views/release_1_3_1/merger.lef``
+     - 702,138
+     - ``b319b78253b20287``
+     - none, equal to release 1.3's
+   * - Liberty, slow
+     - ``views/release_1_3_1/merger_slow.lib``
+     - 4,209,969
+     - ``a42f9c8b9b9185fa``
+     - the AHB arcs' values
+   * - Liberty, typical
+     - ``views/release_1_3_1/merger_typ.lib``
+     - 4,228,606
+     - ``ac22b41ad636d7f1``
+     - the AHB arcs' values
+   * - Liberty, fast
+     - ``views/release_1_3_1/merger_fast.lib``
+     - 4,214,687
+     - ``3050698ed332fc3a``
+     - the AHB arcs' values in the last digit
+   * - SDC, functional
+     - ``views/release_1_3_1/merger_func.sdc``
+     - 615,022
+     - ``36f95cb17d82f475``
+     - the reference pins that the port budgets name; the budgets are equal
+   * - SDC, shift
+     - ``views/release_1_3_1/merger_shift.sdc``
+     - 614,862
+     - ``bc285b85b1050fb0``
+     - as the functional SDC
+   * - Pin table
+     - ``views/release_1_3_1/merger_pins.csv``
+     - 90,545
+     - ``88dfc28a2a69dbd5``
+     - none
+   * - Scan chains
+     - ``views/release_1_3_1/merger_scan_chains.txt``
+     - 1,557,983
+     - ``87e68ce402552a87``
+     - none; the taken flop is still counted among the 208 spare flops by
+       its name
+   * - Conformance report
+     - ``views/release_1_3_1/merger_conformance.txt``
+     - 601
+     - ``ce77f1c4ec841767``
+     - the database it names and the count of shapes checked
+
+Release 1.3 is rebuilt from this tree: ``make final gds views`` gives its
+layout and views with the checksums of the release 1.3 table below, which
+``make check-base`` compares, and ``make signoff-1-3`` signs it off. Commit
+9cd83ba is the last at which ``make signoff`` signs off release 1.3 itself.
+
 Release 1.3
 -----------
 
@@ -18,7 +136,8 @@ drop-in check, the spare-reach check and the proof against release 1.1's RTL
 among them. The release run on that build at commit 2c2c5a2, which commits
 close10's ``runs/signoff.csv``, ended with SIGNOFF PASS (32 checks,
 ``record`` among them). Release 1.3 is rebuilt and signed off from commit
-2c2c5a2 or any later commit of release 1.3: ``make signoff`` there, then
+2c2c5a2 or any later commit: ``make signoff`` up to commit 9cd83ba, and
+``make signoff-1-3`` from commit 37e264e on, then
 ``signoff run signoff/merger.toml --release``.
 
 Against the layout of the earlier closing run close9, which missed the power

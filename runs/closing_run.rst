@@ -1,6 +1,80 @@
 Closing runs
 ============
 
+close13: release 1.3.1 signed off
+---------------------------------
+
+Run close13 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit 051816e with an empty ``build/``, in a checkout
+that had the locked limits and the locked testbench beside it. It built
+release 1.3 from the tree, held its netlist and SPEF to the checksums of the
+release notes (``make check-base``), laid release 1.3.1's change into it,
+signed off ``signoff/merger_metal.toml`` and ran the project's checks on
+release 1.3.1 (``make metal-checks``). ``signoff/pending`` was empty.
+It took 68 minutes.
+
+.. code-block:: text
+
+   check-base: PASS release 1.3's netlist and SPEF are those of its release notes
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 295 s
+   PASS  frozen       6 of 6 items passed, 506 s
+   PASS  bench        17 of 17 items passed, 381 s
+   PASS  slack        36 of 36 items passed, 1200 s
+   PASS  rtl          7 of 7 items passed, 1361 s
+   PASS  power        5 of 5 items passed, 1613 s
+   PASS  mutants      2 of 2 items passed, 2364 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 68 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=268.16 period_ns=6.666 setup_slack_ns=0.24996 hold_slack_ns=0.054087 ...
+   SIGNOFF PASS merger-metal: 32 passed; not applicable: levels, record
+
+The goals held cells added, removed, resized and moved at 0 (the sign-off
+command counted 166 nets rerouted) and the power at 268.16 mW on the traffic
+window. Every project check passed: the proof of release 1.3.1 against
+release 1.3 with the two new read values open (EQUIVALENT), the scan shift
+of all 32 chains, the four-state simulation on the RTL and the netlist, the
+twelve reset runs from all ones and random starts, the conformance report,
+the ten worst paths, the drop-in check (``clk_core`` -15 and -18 ps,
+``clk_link`` +3 and -29 ps), ``make check-spares`` (126.9 um to a free spare
+cell, 242.6 um to a free spare flop; per clock 904.9 um and 523.2 um), the
+power table and the power over the whole workload run (159.92 mW).
+``runs/signoff.csv`` holds close13's figures beside close10's.
+
+The release run on close13's build follows this commit of its figures.
+
+close11: release 1.3.1, two checks of the project's own failed
+---------------------------------------------------------------
+
+Run close11 was the same command on commit dcde83c. Release 1.3's rebuild
+had the release notes' checksums, and the change repeated run m4 exactly. The
+sign-off command passed 31 checks and failed one:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 439 s
+   PASS  equiv        6 of 6 items passed, 206 s
+   PASS  rtl          7 of 7 items passed, 1948 s
+   PASS  power        5 of 5 items passed, 1166 s
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR faults       5 of 6 items passed, 63 s
+           error base_netlist_changed: the command fails without the fault: make[1]: *** [Makefile:252: check-base] Error 1
+   figures: ... power_mw=268.16 period_ns=6.666 setup_slack_ns=0.24996 ...
+   SIGNOFF FAIL merger-metal (not signed off): 31 passed; failed: faults; not applicable: levels, record
+
+The sign-off command's copy of the project holds no built file over 1 MB
+unless a fault's ``needs`` names it, and the base check's fault named only
+the netlist and the slow SPEF, so ``make check-base`` failed in the copy
+without the fault as well. With the typical and fast SPEF named, the fault
+check passed 6 of 6 on close11's build (commit b1eb423). Of the project's
+checks, all passed but the power over the whole workload run, which ran
+release 1.3's locked bench on release 1.3.1's netlist and failed on
+``STATUS`` 0x5 after the workload's drain; the whole-run configuration now
+takes the design description that the build's sources give (commit 051816e).
+Run close12 on commit b1eb423 was stopped in its base flow for that fix.
+
 close10: release 1.3 signed off
 -------------------------------
 

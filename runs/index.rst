@@ -4,9 +4,9 @@ Runs
 Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
-release 1.3's closing run close10, written by the sign-off command's
-``--record`` in ``make signoff``; the sign-off check ``record`` holds later
-runs to it.
+the closing runs, written by the sign-off command's ``--record`` in ``make
+signoff``: release 1.3's close10 and release 1.3.1's close11; the sign-off
+check ``record`` holds later runs to them.
 
 .. list-table::
    :header-rows: 1
@@ -630,6 +630,61 @@ runs to it.
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.044, SRAM 1.155
      - ``closing_run.rst``, ``release_1_3.rst``
+   * - m1, release 1.3.1's change with taps on release 1.3's decode
+     - uncommitted, on 9cd83ba
+     - 3
+     - metal-only stage and final stage on close10's database
+     - -1.028 clk_core (flow), 25 endpoints
+     - -4.927
+     - +0.081 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``metal_release_1_3_1.rst``
+   * - m2, m1 with the taps' gates beside the decode
+     - uncommitted, on 9cd83ba
+     - 3
+     - final
+     - +0.013 clk_core (flow)
+     - 0
+     - +0.081 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``metal_release_1_3_1.rst``
+   * - m3, new decode from slack-rich address copies
+     - uncommitted, on 9cd83ba
+     - 3
+     - final
+     - +0.096 clk_core (flow)
+     - 0
+     - +0.081 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``metal_release_1_3_1.rst``
+   * - m4, m3 with bit 0 at the last OAI's B1 and two buffers
+     - 37e264e
+     - 3
+     - final; frozen, equiv, rtl, bench and mutants passed in trial runs
+     - +0.246 clk_core (flow)
+     - 0
+     - +0.081 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``metal_release_1_3_1.rst``
+   * - close13 make signoff, release 1.3.1
+     - 051816e
+     - 3
+     - sign-off, whole: SIGNOFF PASS (32 checks; frozen; no cell added, removed, resized or moved; power 268.16 mW); every project check passed
+     - +0.250 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.054 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.044, SRAM 1.155
+     - ``closing_run.rst``, ``metal_release_1_3_1.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock in the closing run.

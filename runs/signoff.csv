@@ -14,3 +14,18 @@ merger,setup_slack_ns,0.256976
 merger,synth_cells,106331
 merger,timed_endpoints,139717
 merger,wire_length_um,1.18963e+07
+merger-metal,bench_crossing_cycles,3
+merger-metal,bench_latency_cycles,14
+merger-metal,cell_area_um2,3.04409e+06
+merger-metal,core_area_um2,8.81217e+06
+merger-metal,die_area_um2,9.0601e+06
+merger-metal,excepted_endpoints,8262
+merger-metal,exceptions,23
+merger-metal,hold_slack_ns,0.054087
+merger-metal,max_delays_ns,6
+merger-metal,period_ns,6.666
+merger-metal,power_mw,268.164
+merger-metal,setup_slack_ns,0.249963
+merger-metal,synth_cells,106335
+merger-metal,timed_endpoints,139720
+merger-metal,wire_length_um,1.19046e+07

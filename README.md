@@ -18,8 +18,64 @@ The picture is the routed layout of release 1.3 (`make doc-picture`, run
 b14, whose layout the closing run close10 rebuilt): the link band and stations in
 the west half, the twelve banks in two columns of six in the south-east
 quarter with a street of bank registers between each pair of rows, and the
-notch for the pattern unit in the north-east. `doc/spare_cells.png` shows the
-208 spare groups over the same placement (`make spare-picture`).
+notch for the pattern unit in the north-east. Release 1.3.1 keeps every
+cell of that layout in its place. `doc/spare_cells.png` shows the 208 spare
+groups over the same placement (`make spare-picture`), and
+`runs/metal_release_1_3_1.png` the spares that release 1.3.1 took, with its
+changed nets (`make metal-picture`).
+
+## Release 1.3.1
+
+Release 1.3.1 is release 1.3 with two register additions made in the metal
+layers alone, the first use of its spare cells: `STATUS[2]` (`drained`)
+records that a hold turned into a drain until the next hold write or core
+reset, and `REVISION` at 0x028 reads 0x00010301 (`doc/interface.rst`). The
+change (`eco/metal_change.tcl`) takes 26 spare gates and one spare flop on
+release 1.3's routed database and adds, removes, resizes and moves no cell;
+only the Metal1 to Metal5 and Via1 to Via4 masks change
+(`doc/plan.rst`, Release 1.3.1 in the metal layers;
+`runs/metal_release_1_3_1.rst`, with a picture of the changed nets). The
+tree stays release 1.3's, and release 1.3.1's RTL, testbench and model are
+the patches of `eco/` applied to a copy.
+
+Status: release 1.3.1 is signed off. In the closing run close13, `make
+signoff SIGNOFF_FLAGS='--record -j 8'` as one command on a clean checkout
+of commit 051816e with the locked limits and the locked testbench beside it
+(`runs/closing_run.rst`), release 1.3 was rebuilt with the netlist and SPEF
+checksums of its release notes (`make check-base`), the change was laid
+into it, and the sign-off command ended SIGNOFF PASS for
+`signoff/merger_metal.toml` with 32 checks passing: `lock`, `frozen` (base
+layers, pins, pin order, outline, TopMetal1 and TopVia1 unchanged), `goals`
+(no cell added, removed, resized or moved; 268.16 mW against at most
+268.65 mW on the traffic window), `rtl`, `equiv` and `faults` among them.
+Every project check passed (`make metal-checks`), and `signoff/pending` is
+empty. The earlier closing run close11 (commit dcde83c)
+failed the `faults` check and the whole-run power check of the project,
+both fixed (`runs/closing_run.rst`).
+
+Open in release 1.3.1:
+
+- The equivalence tool's own proof of the changed netlist against release
+  1.3.1's RTL ended INCONCLUSIVE: it could not pair the spare flop behind its
+  gate with the RTL's `drained`. The sign-off command's `rtl` check pairs
+  them and passes, and its `equiv` check passes against a reference netlist
+  (`eco/golden.py`), since a fresh synthesis of release 1.3.1 left a
+  multiplier bit undecided.
+- The gate-level reset runs (`make reset-start`) do not separate a spare
+  gate without the reset term from one with it: the kit's flop model clears
+  on any input change while its reset is low.
+- A `clk_core` register in the link band lies up to 904.9 um from a free
+  `clk_core` spare flop (1,346 beyond 440 um), and a `clk_link` register up
+  to 523.2 um from a free `clk_link` one (`make check-spares`); a later change
+  there must state a larger reach.
+- Mutants 6, 16 and 108 survive release 1.3.1's bench, as release 1.3's; 23,
+  99 and 102 are now caught by the bench that counts at a release.
+- The bench's runs take 48 s in Verilator against the 40 s that the design
+  description gives, which the sign-off command notes as slow for the
+  gate-level and mutation runs.
+- Release 1.3's open items below stand, except the tag aliasing of the
+  scoreboard and the extra testbench's narrowed check, which release 1.3.1's
+  bench removes.
 
 ## Release 1.3
 
@@ -175,42 +231,43 @@ rebuilt with the same netlist and SPEF checksums in close3 and close4
 
 ## Targets and results
 
-Release 1.3's figures are from the closing run close10 (commit
-1b24b25), `make signoff` as one command from a clean checkout at four
-threads (`runs/closing_run.rst`): the sign-off command's run on the routed
-layout, with extracted parasitics and 5% OCV, and the project's own checks.
-Release 1.2's are from close6 (commit a30498a).
+Release 1.3.1's figures are from the closing run close13 (commit 051816e),
+release 1.3's from close10 (commit 1b24b25), each `make signoff` as one
+command from a clean checkout at four threads (`runs/closing_run.rst`): the
+sign-off command's run on the routed layout, with extracted parasitics and
+5% OCV, and the project's own checks. Release 1.2's are from close6 (commit
+a30498a).
 
-| Target | Limit | Release 1.2 | Release 1.3 |
-|---|---|---|---|
-| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= +0.15 ns | +0.280 ns | +0.257 ns |
-| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met | met |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.065 ns | +0.054 ns |
-| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.637 ns | +2.586 ns |
-| Core clock skew | 0.6 ns | 0.325 ns at sign-off, 0.336 ns in the clock report | 0.449 ns at sign-off, 0.466 ns in the clock report |
-| Core insertion delay | 3.0 ns | latest 2.646 ns, mean 2.495 ns | latest 2.813 ns, mean 2.489 ns |
-| Mean insertion against release 1.1 | within 50 ps at slow and fast | clk_core -9 and -13 ps, clk_link -7 and -17 ps | clk_core -15 and -18 ps, clk_link +3 and -29 ps |
-| Outline, pins, pin order, supply pins, reserved tracks | release 1.1's | equal | equal (`make drop-in`) |
-| Power on the traffic window, typical corner | 268.65 mW, 12% below release 1.1 | 268.29 mW | 268.15 mW, met |
-| Power over the whole workload run | reported | 159.72 mW | 159.91 mW |
-| Spare cells within reach | 150 um to a spare cell, 300 um to a spare flop | no spare cells | 126.9 um and 242.6 um (`make check-spares`) |
-| Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | passed |
-| Crossing issue | 3.0 core cycles | 3.00 | 3.00 |
-| Pop to hits readable | 16 core cycles | 14 | 14 |
-| Instances | about 110,000 | 109,115 synthesized, 140,943 placed | 106,343 synthesized (103,067 of the function, 3,276 spare), 137,789 placed |
-| L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 | unchanged |
-| Router violations, DRC, LVS | 0 | 0, passed, passed | 0, passed, passed |
-| Slew, load, fanout | Liberty's limits | no miss | no miss |
-| Static IR drop | 3% per rail | 0.18% | 0.173% (2.08 mV) |
-| RTL coverage | 90% lines and branches | 99.56% and 95.29% | 99.56% and 98.48% |
-| Mutants caught | 85% all, 70% control | 93.3% and 85% | 93.3% and 95% with the extra testbench; 90% and 85% with the locked one alone |
-| Equivalence | proved | synthesized netlist to the RTL and to release 1.1's RTL | the same, with clears settled at the clock edge in the proof against release 1.1 |
-| Clock trunks on Metal4 and Metal5 | no wire off them | none off | none off |
-| Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean, spare cells padded |
-| Bank clock window | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | met | met |
-| Scan chains | 32, each flushed | 32 passed | 32 passed, 208 spare flops on them |
-| Four-state simulation | no control output unknown after reset | passed | passed on the RTL and the netlist |
-| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 10 of 10 | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed |
+| Target | Limit | Release 1.2 | Release 1.3 | Release 1.3.1 |
+|---|---|---|---|---|
+| clk_core 150 MHz, setup at slow (1.08 V, 125 C) | slack >= +0.15 ns | +0.280 ns | +0.257 ns | +0.250 ns |
+| clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow | slack >= 0 | met | met | met |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.065 ns | +0.054 ns | +0.054 ns |
+| Shift mode at 25 MHz, setup at slow | slack >= 0 | +1.637 ns | +2.586 ns | +2.563 ns |
+| Core clock skew | 0.6 ns | 0.325 ns at sign-off, 0.336 ns in the clock report | 0.449 ns at sign-off, 0.466 ns in the clock report | 0.449 ns at sign-off, 0.466 ns in the clock report |
+| Core insertion delay | 3.0 ns | latest 2.646 ns, mean 2.495 ns | latest 2.813 ns, mean 2.489 ns | latest 2.813 ns, mean 2.489 ns |
+| Mean insertion against release 1.1 | within 50 ps at slow and fast | clk_core -9 and -13 ps, clk_link -7 and -17 ps | clk_core -15 and -18 ps, clk_link +3 and -29 ps | clk_core -15 and -18 ps, clk_link +3 and -29 ps |
+| Outline, pins, pin order, supply pins, reserved tracks | release 1.1's | equal | equal (`make drop-in`) | equal (`make drop-in`) |
+| Power on the traffic window, typical corner | 268.65 mW, 12% below release 1.1 | 268.29 mW | 268.15 mW, met | 268.16 mW, met |
+| Power over the whole workload run | reported | 159.72 mW | 159.91 mW | 159.92 mW |
+| Spare cells within reach | 150 um to a spare cell, 300 um to a spare flop | no spare cells | 126.9 um and 242.6 um (`make check-spares`) | 126.9 um and 242.6 um to free spares; per clock, 904.9 um (clk_core) and 523.2 um (clk_link) over each clock's registers |
+| Port budgets (2.8 / 2.7 / 3.1 / 11 ns) | sign-off sdc check | passed | passed | passed |
+| Crossing issue | 3.0 core cycles | 3.00 | 3.00 | 3.00 |
+| Pop to hits readable | 16 core cycles | 14 | 14 | 14 |
+| Instances | about 110,000 | 109,115 synthesized, 140,943 placed | 106,343 synthesized (103,067 of the function, 3,276 spare), 137,789 placed | release 1.3's 137,789 placed, 27 spare cells taken; none added, removed, resized or moved (sign-off `frozen`) |
+| L-shaped outline, frozen at RTL freeze | die_area_um2 at most 9,060,100 | 9,060,100 | unchanged | unchanged |
+| Router violations, DRC, LVS | 0 | 0, passed, passed | 0, passed, passed | 0, passed, passed |
+| Slew, load, fanout | Liberty's limits | no miss | no miss | no miss |
+| Static IR drop | 3% per rail | 0.18% | 0.173% (2.08 mV) | 0.173% (2.08 mV) |
+| RTL coverage | 90% lines and branches | 99.56% and 95.29% | 99.56% and 98.48% | 99.57% and 98.50% |
+| Mutants caught | 85% all, 70% control | 93.3% and 85% | 93.3% and 95% with the extra testbench; 90% and 85% with the locked one alone | 93.3% and 95% with release 1.3.1's bench |
+| Equivalence | proved | synthesized netlist to the RTL and to release 1.1's RTL | the same, with clears settled at the clock edge in the proof against release 1.1 | changed layout to release 1.3.1's RTL (sign-off `rtl`) and to its reference netlist (`equiv`); release 1.3.1 to release 1.3 with the two new read values open |
+| Clock trunks on Metal4 and Metal5 | no wire off them | none off | none off | none off |
+| Cell padding, reserved Metal5 tracks, TopMetal2 | clean | clean | clean, spare cells padded | clean |
+| Bank clock window | macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest | met | met | met |
+| Scan chains | 32, each flushed | 32 passed | 32 passed, 208 spare flops on them | 32 passed, the taken flop on its chain |
+| Four-state simulation | no control output unknown after reset | passed | passed on the RTL and the netlist | passed on the RTL and the netlist; resets alone and together from all ones and random starts passed |
+| Hand-off views | equal to a rebuild, checked against the layout | rebuilt 10 of 10 | rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed | rebuilt 9 of 9, LEF, Liberty, scan and SPEF checks passed |
 
 ## Using the repository
 
@@ -226,9 +283,12 @@ a routing miss that `signoff/pending` does not list, proves the netlist of
 the last stage equal to the RTL, and proves the synthesized netlist equal to
 release 1.1's RTL (`make equiv-release`, which reads release 1.1's sources
 from the repository's history). After the final stage it also runs
-`make check-spares`. It took 16 minutes 9 seconds at four threads on a
-clean clone of commit ae0f518 with an empty `HOME` (run ci16); the commits
-after it change documents and run records only.
+`make check-spares`. Then it lays release 1.3.1's change into that final
+database (`make ci-metal`): the metal-only stage and the final stage, the
+sign-off command's lock, design, bench, frozen and equivalence checks on
+release 1.3.1's copy and changed netlist, the spare reach of the changed
+layout and the proof of release 1.3.1 against release 1.3
+(`make metal-equiv-rtl`). CI_TIME_PLACEHOLDER
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (the routed-design repair), `make final`,
@@ -244,17 +304,25 @@ class, from `POWER_RUN` and the final netlist `POWER_NETLIST`),
 reach on the final layout), `make spare-picture`, `make metal-eco` and
 `make metal-eco-gds` (a metal-only change onto the spare cells, from the
 change file `METAL_ECO_CHANGE`), `make model` (the protocol models,
-outside CI) and `make signoff` (everything from a clean checkout to GDS and
-the views, then the sign-off command and the project's own checks;
-`SIGNOFF_FLAGS` passes options such as `--record` to the sign-off command).
-Every result goes to `build/`, which may be a link to a cache folder.
+outside CI), `make reset-start` (resets alone and together from all ones and
+random starts), `make signoff` (release 1.3 from a clean checkout to GDS and
+the views, `make check-base` on it, release 1.3.1's change, views and
+reference netlist, then the sign-off command on release 1.3.1 and the
+project's own checks, `make metal-checks`; `SIGNOFF_FLAGS` passes options
+such as `--record` to the sign-off command) and `make signoff-1-3` (release
+1.3's sign-off). Release 1.3.1's targets are `make metal-src`,
+`metal-synth`, `metal-layout`, `metal-gds`, `metal-views`,
+`metal-views-copy`, `metal-golden`, `metal-equiv-rtl`, `metal-checks` and
+`metal-picture`, and its results go to `build/merger_1_3_1`. Every result
+goes to `build/`, which may be a link to a cache folder.
 
 The project needs these tools on the path:
 
-- `signoff`, the sign-off command, configured in `signoff/merger.toml`,
-  which includes the locked limits, the feed points of `signoff/power.toml`
-  and the settings of `signoff/merger_block.toml`. Only its SIGNOFF PASS
-  counts as signed off.
+- `signoff`, the sign-off command, configured in `signoff/merger_metal.toml`
+  for release 1.3.1 and `signoff/merger.toml` for release 1.3, each of which
+  includes the locked limits, the feed points of `signoff/power.toml` and the
+  settings of `signoff/merger_block.toml`. Only its SIGNOFF PASS counts as
+  signed off.
 - `git`, from which `make equiv-release` takes release 1.1's sources.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step that each runs.
@@ -270,14 +338,15 @@ Flat timing across a hierarchy does not apply: the block is one level.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `model/` | testbench and its reference model, locked since release 1.2 |
+| `tb/`, `model/` | testbench and its reference model, locked since release 1.2; release 1.3.1's are `eco/bench.patch` applied to a copy |
 | `protocol/` | Murphi models of the alignment and readout |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts and settings by stage |
 | `scripts/` | the project's own checks |
-| `tests/` | the extra testbench, scan shift and four-state benches, and test cases |
+| `tests/` | the extra testbench, scan shift, four-state and reset start benches, and test cases |
+| `eco/` | release 1.3.1: the RTL and testbench patches, the metal-only change file, the proof's open-read patch and the reference netlist script |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, generated feed points, the whole-run power configuration and the pending list |
-| `views/` | the small hand-off views, written by `make views`, and release 1.1's in `views/release_1_1` |
+| `views/` | release 1.3's small hand-off views, written by `make views`, release 1.3.1's in `views/release_1_3_1` and release 1.1's in `views/release_1_1` |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, pin order, release notes, protocol models, design review |
 | `runs/` | table and records of the runs |
