@@ -833,7 +833,7 @@ the register's D. Two spare buffers drive the two nets that run a millimetre
 south from the decode to the read data register.
 
 Spare cells taken. The change takes 26 spare gates and one spare flop from
-eight groups, each listed by name with the nets that it now drives in
+eleven groups, each listed by name with the nets that it now drives in
 ``runs/metal_release_1_3_1.rst``, and it adds, removes, resizes and moves no
 cell. The metal-only stage places each gate on the free spare nearest the
 centre of its pins, counting a net of release 1.3 by its pin nearest the

@@ -18,7 +18,11 @@ database. It is the layout of the closing run close13
 below and laid the change into it. Its sign-off ended SIGNOFF PASS with
 32 checks passing, ``lock``, ``frozen``, ``goals`` (no cell added, removed,
 resized or moved, and 268.16 mW against at most 268.65 mW) and ``faults``
-included, and every project check passed.
+included, and every project check passed. The release run on that build at
+commit b20dd8b, which commits close13's ``runs/signoff.csv``, ended with
+SIGNOFF PASS (33 checks, ``record`` among them). Release 1.3.1 is rebuilt
+and signed off from commit b20dd8b or any later commit: ``make signoff``,
+then ``signoff run signoff/merger_metal.toml --release``.
 
 The tree stays release 1.3's: ``rtl/``, ``tb/``, ``model/`` and the flow
 build release 1.3, and release 1.3.1's sources are ``eco/rtl.patch`` and

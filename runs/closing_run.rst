@@ -43,7 +43,22 @@ cell, 242.6 um to a free spare flop; per clock 904.9 um and 523.2 um), the
 power table and the power over the whole workload run (159.92 mW).
 ``runs/signoff.csv`` holds close13's figures beside close10's.
 
-The release run on close13's build follows this commit of its figures.
+The release run, ``signoff run signoff/merger_metal.toml --release -j 8
+--out build/signoff/release`` on close13's build at commit b20dd8b, which
+commits close13's ``runs/signoff.csv``, took 43 minutes, beside CI run
+ci18:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 4 s
+   PASS  frozen       6 of 6 items passed, 627 s
+   PASS  power        5 of 5 items passed, 1512 s
+   PASS  mutants      2 of 2 items passed, 2510 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 70 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS merger-metal: 33 passed; not applicable: levels
 
 close11: release 1.3.1, two checks of the project's own failed
 ---------------------------------------------------------------

@@ -45,6 +45,11 @@ Steps
      - 192 s, 247 s, 613 s
      - PASS, PASS, PASS with survivors 6, 16 and 108
 
+The closing run close13 repeated run m4's layout exactly (the same stage
+report and views) and signed it off (``runs/closing_run.rst``); the sign-off
+command's frozen check counts 166 nets rerouted, by its own measure, where
+the stage counts 150 with changed wires.
+
 Layout runs
 -----------
 

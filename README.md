@@ -49,7 +49,10 @@ layers, pins, pin order, outline, TopMetal1 and TopVia1 unchanged), `goals`
 (no cell added, removed, resized or moved; 268.16 mW against at most
 268.65 mW on the traffic window), `rtl`, `equiv` and `faults` among them.
 Every project check passed (`make metal-checks`), and `signoff/pending` is
-empty. The earlier closing run close11 (commit dcde83c)
+empty. The release run, `signoff run signoff/merger_metal.toml --release`
+on close13's build at commit b20dd8b, which commits close13's
+`runs/signoff.csv`, ended SIGNOFF PASS with 33 checks, `record` among them.
+The earlier closing run close11 (commit dcde83c)
 failed the `faults` check and the whole-run power check of the project,
 both fixed (`runs/closing_run.rst`).
 
@@ -70,7 +73,7 @@ Open in release 1.3.1:
   there must state a larger reach.
 - Mutants 6, 16 and 108 survive release 1.3.1's bench, as release 1.3's; 23,
   99 and 102 are now caught by the bench that counts at a release.
-- The bench's runs take 48 s in Verilator against the 40 s that the design
+- The bench's runs take 49 s in Verilator against the 40 s that the design
   description gives, which the sign-off command notes as slow for the
   gate-level and mutation runs.
 - Release 1.3's open items below stand, except the tag aliasing of the
@@ -88,7 +91,7 @@ changes:
   spare clock gates, 3,276 cells in all, placed before global placement so
   that every cell lies within 150 um of a spare cell and within 300 um of a
   spare flop (`make check-spares`). `make metal-eco` is the layout stage that
-  will map a later change onto them; `doc/integration.rst` says how the chip
+  maps a change onto them, release 1.3.1 the first; `doc/integration.rst` says how the chip
   asks for one.
 - No hold multiplexers behind the clock gates. Release 1.2 kept the write
   condition on the data of every gated register with a reset, because the
