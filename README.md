@@ -291,7 +291,10 @@ database (`make ci-metal`): the metal-only stage and the final stage, the
 sign-off command's lock, design, bench, frozen and equivalence checks on
 release 1.3.1's copy and changed netlist, the spare reach of the changed
 layout and the proof of release 1.3.1 against release 1.3
-(`make metal-equiv-rtl`). CI_TIME_PLACEHOLDER
+(`make metal-equiv-rtl`). It took 25 minutes 8 seconds at four threads on
+a clean clone of commit a7e6cbe with an empty `HOME` and nothing else
+running (run ci19), about 7 minutes of it in `make ci-metal`; the commit
+after it changes this README only.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (the routed-design repair), `make final`,
