@@ -16,6 +16,7 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 SIM := poppy
 SIM_FLAGS = --threads $(THREADS) --timescale 1ns/1ps
 SIM_RUN = $(SIM) sim $(SIM_FLAGS)
+SIM_RUN_THREADS = $(SIM) sim --threads $(1) --timescale 1ns/1ps
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 
 # Netlists run on the cells' functions in zero delay, from unknown state
