@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: reset-start signoff-1-3 spare-picture check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: bench-range reset-start signoff-1-3 spare-picture check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -252,7 +252,7 @@ check-base:
 	python3 scripts/check_base.py --notes doc/release.rst --release 1.3 --views $(VIEWS)
 
 # The project's checks on release 1.3.1's layout and sources
-METAL_CHECKS ?= check-base metal-equiv-rtl
+METAL_CHECKS ?= check-base metal-equiv-rtl bench-range
 METAL_BUILD_CHECKS ?= scan-sim four-state reset-start conformance worst-paths drop-in check-spares \
   "power-table POWER_RUN=build/signoff/$(DESIGN)-metal" power-whole-run
 metal-checks:
@@ -260,6 +260,18 @@ metal-checks:
 	for check in $(METAL_CHECKS); do echo "metal-checks: $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(METAL_BUILD_CHECKS); do echo "metal-checks: $$check"; $(METAL_MAKE) $$check || status=1; done; \
 	exit $$status
+
+# Release 1.3.1's testbench, every run, at core periods across the range that
+# the interface specification gives, as many runs at a time as BENCH_RANGE_JOBS
+BENCH_RANGE_PERIODS ?= 6.060 6.300 6.600 6.666 6.734
+BENCH_RANGE_SEEDS ?= 1 2
+BENCH_RANGE_JOBS ?= 8
+BENCH_RANGE_LIMITS := 6.060 6.734
+BENCH_RANGE_DESIGN ?= $(METAL_SRC)/design.json
+bench-range: $(METAL_SRC)/design.json
+	scripts/bench_range --design $(BENCH_RANGE_DESIGN) --out $(METAL)/bench_range --periods "$(BENCH_RANGE_PERIODS)" \
+	  --seeds "$(BENCH_RANGE_SEEDS)" --range "$(BENCH_RANGE_LIMITS)" --jobs $(BENCH_RANGE_JOBS) -- \
+	  $(call SIM_RUN_THREADS,1) --top $(BENCH_TOP) $(CELL_MODELS)
 
 # The changed nets over the layout, for the run record
 metal-picture: $(METAL)/final/$(DESIGN).def
@@ -468,6 +480,7 @@ ci-metal:
 	signoff run $(METAL_CONFIG) --only lock,design,bench,frozen,equiv -j 4 --out build/signoff/ci_metal
 	$(METAL_MAKE) check-spares
 	$(MAKE) --no-print-directory metal-equiv-rtl
+	$(MAKE) --no-print-directory bench-range BENCH_RANGE_PERIODS="6.060 6.734" BENCH_RANGE_SEEDS=1
 
 # The project's own checks on the final layout
 FINAL_DB := $(BUILD)/6_final.odb
