@@ -261,6 +261,7 @@ switch $part {
       return $found
     }
     set chains {}
+    set taken_flops {}
     for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
       set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
       set flops {}
@@ -277,7 +278,8 @@ switch $part {
           set scan_out $target
           break
         }
-        lappend flops [string map {\\ ""} [$target getName]]
+        set name [string map {\\ ""} [$target getName]]
+        lappend flops $name
         lappend clocks [scan_clock_root [[$target findITerm CLK] getNet]]
         set net [[$target findITerm Q] getNet]
       }
@@ -289,6 +291,24 @@ switch $part {
         error "views: chain $chain from scan_in\[$chain\] ends at $scan_out"
       }
       lappend chains [list $chain [lindex $clocks 0] $flops $inverted]
+
+      # Find spare flops taken into use
+      # A metal-only change that takes a spare flop keeps its name, so a
+      # spare flop counts as taken once its data pin is no longer tied.
+      foreach flop $flops {
+        if {![string match g_spare* $flop]} {
+          continue
+        }
+        set tied 0
+        foreach pin [[[[$block findInst $flop] findITerm D] getNet] getITerms] {
+          if {[string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          lappend taken_flops $flop
+        }
+      }
     }
 
     # Write the chain description
@@ -297,7 +317,7 @@ switch $part {
     puts $target "# Shift with scan_en, test_mode and the three resets high and every clock at 25 MHz."
     puts $target "# Each chain line gives the chain, its clock, its length, its scan input and"
     puts $target "# its scan output, and the flops follow from the scan input to the scan output."
-    set spare_flops 0
+    set spare_flops [expr {-[llength $taken_flops]}]
     foreach entry $chains {
       foreach flop [lindex $entry 2] {
         if {[string match g_spare* $flop]} {
@@ -306,6 +326,13 @@ switch $part {
       }
     }
     puts $target "# $spare_flops of the flops are spare flops for metal-only changes (g_spare*)."
+    if {[llength $taken_flops] > 0} {
+      puts $target "# Spare flops that a metal-only change took into use, with their data no longer"
+      puts $target "# tied, are not counted above and serve the function:"
+      foreach flop $taken_flops {
+        puts $target "#   $flop"
+      }
+    }
     foreach entry $chains {
       lassign $entry chain clock flops inverted
       if {$inverted} {

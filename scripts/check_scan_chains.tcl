@@ -237,7 +237,7 @@ foreach flop $spare_flops {
 if {[llength $spare_flops] == 0} {
   fail "no spare flop with a scan input in $netlist"
 }
-puts "scan: [llength $spare_flops] spare flops in $netlist, [dict size $chained] of them on chains"
+puts "scan: [llength $spare_flops] flops with spare names in $netlist, taken ones included, [dict size $chained] of them on chains"
 
 # Read the simulation's report
 # The simulation must have read this description and shifted every chain at
