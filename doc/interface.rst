@@ -129,6 +129,67 @@ must be low in functional operation. Every output is registered, and the
 outputs of a domain are low while that domain is in reset, except
 ``ahb_hreadyout``, which is high.
 
+Clock range
+-----------
+
+The function specified here holds for ``clk_core`` from 148.5 to 165 MHz
+(6.734 to 6.060 ns), with ``clk_link`` at 160.32 MHz and ``clk_ahb`` at
+50 MHz, at any phase between the three clocks. The low end lies 1% below
+the product clock and covers the chip's clock source and tests at a slower
+clock. The high end is the speed grade planned next. ``doc/plan.rst``
+(Core clock range) derives why the design holds over the range. Note that
+the layout of release 1.3.1 is timed at 150 MHz, so running it faster
+needs a layout timed for that clock.
+
+Times in this document are given at 150 MHz. Where a time follows from
+``clk_core`` cycles it scales with the period, and the figures below give
+the cycles and the times at both ends of the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - 150 MHz
+     - 165 MHz
+     - 148.5 MHz
+   * - record visible to the FIFO's read side, at most
+     - 4 ``clk_core``
+     - 26.7 ns
+     - 24.2 ns
+     - 26.9 ns
+   * - FIFO loop, from a record's last word to its freed entry
+     - 7 ``clk_core`` and 2 ``clk_link``
+     - 59.1 ns
+     - 54.9 ns
+     - 59.6 ns
+   * - decision to decision
+     - 3 ``clk_core``
+     - 20.0 ns
+     - 18.2 ns
+     - 20.2 ns
+   * - ``L`` forgotten after 6 decision phases
+     - 18 ``clk_core``
+     - 120 ns
+     - 109 ns
+     - 121 ns
+   * - every locked link empty at 10 decisions (rule 1)
+     - 30 ``clk_core``
+     - 200 ns
+     - 182 ns
+     - 202 ns
+   * - FIFOs shrink by one record in a drain or a catch-up, about every
+     -
+     - 100 ns
+     - 67 ns
+     - 106 ns
+
+A link record still comes every 24.95 ns at every core clock, so the number
+of crossings that a time in ``clk_core`` cycles spans changes over the
+range. The rules that decide between two outcomes on a clock edge, such as
+a hold cleared against the drain level, act on the ``clk_core`` edge at
+which each event is seen, at any period.
+
 Link records
 ------------
 
@@ -220,11 +281,13 @@ FIFO loop. The write side sees a pop only after the read pointer has
 crossed back into ``clk_link``, and until then it counts the popped entry
 as held. A record that is popped at the first decision at which it is
 visible frees its entry for every record of the same link whose last word
-is sampled 59.1 ns or more after its own. This bound is the sum of the
-plan's FIFO stages, and the drain level, the trigger of rule 3 and the
-deskew window below rest on it. The bound includes the visibility, so a
-record that becomes visible only after 4 cycles (26.7 ns) leaves 32.4 ns
-for its decision and for the pop to reach the write side.
+is sampled 7 ``clk_core`` cycles and 2 ``clk_link`` cycles (59.1 ns) or
+more after its own. This bound is the sum of the plan's FIFO stages, and
+the drain level, the trigger of rule 3 and the deskew window below rest on
+it. The bound includes the visibility, so a record that becomes visible
+only after 4 cycles (26.7 ns) leaves 3 ``clk_core`` cycles and 2
+``clk_link`` cycles (32.4 ns) for its decision and for the pop to reach the
+write side.
 
 Alignment
 ---------
@@ -324,7 +387,7 @@ together, the few that still deliver are the ones out of step, and rule 3
 splits them off instead. A link that lost a single record is either counted
 as missing for that crossing or, when the gap spans two decisions, unlocked
 and counted, and in both cases it pops its next record into the next
-crossing. Ten decisions (200 ns) are eight crossings, so the first part of
+crossing. Ten decisions (200 ns) are eight crossings (seven at 165 MHz), so the first part of
 rule 1 only releases locked links that have all stopped for that long. The split of rule 3
 compares backlog rather than emptiness because links on time are empty for
 part of every crossing: a link that runs early beyond the window is then

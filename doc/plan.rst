@@ -272,6 +272,109 @@ protocol models document) checks these cases cycle by cycle, with each
 record's visibility and each freed entry up to one cycle later than the
 figures above, and finds no dropped record and no link left idle.
 
+Core clock range
+----------------
+
+The interface specification states the function for ``clk_core`` from
+148.5 to 165 MHz (6.734 to 6.060 ns) at any phase against ``clk_link``
+and ``clk_ahb``. The bounds above are sums of core cycles and link cycles
+set against the 24.95 ns between a link's records, and the table gives the
+period at which each of them would break. With ``T`` the core period, 6.237
+ns the link period and 24.95 ns the record interval, every bound holds over
+the range, and the nearest is the stopped link at the low end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 14 14
+
+   * - Bound
+     - Condition
+     - 165 MHz
+     - 148.5 MHz
+     - Breaks at
+   * - Issue rate
+     - a decision every 3 ``T`` keeps up with a record every 24.95 ns
+     - 18.2 ns
+     - 20.2 ns
+     - ``T`` = 8.32 ns
+   * - Drain level 6 (depth 8)
+     - the drain's first pop, 8 ``T`` + 2 x 6.237 ns after the level record,
+       frees an entry before the third record after it (74.9 ns)
+     - 61.0 ns
+     - 66.3 ns
+     - ``T`` = 7.80 ns
+   * - Trigger and drain level not 7
+     - the second record after a level of 7 (49.9 ns) would come before the
+       freed entry
+     - 61.0 ns
+     - 66.3 ns
+     - holds at every ``T`` above 4.68 ns
+   * - Silent link
+     - a link on time is visible again within 24.95 ns + ``T``, before the
+       next decision but one (6 ``T``)
+     - 31.0 of 36.4 ns
+     - 31.7 of 40.4 ns
+     - ``T`` = 4.99 ns
+   * - Stopped link
+     - rule 1 acts within 11 ``T`` of the stopped link's last record, before
+       a link 4 crossings early writes its third record after it (74.9 ns)
+     - 66.7 ns
+     - 74.1 ns
+     - ``T`` = 6.80 ns
+   * - Stopped link, healthy FIFO
+     - the ninth record, 74.9 ns after the sixth, finds the entry that the
+       loop (7 ``T`` + 2 x 6.237 ns) frees
+     - 54.9 ns
+     - 59.6 ns
+     - ``T`` = 8.91 ns
+   * - Window of 4 crossings
+     - the early FIFO's sixth record comes 24.95 ns after the late one, more
+       than the visibility spread ``T``
+     - 18.9 ns left
+     - 18.2 ns left
+     - ``T`` = 24.95 ns
+   * - Late copy never fresh
+     - ``L`` is kept for 18 ``T``, longer than the 4 crossings (99.8 ns)
+       within which a late copy comes
+     - 109 ns
+     - 121 ns
+     - ``T`` = 5.54 ns
+   * - Fresh window of 11
+     - a backlog of 5, one record and a pause shorter than 18 ``T`` stay
+       within 11 crossings
+     - 10.4
+     - 10.9
+     - ``T`` = 6.93 ns
+   * - Minimum link reset
+     - 30 ns cover 4 core cycles
+     - 24.2 ns
+     - 26.9 ns
+     - ``T`` = 7.5 ns
+
+The deskew FIFO depth needs no more than the loop: the window's earliest
+FIFO peaks at 7 records at any period, since it depends on the 24.95 ns
+between records and on a visibility spread of one core cycle. The
+synchronizers have two stages at every clock of the range, and the AHB
+handshake crosses on levels held for the whole exchange, so the ratio of
+``clk_ahb`` to ``clk_core`` changes only the number of cycles that an
+access takes. The readout bound of 16 core cycles is counted in core cycles
+and does not depend on the period.
+
+The drain's level record and its release are decided on ``clk_core``
+edges. The drain starts one cycle after an edge at which ``CTRL.hold`` is
+set and some FIFO shows 6 records to the read side, and the hold write
+reaches the aligner at a ``clk_core`` edge. So whether a hold cleared near
+the level is lossless depends only on the order of those two edges, at any
+period, and a testbench that releases a hold near the level must place the
+release against the core edge at which the level is seen.
+
+At the low end the stopped-link bound leaves 0.78 ns (11 x 6.734 = 74.07 ns
+against 74.85 ns), so the function holds down to 147.0 MHz and no further.
+The timed aligner model of the protocol models steps a crossing as 3.75
+core cycles, the ratio at 150 MHz, and was not run at other ratios. The
+range rests on the bounds above and on ``make bench-range``, which runs
+release 1.3.1's testbench at 6.060, 6.300, 6.600, 6.666 and 6.734 ns.
+
 Floorplan
 ---------
 
@@ -719,7 +822,11 @@ every chain.
      - ``clk_ahb``
      - 87
 
-The 32 chains hold all 31,545 flops, 208 of them spare flops.
+The 32 chains hold all 31,545 flops, 208 of them spare flops. Release
+1.3.1 takes one of them for ``drained`` in place on its chain, and its scan
+chain description (``views/release_1_3_1/merger_scan_chains.txt``) counts
+207 spare flops and lists the taken one apart, by its tied data pin that the
+change freed.
 
 Spare cells
 -----------
