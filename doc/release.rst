@@ -7,22 +7,30 @@ Release 1.3.1
 Release 1.3.1 is release 1.3 with ``STATUS[2]`` (``drained``) and the
 ``REVISION`` register at 0x028, made on release 1.3's routed database with
 spare cells and new wires only (``doc/plan.rst``, Release 1.3.1 in the metal
-layers; ``runs/metal_release_1_3_1.rst``). It takes 26 spare gates and one
-spare flop, and adds, removes, resizes and moves no cell. The masks that
-change are Metal1 to Metal5 and Via1 to Via4; every base layer, the
-TopMetal1 straps and their vias, the pins, their order and the outline are
-release 1.3's, which sign-off's frozen check holds against release 1.3's
-database. It is the layout of the closing run close13
+layers; ``runs/metal_release_1_3_1.rst``). ``STATUS[2]`` records that a hold
+turned into a drain, until the next hold write or core reset, and
+``REVISION`` reads 0x00010301 (``doc/interface.rst``). The change takes 26
+spare gates and one spare flop, and adds, removes, resizes and moves no
+cell. The masks that change are Metal1 to Metal5 and Via1 to Via4; every
+base layer, the TopMetal1 straps and their vias, the pins, their order and
+the outline are release 1.3's, which sign-off's frozen check holds against
+release 1.3's database. It is the layout of the closing run close13
 (``runs/closing_run.rst``): ``make signoff`` on a clean checkout of commit
 051816e, which rebuilt release 1.3 with the checksums of its release notes
 below and laid the change into it. Its sign-off ended SIGNOFF PASS with
 32 checks passing, ``lock``, ``frozen``, ``goals`` (no cell added, removed,
-resized or moved, and 268.16 mW against at most 268.65 mW) and ``faults``
-included, and every project check passed. The release run on that build at
-commit b20dd8b, which commits close13's ``runs/signoff.csv``, ended with
-SIGNOFF PASS (33 checks, ``record`` among them). Release 1.3.1 is rebuilt
-and signed off from commit b20dd8b or any later commit: ``make signoff``,
-then ``signoff run signoff/merger_metal.toml --release``.
+resized or moved, and 268.16 mW against at most 268.65 mW), ``rtl``,
+``equiv`` and ``faults`` included. Every project check passed
+(``make metal-checks``), and ``signoff/pending`` was empty. The release run
+on that build at commit b20dd8b, which commits close13's
+``runs/signoff.csv``, ended with SIGNOFF PASS (33 checks, ``record`` among
+them). Release 1.3.1 is rebuilt and signed off from commit b20dd8b or any
+later commit: ``make signoff``, then ``signoff run signoff/merger_metal.toml
+--release``.
+
+The earlier closing run close11 (commit dcde83c) failed the sign-off
+command's ``faults`` check and the project's check of the power over the
+whole workload run. Both were fixed before close13 (``runs/closing_run.rst``).
 
 The tree stays release 1.3's: ``rtl/``, ``tb/``, ``model/`` and the flow
 build release 1.3, and release 1.3.1's sources are ``eco/rtl.patch`` and
@@ -123,6 +131,31 @@ layout and views with the checksums of the release 1.3 table below, which
 ``make check-base`` compares, and ``make signoff-1-3`` signs it off. Commit
 9cd83ba is the last at which ``make signoff`` signs off release 1.3 itself.
 
+Release 1.3.1 leaves these items open:
+
+- The equivalence tool's own proof of the changed netlist against release
+  1.3.1's RTL ended INCONCLUSIVE, because it could not pair the spare flop
+  behind its gate with the RTL's ``drained``. The sign-off command's ``rtl``
+  check pairs them and passes. Its ``equiv`` check passes against a
+  reference netlist (``eco/golden.py``), since a fresh synthesis of release
+  1.3.1 left a multiplier bit undecided.
+- The gate-level reset runs (``make reset-start``) do not separate a spare
+  gate without the reset term from one with it, because the kit's flop
+  model clears on any input change while its reset is low.
+- A ``clk_core`` register in the link band lies up to 904.9 um from a free
+  ``clk_core`` spare flop (1,346 registers beyond 440 um), and a
+  ``clk_link`` register up to 523.2 um from a free ``clk_link`` one
+  (``make check-spares``). A later change there must state a larger reach.
+- Mutants 6, 16 and 108 survive release 1.3.1's testbench, as they survive
+  release 1.3's. Mutants 23, 99 and 102 are now caught by the testbench that
+  counts at a release.
+- The testbench's runs take 48 s in Verilator against the 40 s that the
+  design description gives, which the sign-off command notes as slow for
+  the gate-level and mutation runs.
+- Release 1.3's open items below stand, except the tag aliasing of the
+  scoreboard and the extra testbench's narrowed check, which release
+  1.3.1's testbench removes, and the metal-only stage's trial-only use.
+
 Release 1.3
 -----------
 
@@ -144,10 +177,100 @@ close10's ``runs/signoff.csv``, ended with SIGNOFF PASS (32 checks,
 ``make signoff-1-3`` from commit 37e264e on, then
 ``signoff run signoff/merger.toml --release``.
 
-Against the layout of the earlier closing run close9, which missed the power
-goal, only the routed-design repair changed: it sizes the clock trees for
-power on the routed wires and sizes each clock's pin buffers to the mean
-insertion nearest release 1.1's (``doc/plan.rst``, Clock trees).
+Spare cells. The block holds 208 groups of ``merger_spare_group``, with
+2,288 gates and 208 scan flops behind 52 spare clock gates, 3,276 cells in
+all. They are placed before global placement, so that every cell lies
+within 150 um of a spare cell and within 300 um of a spare flop
+(``make check-spares``). ``make metal-eco`` is the layout stage that maps a
+change onto them, and ``doc/integration.rst`` says how the chip asks for
+one.
+
+Hold multiplexers. Release 1.2 kept the write condition on the data of
+every gated register with a reset, because the proof against release 1.1's
+RTL had found the mask words different. The cause was the equivalence
+tool's default for a clock edge that meets the end of an asynchronous
+clear, which the timer's removal checks rule out in the hardware. The proof
+now states that assumption (``tools/README.rst``, Equivalence), and about
+4,000 multiplexers are gone.
+
+An extra testbench, ``tests/merger_extra_tb.sv``, written from the interface
+specification, covers cases that the locked one does not reach. It counts
+in the coverage and mutants checks outside a release.
+
+The earlier closing run close9 (commit c295218) missed the power goal at
+269.38 mW. The excess was in the clock trees, which the tree builder had
+made 1.52 mW heavier for the final netlist than for run b4's. Against
+close9's layout only the routed-design repair changed, and it now sizes the
+clock trees for power on the routed wires. The buffers that clock gates
+drive go from ``sg13g2_buf_16`` to ``sg13g2_buf_8``, every cluster buffer
+goes back to ``sg13g2_buf_4``, and each clock's pin buffers take the size
+whose routed mean insertion lies nearest release 1.1's (``doc/plan.rst``,
+Clock trees). That took 1.23 mW off close9's layout, 1.21 mW of it in the
+clock trees (``runs/release_1_3.rst``, runs b8 to b14).
+
+Power, from the sign-off command's power check at the typical corner on the
+traffic window of the workload run (11,987.5 to 21,807.5 ns). Release 1.1's
+figures are those of run base_window, with its whole-run power from close4
+(``runs/power_baseline.rst``). Release 1.2's are close6's and release 1.3's
+close10's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - Traffic window (goal at most 268.65 mW)
+     - 305.29 mW
+     - 268.29 mW
+     - 268.15 mW (-12.2%), met
+   * - Clock tree buffers and gates
+     - 50.51 mW
+     - 46.95 mW
+     - 47.01 mW
+   * - Flops
+     - 151.27 mW
+     - 122.28 mW
+     - 122.31 mW
+   * - Combinational
+     - 42.95 mW
+     - 38.50 mW
+     - 38.28 mW
+   * - SRAMs
+     - 60.56 mW
+     - 60.56 mW
+     - 60.56 mW
+   * - Spare cells, within the rows above
+     - none
+     - none
+     - 0.161 mW, of which 0.119 mW in the 52 spare gates and 0.0006 mW
+       leakage
+   * - Whole workload run, reported beside the goal
+     - 194.2 mW
+     - 159.72 mW
+     - 159.91 mW
+
+The spare clock load was budgeted at 0.125 mW before layout (52 gates at
+2.4 uW). Taking the hold multiplexers off cut the combinational power of the
+six units that had them by 0.84 mW against release 1.2
+(``runs/power_release_1_3.rst``). The goal is met by 0.50 mW.
+
+Drop-in. ``make drop-in`` compares the built LEF, pin table and clock report
+with release 1.1's (``views/release_1_1``). In close10 the outline, every
+pin shape, the pin order, the supply pins and the reserved Metal5 tracks are
+equal. The mean insertion of ``clk_core`` differs from release 1.1's by
+-15 ps at slow and -18 ps at fast, and that of ``clk_link`` by +3 ps and
+-29 ps, against a limit of 50 ps. In close9, without the sizing of the pin
+buffers, ``clk_core`` was 47 ps early at slow.
+
+Equivalence. ``make equiv-release`` proves release 1.3's synthesized netlist
+equal to release 1.1's RTL (commit 9cb7ab3). Clock gates are read as the
+enables of their registers, and an asynchronous clear is taken as settled at
+a clock edge that meets its end. The verdict line states both assumptions.
+The spare cells drive nothing that the comparison reaches. Registers are
+matched by the tool, not one to one by name (``doc/design_review.rst``, P4).
 
 ``make views`` writes every view below from the final routed database, and
 ``make views-copy`` copies the small ones into ``views/``, where the sign-off
@@ -242,6 +365,47 @@ in documents and run records only): ``make signoff`` there, then ``signoff
 run signoff/merger.toml --release``. The locked limits and files are the
 same for both releases, so ``lock`` passes at that commit.
 
+Release 1.3 leaves these items open:
+
+- Global routing passes with little room at the west mouths of the bank
+  streets. A tree without the tree builder's copies of the street buffers
+  (run b8, 1.3 mW less clock power in its estimate) failed global routing
+  there, with 579 nets across one mouth against 572 tracks. The trees of
+  close10 keep those 391 copies, which draw 3.67 mW. A change to the tree or
+  the placement can fail global routing on the same floorplan, which is
+  release 1.2's and which the drop-in check holds.
+- The tree stage still restores cluster buffers to reach its aim with
+  estimated wires, and the routed-design repair puts them back at
+  ``sg13g2_buf_4`` (670 on ``clk_link``). The tree stage's step could go.
+- A ``clk_core`` cell can lie up to 437 um from a spare flop of its own
+  clock (the placement's figure on its seeds). The 300 um reach holds to a
+  spare flop of either clock.
+- A spare gate takes its enable from its group's first flop, not from a tie
+  cell as the plan has it, because the timer took a gate with tied enables
+  as shut and left its flops untimed (``doc/design_review.rst``, T1). From
+  a start state of one the gate opens for one edge.
+- Mutants 6, 16 and 108 (release 1.1's 7, 15 and 107) survive every
+  testbench, as argued in ``runs/mutants.rst``. Mutants 23, 99 and 102
+  survive the locked testbench, which counts alone at a release, and the
+  extra testbench catches them.
+- The extra testbench found the interface specification's sentence on
+  records that start in a core reset ("not counted") unclear about their
+  tag errors. The design and the locked model count a tag error found at
+  the third link edge after the release or later. The wording was not
+  changed, and the extra testbench's check there is narrowed, with a
+  comment.
+- The extra testbench repeats the locked testbench's port declarations and
+  its hookup of the design (the duplicates listing), since the locked
+  testbench cannot be split.
+- At release 1.3 the metal-only change stage had run only on a trial change
+  (``tests/cases/metal_eco_example.tcl``). Release 1.3.1 is its first use.
+- Release 1.1's and 1.2's open items stand. The testbench's scoreboard finds
+  a streamed crossing by its 4-bit tag, the timed model leaves out a link
+  reset in a hold, no aligner model reproduces the drops of a link beyond
+  the window, and the registers that release 1.1 loads in every cycle stay
+  ungated. The kit's extra DRC rules are left out of the sign-off
+  configuration, as for a release above 10,000 cells.
+
 Release 1.2
 -----------
 
@@ -257,7 +421,9 @@ with 31 checks passing, ``lock``, ``goals`` (the power goal among them) and
 ``faults`` included, and every project check passed, the drop-in check and
 the proof against release 1.1's RTL among them. The release run on that
 build at commit 55d44d5 ended with SIGNOFF PASS (32 checks, ``record``
-among them).
+among them). Its power on the traffic window is 268.29 mW against release
+1.1's 305.29 mW, and ``runs/release_1_2.rst`` and
+``runs/power_release_1_2.rst`` keep its records.
 
 Drop-in. The outline, the pins and their order, the supply pins and the
 reserved Metal5 tracks are release 1.1's, and the mean insertion of each
@@ -401,6 +567,8 @@ signed it off again, built the ECO and its views and signed the ECO off.
 Release 1.1 is signed off: its sign-off ended SIGNOFF PASS with 31 checks
 passing and ``signoff/pending`` empty, and the release run on the same
 build ended with SIGNOFF PASS (32 checks, ``record`` among them).
+``runs/eco_release_1_1.rst`` and ``runs/eco_golden.rst`` keep the ECO's
+records.
 
 The ECO changed release 1.0's layout by 261 added cells (80 patch gates,
 the drain register ``u_aligner.draining``, 115 buffers that read release
@@ -588,5 +756,165 @@ prints the whole value.
 The sign-off command's release run (``signoff run signoff/merger.toml
 --release``) on this layout at commit 86eb617 ended with SIGNOFF PASS
 (``runs/closing_run.rst``).
-What the block leaves open is listed in the integration notes, section
-Known limits, and in the README.
+
+Results by release
+------------------
+
+Each release's figures are those of its closing run, each ``make signoff``
+as one command from a clean checkout at four threads
+(``runs/closing_run.rst``). Timing is the sign-off command's on the routed
+layout with extracted parasitics and 5% OCV, and power is at the typical
+corner on the traffic window of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 22 22
+
+   * - Target
+     - Limit
+     - Release 1.2 (close6)
+     - Release 1.3 (close10)
+     - Release 1.3.1 (close13)
+   * - clk_core 150 MHz, setup at slow (1.08 V, 125 C)
+     - slack >= 0, with 0.200 ns setup uncertainty
+     - +0.280 ns
+     - +0.257 ns
+     - +0.250 ns
+   * - clk_link 160.32 MHz and clk_ahb 50 MHz, setup at slow
+     - slack >= 0
+     - met
+     - met
+     - met
+   * - Hold at fast, 50 ps uncertainty
+     - slack >= 0
+     - +0.065 ns
+     - +0.054 ns
+     - +0.054 ns
+   * - Shift mode at 25 MHz, setup at slow
+     - slack >= 0
+     - +1.637 ns
+     - +2.586 ns
+     - +2.563 ns
+   * - Core clock skew
+     - 0.6 ns
+     - 0.325 ns at sign-off, 0.336 ns in the clock report
+     - 0.449 ns at sign-off, 0.466 ns in the clock report
+     - 0.449 ns at sign-off, 0.466 ns in the clock report
+   * - Core insertion delay
+     - 3.0 ns
+     - latest 2.646 ns, mean 2.495 ns
+     - latest 2.813 ns, mean 2.489 ns
+     - latest 2.813 ns, mean 2.489 ns
+   * - Mean insertion against release 1.1
+     - within 50 ps at slow and fast
+     - clk_core -9 and -13 ps, clk_link -7 and -17 ps
+     - clk_core -15 and -18 ps, clk_link +3 and -29 ps
+     - clk_core -15 and -18 ps, clk_link +3 and -29 ps
+   * - Outline, pins, pin order, supply pins, reserved tracks
+     - release 1.1's
+     - equal
+     - equal (``make drop-in``)
+     - equal (``make drop-in``)
+   * - Power on the traffic window, typical corner
+     - 268.65 mW, 12% below release 1.1
+     - 268.29 mW
+     - 268.15 mW, met
+     - 268.16 mW, met
+   * - Power over the whole workload run
+     - reported
+     - 159.72 mW
+     - 159.91 mW
+     - 159.92 mW
+   * - Spare cells within reach
+     - 150 um to a spare cell, 300 um to a spare flop
+     - no spare cells
+     - 126.9 um and 242.6 um (``make check-spares``)
+     - 126.9 um and 242.6 um to free spares; per clock, 904.9 um (clk_core) and 523.2 um (clk_link) over each clock's registers
+   * - Port budgets (2.8 / 2.7 / 3.1 / 11 ns)
+     - sign-off sdc check
+     - passed
+     - passed
+     - passed
+   * - Core cycles per crossing
+     - 3.0 core cycles
+     - 3.00
+     - 3.00
+     - 3.00
+   * - Pop to hits readable
+     - 16 core cycles
+     - 14
+     - 14
+     - 14
+   * - Instances
+     - about 110,000
+     - 109,115 synthesized, 140,943 placed
+     - 106,343 synthesized (103,067 of the function, 3,276 spare), 137,789 placed
+     - release 1.3's 137,789 placed, 27 spare cells taken; none added, removed, resized or moved (sign-off ``frozen``)
+   * - L-shaped outline, frozen at RTL freeze
+     - die_area_um2 at most 9,060,100
+     - 9,060,100
+     - unchanged
+     - unchanged
+   * - Router violations, DRC, LVS
+     - 0
+     - 0, passed, passed
+     - 0, passed, passed
+     - 0, passed, passed
+   * - Slew, load, fanout
+     - Liberty's limits
+     - no miss
+     - no miss
+     - no miss
+   * - Static IR drop
+     - 3% per rail
+     - 0.18%
+     - 0.173% (2.08 mV)
+     - 0.173% (2.08 mV)
+   * - RTL coverage
+     - 90% lines and branches
+     - 99.56% and 95.29%
+     - 99.56% and 98.48%
+     - 99.57% and 98.50%
+   * - Mutants caught
+     - 85% all, 70% control
+     - 93.3% and 85%
+     - 93.3% and 95% with the extra testbench; 90% and 85% with the locked one alone
+     - 93.3% and 95% with release 1.3.1's bench
+   * - Equivalence
+     - proved
+     - synthesized netlist to the RTL and to release 1.1's RTL
+     - the same, with clears settled at the clock edge in the proof against release 1.1
+     - changed layout to release 1.3.1's RTL (sign-off ``rtl``) and to its reference netlist (``equiv``); release 1.3.1 to release 1.3 with the two new read values open
+   * - Clock trunks on Metal4 and Metal5
+     - no wire off them
+     - none off
+     - none off
+     - none off
+   * - Cell padding, reserved Metal5 tracks, TopMetal2
+     - clean
+     - clean
+     - clean, spare cells padded
+     - clean
+   * - Bank clock window
+     - macro at most 0.35 ns after its earliest capture flop, at most 1.5 ns ahead of its latest
+     - met
+     - met
+     - met
+   * - Scan chains
+     - 32, each flushed
+     - 32 passed
+     - 32 passed, 208 spare flops on them
+     - 32 passed, the taken flop on its chain
+   * - Four-state simulation
+     - no control output unknown after reset
+     - passed
+     - passed on the RTL and the netlist
+     - passed on the RTL and the netlist; resets alone and together from all ones and random starts passed
+   * - Hand-off views
+     - equal to a rebuild, checked against the layout
+     - rebuilt 10 of 10
+     - rebuilt 10 of 10, LEF, Liberty, scan and SPEF checks passed
+     - rebuilt 9 of 9, LEF, Liberty, scan and SPEF checks passed
+
+What the block leaves open is listed in the integration notes, section Known
+limits, in the open items of each release above, and in the README.
