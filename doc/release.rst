@@ -116,10 +116,11 @@ the time at which it was written.
      - none
    * - Scan chains
      - ``views/release_1_3_1/merger_scan_chains.txt``
-     - 1,557,983
-     - ``87e68ce402552a87``
-     - none; the taken flop is still counted among the 208 spare flops by
-       its name
+     - 1,558,171
+     - ``24a6fde910981938``
+     - the same chains; the header counts 207 spare flops and lists the
+       taken one apart, since commit 309fa1b (close13's file, 1,557,983
+       bytes, ``87e68ce402552a87``, counted it among 208 spare flops)
    * - Conformance report
      - ``views/release_1_3_1/merger_conformance.txt``
      - 601
