@@ -5,7 +5,7 @@ Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
 the closing runs, written by the sign-off command's ``--record`` in ``make
-signoff``: release 1.3's close10 and release 1.3.1's close11; the sign-off
+signoff``: release 1.3's close10 and release 1.3.1's close13; the sign-off
 check ``record`` holds later runs to them.
 
 .. list-table::
