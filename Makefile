@@ -262,10 +262,11 @@ metal-checks:
 	exit $$status
 
 # Release 1.3.1's testbench, every run, at core periods across the range that
-# the interface specification gives, as many runs at a time as BENCH_RANGE_JOBS
+# the interface specification gives, as many runs at a time as BENCH_RANGE_JOBS.
+# A run at one thread takes up to two cores while the simulator compiles it.
 BENCH_RANGE_PERIODS ?= 6.060 6.300 6.600 6.666 6.734
 BENCH_RANGE_SEEDS ?= 1 2
-BENCH_RANGE_JOBS ?= 8
+BENCH_RANGE_JOBS ?= 6
 BENCH_RANGE_LIMITS := 6.060 6.734
 BENCH_RANGE_DESIGN ?= $(METAL_SRC)/design.json
 bench-range: $(METAL_SRC)/design.json
