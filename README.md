@@ -71,7 +71,14 @@ figures are in `doc/release.rst`.
 
 ## Open items
 
-<!-- Items of the testbench across the core clock's range (make bench-range) go first here. -->
+- The function is specified for `clk_core` from 148.5 to 165 MHz
+  (`doc/interface.rst`, Clock range), and `make bench-range` passes at five
+  periods across it. The layout of release 1.3.1 is timed at 150 MHz only.
+- At a core period equal to the link period (6.237 ns) the testbench's
+  drain start sweep cannot place its level word and fails that placement
+  check, a limit of its fixed clock phases (`runs/clock_range.rst`, case 10).
+- The timed aligner model was run only at the clock ratio of 150 MHz
+  (`doc/plan.rst`, Core clock range).
 - The equivalence tool's own proof of the changed netlist against release
   1.3.1's RTL ended INCONCLUSIVE. The sign-off command's `rtl` check pairs
   the spare flop with `drained` and passes (`runs/metal_release_1_3_1.rst`).
