@@ -28,7 +28,7 @@ five periods of the range).
    * - ``clk_core`` period
      - Seeds
      - Before (patch of close13)
-     - After (commit 7be5de7)
+     - After
    * - 6.060 ns (165 MHz)
      - 1, 2
      - ``stop``, ``registers,drained`` fail
@@ -70,12 +70,13 @@ five periods of the range).
      - ``registers,drained`` fails (cases 8 and 10)
      - ``registers,drained`` fails (case 10), 11 pass
 
-Before the change the five periods gave 106 of 120 runs passing, and after
-it 120 of 120 (``make bench-range``, 1 min 43 s with six runs at a time).
-The sign-off command's bench check, which runs the 12 entries in Verilator at
-the nominal periods, passes with the changed testbench (17 of 17 items,
-``bench_crossing_cycles`` 3 and ``bench_latency_cycles`` 14). Its runs take
-51 s in all, against 49 s before.
+The five periods of the range were run on commit 6554170, which holds
+case 11 below. The other periods were run on commit 7be5de7, before case
+11, and 6.450 and 6.700 ns again on 6554170 with seed 1. Before the change
+the five periods gave 106 of 120 runs passing, and after it 120 of 120. The sign-off command's bench check, which runs the 12 entries
+in Verilator at the nominal periods, passes with the changed testbench (17
+of 17 items, ``bench_crossing_cycles`` 3 and ``bench_latency_cycles`` 14).
+Its runs take 56 s in all, against 49 s before, 5 s of it for case 11.
 
 At 6.666 ns the ``workload`` run's stimulus is unchanged: every crossing's
 slot, tag and start edge is that of the old testbench, so the power window
@@ -195,6 +196,52 @@ within a few picoseconds of 6.237 ns can fail the same way. A start phase of
 let such a run place the word without changing the design description's
 runs. It was not added, and the case is listed open.
 
+Case 11, a sign-off mutant that survived at 6.060 ns. The sign-off
+command's mutants check, run with every bench entry at 6.060 ns (section
+Mutants below), left mutant 1 alive: link 35's FIFO inverted in rule 3's
+test for an empty locked link, in a decision at which rule 1 releases
+silent links. Only the "beside early links" part of ``test=stop`` reached
+such a decision. There link 31 stops four times, and rule 1 releases it at
+about 21.07, 21.64, 22.14 and 22.64 us (core edges 3,475 to 3,477 and on).
+At 6.666 ns 26 of the 39 members hold 6 records in the fullest locked FIFO
+at each release, so rule 3 acts. At 6.060 ns the design, like 26 of the
+members, holds at most 5, so rule 3 stays idle and the fault never acts.
+The case (``stop_beside_split``) is now placed from the links' own slots: one
+link repeats an older record so that a decision pops it and issues nothing,
+17 early links lock without a pop there and hold 6 records at the next
+decision, and rule 1 releases the stopped link at that decision, for every
+member at every period. ``test=stop`` runs it three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stopped
+     - Repeated
+     - Repeated link skips two slots
+     - Link 35 at the decision
+     - Rule 3
+   * - 35
+     - 20
+     - yes
+     - released by rule 1
+     - the early group is unlocked
+   * - 20
+     - 35
+     - yes
+     - kept, the only empty locked link
+     - the early group is unlocked
+   * - 20
+     - 21
+     - no
+     - kept, one of the early links with 6 records
+     - no split; crossing ``p`` carries every link but 20
+
+The first row is the case as it was. With the mutant planted in a copy of
+the RTL, ``test=stop`` now fails at 6.060, 6.300, 6.600, 6.666 and 6.734 ns
+with seeds 1 and 2, and each new run fails on its own (every early link
+unlocked once instead of twice, or twice instead of once). ``test=stop``
+grew from 84 to 125 us of simulated time.
+
 Changed checks
 --------------
 
@@ -248,6 +295,12 @@ No check was dropped or skipped for a period. Each changed check:
      - half periods of ``core_period / 2``
      - whole picoseconds, the same period in the models
      - 8
+   * - ``stop``, split beside a stopped link
+     - one case, timed in link slots
+     - three cases placed from the links' slots; each link's ``LINK_STAT``
+       unlock count read before the case, and its change held to the
+       expected count
+     - 11
 
 The early links' unlock range is wider than before, by the unlocks that fall
 between the start and the end of the read, which the specification allows.
@@ -275,6 +328,17 @@ two ends with seed 1. It was seen to fail on both kinds of bad input:
    bench-range: FAIL 6.060 ns seed 1 +test=stop (5 s), see build/merger_1_3_1/bench_range/6.060_1__test=stop.log
    ...
    bench-range: 15 of 24 runs passed
+
+Mutants
+-------
+
+The sign-off command's mutants check was also run with ``clk_core`` at 6.060
+and at 6.734 ns in the design description of a copy of release 1.3.1's
+sources (``runs/mutants.rst``, Release 1.3.1 across the core clock's range).
+With the testbench of commit 7be5de7, mutant 1 survived at 6.060 ns, which
+led to case 11. With that of commit 6554170 both ends catch 47 of the 50
+mutants, the same as at 150 MHz, and the survivors are 6, 16 and 108 at
+every period. No mutant is caught only at a period other than 150 MHz.
 
 Not run or not checked
 ----------------------

@@ -561,3 +561,41 @@ reading of the RTL had expected. The bars then read 28 of 30 and 19 of 20.
 Mutants 6, 16 and 108 are release 1.1's 7, 15 and 107, with the arguments
 above; the extra testbench's reset runs (``test=ahb_resets``,
 ``test=report_resets``) did not expose them either.
+
+Release 1.3.1 across the core clock's range
+-------------------------------------------
+
+The sign-off command's mutants check draws the same 50 mutants from release
+1.3.1's RTL at every period. To see which of them release 1.3.1's testbench
+(``runs/clock_range.rst``) catches away from 150 MHz, the check was run on
+copies of release 1.3.1's sources whose design description gives
+``clk_core`` a period of 6.060 or 6.734 ns (``signoff run --only
+design,bench,mutants -j 3``, 19 minutes each). With the testbench of commit
+7be5de7 the bench entries carried the period as ``+period_ns`` instead, so
+that run's bench check failed its clock item, as it must. The mutants check
+passed in every run:
+
+.. code-block:: text
+
+   7be5de7, 6.060 ns: PASS  mutants      2 of 2 items passed, 1158 s
+           note: survivor 1 (all): rtl/merger_aligner.sv:151: g_link[35].u_fifo.head_present inverted in '~head_present', in the logic of u_aligner.split_kept_now (Yosys's $not, pin A, bit 35 of 36)
+           note: survivor 6 (all): rtl/merger_ahb_bridge.sv:135: u_bridge.ahb_running stuck at 1
+           note: survivor 16 (all): rtl/merger_back.sv:281: u_bridge.cfg_re stuck at 1 as the condition of 'cfg_re ? read_data : 32'd0', in the logic of u_back.cfg_rdata
+           note: survivor 108 (control): rtl/merger_deskew_fifo.sv:222: g_link[20].u_fifo.drop_event is never reset
+   7be5de7, 6.734 ns: PASS  mutants      2 of 2 items passed, 1134 s, survivors 6, 16 and 108
+   6554170, 6.060 ns: PASS  mutants      2 of 2 items passed, 1154 s, survivors 6, 16 and 108
+   6554170, 6.734 ns: PASS  mutants      2 of 2 items passed, 1143 s, survivors 6, 16 and 108
+
+No mutant was caught only at a period other than 150 MHz. Mutant 1 was
+caught at 6.666 and 6.734 ns by ``test=stop``, and survived at 6.060 ns,
+because the only case that reached its decision did so at some periods and
+not at others. Commit 6554170 places that case from the links' own slots
+and runs it with link 35 in each role (``runs/clock_range.rst``, case 11),
+and mutant 1 is then caught at both ends, by ``test=stop``. Mutants 6, 16
+and 108 survive at both ends, as at 150 MHz. They are release 1.1's 7, 15
+and 107, and the arguments above hold over the range: each changes a value
+that no port can show before it is replaced or cleared. The two that rest
+on a time do so with margin at 148.5 MHz, where the core's stale or
+one-cycle ``ack`` is gone by the fifth ``clk_core`` edge after a fabric
+reset (33.7 ns) and the fabric first samples it at least 40 ns after the
+reset. No test can catch them, and they stay listed.
