@@ -1,6 +1,45 @@
 Closing runs
 ============
 
+close15: release 1.3.1 with its testbench across the core clock's range
+------------------------------------------------------------------------
+
+Run close15 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit 6554170 with an empty ``build/``, with the locked
+limits and the locked testbench beside it. It is close13's run with release
+1.3.1's testbench made to hold from 6.060 to 6.734 ns (``eco/bench.patch``,
+``runs/clock_range.rst``) and ``make bench-range`` among the project's
+checks. It rebuilt release 1.3 with the checksums of its release notes, laid
+the change into it and signed off ``signoff/merger_metal.toml``:
+
+.. code-block:: text
+
+   check-base: PASS release 1.3's netlist and SPEF are those of its release notes
+   PASS  rebuilt      9 of 9 items passed, 4 s
+   PASS  bench        17 of 17 items passed, 332 s
+           note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 707 s
+   PASS  slack        36 of 36 items passed, 1360 s
+   PASS  power        5 of 5 items passed, 1399 s
+   PASS  gatesim      24 of 24 items passed, 1944 s
+   PASS  rtl          7 of 7 items passed, 2000 s
+   PASS  mutants      2 of 2 items passed, 2483 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 66 s
+   SIGNOFF PASS merger-metal: 32 passed; not applicable: levels, record
+   bench-range: 120 of 120 runs passed
+
+Every figure of the layout equals close13's: setup +0.250 ns at slow, hold
++0.054 ns at fast, power 268.16 mW, no cell added, removed, resized or moved
+and 166 nets rerouted. Release 1.3.1's netlist, SPEF and LEF have the
+sizes and checksums of the release notes. Its scan chain description
+differs from close13's only in the header, which commit 309fa1b corrected to
+count 207 spare flops and list the taken one apart, and ``rebuilt`` holds
+it equal to the committed copy. Coverage stays at 99.57% of lines and
+98.50% of branches, and the mutants check catches 28 of 30 and 19 of 20, with
+survivors 6, 16 and 108 as before. Every project check passed (``make
+metal-checks``), ``make bench-range`` among them.
+
 close13: release 1.3.1 signed off
 ---------------------------------
 

@@ -5,7 +5,7 @@ Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
 the closing runs, written by the sign-off command's ``--record`` in ``make
-signoff``: release 1.3's close10 and release 1.3.1's close13; the sign-off
+signoff``: release 1.3's close10 and release 1.3.1's close13, which close15 repeated; the sign-off
 check ``record`` holds later runs to them.
 
 .. list-table::
@@ -685,6 +685,18 @@ check ``record`` holds later runs to them.
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.044, SRAM 1.155
      - ``closing_run.rst``, ``metal_release_1_3_1.rst``
+   * - close15 make signoff, release 1.3.1 with its testbench across the core clock's range
+     - 6554170
+     - 3
+     - sign-off, whole: SIGNOFF PASS (32 checks; close13's layout and figures); make bench-range 120 of 120; every project check passed
+     - +0.250 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.054 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.044, SRAM 1.155
+     - ``closing_run.rst``, ``clock_range.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
-``timing_paths.rst`` the ten worst paths of each clock in the closing run.
+``timing_paths.rst`` the ten worst paths of each clock of release 1.3.1, and
+``clock_range.rst`` release 1.3.1's testbench across the core clock's range.
