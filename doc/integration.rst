@@ -33,7 +33,11 @@ Clocks
      - south edge at x = 1,012.32 um, Metal4
 
 The three clocks are mutually asynchronous, and the block synchronizes every
-crossing between them itself. Each clock pin drives a root buffer beside it.
+crossing between them itself. The function holds for ``clk_core`` from 148.5
+to 165 MHz at any phase (``doc/interface.rst``, Clock range), but the layout
+of release 1.3.1 is timed at 150 MHz only, with +0.250 ns of setup slack at
+the slow corner, so drive it between 148.5 and 150 MHz. Each
+clock pin drives a root buffer beside it.
 Route your clock nets to these pins on Metal4 and Metal5 only, as the yield
 rules require of every clock trunk.
 

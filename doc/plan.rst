@@ -369,7 +369,9 @@ period, and a testbench that releases a hold near the level must place the
 release against the core edge at which the level is seen.
 
 At the low end the stopped-link bound leaves 0.78 ns (11 x 6.734 = 74.07 ns
-against 74.85 ns), so the function holds down to 147.0 MHz and no further.
+against 74.85 ns). The derivation therefore carries the function down to
+147.0 MHz, and below that it no longer covers a stopped link beside a link
+four crossings early.
 The timed aligner model of the protocol models steps a crossing as 3.75
 core cycles, the ratio at 150 MHz, and was not run at other ratios. The
 range rests on the bounds above and on ``make bench-range``, which runs
@@ -825,8 +827,8 @@ every chain.
 The 32 chains hold all 31,545 flops, 208 of them spare flops. Release
 1.3.1 takes one of them for ``drained`` in place on its chain, and its scan
 chain description (``views/release_1_3_1/merger_scan_chains.txt``) counts
-207 spare flops and lists the taken one apart, by its tied data pin that the
-change freed.
+207 spare flops and lists the taken one apart, since its data pin is no
+longer tied.
 
 Spare cells
 -----------
