@@ -28,6 +28,17 @@ them). Release 1.3.1 is rebuilt and signed off from commit b20dd8b or any
 later commit: ``make signoff``, then ``signoff run signoff/merger_metal.toml
 --release``.
 
+Release 1.3.1's testbench was then made to hold over the core clock's
+range that the interface specification states, 148.5 to 165 MHz
+(``runs/clock_range.rst``). The closing run close15, ``make signoff`` on a
+clean checkout of commit 6554170, rebuilt the layout and views above with
+the same figures and checksums, except the scan chain description's
+corrected header, and ended SIGNOFF PASS with 32 checks. Every project
+check passed, ``make bench-range`` (120 of 120 runs) among them. The release
+run on close15's build at commit 961dbff ended SIGNOFF PASS with 33 checks.
+Release 1.3.1 is signed off from commit 961dbff or any later commit in the
+same way.
+
 The earlier closing run close11 (commit dcde83c) failed the sign-off
 command's ``faults`` check and the project's check of the power over the
 whole workload run. Both were fixed before close13 (``runs/closing_run.rst``).
@@ -133,6 +144,11 @@ layout and views with the checksums of the release 1.3 table below, which
 9cd83ba is the last at which ``make signoff`` signs off release 1.3 itself.
 
 Release 1.3.1 leaves these items open:
+
+- At a core period equal to the link period (6.237 ns) the testbench's drain
+  start sweep cannot place its level word and fails that placement check
+  (``runs/clock_range.rst``, case 10). The layout is timed at 150 MHz only,
+  and the timed aligner model ran only at the clock ratio of 150 MHz.
 
 - The equivalence tool's own proof of the changed netlist against release
   1.3.1's RTL ended INCONCLUSIVE, because it could not pair the spare flop

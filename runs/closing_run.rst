@@ -40,6 +40,11 @@ it equal to the committed copy. Coverage stays at 99.57% of lines and
 survivors 6, 16 and 108 as before. Every project check passed (``make
 metal-checks``), ``make bench-range`` among them.
 
+The release run, ``signoff run signoff/merger_metal.toml --release -j 8
+--out build/signoff/release`` on close15's build at commit 961dbff, took 47
+minutes, beside CI run ci20, and ended SIGNOFF PASS with 33 checks,
+``record`` (17 of 17 figures equal to ``runs/signoff.csv``) among them.
+
 close13: release 1.3.1 signed off
 ---------------------------------
 

@@ -21,19 +21,18 @@ which release 1.3.1 keeps cell for cell. The link band and the stations fill
 the west half, the banks stand in two columns of six in the south-east
 quarter, and the pattern unit sits in the notch at the north-east.
 
-<!-- Closing run: a new closing run updates this paragraph. -->
 Release 1.3.1 is signed off. It is release 1.3 with `STATUS[2]` (`drained`)
 and `REVISION` at 0x028 added on spare cells, so only the Metal1 to Metal5
-and Via1 to Via4 masks change. The closing run close13, `make signoff
-SIGNOFF_FLAGS='--record -j 8'` on a clean checkout of commit 051816e, ended
-SIGNOFF PASS with 32 checks, and every project check passed. The release
-run, `signoff run signoff/merger_metal.toml --release -j 8` on close13's
-build at commit b20dd8b, ended SIGNOFF PASS with 33 checks
+and Via1 to Via4 masks change. The closing run close15, `make signoff
+SIGNOFF_FLAGS='--record -j 8'` on a clean checkout of commit 6554170, ended
+SIGNOFF PASS with 32 checks, and every project check passed, the testbench
+at five core periods from 6.060 to 6.734 ns (`make bench-range`) among them.
+The release run, `signoff run signoff/merger_metal.toml --release -j 8` on
+close15's build at commit 961dbff, ended SIGNOFF PASS with 33 checks
 (`runs/closing_run.rst`).
 
 ## Targets and results
 
-<!-- Closing run: a new closing run updates the Release 1.3.1 and Run columns. -->
 Timing is the sign-off command's with extracted parasitics and 5% OCV,
 setup at the slow corner (1.08 V, 125 C) and hold at fast. Power is at the
 typical corner on the workload run's traffic window. Earlier releases'
@@ -41,68 +40,59 @@ figures are in `doc/release.rst`.
 
 | Target | Limit | Release 1.3.1 | Run |
 |---|---|---|---|
-| `clk_core` 150 MHz, setup | slack >= 0 with 0.200 ns uncertainty | +0.250 ns | close13 |
-| `clk_link` 160.32 MHz and `clk_ahb` 50 MHz, setup | slack >= 0 | met | close13 |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.054 ns | close13 |
-| Scan shift at 25 MHz, setup | slack >= 0 | +2.563 ns | close13 |
-| Port budgets (links 2.8 ns, readout 2.7 ns, forwards 3.1 ns, AHB 11 ns) | slack >= 0 | passed | close13 |
-| Core clock skew | at most 0.6 ns | 0.449 ns at sign-off, 0.466 ns in the clock report | close13 |
-| Core insertion delay | at most 3.0 ns | latest 2.813 ns, mean 2.489 ns | close13 |
-| Drop-in against release 1.1 | outline, pins, pin order, supply pins and reserved tracks equal, mean insertion within 50 ps | equal, `clk_core` -15 and -18 ps, `clk_link` +3 and -29 ps at slow and fast | close13 |
-| L-shaped outline from 60% starting utilization | die at most 9,060,100 um2 | 9,060,100 um2 with 3.044 mm2 of cells and 1.155 mm2 of SRAM | close13 |
-| Power on the traffic window | at most 268.65 mW, 12% below release 1.1 | 268.16 mW | close13 |
-| Power over the whole workload run | reported | 159.92 mW | close13 |
-| Static IR drop | 3% per rail | 0.173% (2.08 mV) | close13 |
-| Core cycles per crossing | 3 | 3 | close13 |
-| Last word out of the deskew FIFOs to hits readable | at most 16 core cycles | 14 | close13 |
-| Instances | about 110,000 | 106,335 cells in the reference netlist, 137,789 placed | close13, close10 |
-| Cells added, removed, resized or moved against release 1.3 | none | none (27 spare cells taken) | close13 |
-| Spare reach on the changed layout | 150 um to a spare cell, 300 um to a spare flop | 126.9 um and 242.6 um to free spares | close13 |
-| Router violations, DRC, LVS | 0, no waiver | 0, passed, passed | close13 |
-| Slew, load, fanout | the Liberty limits | no miss | close13 |
-| Conformance (clock trunks on Metal4 and Metal5, cell padding, reserved Metal5 tracks, TopMetal2) | clean | clean | close13 |
-| Bank clock window | at most 0.35 ns after the earliest capture flop, 1.5 ns ahead of the latest | met | close13 |
-| Scan chains | 32, each flushed | 32 passed | close13 |
-| Four-state simulation and resets from all ones and random starts | no control output unknown | passed on the RTL and the netlist, 12 of 12 reset runs | close13 |
-| RTL coverage, lines and branches | 90% | 99.57% and 98.50% | close13 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 95% | close13 |
-| Equivalence | proved | layout to release 1.3.1's RTL and to its reference netlist, release 1.3.1 to release 1.3 with the two new read values open | close13 |
-| Hand-off views | equal to a rebuild, checked against the layout | 9 of 9 rebuilt, LEF, Liberty, scan and SPEF checks passed | close13 |
+| `clk_core` 150 MHz, setup | slack >= 0 with 0.200 ns uncertainty | +0.250 ns | close15 |
+| `clk_link` 160.32 MHz and `clk_ahb` 50 MHz, setup | slack >= 0 | met | close15 |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.054 ns | close15 |
+| Scan shift at 25 MHz, setup | slack >= 0 | +2.563 ns | close15 |
+| Port budgets (links 2.8 ns, readout 2.7 ns, forwards 3.1 ns, AHB 11 ns) | slack >= 0 | passed | close15 |
+| Core clock skew | at most 0.6 ns | 0.449 ns at sign-off, 0.466 ns in the clock report | close15 |
+| Core insertion delay | at most 3.0 ns | latest 2.813 ns, mean 2.489 ns | close15 |
+| Drop-in against release 1.1 | outline, pins, pin order, supply pins and reserved tracks equal, mean insertion within 50 ps | equal, `clk_core` -15 and -18 ps, `clk_link` +3 and -29 ps at slow and fast | close15 |
+| L-shaped outline from 60% starting utilization | die at most 9,060,100 um2 | 9,060,100 um2 with 3.044 mm2 of cells and 1.155 mm2 of SRAM | close15 |
+| Power on the traffic window | at most 268.65 mW, 12% below release 1.1 | 268.16 mW | close15 |
+| Power over the whole workload run | reported | 159.92 mW | close15 |
+| Static IR drop | 3% per rail | 0.173% (2.08 mV) | close15 |
+| Core cycles per crossing | 3 | 3 | close15 |
+| Function across the `clk_core` range | 148.5 to 165 MHz | 120 of 120 runs at 6.060, 6.300, 6.600, 6.666 and 6.734 ns with two seeds | close15 |
+| Last word out of the deskew FIFOs to hits readable | at most 16 core cycles | 14 | close15 |
+| Instances | about 110,000 | 106,335 cells in the reference netlist, 137,789 placed | close15, close10 |
+| Cells added, removed, resized or moved against release 1.3 | none | none (27 spare cells taken) | close15 |
+| Spare reach on the changed layout | 150 um to a spare cell, 300 um to a spare flop | 126.9 um and 242.6 um to free spares | close15 |
+| Router violations, DRC, LVS | 0, no waiver | 0, passed, passed | close15 |
+| Slew, load, fanout | the Liberty limits | no miss | close15 |
+| Conformance (clock trunks on Metal4 and Metal5, cell padding, reserved Metal5 tracks, TopMetal2) | clean | clean | close15 |
+| Bank clock window | at most 0.35 ns after the earliest capture flop, 1.5 ns ahead of the latest | met | close15 |
+| Scan chains | 32, each flushed | 32 passed | close15 |
+| Four-state simulation and resets from all ones and random starts | no control output unknown | passed on the RTL and the netlist, 12 of 12 reset runs | close15 |
+| RTL coverage, lines and branches | 90% | 99.57% and 98.50% | close15 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95% | close15 |
+| Equivalence | proved | layout to release 1.3.1's RTL and to its reference netlist, release 1.3.1 to release 1.3 with the two new read values open | close15 |
+| Hand-off views | equal to a rebuild, checked against the layout | 9 of 9 rebuilt, LEF, Liberty, scan and SPEF checks passed | close15 |
 
 ## Open items
 
-- The function is specified for `clk_core` from 148.5 to 165 MHz
-  (`doc/interface.rst`, Clock range), and `make bench-range` passes at five
-  periods across it. The layout of release 1.3.1 is timed at 150 MHz only.
-- At a core period equal to the link period (6.237 ns) the testbench's
-  drain start sweep cannot place its level word and fails that placement
-  check, a limit of its fixed clock phases (`runs/clock_range.rst`, case 10).
-- The timed aligner model was run only at the clock ratio of 150 MHz
-  (`doc/plan.rst`, Core clock range).
+- The function is specified for `clk_core` from 148.5 to 165 MHz and
+  `make bench-range` passes at five periods across it, but the layout is
+  timed at 150 MHz only, and the timed aligner model ran only at the clock
+  ratio of 150 MHz (`doc/plan.rst`, Core clock range).
+- At a core period equal to the link period (6.237 ns) one placement check
+  of the testbench's drain start sweep fails, a limit of its fixed clock
+  phases (`runs/clock_range.rst`, case 10).
 - The equivalence tool's own proof of the changed netlist against release
   1.3.1's RTL ended INCONCLUSIVE. The sign-off command's `rtl` check pairs
   the spare flop with `drained` and passes (`runs/metal_release_1_3_1.rst`).
 - The gate-level reset runs cannot tell a spare gate without its reset term
-  from one with it, because the kit's flop model clears on any input change
-  while its reset is low (`runs/metal_release_1_3_1.rst`).
+  from one with it (`runs/metal_release_1_3_1.rst`).
 - A `clk_core` register in the link band lies up to 904.9 um from a free
-  `clk_core` spare flop, and a `clk_link` register up to 523.2 um from a free
-  `clk_link` one. A later change there must state a larger reach
-  (`doc/plan.rst`, Release 1.3.1 in the metal layers).
-- Mutants 6, 16 and 108 survive (`runs/mutants.rst`).
-- The testbench's runs take 48 s in Verilator against the design
+  `clk_core` spare flop, and a `clk_link` register up to 523.2 um from a
+  free `clk_link` one (`doc/plan.rst`, Release 1.3.1 in the metal layers).
+- Mutants 6, 16 and 108 survive at every period tried (`runs/mutants.rst`).
+- The testbench's runs take 52 s in Verilator against the design
   description's 40 s, which the sign-off command notes as slow.
-- Global routing has little room at the west mouths of the bank streets,
-  so a change to the clock tree or the placement can fail there
-  (`runs/release_1_3.rst`, run b8).
-- A spare gate takes its enable from its group's first flop, so from a
-  start state of one it opens for one edge (`doc/design_review.rst`, T1).
-- The kit's extra DRC rules are left out of sign-off, as for any release
-  above 10,000 cells (`signoff/merger_block.toml`).
-- From earlier releases, the timed model leaves out resets in a hold
-  (`doc/protocol.rst`, What the timed model leaves out), and the registers
-  that release 1.1 loads in every cycle stay ungated (`doc/plan.rst`, Clock
-  gates).
+- Global routing has little room at the west mouths of the bank streets
+  (`runs/release_1_3.rst`, run b8), and a spare gate opens for one edge
+  from a start state of one (`doc/design_review.rst`, T1).
+- Earlier releases' open items stand as `doc/release.rst` lists them.
 
 ## Building, testing and signing off
 
@@ -110,7 +100,7 @@ Every result goes to `build/`. The main targets are these:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Release 1.3.1 from a clean checkout. It builds release 1.3 to GDS and views, holds them to the release notes (`make check-base`), lays the change into them, runs the sign-off command on `signoff/merger_metal.toml`, then `make metal-checks` and `make bench-range`. `SIGNOFF_FLAGS` passes options such as `--record`. |
+| `make signoff` | Release 1.3.1 from a clean checkout. It builds release 1.3 to GDS and views, holds them to the release notes (`make check-base`), lays the change into them, runs the sign-off command on `signoff/merger_metal.toml`, then `make metal-checks`, `make bench-range` among them. `SIGNOFF_FLAGS` passes options such as `--record`. |
 | `make signoff-1-3` | Release 1.3's sign-off on `signoff/merger.toml` with the project's checks. |
 | `make ci` | The checks of every landing, which CI runs through `.ci/run`. |
 | `make bench` | The testbench in the simulator, one run per test. |
@@ -122,11 +112,9 @@ Every result goes to `build/`. The main targets are these:
 The flow's own stages are `make synth`, `floorplan`, `place`, `cts`,
 `route`, `eco` (the routed-design repair), `final` and `gds`.
 `tools/README.rst` lists the tool that runs each step and the targets of
-the project's other checks. `make check-spares` measures the spare cells'
-reach, and `make spare-picture` draws them (`doc/spare_cells.png`). The
-block is one level, so no flat timing across a hierarchy is needed.
+the project's other checks. The block is one level, so no flat timing
+across a hierarchy is needed.
 
-<!-- Closing run: a new closing run updates the run times below. -->
 CI runs the sign-off command's lock, design, bench, coverage and mutants
 checks, then the flow at full size to the routed-design repair with the
 early sign-off and the floorplan, scan and spare reach checks. It fails on
@@ -134,11 +122,10 @@ negative slack or a routing miss that `signoff/pending` does not list, and
 proves the last netlist equal to the RTL and the synthesized one to release
 1.1's RTL. It then lays release 1.3.1's change into that database
 (`make ci-metal`) and runs the two ends of `make bench-range` (6.060 and
-6.734 ns) with one seed. CI run ci19 took 25 minutes 8 seconds at four
-threads on commit a7e6cbe, about 7 minutes of it in `make ci-metal`. The
-closing run close13 took 68 minutes at four threads and its release run
-43 minutes. These three runs were made before `make bench-range` was
-added.
+6.734 ns) with one seed. CI run ci20 took 31 minutes 27 seconds at four
+threads on commit 961dbff, beside the release run. The closing run close15
+took 72 minutes at four threads, 2 of them in `make bench-range`, and its
+release run 47 minutes.
 
 To sign off, run `make signoff SIGNOFF_FLAGS='--record -j 8'` on a clean
 checkout and commit `runs/signoff.csv`, then run
@@ -182,4 +169,4 @@ and open items, and `runs/closing_run.rst` its closing runs.
 | 1.1 | Hold drain, a functional ECO on 1.0's layout | close4, 1cb5f4d | e29e48c |
 | 1.2 | Clock gates for 12% lower power | close6, a30498a | 55d44d5 |
 | 1.3 | New implementation with spare cells and without hold multiplexers | close10, 1b24b25 | 2c2c5a2 |
-| 1.3.1 | `STATUS.drained` and `REVISION` in the metal layers | close13, 051816e | b20dd8b |
+| 1.3.1 | `STATUS.drained` and `REVISION` in the metal layers; testbench across the core clock's range | close15, 6554170 (first close13, 051816e) | 961dbff (first b20dd8b) |
