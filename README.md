@@ -21,15 +21,14 @@ which release 1.3.1 keeps cell for cell. The link band and the stations fill
 the west half, the banks stand in two columns of six in the south-east
 quarter, and the pattern unit sits in the notch at the north-east.
 
-Release 1.3.1 is signed off. It is release 1.3 with `STATUS[2]` (`drained`)
-and `REVISION` at 0x028 added on spare cells, so only the Metal1 to Metal5
-and Via1 to Via4 masks change. The closing run close15, `make signoff
+Release 1.3.1 is signed off. It is release 1.3 with `STATUS[2]`
+(`drained`) and `REVISION` at 0x028 added on spare cells, in the Metal1 to
+Metal5 and Via1 to Via4 masks only. The closing run close15, `make signoff
 SIGNOFF_FLAGS='--record -j 8'` on a clean checkout of commit 6554170, ended
-SIGNOFF PASS with 32 checks, and every project check passed, the testbench
-at five core periods from 6.060 to 6.734 ns (`make bench-range`) among them.
-The release run, `signoff run signoff/merger_metal.toml --release -j 8` on
-close15's build at commit 961dbff, ended SIGNOFF PASS with 33 checks
-(`runs/closing_run.rst`).
+SIGNOFF PASS with 32 checks and every project check passing, the testbench
+at five core periods from 6.060 to 6.734 ns (`make bench-range`) among them,
+and the release run on its build at commit 961dbff ended SIGNOFF PASS with
+33 checks (`runs/closing_run.rst`).
 
 ## Targets and results
 
@@ -122,8 +121,9 @@ negative slack or a routing miss that `signoff/pending` does not list, and
 proves the last netlist equal to the RTL and the synthesized one to release
 1.1's RTL. It then lays release 1.3.1's change into that database
 (`make ci-metal`) and runs the two ends of `make bench-range` (6.060 and
-6.734 ns) with one seed. CI run ci20 took 31 minutes 27 seconds at four
-threads on commit 961dbff, beside the release run. The closing run close15
+6.734 ns) with one seed. CI run ci21 took 29 minutes 8 seconds at four
+threads on commit a7bdd36 with nothing else running, and ci20 on 961dbff
+took 31 minutes 27 seconds beside the release run. The closing run close15
 took 72 minutes at four threads, 2 of them in `make bench-range`, and its
 release run 47 minutes.
 
