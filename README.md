@@ -124,7 +124,7 @@ proves the last netlist equal to the RTL and the synthesized one to release
 6.734 ns) with one seed. CI run ci21 took 29 minutes 8 seconds at four
 threads on commit a7bdd36 with nothing else running, and ci20 on 961dbff
 took 31 minutes 27 seconds beside the release run. The closing run close15
-took 72 minutes at four threads, 2 of them in `make bench-range`, and its
+took 72 minutes at four threads, about 2 of them in `make bench-range`, and its
 release run 47 minutes.
 
 To sign off, run `make signoff SIGNOFF_FLAGS='--record -j 8'` on a clean
