@@ -122,8 +122,9 @@ proves the last netlist equal to the RTL and the synthesized one to release
 1.1's RTL. It then lays release 1.3.1's change into that database
 (`make ci-metal`) and runs the two ends of `make bench-range` (6.060 and
 6.734 ns) with one seed. It writes about 10 GB under `build/`, and
-`.ci/run` stops at once with less than 15 GB free (`CI_MIN_FREE_GB`). CI run ci21 took 29 minutes 8 seconds at four
-threads on commit a7bdd36 with nothing else running, and ci20 on 961dbff
+`.ci/run` stops at once with less than 15 GB free (`CI_MIN_FREE_GB`).
+CI run ci22 took 27 minutes 3 seconds at four
+threads on commit 9a6ab04 with nothing else running, and ci20 on 961dbff
 took 31 minutes 27 seconds beside the release run. The closing run close15
 took 72 minutes at four threads, about 2 of them in `make bench-range`, and its
 release run 47 minutes.
