@@ -409,6 +409,9 @@ FIFOs while software changes constants, zones or the delay. A hold that is
 cleared before any FIFO reaches the drain level of 6 records is lossless:
 the aligner then issues one crossing every 3 ``clk_core`` cycles while every
 locked FIFO holds the crossing ``T``, and the held crossings are issued late.
+At full link rate a FIFO reaches the level 125 to 150 ns after the hold
+takes effect, about the time of one register access, so a hold that spans
+any other access turns into a drain.
 
 Drain. Once any FIFO, masked or not, holds 6 or more records while
 ``CTRL.hold`` is set, the hold turns into a drain, one ``clk_core`` cycle
@@ -474,6 +477,8 @@ crossings early can show heads 8 or more crossings ahead of ``T``. These
 count as older, so the link discards them and becomes idle, and it locks
 once the backlog has drained far enough for its heads to count as newer.
 Unmask such a link while the aligner streams steadily to avoid the loss.
+A link 8 or more crossings from the others is beyond the range of the tag
+and is not supported: its records can join a crossing 16 crossings away.
 
 Stations and lanes
 ------------------
@@ -571,6 +576,8 @@ The raw words of the own edge links ``F = (1, 7, 10, 16, 19, 25, 28, 34)``
 are forwarded unchanged. ``fwd_data[16j+15:16j]`` and ``fwd_sof[j]`` show
 ``lnk_data`` and ``lnk_sof`` of link ``F(j)`` exactly 4 ``clk_link`` cycles
 after they were sampled. The forward pipes are cleared by ``rst_link_n``.
+Words sampled while ``rst_link_n`` is low, or at the first 2 ``clk_link``
+edges after it rises, are forwarded as 0.
 
 AHB-Lite registers
 ------------------
@@ -581,7 +588,8 @@ IDLE and BUSY transfers get a zero-wait OKAY. Every transfer must be a word
 (``ahb_hsize = 2``); any other size gets an ERROR response. ``ahb_haddr[1:0]``,
 ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is served beat by
 beat. ``ahb_hreadyout`` stays low in the data phase until the access has
-completed in the core, which takes several ``clk_ahb`` cycles. An ERROR
+completed in the core, for at most 7 ``clk_ahb`` cycles with ``clk_core``
+anywhere in its range. An ERROR
 takes the usual two cycles, the first with ``ahb_hreadyout`` low.
 
 Reads of unmapped addresses return 0 and writes to them or to read-only
@@ -814,9 +822,9 @@ seen it from any start state.
 Ports in and after reset:
 
 - Records whose ``lnk_sof`` is sampled while ``rst_link_n`` is low, or in
-  the first 2 ``clk_link`` cycles after it rises, are ignored. Records whose
-  ``lnk_sof`` is sampled while ``rst_core_n`` is low, or in the first 2
-  ``clk_link`` cycles after it rises, are framed and pass the tag check, so
+  the first 2 ``clk_link`` edges after it rises, are ignored. Records whose
+  ``lnk_sof`` is sampled while ``rst_core_n`` is low, or at the first 2
+  ``clk_link`` edges after it rises, are framed and pass the tag check, so
   the receiver keeps its tag state, but they are not written to the FIFO, so
   none of them is dropped at a full FIFO or counted as a drop. Their tag
   check counts like any other once the core reset has reached the link
@@ -875,8 +883,9 @@ carries them as SystemVerilog assertions on the ports.
    -- readout: throughput and latency
    assert always (ro_valid && ro_hit == 2 && next ro_valid -> next ro_hit == 0) @(posedge clk_core);
 
-   -- forward pipes: a fixed delay of four link cycles
-   assert always (fwd_data[16*j+15:16*j] == prev(lnk_data[16*F(j)+15:16*F(j)], 4)) @(posedge clk_link);
+   -- forward pipes: a fixed delay of four link cycles, for words sampled
+   -- from the third clk_link edge after rst_link_n rises
+   assert always ({rst_link_n[*7]} |-> fwd_data[16*j+15:16*j] == prev(lnk_data[16*F(j)+15:16*F(j)], 4)) @(posedge clk_link);
 
    -- AHB-Lite: a completed ERROR takes two cycles
    assert always (ahb_hresp && !ahb_hreadyout -> next (ahb_hresp && ahb_hreadyout)) @(posedge clk_ahb);
