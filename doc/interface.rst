@@ -138,8 +138,8 @@ The function specified here holds for ``clk_core`` from 148.5 to 165 MHz
 the product clock and covers the chip's clock source and tests at a slower
 clock. The high end is the speed grade planned next. ``doc/plan.rst``
 (Core clock range) derives why the design holds over the range. Note that
-the layout of release 1.3.1 is timed at 150 MHz, so running it faster
-needs a layout timed for that clock.
+the layout is timed at 150 MHz, so running it faster needs a layout timed
+for that clock.
 
 Times in this document are given at 150 MHz. Where a time follows from
 ``clk_core`` cycles it scales with the period, and the figures below give
@@ -173,7 +173,7 @@ the cycles and the times at both ends of the range.
      - 120 ns
      - 109 ns
      - 121 ns
-   * - every locked link empty at 10 decisions (rule 1)
+   * - 10 decisions without an issued crossing (rule 1)
      - 30 ``clk_core``
      - 200 ns
      - 182 ns
@@ -277,6 +277,26 @@ and the FIFO reads and writes of one entry never meet, because the read
 side only addresses entries that the synchronized write pointer shows as
 written.
 
+Record age. The write side counts ``clk_link`` cycles in steps of 8
+(49.9 ns) and marks each record with the step in which it is written. The
+read side sees the step through a two-stage synchronizer. In the
+``clk_core`` cycle before each decision phase, a FIFO whose head is marked 5
+or more steps before the current one discards that head. This happens
+whatever the link's state, also while ``CTRL.hold`` holds the decisions,
+and the record is counted as discarded unless the link is masked as the
+aligner stands (a ``MASK`` write takes effect at the next decision). A head
+that several rules discard in one cycle leaves once and is counted once. A record
+is therefore discarded no earlier than 33 ``clk_link`` and 2 ``clk_core``
+cycles (218 ns) after the ``clk_link`` edge that writes it, and no later
+than 40 ``clk_link`` and 6 ``clk_core`` cycles (290 ns), over the whole
+core clock range. A record that waited longer could be taken for the record
+of the crossing 16 later, which has the same tag. With the bound, no
+crossing carries records of crossings 16 apart while its links deliver
+within 4 crossings of each other (Alignment), and a record that waits at a
+head for a quorum, or behind a stalled crossing, is discarded rather than
+issued late. For links 5 to 7 crossings apart, which are outside the
+deskew window, the record 16 crossings later can come within the bound.
+
 FIFO loop. The write side sees a pop only after the read pointer has
 crossed back into ``clk_link``, and until then it counts the popped entry
 as held. A record that is popped at the first decision at which it is
@@ -332,7 +352,8 @@ heads, which ends at the third decision after. ``T`` is set to the tag that
 the most heads showed at the decision that started it. A tie goes to the
 tag of the lowest-numbered link among the tied tags. The links whose head
 equals ``T`` at that third decision become locked, and every other enabled
-link becomes seeking. Nothing is issued while the vote runs, and a mask
+link becomes seeking. If the age limit has discarded every such head by
+then, no link locks and the aligner acquires again. Nothing is issued while the vote runs, and a mask
 change or a link reset abandons it. While fewer fresh heads are present, no
 vote starts, and no crossing is issued while no link is locked, so with
 every link masked the aligner waits.
@@ -340,9 +361,15 @@ every link masked the aligner waits.
 Tracking. At a decision with at least one locked link, these rules apply in
 order, all evaluated on the FIFO state at the start of the decision:
 
-#. If every locked link has been empty at 10 consecutive decisions, every
-   locked link is unlocked, becomes seeking and is counted, and the aligner
-   acquires again. Nothing else happens at this decision. Otherwise, a
+#. A decision stalls when the aligner tracks, some locked link is empty at
+   it, and the rules below issue no crossing at it (a crossing dropped in a
+   drain counts as issued). At the tenth stalled decision in a row, the
+   aligner gives up crossing ``T`` instead: every locked link whose head
+   equals ``T`` discards it and counts it as discarded, every locked link is
+   unlocked, becomes seeking and is counted, and the aligner acquires again.
+   Nothing else happens at this decision. A decision that does not stall
+   starts the count again, and a hold, which makes no decisions, leaves it
+   as it is. Otherwise, a
    locked link that is empty at this decision and was also empty at the
    previous decision is silent. If the silent links are fewer than the
    other locked links, every silent link is unlocked, becomes seeking, is
@@ -387,8 +414,17 @@ together, the few that still deliver are the ones out of step, and rule 3
 splits them off instead. A link that lost a single record is either counted
 as missing for that crossing or, when the gap spans two decisions, unlocked
 and counted, and in both cases it pops its next record into the next
-crossing. Ten decisions (200 ns) are eight crossings (seven at 165 MHz), so the first part of
-rule 1 only releases locked links that have all stopped for that long. The split of rule 3
+crossing. A decision at which only a behind link holds issue back does not
+stall, since every locked link holds a head and rule 3 ends that wait once
+a locked FIFO holds 6 records. A locked link on time is never empty at two
+decisions in a row, and rule 1 releases a silent minority at its second
+empty decision, so ten stalled decisions in a row come only when most
+locked links have stopped: all of them, a silent majority beside the links
+that rule 3 splits off, or a majority that stopped before delivering
+crossing ``T`` beside links that hold it. Ten decisions (200 ns) are eight
+crossings (seven at 165 MHz). A crossing given up this way is discarded
+rather than issued, since its missing records would otherwise be taken from
+a crossing 16 later. The split of rule 3
 compares backlog rather than emptiness because links on time are empty for
 part of every crossing: a link that runs early beyond the window is then
 outvoted by the links on time. The trigger is 6 and not 7 because
@@ -411,7 +447,11 @@ the aligner then issues one crossing every 3 ``clk_core`` cycles while every
 locked FIFO holds the crossing ``T``, and the held crossings are issued late.
 At full link rate a FIFO reaches the level 125 to 150 ns after the hold
 takes effect, about the time of one register access, so a hold that spans
-any other access turns into a drain.
+any other access turns into a drain. A hold outlasts the age limit only
+while links do not deliver. Records that wait in it 218 ns or more can be
+discarded for their age and counted, so a hold is lossless only if it also
+ends before the oldest held record has waited 218 ns, which links that
+deliver every crossing always meet.
 
 Drain. Once any FIFO, masked or not, holds 6 or more records while
 ``CTRL.hold`` is set, the hold turns into a drain, one ``clk_core`` cycle
@@ -663,9 +703,10 @@ wins over an event in the same cycle.
    * - 0x028
      - ``REVISION``
      - RO
-     - 0x00010301
-     - [23:16] major 1, [15:8] minor 3, [7:0] revision 1 (release 1.3.1;
-       earlier releases read 0, as at an unmapped address)
+     - 0x00010400
+     - [23:16] major 1, [15:8] minor 4, [7:0] revision 0 (release 1.4;
+       release 1.3.1 reads 0x00010301, and earlier releases read 0, as at an
+       unmapped address)
    * - 0x040 + 4s
      - ``STATION_DROP[s]``
      - RO, clear on write
@@ -675,7 +716,7 @@ wins over an event in the same cycle.
      - ``LINK_STAT[i]``
      - RO, clear on write
      - 0
-     - [7:0] missing, [15:8] discarded older heads, [23:16] records dropped
+     - [7:0] missing, [15:8] discarded heads, [23:16] records dropped
        at a full FIFO, [27:24] tag errors, [31:28] unlocks, for link ``i``
    * - 0x200 + 8i
      - ``PHI_CONST[i]``
@@ -796,7 +837,7 @@ see is passed through a two-stage synchronizer there as well.
      - What it leaves
      - Minimum length
    * - ``rst_link_n``
-     - link receivers and their tag state, FIFO write and read sides,
+     - link receivers and their tag state, the records in the FIFOs,
        ``T``, link states and the aligned register (the aligner acquires
        again), forward pipes
      - crossings already popped, the crossing number, banks, readout,
@@ -818,6 +859,12 @@ see is passed through a two-stage synchronizer there as well.
 The minimum lengths cover four cycles of the slowest clock that each reset
 must cross, so every synchronizer, pipeline and handshake that it clears has
 seen it from any start state.
+
+A link reset empties each FIFO from its read side: the write pointer keeps
+its value, and while the link reset is seen in ``clk_core`` the read side
+takes every record written before it as read, without counting it. The
+levels that the aligner sees never count a record that is not there, so a
+link reset alone never starts a drain.
 
 Ports in and after reset:
 
@@ -843,7 +890,9 @@ Ports in and after reset:
   5 or more ``clk_ahb`` cycles after ``rst_core_n`` rises is served. Between
   the two, either outcome is allowed, and an ERROR always means no effect.
 - An access in progress when ``rst_core_n`` is asserted ends with ERROR
-  unless the bridge had already seen its acknowledge. An access is never
+  unless the bridge had already seen its acknowledge. A read that ends with
+  OKAY returns the value that the register held at the ``clk_core`` edge
+  that served it, and is not the first read after the reset. An access is never
   performed twice, and an OKAY write is never lost by a one-sided reset.
 - An access in progress when ``rst_ahb_n`` is asserted is abandoned. If the
   core had already performed it, it stays performed and is not repeated.

@@ -164,9 +164,20 @@ Resets
 ------
 
 Each domain has an active-low reset that is asserted asynchronously and
-released through a two-stage synchronizer in its own clock. A deskew FIFO is
-cleared on both sides when either ``rst_link_n`` or ``rst_core_n`` is
-asserted, so its pointers restart together. ``T``, the link states and the
+released through a two-stage synchronizer in its own clock. A core reset
+clears a deskew FIFO on both sides, the write side through the core reset's
+copy in ``clk_link``, and the block stays in reset long after both pointers
+are zero. A link reset leaves the write pointer as it is. While the link
+reset's copy in ``clk_core`` is set, the read pointer takes the
+synchronized write pointer, so the FIFO is empty and every level that the
+aligner reads is a difference of two pointers that only step by one. A link
+reset that cleared the write pointer would reach the read side through the
+pointer's synchronizer and through the reset's own, which can resolve a
+cycle apart, and for that cycle the aligner would read the new write
+pointer against the old read pointer. The record age's step counter is
+cleared by the core reset's copy only, for the same reason. That copy has
+no reset of its own, so that a core reset that falls inside a link reset
+still clears the write pointers. ``T``, the link states and the
 aligned register are cleared by ``rst_core_n`` and by a copy of
 ``rst_link_n`` synchronized into ``clk_core``. The AHB handshake registers
 are cleared by ``rst_ahb_n`` and by a synchronized ``rst_core_n``, so a reset
@@ -236,7 +247,48 @@ counts the locked links that hold 4 or more records. Once rule 1 has
 released a silent minority, only a link early beyond the window reaches
 that level, and it is outvoted by the links on time. When most links fall
 silent together, rule 1 leaves them locked, and the few that still deliver
-form the smaller backlogged group.
+form the smaller backlogged group. If the silent majority does not come
+back, nothing is issued, and the first part of rule 1 gives up crossing
+``T`` and releases every locked link 10 decisions after the last issue.
+
+Give-up. A decision stalls when the aligner tracks, some locked link is
+empty and nothing is issued, and rule 1 gives up crossing ``T`` at the tenth
+stalled decision in a row. A locked link on time is never empty at two
+decisions in a row (Silent link above), and rule 1 releases a silent
+minority at its second empty decision, so a run of stalled decisions needs
+a silent majority: links that stopped, beside links that hold ``T`` or that
+rule 3 splits off and rule 5 locks again. The wait for a behind link does
+not stall, because every locked link then holds a head, and rule 3 ends it
+once a locked FIFO holds 6 records, however many records that FIFO lost on
+the way. Counting every decision without an issue instead would give up a
+crossing in that wait when the fullest locked FIFO has lost two records at
+165 MHz, where the sixth record can come after the tenth decision. The
+crossing given up is discarded, not issued with the others counted as
+missing, because the records that it lacks would come from links that
+return after a pause and carry the tag of a crossing 16 or more later.
+
+Record age. Each FIFO entry holds, beside the record, the 3-bit step of a
+counter of 8 ``clk_link`` cycles (49.9 ns) at its write, and the read side
+discards a head marked 5 or more steps before the step that its synchronizer
+shows, in the decision period's third cycle. A record written in the last
+cycle of a step waits 33 link cycles for the fifth step after, and the
+synchronizer and the cycle show it 2 to 6 core cycles later, so a record is
+discarded between 33 x 6.237 + 2 x 6.060 = 217.9 ns and 40 x 6.237 + 6 x
+6.734 = 289.9 ns after its write over the core clock range. A record that
+waits 12 crossings (299.4 ns) or more would be needed to meet the record of
+the crossing 16 later from a link 4 crossings away, so no crossing mixes
+records of two crossings inside the window. The oldest record that a link
+inside the window holds is the head of the earliest FIFO, written at most 6
+crossings before the newest record (the earliest FIFO peaks at 7), and it
+is popped within 150 + 13.5 + 20.2 = 183.7 ns of its write, 34 ns before
+the earliest discard. A hold cleared before the drain level and a drain keep
+every FIFO below 7 records as well. Records wait longer only for a quorum,
+behind a crossing that rule 1 gives up, in a hold while links do not
+deliver, and at the head of a link early beyond the window, which can drop
+records at its full FIFO anyway. The marks take 3 x 8 x 36 = 864 flops in
+the FIFOs. The step counts in the modulus of 8 only while every head is
+checked at least every 3 core cycles, which the read side does in every
+state but a reset, and a reset empties the FIFO.
 
 Acquisition. A vote starts at the first decision after half the enabled
 links hold a fresh head, at most 20 ns after the majority's first record is
@@ -345,6 +397,19 @@ the range, and the nearest is the stopped link at the low end.
      - 10.4
      - 10.9
      - ``T`` = 6.93 ns
+   * - Record age above the window
+     - the earliest discard (33 link cycles + 2 ``T``) comes after the pop
+       of the window's oldest record (149.7 ns + 5 ``T``)
+     - 217.9 against 180.0 ns
+     - 219.3 against 183.4 ns
+     - ``T`` = 18.7 ns
+   * - Record age below a mix
+     - the latest discard (40 link cycles + 6 ``T``) comes before a record
+       could meet the crossing 16 later from a link 4 crossings away
+       (12 crossings, 299.4 ns)
+     - 285.9 ns
+     - 289.9 ns
+     - ``T`` = 8.32 ns
    * - Minimum link reset
      - 30 ns cover 4 core cycles
      - 24.2 ns
@@ -375,7 +440,7 @@ four crossings early.
 The timed aligner model of the protocol models steps a crossing as 3.75
 core cycles, the ratio at 150 MHz, and was not run at other ratios. The
 range rests on the bounds above and on ``make bench-range``, which runs
-release 1.3.1's testbench at 6.060, 6.300, 6.600, 6.666 and 6.734 ns.
+the release's testbench at 6.060, 6.300, 6.600, 6.666 and 6.734 ns.
 
 Floorplan
 ---------
@@ -824,11 +889,8 @@ every chain.
      - ``clk_ahb``
      - 87
 
-The 32 chains hold all 31,545 flops, 208 of them spare flops. Release
-1.3.1 takes one of them for ``drained`` in place on its chain, and its scan
-chain description (``views/release_1_3_1/merger_scan_chains.txt``) counts
-207 spare flops and lists the taken one apart, since its data pin is no
-longer tied.
+The 32 chains hold every flop, 208 of them spare flops (release 1.3: 31,545
+flops).
 
 Spare cells
 -----------
@@ -895,99 +957,6 @@ change's nets, and its output to its load. A spare flop gets its data, its
 output and its gate's enable, and stays on its chain. The change is made by
 the layout's metal-only stage on the routed database with every cell in its
 place, and is signed off with the base layers, pins and outline frozen.
-
-Release 1.3.1 in the metal layers
----------------------------------
-
-Release 1.3.1 adds ``STATUS[2]`` (``drained``) and the ``REVISION``
-register at 0x028 (interface specification, AHB-Lite registers). It is the
-first use of the spare cells: the change is made on release 1.3's routed
-database with spare cells and new wires only, so that every base layer
-(wells, diffusion, poly, implants, contacts), every cell and its place, the
-fill, the pins and the outline stay release 1.3's, and a chip that holds
-release 1.3 needs new metal and via masks only. The change is small, about
-twenty gates and one flop near the register file, which the spare groups
-around it supply.
-
-The tree stays release 1.3's: ``rtl/``, ``tb/``, ``model/`` and the flow
-build release 1.3 exactly, and ``make check-base`` holds the rebuilt netlist
-and SPEF to the checksums of its release notes. Release 1.3.1's RTL,
-testbench and model are the patches of ``eco/`` applied to a copy
-(``eco/rtl.patch``, ``eco/bench.patch``), and the change itself is
-``eco/metal_change.tcl``, which the metal-only stage lays into release 1.3's
-final database (``make metal-layout``).
-
-Logic. The RTL states the function as a register ``drained`` in the
-register file, reset by the core reset, and two new values in its read
-multiplexer. In the layout the register is the first flop of the spare group
-``g_spare_core[17]``, whose data is the drain state and whose reset pin moves
-from the group's tie cell to the core reset. The group's clock gate takes the
-register's write condition with the reset in it, draining OR hold write OR
-NOT ``rst_n``, as every gated register with a reset does, so that the flop
-sees an edge in reset from any start state. The group's other three flops
-keep their tied data and share that enable, and the 1.3.1 RTL gives the
-group the same enable, so that the sign-off command's proof against the RTL pairs
-every register, the spare flop with ``drained`` among them. The flop
-stays on its scan chain.
-
-The address decode is new. Release 1.3's own decode terms of ``STATUS`` and
-of ``cfg_addr[11:6] == 0`` lie on the read data register's critical paths,
-and a new load on them cost up to 0.6 ns of setup there (runs m1 and m2,
-``runs/metal_release_1_3_1.rst``). The change decodes both addresses again
-from copies of the address bits that have several nanoseconds of slack, and
-the new read values enter the read data register's cones where those have
-slack: bit 2 at an input of the last NAND of its cone, with 1.6 ns of slack,
-bit 0 at an input of the last OAI, and bits 8, 9 and 16 through an OR at
-the register's D. Two spare buffers drive the two nets that run a millimetre
-south from the decode to the read data register.
-
-Spare cells taken. The change takes 26 spare gates and one spare flop from
-eleven groups, each listed by name with the nets that it now drives in
-``runs/metal_release_1_3_1.rst``, and it adds, removes, resizes and moves no
-cell. The metal-only stage places each gate on the free spare nearest the
-centre of its pins, counting a net of release 1.3 by its pin nearest the
-cell's other pins; the change file names the spare where the nearest one
-would lie beside the decode instead of beside the register that it feeds.
-
-Masks. The change and the router's reroute of the nets beside it touch
-Metal1 to Metal5 and the vias Via1 to Via4. TopMetal1 and TopVia1, which
-carry the supply straps, the base layers, the pins and the outline are
-unchanged, and sign-off's frozen check holds all of them against release
-1.3's database.
-
-Reach. A ``clk_link`` spare flop cannot serve ``clk_core`` logic, since it
-sits on a ``clk_link`` chain and tree, so the reach that counts for a new
-register is the distance to a free spare flop of its own clock. ``make
-check-spares`` measures it per clock over the registers of that clock, after
-the change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Registers
-     - Farthest from a free spare flop of the clock
-     - Beyond 300 um
-     - Beyond 440 um
-   * - ``clk_core``
-     - 14,683
-     - 904.9 um (a FIFO synchronizer in the link band)
-     - 2,098
-     - 1,346
-   * - ``clk_link``
-     - 16,568
-     - 523.2 um
-     - 629
-     - 187
-
-Over all cells, the farthest lies 126.9 um from a free spare cell and
-242.6 um from a free spare flop of either clock, as in release 1.3. The
-``clk_core`` registers beyond 440 um are those of the link band, where the
-flop groups are ``clk_link``'s, so a ``clk_core`` change there must take a
-spare flop up to 905 um away. The metal-only stage refuses a spare more than
-300 um from the centre of its pins unless the change file states a larger
-reach; release 1.3.1's states 440 um, and its flop lies 199 um from its
-pins.
 
 Timing margins
 --------------

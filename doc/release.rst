@@ -6,8 +6,8 @@ Release 1.3.1
 
 Release 1.3.1 is release 1.3 with ``STATUS[2]`` (``drained``) and the
 ``REVISION`` register at 0x028, made on release 1.3's routed database with
-spare cells and new wires only (``doc/plan.rst``, Release 1.3.1 in the metal
-layers; ``runs/metal_release_1_3_1.rst``). ``STATUS[2]`` records that a hold
+spare cells and new wires only (Change in the metal layers below;
+``runs/metal_release_1_3_1.rst``). ``STATUS[2]`` records that a hold
 turned into a drain, until the next hold write or core reset, and
 ``REVISION`` reads 0x00010301 (``doc/interface.rst``). The change takes 26
 spare gates and one spare flop, and adds, removes, resizes and moves no
@@ -172,6 +172,99 @@ Release 1.3.1 leaves these items open:
 - Release 1.3's open items below stand, except the tag aliasing of the
   scoreboard and the extra testbench's narrowed check, which release
   1.3.1's testbench removes, and the metal-only stage's trial-only use.
+
+Change in the metal layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 adds ``STATUS[2]`` (``drained``) and the ``REVISION``
+register at 0x028 (interface specification, AHB-Lite registers). It is the
+first use of the spare cells: the change is made on release 1.3's routed
+database with spare cells and new wires only, so that every base layer
+(wells, diffusion, poly, implants, contacts), every cell and its place, the
+fill, the pins and the outline stay release 1.3's, and a chip that holds
+release 1.3 needs new metal and via masks only. The change is small, about
+twenty gates and one flop near the register file, which the spare groups
+around it supply.
+
+The tree stays release 1.3's: ``rtl/``, ``tb/``, ``model/`` and the flow
+build release 1.3 exactly, and ``make check-base`` holds the rebuilt netlist
+and SPEF to the checksums of its release notes. Release 1.3.1's RTL,
+testbench and model are the patches of ``eco/`` applied to a copy
+(``eco/rtl.patch``, ``eco/bench.patch``), and the change itself is
+``eco/metal_change.tcl``, which the metal-only stage lays into release 1.3's
+final database (``make metal-layout``).
+
+Logic. The RTL states the function as a register ``drained`` in the
+register file, reset by the core reset, and two new values in its read
+multiplexer. In the layout the register is the first flop of the spare group
+``g_spare_core[17]``, whose data is the drain state and whose reset pin moves
+from the group's tie cell to the core reset. The group's clock gate takes the
+register's write condition with the reset in it, draining OR hold write OR
+NOT ``rst_n``, as every gated register with a reset does, so that the flop
+sees an edge in reset from any start state. The group's other three flops
+keep their tied data and share that enable, and the 1.3.1 RTL gives the
+group the same enable, so that the sign-off command's proof against the RTL pairs
+every register, the spare flop with ``drained`` among them. The flop
+stays on its scan chain.
+
+The address decode is new. Release 1.3's own decode terms of ``STATUS`` and
+of ``cfg_addr[11:6] == 0`` lie on the read data register's critical paths,
+and a new load on them cost up to 0.6 ns of setup there (runs m1 and m2,
+``runs/metal_release_1_3_1.rst``). The change decodes both addresses again
+from copies of the address bits that have several nanoseconds of slack, and
+the new read values enter the read data register's cones where those have
+slack: bit 2 at an input of the last NAND of its cone, with 1.6 ns of slack,
+bit 0 at an input of the last OAI, and bits 8, 9 and 16 through an OR at
+the register's D. Two spare buffers drive the two nets that run a millimetre
+south from the decode to the read data register.
+
+Spare cells taken. The change takes 26 spare gates and one spare flop from
+eleven groups, each listed by name with the nets that it now drives in
+``runs/metal_release_1_3_1.rst``, and it adds, removes, resizes and moves no
+cell. The metal-only stage places each gate on the free spare nearest the
+centre of its pins, counting a net of release 1.3 by its pin nearest the
+cell's other pins; the change file names the spare where the nearest one
+would lie beside the decode instead of beside the register that it feeds.
+
+Masks. The change and the router's reroute of the nets beside it touch
+Metal1 to Metal5 and the vias Via1 to Via4. TopMetal1 and TopVia1, which
+carry the supply straps, the base layers, the pins and the outline are
+unchanged, and sign-off's frozen check holds all of them against release
+1.3's database.
+
+Reach. A ``clk_link`` spare flop cannot serve ``clk_core`` logic, since it
+sits on a ``clk_link`` chain and tree, so the reach that counts for a new
+register is the distance to a free spare flop of its own clock. ``make
+check-spares`` measures it per clock over the registers of that clock, after
+the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Farthest from a free spare flop of the clock
+     - Beyond 300 um
+     - Beyond 440 um
+   * - ``clk_core``
+     - 14,683
+     - 904.9 um (a FIFO synchronizer in the link band)
+     - 2,098
+     - 1,346
+   * - ``clk_link``
+     - 16,568
+     - 523.2 um
+     - 629
+     - 187
+
+Over all cells, the farthest lies 126.9 um from a free spare cell and
+242.6 um from a free spare flop of either clock, as in release 1.3. The
+``clk_core`` registers beyond 440 um are those of the link band, where the
+flop groups are ``clk_link``'s, so a ``clk_core`` change there must take a
+spare flop up to 905 um away. The metal-only stage refuses a spare more than
+300 um from the centre of its pins unless the change file states a larger
+reach; release 1.3.1's states 440 um, and its flop lies 199 um from its
+pins.
 
 Release 1.3
 -----------
