@@ -7,6 +7,7 @@
     "rtl/merger_clock_gate.sv",
     "rtl/merger_spare_group.sv",
     "rtl/merger_link_rx.sv",
+    "rtl/merger_age_clock.sv",
     "rtl/merger_deskew_fifo.sv",
     "rtl/merger_vote.sv",
     "rtl/merger_aligner.sv",

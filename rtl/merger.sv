@@ -80,19 +80,22 @@ module merger
     .rst_out_n (ahb_rst_n)
   );
 
-  // Pass each reset port to the other domain as a synchronous clear. Both start
-  // released, so that a domain leaving its own reset is not held two more cycles.
+  // Pass each reset port to the other domain as a synchronous clear. The core's
+  // copy of the link reset starts released, so that the core is not held two
+  // more cycles after its own reset. The link side's copy of the core reset has
+  // no reset, because it is the only clear of the FIFO write pointers and the
+  // age clock, and it must reach them also when a core reset falls within a
+  // link reset.
   logic core_running_link;
   logic link_running_core;
   logic core_reset_link;
   logic link_reset_core;
 
   merger_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .WIDTH (1)
   ) u_core_reset_link (
     .clk   (clk_link),
-    .rst_n (link_rst_n),
+    .rst_n (1'b1),
     .d     (rst_core_n),
     .q     (core_running_link)
   );
@@ -120,8 +123,20 @@ module merger
   logic [LINKS-1:0]               head_present;
   logic [LINKS-1:0]               head_near_full;
   logic [LINKS-1:0]               head_backlog;
+  logic [LINKS-1:0]               head_aged;
   logic [LINKS-1:0]               drop_event;
   logic [2*LINKS-1:0]             tag_error_count;
+  logic [AGE_BITS-1:0]            link_step;
+  logic [AGE_BITS-1:0]            core_step;
+
+  merger_age_clock u_age_clock (
+    .link_clk   (clk_link),
+    .link_clear (core_reset_link),
+    .link_step  (link_step),
+    .core_clk   (clk_core),
+    .core_rst_n (core_rst_n),
+    .core_step  (core_step)
+  );
 
   for (genvar i = 0; i < LINKS; i++) begin : g_link
 
@@ -144,16 +159,19 @@ module merger
       .scan_en         (scan_en),
       .write_valid     (record_valid[i]),
       .write_data      (record_data[i]),
+      .write_step      (link_step),
       .tag_error       (tag_error[i]),
       .core_clk        (clk_core),
       .core_rst_n      (core_rst_n),
       .core_clear      (link_reset_core),
       .pop             (pop[i]),
+      .read_step       (core_step),
       .head_data       (head_data[RECORD_BITS*i +: RECORD_BITS]),
       .head_tag        (head_tag[TAG_BITS*i +: TAG_BITS]),
       .head_present    (head_present[i]),
       .head_near_full  (head_near_full[i]),
       .head_backlog    (head_backlog[i]),
+      .head_aged       (head_aged[i]),
       .drop_event      (drop_event[i]),
       .tag_error_count (tag_error_count[2*i +: 2])
     );
@@ -253,6 +271,7 @@ module merger
     .head_present   (head_present),
     .head_near_full (head_near_full),
     .head_backlog   (head_backlog),
+    .head_aged      (head_aged),
     .pop            (pop),
     .acquiring      (acquiring),
     .draining       (draining),

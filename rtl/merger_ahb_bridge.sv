@@ -183,7 +183,6 @@ module merger_ahb_bridge (
       cfg_re <= 1'b0;
       cfg_addr <= '0;
       cfg_wdata <= '0;
-      read_data <= '0;
     end else begin
       core_ready <= 1'b1;
       cfg_we <= start && hold_write;
@@ -193,9 +192,6 @@ module merger_ahb_bridge (
         cfg_wdata <= hold_write ? hold_wdata : '0;
       end
       access_issued <= cfg_we || cfg_re;
-      if (access_issued) begin
-        read_data <= cfg_rdata;
-      end
       if (!ahb_running_core) begin
         request_last <= 1'b1;
         ack <= 1'b0;
@@ -207,6 +203,14 @@ module merger_ahb_bridge (
           ack <= 1'b0;
         end
       end
+    end
+  end
+
+  // Read data has no reset. The fabric side samples it under an acknowledge
+  // that it sees two of its cycles late, also after a core reset has begun.
+  always_ff @(posedge core_clk) begin
+    if (access_issued) begin
+      read_data <= cfg_rdata;
     end
   end
 

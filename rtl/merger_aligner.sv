@@ -18,6 +18,7 @@ module merger_aligner
   input  logic [LINKS-1:0]         head_present,
   input  logic [LINKS-1:0]         head_near_full,
   input  logic [LINKS-1:0]         head_backlog,
+  input  logic [LINKS-1:0]         head_aged,
   output logic [LINKS-1:0]         pop,
 
   // state and events
@@ -41,7 +42,8 @@ module merger_aligner
 
   // A decision takes two of the three cycles: phase 0 classifies the heads and
   // reduces over the links, and phase 1 pops and loads the aligned register.
-  // The next phase 0 then sees the FIFOs after the pops.
+  // Phase 2 discards aged heads. The next phase 0 then sees the FIFOs after
+  // the pops.
   logic [1:0] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,7 +137,6 @@ module merger_aligner
   // those left when rule 1 releases the silent ones. Phase 1 chooses once it
   // has compared the silent links with the kept ones.
   logic tracking_now;
-  logic silent_now;
   logic full_now;
   logic split_now;
   logic split_kept_now;
@@ -145,7 +146,6 @@ module merger_aligner
   logic behind_ready_now;
 
   assign tracking_now = |new_locked;
-  assign silent_now = tracking_now && !(|(new_locked & head_present));
   assign full_now = |(new_locked & head_present & head_near_full);
   assign split_now = full_now && (|(new_locked & ~head_present));
   assign split_kept_now = full_now && (|(held_locked & ~head_present));
@@ -164,7 +164,7 @@ module merger_aligner
   logic                           issue_split;
   logic                           kept_whole;
   logic                           kept_split;
-  logic                           silent;
+  logic                           locked_empty;
   logic [LINKS-1:0]               snap_locked;
   logic [LINKS-1:0]               snap_silent;
   logic [LINKS-1:0]               snap_fresh;
@@ -210,7 +210,7 @@ module merger_aligner
       issue_split <= 1'b0;
       kept_whole <= 1'b0;
       kept_split <= 1'b0;
-      silent <= 1'b0;
+      locked_empty <= 1'b0;
       snap_locked <= '0;
       snap_silent <= '0;
       snap_present <= '0;
@@ -235,7 +235,7 @@ module merger_aligner
       issue_split <= tracking_now && split_now && holding_ready_now;
       kept_whole <= (|held_locked) && !split_kept_now && kept_ready_now && (full_now || behind_ready_now);
       kept_split <= (|held_locked) && split_kept_now && holding_ready_now;
-      silent <= silent_now;
+      locked_empty <= |(new_locked & ~head_present);
       snap_locked <= new_locked;
       snap_silent <= new_silent;
       snap_present <= head_present;
@@ -292,21 +292,27 @@ module merger_aligner
   assign issue_kept = kept_whole || (kept_split && unlock_empty_kept);
   assign issue = acting && (release_silent ? issue_kept : issue_all);
 
-  // Count the decisions at which every locked link is empty. The tenth in a
-  // row unlocks them all, so that silent links cannot hold the aligner while
-  // live ones wait unlocked.
-  logic [3:0] silent_count;
-  logic       release_quiet;
+  // Count the stalled decisions, which track, find a locked link empty and
+  // issue nothing. At the tenth in a row the aligner gives up crossing T:
+  // the locked heads equal to T are discarded, every locked link is released
+  // and the aligner acquires, so that no record waits at a head until the
+  // crossing 16 later shares its tag. A wait for a behind link finds every
+  // locked link holding a head and is left to rule 3. A drain's dropped
+  // crossing is an issue here too.
+  logic [3:0] stall_count;
+  logic       stall_limit;
+  logic       release_stall;
 
-  assign release_quiet = acting && tracking && silent && (silent_count == 4'd9);
+  assign stall_limit = acting && tracking && locked_empty && (stall_count == 4'd9);
+  assign release_stall = stall_limit && !issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      silent_count <= '0;
+      stall_count <= '0;
     end else if (link_reset) begin
-      silent_count <= '0;
+      stall_count <= '0;
     end else if (acting) begin
-      silent_count <= (tracking && silent && !release_quiet) ? silent_count + 4'd1 : '0;
+      stall_count <= (tracking && locked_empty && !issue && !stall_limit) ? stall_count + 4'd1 : '0;
     end
   end
 
@@ -352,6 +358,7 @@ module merger_aligner
   // per-link outcome of the decision
   logic [LINKS-1:0][1:0] state_next;
   logic [LINKS-1:0]      take;
+  logic [LINKS-1:0]      give_up;
   logic [LINKS-1:0]      discard;
   logic [LINKS-1:0]      missing;
   logic [LINKS-1:0]      unlock;
@@ -366,7 +373,8 @@ module merger_aligner
   // Keep whether any link is locked in a register of its own, so that the
   // discard path starts at a flop and not at an OR over every link. Only a
   // decision changes it: a mask change in phase 0, and in phase 1 the end of
-  // a vote or the release of every locked link after a long silence.
+  // a vote or the release of every locked link after ten decisions without
+  // an issue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracking_state <= 1'b0;
@@ -375,7 +383,7 @@ module merger_aligner
     end else if (decide) begin
       tracking_state <= tracking_now;
     end else if (acting) begin
-      tracking_state <= vote_accept || (tracking && !release_quiet);
+      tracking_state <= vote_accept || (tracking && !release_stall);
     end
   end
 
@@ -427,7 +435,7 @@ module merger_aligner
         if (vote_accept) begin
           state_next[i] = vote_lock ? LOCKED : SEEKING;
         end
-      end else if (release_quiet) begin
+      end else if (release_stall) begin
         state_next[i] = (state[i] == LOCKED) ? SEEKING : state[i];
       end else if (silent_unlock || unlocked) begin
         state_next[i] = SEEKING;
@@ -443,9 +451,14 @@ module merger_aligner
     // An unlocked link is either empty or belongs to a decision without issue,
     // so it needs no term here, which keeps the pop path short.
     assign take[i] = issue && enabled[i] && snap_equal[i];
-    assign discard[i] = acting && tracking && !release_quiet && locked_older;
+    assign give_up[i] = release_stall && snap_locked[i] && snap_equal[i];
+
+    // A locked head older than T rules out an issue, so at the stall limit
+    // the release always stands and rule 2 is left out without waiting for
+    // the issue and its sums.
+    assign discard[i] = acting && tracking && !(locked_empty && (stall_count == 4'd9)) && locked_older;
     assign missing[i] = issue && snap_locked[i] && !unlocked && snap_newer[i];
-    assign unlock[i] = acting && tracking && (unlocked || silent_unlock || (release_quiet && snap_locked[i]));
+    assign unlock[i] = acting && tracking && (unlocked || silent_unlock || (release_stall && snap_locked[i]));
 
     // Keep a masked FIFO flushed with a pop in every cycle. A link whose mask
     // is cleared for the next decision is left alone from phase 2 on, so that
@@ -462,7 +475,14 @@ module merger_aligner
 
   end
 
-  assign pop = take | discard | flush | stale;
+  // Discard aged heads in phase 2 only, where no decision pops, so that a
+  // decision never loses the head that its phase 0 saw. This goes on in a
+  // hold and whatever the link's state.
+  logic [LINKS-1:0] aged;
+
+  assign aged = (phase == 2'd2) && !link_reset ? head_aged : '0;
+
+  assign pop = take | give_up | discard | flush | stale | aged;
 
   // Forget the last issued tag 6 decision phases after the last issue, also
   // through a hold or a link reset. A record inside the window comes at most
@@ -530,7 +550,7 @@ module merger_aligner
       unlock_event <= '0;
     end else begin
       missing_event <= missing;
-      discard_event <= discard | stale;
+      discard_event <= give_up | discard | stale | (aged & enabled);
       unlock_event <= unlock;
     end
   end

@@ -10,6 +10,7 @@ module merger_deskew_fifo
   input  logic                   scan_en,
   input  logic                   write_valid,
   input  logic [RECORD_BITS-1:0] write_data,
+  input  logic [AGE_BITS-1:0]    write_step,
   input  logic                   tag_error,
 
   // read side, clk_core
@@ -17,11 +18,13 @@ module merger_deskew_fifo
   input  logic                   core_rst_n,
   input  logic                   core_clear,
   input  logic                   pop,
+  input  logic [AGE_BITS-1:0]    read_step,
   output logic [RECORD_BITS-1:0] head_data,
   output logic [TAG_BITS-1:0]    head_tag,
   output logic                   head_present,
   output logic                   head_near_full,
   output logic                   head_backlog,
+  output logic                   head_aged,
   output logic                   drop_event,
   output logic [1:0]             tag_error_count
 );
@@ -45,6 +48,7 @@ module merger_deskew_fifo
   // write pointer and full check
   logic [PB-1:0] write_pointer;
   logic [PB-1:0] write_pointer_gray;
+  logic [PB-1:0] write_pointer_gray_next;
   logic [PB-1:0] read_pointer_gray;
   logic [PB-1:0] read_pointer_gray_link;
   logic [PB-1:0] write_pointer_next;
@@ -65,33 +69,35 @@ module merger_deskew_fifo
   assign full = (write_pointer_gray == (read_pointer_gray_link ^ {2'b11, {(PB-2){1'b0}}}));
   assign write_enable = write_valid && !full && !link_clear;
   assign drop = write_valid && full && !link_clear;
+  assign write_pointer = from_gray(write_pointer_gray);
   assign write_pointer_next = write_pointer + 1'b1;
+  assign write_pointer_gray_next = to_gray(write_pointer_next);
 
   // Count tag errors in a two-bit Gray counter, because an abandoned record can
   // raise one in every link cycle. Drops come at most once a record, so a toggle does.
   logic       drop_toggle;
   logic [1:0] tag_error_gray;
 
-  // advance the write pointer, clocked only in reset, on a clear or on a write
+  // advance the write pointer, clocked only on a clear or on a write
   logic pointer_clk;
 
   merger_clock_gate u_pointer_gate (
     .clk         (link_clk),
-    .enable      (!link_rst_n || link_clear || write_enable),
+    .enable      (link_clear || write_enable),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );
 
-  always_ff @(posedge pointer_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      write_pointer <= '0;
-      write_pointer_gray <= '0;
-    end else if (link_clear) begin
-      write_pointer <= '0;
+  // The link reset leaves the pointer alone, since the read side empties the
+  // FIFO up to it. The write enable comes from registers that the link reset
+  // clears at any moment, so the pointer is kept in Gray code alone: a write
+  // changes one bit, and an edge that meets the reset leaves the old or the
+  // new value. Only the core reset clears it, while the read side is in reset.
+  always_ff @(posedge pointer_clk) begin
+    if (link_clear) begin
       write_pointer_gray <= '0;
     end else begin
-      write_pointer <= write_pointer_next;
-      write_pointer_gray <= to_gray(write_pointer_next);
+      write_pointer_gray <= write_pointer_gray_next;
     end
   end
 
@@ -112,14 +118,16 @@ module merger_deskew_fifo
     end
   end
 
-  // storage, one gated clock per entry
+  // storage, one gated clock per entry, each record with its age step
   logic [FIFO_DEPTH-1:0][RECORD_BITS-1:0] entry;
+  logic [FIFO_DEPTH-1:0][AGE_BITS-1:0]    entry_step;
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
 
     logic                   entry_write;
     logic                   entry_clk;
     logic [RECORD_BITS-1:0] stored;
+    logic [AGE_BITS-1:0]    stored_step;
 
     assign entry_write = write_enable && (write_pointer[PB-2:0] == FIFO_INDEX_BITS'(e));
 
@@ -132,9 +140,11 @@ module merger_deskew_fifo
 
     always_ff @(posedge entry_clk) begin
       stored <= write_data;
+      stored_step <= write_step;
     end
 
     assign entry[e] = stored;
+    assign entry_step[e] = stored_step;
 
   end
 
@@ -161,13 +171,16 @@ module merger_deskew_fifo
   assign head_backlog = (occupancy >= PB'(FIFO_BACKLOG_LEVEL));
   assign read_pointer_next = read_pointer + 1'b1;
 
+  // While the link reset is seen here, take every record written before it as
+  // read. The write pointer keeps its value through the reset, so the levels
+  // never count a record that is not there.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pointer <= '0;
       read_pointer_gray <= '0;
     end else if (core_clear) begin
-      read_pointer <= '0;
-      read_pointer_gray <= '0;
+      read_pointer <= write_pointer_core;
+      read_pointer_gray <= write_pointer_gray_core;
     end else if (pop) begin
       read_pointer <= read_pointer_next;
       read_pointer_gray <= to_gray(read_pointer_next);
@@ -177,6 +190,12 @@ module merger_deskew_fifo
   // Entries up to the synchronized write pointer are complete, so the head is
   // stable whenever it is present.
   assign head_data = entry[read_pointer[PB-2:0]];
+
+  // age of the head, in steps modulo 8
+  logic [AGE_BITS-1:0] head_age;
+
+  assign head_age = read_step - entry_step[read_pointer[PB-2:0]];
+  assign head_aged = head_present && (head_age >= AGE_BITS'(AGE_LIMIT));
 
   // Register the tag of the head that follows this cycle's pop, so that the
   // aligner can discard one stale head in every cycle. A record that has just

@@ -36,6 +36,11 @@ package merger_pkg;
   localparam int FIFO_UNLOCK_LEVEL = 6;
   localparam int FIFO_BACKLOG_LEVEL = 4;
 
+  // record age, in steps of 8 clk_link cycles
+  localparam int AGE_BITS = 3;
+  localparam int AGE_STEP_BITS = 3;
+  localparam int AGE_LIMIT = 5;
+
   // spare cell groups for metal-only changes (doc/plan.rst, Spare cells):
   // plain groups, and groups that also hold spare flops of clk_core or of
   // clk_link, one group in four in all
@@ -54,6 +59,7 @@ package merger_pkg;
   localparam logic [11:0] ADDR_LOCK_HI = 12'h01C;
   localparam logic [11:0] ADDR_LATENCY_MAX = 12'h020;
   localparam logic [11:0] ADDR_CROSSINGS = 12'h024;
+  localparam logic [11:0] ADDR_REVISION = 12'h028;
   localparam logic [11:0] ADDR_STATION_DROP = 12'h040;
   localparam logic [11:0] ADDR_LINK_STAT = 12'h100;
   localparam logic [11:0] ADDR_PHI_CONST = 12'h200;
@@ -62,6 +68,8 @@ package merger_pkg;
 
   // register values
   localparam logic [31:0] ID_VALUE = 32'h4D52_4731;
+  // release 1.4: major 1, minor 4, revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0001_0400;
   localparam logic [5:0] DELAY_RESET = 6'd8;
   localparam logic [5:0] DELAY_MIN = 6'd1;
   localparam logic [5:0] DELAY_MAX = 6'd62;

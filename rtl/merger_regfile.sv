@@ -52,6 +52,23 @@ module merger_regfile
     end
   end
 
+  // Record a drain until the next hold write. The drain sets it and wins over
+  // a hold write in the same cycle.
+  logic hold_write;
+  logic drained;
+
+  assign hold_write = write_ctrl && cfg_wdata[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else if (draining) begin
+      drained <= 1'b1;
+    end else if (hold_write) begin
+      drained <= 1'b0;
+    end
+  end
+
   // mask words, each clocked only in reset or when written
   logic mask_lo_clk;
   logic mask_hi_clk;
@@ -166,9 +183,10 @@ module merger_regfile
         ADDR_CTRL: read_value = {31'd0, hold};
         ADDR_MASK_LO: read_value = mask[31:0];
         ADDR_MASK_HI: read_value = {{(64-LINKS){1'b0}}, mask[LINKS-1:32]};
-        ADDR_STATUS: read_value = {30'd0, draining, acquiring};
+        ADDR_STATUS: read_value = {29'd0, drained || draining, draining, acquiring};
         ADDR_LOCK_LO: read_value = locked[31:0];
         ADDR_LOCK_HI: read_value = {{(64-LINKS){1'b0}}, locked[LINKS-1:32]};
+        ADDR_REVISION: read_value = REVISION_VALUE;
         default: read_value = '0;
       endcase
     end

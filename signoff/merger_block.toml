@@ -84,9 +84,14 @@ from = ["u_bridge.request", "u_bridge.ack"]
 reason = "four-phase level handshake of the AHB bridge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_age_clock.step_gray"]
+reason = "record age step as a three-bit Gray count, through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
-from = ["g_link[*].u_fifo.g_entry[*].stored"]
-reason = "FIFO entries, read only once the synchronized write pointer shows them written"
+from = ["g_link[*].u_fifo.g_entry[*].stored", "g_link[*].u_fifo.g_entry[*].stored_step"]
+reason = "FIFO entries and their age marks, read only once the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "qualified"
