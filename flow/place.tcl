@@ -106,8 +106,15 @@ foreach register $readout_registers {
 
 # Lift the fences of the floorplan
 # They steer global placement alone, and would keep repair buffers and the
-# clock tree out of the streets.
+# clock tree out of the streets. The streets' outlines stay known to the scan
+# stitching.
+set scan_street_boxes {}
 foreach region [$block getRegions] {
+  if {[string match street_* [$region getName]]} {
+    foreach box [$region getBoundaries] {
+      lappend scan_street_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   foreach inst [$region getRegionInsts] {
     $region removeInst $inst
   }

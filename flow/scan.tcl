@@ -154,8 +154,13 @@ proc scan_end_ready {inst first_stage unreset no_reset} {
 # strips of scan_strip_rows rows, east and west in turn, and cut into equal
 # chains. No chain ends on a synchronizer's first stage, which is found by name
 # or by a D input that a port, a constant or a flop of another clock drives.
+# The flops of a bank street (scan_street_boxes) all take the strip of the
+# street's middle row. A street opens only to the west, so a chain that ran
+# through it strip by strip would cross its mouth twice for every strip, on
+# the tracks that the banks' buses need; this way a chain enters and leaves
+# each street once.
 proc scan_stitch {} {
-  global scan_pairs scan_chains scan_sync_pattern scan_strip_rows build_dir
+  global scan_pairs scan_chains scan_sync_pattern scan_strip_rows build_dir scan_street_boxes
   global scan_roots
   array unset scan_roots
   set block [ord::get_db_block]
@@ -243,6 +248,13 @@ proc scan_stitch {} {
       }
       lassign [$inst getLocation] x y
       set band [expr {$y / $strip}]
+      foreach box $scan_street_boxes {
+        lassign $box street_x0 street_y0 street_x1 street_y1
+        if {$x >= $street_x0 && $x < $street_x1 && $y >= $street_y0 && $y < $street_y1} {
+          set band [expr {($street_y0 + $street_y1) / 2 / $strip}]
+          break
+        }
+      }
       set key [expr {$band % 2 == 0 ? $x : -$x}]
       lappend points [list $band $key $inst]
     }
