@@ -30,12 +30,6 @@ SIM_SEED_FLAGS = --seed $(SIM_SEED)
 EQUIV := eqcheck
 EQUIV_REF = $(SYNTH) ref --threads $(THREADS)
 EQUIV_JOB := tools/eqcheck.yaml
-# Job line that reads each clock gate as the enable of its registers, as
-# name=value, for a proof against RTL that has no such gates
-EQUIV_GATES_AS_ENABLES := clock_gates:=as_enables
-# Job line that takes an asynchronous clear as settled at a clock edge that
-# meets its end, which the timer's removal checks hold at every reset pin
-EQUIV_RESET_SETTLED := race:=hold
 EQUIV_PORTS := python3 tools/eqcheck_ports.py
 EQUIV_RUN = $(EQUIV) --config
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
