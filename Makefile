@@ -38,7 +38,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 
 .DELETE_ON_ERROR:
-.PHONY: bench-range reset-start signoff-1-3 spare-picture check-spares metal-eco metal-eco-gds power-whole-run drop-in equiv-release worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
+.PHONY: bench-range reset-start spare-picture check-spares metal-eco metal-eco-gds power-whole-run drop-in worst-paths doc-picture power-table power-sources conformance utilization clock-report picture check-floorplan stage-slack equiv-layout all synth platform floorplan place cts route final gds views bench scan-sim four-state model equiv early ci signoff clean FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -163,123 +163,38 @@ metal-eco-gds: $(METAL_ECO_DIR)/$(DESIGN).gds
 $(METAL_ECO_DIR)/$(DESIGN).gds: $(METAL_ECO_DIR)/$(DESIGN).def $(PLATFORM_DIR)/yield_rules.tcl
 	$(call merge_gds,$(METAL_ECO_DIR)/$(DESIGN).def,$@)
 
-# Release 1.3.1: a functional change in the metal layers alone
-# Release 1.3's RTL, model, testbench and flow stay in the tree, so that the
-# stages above rebuild release 1.3 exactly. The patches of eco/ make release
-# 1.3.1's copy of the sources, and the metal-only stage lays the change file
-# into release 1.3's routed database. Release 1.3.1's final stage, views and
-# checks then run with BUILD set to its own folder.
-METAL := build/$(DESIGN)_1_3_1
-METAL_SRC := $(METAL)/src
-METAL_PATCHES := eco/rtl.patch eco/bench.patch
-METAL_CHANGE := eco/metal_change.tcl
-METAL_CONFIG := signoff/$(DESIGN)_metal.toml
-METAL_NETLIST := $(METAL)/synth/$(DESIGN).v
-METAL_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(METAL_SRC)/design.json'))['files']))")
-METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) DESIGN_JSON=$(METAL_SRC)/design.json NETLIST=$(METAL_NETLIST) \
-  SCAN_CHAINS=$(BUILD)/scan_chains.txt -o $(METAL)/5_eco.odb
-.PHONY: metal-golden metal-src metal-synth metal-layout metal-gds metal-views metal-views-copy metal-equiv-rtl metal-checks \
-  metal-picture check-base
+# Release sources for sign-off
+# tb/ and model/ hold the locked testbench and reference model. The release's
+# patch of them makes the copy that the sign-off command and the range runs
+# read, and the copy's design.json names its own files.
+RELEASE_SRC := $(BUILD)/src
+BENCH_PATCH := eco/bench.patch
+.PHONY: release-src
+release-src: $(RELEASE_SRC)/design.json
 
-# The rules below are left out of the make that runs the stages and checks
-# on release 1.3.1's folder, whose files they would also name.
-ifneq ($(BUILD),$(METAL))
-# Sources with the patches applied
-# The copy's design.json names its own files, so that sign-off reads the copy.
-metal-src: $(METAL_SRC)/design.json
-
-$(METAL_SRC)/design.json: $(STAMPS)/metal_src.sha
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r rtl model tb design.json $(METAL_SRC)/
-	for patch in $(METAL_PATCHES); do patch -s -d $(METAL_SRC) -p1 <$$patch || exit 1; done
+$(RELEASE_SRC)/design.json: $(STAMPS)/release_src.sha
+	rm -rf $(RELEASE_SRC)
+	mkdir -p $(RELEASE_SRC)
+	cp -r rtl model tb design.json $(RELEASE_SRC)/
+	patch -s -d $(RELEASE_SRC) -p1 <$(BENCH_PATCH)
 	python3 -c "import json, sys; path, prefix = sys.argv[1:]; d = json.load(open(path)); \
 	  d['files'] = [prefix + f for f in d['files']]; d['bench']['files'] = [prefix + f for f in d['bench']['files']]; \
-	  d['model'] = prefix + d['model']; json.dump(d, open(path, 'w'), indent=2)" $@ $(METAL_SRC)/
+	  d['model'] = prefix + d['model']; json.dump(d, open(path, 'w'), indent=2)" $@ $(RELEASE_SRC)/
 
-$(STAMPS)/metal_src.sha: FORCE
-	@scripts/stamp $@ design.json $(RTL) $(BENCH_FILES) $(call design,d['model']) $(METAL_PATCHES)
+$(STAMPS)/release_src.sha: FORCE
+	@scripts/stamp $@ design.json $(RTL) $(BENCH_FILES) $(call design,d['model']) $(BENCH_PATCH)
 
-# Synthesis of the copy, the reference of the sign-off command's equivalence
-metal-synth: $(METAL_SRC)/design.json
-	$(METAL_MAKE) synth
-
-# The change on release 1.3's final database, then release 1.3's final stage
-# on the changed database, and its GDS merge
-metal-layout: $(final_db) $(METAL_SRC)/design.json
-	$(METAL_MAKE) metal-eco METAL_ECO_START=$(final_db) METAL_ECO_CHANGE=$(METAL_CHANGE)
-	cmp -s $(METAL)/metal_eco/$(DESIGN).odb $(METAL)/5_eco.odb || cp $(METAL)/metal_eco/$(DESIGN).odb $(METAL)/5_eco.odb
-	$(METAL_MAKE) final
-
-metal-gds: metal-layout
-	$(METAL_MAKE) gds
-
-# Hand-off views of release 1.3.1, written and checked as release 1.3's, and
-# the small ones copied into their own folder for a commit
-METAL_VIEWS_DIR := views/release_1_3_1
-metal-views: metal-gds
-	$(METAL_MAKE) views check-views
-
-metal-views-copy:
-	@mkdir -p $(METAL_VIEWS_DIR)
-	cp $(addprefix $(METAL)/views/,$(VIEW_FILES)) $(METAL_VIEWS_DIR)/
-
-# Reference netlist of the change: release 1.3's synthesized netlist with
-# the change made in it as in the layout (eco/golden.py). The sign-off
-# command's equivalence check compares the changed layout with it, and its
-# rtl check compares the layout with release 1.3.1's RTL.
-METAL_GOLDEN := $(METAL)/golden/$(DESIGN).v
-TYP_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-metal-golden: $(METAL)/final/$(DESIGN).v $(NETLIST)
-	@mkdir -p $(dir $(METAL_GOLDEN))
-	python3 eco/golden.py --synth $(NETLIST) --layout $(METAL)/final/$(DESIGN).v --spares $(METAL)/metal_eco/spares.txt \
-	  --change $(METAL_CHANGE) --liberty $(TYP_CELL_LIB) --output $(METAL_GOLDEN)
-
-# Proof of release 1.3.1's synthesized RTL against release 1.3's RTL, with
-# the two new read values left open in release 1.3's copy (eco/open_reads.patch)
-METAL_OPEN := $(METAL)/open_reads
-metal-equiv-rtl: $(METAL_SRC)/design.json
-	rm -rf $(METAL_OPEN)
-	mkdir -p $(METAL_OPEN)
-	cp -r rtl design.json $(METAL_OPEN)/
-	patch -s -d $(METAL_OPEN) -p1 <eco/open_reads.patch
-	$(METAL_MAKE) synth
-	$(METAL_MAKE) equiv EQ_SOURCE_DIR=$(METAL_OPEN) EQ_NETLIST=$(METAL_NETLIST) EQ_NAME=equiv_open_reads \
-	  EQ_JOB_EXTRA="$(EQUIV_RESET_SETTLED)"
-
-# Release 1.3's base against the checksums of its release notes
-check-base:
-	python3 scripts/check_base.py --notes doc/release.rst --release 1.3 --views $(VIEWS)
-
-# The project's checks on release 1.3.1's layout and sources
-METAL_CHECKS ?= check-base metal-equiv-rtl bench-range
-METAL_BUILD_CHECKS ?= scan-sim four-state reset-start conformance worst-paths drop-in check-spares \
-  "power-table POWER_RUN=build/signoff/$(DESIGN)-metal" power-whole-run
-metal-checks:
-	@status=0; \
-	for check in $(METAL_CHECKS); do echo "metal-checks: $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
-	for check in $(METAL_BUILD_CHECKS); do echo "metal-checks: $$check"; $(METAL_MAKE) $$check || status=1; done; \
-	exit $$status
-
-# Release 1.3.1's testbench, every run, at core periods across the range that
+# The release's testbench, every run, at core periods across the range that
 # the interface specification gives, as many runs at a time as BENCH_RANGE_JOBS.
 # A run at one thread takes up to two cores while the simulator compiles it.
 BENCH_RANGE_PERIODS ?= 6.060 6.300 6.600 6.666 6.734
 BENCH_RANGE_SEEDS ?= 1 2
 BENCH_RANGE_JOBS ?= 6
 BENCH_RANGE_LIMITS := 6.060 6.734
-BENCH_RANGE_DESIGN ?= $(METAL_SRC)/design.json
-bench-range: $(METAL_SRC)/design.json
-	scripts/bench_range --design $(BENCH_RANGE_DESIGN) --out $(METAL)/bench_range --periods "$(BENCH_RANGE_PERIODS)" \
+bench-range: $(RELEASE_SRC)/design.json
+	scripts/bench_range --design $(RELEASE_SRC)/design.json --out $(BUILD)/bench_range --periods "$(BENCH_RANGE_PERIODS)" \
 	  --seeds "$(BENCH_RANGE_SEEDS)" --range "$(BENCH_RANGE_LIMITS)" --jobs $(BENCH_RANGE_JOBS) -- \
 	  $(call SIM_RUN_THREADS,1) --top $(BENCH_TOP) $(CELL_MODELS)
-
-# The changed nets over the layout, for the run record
-metal-picture: $(METAL)/final/$(DESIGN).def
-	python3 scripts/spare_picture.py --def $(METAL)/final/$(DESIGN).def --spares $(METAL)/metal_eco/spares.txt \
-	  --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef --window 850,200,1500,1650 --pixels 500 \
-	  --picture runs/metal_release_1_3_1.png
-endif
 
 # Hand-off views
 # Each corner's parasitics and timing model, each mode's SDC and the layout
@@ -330,7 +245,11 @@ check-views-spef:
 	tclsh scripts/check_spef.tcl $(VIEWS)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
 # Testbench on the simulator, one run per entry of the bench's plusargs
-bench:
+bench: $(RELEASE_SRC)/design.json
+	$(MAKE) --no-print-directory bench-runs DESIGN_JSON=$(RELEASE_SRC)/design.json
+
+.PHONY: bench-runs
+bench-runs:
 	@mkdir -p $(BUILD)/bench
 	@python3 -c "import json; [print(run) for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']]" | \
 	while read -r run; do \
@@ -425,20 +344,8 @@ equiv: $(EQ_NETLIST)
 	for line in $(EQ_JOB_EXTRA); do echo "$$line" | tr '=' ' ' >>$(EQ_DIR)/job.yaml; done
 	cd $(EQ_DIR) && $(EQUIV_RUN) job.yaml 2>&1 | tee log.txt; exit $${PIPESTATUS[0]}
 
-# Equivalence of the synthesized netlist with release 1.1's RTL
-# Release 1.1's sources are those of the commit that folded its ECO into
-# rtl/, and each clock gate is read as the enable of its registers.
-RELEASE_1_1 := 9cb7ab3
-RELEASE_1_1_DIR = $(realpath $(BUILD))/release_1_1
-equiv-release: $(NETLIST)
-	rm -rf $(RELEASE_1_1_DIR)
-	mkdir -p $(RELEASE_1_1_DIR)
-	git archive $(RELEASE_1_1) design.json rtl | tar -x -C $(RELEASE_1_1_DIR)
-	$(MAKE) --no-print-directory equiv EQ_NAME=equiv_release EQ_SOURCE_DIR=$(RELEASE_1_1_DIR) \
-	  EQ_JOB_EXTRA="$(EQUIV_GATES_AS_ENABLES) $(EQUIV_RESET_SETTLED)"
-
 # Constraints and taps on the placed design
-early: $(BUILD)/3_place.def
+early: $(BUILD)/3_place.def $(RELEASE_SRC)/design.json
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def
 
 # Floorplan and scan targets of the placed design
@@ -466,21 +373,9 @@ equiv-layout:
 	$(MAKE) equiv EQ_NETLIST=$(BUILD)/equiv_netlist/$(notdir $(basename $(LAYOUT_DB))).v
 
 # Checks of every landing
-# Release 1.3.1's metal-only stage runs on the database that the flow has
-# just built from the tree, and its frozen check, bench, spare reach and
-# proofs run on the changed netlist.
-ci: tools
+ci: tools $(RELEASE_SRC)/design.json
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	THREADS=$(THREADS) scripts/ci_flow
-	$(MAKE) --no-print-directory equiv-release
-	$(MAKE) --no-print-directory ci-metal
-
-.PHONY: ci-metal
-ci-metal:
-	$(MAKE) --no-print-directory metal-layout metal-golden
-	signoff run $(METAL_CONFIG) --only lock,design,bench,frozen,equiv -j 4 --out build/signoff/ci_metal
-	$(METAL_MAKE) check-spares
-	$(MAKE) --no-print-directory metal-equiv-rtl
 	$(MAKE) --no-print-directory bench-range BENCH_RANGE_PERIODS="6.060 6.734" BENCH_RANGE_SEEDS=1
 
 # The project's own checks on the final layout
@@ -519,8 +414,8 @@ power-table:
 	scripts/power_table.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_TABLE)
 
 # Power over the whole workload run, by the sign-off command's power check
-power-whole-run:
-	signoff run signoff/$(DESIGN)_whole_run.toml -D build=$(BUILD) -D sources=$(DESIGN_JSON) --only power \
+power-whole-run: $(RELEASE_SRC)/design.json
+	signoff run signoff/$(DESIGN)_whole_run.toml -D build=$(BUILD) -D sources=$(RELEASE_SRC)/design.json --only power \
 	  --out build/signoff/$(notdir $(BUILD))-whole-run
 
 # Supply feed points where the chip grid meets the block, for the IR analysis
@@ -545,34 +440,21 @@ spare-picture: $(BUILD)/final/$(DESIGN).def
 	python3 scripts/spare_picture.py --def $(BUILD)/final/$(DESIGN).def \
 	  --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef --picture doc/spare_cells.png
 
-# Release 1.3 from a clean checkout, then the sign-off command and the project's own checks
+# The release from a clean checkout, then the sign-off command and the project's own checks
 # The clock report is made ahead of the sign-off command, because the
 # drop-in faults that the command plants read it.
-SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) conformance" "$(MAKE) utilization" \
-  "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in" "$(MAKE) equiv-release" \
-  "$(MAKE) power-table" "$(MAKE) power-whole-run" "$(MAKE) check-spares"
+SIGNOFF_CHECKS ?= "$(MAKE) scan-sim" "$(MAKE) four-state" "$(MAKE) reset-start" "$(MAKE) conformance" \
+  "$(MAKE) utilization" "$(MAKE) check-views" "$(MAKE) worst-paths" "$(MAKE) drop-in" "$(MAKE) power-table" \
+  "$(MAKE) power-whole-run" "$(MAKE) check-spares" "$(MAKE) bench-range"
 # SIGNOFF_FLAGS takes the sign-off command's options, such as --record or -j
 SIGNOFF_FLAGS ?=
-signoff-1-3:
+signoff:
 	rm -rf $(BUILD) $(PLATFORM_DIR)
-	$(MAKE) final gds views
+	$(MAKE) final gds views release-src
 	@status=0; echo "signoff: $(MAKE) clock-report"; $(MAKE) clock-report || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do echo "signoff: $$check"; $$check || status=1; done; \
 	exit $$status
 
-# Release 1.3.1 from a clean checkout: release 1.3's base, held to the
-# checksums of its release notes, the change on it, then the sign-off
-# command and the project's own checks on release 1.3.1
-signoff:
-	rm -rf $(BUILD) $(PLATFORM_DIR) $(METAL)
-	$(MAKE) final gds views
-	@status=0; echo "signoff: $(MAKE) check-base"; $(MAKE) check-base || status=1; \
-	$(MAKE) metal-views metal-synth metal-golden || exit 1; \
-	echo "signoff: clock report of release 1.3.1"; $(METAL_MAKE) clock-report || status=1; \
-	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	echo "signoff: $(MAKE) metal-checks"; $(MAKE) metal-checks || status=1; \
-	exit $$status
-
 clean:
-	rm -rf $(BUILD) $(PLATFORM_DIR) $(METAL)
+	rm -rf $(BUILD) $(PLATFORM_DIR)

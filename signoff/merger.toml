@@ -1,5 +1,7 @@
 include = ["signoff/merger.limits.toml", "signoff/power.toml", "signoff/merger_block.toml"]
-design = "design.json"
+# The release's testbench and model: the locked ones with eco/bench.patch
+# applied, beside the RTL (make release-src)
+design = "build/merger/src/design.json"
 
 [vars]
 build = "build/merger"
@@ -8,19 +10,6 @@ build = "build/merger"
 synth = "$build/synth/merger.v"
 def = "$build/final/merger.def"
 gds = "$build/final/merger.gds"
-
-# Release 1.3's extra testbench, whose cases release 1.3.1's bench holds
-# (acquisition link by link, readout with crossings in flight, and resets)
-[[extra_bench]]
-top = "merger_extra_tb"
-files = ["model/merger_model.sv", "tests/merger_extra_tb.sv"]
-plusargs = [
-  "+test=acquire_each +seed=1",
-  "+test=readout_delay +seed=1 +delay=5",
-  "+test=readout_delay +seed=2 +delay=8",
-  "+test=ahb_resets +seed=1",
-  "+test=report_resets +seed=1",
-]
 
 # Power window: the traffic interval of the workload run (+test=workload),
 # from its own log on release 1.1's final netlist (run close4). The log
