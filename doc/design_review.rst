@@ -787,3 +787,100 @@ not 437 um, which was the placement's figure over the cells outside the
 band. And the change's address decode is new rather than release 1.3's: a
 load on release 1.3's own decode terms cost up to 0.6 ns of setup on the
 read data's critical paths (runs m1 and m2).
+
+Review of the release 1.4 amendment
+-----------------------------------
+
+Release 1.4 mends five faults of release 1.3.1 with a record age limit, a
+new first part of rule 1, a link reset that empties the FIFOs from their
+read side, and read data without a reset in the bridge. The amended
+interface specification and the plan of release 1.3.1 had one outside
+review, on paper, with concrete cases worked at ``clk_core`` periods of
+6.060, 6.666 and 6.734 ns. It found one serious fault and nine smaller
+ones. The specification was changed for each, except where the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The first wording counted every decision without an issue. A behind
+       link that stops before delivering ``T``, beside a locked link whose
+       FIFO lost two records, makes the locked FIFOs reach 6 records only
+       after the tenth decision at 6.060 ns, so rule 1 gave up crossing
+       ``T`` on every healthy link before rule 3 could end the wait.
+     - serious
+     - A decision stalls only when a locked link is empty. A wait for a
+       behind link, at which every locked link holds a head, is left to
+       rule 3.
+     - The bench's ``behind_stop``
+   * - V2
+     - A hold cleared before the drain level, with links that paused in it,
+       loses its records to the age limit, against "lossless".
+     - moderate
+     - The hold is lossless only if it also ends before the oldest held
+       record has waited 218 ns, which links that deliver every crossing
+       always meet.
+     - The bench's ``delay`` and ``registers`` runs, whose holds with
+       paused links now lose the held records
+   * - V3
+     - Whether a hold's decision phases count toward rule 1 was not said.
+     - moderate
+     - A hold makes no decisions and leaves the count as it is.
+     - None of its own; the RTL and the model keep the count through a hold
+   * - V4
+     - Which value an OKAY read returns when the core reset follows the
+       acknowledge was not said.
+     - moderate
+     - The value that the register held at the edge that served the read;
+       such a read is not the first read after the reset.
+     - The bench's ``core_reset_read``
+   * - V5
+     - Whether the records that a link reset empties are counted was not
+       said, and the drain sentence said nothing.
+     - moderate
+     - Not counted; a link reset alone never starts a drain.
+     - The bench's ``link_reset_hold``
+   * - V6
+     - The new bounds had no row in the plan's core clock range table.
+     - moderate
+     - Rows for the age limit against the window's oldest record and
+       against a mix of crossings 16 apart; the give-up is derived in the
+       plan's Give-up paragraph.
+     - ``make bench-range``; the timed aligner model steps a crossing at
+       the 150 MHz ratio only
+   * - V7
+     - "The step in which it is written" allowed a write on the advancing
+       edge to take the old step, which gives 211.7 ns.
+     - minor
+     - The bounds in cycles (33 ``clk_link`` and 2 ``clk_core`` cycles, 40
+       and 6) are the rule.
+     - Ages measured from 219.7 to 283.2 ns over the range on the RTL
+       (a probe run, not in the bench)
+   * - V8
+     - Which mask counts an aged head, and how discards that meet in one
+       cycle count, were not said.
+     - minor
+     - The mask as the aligner stands; one record and one count a cycle.
+     - The bench's ``age_limit`` counts
+   * - V9
+     - "Never carries records of two crossings" overstated the bound, and
+       links 5 to 7 crossings apart were not mentioned.
+     - minor
+     - "Crossings 16 apart" for links within the window; links 5 to 7
+       apart are stated to be outside what the limit keeps apart.
+     - None; outside the window
+   * - V10
+     - A vote could end with no link locked once the age limit discarded
+       its heads, which no sentence allowed.
+     - minor
+     - Stated: no link locks and the aligner acquires again.
+     - None of its own
+
+Resolution: V1 to V10 answered as above.
