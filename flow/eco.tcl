@@ -159,16 +159,71 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-# Fill the rows again and route in detail
-filler_placement $route_fill_cells
-global_connect
-set start [clock seconds]
-detailed_route {*}$detailed_route_args
-puts "eco: detailed routing took [expr {[clock seconds] - $start}] s on $threads threads"
+# Find the clock buffers that leave a register's clock pin over eco_clock_slew
+# at slow, where a larger size of cts_buffers is left. A register that the
+# repairs moved far from its leaf buffer, such as a bank register moved along
+# its late path into the next street (run t1), hangs on a long leaf net.
+proc eco_slow_clock_drivers {} {
+  global eco_clock_slew cts_buffers
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || $driver in $drivers} {
+      continue
+    }
+    set index [lsearch -exact $cts_buffers [[$driver getMaster] getName]]
+    if {$index >= 0 && $index < [llength $cts_buffers] - 1} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
 
-# Route again the trunks that stepped off Metal4 and Metal5
-if {[yield_mend_trunks $build_dir/reports/eco_drc.rpt] > 0} {
-  error "eco: clock trunks left off [join $yield_trunk_layers -]"
+# Fill the rows again, route in detail and mend what the route leaves
+# The detailed route can lay a changed net longer than the global route that
+# the repair timed (run t1: a buf_2 in street 0 whose net left by the street's
+# mouth, 2.58 ns of slew against 2.51 ns at slow). The routed wires are
+# extracted again, and while a pin is over its slew or load limit the repair
+# runs once more, each clock buffer that leaves a register over eco_clock_slew
+# goes one size up, and the changed nets are routed again, for at most
+# eco_mend_passes passes.
+set pass 0
+while 1 {
+  filler_placement $route_fill_cells
+  global_connect
+  set start [clock seconds]
+  detailed_route {*}$detailed_route_args
+  puts "eco: detailed routing took [expr {[clock seconds] - $start}] s on $threads threads"
+
+  # Route again the trunks that stepped off Metal4 and Metal5
+  if {[yield_mend_trunks $build_dir/reports/eco_drc.rpt] > 0} {
+    error "eco: clock trunks left off [join $yield_trunk_layers -]"
+  }
+
+  # Count the pins over their limits on the extracted wires
+  incr pass
+  rc_extract $build_dir/reports/eco_routed.spef
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set slow_clocks [eco_slow_clock_drivers]
+  puts "eco: pass $pass, $misses pins over their slew or load limit, [llength $slow_clocks] clock buffers with a register over $eco_clock_slew ns of slew"
+  if {$misses + [llength $slow_clocks] == 0 || $pass >= $eco_mend_passes} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach inst $slow_clocks {
+    set larger [lindex $cts_buffers [expr {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    eco_unwire $inst
+    puts "eco: [$inst getName] up to $larger"
+  }
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  detailed_placement
+  global_route -end_incremental
 }
 
 # Count the router's violations

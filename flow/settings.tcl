@@ -231,6 +231,14 @@ set route_cap_margin 15
 # margins only cover the fill and the last detailed route.
 set eco_slew_margin 5
 set eco_cap_margin 5
+# Passes of the repair after the detailed route, while pins stay over their limits
+set eco_mend_passes 3
+# Clock slew at slow of a register's clock pin that the repair after the
+# detailed route mends. Sign-off holds clock pins to 150 ps at typical, which
+# these trees reach at about 235 ps at slow: in run t1 two bank registers on
+# a leaf net that ran round a bank row read 181 ps at typical and 282 ps at
+# slow, and every other clock pin was below 214 ps at slow.
+set eco_clock_slew 0.22
 # Setup margin of the repair on the extracted wires (run s3 ended at
 # +0.017 ns, with weak gates left on long read-mux wires by the repair on
 # the global routes)
