@@ -488,6 +488,34 @@ Use release 1.3.1's views in place of release 1.3's; the release notes list
 each view's change. The scan chains are release 1.3's: the flop that holds
 ``drained`` is a spare flop that keeps its place on its chain.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.3.1's function with five faults
+mended, so software sees these changes (interface specification, sections
+Link records, Alignment, AHB-Lite registers and Resets):
+
+- A record is discarded and counted in ``LINK_STAT``'s discard field once it
+  has waited 218 to 290 ns in its FIFO, so no crossing carries records of
+  crossings 16 apart while links deliver within 4 crossings of each other.
+  A hold is lossless only if it also ends before its oldest record has
+  waited 218 ns, which links that deliver every crossing always meet.
+- When most locked links stop, the aligner gives up the crossing that they
+  leave open at the tenth stalled decision, counts an unlock on every
+  locked link and acquires again (``STATUS[0]`` reads 1), where release
+  1.3.1 could stay locked.
+- A link reset alone never starts a drain, and a read that ends OKAY around
+  a core reset returns the register's value.
+- ``REVISION`` reads 0x00010400.
+
+The outline, the pins and their order, the supply pins and their feed
+points, the reserved Metal5 tracks and the scan ports are release 1.1's,
+and each clock's mean insertion lies within 50 ps of release 1.1's (``make
+drop-in``). Every cell and its place differ from release 1.3.1, so the
+release needs a full mask set. Use release 1.4's views in place of release
+1.3.1's. The scan chains hold 736 more flops than release 1.3's, and each
+bank street's flops now form one run of a chain.
+
 Metal-only changes
 ------------------
 
@@ -495,8 +523,7 @@ The block holds 208 groups of spare cells, placed so that every cell lies
 within 150 um of a spare cell and within 300 um of a spare flop
 (``doc/plan.rst``, Spare cells): 2,288 gates of eleven kinds, and 208 scan
 flops in groups of four behind a spare clock gate each, 128 on ``clk_core``
-and 80 on ``clk_link``. Release 1.3.1 took 26 gates and one ``clk_core``
-flop, and its group's three other flops now share that flop's enable. A functional change that fits into them can be made
+and 80 on ``clk_link``, all free in release 1.4. A functional change that fits into them can be made
 in the metal and via layers alone, with every base layer, the outline and
 the pins unchanged.
 
@@ -513,6 +540,16 @@ different enables on the four flops of one group cannot be made in metal.
 
 Known limits
 ------------
+
+- Release 1.4: while fewer than half of the enabled links deliver, their
+  FIFOs fill and their heads reach the age limit. A vote that then starts
+  on those heads can end with no link locked, and as long as those links
+  keep delivering into full FIFOs every later vote can end the same way, so
+  the aligner does not acquire. Mask the links that are down. If
+  ``STATUS[0]`` stays 1 once the links deliver, assert ``rst_link_n`` for
+  30 ns: the FIFOs empty, and the next vote starts on new records. The
+  testbench does not run this case (interface specification, Alignment and
+  Resets; protocol models document, open faults).
 
 - The SRAMs are not in the scan chains, and their BIST inputs are tied
   inactive, so the chip's memory test cannot reach them.

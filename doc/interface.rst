@@ -353,7 +353,11 @@ the most heads showed at the decision that started it. A tie goes to the
 tag of the lowest-numbered link among the tied tags. The links whose head
 equals ``T`` at that third decision become locked, and every other enabled
 link becomes seeking. If the age limit has discarded every such head by
-then, no link locks and the aligner acquires again. Nothing is issued while the vote runs, and a mask
+then, no link locks and the aligner acquires again. Note that heads that
+wait in full FIFOs for a quorum are near the age limit when the vote
+starts, so while the links that hold them keep delivering into full FIFOs,
+every vote can end this way and the aligner does not acquire. Release 1.4
+leaves this open (the protocol models document, open faults). Nothing is issued while the vote runs, and a mask
 change or a link reset abandons it. While fewer fresh heads are present, no
 vote starts, and no crossing is issued while no link is locked, so with
 every link masked the aligner waits.

@@ -869,7 +869,9 @@ counts follow the flop count of each domain, so the chains come out near one
 length. They are stitched by location after global placement. Clock gates
 take ``scan_en`` on their test enable, and ``scan_en`` gets a buffer tree.
 Every chain ends on a flop with a reset that is not a synchronizer's first
-stage, so each ``scan_out`` is known after reset. The SRAMs are not scanned,
+stage, so each ``scan_out`` is known after reset. The flops of a bank
+street form one run of a chain, which enters and leaves the street once,
+since the street's mouth has no tracks to spare. The SRAMs are not scanned,
 and their BIST inputs are tied inactive. A scan shift simulation flushes
 every chain.
 
@@ -878,10 +880,10 @@ every chain.
 
    * - Chains
      - Clock
-     - Flops in each chain (release 1.3, runs close9 and close10)
+     - Flops in each chain (release 1.4)
    * - 0 to 18
      - ``clk_link``
-     - 876 or 877
+     - 914 or 915
    * - 19 to 30
      - ``clk_core``
      - 1,234 or 1,235
@@ -889,8 +891,7 @@ every chain.
      - ``clk_ahb``
      - 87
 
-The 32 chains hold every flop, 208 of them spare flops (release 1.3: 31,545
-flops).
+The 32 chains hold all 32,281 flops, 208 of them spare flops.
 
 Spare cells
 -----------

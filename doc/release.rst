@@ -1,6 +1,124 @@
 Merger release notes
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.3.1's function, with five faults of
+release 1.3.1 mended (``doc/interface.rst``; ``doc/plan.rst``, Deskew FIFO
+and window and Resets; ``doc/design_review.rst``, Review of the release 1.4
+amendment):
+
+- Record age. Records that waited in a FIFO for a quorum, or behind a silent
+  majority of locked links, were later issued beside records of a crossing
+  16 or more later. Every FIFO entry now holds the 8-cycle ``clk_link``
+  step of its write, and a head is discarded and counted 218 to 290 ns
+  after its write.
+- Rule 1. A silent majority beside links that held crossing ``T`` kept the
+  aligner locked with no rule to release it, and a silent majority beside a
+  delivering minority was never released, because the minority relocked at
+  every other decision and cleared rule 1's count. The tenth stalled
+  decision in a row now gives up crossing ``T`` and releases every locked
+  link.
+- Link reset. A link reset alone during a hold started a drain with every
+  FIFO empty, when the cleared write pointer met the old read pointer for
+  one cycle. The write pointer now keeps its value and the read side empties
+  the FIFO up to it.
+- Bridge. A core reset in the last two ``clk_ahb`` cycles of a read ended it
+  OKAY with data 0. The read data register has no reset now.
+- ``REVISION`` reads 0x00010400, and ``STATUS.drained`` is a plain register.
+
+The testbench and model patch (``eco/bench.patch``) carries release
+1.3.1's changes, the model's amended rules, and seven new tests: one for
+each fault (``age_limit``, ``stall_release``, ``silent_majority``,
+``link_reset_hold``, ``core_reset_read``), each seen to fail on release
+1.3.1's RTL, ``behind_stop`` for the review's serious case, and
+``hold_levels``. The layout is release 1.3's flow with two changes: the scan
+chains keep each bank street's flops in one run, which the larger netlist
+needed to route the streets' mouths, and the routed-design repair mends the
+slew that its own detailed route leaves (``runs/release_1_4.rst``).
+
+It is the layout of the closing run close17 (``runs/closing_run.rst``):
+``make signoff`` on a clean checkout of commit d4c50e0, which repeated run
+t3's layout. Its sign-off ended SIGNOFF PASS with 31 checks passing,
+``lock``, ``rebuilt``, ``goals`` (power 266.40 mW against at most
+268.65 mW) and ``faults`` included. Every project check passed except the
+gate-level reset runs, whose bench still expected release 1.3.1's
+``REVISION``; with that fixed (commit b05993c) they passed 12 of 12 on
+close17's build. The release run on that build follows the commit that adds
+close17's record. Release 1.4 is rebuilt and signed off from that commit or
+any later one: ``make signoff``, then
+``signoff run signoff/merger.toml --release``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3.1 (close15)
+     - Release 1.4 (close17)
+   * - Setup slack at slow, hold at fast
+     - +0.250 ns, +0.054 ns
+     - +0.198 ns, +0.073 ns
+   * - Power on the traffic window (goal at most 268.65 mW)
+     - 268.16 mW
+     - 266.40 mW
+   * - Clock trees, flops, combinational, SRAMs
+     - 47.01, 122.31, 38.28, 60.56 mW (release 1.3)
+     - 43.66, 122.55, 39.64, 60.56 mW
+   * - Whole workload run
+     - 159.92 mW
+     - 157.63 mW
+   * - Skew at sign-off, IR
+     - 0.449 ns, 0.173%
+     - 0.332 ns, 0.224%
+   * - Cells synthesized, placed; flops
+     - 106,335, 137,789; 31,545
+     - 108,700, 140,013; 32,281
+   * - Mean insertion against release 1.1, ``clk_core`` and ``clk_link`` at slow
+     - -15 ps, +3 ps
+     - -23 ps, +49 ps
+
+Views. ``make views`` writes every view from the final routed database and
+``make views-copy`` copies the small ones into ``views/`` (release 1.3's are
+in ``views/release_1_3``). The GDS, the netlist and the SPEF files are
+built by make and are not kept in the repository. Their checksums from
+close17's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``merger.v``
+     - 31,640,645
+     - a970d979a14672522cb9628c0821215f58a30319a4b4b50d76210d580f922f2f
+   * - ``merger_slow.spef``
+     - 305,778,507
+     - f0faaca6a5729231c33f36968c45f6fefa647cd09a280418cec553f307f26e9c
+   * - ``merger_typ.spef``
+     - 305,778,511
+     - a28e367bfbf6e2e7eb42eb5218f9a3c34dc3b391a32a0ff6adbf193049a9ac2c
+   * - ``merger_fast.spef``
+     - 305,778,509
+     - 35c6092793fcb0cefb48e6b91d635295e3f77984550dbac38bf0b2ba95f8a160
+   * - ``merger.gds``
+     - 237,021,348
+     - a906d3989ac5e0a622e74ee6ebb9c7e19bef680a5adca0240380a6e0da3c2f68
+
+Open items of release 1.4:
+
+- A vote can end with no link locked when the age limit discards the heads
+  that it counted, and while the links that a vote counts deliver into full
+  FIFOs every vote can end that way, so the aligner does not acquire. The
+  protocol models found it after the layout was made
+  (``doc/protocol.rst``, Open faults of release 1.4); a link reset
+  recovers (``doc/integration.rst``, Known limits).
+- ``clk_link``'s mean insertion lies 49 ps above release 1.1's at slow, 1 ps
+  inside the drop-in limit.
+- The design review's cases V3, V9 and V10 have no test of their own.
+
 Release 1.3.1
 -------------
 
@@ -24,9 +142,9 @@ resized or moved, and 268.16 mW against at most 268.65 mW), ``rtl``,
 (``make metal-checks``), and ``signoff/pending`` was empty. The release run
 on that build at commit b20dd8b, which commits close13's
 ``runs/signoff.csv``, ended with SIGNOFF PASS (33 checks, ``record`` among
-them). Release 1.3.1 is rebuilt and signed off from commit b20dd8b or any
-later commit: ``make signoff``, then ``signoff run signoff/merger_metal.toml
---release``.
+them). Release 1.3.1 is rebuilt and signed off from commit b20dd8b to commit
+2f81362, the last whose tree builds release 1.3: ``make signoff``, then
+``signoff run signoff/merger_metal.toml --release``.
 
 Release 1.3.1's testbench was then made to hold over the core clock's
 range that the interface specification states, 148.5 to 165 MHz
@@ -36,7 +154,7 @@ the same figures and checksums, except the scan chain description's
 corrected header, and ended SIGNOFF PASS with 32 checks. Every project
 check passed, ``make bench-range`` (120 of 120 runs) among them. The release
 run on close15's build at commit 961dbff ended SIGNOFF PASS with 33 checks.
-Release 1.3.1 is signed off from commit 961dbff or any later commit in the
+Release 1.3.1 is signed off from commit 961dbff to commit 2f81362 in the
 same way.
 
 The earlier closing run close11 (commit dcde83c) failed the sign-off
@@ -283,8 +401,8 @@ drop-in check, the spare-reach check and the proof against release 1.1's RTL
 among them. The release run on that build at commit 2c2c5a2, which commits
 close10's ``runs/signoff.csv``, ended with SIGNOFF PASS (32 checks,
 ``record`` among them). Release 1.3 is rebuilt and signed off from commit
-2c2c5a2 or any later commit: ``make signoff`` up to commit 9cd83ba, and
-``make signoff-1-3`` from commit 37e264e on, then
+2c2c5a2 to commit 2f81362: ``make signoff`` up to commit 9cd83ba, and
+``make signoff-1-3`` from commit 37e264e to 2f81362, then
 ``signoff run signoff/merger.toml --release``.
 
 Spare cells. The block holds 208 groups of ``merger_spare_group``, with

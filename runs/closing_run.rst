@@ -1,6 +1,54 @@
 Closing runs
 ============
 
+close17: release 1.4
+--------------------
+
+Run close17 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on a
+clean checkout of commit d4c50e0 with an empty ``build/``, with the locked
+limits and the locked testbench beside it. It built release 1.4 from its RTL
+to GDS and views, repeating run t3's layout, and signed off
+``signoff/merger.toml`` (81 min 43 s):
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 4 s
+   PASS  bench        17 of 17 items passed, 1284 s
+           note: the runs took 83 s in all; over 40 s makes gatesim and mutants slow
+   PASS  electrical   19 of 19 items passed, 2339 s
+   PASS  slack        36 of 36 items passed, 2344 s
+   PASS  clocks       22 of 22 items passed, 3158 s
+   PASS  power        5 of 5 items passed, 2100 s
+   PASS  rtl          7 of 7 items passed, 2022 s
+           note: not a full proof: 670 of 100476 compare points rest on 20000 random cycles (u_aligner.crossing_valid, ...)
+   PASS  mutants      2 of 2 items passed, 2986 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 74 s
+   SIGNOFF PASS merger: 31 passed; not applicable: frozen, levels, record
+
+Figures: setup +0.198 ns at slow, hold +0.073 ns at fast, shift setup
++0.983 ns, skew 0.332 ns, clock pin slew 126.8 ps at typical, IR 0.224%
+(2.68 mV), power 266.40 mW on the traffic window (clock trees 43.66 mW,
+flops 122.55 mW, combinational 39.64 mW, SRAMs 60.56 mW), coverage 99.57% of
+lines and 98.53% of branches, mutants 93.3% and 95.0% with survivors 6, 16
+and 108. ``runs/signoff.csv`` holds its record.
+
+The project's checks passed but one. ``make reset-start`` failed all 12 runs
+on one read each: the bench expected release 1.3.1's ``REVISION``.
+
+.. code-block:: text
+
+   reset-start: FAIL REVISION after the resets: 028 reads 00010400 with hresp 0, expected 00010301
+   2 passed, 1 failed
+
+Commit b05993c gives the bench release 1.4's value, and ``make reset-start``
+on close17's build then passed 12 of 12 (1 min 54 s). The other checks:
+scan shift 32 of 32 chains, four-state 7 of 7 on the RTL and on the routed
+netlist, conformance clean, view checks passed, drop-in passed
+(``clk_core`` -23 and -18 ps, ``clk_link`` +49 and +0 ps against release
+1.1 at slow and fast), power table 266.40 mW, power over the whole workload run 157.63 mW, spare reach 119.1 um to a free spare cell and 240.9 um to a free spare flop,
+``make bench-range`` 120 of 120 runs.
+
 close15: release 1.3.1 with its testbench across the core clock's range
 ------------------------------------------------------------------------
 

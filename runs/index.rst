@@ -5,8 +5,9 @@ Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
 the closing runs, written by the sign-off command's ``--record`` in ``make
-signoff``: release 1.3's close10 and release 1.3.1's close13, which close15 repeated; the sign-off
-check ``record`` holds later runs to them.
+signoff``: release 1.4's close17 under ``merger`` and release 1.3.1's close13
+under ``merger-metal``; the sign-off check ``record`` holds later runs to
+them.
 
 .. list-table::
    :header-rows: 1
@@ -696,6 +697,61 @@ check ``record`` holds later runs to them.
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.044, SRAM 1.155
      - ``closing_run.rst``, ``clock_range.rst``
+   * - t1 release 1.4, first layout
+     - 1d255ea
+     - 3
+     - global route: GRT-0116, 582 nets across street 0's mouth of 572 tracks
+     - not reached
+     - not reached
+     - not reached
+     - 7,448 tracks on 4,079 edges
+     - not run
+     - 108,700 cells synthesized
+     - ``release_1_4.rst``
+   * - t1 second placement, streets stitched as one run
+     - 43c351d
+     - 3
+     - sign-off, whole: FAIL on electrical (one pin at 2.632 of 2.507 ns) and clocks (two pins at 181 of 150 ps at typ); rebuilt not yet committed
+     - +0.252 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.073 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.100, SRAM 1.155
+     - ``release_1_4.rst``
+   * - t2, bank registers kept in place after placement
+     - 43c351d
+     - 3
+     - routed-design repair: a clock trunk off Metal4 and Metal5; clk_core 62 ps early against release 1.1. Not kept
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - 9.060 die
+     - ``release_1_4.rst``
+   * - t3, repair after the detailed route
+     - 730fa8f
+     - 3
+     - views; sign-off electrical, slack, power and clocks passed; make drop-in passed
+     - +0.252 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.073 (fast)
+     - none
+     - 0 (router)
+     - 9.060 die, cells 3.100, SRAM 1.155
+     - ``release_1_4.rst``
+   * - close17 make signoff, release 1.4
+     - d4c50e0
+     - 3
+     - sign-off, whole: SIGNOFF PASS (31 checks; power 266.40 mW); every project check passed but reset-start, which expected release 1.3.1's REVISION and passed 12 of 12 after the fix
+     - +0.198 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.073 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.100, SRAM 1.155
+     - ``closing_run.rst``, ``release_1_4.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock of release 1.3.1, and
