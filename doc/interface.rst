@@ -173,7 +173,7 @@ the cycles and the times at both ends of the range.
      - 120 ns
      - 109 ns
      - 121 ns
-   * - 10 decisions without an issued crossing (rule 1)
+   * - 10 stalled decisions in a row (rule 1)
      - 30 ``clk_core``
      - 200 ns
      - 182 ns

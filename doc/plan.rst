@@ -261,8 +261,9 @@ rule 3 splits off and rule 5 locks again. The wait for a behind link does
 not stall, because every locked link then holds a head, and rule 3 ends it
 once a locked FIFO holds 6 records, however many records that FIFO lost on
 the way. Counting every decision without an issue instead would give up a
-crossing in that wait when the fullest locked FIFO has lost two records at
-165 MHz, where the sixth record can come after the tenth decision. The
+crossing in that wait when the locked FIFO has lost two records, where the
+sixth record comes after the tenth decision; the timed protocol model
+reaches that at 150 MHz (``aligner_timing_behind_first``). The
 crossing given up is discarded, not issued with the others counted as
 missing, because the records that it lacks would come from links that
 return after a pause and carry the tag of a crossing 16 or more later.

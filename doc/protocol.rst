@@ -18,11 +18,11 @@ Running the models
 
 Run ``make -C protocol`` (or ``make model`` from the top). It turns each
 model into C with Rumur, compiles it with ``cc -O2 -mcx16``, runs it with
-4 threads and fails when a model reports an error or runs longer than
-300 s. The aligner runs in three configurations and the timed aligner in
-six, all but the first of each derived by the Makefile. Generated C,
-binaries and logs are in ``build/protocol/``, and a log holds the full
-trace of a failure.
+4 threads (set ``THREADS`` to change this) and fails when a model reports
+an error or runs longer than 300 s. The aligner runs in four
+configurations and the timed aligner in ten, all but the first of each
+derived by the Makefile. Generated C, binaries and logs are in
+``build/protocol/``, and a log holds the full trace of a failure.
 The models are not part of CI.
 
 .. list-table::
@@ -35,33 +35,39 @@ The models are not part of CI.
      - Result
    * - ``aligner``
      - 2 links, skew 2, up to 3 faults
-     - 2,457,193
-     - 31 s
+     - 7,836,986
+     - 175 s
      - no error
    * - ``aligner_three_links``
-     - 3 links, skew 1, 1 fault
-     - 3,573,582
-     - 91 s
+     - 3 links, skew 1, 1 fault, age of exactly 3 records
+     - 2,669,147
+     - 112 s
      - no error
    * - ``aligner_all_faults``
-     - 2 links, skew 2, up to 2 faults, hold and double tag corruption added
-     - 1,953,706
-     - 33 s
+     - 2 links, skew 2, up to 2 faults, hold and double tag corruption
+       added
+     - 3,476,427
+     - 88 s
+     - no error
+   * - ``aligner_in_window``
+     - 2 links, skew 1, up to 3 faults
+     - 4,387,429
+     - 88 s
      - no error
    * - ``aligner_timing``
      - full size, early links and a stopping link, up to 2 faults
      - 544,168
-     - 53 s
+     - 109 s
      - no error
    * - ``aligner_timing_phases``
      - as above at every phase of the stopping link, 1 fault
      - 1,005,265
-     - 98 s
+     - 199 s
      - no error
    * - ``aligner_timing_late``
      - full size, late minority, up to 2 resets or masks
      - 4,772,718
-     - 55 s
+     - 100 s
      - no error
    * - ``aligner_timing_acquire``
      - full size, a link up to 2.47 crossings early at acquisition
@@ -69,30 +75,56 @@ The models are not part of CI.
      - 3 s
      - no error
    * - ``aligner_timing_drain``
-     - full size, masked links beside a hold of any length
-     - 3,684,506
-     - 48 s
+     - full size, masked links beside a hold of any length set while
+       tracking
+     - 3,332,682
+     - 77 s
      - no error
    * - ``aligner_timing_drain_long``
-     - full size, masked links unmasked inside a hold of 16 crossings or more
-     - 3,002,736
-     - 39 s
+     - full size, masked links unmasked inside a hold of 16 crossings
+       or more
+     - 2,839,405
+     - 66 s
+     - no error
+   * - ``aligner_timing_silent``
+     - full size, 27 links stop beside 9 and return
+     - 3,999,328
+     - 105 s
+     - no error
+   * - ``aligner_timing_stall``
+     - full size, every link stops, 9 one crossing after 27
+     - 51,519
+     - 1 s
+     - no error
+   * - ``aligner_timing_quorum``
+     - full size, 9 links wait for a quorum, step counter
+     - 790,119
+     - 50 s
+     - no error
+   * - ``aligner_timing_behind``
+     - full size, a late link that can stop while behind, beside one
+       locked link, up to 3 faults
+     - 5,386,080
+     - 112 s
      - no error
    * - ``bank_readout``
      - full size, 64 crossings
      - 475,940
-     - 5 s
+     - 7 s
      - no error
 
-Run times are wall-clock times with 4 threads on the project machine, from
-one run of ``make model``, which took 8 min 10 s. The liveness proof after
-the search takes most of the aligner's time. The three-link configuration
-is the one in which the backlog split can unlock the backlogged group and
-a majority can outvote the lowest link, and both were seen to be reached.
+Run times are wall-clock times with 3 threads on the project machine, from
+one run of ``make model THREADS=3`` on the rules of release 1.4, which took
+22 min 23 s with compilation while other jobs shared the machine. The
+liveness proof after the search takes most of the aligner's time. The
+three-link configuration is the one in which the backlog split can unlock
+the backlogged group and a majority can outvote the lowest link.
 
-``make -C protocol record`` reruns the earlier rules of the aligner, kept in
-``protocol/aligner_earlier.m``, so that you can see their counterexamples
-again. Those runs are expected to fail (see `Earlier rules`_).
+``make -C protocol record`` reruns the earlier rules of both aligner models,
+so that you can see their counterexamples again, the first wording of rule
+1 in release 1.4, and two counterexamples of the release 1.4 rules (see
+`Open faults of release 1.4`_). Those runs are expected to fail. They took
+7 min 11 s in one run with 3 threads.
 
 Aligner model
 -------------
@@ -102,27 +134,29 @@ Contents
 
 Each link has a source that sends one record per crossing with the tag of
 its crossing. In a step the source delivers the record, loses it, delivers
-it with one tag corrupted, or stops for good. The receiver applies the tag
-check of the specification row by row, ``a == E + 1`` included, and writes
-accepted records to a deskew FIFO, dropping them at a full FIFO. The
-aligner holds ``T``, the last issued tag ``L``, a state per link, the
-running vote, which links were empty at the last decision, the applied
-mask and the ``MASK`` register. A decision applies a mask change first, then either
-acquires or applies tracking rules 1 to 5 in their order. Acquisition
-discards every head that is not newer than ``L``, starts a vote when at
-least one and at least half of the enabled links hold a fresh head, and at
-the end of the vote locks the links whose head equals the voted tag.
-``rst_link_n`` and ``rst_core_n`` each clear what the Resets table of the
-specification lists, so ``L`` survives a link reset and the receivers
-survive a core reset.
+it with one tag corrupted, or stops. A stopped link may return on its own
+time line until the faults end. The receiver applies the tag check of the
+specification row by row, ``a == E + 1`` included, and writes accepted
+records to a deskew FIFO, dropping them at a full FIFO. The aligner holds
+``T``, the last issued tag ``L``, a state per link, the running vote, which
+links were empty at the last decision, the count of stalled decisions, the
+applied mask and the ``MASK`` register. A decision applies a mask change
+first, then either acquires or applies tracking rules 1 to 5 in their
+order. Acquisition discards every head that is not
+newer than ``L``, starts a vote when at least one and at least half of the
+enabled links hold a fresh head, and at the end of the vote locks the links
+whose head equals the voted tag. Between decisions a head can be discarded
+for its age. ``rst_link_n`` and ``rst_core_n`` each clear what the Resets
+table of the specification lists, so ``L`` survives a link reset and the
+receivers survive a core reset.
 
 A run starts with a number of faults. A lost record, a record with one tag
 corrupted, a stopped link, a ``MASK`` write, ``rst_link_n`` alone and
-``rst_core_n`` alone each count as one. The ``aligner_all_faults``
-configuration adds two more: a record whose two tags are corrupted to the
-same wrong value, and a hold of one crossing. Once the faults end, liveness
-is judged. Each record also carries the number of its crossing modulo 8,
-which the aligner never reads.
+``rst_core_n`` alone each count as one, and a return costs none. The
+``aligner_all_faults`` configuration adds two more: a record whose two tags
+are corrupted to the same wrong value, and a hold of one crossing. Once the
+faults end, liveness is judged. Each record also carries the number of its
+crossing modulo 8, which the aligner never reads.
 
 Sizes
 ~~~~~
@@ -150,7 +184,7 @@ Every count is a quarter of the merger's, rounded as the table shows.
    * - backlog level of rule 3
      - 4 records
      - 1 record
-   * - silent decisions of rule 1, every locked link
+   * - stalled decisions in a row, rule 1
      - 10
      - 2
    * - decisions a silent link is empty
@@ -162,13 +196,15 @@ Every count is a quarter of the merger's, rounded as the table shows.
    * - longest hold
      - 5 crossings
      - 1 crossing
+   * - record age at its discard
+     - 218 to 290 ns (8.7 to 11.6 crossings)
+     - 2 to 3 records of its link
 
 The trigger is rounded up to a full FIFO rather than down. The model has no
 synchronizer between the two sides of a FIFO, so a decision sees a record
 at once and frees its entry at once, and only one record per link arrives
 between two decisions. A full FIFO at the trigger therefore still loses no
-record, and the trigger stays above the backlog level as it does in the
-merger.
+record, and the trigger stays above the backlog level.
 
 Every step is atomic, and a reset takes effect at once. A decision reads
 the FIFO state at its start. A stale head, one that is not fresh while the
@@ -176,10 +212,19 @@ aligner acquires or that is older than ``T`` on an unlocked link while it
 tracks, is discarded at once after every step. No source runs more than the
 skew of the table above ahead of another. Decisions are not tied to time: a
 decision may follow another with no record in between, so rule 1 can also
-release a link that is merely slow, which only adds behaviour. For the same
-reason ``L`` is never forgotten here, and its expiry is checked in the timed
-model only. With four tags a fresh head is ``L + 1``, the quarter of the
-merger's window of 1 to 11.
+give up a crossing whose records are merely slow, which only adds
+behaviour. For the same reason ``L`` is never forgotten here, and its
+expiry is checked in the timed model only. With four tags a fresh head is
+``L + 1``, the quarter of the merger's window of 1 to 11.
+
+The model has no clock, so a record's age is counted on its own link's
+time line, as the records that the link has sent since, lost ones
+included. This is a bound on how long a record may wait rather than the
+merger's step counter, which the timed model follows. A head may be
+discarded once its link has sent 2 more records, and it is discarded when
+the link sends the third. At full size that is 8 to 12 crossings, which
+contains the specified 218 to 290 ns. In ``aligner_three_links`` the head
+goes exactly when the third record is sent, to keep the run below 300 s.
 
 To keep the state count down, every empty FIFO entry, every unset tag, the
 vote's tag while no vote runs, ``T`` while the aligner acquires and the
@@ -197,17 +242,21 @@ Checks
    * - Property
      - Check
    * - unexpected message
-     - a pop from an empty FIFO, or a vote that ends with no head of its
-       tag, is an error
+     - a pop from an empty FIFO is an error
    * - ownership
      - a pop takes the head of a FIFO that holds it, and a link pops at most
        once per decision, so a record leaves once, into at most one crossing
    * - data
      - every record popped into crossing ``T`` carries tag ``T``
+   * - one crossing
+     - with ``MERGE_CHECK``, no issued crossing takes records whose
+       crossing numbers differ, which the tag alone cannot tell apart
    * - order
      - between two acquisitions the issued tags advance by one, and the
        first crossing issued after an acquisition is newer than the last
        issued tag, so no crossing is issued twice
+   * - stall
+     - the aligner never has more than 2 stalled decisions in a row
    * - deadlock
      - after the faults end, while the running links are at least half of
        the enabled links, the aligner can always issue again, every running
@@ -218,23 +267,32 @@ means that it stops holding issue back: it leaves the locked state, and the
 other links keep issuing without it. This can only be asked while the
 running links still reach the acquisition quorum.
 
-To see that the checks can fail, rule 1 was removed by hand and the model
-rerun. The liveness checks then fail (954,274 states, 13 s).
+``MERGE_CHECK`` is set in the two configurations of skew 1, which keep
+every link inside the window. With skew 2, 8 crossings at full size, the
+check fails at once (6,060 states), as the specification allows for links
+8 or more crossings apart.
+
+With both parts of rule 1 removed by hand, the stall check fails at once
+(3,455 states). Without that check the model then finds no error
+(3,951,067 states, 85 s), because with two links rule 3 also releases a
+stopped link once the other link's FIFO fills. ``make -C protocol record`` runs
+``aligner_in_window`` under the rules of release 1.3.1
+(``aligner_in_window_change0``, without the stall check). It fails the
+merge check (10,355 states, below 1 s): a record of one link waits at its
+head, here because the link has stopped, and it is issued beside the
+other link's record of the crossing 4 later, which has the same tag.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - words, framing on ``lnk_sof`` and the primitives' contents other than the
   tag
-- synchronizer latency between the FIFO's write and read sides and the
-  time base, which the timed model covers
+- synchronizer latency between the FIFO's write and read sides, the time
+  base and the step counter of the record age, which the timed model
+  covers
 - the vote's pipeline inside its decisions
 - the counters of ``LINK_STAT`` and the crossing number
 - throughput
-- the identity of a crossing. The tag is all that the aligner sees, so a
-  record 4 crossings (16 at full size) from ``T`` is taken as current. Set
-  ``MERGE_CHECK`` to make this an error. It then fails at once
-  (44,893 states), as a limit of the tag and not of the rules.
 
 Decisions
 ~~~~~~~~~
@@ -243,18 +301,30 @@ The model settles these points where the specification leaves a choice.
 
 - The vote counts the fresh heads of the decision that starts it. At its
   last decision, the links whose fresh head equals the voted tag lock.
-  Fresh heads are never popped while the aligner acquires, so at least the
-  voting link locks.
+  Fresh heads are never popped while the aligner acquires, but they can be
+  discarded for their age. A vote that has lost every head of its tag that
+  way locks no link, and the aligner acquires again.
 - A mask change applies before the rules, abandons a running vote, and the
   same decision may start a new one.
-- The count of the first part of rule 1 runs only over decisions with a
-  locked link, includes the current decision, and is cleared by any
-  decision at which a locked link holds a head, by an acquisition and by
-  either reset.
+- The first part of rule 1 counts stalled decisions. A decision stalls
+  when a link is locked once the mask change has applied, some locked link
+  is empty, and no crossing is issued. Emptiness is taken before rule 1
+  releases a silent link, so a decision that releases one and issues
+  nothing still stalls. Every other decision, either reset and an
+  acquisition clear the count, and a hold leaves it as it is. At the tenth
+  stalled decision in a row (the second here) the rule gives up crossing
+  ``T`` only if rules 1 to 4 would issue nothing at it, so the model works
+  out rules 1 to 3 on a copy of the link states before it either gives up
+  or applies them. A give-up pops the locked heads equal to ``T`` and does
+  nothing else, so an older head waits for rule 2 at the next decision.
+  ``L`` stays as it is. In the merger it has always expired by then,
+  because 6 decision phases pass before the tenth decision.
 - The second part of rule 1 compares a link's FIFO at this decision with
   the previous decision of any kind. A link that locked at the previous
   decision held a head there, so it is never silent at once. Either reset
   and every acquisition clear the record of empty decisions.
+- A head discarded for its age leaves its link's state as it is, and the
+  discard never happens at a decision.
 - A seeking link whose head is older than ``T`` at a decision becomes
   behind in that decision, so its old head holds that decision's issue back
   even though the discard itself happens between decisions.
@@ -262,6 +332,12 @@ The model settles these points where the specification leaves a choice.
   and records written to it afterwards are discarded at once.
 - With two links a split of rule 3 is always a tie, so the empty link is
   unlocked.
+
+Decisions here are not tied to time, so a locked link whose record is
+merely slow can be empty at every decision and have its crossing given
+up, under the first wording of rule 1 as under the final one. This model
+therefore cannot tell the two wordings apart. The timed model can (see
+`Late link that stops`_).
 
 Timed aligner model
 -------------------
@@ -307,18 +383,36 @@ quorum and the split of rule 3 weigh each link by the size of its group.
    * - ``aligner_timing_drain``
      - 27 on time, and station 0's 9 links masked and up to one crossing
        earlier
-     - one hold set and cleared at any cycle, station 0 unmasked at any
-       cycle while the aligner tracks or holds
+     - one hold set while the aligner tracks and cleared at any cycle,
+       station 0 unmasked at any cycle while the aligner tracks or holds
    * - ``aligner_timing_drain_long``
      - as above
      - one hold of 60 cycles (16 crossings) or more, station 0 unmasked
        inside it
+   * - ``aligner_timing_silent``
+     - 27 and 9 on time, from a core reset
+     - the 27 stop at any cycle and return at any later cycle
+   * - ``aligner_timing_stall``
+     - as above
+     - every link stops at once, the 9 one crossing after the 27, and all
+       return together at any later cycle
+   * - ``aligner_timing_quorum``
+     - of 19 enabled links, 9 that send from a core reset, one that comes up
+       at any cycle and 9 that never send
+     - none
+   * - ``aligner_timing_behind``
+     - one link locked alone, and one 2 to 2.93 crossings later, unmasked
+       while the aligner tracks
+     - up to 3 of: the late link stops, a record of the locked link is lost
 
 In the first two configurations the early links stay masked until the
 others are locked and their FIFOs hold at most one record, so that the
-early links join while the aligner tracks.
+early links join while the aligner tracks. A stopped link in the silent,
+stall and quorum configurations loses its records, and one that returns
+sends on its own time line again, so after a silence of 16 crossings its
+first record has the tag of the crossing at which it stopped.
 
-The last two configurations model ``CTRL.hold``. While the hold stops the
+The drain configurations model ``CTRL.hold``. While the hold stops the
 decisions, the catch-up discards and the masked flush stop as well, and a
 masked FIFO keeps every record written to it up to its depth. The drain
 starts one cycle after any FIFO, masked or not, shows 6 visible records,
@@ -329,6 +423,84 @@ where it goes. The constant ``HOLD_RULES`` selects the rules of the hold:
 enabled FIFOs are held flushed after 23 held cycles (about 6 crossings)
 and the aligner acquires again at the release, and 2 for the drain.
 
+Record age
+~~~~~~~~~~
+
+A head is discarded for its age in the cycle before a decision phase,
+whatever its link's state and also in a hold. At most one record of a
+link leaves in a cycle, so a catch-up discard or a masked flush waits for
+the next cycle. Two forms of the rule are modelled.
+
+- By its bounds, in every configuration but one. A head may be discarded
+  once it is 129 quarter cycles (215 ns) old at the end of that cycle, and
+  it is discarded if at the next check it would be older than 174 quarter
+  cycles (290 ns).
+- By the step counter (``AGE_STEPS``), as the specification states it.
+  Each record is marked with its step of 30 quarter cycles (8 ``clk_link``
+  cycles), and the read side compares the mark with the step of 8 or 12
+  quarter cycles before the end of the cycle. The two cover the two-stage
+  synchronizer and its late resolution, and a discard then comes 33
+  ``clk_link`` and 2 ``clk_core`` cycles to 40 ``clk_link`` and 6
+  ``clk_core`` cycles after the write. The steps start at any quarter
+  cycle, chosen in the start state and again at a core reset.
+
+Because the steps start in any quarter cycle, a record written in the last
+quarter cycle of a step can go at 129 quarter cycles rather than 131.75
+(218 ns), and the bounds start there as well. The model asserts that every
+discard by the counter lies inside the bounds, so the bounds cover the
+counter. The bounds add no state of their own, so the checks use them.
+``aligner_timing_quorum`` uses the counter, because there every record
+grows old and the bounds let each one go at any of three or four checks,
+which gives too many states. To stay below 300 s it takes the
+synchronizer's lag once for the run rather than at every step, and it runs
+each start of the steps that behaves differently. Every lead there is 0,
+so every record is written at a multiple of 15 quarter cycles, and a start
+at an odd quarter cycle other than 15 behaves as the one after it. The
+same configuration with every start and with the lag chosen at every step
+was run once outside ``make model`` (8,342,175 states, 512 s, no error).
+
+Late link that stops
+~~~~~~~~~~~~~~~~~~~~
+
+In ``aligner_timing_behind`` each link stands for one link. The late link
+stays masked until the locked link's FIFO holds at most one record, and is
+unmasked at any cycle after that, so that its first records are older
+than ``T`` and it falls behind. If it stops before its record of ``T``,
+the locked link holds a head at every decision of the wait once its own
+record of ``T`` is visible, so those decisions do not stall, and rule 3
+ends the wait once the locked FIFO holds 6 records. Each record that the
+locked link loses in the wait makes it one crossing longer.
+
+With two records lost, 10 decisions in a row can pass without an issue at
+150 MHz, and the first wording of rule 1 in release 1.4, which counted
+every tracking decision without an issue, gives up ``T`` at the tenth.
+``make -C protocol record`` runs the configuration under that wording
+(``aligner_timing_behind_first``, with ``STALL_NEEDS_EMPTY`` false). It
+fails because a crossing is given up while every locked link sends
+(4,988,850 states, 101 s). In the trace the locked link loses its record
+of ``T + 1``. The late link sends ``T - 2`` and ``T - 1``, discards both
+and falls behind, and stops. The locked link then loses ``T + 6``, and at
+the tenth decision without an issue, with 5 visible records in its FIFO,
+it is unlocked and its record of ``T`` is discarded. Only the first of
+those decisions found it empty, so under the final wording only that one
+stalls, and ``aligner_timing_behind`` finds no error. With the FIFO stages
+at the plan's figures, each one cycle shorter, the first wording fails in
+the same way (3,140,616 states, run once outside ``make model``), so two
+lost records are enough at 150 MHz and not only at 165 MHz. With one
+record lost the first wording gives up no crossing in this configuration
+(1,944,857 states, 42 s, run once outside ``make model``).
+
+A locked link that has lost a record is not held to the no-loss check
+here. When the crossing that rule 3 lets issue is one that it lost, it
+pops nothing at that decision, and its FIFO, which can hold 7 records by
+then, fills and drops a record. With the check kept, the configuration
+fails this way after a single lost record (607,437 states, run once
+outside ``make model``). The specification does not exclude such a drop,
+and the testbench's ``behind_stop`` case allows it.
+
+Properties
+~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
@@ -336,17 +508,30 @@ and the aligner acquires again at the release, and 2 for the drain.
      - Check
    * - no loss
      - a link that has locked since the last acquisition never meets a full
-       FIFO, and in ``aligner_timing_acquire`` no link ever does
+       FIFO, and in ``aligner_timing_acquire`` no link ever does. No link is
+       checked after a stop, nor in ``aligner_timing_quorum``, because
+       while most links are silent the others cannot issue, nor in
+       ``aligner_timing_behind`` once it has lost a record.
    * - catch-up
-     - no running link is left idle at the end of a decision
+     - no running link is left idle at the end of a decision, except after
+       a stop and in ``aligner_timing_quorum``, where a link can join
+       behind a backlog
    * - lock
      - every enabled running link is locked again within 90 cycles of the
-       last time one was not, outside a link reset
+       last time one was not, outside a link reset and while the running
+       links reach the quorum. ``aligner_timing_quorum`` leaves this check
+       out (see `Open faults of release 1.4`_).
    * - order
      - every crossing takes records of one crossing only, and the issued
        crossing numbers advance by one between acquisitions and move forward
        across one. Records carry crossing numbers modulo 32, and the check
-       forgets the last issued one 30 cycles after it.
+       forgets the last issued one 30 cycles after it. A crossing that no
+       link fills counts as issued in the drain and stop configurations
+       and in ``aligner_timing_behind``.
+   * - stall
+     - the aligner never has more than 10 stalled decisions in a row, and
+       outside the silent, stall and quorum configurations rule 1 gives up
+       a crossing only while a locked link has stopped
    * - tag
      - a locked aligner holds ``T``
    * - hold
@@ -355,11 +540,13 @@ and the aligner acquires again at the release, and 2 for the drain.
        holds through the hold for every link that was locked when it was
        set. The lock check pauses while a hold stops the decisions.
 
-A stalled aligner fills a locked FIFO, so the no-loss check also covers the
-aligner issuing again. The constant ``CHANGES`` selects the rules: 0 for
-those of the deskew revision, 1 with the silent minority of rule 1, 2 with
-the discard of stale heads in every cycle, and 3, the current rules, with
-the fresh window of 1 to 11 and the expiry of ``L`` added.
+An aligner that stops issuing fills a locked FIFO, so the no-loss check
+also covers the aligner issuing again. The constant ``CHANGES`` selects the
+rules: 0 for those of the deskew revision, 1 with the silent minority of
+rule 1, 2 with the discard of stale heads in every cycle, 3 with the fresh
+window of 1 to 11 and the expiry of ``L``, and 4, the rules of release
+1.4, with the give-up of rule 1 and the record age added. At level 4,
+``STALL_NEEDS_EMPTY`` set to false gives the first wording of rule 1.
 
 What the timed model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,11 +557,13 @@ What the timed model leaves out
 - a second hold. A hold that is set again right after a release, while a
   FIFO still holds 6 or more records, stops the decisions until the drain
   sets again, and the model then finds a record dropped at a full FIFO.
-- a hold that meets an acquisition. Its records add to the 3 or 4 of the
-  vote, so the locked FIFOs can fill and drop records after the vote even
-  when the hold is cleared before the drain level. Drops are not errors
-  from then until the aligner tracks with every FIFO below 6 records, and
-  station 0 is not unmasked in that time.
+- a hold that meets an acquisition, which can keep the aligner from ever
+  acquiring (see `Open faults of release 1.4`_). The drain configurations
+  set the hold only while the aligner tracks. In the runs of the earlier
+  hold rules, which set it at any cycle, drops are not errors from the
+  hold until the aligner tracks with every FIFO below 6 records and the
+  head of the other links at most 6 crossings before their next record,
+  and station 0 is not unmasked in that time.
 - drops of a link that was not locked when the hold was set, such as one
   unmasked shortly before it behind the backlog. It can lock in the drain
   with a full FIFO, and its drops are not errors until it is locked below
@@ -394,7 +583,13 @@ What the timed model leaves out
   ahead of ``T``, which count as older. It is discarded and made idle until
   the backlog drains, as the specification states.
 - the drift of 0.2% between 25.0 and 24.95 ns, and any spread of phase
-  inside a group of links
+  inside a group of links. The phase between the steps of the record age
+  and the decisions is therefore fixed in a run.
+- clocks other than 150 MHz. A crossing spans 1.25 decisions here and up
+  to 1.37 at 165 MHz, so a wait for a behind link or for rule 3 covers
+  more decisions there than the model shows.
+- any spread of phase between the groups of the stop configurations, whose
+  leads are all 0
 - the link and core resets' own length before their release, which the
   model takes as one step, except that a link reset may hold the aligner
   for any number of cycles
@@ -403,9 +598,12 @@ What the timed model leaves out
 Results
 ~~~~~~~
 
-The six configurations find no error (see the table in Running the
+The ten configurations find no error (see the table in Running the
 models). ``make -C protocol record`` runs the timed model under the earlier
-rules, and each run fails as follows, with its trace in the log.
+rules, and each run fails as follows, with its trace in the log. The
+three runs of release 1.3.1 show the faults that release 1.4 mends, each
+on the configuration that now passes, and the last run shows the first
+wording of rule 1 in release 1.4 (see `Late link that stops`_).
 
 .. list-table::
    :header-rows: 1
@@ -419,14 +617,14 @@ rules, and each run fails as follows, with its trace in the log.
      - record dropped at a full FIFO: the stopped link stays locked, the
        link 3 crossings early is split off as the smaller backlogged group,
        and the link 4 crossings early fills its FIFO (finding S1)
-     - 7,027
+     - 51,473
    * - ``aligner_timing_late_change1``
      - silent minority of rule 1, older heads discarded one per decision,
        one fault
      - a neighbor link left idle after the core reset of the start state:
        the own links reach 6 records before the late links have discarded
        their older heads (finding S2)
-     - 63,024
+     - 62,547
    * - ``aligner_timing_late_change2``
      - and discards every cycle, fresh window of 7, ``L`` never forgotten,
        one fault
@@ -434,11 +632,11 @@ rules, and each run fails as follows, with its trace in the log.
        links' heads count as stale behind the old ``L``, and the late links
        alone, below the quorum, keep records until tags 16 crossings apart
        meet
-     - 2,252,906
+     - 2,315,074
    * - ``aligner_timing_acquire_far``
-     - current rules, a link 2.53 to 3 crossings early at acquisition
+     - release 1.4, a link 2.53 to 3 crossings early at acquisition
      - record dropped at a full FIFO, as the specification allows
-     - 42,751
+     - 45,826
    * - ``aligner_timing_drain_first``
      - first form of the drain, on the long hold
      - records of two crossings merged. The hold is set after an
@@ -448,16 +646,95 @@ rules, and each run fails as follows, with its trace in the log.
        cleared. The vote takes the tag of the others' next record, which
        station 0's oldest record, 16 crossings older, also shows, and both
        lock and pop into one crossing (review case E1).
-     - 1,288,780
+     - 1,283,203
    * - ``aligner_timing_drain_release0``
      - release 1.0, on the long hold
      - record from before a hold issued: the other links' FIFOs keep the
        8 records written at the start of the hold, and after the release
        the aligner locks on them and pops them 16 or more crossings late
-     - 605,932
+     - 600,196
+   * - ``aligner_timing_silent_change3``
+     - release 1.3.1, the 27 stop
+     - more than 10 stalled decisions in a row. The 27 stop
+       after crossing ``c`` and stay locked and empty. They are not the
+       fewer, so rule 1 does not release them. Rule 3 splits off the 9 once
+       one of their FIFOs holds 6 records, and rule 5 locks the 9 again at
+       the next decision, because their head equals ``T``. This repeats,
+       and no crossing is issued.
+     - 20,204
+   * - ``aligner_timing_stall_change3``
+     - release 1.3.1, every link stops, without the stall check
+     - records of two crossings merged. The 27 send ``c`` last and the 9
+       send ``c + 1`` last. Crossing ``c`` is issued, and the 9 then hold
+       ``T = c + 1``. Rule 1 does not act, because the 9 are not empty and
+       the 27 are not the fewer, and rule 3 does not act, because no FIFO
+       reaches 6. All links return 16 crossings later, and crossing
+       ``c + 1`` is issued with the 9's record of ``c + 1`` and the 27's of
+       ``c + 17``.
+     - 36,569
+   * - ``aligner_timing_quorum_change3``
+     - release 1.3.1
+     - records of two crossings merged. The 9 send from crossing ``c``, no
+       vote starts, and their FIFOs keep ``c`` to ``c + 7`` and drop every
+       later record. The tenth link comes up 13 crossings later. The vote
+       takes the tag of ``c``, the 9 lock, and the tenth link locks with
+       its record of ``c + 16``, which is issued beside the 9's record of
+       ``c``.
+     - 192,555
+   * - ``aligner_timing_behind_first``
+     - first wording of rule 1 in release 1.4
+     - crossing given up while every locked link sends. The late link
+       stops behind, and the locked link, which has lost two records, holds
+       ``T`` through 10 decisions without an issue.
+     - 4,988,850
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search.
+
+Open faults of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record age lets a vote end with no head of its tag. The specification
+says only that the links whose head equals ``T`` at the vote's third
+decision become locked, so no link locks and the aligner acquires again.
+When the heads that the vote counts have waited long enough to be near
+their age limit, every following vote can end the same way, and the
+aligner then never acquires while its links deliver. The model reaches
+this in two ways, and ``make -C protocol record`` shows both with the step
+counter starting at quarter cycle 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Result
+     - States
+   * - ``aligner_timing_quorum_vote``
+     - ``aligner_timing_quorum`` with the lock check
+     - running links lock fails. The 9 wait without a quorum and their
+       FIFOs fill. Once the tenth link comes up, each vote takes the tag of
+       the 9's heads, which are discarded for their age before the vote's
+       third decision. The next vote starts on the 9's next heads, which
+       are as old, and no link locks for 90 cycles.
+     - 48,021
+   * - ``aligner_timing_drain_vote``
+     - ``aligner_timing_drain`` with the hold set while the aligner
+       acquires
+     - running links lock fails. The hold is set while the aligner
+       acquires, the FIFOs fill and the hold turns into a drain. Nothing is
+       popped while the aligner acquires, so the FIFOs stay full, and
+       every vote then ends with no link locked, as above.
+     - 3,611,469
+
+This is not a matter of the 90-cycle limit. With the step's synchronizer
+held at its shorter lag and the lock limit raised to 2,000 cycles,
+runs of ``aligner_timing_quorum_vote`` with the start of the steps and the
+decision phase each fixed by hand never lock in 11 of the 90 pairs, so the
+aligner stays in acquisition for good there. ``make model`` leaves these
+cases out until the specification settles them: ``aligner_timing_quorum``
+does not check the lock, and the drain configurations set the hold only
+while the aligner tracks.
 
 Earlier rules
 -------------
@@ -469,7 +746,8 @@ the constant ``CHANGES`` selecting how many of its changes apply, and
 ``make -C protocol record`` runs levels 0 to 3 again. The current
 specification settles every fault, in places differently from those
 changes, so ``aligner.m`` models the current rules and not a level of the
-earlier model.
+earlier model. Its own constant ``CHANGES`` gives the rules of release
+1.4, or at 0 those of release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -480,21 +758,21 @@ earlier model.
      - Run time
    * - 0 (first rules)
      - acquisition with no enabled link
-     - 224
+     - 303
      - below 1 s
    * - 1
      - liveness fails: the aligner stops issuing, a stopped link stays
        locked, a running link never locks
      - 1,779,412
-     - 50 s
+     - 56 s
    * - 2
      - order fails: crossing issued twice
-     - 19,321
+     - 25,523
      - below 1 s
    * - 3
      - liveness fails, as for 1
      - 1,125,509
-     - 15 s
+     - 17 s
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search. The fifth fault is only seen with
@@ -524,8 +802,9 @@ order in which the threads search. The fifth fault is only seen with
    * - 4. Dead locked links stop the aligner
      - link 1 is locked and stops, and link 0, unlocked with heads newer
        than ``T``, is never reached
-     - rule 1 unlocks the locked links after 10 decisions at which every
-       one of them was empty, and the aligner acquires again
+     - the decisions stall, because link 1 is locked and empty, and at the
+       tenth stalled decision in a row rule 1 gives up ``T`` and unlocks the
+       locked links, and the aligner acquires again
    * - 5. An idle link holds issue back
      - an idle link that discards at every decision stalls ``T`` until its
        stream comes round to ``T`` and merges a record of another crossing
@@ -581,7 +860,11 @@ Bench tests
 
 Each fault of the earlier rules, and each counterexample of the timed
 model, is a test at full size. Crossings are named by their number ``c``,
-and a tag is ``c mod 16``. Links not named carry records on time.
+and a tag is ``c mod 16``. Links not named carry records on time. The last
+four rows are the testbench's tests ``silent_majority``,
+``stall_release``, ``age_limit`` and ``behind_stop``. The first three
+stand for the counterexamples of release 1.3.1 in the same order, and
+``behind_stop`` for that of the first wording of rule 1 in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -677,6 +960,47 @@ and a tag is ``c mod 16``. Links not named carry records on time.
        crossing holds hits of its own crossing only, links 0 to 8 lock
        with no record older than the release, and no link drops a record
        at a full FIFO.
+   * - 27 links silent beside 9 (``silent_majority``)
+     - With every link locked, stop ``lnk_sof`` on the 27 links of stations
+       1 to 3 after crossing ``c`` while station 0 keeps sending. Resume
+       them 30 crossings later, and in a second run 64 crossings later.
+     - Within 10 decisions (200 ns) of the issue of ``c`` the aligner gives
+       up ``c + 1``, ``STATUS.acquiring`` reads 1 and ``LOCK`` reads 0. The
+       unlock count of each of the 27 links rises by exactly one. Station 0
+       can be split off by rule 3 and counted before that, and can drop
+       records at its full FIFO. Its records that wait are discarded and
+       counted, and nothing is streamed while only station 0 sends. After
+       the return no streamed crossing carries records of two crossings.
+   * - every link stopped, a few one crossing later (``stall_release``)
+     - With every link locked, stop ``lnk_sof`` on stations 1 to 3 after
+       crossing ``c`` and on station 0 after ``c + 1``. Resume every link
+       15 crossings later.
+     - Within 10 decisions of the issue of ``c`` the aligner gives up
+       ``c + 1``: station 0's records of it are discarded and counted, every
+       link is unlocked and counted once, ``STATUS.acquiring`` reads 1 and
+       ``LOCK`` reads 0. After the return the aligner votes on the new
+       records, none of them is discarded as older, and no streamed
+       crossing carries records of two crossings.
+   * - links that come up apart with no quorum (``age_limit``)
+     - After a core reset, mask 17 links so that 19 are enabled. Nine
+       enabled links send from crossing 0 and the other ten send nothing.
+       Around crossing 415 a tenth link starts on the same time line.
+     - While only the nine send, no vote starts, and every record that
+       waits at a head is discarded and counted 218 to 290 ns after its
+       write. No streamed crossing carries records of two crossings.
+       Because of the open fault above, the test must not expect the
+       aligner to lock within a set time.
+   * - a late link that stops behind (``behind_stop``)
+     - Mask every link except 22. While the aligner tracks, unmask link 5,
+       whose records run two crossings late, and let it send only its
+       records of ``T - 2`` and ``T - 1``. Link 22 sends no record for
+       ``T + 2`` and ``T + 4``. Repeat with every link except 5 locked.
+     - Link 5 discards both records and counts them. Once a locked FIFO
+       holds 6 records, rule 3 makes link 5 idle and ``T`` is issued
+       without it. No crossing is given up, no link is unlocked, and link
+       22 is missing from ``T + 2`` and ``T + 4``. Link 22 can drop records
+       at its full FIFO after ``T``, and each drop costs it one more
+       crossing.
 
 The bank model found no counterexample, but these cases still need a test
 each:

@@ -5,15 +5,21 @@ CC ?= cc
 THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD := ../build/protocol
-MODELS := aligner aligner_three_links aligner_all_faults aligner_timing \
-  aligner_timing_phases aligner_timing_late aligner_timing_acquire \
-  aligner_timing_drain aligner_timing_drain_long bank_readout
+MODELS := aligner aligner_three_links aligner_all_faults aligner_in_window \
+  aligner_timing aligner_timing_phases aligner_timing_late \
+  aligner_timing_acquire aligner_timing_drain aligner_timing_drain_long \
+  aligner_timing_silent aligner_timing_stall aligner_timing_quorum \
+  aligner_timing_behind bank_readout
 
 # Levels of the earlier aligner rules kept as a record, each expected to fail
 RECORD_LEVELS := 0 1 2 3
+ALIGNER_RECORD := aligner_in_window_change0
 TIMING_RECORD := aligner_timing_change0 aligner_timing_late_change1 \
   aligner_timing_late_change2 aligner_timing_acquire_far \
-  aligner_timing_drain_first aligner_timing_drain_release0
+  aligner_timing_drain_first aligner_timing_drain_release0 \
+  aligner_timing_silent_change3 aligner_timing_stall_change3 \
+  aligner_timing_quorum_change3 aligner_timing_quorum_vote \
+  aligner_timing_drain_vote aligner_timing_behind_first
 
 .PHONY: all record clean
 .SECONDARY:
@@ -23,11 +29,22 @@ all: $(MODELS:%=$(BUILD)/%.log)
 $(BUILD):
 	mkdir -p $@
 
-# Derive the second and third aligner configurations
+# Derive the other aligner configurations. Links within the window of
+# skew 1 must never merge records of two crossings.
 $(BUILD)/aligner_three_links.m: aligner.m | $(BUILD)
 	sed -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 3;/' \
 	    -e 's/^  FAULTS: .*/  FAULTS: 1;/' \
-	    -e 's/^  SKEW: .*/  SKEW: 1;/' $< > $@
+	    -e 's/^  SKEW: .*/  SKEW: 1;/' \
+	    -e 's/^  AGE_FIRST: .*/  AGE_FIRST: 3;/' \
+	    -e 's/^  MERGE_CHECK: .*/  MERGE_CHECK: true;/' $< > $@
+
+$(BUILD)/aligner_in_window.m: aligner.m | $(BUILD)
+	sed -e 's/^  SKEW: .*/  SKEW: 1;/' \
+	    -e 's/^  MERGE_CHECK: .*/  MERGE_CHECK: true;/' $< > $@
+
+$(BUILD)/aligner_in_window_change0.m: $(BUILD)/aligner_in_window.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 0;/' \
+	    -e 's/^  STALL_CHECK: .*/  STALL_CHECK: false;/' $< > $@
 
 $(BUILD)/aligner_all_faults.m: aligner.m | $(BUILD)
 	sed -e 's/^  FAULTS: .*/  FAULTS: 2;/' \
@@ -68,10 +85,74 @@ $(BUILD)/aligner_timing_drain_long.m: $(BUILD)/aligner_timing_drain.m
 	sed -e 's/^  LONG_HOLD: .*/  LONG_HOLD: true;/' $< > $@
 
 $(BUILD)/aligner_timing_drain_first.m: $(BUILD)/aligner_timing_drain_long.m
-	sed -e 's/^  HOLD_RULES: .*/  HOLD_RULES: 1;/' $< > $@
+	sed -e 's/^  HOLD_RULES: .*/  HOLD_RULES: 1;/' \
+	    -e 's/^  HOLD_IN_ACQUISITION: .*/  HOLD_IN_ACQUISITION: true;/' \
+	    -e 's/^  CHANGES: .*/  CHANGES: 3;/' $< > $@
 
 $(BUILD)/aligner_timing_drain_release0.m: $(BUILD)/aligner_timing_drain_long.m
-	sed -e 's/^  HOLD_RULES: .*/  HOLD_RULES: 0;/' $< > $@
+	sed -e 's/^  HOLD_RULES: .*/  HOLD_RULES: 0;/' \
+	    -e 's/^  HOLD_IN_ACQUISITION: .*/  HOLD_IN_ACQUISITION: true;/' \
+	    -e 's/^  CHANGES: .*/  CHANGES: 3;/' $< > $@
+
+# A hold set while the aligner acquires, with the age of release 1.4 by
+# the step counter and the steps starting at quarter cycle 3
+$(BUILD)/aligner_timing_drain_vote.m: $(BUILD)/aligner_timing_drain.m
+	sed -e 's/^  HOLD_IN_ACQUISITION: .*/  HOLD_IN_ACQUISITION: true;/' \
+	    -e 's/^  AGE_STEPS: .*/  AGE_STEPS: true;/' \
+	    -e 's/^  STEP_START_FIRST: .*/  STEP_START_FIRST: 3;/' \
+	    -e 's/^  STEP_START_LAST: .*/  STEP_START_LAST: 3;/' $< > $@
+
+# Derive the stops (most links silent beside the others, every link
+# stopped with link 1 a crossing later, links that come up apart with no
+# quorum), the same under the rules of release 1.3.1, and the lock check
+# of links that come up apart
+$(BUILD)/aligner_timing_silent.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  SCENARIO: .*/  SCENARIO: 4;/' \
+	    -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 2;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 1;/' \
+	    -e 's/^  STOPS: .*/  STOPS: 1;/' $< > $@
+
+$(BUILD)/aligner_timing_stall.m: $(BUILD)/aligner_timing_silent.m
+	sed -e 's/^  STOPS: .*/  STOPS: 2;/' $< > $@
+
+$(BUILD)/aligner_timing_quorum.m: $(BUILD)/aligner_timing_silent.m
+	sed -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 3;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 0;/' \
+	    -e 's/^  STOPS: .*/  STOPS: 3;/' \
+	    -e 's/^  WEIGHT_FIRST: .*/  WEIGHT_FIRST: 9;/' \
+	    -e 's/^  WEIGHT_SECOND: .*/  WEIGHT_SECOND: 1;/' \
+	    -e 's/^  LOCK_CHECK: .*/  LOCK_CHECK: false;/' \
+	    -e 's/^  AGE_STEPS: .*/  AGE_STEPS: true;/' \
+	    -e 's/^  STEP_START_MERGED: .*/  STEP_START_MERGED: true;/' \
+	    -e 's/^  LAG_PER_RUN: .*/  LAG_PER_RUN: true;/' $< > $@
+
+$(BUILD)/aligner_timing_silent_change3.m: $(BUILD)/aligner_timing_silent.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 3;/' $< > $@
+
+$(BUILD)/aligner_timing_stall_change3.m: $(BUILD)/aligner_timing_stall.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 3;/' \
+	    -e 's/^  STALL_CHECK: .*/  STALL_CHECK: false;/' $< > $@
+
+$(BUILD)/aligner_timing_quorum_change3.m: $(BUILD)/aligner_timing_quorum.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 3;/' $< > $@
+
+$(BUILD)/aligner_timing_quorum_vote.m: $(BUILD)/aligner_timing_quorum.m
+	sed -e 's/^  LOCK_CHECK: .*/  LOCK_CHECK: true;/' \
+	    -e 's/^  STEP_START_MERGED: .*/  STEP_START_MERGED: false;/' \
+	    -e 's/^  LAG_PER_RUN: .*/  LAG_PER_RUN: false;/' \
+	    -e 's/^  STEP_START_FIRST: .*/  STEP_START_FIRST: 3;/' \
+	    -e 's/^  STEP_START_LAST: .*/  STEP_START_LAST: 3;/' $< > $@
+
+# A late link that can stop while it is behind, beside a locked link that can
+# lose two records, and the same under the first wording of rule 1 in release
+# 1.4
+$(BUILD)/aligner_timing_behind.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  SCENARIO: .*/  SCENARIO: 5;/' \
+	    -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 2;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 3;/' $< > $@
+
+$(BUILD)/aligner_timing_behind_first.m: $(BUILD)/aligner_timing_behind.m
+	sed -e 's/^  STALL_NEEDS_EMPTY: .*/  STALL_NEEDS_EMPTY: false;/' $< > $@
 
 $(BUILD)/aligner_timing_change0.m: aligner_timing.m | $(BUILD)
 	sed -e 's/^  CHANGES: .*/  CHANGES: 0;/' \
@@ -103,9 +184,11 @@ $(BUILD)/%.log: $(BUILD)/%
 	grep -A2 'State Space Explored' $@ | tail -1; \
 	echo "$*: no error found in $$(( $$(date +%s) - start )) s"
 
-# Rerun the earlier aligner rules with fewer of their changes, and the
-# timed model under the rules before each of its changes
-record: $(RECORD_LEVELS:%=$(BUILD)/aligner_level%.result) $(TIMING_RECORD:%=$(BUILD)/%.result)
+# Rerun the earlier aligner rules with fewer of their changes, both models
+# under the rules before each of their changes, and the open faults of the
+# current rules
+record: $(RECORD_LEVELS:%=$(BUILD)/aligner_level%.result) \
+  $(ALIGNER_RECORD:%=$(BUILD)/%.result) $(TIMING_RECORD:%=$(BUILD)/%.result)
 
 $(BUILD)/aligner_level%.m: aligner_earlier.m | $(BUILD)
 	sed 's/^  CHANGES: .*/  CHANGES: $*;/' $< > $@
@@ -118,16 +201,18 @@ $(BUILD)/aligner_level%.result: $(BUILD)/aligner_level%
 	grep -A2 'State Space Explored' $(BUILD)/aligner_level$*.log | tail -1 >> $@; \
 	cat $@
 
-# A timed record run passes only when the model reports an error
-$(BUILD)/aligner_timing_%.result: $(BUILD)/aligner_timing_%
-	@echo "checking aligner_timing_$*, expected to fail"
-	@timeout $(TIME_LIMIT) $< > $(BUILD)/aligner_timing_$*.log 2>&1; \
-	if grep -q 'No error found' $(BUILD)/aligner_timing_$*.log; then \
-		echo "aligner_timing_$*: no error found, but a counterexample was expected"; exit 1; \
+# Any other record run passes only when the model reports an error
+$(BUILD)/%.result: $(BUILD)/%
+	@echo "checking $*, expected to fail"
+	@timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1; \
+	if grep -q 'No error found' $(BUILD)/$*.log; then \
+		echo "$*: no error found, but a counterexample was expected"; exit 1; \
 	fi; \
-	grep -A2 'error trace for' $(BUILD)/aligner_timing_$*.log | sed -n 3p > $@; \
-	grep -A2 'State Space Explored' $(BUILD)/aligner_timing_$*.log | tail -1 >> $@; \
-	if ! grep -q . $@; then echo "aligner_timing_$*: no trace in the log"; rm -f $@; exit 1; fi; \
+	grep -A2 'error trace for' $(BUILD)/$*.log | sed -n 3p > $@; \
+	grep -A2 'State Space Explored' $(BUILD)/$*.log | tail -1 >> $@; \
+	if ! grep -q 'Assertion failed\|invariant .* failed\|liveness property' $@; then \
+		echo "$*: no failed property in the log"; rm -f $@; exit 1; \
+	fi; \
 	cat $@
 
 clean:

@@ -1,10 +1,11 @@
 -- Link alignment protocol
 
 -- Every count is a quarter of the merger's: FIFO 8 to 2 records, tags 16
--- to 4, backlog level 4 to 1, silence 10 to 2 decisions and the vote 3 to
--- 1 decision. The trigger of 6 is rounded up to a full FIFO, because a
--- decision here sees a record at once and pops it at once, so a full FIFO
--- still loses no record, and the trigger stays above the backlog level.
+-- to 4, backlog level 4 to 1, stalled decisions 10 to 2, the vote 3 to 1
+-- decision and the record age of 8.7 to 11.6 crossings to 2 to 3.
+-- The trigger of 6 is rounded up to a full FIFO, because a decision here
+-- sees a record at once and pops it at once, so a full FIFO still loses no
+-- record, and the trigger stays above the backlog level.
 const
   LINK_COUNT: 2;
   DEPTH: 2;
@@ -12,12 +13,22 @@ const
   NEWER_LAST: 1;
   TRIGGER_LEVEL: 2;
   BACKLOG_LEVEL: 1;
-  SILENCE_LIMIT: 2;
+  STALL_LIMIT: 2;
   VOTE_DECISIONS: 1;
   CROSSING_COUNT: 8;
   SKEW: 2;
   FAULTS: 3;
   ROTATE: true;
+
+  -- A head may be discarded for its age once its link has sent AGE_FIRST
+  -- more records, and is discarded when the link sends more than AGE_LAST
+  AGE_FIRST: 2;
+  AGE_LAST: 2;
+
+  -- 0: rules of release 1.3.1
+  -- 1: crossing T is given up at the last of STALL_LIMIT stalled decisions
+  --    in a row, and a head is discarded for its age
+  CHANGES: 1;
 
   -- Faults beyond the lost and corrupted record, the stopped link, the mask
   -- write and the resets
@@ -28,6 +39,9 @@ const
   -- multiple of the tag range apart, which the tag cannot tell apart
   MERGE_CHECK: false;
 
+  -- Fail on more than STALL_LIMIT stalled decisions in a row
+  STALL_CHECK: true;
+
 type
   link_t: 0..LINK_COUNT - 1;
   tag_t: 0..TAG_COUNT - 1;
@@ -37,7 +51,7 @@ type
   slot_t: 0..DEPTH - 1;
   count_t: 0..LINK_COUNT;
   fault_t: 0..FAULTS;
-  silence_t: 0..SILENCE_LIMIT - 1;
+  stall_t: 0..STALL_LIMIT;
   vote_t: 0..VOTE_DECISIONS;
 
   record_t: record
@@ -77,13 +91,14 @@ var
   last_tag: tag_t;
   vote_left: vote_t;
   vote_tag: tag_t;
-  silence: silence_t;
+  stalled: stall_t;
   held: boolean;
 
   -- Observer state
   popped: array [link_t] of boolean;
   reacquired: boolean;
   just_issued: boolean;
+  stall_run: stall_t;
   faults_left: fault_t;
   steady: boolean;
 
@@ -171,6 +186,23 @@ begin
         link_state[i] := Behind;
       end;
     end;
+  end;
+end;
+
+-- Record age, counted in records that the link has sent since
+
+function age(i: link_t; crossing: crossing_t): crossing_t;
+begin
+  return (source[i].next + CROSSING_COUNT - 1 - crossing) % CROSSING_COUNT;
+end;
+
+procedure discard_aged(i: link_t);
+begin
+  if CHANGES >= 1 then
+    while fifo[i].level > 0 & age(i, fifo[i].entry[0].crossing) > AGE_LAST do
+      remove_head(i);
+    end;
+    discard_stale();
   end;
 end;
 
@@ -287,7 +319,7 @@ var
   fresh: array [link_t] of boolean;
   locked_count: count_t;
 begin
-  silence := 0;
+  stalled := 0;
   undefine expected_tag;
 
   -- discard every head that is not fresh
@@ -327,10 +359,26 @@ begin
       end;
     end;
   end;
-  assert locked_count > 0 "vote ends with no head of its tag";
+  assert locked_count > 0 | CHANGES >= 1 "vote ends with no head of its tag";
 end;
 
 -- Tracking rules 1 to 5
+
+-- Give up crossing T: the locked heads equal to T are discarded and every
+-- locked link is unlocked
+procedure give_up(var equal: array [link_t] of boolean);
+begin
+  for i: link_t do
+    if is_locked(i) then
+      if equal[i] then
+        pop(i);
+      end;
+      link_state[i] := Seeking;
+    end;
+  end;
+  stalled := 0;
+  undefine expected_tag;
+end;
 
 procedure track(var empty_before: array [link_t] of boolean);
 var
@@ -338,7 +386,9 @@ var
   older: array [link_t] of boolean;
   equal: array [link_t] of boolean;
   newer: array [link_t] of boolean;
+  state: array [link_t] of link_state_t;
   unlocked: array [link_t] of boolean;
+  discard: array [link_t] of boolean;
   trigger: boolean;
   ready: boolean;
   backlog_count: count_t;
@@ -347,6 +397,7 @@ var
   unlock_backlog: boolean;
   filled: boolean;
   crossing: crossing_t;
+  locked_empty: boolean;
 begin
   for i: link_t do
     level[i] := fifo[i].level;
@@ -354,6 +405,10 @@ begin
     equal[i] := false;
     newer[i] := false;
     unlocked[i] := false;
+    discard[i] := false;
+    if !mask[i] then
+      state[i] := link_state[i];
+    end;
     if !mask[i] & fifo[i].level > 0 then
       older[i] := is_older(fifo[i].entry[0].tag);
       newer[i] := is_newer(fifo[i].entry[0].tag);
@@ -361,24 +416,28 @@ begin
     end;
   end;
 
-  -- rule 1: release silent locked links, all of them after a long silence
-  if forall i: link_t do !is_locked(i) | level[i] = 0 end then
-    if silence + 1 = SILENCE_LIMIT then
-      for i: link_t do
-        if is_locked(i) then
-          link_state[i] := Seeking;
-        end;
+  -- rule 1 of release 1.3.1: release every locked link after a long
+  -- silence of all of them
+  if CHANGES = 0 then
+    if forall i: link_t do !is_locked(i) | level[i] = 0 end then
+      if stalled + 1 = STALL_LIMIT then
+        give_up(equal);
+        return;
       end;
-      silence := 0;
-      undefine expected_tag;
-      return;
+      stalled := stalled + 1;
+    else
+      stalled := 0;
     end;
-    silence := silence + 1;
-  else
-    silence := 0;
   end;
 
-  -- and those empty at two decisions in a row when they are the fewer
+  -- Rules 1 to 3 act on the copied states, so that the give-up of rule 1
+  -- can still see whether rule 4 would issue. The decision stalls if it
+  -- issues nothing and a locked link is empty at its start, before rule 1
+  -- releases any silent link.
+  locked_empty := exists i: link_t do is_locked(i) & level[i] = 0 end;
+
+  -- rule 1: release links empty at two decisions in a row when they are
+  -- the fewer
   silent_count := 0;
   rest_count := 0;
   for i: link_t do
@@ -393,7 +452,7 @@ begin
   if silent_count > 0 & silent_count < rest_count then
     for i: link_t do
       if is_locked(i) & level[i] = 0 & empty_before[i] then
-        link_state[i] := Seeking;
+        state[i] := Seeking;
         unlocked[i] := true;
       end;
     end;
@@ -402,27 +461,27 @@ begin
   -- rule 2: discard older heads of locked links, the others' in between
   for i: link_t do
     if older[i] then
-      if is_locked(i) then
-        pop(i);
-      elsif link_state[i] = Seeking then
-        link_state[i] := Behind;
+      if state[i] = Locked then
+        discard[i] := true;
+      elsif state[i] = Seeking then
+        state[i] := Behind;
       end;
     end;
   end;
 
   -- rule 3: give up a catch-up and split off a group
-  trigger := exists i: link_t do is_locked(i) & level[i] >= TRIGGER_LEVEL end;
+  trigger := exists i: link_t do !mask[i] & state[i] = Locked & level[i] >= TRIGGER_LEVEL end;
   if trigger then
     for i: link_t do
-      if !mask[i] & link_state[i] = Behind then
-        link_state[i] := Idle;
+      if !mask[i] & state[i] = Behind then
+        state[i] := Idle;
       end;
     end;
-    if exists i: link_t do is_locked(i) & level[i] = 0 end then
+    if exists i: link_t do !mask[i] & state[i] = Locked & level[i] = 0 end then
       backlog_count := 0;
       rest_count := 0;
       for i: link_t do
-        if is_locked(i) then
+        if !mask[i] & state[i] = Locked then
           if level[i] >= BACKLOG_LEVEL then
             backlog_count := backlog_count + 1;
           else
@@ -432,10 +491,10 @@ begin
       end;
       unlock_backlog := backlog_count < rest_count;
       for i: link_t do
-        if is_locked(i) then
+        if !mask[i] & state[i] = Locked then
           if (unlock_backlog & level[i] >= BACKLOG_LEVEL) |
              (!unlock_backlog & level[i] = 0) then
-            link_state[i] := Seeking;
+            state[i] := Seeking;
             unlocked[i] := true;
           end;
         end;
@@ -443,11 +502,30 @@ begin
     end;
   end;
 
-  -- rule 4: issue
+  -- rule 4: ready to issue
   ready := forall i: link_t do
-    (!is_locked(i) | (level[i] > 0 & !older[i])) &
-    (mask[i] | link_state[i] != Behind | equal[i])
+    mask[i] |
+    ((state[i] != Locked | (level[i] > 0 & !older[i])) &
+     (state[i] != Behind | equal[i]))
   end;
+
+  -- rule 1: give up crossing T at the last of STALL_LIMIT stalled decisions
+  if CHANGES >= 1 & !ready & locked_empty & stalled + 1 = STALL_LIMIT then
+    give_up(equal);
+    return;
+  end;
+
+  -- apply rules 1 to 3
+  for i: link_t do
+    if !mask[i] then
+      link_state[i] := state[i];
+      if discard[i] then
+        pop(i);
+      end;
+    end;
+  end;
+
+  -- rule 4: issue
   if ready then
     filled := false;
     for i: link_t do
@@ -469,9 +547,15 @@ begin
     end;
     reacquired := false;
     just_issued := true;
+    if CHANGES >= 1 then
+      stalled := 0;
+    end;
     last_tag := expected_tag;
     expected_tag := (expected_tag + 1) % TAG_COUNT;
     return;
+  end;
+  if CHANGES >= 1 then
+    stalled := locked_empty ? stalled + 1 : 0;
   end;
 
   -- rule 5: lock without a pop
@@ -501,7 +585,8 @@ begin
   undefine expected_tag;
   vote_left := 0;
   undefine vote_tag;
-  silence := 0;
+  stalled := 0;
+  stall_run := 0;
   reacquired := false;
   for i: link_t do
     was_empty[i] := false;
@@ -605,6 +690,7 @@ begin
   source[i].next := (source[i].next + 1) % CROSSING_COUNT;
   source[i].sent := true;
   just_issued := false;
+  discard_aged(i);
   normalize();
 end;
 
@@ -650,6 +736,25 @@ ruleset i: link_t do
     source[i].dead := true;
   end;
 
+  -- A stopped link returns on its own time line, but only before the
+  -- faults end, so that liveness is judged with it stopped for good
+  rule "stopped link returns"
+    source[i].dead & !steady
+  ==>
+  begin
+    source[i].dead := false;
+    just_issued := false;
+  end;
+
+  rule "head discarded for its age"
+    CHANGES >= 1 & fifo[i].level > 0 & age(i, fifo[i].entry[0].crossing) >= AGE_FIRST
+  ==>
+  begin
+    just_issued := false;
+    remove_head(i);
+    discard_stale();
+  end;
+
   rule "mask written"
     may_fault()
   ==>
@@ -683,6 +788,8 @@ rule "decision"
 var
   mask_changed: boolean;
   empty_before: array [link_t] of boolean;
+  tracked: boolean;
+  locked_empty: boolean;
 begin
   just_issued := false;
   held := false;
@@ -713,12 +820,25 @@ begin
     was_empty[i] := is_locked(i) & fifo[i].level = 0;
   end;
 
-  if exists i: link_t do is_locked(i) end then
+  locked_empty := exists i: link_t do was_empty[i] end;
+  tracked := exists i: link_t do is_locked(i) end;
+  if tracked then
     track(empty_before);
   else
     acquire();
   end;
   discard_stale();
+
+  -- count stalled decisions
+  if STALL_CHECK then
+    if tracked & locked_empty & !just_issued then
+      assert stall_run < STALL_LIMIT "more than 2 stalled decisions in a row";
+      stall_run := stall_run + 1;
+    else
+      stall_run := 0;
+    end;
+  end;
+
   for i: link_t do
     popped[i] := false;
   end;

@@ -10,6 +10,9 @@ const
   -- 2: a minority late by 4 crossings after each re-acquisition
   -- 3: station 0's links masked beside the others, with CTRL.hold set and
   --    cleared at any cycle
+  -- 4: groups of links that stop and return, as STOPS selects
+  -- 5: a late link, unmasked while the aligner tracks, that may stop
+  --    before it delivers T, beside a locked link that may lose records
   SCENARIO: 1;
 
   -- Rules of CTRL.hold in scenario 3
@@ -26,15 +29,54 @@ const
   LONG_HOLD: false;
   HOLD_SHORTEST: 60;
 
+  -- Also set the hold while the aligner acquires. Its FIFOs then fill to
+  -- the age limit before the vote ends.
+  HOLD_IN_ACQUISITION: false;
+
   -- 0: rules of the deskew revision
   -- 1: locked links empty at two decisions in a row are unlocked when they
   --    are fewer than the other locked links
   -- 2: and stale heads of unlocked links are discarded every cycle
   -- 3: and a head is fresh up to 11 ahead of L, which is forgotten after
   --    EXPIRY decisions without an issue
-  CHANGES: 3;
+  -- 4: and crossing T is given up at the last of STALL_LIMIT stalled
+  --    decisions in a row, and a head is discarded for its age
+  CHANGES: 4;
   FRESH_LAST: 11;
   EXPIRY: 6;
+
+  -- A decision stalls only when a locked link is empty at its start. Set
+  -- to false for the first wording of release 1.4, which counted every
+  -- tracking decision without an issue.
+  STALL_NEEDS_EMPTY: true;
+
+  -- Record age by the bounds alone: the age of a head in quarter cycles
+  -- from its write to the end of the cycle before a decision phase. It may
+  -- be discarded there from AGE_FIRST on, and is before it would pass
+  -- AGE_LAST (40 clk_link and 6 clk_core cycles). AGE_FIRST lies 3 below
+  -- 33 clk_link and 2 clk_core cycles, as in the step counter below.
+  AGE_FIRST: 129;
+  AGE_LAST: 174;
+
+  -- Or by the step counter: a record is marked with the step of 30 quarter
+  -- cycles in which it is written, and the read side sees the step of 1 or
+  -- 2 cycles before. The steps start at any quarter cycle, so a record
+  -- written in the last quarter cycle of a step can go at 129.
+  AGE_STEPS: false;
+  STEP: 30;
+  AGE_STEPS_LIMIT: 5;
+  STEP_START_FIRST: 0;
+  STEP_START_LAST: 29;
+
+  -- Take a start at an odd quarter cycle other than 15 as one a quarter
+  -- cycle later. Where every lead is a whole number of crossings, every
+  -- record is written at a multiple of 15 quarter cycles and the step is
+  -- sampled at whole cycles, so the two behave the same.
+  STEP_START_MERGED: false;
+
+  -- Choose the lag of the step's synchronizer once for the run rather
+  -- than at every step
+  LAG_PER_RUN: false;
 
   LINK_COUNT: 4;
   DEPTH: 8;
@@ -42,7 +84,7 @@ const
   NEWER_LAST: 7;
   TRIGGER_LEVEL: 6;
   BACKLOG_LEVEL: 4;
-  SILENCE_LIMIT: 10;
+  STALL_LIMIT: 10;
   VOTE_DECISIONS: 3;
   CYCLES: 15;
   CROSSING: 15;
@@ -64,10 +106,25 @@ const
 
   -- Cycles within which every running link is locked again. The aligner
   -- keeps issuing, or a locked FIFO fills and drops a record.
+  LOCK_CHECK: true;
   LOCK_LIMIT: 90;
 
   -- Write MASK in scenario 2
   MASK_FAULT: true;
+
+  -- Groups of scenario 4
+  -- 1: link 0 stops at any cycle and returns at any later cycle
+  -- 2: every link stops at once, link 1 one crossing after link 0, and all
+  --    return together at any later cycle
+  -- 3: link 1 comes up at any cycle beside link 0, and link 2 never sends
+  STOPS: 1;
+  WEIGHT_FIRST: 27;
+  WEIGHT_SECOND: 9;
+  WEIGHT_THIRD: 9;
+  SPREAD_SECOND: 0;
+
+  -- Fail on more than STALL_LIMIT stalled decisions in a row
+  STALL_CHECK: true;
 
   -- Cycles (8 crossings) for which the order check remembers the last
   -- issued crossing. Crossing numbers repeat every 32 crossings, and a
@@ -90,6 +147,11 @@ const
   SPREAD_STATION: 15;
   STATION_MASKED: true;
 
+  -- Lead in scenario 5 of the locked link over the late one, 2 to 2.93
+  -- crossings
+  LEAD_LOCKED: 30;
+  SPREAD_LOCKED: 14;
+
 type
   link_t: 0..LINK_COUNT - 1;
   tag_t: 0..TAG_COUNT - 1;
@@ -105,9 +167,12 @@ type
   free_t: 0..2;
   weight_t: 0..36;
   fault_t: 0..FAULTS;
-  silence_t: 0..SILENCE_LIMIT - 1;
+  stall_t: 0..STALL_LIMIT;
   vote_t: 0..VOTE_DECISIONS;
   choice_t: 0..(1 << LINK_COUNT) - 1;
+  aged_t: 0..(AGE_STEPS ? 0 : (1 << LINK_COUNT) - 1);
+  lag_t: 0..(AGE_STEPS ? 1 : 0);
+  step_phase_t: (AGE_STEPS ? STEP_START_FIRST : 0)..(AGE_STEPS ? STEP_START_LAST : 0);
 
   fifo_t: record
     level: level_t;
@@ -121,6 +186,8 @@ type
     next: crossing_t;
     dead: boolean;
     lose: boolean;
+    paused: boolean;
+    stopping: boolean;
   end;
 
   link_state_t: enum { Locked, Seeking, Behind, Idle };
@@ -128,6 +195,8 @@ type
 var
   now: cycle_t;
   decision_phase: phase_t;
+  step_phase: step_phase_t;
+  run_lag: lag_t;
   source: array [link_t] of source_t;
   fifo: array [link_t] of fifo_t;
   mask_register: array [link_t] of boolean;
@@ -140,7 +209,7 @@ var
   last_tag: tag_t;
   vote_left: vote_t;
   vote_tag: tag_t;
-  silence: silence_t;
+  stalled: stall_t;
   quiet: 0..EXPIRY;
 
   -- Observer state
@@ -150,14 +219,18 @@ var
   aligned: array [link_t] of boolean;
   just_issued: boolean;
   waiting: 0..LOCK_LIMIT;
+  stall_run: stall_t;
   faults_left: fault_t;
 
-  -- CTRL.hold, the drain, the held cycles of the first form, and the
-  -- links that were not locked when the hold was set
+  -- Links whose drops are not errors: until they are locked below the
+  -- drain level for those not locked when a hold was set, every link after
+  -- a stop in scenario 4, and a link that has lost a record in scenario 5
+  loss_allowed: array [link_t] of boolean;
+
+  -- CTRL.hold, the drain and the held cycles of the first form
   hold: boolean;
   drain: boolean;
   held_cycles: 0..HOLD_SHORTEST;
-  joined_in_hold: array [link_t] of boolean;
 
 -- Links of each scenario
 
@@ -167,8 +240,16 @@ begin
     return i = 0 ? 33 : 1;
   elsif SCENARIO = 2 then
     return i = 0 ? 28 : 8;
-  else
+  elsif SCENARIO = 3 then
     return i = 0 ? 27 : 9;
+  elsif SCENARIO = 5 then
+    return 1;
+  elsif i = 0 then
+    return WEIGHT_FIRST;
+  elsif i = 1 then
+    return WEIGHT_SECOND;
+  else
+    return WEIGHT_THIRD;
   end;
 end;
 
@@ -181,8 +262,12 @@ begin
     return 0;
   elsif SCENARIO = 2 then
     return i = 0 ? LEAD_MAJORITY : 0;
-  else
+  elsif SCENARIO = 3 then
     return i = 0 ? LEAD_OTHERS : LEAD_STATION;
+  elsif SCENARIO = 5 then
+    return i = 0 ? LEAD_LOCKED : 0;
+  else
+    return 0;
   end;
 end;
 
@@ -195,25 +280,64 @@ begin
     return SPREAD_ON_TIME;
   elsif SCENARIO = 2 then
     return i = 0 ? WINDOW : 0;
-  else
+  elsif SCENARIO = 3 then
     return i = 0 ? LEAD_OTHERS + SPREAD_OTHERS : LEAD_STATION + SPREAD_STATION;
+  elsif SCENARIO = 5 then
+    return i = 0 ? LEAD_LOCKED + SPREAD_LOCKED : 0;
+  else
+    return i = 1 ? SPREAD_SECOND : 0;
   end;
 end;
 
 function starts_masked(i: link_t): boolean;
 begin
   return (SCENARIO = 1 & JOIN_LATE & (i = 1 | i = 2)) |
-    (SCENARIO = 3 & STATION_MASKED & i = 1);
+    (SCENARIO = 3 & STATION_MASKED & i = 1) | (SCENARIO = 5 & i = 1);
 end;
 
 function may_stop(i: link_t): boolean;
 begin
-  return SCENARIO = 1 & i = LINK_COUNT - 1;
+  return (SCENARIO = 1 | SCENARIO = 5) & i = LINK_COUNT - 1;
 end;
 
 function may_lose(i: link_t): boolean;
 begin
-  return SCENARIO = 1 & i > 0;
+  return (SCENARIO = 1 & i > 0) | (SCENARIO = 5 & i = 0);
+end;
+
+function starts_paused(i: link_t): boolean;
+begin
+  return SCENARIO = 4 & STOPS = 3 & i = 1;
+end;
+
+function never_sends(i: link_t): boolean;
+begin
+  return SCENARIO = 4 & STOPS = 3 & i = 2;
+end;
+
+function running(i: link_t): boolean;
+begin
+  return !mask[i] & !source[i].dead & !source[i].paused;
+end;
+
+-- The running links can acquire: at least one, and at least half of the
+-- enabled links by weight
+function quorum(): boolean;
+var
+  enabled_weight: weight_t;
+  running_weight: weight_t;
+begin
+  enabled_weight := 0;
+  running_weight := 0;
+  for i: link_t do
+    if !mask[i] then
+      enabled_weight := enabled_weight + weight(i);
+      if running(i) then
+        running_weight := running_weight + weight(i);
+      end;
+    end;
+  end;
+  return running_weight > 0 & running_weight * 2 >= enabled_weight;
 end;
 
 -- Compare tags
@@ -253,6 +377,51 @@ end;
 function is_locked(i: link_t): boolean;
 begin
   return !mask[i] & link_state[i] = Locked;
+end;
+
+-- Record age
+
+-- Quarter cycles from the write of a link's head to the end of this cycle.
+-- The link writes crossing next at quarter cycle r of this cycle or later.
+function head_age(i: link_t): 0..15 * CROSSING_COUNT;
+begin
+  return 15 * ((source[i].next + CROSSING_COUNT - fifo[i].entry[0]) % CROSSING_COUNT) + 4 -
+    (10 * CROSSING - source[i].lead - 4 * now) % CROSSING;
+end;
+
+function age_check_cycle(): boolean;
+begin
+  return CHANGES >= 4 & (now + 1) % 3 = decision_phase;
+end;
+
+-- Steps from the mark of a link's head to the step that the read side
+-- sees, which is that of the quarter cycle 8 or, with lag, 12 before the
+-- end of this cycle
+function head_steps(i: link_t; lag: lag_t): 0..15 * CROSSING_COUNT;
+var
+  age: -16..15 * CROSSING_COUNT;
+  into_step: 0..STEP - 1;
+begin
+  age := head_age(i) - 8 - 4 * lag;
+  into_step := (4 * now - 4 - 4 * lag - step_phase + 4 * STEP) % STEP;
+  return age > into_step ? (age - into_step + STEP - 1) / STEP : 0;
+end;
+
+function aged_by_steps(i: link_t; lag: lag_t): boolean;
+begin
+  return AGE_STEPS & age_check_cycle() & fifo[i].level > 0 &
+    head_steps(i, lag) >= AGE_STEPS_LIMIT;
+end;
+
+function may_age(i: link_t): boolean;
+begin
+  return !AGE_STEPS & age_check_cycle() & fifo[i].level > 0 & head_age(i) >= AGE_FIRST;
+end;
+
+-- The next check comes 12 quarter cycles later
+function must_age(i: link_t): boolean;
+begin
+  return may_age(i) & head_age(i) + 12 > AGE_LAST;
 end;
 
 function tracking(): boolean;
@@ -319,7 +488,7 @@ begin
     return;
   end;
   assert occupancy(i) < DEPTH | mask[i] | !(aligned[i] | ACQUISITION_CHECK) |
-    (held() & HOLD_RULES < 2) | joined_in_hold[i]
+    (held() & HOLD_RULES < 2) | loss_allowed[i]
     "record dropped at a full FIFO";
   if occupancy(i) = DEPTH then
     return;
@@ -381,7 +550,7 @@ var
   fresh: array [link_t] of boolean;
   locked_count: 0..LINK_COUNT;
 begin
-  silence := 0;
+  stalled := 0;
   undefine expected_tag;
 
   -- discard the heads that are not fresh
@@ -422,10 +591,28 @@ begin
       end;
     end;
   end;
-  assert locked_count > 0 "vote ends with no head of its tag";
+  assert locked_count > 0 | CHANGES >= 4 "vote ends with no head of its tag";
 end;
 
 -- Tracking rules 1 to 5
+
+-- Give up crossing T: the locked heads equal to T are discarded and every
+-- locked link is unlocked
+procedure give_up(var equal: array [link_t] of boolean);
+begin
+  for i: link_t do
+    aligned[i] := false;
+    if is_locked(i) then
+      assert !drain "locked link unlocked in a drain";
+      if equal[i] then
+        pop(i, DECISION_FREE);
+      end;
+      link_state[i] := Seeking;
+    end;
+  end;
+  stalled := 0;
+  undefine expected_tag;
+end;
 
 procedure track(var empty_before: array [link_t] of boolean);
 var
@@ -433,7 +620,9 @@ var
   older: array [link_t] of boolean;
   equal: array [link_t] of boolean;
   newer: array [link_t] of boolean;
+  state: array [link_t] of link_state_t;
   unlocked: array [link_t] of boolean;
+  discard: array [link_t] of boolean;
   popped_locked: boolean;
   ready: boolean;
   backlog_weight: weight_t;
@@ -442,6 +631,7 @@ var
   unlock_backlog: boolean;
   filled: boolean;
   crossing: crossing_t;
+  stalling: boolean;
 begin
   for i: link_t do
     level[i] := mask[i] ? 0 : visible(i);
@@ -449,6 +639,10 @@ begin
     equal[i] := false;
     newer[i] := false;
     unlocked[i] := false;
+    discard[i] := false;
+    if !mask[i] then
+      state[i] := link_state[i];
+    end;
     if level[i] > 0 then
       older[i] := is_older(head(i));
       newer[i] := is_newer(head(i));
@@ -456,25 +650,28 @@ begin
     end;
   end;
 
-  -- rule 1: release silent locked links, all of them after a long silence
-  if forall i: link_t do !is_locked(i) | level[i] = 0 end then
-    if silence + 1 = SILENCE_LIMIT then
-      for i: link_t do
-        aligned[i] := false;
-        if is_locked(i) then
-          link_state[i] := Seeking;
-        end;
+  -- rule 1 before release 1.4: release every locked link after a long
+  -- silence of all of them
+  if CHANGES < 4 then
+    if forall i: link_t do !is_locked(i) | level[i] = 0 end then
+      if stalled + 1 = STALL_LIMIT then
+        give_up(equal);
+        return;
       end;
-      silence := 0;
-      undefine expected_tag;
-      return;
+      stalled := stalled + 1;
+    else
+      stalled := 0;
     end;
-    silence := silence + 1;
-  else
-    silence := 0;
   end;
 
-  -- and those empty at two decisions in a row when they are the fewer
+  -- Rules 1 to 3 act on the copied states, so that the give-up of rule 1
+  -- can still see whether rule 4 would issue. The decision stalls if it
+  -- issues nothing and a locked link is empty at its start, before rule 1
+  -- releases any silent link.
+  stalling := !STALL_NEEDS_EMPTY |
+    exists i: link_t do is_locked(i) & level[i] = 0 end;
+
+  -- rule 1: release silent locked links when they are the fewer
   if CHANGES > 0 then
     silent_weight := 0;
     rest_weight := 0;
@@ -490,8 +687,7 @@ begin
     if silent_weight > 0 & silent_weight < rest_weight then
       for i: link_t do
         if is_locked(i) & level[i] = 0 & empty_before[i] then
-          assert !drain "locked link unlocked in a drain";
-          link_state[i] := Seeking;
+          state[i] := Seeking;
           unlocked[i] := true;
         end;
       end;
@@ -502,30 +698,30 @@ begin
   popped_locked := false;
   for i: link_t do
     if older[i] then
-      if CHANGES < 2 | is_locked(i) then
-        pop(i, DECISION_FREE);
-      end;
-      if is_locked(i) then
+      if state[i] = Locked then
+        discard[i] := true;
         popped_locked := true;
+      elsif CHANGES < 2 then
+        discard[i] := true;
       end;
-      if link_state[i] = Seeking then
-        link_state[i] := Behind;
+      if state[i] = Seeking then
+        state[i] := Behind;
       end;
     end;
   end;
 
   -- rule 3: give up a catch-up and split off a group
-  if exists i: link_t do is_locked(i) & level[i] >= TRIGGER_LEVEL end then
+  if exists i: link_t do !mask[i] & state[i] = Locked & level[i] >= TRIGGER_LEVEL end then
     for i: link_t do
-      if !mask[i] & link_state[i] = Behind then
-        link_state[i] := Idle;
+      if !mask[i] & state[i] = Behind then
+        state[i] := Idle;
       end;
     end;
-    if exists i: link_t do is_locked(i) & level[i] = 0 end then
+    if exists i: link_t do !mask[i] & state[i] = Locked & level[i] = 0 end then
       backlog_weight := 0;
       rest_weight := 0;
       for i: link_t do
-        if is_locked(i) then
+        if !mask[i] & state[i] = Locked then
           if level[i] >= BACKLOG_LEVEL then
             backlog_weight := backlog_weight + weight(i);
           else
@@ -535,11 +731,10 @@ begin
       end;
       unlock_backlog := backlog_weight < rest_weight;
       for i: link_t do
-        if is_locked(i) then
+        if !mask[i] & state[i] = Locked then
           if (unlock_backlog & level[i] >= BACKLOG_LEVEL) |
              (!unlock_backlog & level[i] = 0) then
-            assert !drain "locked link unlocked in a drain";
-            link_state[i] := Seeking;
+            state[i] := Seeking;
             unlocked[i] := true;
           end;
         end;
@@ -547,11 +742,35 @@ begin
     end;
   end;
 
-  -- rule 4: issue
+  -- rule 4: ready to issue
   ready := !popped_locked & forall i: link_t do
-    (!is_locked(i) | (level[i] > 0 & !older[i])) &
-    (mask[i] | link_state[i] != Behind | equal[i])
+    mask[i] |
+    ((state[i] != Locked | (level[i] > 0 & !older[i])) &
+     (state[i] != Behind | equal[i]))
   end;
+
+  -- rule 1: give up crossing T at the last of STALL_LIMIT stalled decisions
+  if CHANGES >= 4 & !ready & stalling & stalled + 1 = STALL_LIMIT then
+    assert SCENARIO = 4 | exists i: link_t do is_locked(i) & source[i].dead end
+      "crossing given up while every locked link sends";
+    give_up(equal);
+    return;
+  end;
+
+  -- apply rules 1 to 3
+  for i: link_t do
+    if !mask[i] then
+      if unlocked[i] then
+        assert !drain "locked link unlocked in a drain";
+      end;
+      link_state[i] := state[i];
+      if discard[i] then
+        pop(i, DECISION_FREE);
+      end;
+    end;
+  end;
+
+  -- rule 4: issue
   if ready then
     filled := false;
     for i: link_t do
@@ -585,16 +804,24 @@ begin
 
     -- A crossing that no link fills follows the last one in scenario 3,
     -- where a hold that meets an acquisition can drop a record of every
-    -- enabled link
-    if !filled & SCENARIO = 3 & !isundefined(issued_crossing) then
+    -- enabled link, in scenario 4, where every locked head can be discarded
+    -- for its age, and in scenario 5, where the only locked link can lose
+    -- its record
+    if !filled & SCENARIO >= 3 & !isundefined(issued_crossing) then
       issued_crossing := (issued_crossing + 1) % CROSSING_COUNT;
       issued_age := 0;
     end;
     quiet := 0;
+    if CHANGES >= 4 then
+      stalled := 0;
+    end;
     just_issued := true;
     last_tag := expected_tag;
     expected_tag := (expected_tag + 1) % TAG_COUNT;
     return;
+  end;
+  if CHANGES >= 4 then
+    stalled := stalling ? stalled + 1 : 0;
   end;
 
   -- rule 5: lock without a pop
@@ -628,6 +855,8 @@ procedure decide();
 var
   mask_changed: boolean;
   empty_before: array [link_t] of boolean;
+  tracked: boolean;
+  locked_empty: boolean;
 begin
   mask_changed := false;
   for i: link_t do
@@ -655,7 +884,9 @@ begin
     was_empty[i] := CHANGES > 0 & !mask[i] & visible(i) = 0;
   end;
 
-  if tracking() then
+  locked_empty := exists i: link_t do is_locked(i) & visible(i) = 0 end;
+  tracked := tracking();
+  if tracked then
     track(empty_before);
   else
     acquire();
@@ -663,9 +894,21 @@ begin
 
   age_last_tag();
 
-  -- An idle link can still lock in the decision that made it idle
+  -- count stalled decisions
+  if STALL_CHECK then
+    if tracked & locked_empty & !just_issued then
+      assert stall_run < STALL_LIMIT "more than 10 stalled decisions in a row";
+      stall_run := stall_run + 1;
+    else
+      stall_run := 0;
+    end;
+  end;
+
+  -- An idle link can still lock in the decision that made it idle. In
+  -- scenario 4 a link that joins behind a backlog may stay idle.
   for i: link_t do
-    assert mask[i] | source[i].dead | link_state[i] != Idle
+    assert mask[i] | source[i].dead | source[i].paused |
+      (SCENARIO = 4 & loss_allowed[i]) | link_state[i] != Idle
       "link inside the window left idle";
   end;
 end;
@@ -704,7 +947,8 @@ begin
   undefine expected_tag;
   vote_left := 0;
   undefine vote_tag;
-  silence := 0;
+  stalled := 0;
+  stall_run := 0;
 end;
 
 -- Initial state
@@ -763,7 +1007,9 @@ begin
 end;
 
 ruleset phase: phase_t; offset0: 0..CROSSING; offset1: 0..CROSSING;
-        offset2: 0..CROSSING; offset3: 0..CROSSING do
+        offset2: 0..(LINK_COUNT > 2 ? CROSSING : 0);
+        offset3: 0..(LINK_COUNT > 3 ? CROSSING : 0); first_step: step_phase_t;
+        start_lag: 0..(LAG_PER_RUN ? 1 : 0) do
   startstate
   var
     offset: array [0..3] of 0..CROSSING;
@@ -774,14 +1020,21 @@ ruleset phase: phase_t; offset0: 0..CROSSING; offset1: 0..CROSSING;
     offset[3] := offset3;
     now := 0;
     decision_phase := phase;
+    step_phase := first_step;
+    run_lag := start_lag;
+    if STEP_START_MERGED & first_step % 2 = 1 & first_step != CROSSING then
+      step_phase := (first_step + 1) % STEP;
+    end;
     for i: link_t do
       source[i].lead := lead_low(i);
       if lead_low(i) + offset[i] <= lead_high(i) then
         source[i].lead := lead_low(i) + offset[i];
       end;
       source[i].next := (source[i].lead + CROSSING - 1) / CROSSING;
-      source[i].dead := false;
+      source[i].dead := never_sends(i);
       source[i].lose := false;
+      source[i].paused := starts_paused(i);
+      source[i].stopping := false;
       mask_register[i] := starts_masked(i);
       mask[i] := starts_masked(i);
     end;
@@ -800,7 +1053,7 @@ ruleset phase: phase_t; offset0: 0..CROSSING; offset1: 0..CROSSING;
     drain := false;
     undefine held_cycles;
     for i: link_t do
-      joined_in_hold[i] := false;
+      loss_allowed[i] := exists j: link_t do starts_paused(j) end;
     end;
     normalize();
   end;
@@ -808,16 +1061,34 @@ end;
 
 -- One core cycle
 
-ruleset late: choice_t do
+-- A head inside the age bounds is discarded for a choice of links. The
+-- lag of the step's synchronizer is chosen only where it changes a discard.
+ruleset late: choice_t; aged: aged_t; lag: lag_t do
   rule "cycle"
-    true
+    forall i: link_t do
+      ((aged >> i) & 1) = 0 | (may_age(i) & !must_age(i))
+    end &
+    (LAG_PER_RUN ? lag = run_lag :
+     lag = 0 | exists i: link_t do aged_by_steps(i, 0) != aged_by_steps(i, 1) end)
   ==>
   var
     before: array [link_t] of level_t;
     popped: array [link_t] of boolean;
+    too_old: array [link_t] of boolean;
     full: boolean;
   begin
     just_issued := false;
+    for i: link_t do
+      too_old[i] := must_age(i) | ((aged >> i) & 1) = 1 | aged_by_steps(i, lag);
+    end;
+
+    -- The step counter discards within the bounds
+    for i: link_t do
+      if AGE_STEPS & age_check_cycle() & fifo[i].level > 0 then
+        assert too_old[i] -> head_age(i) >= AGE_FIRST "head discarded before its age";
+        assert !too_old[i] -> head_age(i) + 12 <= AGE_LAST "head kept past its age";
+      end;
+    end;
 
     -- records become visible and freed entries reach the write side
     for i: link_t do
@@ -852,17 +1123,23 @@ ruleset late: choice_t do
       end;
     end;
 
+    -- discard heads for their age, also in a hold, in a cycle without a
+    -- decision
+    for i: link_t do
+      if too_old[i] then
+        pop(i, DISCARD_FREE);
+      end;
+      popped[i] := fifo[i].level < before[i];
+    end;
+
     -- discard stale heads of unlocked links
     if CHANGES >= 2 & !held() then
-      for i: link_t do
-        popped[i] := fifo[i].level < before[i];
-      end;
       discard_stale(popped);
     end;
 
     -- flush masked FIFOs that a hold has filled
     for i: link_t do
-      if mask[i] & !held() & visible(i) > 0 then
+      if mask[i] & !held() & !popped[i] & visible(i) > 0 then
         pop(i, DISCARD_FREE);
       end;
     end;
@@ -882,8 +1159,12 @@ ruleset late: choice_t do
     -- write the records of this cycle
     for i: link_t do
       if writes(i) then
-        if !source[i].dead & !source[i].lose & !link_reset then
+        if !source[i].dead & !source[i].paused & !source[i].lose & !link_reset then
           write_fifo(i, ((late >> i) & 1) = 1 ? VISIBLE_LAST : VISIBLE_FIRST);
+        end;
+        if source[i].stopping then
+          source[i].stopping := false;
+          source[i].paused := true;
         end;
         source[i].lose := false;
         source[i].next := (source[i].next + 1) % CROSSING_COUNT;
@@ -907,10 +1188,15 @@ ruleset late: choice_t do
     end;
 
     -- A link that was not locked when the hold was set can lock with a
-    -- full FIFO and drop records until it is below the drain level again
+    -- full FIFO and drop records until it is below the drain level again,
+    -- with its head at most 6 crossings before its next record. A stop of
+    -- most links lets the others drop records for good, and so do lost
+    -- records beside a link that holds issue back.
     for i: link_t do
-      if !hold & is_locked(i) & occupancy(i) < DRAIN_LEVEL then
-        joined_in_hold[i] := false;
+      if !hold & is_locked(i) & occupancy(i) < DRAIN_LEVEL & SCENARIO < 4 &
+         (fifo[i].level = 0 |
+          (source[i].next + CROSSING_COUNT - fifo[i].entry[0]) % CROSSING_COUNT <= 6) then
+        loss_allowed[i] := false;
       end;
     end;
 
@@ -927,10 +1213,11 @@ ruleset late: choice_t do
       end;
     end;
 
-    -- count the cycles that a running link stays unlocked, not those of a
-    -- hold
+    -- count the cycles that a running link stays unlocked while the
+    -- running links can acquire, not those of a hold
     if !held() then
-      if !link_reset & exists i: link_t do !mask[i] & !source[i].dead & link_state[i] != Locked end then
+      if LOCK_CHECK & !link_reset & quorum() &
+         exists i: link_t do running(i) & link_state[i] != Locked end then
         waiting := waiting + 1;
       else
         waiting := 0;
@@ -957,6 +1244,9 @@ ruleset i: link_t do
   begin
     faults_left := faults_left - 1;
     source[i].lose := true;
+    if SCENARIO = 5 then
+      loss_allowed[i] := true;
+    end;
   end;
 
 end;
@@ -972,6 +1262,60 @@ begin
   for i: link_t do
     mask_register[i] := true;
   end;
+end;
+
+-- Stops of scenario 4. A stopped link loses its records, and one that
+-- returns sends on its own time line again.
+procedure stop_links();
+begin
+  faults_left := faults_left - 1;
+  for i: link_t do
+    loss_allowed[i] := true;
+  end;
+end;
+
+rule "link 0 stops"
+  SCENARIO = 4 & STOPS = 1 & faults_left > 0 & !source[0].paused
+==>
+begin
+  stop_links();
+  source[0].paused := true;
+end;
+
+rule "link 0 returns"
+  SCENARIO = 4 & STOPS = 1 & source[0].paused
+==>
+begin
+  source[0].paused := false;
+end;
+
+-- Link 1 sends the crossing after link 0's last record and then stops
+rule "every link stops"
+  SCENARIO = 4 & STOPS = 2 & faults_left > 0 & !source[0].paused & !source[1].paused
+==>
+begin
+  stop_links();
+  source[0].paused := true;
+  if source[1].next = source[0].next then
+    source[1].stopping := true;
+  else
+    source[1].paused := true;
+  end;
+end;
+
+rule "every link returns"
+  SCENARIO = 4 & STOPS = 2 & source[0].paused & source[1].paused
+==>
+begin
+  source[0].paused := false;
+  source[1].paused := false;
+end;
+
+rule "link 1 comes up"
+  SCENARIO = 4 & STOPS = 3 & source[1].paused
+==>
+begin
+  source[1].paused := false;
 end;
 
 rule "link reset"
@@ -990,11 +1334,14 @@ begin
   link_reset := false;
 end;
 
+-- The step counter starts again at the core reset
+ruleset first_step: step_phase_t do
 rule "core reset"
   SCENARIO = 2 & faults_left > 0
 ==>
 begin
   faults_left := faults_left - 1;
+  step_phase := first_step;
   unmask_pending := false;
   link_reset := false;
   for i: link_t do
@@ -1007,18 +1354,19 @@ begin
   undefine issued_crossing;
   issued_age := 0;
 end;
+end;
 
 -- Hold and unmask
 
 rule "hold set"
-  SCENARIO = 3 & faults_left > 0 & !hold
+  SCENARIO = 3 & faults_left > 0 & !hold & (HOLD_IN_ACQUISITION | tracking())
 ==>
 begin
   faults_left := faults_left - 1;
   hold := true;
   for i: link_t do
     if !is_locked(i) then
-      joined_in_hold[i] := true;
+      loss_allowed[i] := true;
     end;
   end;
   if HOLD_RULES = 1 | LONG_HOLD then
@@ -1043,8 +1391,18 @@ end;
 -- vote that follows lets the FIFOs fill. A hold in a vote leaves a backlog
 -- of up to 8 records, behind which the unmasked links show older heads.
 rule "station links unmasked"
-  SCENARIO = 3 & mask_register[1] & (tracking() | hold) & !joined_in_hold[0] &
+  SCENARIO = 3 & mask_register[1] & (tracking() | hold) & !loss_allowed[0] &
   (!LONG_HOLD | hold)
+==>
+begin
+  mask_register[1] := false;
+end;
+
+-- Unmask the late link at any cycle once the locked FIFO has drained after
+-- the acquisition, so that its heads are older than T
+rule "late link unmasked"
+  SCENARIO = 5 & mask_register[1] & tracking() &
+  forall j: link_t do !is_locked(j) | visible(j) <= 1 end
 ==>
 begin
   mask_register[1] := false;
@@ -1056,4 +1414,4 @@ invariant "tracking holds a tag"
   tracking() -> !isundefined(expected_tag);
 
 invariant "running links lock"
-  waiting < LOCK_LIMIT;
+  !LOCK_CHECK | waiting < LOCK_LIMIT;
