@@ -45,9 +45,10 @@ t3's layout. Its sign-off ended SIGNOFF PASS with 31 checks passing,
 268.65 mW) and ``faults`` included. Every project check passed except the
 gate-level reset runs, whose bench still expected release 1.3.1's
 ``REVISION``; with that fixed (commit b05993c) they passed 12 of 12 on
-close17's build. The release run on that build follows the commit that adds
-close17's record. Release 1.4 is rebuilt and signed off from that commit or
-any later one: ``make signoff``, then
+close17's build. The release run on that build at commit 0f5bcf0, which
+commits close17's ``runs/signoff.csv``, ended with SIGNOFF PASS (32 checks,
+``record`` among them). Release 1.4 is rebuilt and signed off from commit
+0f5bcf0 or any later commit: ``make signoff``, then
 ``signoff run signoff/merger.toml --release``.
 
 .. list-table::

@@ -46,8 +46,18 @@ on close17's build then passed 12 of 12 (1 min 54 s). The other checks:
 scan shift 32 of 32 chains, four-state 7 of 7 on the RTL and on the routed
 netlist, conformance clean, view checks passed, drop-in passed
 (``clk_core`` -23 and -18 ps, ``clk_link`` +49 and +0 ps against release
-1.1 at slow and fast), power table 266.40 mW, power over the whole workload run 157.63 mW, spare reach 119.1 um to a free spare cell and 240.9 um to a free spare flop,
-``make bench-range`` 120 of 120 runs.
+1.1 at slow and fast), power table 266.40 mW, power over the whole
+workload run 157.63 mW, spare reach 119.1 um to a free spare cell and
+240.9 um to a free spare flop, and ``make bench-range`` 120 of 120 runs.
+
+The release run, ``signoff run signoff/merger.toml --release -j 8`` on
+close17's build at commit 0f5bcf0, which commits close17's record, took
+53 min 23 s:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS merger: 32 passed; not applicable: frozen, levels
 
 close15: release 1.3.1 with its testbench across the core clock's range
 ------------------------------------------------------------------------

@@ -16,8 +16,8 @@ The specification is `doc/plan.rst` with `doc/interface.rst`, and
 
 ![Routed layout](doc/layout.png)
 
-The picture is release 1.4's routed layout (`make doc-picture`, run
-close17). The link band and the stations fill the west half, the banks stand
+The picture is release 1.4's routed layout (`make doc-picture`, run t3,
+whose layout the closing run close17 repeated). The link band and the stations fill the west half, the banks stand
 in two columns of six in the south-east quarter, and the pattern unit sits
 in the notch at the north-east.
 
@@ -34,7 +34,9 @@ checkout of commit d4c50e0, ended SIGNOFF PASS with 31 checks. Every
 project check passed there, `make bench-range` among them, except the
 gate-level reset runs, whose bench still expected release 1.3.1's
 `REVISION`; with that fixed (commit b05993c) they passed 12 of 12 on
-close17's build (`runs/closing_run.rst`). Its release run on that build is the next step at this commit.
+close17's build. The release run on that build at commit 0f5bcf0, `signoff
+run signoff/merger.toml --release -j 8`, ended SIGNOFF PASS with 32 checks,
+`record` among them with 17 of 17 figures equal (`runs/closing_run.rst`).
 
 ## Targets and results
 
@@ -67,10 +69,10 @@ figures are in `doc/release.rst`.
 | Conformance (clock trunks on Metal4 and Metal5, cell padding, reserved Metal5 tracks, TopMetal2) | clean | clean | close17 |
 | Bank clock window | at most 0.35 ns after the earliest capture flop, 1.5 ns ahead of the latest | met | close17 |
 | Scan chains | 32, each flushed | 32 passed | close17 |
-| Four-state simulation and resets from all ones and random starts | no control output unknown | RTL and netlist 7 of 7 each; resets from start states 12 of 12 after the test fix (below) | close17 |
+| Four-state simulation and resets from all ones and random starts | no control output unknown | RTL and netlist 7 of 7 each; resets from start states 12 of 12 after the test fix above | close17 |
 | RTL coverage, lines and branches | 90% | 99.57% and 98.53% | close17 |
 | Mutants caught, all and control | 85% and 70% | 93.3% and 95% | close17 |
-| Equivalence | proved | layout to the RTL and to the synthesized netlist | close17 |
+| Equivalence | proved | layout to the synthesized netlist; the repaired layout's netlist to the RTL in CI (ci24); sign-off's RTL check passed with 670 points on random simulation | close17, ci24 |
 | Hand-off views | equal to a rebuild, checked against the layout | 10 of 10 rebuilt, LEF, Liberty, scan and SPEF checks passed | close17 |
 
 ## Open items
@@ -135,8 +137,8 @@ negative slack or a routing miss that `signoff/pending` does not list, and
 proves the last netlist equal to the RTL. It then runs the two ends of
 `make bench-range` (6.060 and 6.734 ns) with one seed. It writes about
 10 GB under `build/`, and `.ci/run` stops at once with less than 15 GB free
-(`CI_MIN_FREE_GB`). CI run ci23 took 25 minutes 16 seconds at four
-threads on commit 730fa8f, beside the closing run. The closing run close17
+(`CI_MIN_FREE_GB`). CI run ci24 took 25 minutes 40 seconds at four
+threads on commit 0f5bcf0, beside the release run. The closing run close17
 took 82 minutes at four threads, about 2 of them in `make bench-range`.
 
 To sign off, run `make signoff SIGNOFF_FLAGS='--record -j 8'` on a clean
@@ -187,4 +189,4 @@ and open items, and `runs/closing_run.rst` its closing runs.
 | 1.2 | Clock gates for 12% lower power | close6, a30498a | 55d44d5 |
 | 1.3 | New implementation with spare cells and without hold multiplexers | close10, 1b24b25 | 2c2c5a2 |
 | 1.3.1 | `STATUS.drained` and `REVISION` in the metal layers; testbench across the core clock's range | close15, 6554170 (first close13, 051816e) | 961dbff (first b20dd8b) |
-| 1.4 | Five faults mended: record age, rule 1's give-up, link reset, bridge read data; new layout | close17, d4c50e0 | pending |
+| 1.4 | Five faults mended: record age, rule 1's give-up, link reset, bridge read data; new layout | close17, d4c50e0 | 0f5bcf0 |
