@@ -709,7 +709,7 @@ them.
      - 108,700 cells synthesized
      - ``release_1_4.rst``
    * - t1 second placement, streets stitched as one run
-     - 43c351d
+     - 65ebe05
      - 3
      - sign-off, whole: FAIL on electrical (one pin at 2.632 of 2.507 ns) and clocks (two pins at 181 of 150 ps at typ); rebuilt not yet committed
      - +0.252 clk_core (sign-off, 5% OCV)
@@ -720,7 +720,7 @@ them.
      - 9.060 die, cells 3.100, SRAM 1.155
      - ``release_1_4.rst``
    * - t2, bank registers kept in place after placement
-     - 43c351d
+     - 65ebe05
      - 3
      - routed-design repair: a clock trunk off Metal4 and Metal5; clk_core 62 ps early against release 1.1. Not kept
      - not run

@@ -27,14 +27,14 @@ gives, and the age clock, the drain record and the stall flag. Every run below i
        tracks; release 1.3's run b8 had failed there with 579. The worst
        gcells lay at the mouths of all three streets.
    * - t1, second placement
-     - 43c351d
+     - 65ebe05
      - scan chains keep each street's flops in one run
      - Global routing ended with every gcell edge within its free tracks
        (GRT-9010) and detailed routing with no violation. Final stage:
        ``clk_core`` setup +0.256 ns, hold +0.068 ns. Whole sign-off: every
        check passed but two (table below). Power 266.40 mW.
    * - t2
-     - 43c351d
+     - 65ebe05
      - t1 with the pulled bank registers kept in place through the later
        stages
      - The clock tree stage built a different ``clk_core`` tree with one
