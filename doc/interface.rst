@@ -293,8 +293,9 @@ core clock range. A record that waited longer could be taken for the record
 of the crossing 16 later, which has the same tag. With the bound, no
 crossing carries records of crossings 16 apart while its links deliver
 within 4 crossings of each other (Alignment), and a record that waits at a
-head for a quorum, or behind a stalled crossing, is discarded rather than
-issued late. For links 5 to 7 crossings apart, which are outside the
+head behind a stalled crossing, or in a hold, is discarded rather than
+issued late. While the aligner acquires, heads go much earlier (Alignment,
+Acquisition). For links 5 to 7 crossings apart, which are outside the
 deskew window, the record 16 crossings later can come within the bound.
 
 FIFO loop. The write side sees a pop only after the read pointer has
@@ -345,20 +346,32 @@ crossing. These phases are counted on the fixed decision phase, also while
 starts the count again. While ``L`` is cleared every head is fresh. In
 every ``clk_core`` cycle of an acquisition, each enabled link whose visible
 head is not fresh discards it and counts it, one record per cycle, so that
-a late copy of a crossing already issued can never set ``T`` again. At a
-decision where at least one enabled link, and at least half of the enabled
-links (rounded up), hold a fresh head, the aligner takes a vote over those
-heads, which ends at the third decision after. ``T`` is set to the tag that
-the most heads showed at the decision that started it. A tie goes to the
-tag of the lowest-numbered link among the tied tags. The links whose head
-equals ``T`` at that third decision become locked, and every other enabled
-link becomes seeking. If the age limit has discarded every such head by
-then, no link locks and the aligner acquires again. Note that heads that
-wait in full FIFOs for a quorum are near the age limit when the vote
-starts, so while the links that hold them keep delivering into full FIFOs,
-every vote can end this way and the aligner does not acquire. Release 1.4
-leaves this open (the protocol models document, open faults). Nothing is issued while the vote runs, and a mask
-change or a link reset abandons it. While fewer fresh heads are present, no
+a late copy of a crossing already issued can never set ``T`` again. In
+the decision phase and in the cycle before it, each enabled link whose
+visible head is marked 2 or more steps before the current one (Record age)
+also discards it and counts it, except while a vote runs, so that a vote
+never counts a head that has waited. A head that this discards in a
+decision phase does not take part in that decision. At a decision where at
+least one enabled link, and at least half of the enabled links (rounded
+up), hold a fresh head, the aligner takes a vote over those heads, which
+runs from the next cycle to the third decision after. ``T`` is set to the
+tag that the most heads showed at the decision that started it. A tie goes
+to the tag of the lowest-numbered link among the tied tags. The links whose
+head equals ``T`` at that third decision become locked, and every other
+enabled link becomes seeking. A counted head has waited less than 16
+``clk_link`` and 3 ``clk_core`` cycles (120 ns) when the vote starts, so the
+age limit cannot discard it before the vote ends, and every link whose
+counted head showed ``T`` locks. Only a hold that delays the third decision
+can let the age limit discard the counted heads. If no link locks, the
+aligner acquires again from the next cycle on. Nothing is issued while the
+vote runs, and a mask change or a link reset abandons it. A link that
+delivers a record every crossing holds 2 records of a step, so the waited
+discard keeps it out of at most one decision per step. A vote therefore
+starts at the first or second decision after half the enabled links hold a
+fresh head, and the links whose counted head showed ``T`` lock no more than
+16 ``clk_core`` cycles (108 ns) after the record that completes the half
+becomes visible. Waited heads that a hold leaves go first, two per
+decision. While fewer fresh heads are present, no
 vote starts, and no crossing is issued while no link is locked, so with
 every link masked the aligner waits.
 
@@ -444,7 +457,7 @@ in a drain. An unmasked link starts seeking. If the mask leaves no locked link, 
 aligner acquires again.
 
 Hold. Setting ``CTRL.hold`` stops the decisions, mask changes included,
-and the catch-up and flush discards, so that records accumulate in the
+and the catch-up, acquisition and flush discards, so that records accumulate in the
 FIFOs while software changes constants, zones or the delay. A hold that is
 cleared before any FIFO reaches the drain level of 6 records is lossless:
 the aligner then issues one crossing every 3 ``clk_core`` cycles while every

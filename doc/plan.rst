@@ -283,8 +283,8 @@ inside the window holds is the head of the earliest FIFO, written at most 6
 crossings before the newest record (the earliest FIFO peaks at 7), and it
 is popped within 150 + 13.5 + 20.2 = 183.7 ns of its write, 34 ns before
 the earliest discard. A hold cleared before the drain level and a drain keep
-every FIFO below 7 records as well. Records wait longer only for a quorum,
-behind a crossing that rule 1 gives up, in a hold while links do not
+every FIFO below 7 records as well. Records wait longer only behind a
+crossing that rule 1 gives up, in a hold while links do not
 deliver, and at the head of a link early beyond the window, which can drop
 records at its full FIFO anyway. The marks take 3 x 8 x 36 = 864 flops in
 the FIFOs. The step counts in the modulus of 8 only while every head is
@@ -319,6 +319,27 @@ visible, and ends 3 decisions (60 ns) later. The majority's FIFOs then hold
   ``L``. With the earlier window of 7, the majority's heads counted as stale
   after a pause of two crossings, and the minority alone, below the quorum,
   filled its FIFO.
+
+Waited heads. Heads that wait for a quorum in FIFOs that have filled are
+near the age limit, and a vote over them could end after the age limit had
+discarded every counted head, with no link locked. Every vote could end so
+while the counted links keep delivering into full FIFOs. The aligner
+therefore discards, while it acquires and no vote runs, each head marked 2
+or more steps back, in the decision phase and in the cycle before it, and
+a vote counts no head discarded at its first decision. That head was
+written less than 16 x 6.237 + 3 x 6.734 = 120.0 ns before that decision,
+since the synchronizer shows a step up to 3 core cycles late. The vote's
+last age check comes 8 core cycles later and the first crossing after the
+vote pops 13 cycles later, so a counted head is at most 120.0 + 13 x 6.734
+= 207.5 ns old when its crossing takes it, before the earliest age discard
+at 217.9 ns. The discard takes no head younger than 9 x 6.237 + 2 x 6.060
+= 68.2 ns, and the majority's first records wait at most 26.7 + 20.2 =
+46.9 ns for the vote, so the normal acquisition above loses none of them.
+Checking in two cycles of three keeps up with a link's record every
+24.95 ns and empties the waited heads of a FIFO that a hold has filled at
+two per decision. Stopping the discard while a vote runs adds at most 3
+records to a FIFO, which holds no more than 5 records of the last two
+steps when the vote starts.
 
 The timed aligner model (``protocol/aligner_timing.m``, described in the
 protocol models document) checks these cases cycle by cycle, with each
