@@ -124,6 +124,7 @@ module merger
   logic [LINKS-1:0]               head_near_full;
   logic [LINKS-1:0]               head_backlog;
   logic [LINKS-1:0]               head_aged;
+  logic [LINKS-1:0]               head_waited;
   logic [LINKS-1:0]               drop_event;
   logic [2*LINKS-1:0]             tag_error_count;
   logic [AGE_BITS-1:0]            link_step;
@@ -172,6 +173,7 @@ module merger
       .head_near_full  (head_near_full[i]),
       .head_backlog    (head_backlog[i]),
       .head_aged       (head_aged[i]),
+      .head_waited     (head_waited[i]),
       .drop_event      (drop_event[i]),
       .tag_error_count (tag_error_count[2*i +: 2])
     );
@@ -272,6 +274,7 @@ module merger
     .head_near_full (head_near_full),
     .head_backlog   (head_backlog),
     .head_aged      (head_aged),
+    .head_waited    (head_waited),
     .pop            (pop),
     .acquiring      (acquiring),
     .draining       (draining),

@@ -19,6 +19,7 @@ module merger_aligner
   input  logic [LINKS-1:0]         head_near_full,
   input  logic [LINKS-1:0]         head_backlog,
   input  logic [LINKS-1:0]         head_aged,
+  input  logic [LINKS-1:0]         head_waited,
   output logic [LINKS-1:0]         pop,
 
   // state and events
@@ -106,6 +107,7 @@ module merger_aligner
   logic [LINKS-1:0]               held_locked;
   logic [LINKS-1:0]               discarded;
   logic [LINKS-1:0]               snap_present;
+  logic [LINKS-1:0]               waited;
 
   assign decide = (phase == 2'd0) && !hold_sampled && !link_reset;
 
@@ -128,7 +130,7 @@ module merger_aligner
     assign new_locked[i] = !mask_sampled[i] && (new_state == LOCKED);
     assign new_silent[i] = new_locked[i] && !head_present[i] && !snap_present[i];
     assign held_locked[i] = new_locked[i] && !new_silent[i];
-    assign new_present[i] = !mask_sampled[i] && head_fresh[i];
+    assign new_present[i] = !mask_sampled[i] && head_fresh[i] && !waited[i];
     assign new_behind[i] = !mask_sampled[i] && ((new_state == BEHIND) || ((new_state == SEEKING) && (head_older[i] || (discarded[i] && !mask_change[i]))));
 
   end
@@ -239,7 +241,7 @@ module merger_aligner
       snap_locked <= new_locked;
       snap_silent <= new_silent;
       snap_present <= head_present;
-      snap_fresh <= head_fresh;
+      snap_fresh <= head_fresh & ~waited;
       snap_backlog <= head_backlog;
       snap_older <= head_older;
       snap_newer <= head_newer;
@@ -363,6 +365,7 @@ module merger_aligner
   logic [LINKS-1:0]      missing;
   logic [LINKS-1:0]      unlock;
   logic [LINKS-1:0]      flush;
+  logic [LINKS-1:0]      vote_lock;
 
   // Stale heads of unlocked links are discarded in every cycle, outside the
   // decisions: older than T while the aligner tracks, not fresh while it
@@ -373,8 +376,8 @@ module merger_aligner
   // Keep whether any link is locked in a register of its own, so that the
   // discard path starts at a flop and not at an OR over every link. Only a
   // decision changes it: a mask change in phase 0, and in phase 1 the end of
-  // a vote or the release of every locked link after ten decisions without
-  // an issue.
+  // a vote that locks a link or the release of every locked link after ten
+  // stalled decisions.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracking_state <= 1'b0;
@@ -383,12 +386,24 @@ module merger_aligner
     end else if (decide) begin
       tracking_state <= tracking_now;
     end else if (acting) begin
-      tracking_state <= vote_accept || (tracking && !release_stall);
+      tracking_state <= (vote_accept && (|vote_lock)) || (tracking && !release_stall);
     end
   end
 
   for (genvar i = 0; i < LINKS; i++) begin : g_stale
     assign stale[i] = !link_reset && !hold_sampled && enabled[i] && !is_locked[i] && (tracking_state ? head_older[i] : (head_present[i] && !head_fresh[i]));
+  end
+
+  // While acquiring, discard heads that have waited two steps, in phases 0
+  // and 2 but never from the decision that launches a vote to its end, so
+  // that the age limit cannot take a counted head before the vote locks it.
+  // Phase 1 is left out because the launch is only known at its end.
+  logic waited_check;
+
+  assign waited_check = !link_reset && !hold_sampled && !tracking_state && (phase != 2'd1) && !launch_pending && !vote_busy && !vote_done;
+
+  for (genvar i = 0; i < LINKS; i++) begin : g_waited
+    assign waited[i] = waited_check && enabled[i] && !is_locked[i] && head_waited[i];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -411,7 +426,6 @@ module merger_aligner
     logic       unlocked_kept;
     logic       unlocked;
     logic       joins;
-    logic       vote_lock;
     logic       stays_masked;
 
     // rules 1 and 2
@@ -427,13 +441,13 @@ module merger_aligner
 
     // rules 4 and 5
     assign joins = enabled[i] && !unlocked && snap_equal[i];
-    assign vote_lock = enabled_present[i] && (snap_tag[i] == vote_tag);
+    assign vote_lock[i] = enabled_present[i] && (snap_tag[i] == vote_tag);
 
     always_comb begin
       state_next[i] = state[i];
       if (!tracking) begin
         if (vote_accept) begin
-          state_next[i] = vote_lock ? LOCKED : SEEKING;
+          state_next[i] = vote_lock[i] ? LOCKED : SEEKING;
         end
       end else if (release_stall) begin
         state_next[i] = (state[i] == LOCKED) ? SEEKING : state[i];
@@ -482,7 +496,7 @@ module merger_aligner
 
   assign aged = (phase == 2'd2) && !link_reset ? head_aged : '0;
 
-  assign pop = take | give_up | discard | flush | stale | aged;
+  assign pop = take | give_up | discard | flush | stale | waited | aged;
 
   // Forget the last issued tag 6 decision phases after the last issue, also
   // through a hold or a link reset. A record inside the window comes at most
@@ -550,7 +564,7 @@ module merger_aligner
       unlock_event <= '0;
     end else begin
       missing_event <= missing;
-      discard_event <= give_up | discard | stale | (aged & enabled);
+      discard_event <= give_up | discard | stale | waited | (aged & enabled);
       unlock_event <= unlock;
     end
   end

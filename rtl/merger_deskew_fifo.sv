@@ -25,6 +25,7 @@ module merger_deskew_fifo
   output logic                   head_near_full,
   output logic                   head_backlog,
   output logic                   head_aged,
+  output logic                   head_waited,
   output logic                   drop_event,
   output logic [1:0]             tag_error_count
 );
@@ -196,6 +197,7 @@ module merger_deskew_fifo
 
   assign head_age = read_step - entry_step[read_pointer[PB-2:0]];
   assign head_aged = head_present && (head_age >= AGE_BITS'(AGE_LIMIT));
+  assign head_waited = head_present && (head_age >= AGE_BITS'(AGE_WAITED));
 
   // Register the tag of the head that follows this cycle's pop, so that the
   // aligner can discard one stale head in every cycle. A record that has just

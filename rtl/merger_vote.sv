@@ -17,8 +17,8 @@ module merger_vote
 );
 
   // Count four tags a cycle, by station first, so that the whole vote takes
-  // seven cycles and little logic. Acquisition is rare, and the heads that it
-  // counts stay in place until it ends.
+  // seven cycles and little logic. Acquisition is rare, and the aligner keeps
+  // the counted heads until the vote ends unless a hold delays its end.
   localparam int GROUPS = 4;
   localparam int GROUP_TAGS = 4;
   localparam int LOCAL_BITS = 4;
