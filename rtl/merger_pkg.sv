@@ -69,7 +69,7 @@ package merger_pkg;
 
   // register values
   localparam logic [31:0] ID_VALUE = 32'h4D52_4731;
-  // release 1.4: major 1, minor 4, revision 0
+  // release 1.4.1: major 1, minor 4, revision 1
   localparam logic [31:0] REVISION_VALUE = 32'h0001_0401;
   localparam logic [5:0] DELAY_RESET = 6'd8;
   localparam logic [5:0] DELAY_MIN = 6'd1;
