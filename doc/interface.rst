@@ -346,34 +346,37 @@ crossing. These phases are counted on the fixed decision phase, also while
 starts the count again. While ``L`` is cleared every head is fresh. In
 every ``clk_core`` cycle of an acquisition, each enabled link whose visible
 head is not fresh discards it and counts it, one record per cycle, so that
-a late copy of a crossing already issued can never set ``T`` again. In
-the decision phase and in the cycle before it, each enabled link whose
-visible head is marked 2 or more steps before the current one (Record age)
-also discards it and counts it, except while a vote runs, so that a vote
-never counts a head that has waited. A head that this discards in a
-decision phase does not take part in that decision. At a decision where at
-least one enabled link, and at least half of the enabled links (rounded
-up), hold a fresh head, the aligner takes a vote over those heads, which
-runs from the next cycle to the third decision after. ``T`` is set to the
-tag that the most heads showed at the decision that started it. A tie goes
-to the tag of the lowest-numbered link among the tied tags. The links whose
-head equals ``T`` at that third decision become locked, and every other
-enabled link becomes seeking. A counted head has waited less than 16
-``clk_link`` and 3 ``clk_core`` cycles (120 ns) when the vote starts, so the
-age limit cannot discard it before the vote ends, and every link whose
-counted head showed ``T`` locks. Only a hold that delays the third decision
-can let the age limit discard the counted heads. If no link locks, the
-aligner acquires again from the next cycle on. Nothing is issued while the
-vote runs, and a mask change or a link reset abandons it. A link that
-delivers a record every crossing holds 2 records of a step, so the waited
-discard keeps it out of at most one decision per step. A vote therefore
-starts at the first or second decision after half the enabled links hold a
-fresh head, and the links whose counted head showed ``T`` lock no more than
-16 ``clk_core`` cycles (108 ns) after the record that completes the half
-becomes visible. Waited heads that a hold leaves go first, two per
-decision. While fewer fresh heads are present, no
-vote starts, and no crossing is issued while no link is locked, so with
-every link masked the aligner waits.
+a late copy of a crossing already issued can never set ``T`` again. While
+no vote runs, an acquisition also trims the FIFOs to their newest records.
+In the cycle before each decision phase, each enabled link whose FIFO holds
+2 or more records, or whose head is marked 2 or more steps before the
+current one (Record age), discards its head and counts it. In the decision
+phase it does so at 3 or more records or at such a mark, and a link whose
+head this discards there does not take part in that decision.
+
+At a decision where at least one enabled link, and at least half of the
+enabled links (rounded up), hold a fresh head, the aligner takes a vote
+over those heads, which runs from the next cycle to the third decision
+after. ``T`` is set to the tag that the most heads showed at the decision
+that started it. A tie goes to the tag of the lowest-numbered link among
+the tied tags. The links whose head equals ``T`` at that third decision
+become locked, and every other enabled link becomes seeking. When the vote
+starts, a counted head is marked less than 2 steps back and has at most one
+record behind it. The age limit therefore cannot discard it before the vote
+ends, so every link whose counted head showed ``T`` locks, and that link's
+FIFO has room for every record that arrives until the decision after the
+vote.
+Only a hold that delays the third decision can let the age limit discard
+the counted heads. If no link locks, the aligner acquires again from the
+next cycle on. Nothing is issued while the vote runs, and a mask change or
+a link reset abandons it. While fewer fresh heads are present, no vote
+starts, and no crossing is issued while no link is locked, so with every
+link masked the aligner waits.
+
+Once half the enabled links deliver a record every crossing, the links
+whose counted head showed ``T`` lock no more than 16 ``clk_core`` cycles
+(107 ns) after the record that completes the half becomes visible, outside
+a hold. Records that a hold leaves behind go first, two per decision.
 
 Tracking. At a decision with at least one locked link, these rules apply in
 order, all evaluated on the FIFO state at the start of the decision:
@@ -505,10 +508,10 @@ than the earliest holds at least one visible record when the earliest holds
 take it for a silent link. In a drain the aligner pops one crossing per
 decision while records arrive once every 25 ns, so the FIFOs shrink by about
 one record every 100 ns, as after a hold of release 1.0. A drain that starts
-while the aligner acquires pops nothing until the vote ends, and can drop
-records at full FIFOs, as any acquisition can. For the same reason a hold is
-lossless only while the aligner tracks: a hold set while a vote runs adds
-its records to the 3 or 4 of the vote's backlog, and a link that is not
+while the aligner acquires first trims the FIFOs, two records per decision,
+and issues nothing until a vote locks links. A hold is lossless only while
+the aligner tracks: a hold set while a vote runs adds its records to the
+vote's backlog, and a link that is not
 locked when the hold is set, such as one unmasked just before it, can lock
 in the drain with a full FIFO. Both can drop records at full FIFOs even
 when the hold ends before the drain level.
@@ -528,7 +531,7 @@ for ``T`` to reach its head and can drop records at its full FIFO until it
 locks.
 
 ``T`` trails the newest record of the locked links by their backlog, which
-is 3 or 4 records after an acquisition and drains by about one record every
+is 3 to 5 records after an acquisition and drains by about one record every
 100 ns. A link that is unmasked while the backlog lasts and runs 3 or more
 crossings early can show heads 8 or more crossings ahead of ``T``. These
 count as older, so the link discards them and becomes idle, and it locks

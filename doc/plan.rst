@@ -294,7 +294,8 @@ state but a reset, and a reset empties the FIFO.
 Acquisition. A vote starts at the first decision after half the enabled
 links hold a fresh head, at most 20 ns after the majority's first record is
 visible, and ends 3 decisions (60 ns) later. The majority's FIFOs then hold
-3 or 4 records, so ``T`` starts that far behind their newest record.
+3 or 4 records, and up to 5 after a trim (below), so ``T`` starts that far
+behind their newest record.
 
 - A link s crossings later than the voted crossing holds up to s older
   records when the vote ends, and its record of ``T`` is visible at most
@@ -320,26 +321,54 @@ visible, and ends 3 decisions (60 ns) later. The majority's FIFOs then hold
   after a pause of two crossings, and the minority alone, below the quorum,
   filled its FIFO.
 
-Waited heads. Heads that wait for a quorum in FIFOs that have filled are
-near the age limit, and a vote over them could end after the age limit had
+Trim. Heads that wait for a quorum in FIFOs that have filled are near the
+age limit, and a vote over them could end after the age limit had
 discarded every counted head, with no link locked. Every vote could end so
-while the counted links keep delivering into full FIFOs. The aligner
-therefore discards, while it acquires and no vote runs, each head marked 2
-or more steps back, in the decision phase and in the cycle before it, and
-a vote counts no head discarded at its first decision. That head was
-written less than 16 x 6.237 + 3 x 6.734 = 120.0 ns before that decision,
-since the synchronizer shows a step up to 3 core cycles late. The vote's
-last age check comes 8 core cycles later and the first crossing after the
-vote pops 13 cycles later, so a counted head is at most 120.0 + 13 x 6.734
-= 207.5 ns old when its crossing takes it, before the earliest age discard
-at 217.9 ns. The discard takes no head younger than 9 x 6.237 + 2 x 6.060
-= 68.2 ns, and the majority's first records wait at most 26.7 + 20.2 =
-46.9 ns for the vote, so the normal acquisition above loses none of them.
-Checking in two cycles of three keeps up with a link's record every
-24.95 ns and empties the waited heads of a FIFO that a hold has filled at
-two per decision. Stopping the discard while a vote runs adds at most 3
-records to a FIFO, which holds no more than 5 records of the last two
-steps when the vote starts.
+while the counted links kept delivering into full FIFOs. While the aligner
+acquires and no vote runs, it therefore discards heads marked 2 or more
+steps back, and heads with a record behind them in the cycle before the
+decision phase or with two in the decision phase itself. A vote counts no
+head discarded at its first decision.
+
+- Age. A counted head was written less than 16 x 6.237 + 3 x 6.734 =
+  120.0 ns before the vote's first decision, since the synchronizer shows a
+  step up to 3 core cycles late. The vote's last age check comes 8 core
+  cycles later and the first crossing after the vote pops 13 cycles later,
+  so the head is at most 120.0 + 13 x 6.734 = 207.5 ns old when that
+  crossing takes it, before the earliest age discard at 217.9 ns. The mark
+  takes no head younger than 9 x 6.237 + 2 x 6.060 = 68.2 ns, and the
+  majority's first records wait at most 26.9 + 20.2 = 47.1 ns for the
+  vote, so a normal acquisition loses none of them to it.
+- Level. A link's records become visible 3 or 4 core cycles apart at
+  150 MHz, and at least 11.5 ns apart with a synchronizer's extra cycle,
+  so two checks in three cycles keep a FIFO of a link that delivers every
+  crossing at one record after the cycle before the decision phase and at
+  two in it. A third record in the decision phase would need three records
+  within 4 cycles (26.9 ns), where two spacings add up to at least 36.4 ns,
+  so the level never leaves such a link out of a decision.
+- Room. A counted head has its third record still invisible at the vote's
+  first decision, so it was written no earlier than 4 + 2 x 3.7 = 11.4
+  cycles, 76.8 ns, before that decision ended. The first crossing pops it
+  14 cycles after the decision started, and the write side sees the pop 2
+  ``clk_link`` cycles later, 14 x 6.734 + 12.5 = 106.8 ns after the
+  decision started, while the head's eighth successor comes 199.6 - 76.8 =
+  122.8 ns after it, so the FIFO never fills before that pop. A link whose
+  head is one crossing newer than ``T`` locks and pops one decision later,
+  at 127.0 ns, and has 2.5 ns to spare. With the age mark alone a FIFO held
+  up to 5 records at the vote and dropped records before its first pop.
+- Start. The step counter is shared, so a step change marks every such
+  head at once and leaves the links out of at most one decision. Step
+  changes come at least 49.9 - 6.7 = 43.2 ns apart, more than two
+  decisions, so the vote starts at the first or second decision after the
+  record that completes the quorum becomes visible, which is at most 2
+  cycles later. The lock takes effect 11 cycles after the vote's first
+  decision starts, so at most 2 + 3 + 11 = 16 cycles (107 ns) after that
+  record is visible.
+- Hold. A hold stops the trim. When it turns into a drain, two discards per
+  decision against 0.81 records per decision empty the waited heads and
+  the backlog within a few decisions. A hold that delays the vote's third
+  decision by more than about 40 ns can let the age limit take the counted
+  heads. That vote then locks no link, and the aligner acquires again.
 
 The timed aligner model (``protocol/aligner_timing.m``, described in the
 protocol models document) checks these cases cycle by cycle, with each
