@@ -125,6 +125,8 @@ module merger
   logic [LINKS-1:0]               head_backlog;
   logic [LINKS-1:0]               head_aged;
   logic [LINKS-1:0]               head_waited;
+  logic [LINKS-1:0]               head_two;
+  logic [LINKS-1:0]               head_three;
   logic [LINKS-1:0]               drop_event;
   logic [2*LINKS-1:0]             tag_error_count;
   logic [AGE_BITS-1:0]            link_step;
@@ -174,6 +176,8 @@ module merger
       .head_backlog    (head_backlog[i]),
       .head_aged       (head_aged[i]),
       .head_waited     (head_waited[i]),
+      .head_two        (head_two[i]),
+      .head_three      (head_three[i]),
       .drop_event      (drop_event[i]),
       .tag_error_count (tag_error_count[2*i +: 2])
     );
@@ -275,6 +279,8 @@ module merger
     .head_backlog   (head_backlog),
     .head_aged      (head_aged),
     .head_waited    (head_waited),
+    .head_two       (head_two),
+    .head_three     (head_three),
     .pop            (pop),
     .acquiring      (acquiring),
     .draining       (draining),

@@ -20,6 +20,8 @@ module merger_aligner
   input  logic [LINKS-1:0]         head_backlog,
   input  logic [LINKS-1:0]         head_aged,
   input  logic [LINKS-1:0]         head_waited,
+  input  logic [LINKS-1:0]         head_two,
+  input  logic [LINKS-1:0]         head_three,
   output logic [LINKS-1:0]         pop,
 
   // state and events
@@ -107,7 +109,7 @@ module merger_aligner
   logic [LINKS-1:0]               held_locked;
   logic [LINKS-1:0]               discarded;
   logic [LINKS-1:0]               snap_present;
-  logic [LINKS-1:0]               waited;
+  logic [LINKS-1:0]               trim;
 
   assign decide = (phase == 2'd0) && !hold_sampled && !link_reset;
 
@@ -130,7 +132,7 @@ module merger_aligner
     assign new_locked[i] = !mask_sampled[i] && (new_state == LOCKED);
     assign new_silent[i] = new_locked[i] && !head_present[i] && !snap_present[i];
     assign held_locked[i] = new_locked[i] && !new_silent[i];
-    assign new_present[i] = !mask_sampled[i] && head_fresh[i] && !waited[i];
+    assign new_present[i] = !mask_sampled[i] && head_fresh[i] && !trim[i];
     assign new_behind[i] = !mask_sampled[i] && ((new_state == BEHIND) || ((new_state == SEEKING) && (head_older[i] || (discarded[i] && !mask_change[i]))));
 
   end
@@ -241,7 +243,7 @@ module merger_aligner
       snap_locked <= new_locked;
       snap_silent <= new_silent;
       snap_present <= head_present;
-      snap_fresh <= head_fresh & ~waited;
+      snap_fresh <= head_fresh & ~trim;
       snap_backlog <= head_backlog;
       snap_older <= head_older;
       snap_newer <= head_newer;
@@ -394,16 +396,25 @@ module merger_aligner
     assign stale[i] = !link_reset && !hold_sampled && enabled[i] && !is_locked[i] && (tracking_state ? head_older[i] : (head_present[i] && !head_fresh[i]));
   end
 
-  // While acquiring, discard heads that have waited two steps, in phases 0
-  // and 2 but never from the decision that launches a vote to its end, so
-  // that the age limit cannot take a counted head before the vote locks it.
-  // Phase 1 is left out because the launch is only known at its end.
-  logic waited_check;
+  // While acquiring, outside a vote, trim each FIFO to its newest records and
+  // discard heads that have waited two steps, so that a vote's heads outlast
+  // it and the FIFOs do not fill before its first crossing. Phase 1 is left
+  // out because a launch is only known at its end, and phase 0 keeps one
+  // record more so that a record arriving just before a decision does not
+  // leave its link out of it.
+  logic trim_check;
 
-  assign waited_check = !link_reset && !hold_sampled && !tracking_state && (phase != 2'd1) && !launch_pending && !vote_busy && !vote_done;
+  assign trim_check = !link_reset && !hold_sampled && !tracking_state && (phase != 2'd1) && !launch_pending && !vote_busy && !vote_done;
 
-  for (genvar i = 0; i < LINKS; i++) begin : g_waited
-    assign waited[i] = waited_check && enabled[i] && !is_locked[i] && head_waited[i];
+  for (genvar i = 0; i < LINKS; i++) begin : g_trim
+
+    logic kept;
+    logic crowded;
+
+    assign kept = enabled[i] && !is_locked[i] && !((phase == 2'd0) && mask_sampled[i]);
+    assign crowded = (phase == 2'd2) ? head_two[i] : head_three[i];
+    assign trim[i] = trim_check && kept && (head_waited[i] || crowded);
+
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -496,7 +507,7 @@ module merger_aligner
 
   assign aged = (phase == 2'd2) && !link_reset ? head_aged : '0;
 
-  assign pop = take | give_up | discard | flush | stale | waited | aged;
+  assign pop = take | give_up | discard | flush | stale | trim | aged;
 
   // Forget the last issued tag 6 decision phases after the last issue, also
   // through a hold or a link reset. A record inside the window comes at most
@@ -564,7 +575,7 @@ module merger_aligner
       unlock_event <= '0;
     end else begin
       missing_event <= missing;
-      discard_event <= give_up | discard | stale | waited | (aged & enabled);
+      discard_event <= give_up | discard | stale | trim | (aged & enabled);
       unlock_event <= unlock;
     end
   end

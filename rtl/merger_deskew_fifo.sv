@@ -26,6 +26,8 @@ module merger_deskew_fifo
   output logic                   head_backlog,
   output logic                   head_aged,
   output logic                   head_waited,
+  output logic                   head_two,
+  output logic                   head_three,
   output logic                   drop_event,
   output logic [1:0]             tag_error_count
 );
@@ -170,6 +172,8 @@ module merger_deskew_fifo
   assign head_present = (write_pointer_gray_core != read_pointer_gray);
   assign head_near_full = (occupancy >= PB'(FIFO_UNLOCK_LEVEL));
   assign head_backlog = (occupancy >= PB'(FIFO_BACKLOG_LEVEL));
+  assign head_two = (occupancy >= PB'(2));
+  assign head_three = (occupancy >= PB'(3));
   assign read_pointer_next = read_pointer + 1'b1;
 
   // While the link reset is seen here, take every record written before it as
