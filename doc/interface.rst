@@ -354,9 +354,9 @@ current one (Record age), discards its head and counts it. In the decision
 phase it does so at 3 or more records or at such a mark, and a link whose
 head this discards there does not take part in that decision.
 
-At a decision where at least one enabled link, and at least half of the
-enabled links (rounded up), hold a fresh head, the aligner takes a vote
-over those heads, which runs from the next cycle to the third decision
+At a decision whose decision phase the trim covered, where at least one
+enabled link, and at least half of the enabled links (rounded up), hold a
+fresh head, the aligner takes a vote over those heads, which runs from the next cycle to the third decision
 after. ``T`` is set to the tag that the most heads showed at the decision
 that started it. A tie goes to the tag of the lowest-numbered link among
 the tied tags. The links whose head equals ``T`` at that third decision
@@ -367,7 +367,8 @@ ends, so every link whose counted head showed ``T`` locks, and that link's
 FIFO has room for every record that arrives until the decision after the
 vote.
 Only a hold that delays the third decision can let the age limit discard
-the counted heads. If no link locks, the aligner acquires again from the
+the counted heads. No vote starts at the decision at which a mask write
+ends tracking or abandons a vote, since the trim did not cover it. If no link locks, the aligner acquires again from the
 next cycle on. Nothing is issued while the vote runs, and a mask change or
 a link reset abandons it. While fewer fresh heads are present, no vote
 starts, and no crossing is issued while no link is locked, so with every
@@ -723,10 +724,10 @@ wins over an event in the same cycle.
    * - 0x028
      - ``REVISION``
      - RO
-     - 0x00010400
-     - [23:16] major 1, [15:8] minor 4, [7:0] revision 0 (release 1.4;
-       release 1.3.1 reads 0x00010301, and earlier releases read 0, as at an
-       unmapped address)
+     - 0x00010401
+     - [23:16] major 1, [15:8] minor 4, [7:0] revision 1 (release 1.4.1;
+       release 1.4 reads 0x00010400, release 1.3.1 0x00010301, and earlier
+       releases read 0, as at an unmapped address)
    * - 0x040 + 4s
      - ``STATION_DROP[s]``
      - RO, clear on write
