@@ -110,6 +110,7 @@ module merger_aligner
   logic [LINKS-1:0]               discarded;
   logic [LINKS-1:0]               snap_present;
   logic [LINKS-1:0]               trim;
+  logic                           trim_check;
 
   assign decide = (phase == 2'd0) && !hold_sampled && !link_reset;
 
@@ -169,6 +170,7 @@ module merger_aligner
   logic                           kept_whole;
   logic                           kept_split;
   logic                           locked_empty;
+  logic                           trimmed;
   logic [LINKS-1:0]               snap_locked;
   logic [LINKS-1:0]               snap_silent;
   logic [LINKS-1:0]               snap_fresh;
@@ -215,6 +217,7 @@ module merger_aligner
       kept_whole <= 1'b0;
       kept_split <= 1'b0;
       locked_empty <= 1'b0;
+      trimmed <= 1'b0;
       snap_locked <= '0;
       snap_silent <= '0;
       snap_present <= '0;
@@ -240,6 +243,7 @@ module merger_aligner
       kept_whole <= (|held_locked) && !split_kept_now && kept_ready_now && (full_now || behind_ready_now);
       kept_split <= (|held_locked) && split_kept_now && holding_ready_now;
       locked_empty <= |(new_locked & ~head_present);
+      trimmed <= trim_check;
       snap_locked <= new_locked;
       snap_silent <= new_silent;
       snap_present <= head_present;
@@ -331,12 +335,14 @@ module merger_aligner
   logic                launch_pending;
 
   // Start the vote in phase 2, from the snapshot that phase 1 found enough
-  // heads in. The snapshot stays in place until the next phase 0 ends.
+  // heads in. The snapshot stays in place until the next phase 0 ends. A
+  // decision whose phase 0 was not trimmed, after a mask write that ends
+  // tracking or abandons a vote, starts none.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch_pending <= 1'b0;
     end else begin
-      launch_pending <= acting && !tracking && !vote_busy && !vote_done && enough_heads;
+      launch_pending <= acting && !tracking && trimmed && !vote_busy && !vote_done && enough_heads;
     end
   end
 
@@ -402,8 +408,6 @@ module merger_aligner
   // out because a launch is only known at its end, and phase 0 keeps one
   // record more so that a record arriving just before a decision does not
   // leave its link out of it.
-  logic trim_check;
-
   assign trim_check = !link_reset && !hold_sampled && !tracking_state && (phase != 2'd1) && !launch_pending && !vote_busy && !vote_done;
 
   for (genvar i = 0; i < LINKS; i++) begin : g_trim
