@@ -346,17 +346,19 @@ crossing. These phases are counted on the fixed decision phase, also while
 starts the count again. While ``L`` is cleared every head is fresh. In
 every ``clk_core`` cycle of an acquisition, each enabled link whose visible
 head is not fresh discards it and counts it, one record per cycle, so that
-a late copy of a crossing already issued can never set ``T`` again. While
-no vote runs, an acquisition also trims the FIFOs to their newest records.
-In the cycle before each decision phase, each enabled link whose FIFO holds
-2 or more records, or whose head is marked 2 or more steps before the
-current one (Record age), discards its head and counts it. In the decision
-phase it does so at 3 or more records or at such a mark, and a link whose
-head this discards there does not take part in that decision.
+a late copy of a crossing already issued can never set ``T`` again. An
+acquisition also trims the FIFOs to their newest records. In the cycle
+before each decision phase, each enabled link whose FIFO holds 2 or more
+records, or whose head is marked 2 or more steps before the current one
+(Record age), discards its head and counts it. In the decision phase it
+does so at 3 or more records or at such a mark, and a link whose head this
+discards there does not take part in that decision. While a vote runs, the
+links that it counted are not trimmed.
 
-At a decision whose decision phase the trim covered, where at least one
-enabled link, and at least half of the enabled links (rounded up), hold a
-fresh head, the aligner takes a vote over those heads, which runs from the next cycle to the third decision
+At a decision that begins with the aligner acquiring and no vote running,
+where at least one enabled link, and at least half of the enabled links
+(rounded up), hold a fresh head, the aligner takes a vote over those heads,
+which runs from the next cycle up to and including the third decision
 after. ``T`` is set to the tag that the most heads showed at the decision
 that started it. A tie goes to the tag of the lowest-numbered link among
 the tied tags. The links whose head equals ``T`` at that third decision
@@ -365,19 +367,22 @@ starts, a counted head is marked less than 2 steps back and has at most one
 record behind it. The age limit therefore cannot discard it before the vote
 ends, so every link whose counted head showed ``T`` locks, and that link's
 FIFO has room for every record that arrives until the decision after the
-vote.
-Only a hold that delays the third decision can let the age limit discard
-the counted heads. No vote starts at the decision at which a mask write
-ends tracking or abandons a vote, since the trim did not cover it. If no link locks, the aligner acquires again from the
-next cycle on. Nothing is issued while the vote runs, and a mask change or
-a link reset abandons it. While fewer fresh heads are present, no vote
-starts, and no crossing is issued while no link is locked, so with every
-link masked the aligner waits.
+vote. Only a hold that delays the third decision can let the age limit
+discard the counted heads. No vote starts at the decision at which a mask
+write ends tracking or abandons a vote. If no link locks, the aligner
+acquires again from the next cycle on. Nothing is issued while the vote
+runs, and a mask change or a link reset abandons it. While fewer fresh
+heads are present, no vote starts, and no crossing is issued while no link
+is locked, so with every link masked the aligner waits.
 
 Once half the enabled links deliver a record every crossing, the links
 whose counted head showed ``T`` lock no more than 16 ``clk_core`` cycles
-(107 ns) after the record that completes the half becomes visible, outside
-a hold. Records that a hold leaves behind go first, two per decision.
+(107 ns) after the record that completes the half becomes visible, unless
+a hold, a drain or a mask write comes between. Records that a hold leaves
+behind go first, two per decision. The trim can take a link's record of
+the crossing that the vote then chooses: a link that runs earlier than the
+voters, or one on their time line whose next record became visible first,
+then holds a head newer than ``T`` and locks when ``T`` reaches it.
 
 Tracking. At a decision with at least one locked link, these rules apply in
 order, all evaluated on the FIFO state at the start of the decision:
@@ -527,8 +532,9 @@ Once locked, links whose records of one crossing arrive within 4 crossings
 (100 ns) of each other are aligned without loss, and a locked link that
 stops costs the other links no record. After an acquisition, a link up to
 4 crossings later than the voted crossing catches up and locks without
-loss. A link more than 2 crossings earlier than the voted crossing waits
-for ``T`` to reach its head and can drop records at its full FIFO until it
+loss. A link earlier than the voted crossing waits for ``T`` to reach its
+head, which the trim can have moved past ``T`` (Acquisition), and a link
+more than 2 crossings earlier can drop records at its full FIFO until it
 locks.
 
 ``T`` trails the newest record of the locked links by their backlog, which

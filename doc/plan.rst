@@ -325,10 +325,12 @@ Trim. Heads that wait for a quorum in FIFOs that have filled are near the
 age limit, and a vote over them could end after the age limit had
 discarded every counted head, with no link locked. Every vote could end so
 while the counted links kept delivering into full FIFOs. While the aligner
-acquires and no vote runs, it therefore discards heads marked 2 or more
-steps back, and heads with a record behind them in the cycle before the
-decision phase or with two in the decision phase itself. A vote counts no
-head discarded at its first decision.
+acquires, it therefore discards heads marked 2 or more steps back, and heads
+with a record behind them in the cycle before the decision phase or with
+two in the decision phase itself, except the heads that a running vote
+counted. A vote counts no head discarded at its first decision, and starts
+only at a decision that no vote or tracking precedes, so that a mask write
+that abandons a vote never starts one on heads that waited through it.
 
 - Age. A counted head was written less than 16 x 6.237 + 3 x 6.734 =
   120.0 ns before the vote's first decision, since the synchronizer shows a
@@ -366,9 +368,17 @@ head discarded at its first decision.
   record is visible.
 - Hold. A hold stops the trim. When it turns into a drain, two discards per
   decision against 0.81 records per decision empty the waited heads and
-  the backlog within a few decisions. A hold that delays the vote's third
-  decision by more than about 40 ns can let the age limit take the counted
-  heads. That vote then locks no link, and the aligner acquires again.
+  the backlog within a few decisions. A vote that the links without a
+  backlog start meanwhile leaves the others to the trim, so their FIFOs do
+  not fill while it runs. A hold that delays the vote's third decision by
+  more than about 40 ns can let the age limit take the counted heads. That
+  vote then locks no link, and the aligner acquires again.
+- Loss. The trim keeps a link's newest records only. A link that runs
+  earlier than the voters, or one on their time line whose next record
+  becomes visible before a check that the others miss, has lost its record
+  of the voted crossing, and locks when ``T`` reaches its head. Release 1.4
+  kept those records, and lost every crossing instead while the counted
+  links delivered into full FIFOs.
 
 The timed aligner model (``protocol/aligner_timing.m``, described in the
 protocol models document) checks these cases cycle by cycle, with each
