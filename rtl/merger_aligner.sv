@@ -331,6 +331,7 @@ module merger_aligner
   logic                vote_busy;
   logic                vote_done;
   logic [TAG_BITS-1:0] vote_tag;
+  logic [LINKS-1:0]    vote_counted;
   logic [LINKS-1:0]    enabled_present;
   logic                launch_pending;
 
@@ -360,6 +361,7 @@ module merger_aligner
     .accept     (vote_accept),
     .head_valid (enabled_present),
     .head_tag   (snap_tag),
+    .counted    (vote_counted),
     .busy       (vote_busy),
     .done       (vote_done),
     .vote_tag   (vote_tag)
@@ -402,22 +404,28 @@ module merger_aligner
     assign stale[i] = !link_reset && !hold_sampled && enabled[i] && !is_locked[i] && (tracking_state ? head_older[i] : (head_present[i] && !head_fresh[i]));
   end
 
-  // While acquiring, outside a vote, trim each FIFO to its newest records and
-  // discard heads that have waited two steps, so that a vote's heads outlast
-  // it and the FIFOs do not fill before its first crossing. Phase 1 is left
+  // While acquiring, trim each FIFO to its newest records and discard heads
+  // that have waited two steps, so that a vote's heads outlast it and the
+  // FIFOs do not fill before its first crossing. A running vote keeps the
+  // heads that it counted and lets the others be trimmed. Phase 1 is left
   // out because a launch is only known at its end, and phase 0 keeps one
   // record more so that a record arriving just before a decision does not
   // leave its link out of it.
-  assign trim_check = !link_reset && !hold_sampled && !tracking_state && (phase != 2'd1) && !launch_pending && !vote_busy && !vote_done;
+  logic             trim_open;
+  logic [LINKS-1:0] vote_heads;
+
+  assign trim_open = !link_reset && !hold_sampled && !tracking_state && (phase != 2'd1);
+  assign trim_check = trim_open && !launch_pending && !vote_busy && !vote_done;
+  assign vote_heads = launch_pending ? enabled_present : ((vote_busy || vote_done) ? vote_counted : '0);
 
   for (genvar i = 0; i < LINKS; i++) begin : g_trim
 
     logic kept;
     logic crowded;
 
-    assign kept = enabled[i] && !is_locked[i] && !((phase == 2'd0) && mask_sampled[i]);
+    assign kept = enabled[i] && !is_locked[i] && !vote_heads[i] && !((phase == 2'd0) && mask_sampled[i]);
     assign crowded = (phase == 2'd2) ? head_two[i] : head_three[i];
-    assign trim[i] = trim_check && kept && (head_waited[i] || crowded);
+    assign trim[i] = trim_open && kept && (head_waited[i] || crowded);
 
   end
 

@@ -11,6 +11,7 @@ module merger_vote
   input  logic                           accept,
   input  logic [LINKS-1:0]               head_valid,
   input  logic [LINKS-1:0][TAG_BITS-1:0] head_tag,
+  output logic [LINKS-1:0]               counted,
   output logic                           busy,
   output logic                           done,
   output logic [TAG_BITS-1:0]            vote_tag
@@ -49,6 +50,8 @@ module merger_vote
       tag <= head_tag;
     end
   end
+
+  assign counted = valid;
 
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
