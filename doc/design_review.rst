@@ -884,3 +884,79 @@ otherwise.
      - None of its own
 
 Resolution: V1 to V10 answered as above.
+
+Review of the release 1.4.1 amendment
+-------------------------------------
+
+Release 1.4.1 mends release 1.4's acquisition, whose votes could end with
+no link locked once the age limit took the heads that they counted (case
+V10 above, which that review rated minor). The amendment had two outside
+reviews on paper, each worked at ``clk_core`` periods of 6.060, 6.666 and
+6.734 ns and checked with a simulation of the receivers, FIFOs, age clock,
+vote and aligner of the RTL under review. The first looked at the form with
+the two-step mark alone (commits 0936351 and 135505b), the second at the
+form with the trim to the newest records (86b9d1f and e2555fa).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - With the mark alone, the FIFOs of a late quorum held up to 5 records
+       when the vote started, and the first crossing popped 13 to 16 cycles
+       later. At 6.734 ns, 14 of 29 links first for 33 crossings, 5 to 8
+       records were dropped at full FIFOs after the lock in every phase
+       tried.
+     - serious
+     - The trim to the newest records (one behind the head before the
+       decision phase, two in it), and the plan's Room bullet.
+     - The bench's ``late_quorum`` checks that no link drops a record
+   * - W2
+     - A mask write that abandoned a vote let a new vote start at that
+       decision on heads that no trim had touched. At 6.734 ns five links
+       reached 8 records and dropped one each, and the lock came 19 to 21
+       cycles after the quorum.
+     - serious
+     - A vote starts only at a decision that begins with the aligner
+       acquiring and no vote running; the lock bound excludes mask writes.
+     - None of its own; the model's runs do not tell the two rules apart
+   * - W3
+     - In a drain after a hold during an acquisition, the links that sat
+       out the vote's first decision kept their backlog through the vote
+       and dropped one record each after joining.
+     - moderate
+     - A running vote keeps only the heads that it counted, and the other
+       links are trimmed.
+     - The bench's ``hold_acquire``
+   * - W4
+     - The trim takes records of the crossing that the vote then chooses,
+       from links that run earlier than the voters, or from links on their
+       time line that saw their next record first, where release 1.4 kept
+       them.
+     - moderate
+     - Stated in the interface specification and the plan (Trim, Loss);
+       the rule is kept.
+     - None
+   * - W5
+     - In the decision phase at which a mask write takes effect, the trim
+       counted a discard of a link that the write masks.
+     - moderate
+     - The trim uses the mask that takes effect at that decision. The
+       not-fresh discard of an acquisition keeps release 1.4's behaviour
+       there and is left open.
+     - None
+   * - W6
+     - ``REVISION``'s row, the backlog of "3 or 4" records after an
+       acquisition, a drain in an acquisition that "pops nothing", "a head
+       that this discards", 108 ns at 148.5 MHz beside figures at 150 MHz,
+       and 26.7 + 20.2 ns.
+     - minor
+     - Each restated.
+     - None
+
+Resolution: W1 to W6 answered as above.

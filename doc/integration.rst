@@ -516,6 +516,36 @@ release needs a full mask set. Use release 1.4's views in place of release
 1.3.1's. The scan chains hold 736 more flops than release 1.3's, and each
 bank street's flops now form one run of a chain.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is a new layout of release 1.4's function with its
+acquisition mended, so software sees these changes (interface
+specification, sections Link records and Alignment):
+
+- While the aligner acquires, each enabled link keeps only its newest
+  records: it discards a head with a record behind it before each decision
+  (two in the decision phase) or a head that has waited 2 steps of 8
+  ``clk_link`` cycles, and counts it in ``LINK_STAT``'s discard field,
+  except for the heads that a running vote counted. A vote therefore
+  counts only heads that outlast it, and the links whose counted head
+  shows the voted tag lock. When half the enabled links deliver every
+  crossing, they lock at most 107 ns after the record that completes the
+  half becomes visible, where release 1.4 could stay unlocked while every
+  link delivered. A link that runs earlier than the others, or that sees
+  its next record first, can lose its record of the first crossing to this
+  and joins a crossing later.
+- A vote that locks no link, which only a hold during the vote can cause,
+  leaves the aligner acquiring.
+- ``REVISION`` reads 0x00010401.
+
+The outline, the pins and their order, the supply pins and their feed
+points, the reserved Metal5 tracks and the scan ports are release 1.1's,
+and each clock's mean insertion lies within 50 ps of release 1.1's (``make
+drop-in``). Every cell and its place differ from release 1.4, so the
+release needs a full mask set. Use release 1.4.1's views in place of
+release 1.4's.
+
 Metal-only changes
 ------------------
 
@@ -523,7 +553,7 @@ The block holds 208 groups of spare cells, placed so that every cell lies
 within 150 um of a spare cell and within 300 um of a spare flop
 (``doc/plan.rst``, Spare cells): 2,288 gates of eleven kinds, and 208 scan
 flops in groups of four behind a spare clock gate each, 128 on ``clk_core``
-and 80 on ``clk_link``, all free in release 1.4. A functional change that fits into them can be made
+and 80 on ``clk_link``, all free in release 1.4.1. A functional change that fits into them can be made
 in the metal and via layers alone, with every base layer, the outline and
 the pins unchanged.
 
@@ -540,16 +570,6 @@ different enables on the four flops of one group cannot be made in metal.
 
 Known limits
 ------------
-
-- Release 1.4: while fewer than half of the enabled links deliver, their
-  FIFOs fill and their heads reach the age limit. A vote that then starts
-  on those heads can end with no link locked, and as long as those links
-  keep delivering into full FIFOs every later vote can end the same way, so
-  the aligner does not acquire. Mask the links that are down. If
-  ``STATUS[0]`` stays 1 once the links deliver, assert ``rst_link_n`` for
-  30 ns: the FIFOs empty, and the next vote starts on new records. The
-  testbench does not run this case (interface specification, Alignment and
-  Resets; protocol models document, open faults).
 
 - The SRAMs are not in the scan chains, and their BIST inputs are tied
   inactive, so the chip's memory test cannot reach them.

@@ -47,8 +47,8 @@ gate-level reset runs, whose bench still expected release 1.3.1's
 ``REVISION``; with that fixed (commit b05993c) they passed 12 of 12 on
 close17's build. The release run on that build at commit 0f5bcf0, which
 commits close17's ``runs/signoff.csv``, ended with SIGNOFF PASS (32 checks,
-``record`` among them). Release 1.4 is rebuilt and signed off from commit
-0f5bcf0 or any later commit: ``make signoff``, then
+``record`` among them). Release 1.4 is rebuilt and signed off at commit
+507a773, the last commit whose tree builds it: ``make signoff``, then
 ``signoff run signoff/merger.toml --release``.
 
 .. list-table::
@@ -110,12 +110,9 @@ close17's build:
 
 Open items of release 1.4:
 
-- A vote can end with no link locked when the age limit discards the heads
-  that it counted, and while the links that a vote counts deliver into full
-  FIFOs every vote can end that way, so the aligner does not acquire. The
-  protocol models found it after the layout was made
-  (``doc/protocol.rst``, Open faults of release 1.4); a link reset
-  recovers (``doc/integration.rst``, Known limits).
+- A vote could end with no link locked when the age limit discarded the
+  heads that it counted, and while the counted links delivered into full
+  FIFOs every vote could end that way. Release 1.4.1 mends it.
 - ``clk_link``'s mean insertion lies 49 ps above release 1.1's at slow, 1 ps
   inside the drop-in limit.
 - The design review's cases V3, V9 and V10 have no test of their own.
