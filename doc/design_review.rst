@@ -924,7 +924,8 @@ form with the trim to the newest records (86b9d1f and e2555fa).
      - serious
      - A vote starts only at a decision that begins with the aligner
        acquiring and no vote running; the lock bound excludes mask writes.
-     - None of its own; the model's runs do not tell the two rules apart
+     - The protocol models' record run ``aligner_in_window_abandoned_vote``
+       fails with the rule off; the bench's model passes with and without it
    * - W3
      - In a drain after a hold during an acquisition, the links that sat
        out the vote's first decision kept their backlog through the vote

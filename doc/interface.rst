@@ -367,7 +367,7 @@ starts, a counted head is marked less than 2 steps back and has at most one
 record behind it. The age limit therefore cannot discard it before the vote
 ends, so every link whose counted head showed ``T`` locks, and that link's
 FIFO has room for every record that arrives until the decision after the
-vote. Only a hold that delays the third decision can let the age limit
+vote, unless a hold comes between. Only a hold that delays the third decision can let the age limit
 discard the counted heads. No vote starts at the decision at which a mask
 write ends tracking or abandons a vote. If no link locks, the aligner
 acquires again from the next cycle on. Nothing is issued while the vote

@@ -20,7 +20,7 @@ Run ``make -C protocol`` (or ``make model`` from the top). It turns each
 model into C with Rumur, compiles it with ``cc -O2 -mcx16``, runs it with
 4 threads (set ``THREADS`` to change this) and fails when a model reports
 an error or runs longer than 300 s. The aligner runs in four
-configurations and the timed aligner in ten, all but the first of each
+configurations and the timed aligner in twelve, all but the first of each
 derived by the Makefile. Generated C, binaries and logs are in
 ``build/protocol/``, and a log holds the full trace of a failure.
 The models are not part of CI.
@@ -35,96 +35,109 @@ The models are not part of CI.
      - Result
    * - ``aligner``
      - 2 links, skew 2, up to 3 faults
-     - 7,836,986
-     - 175 s
+     - 5,284,894
+     - 151 s
      - no error
    * - ``aligner_three_links``
      - 3 links, skew 1, 1 fault, age of exactly 3 records
-     - 2,669,147
-     - 112 s
+     - 2,272,430
+     - 114 s
      - no error
    * - ``aligner_all_faults``
      - 2 links, skew 2, up to 2 faults, hold and double tag corruption
        added
-     - 3,476,427
-     - 88 s
+     - 2,423,456
+     - 70 s
      - no error
    * - ``aligner_in_window``
      - 2 links, skew 1, up to 3 faults
-     - 4,387,429
-     - 88 s
+     - 3,022,938
+     - 76 s
      - no error
    * - ``aligner_timing``
      - full size, early links and a stopping link, up to 2 faults
-     - 544,168
-     - 109 s
+     - 550,373
+     - 42 s
      - no error
    * - ``aligner_timing_phases``
      - as above at every phase of the stopping link, 1 fault
-     - 1,005,265
-     - 199 s
+     - 1,032,868
+     - 80 s
      - no error
    * - ``aligner_timing_late``
      - full size, late minority, up to 2 resets or masks
-     - 4,772,718
-     - 100 s
+     - 6,369,328
+     - 88 s
      - no error
    * - ``aligner_timing_acquire``
      - full size, a link up to 2.47 crossings early at acquisition
-     - 109,203
-     - 3 s
+     - 132,376
+     - 2 s
      - no error
    * - ``aligner_timing_drain``
      - full size, masked links beside a hold of any length set while
        tracking
-     - 3,332,682
-     - 77 s
+     - 3,333,696
+     - 49 s
      - no error
    * - ``aligner_timing_drain_long``
      - full size, masked links unmasked inside a hold of 16 crossings
        or more
-     - 2,839,405
-     - 66 s
+     - 2,840,045
+     - 41 s
      - no error
    * - ``aligner_timing_silent``
      - full size, 27 links stop beside 9 and return
-     - 3,999,328
-     - 105 s
+     - 988,733
+     - 16 s
      - no error
    * - ``aligner_timing_stall``
      - full size, every link stops, 9 one crossing after 27
-     - 51,519
-     - 1 s
+     - 51,769
+     - below 1 s
      - no error
    * - ``aligner_timing_quorum``
-     - full size, 9 links wait for a quorum, step counter
-     - 790,119
-     - 50 s
+     - full size, 9 links wait for a quorum, step counter at every start
+     - 119,136
+     - 7 s
+     - no error
+   * - ``aligner_timing_quorum_vote``
+     - as above, with the last link at any phase
+     - 3,344,670
+     - 75 s
+     - no error
+   * - ``aligner_timing_drain_vote``
+     - full size, a hold set at any cycle, also in an acquisition, step
+       counter at every start
+     - 3,660,929
+     - 57 s
      - no error
    * - ``aligner_timing_behind``
      - full size, a late link that can stop while behind, beside one
        locked link, up to 3 faults
-     - 5,386,080
-     - 112 s
+     - 5,408,713
+     - 67 s
      - no error
    * - ``bank_readout``
      - full size, 64 crossings
      - 475,940
-     - 7 s
+     - 8 s
      - no error
 
 Run times are wall-clock times with 3 threads on the project machine, from
-one run of ``make model THREADS=3`` on the rules of release 1.4, which took
-22 min 23 s with compilation while other jobs shared the machine. The
-liveness proof after the search takes most of the aligner's time. The
-three-link configuration is the one in which the backlog split can unlock
-the backlogged group and a majority can outvote the lowest link.
+one run of ``make -C protocol THREADS=3`` on the rules of release 1.4.1,
+which took 17 min 25 s with compilation while other jobs shared the
+machine. The aligner is the longest, and the liveness proof after the
+search takes most of its time. The three-link configuration is the one in
+which the backlog split can unlock the backlogged group and a majority can
+outvote the lowest link.
 
 ``make -C protocol record`` reruns the earlier rules of both aligner models,
 so that you can see their counterexamples again, the first wording of rule
-1 in release 1.4, and two counterexamples of the release 1.4 rules (see
-`Open faults of release 1.4`_). Those runs are expected to fail. They took
-7 min 11 s in one run with 3 threads.
+1 in release 1.4, the two acquisitions that release 1.4 could not end, and
+the aligner model with a vote started at the decision whose mask write
+abandons a vote (see Decisions). Those runs are expected to fail. They
+took 6 min 13 s in one run with 3 threads.
 
 Aligner model
 -------------
@@ -142,13 +155,17 @@ records to a deskew FIFO, dropping them at a full FIFO. The aligner holds
 links were empty at the last decision, the count of stalled decisions, the
 applied mask and the ``MASK`` register. A decision applies a mask change
 first, then either acquires or applies tracking rules 1 to 5 in their
-order. Acquisition discards every head that is not
-newer than ``L``, starts a vote when at least one and at least half of the
-enabled links hold a fresh head, and at the end of the vote locks the links
-whose head equals the voted tag. Between decisions a head can be discarded
-for its age. ``rst_link_n`` and ``rst_core_n`` each clear what the Resets
-table of the specification lists, so ``L`` survives a link reset and the
-receivers survive a core reset.
+order. Acquisition discards every head that is not newer than ``L``,
+starts a vote when at least one and at least half of the enabled links hold
+a fresh head, and at the end of the vote locks the links whose head equals
+the voted tag. It also trims the FIFOs to their newest records, except
+those of the links that a running vote counted, and a link whose head the
+trim takes at a decision takes no part in that decision. A vote starts only
+at a decision that begins with the aligner acquiring and no vote running.
+Between decisions a head can be discarded for its age. ``rst_link_n`` and
+``rst_core_n`` each clear what the Resets table of the specification
+lists, so ``L`` survives a link reset and the receivers survive a core
+reset.
 
 A run starts with a number of faults. A lost record, a record with one tag
 corrupted, a stopped link, a ``MASK`` write, ``rst_link_n`` alone and
@@ -199,6 +216,10 @@ Every count is a quarter of the merger's, rounded as the table shows.
    * - record age at its discard
      - 218 to 290 ns (8.7 to 11.6 crossings)
      - 2 to 3 records of its link
+   * - head taken by the trim of an acquisition
+     - a record behind it before the decision phase, two in it, or marked
+       2 steps back (68.2 to 120 ns)
+     - 1 record of its link sent behind it
 
 The trigger is rounded up to a full FIFO rather than down. The model has no
 synchronizer between the two sides of a FIFO, so a decision sees a record
@@ -225,6 +246,21 @@ discarded once its link has sent 2 more records, and it is discarded when
 the link sends the third. At full size that is 8 to 12 crossings, which
 contains the specified 218 to 290 ns. In ``aligner_three_links`` the head
 goes exactly when the third record is sent, to keep the run below 300 s.
+
+The trim takes a head once its link has sent one more record, lost ones
+included, which stands for both of its conditions: a record behind the
+head, and a mark 2 steps back. While the aligner acquires, the trim may
+take such a head between decisions, which stands for the cycle before the
+decision phase, and takes it at the next decision, where its link then
+takes no part. A running vote keeps the heads that it counted and lets the
+other links be trimmed. A vote therefore counts heads whose link has sent
+nothing since, and a link sends at most one record before the vote's last
+decision, so the age limit cannot take a counted head unless a hold comes
+between. The room that the trim leaves a counted link after the vote is
+checked in the timed model only, because here the vote of one decision
+stands for three, and a counted link can send two records before the
+first crossing after the vote pops its head, one more than its FIFO of 2
+records has room for.
 
 To keep the state count down, every empty FIFO entry, every unset tag, the
 vote's tag while no vote runs, ``T`` while the aligner acquires and the
@@ -257,6 +293,9 @@ Checks
        issued tag, so no crossing is issued twice
    * - stall
      - the aligner never has more than 2 stalled decisions in a row
+   * - vote
+     - every link whose head showed the voted tag when the vote started
+       locks at its end, unless a hold came before that decision
    * - deadlock
      - after the faults end, while the running links are at least half of
        the enabled links, the aligner can always issue again, every running
@@ -278,7 +317,7 @@ With both parts of rule 1 removed by hand, the stall check fails at once
 stopped link once the other link's FIFO fills. ``make -C protocol record`` runs
 ``aligner_in_window`` under the rules of release 1.3.1
 (``aligner_in_window_change0``, without the stall check). It fails the
-merge check (10,355 states, below 1 s): a record of one link waits at its
+merge check (61,748 states, below 1 s): a record of one link waits at its
 head, here because the link has stopped, and it is issued beside the
 other link's record of the crossing 4 later, which has the same tag.
 
@@ -301,11 +340,22 @@ The model settles these points where the specification leaves a choice.
 
 - The vote counts the fresh heads of the decision that starts it. At its
   last decision, the links whose fresh head equals the voted tag lock.
-  Fresh heads are never popped while the aligner acquires, but they can be
-  discarded for their age. A vote that has lost every head of its tag that
+  While the vote runs the heads that it counted are never popped, and only
+  a hold can let the age limit take them. A vote that has lost every head of its tag that
   way locks no link, and the aligner acquires again.
-- A mask change applies before the rules, abandons a running vote, and the
-  same decision may start a new one.
+- A mask change applies before the rules and abandons a running vote. No
+  vote starts at that decision, nor at one whose mask change ends tracking.
+  The trim at that decision takes the new mask. The specification leaves
+  open whether the abandoned vote still keeps its heads there. The model
+  keeps them, as ``merger_aligner.sv`` does, and the trim before the next
+  decision takes them. With ``START_AT_MASK_WRITE`` set, the decision that
+  abandons a vote may start a new one, and ``make -C protocol record`` runs
+  that form as ``aligner_in_window_abandoned_vote``. It fails the vote check
+  at once (9,725 states): link 0 is masked, a vote starts on link 1's head
+  of crossing ``c``, link 1 sends ``c + 1`` while the vote keeps that head,
+  link 0 is unmasked, and the decision that applies the mask starts a new
+  vote on the same head. Once link 1 sends ``c + 2`` the head is discarded
+  for its age, and the new vote ends with no link locked.
 - The first part of rule 1 counts stalled decisions. A decision stalls
   when a link is locked once the mask change has applied, some locked link
   is empty, and no crossing is issued. Emptiness is taken before rule 1
@@ -324,7 +374,8 @@ The model settles these points where the specification leaves a choice.
   decision held a head there, so it is never silent at once. Either reset
   and every acquisition clear the record of empty decisions.
 - A head discarded for its age leaves its link's state as it is, and the
-  discard never happens at a decision.
+  discard never happens at a decision. The trim can, and its link then
+  takes no part in that decision.
 - A seeking link whose head is older than ``T`` at a decision becomes
   behind in that decision, so its old head holds that decision's issue back
   even though the discard itself happens between decisions.
@@ -389,6 +440,10 @@ quorum and the split of rule 3 weigh each link by the size of its group.
      - as above
      - one hold of 60 cycles (16 crossings) or more, station 0 unmasked
        inside it
+   * - ``aligner_timing_drain_vote``
+     - 27 on time, and station 0's 9 links masked and on time
+     - one hold set at any cycle, also while the aligner acquires, station 0
+       unmasked while the aligner tracks or holds
    * - ``aligner_timing_silent``
      - 27 and 9 on time, from a core reset
      - the 27 stop at any cycle and return at any later cycle
@@ -399,6 +454,10 @@ quorum and the split of rule 3 weigh each link by the size of its group.
    * - ``aligner_timing_quorum``
      - of 19 enabled links, 9 that send from a core reset, one that comes up
        at any cycle and 9 that never send
+     - none
+   * - ``aligner_timing_quorum_vote``
+     - as above, with the link that comes up 0 to 0.93 crossings earlier
+       than the 9
      - none
    * - ``aligner_timing_behind``
      - one link locked alone, and one 2 to 2.93 crossings later, unmasked
@@ -413,25 +472,25 @@ sends on its own time line again, so after a silence of 16 crossings its
 first record has the tag of the crossing at which it stopped.
 
 The drain configurations model ``CTRL.hold``. While the hold stops the
-decisions, the catch-up discards and the masked flush stop as well, and a
-masked FIFO keeps every record written to it up to its depth. The drain
-starts one cycle after any FIFO, masked or not, shows 6 visible records,
-and from then on the aligner decides as without a hold. A crossing popped
-in a drain is checked as an issued one, because the model does not follow
-where it goes. The constant ``HOLD_RULES`` selects the rules of the hold:
+decisions, the catch-up and acquisition discards and the masked flush stop
+as well, and a masked FIFO keeps every record written to it up to its
+depth. The drain starts one cycle after any FIFO, masked or not, shows 6
+visible records, and from then on the aligner decides as without a hold.
+A crossing popped in a drain is checked as an issued one, because the
+model does not follow where it goes. The constant ``HOLD_RULES`` selects the rules of the hold:
 0 for release 1.0, 1 for the first form of the change, in which the
 enabled FIFOs are held flushed after 23 held cycles (about 6 crossings)
 and the aligner acquires again at the release, and 2 for the drain.
 
-Record age
-~~~~~~~~~~
+Record age and trim
+~~~~~~~~~~~~~~~~~~~
 
 A head is discarded for its age in the cycle before a decision phase,
 whatever its link's state and also in a hold. At most one record of a
 link leaves in a cycle, so a catch-up discard or a masked flush waits for
 the next cycle. Two forms of the rule are modelled.
 
-- By its bounds, in every configuration but one. A head may be discarded
+- By its bounds, in every configuration but three. A head may be discarded
   once it is 129 quarter cycles (215 ns) old at the end of that cycle, and
   it is discarded if at the next check it would be older than 174 quarter
   cycles (290 ns).
@@ -444,20 +503,40 @@ the next cycle. Two forms of the rule are modelled.
   ``clk_core`` cycles after the write. The steps start at any quarter
   cycle, chosen in the start state and again at a core reset.
 
+While the aligner acquires, the FIFOs are also trimmed, in the decision
+phase and in the cycle before it. A head goes when its FIFO shows 2 or more
+visible records in the cycle before the decision phase or 3 or more in it,
+or when the head is marked 2 steps back. From the cycle after a vote's
+first decision up to its third, the links that the vote counted are not
+trimmed, so the decision that starts a vote trims every enabled link and
+the one that ends it only those that the vote did not count. In the
+decision phase the trim takes the mask that the decision applies, and a
+head that it takes keeps its link out of that decision. A hold that stops
+the decisions stops the trim, and a drain does not. With the counter, a
+head is marked 2 steps back 39 to 71 quarter cycles (65 to 118 ns) after
+its write. By the bounds, the mark may take it from 39 quarter cycles on
+and takes it once it is older than 71.
+
 Because the steps start in any quarter cycle, a record written in the last
 quarter cycle of a step can go at 129 quarter cycles rather than 131.75
 (218 ns), and the bounds start there as well. The model asserts that every
-discard by the counter lies inside the bounds, so the bounds cover the
-counter. The bounds add no state of their own, so the checks use them.
-``aligner_timing_quorum`` uses the counter, because there every record
-grows old and the bounds let each one go at any of three or four checks,
-which gives too many states. To stay below 300 s it takes the
-synchronizer's lag once for the run rather than at every step, and it runs
-each start of the steps that behaves differently. Every lead there is 0,
-so every record is written at a multiple of 15 quarter cycles, and a start
-at an odd quarter cycle other than 15 behaves as the one after it. The
-same configuration with every start and with the lag chosen at every step
-was run once outside ``make model`` (8,342,175 states, 512 s, no error).
+discard by the counter, for its age or its mark, lies inside the bounds, so
+the bounds cover the counter. The bounds add no state of their own, so the
+checks use them. ``aligner_timing_quorum``, ``aligner_timing_quorum_vote``
+and ``aligner_timing_drain_vote`` use the counter, because there records
+grow old and the bounds let each one go at any of several checks, which
+gives too many states. The lag of the step's synchronizer is chosen at
+every step. Every lead in ``aligner_timing_quorum`` and
+``aligner_timing_drain_vote`` is 0, so every record is written at a
+multiple of 15 quarter cycles, and a start at an odd quarter cycle other
+than 15 behaves as the one after it. These two run each start of the steps
+that behaves differently, and ``aligner_timing_quorum_vote``, in which the
+last link comes up at any phase, runs every start.
+``aligner_timing_drain_vote`` keeps station 0 on the time line of the
+others to keep its state count down. With station 0 at any phase and the
+steps starting at quarter cycle 3 it finds no error (3,749,915 states,
+55 s), and with every start it passed 42 million states in 600 s without
+an end. These two runs were made once outside ``make model``.
 
 Late link that stops
 ~~~~~~~~~~~~~~~~~~~~
@@ -477,7 +556,7 @@ every tracking decision without an issue, gives up ``T`` at the tenth.
 ``make -C protocol record`` runs the configuration under that wording
 (``aligner_timing_behind_first``, with ``STALL_NEEDS_EMPTY`` false). It
 fails because a crossing is given up while every locked link sends
-(4,988,850 states, 101 s). In the trace the locked link loses its record
+(4,957,974 states, 55 s). In the trace the locked link loses its record
 of ``T + 1``. The late link sends ``T - 2`` and ``T - 1``, discards both
 and falls behind, and stops. The locked link then loses ``T + 6``, and at
 the tenth decision without an issue, with 5 visible records in its FIFO,
@@ -508,19 +587,33 @@ Properties
      - Check
    * - no loss
      - a link that has locked since the last acquisition never meets a full
-       FIFO, and in ``aligner_timing_acquire`` no link ever does. No link is
-       checked after a stop, nor in ``aligner_timing_quorum``, because
-       while most links are silent the others cannot issue, nor in
-       ``aligner_timing_behind`` once it has lost a record.
+       FIFO, and in ``aligner_timing_acquire`` and the two quorum
+       configurations no link ever does. No link is checked after a stop,
+       nor in ``aligner_timing_behind`` once it has lost a record, nor in
+       the quorum configurations below level 5, where the links that wait
+       for the quorum fill their FIFOs.
    * - catch-up
      - no running link is left idle at the end of a decision, except after
-       a stop and in ``aligner_timing_quorum``, where a link can join
-       behind a backlog
+       a stop, and in the two quorum configurations below level 5, where a
+       link can join behind a backlog
+   * - room
+     - a link that a vote locked meets no full FIFO from the vote's end
+       until the entry of its first pop after it is free at the write side,
+       unless a hold is set in that time or stopped a decision of the vote
    * - lock
      - every enabled running link is locked again within 90 cycles of the
        last time one was not, outside a link reset and while the running
-       links reach the quorum. ``aligner_timing_quorum`` leaves this check
-       out (see `Open faults of release 1.4`_).
+       links reach the quorum
+   * - quorum lock
+     - the aligner tracks no more than 16 cycles after the cycle from which
+       at least one and at least half of the enabled links, by weight, hold
+       a visible fresh head, outside a link reset, a mask change and a
+       hold. ``aligner_timing_drain_vote`` leaves this check out, because
+       there the records that a hold leaves in an acquisition go first.
+   * - vote
+     - every link whose head showed the voted tag at the vote's first
+       decision locks at its third, unless a hold stopped a decision in
+       between
    * - order
      - every crossing takes records of one crossing only, and the issued
        crossing numbers advance by one between acquisitions and move forward
@@ -544,9 +637,14 @@ An aligner that stops issuing fills a locked FIFO, so the no-loss check
 also covers the aligner issuing again. The constant ``CHANGES`` selects the
 rules: 0 for those of the deskew revision, 1 with the silent minority of
 rule 1, 2 with the discard of stale heads in every cycle, 3 with the fresh
-window of 1 to 11 and the expiry of ``L``, and 4, the rules of release
-1.4, with the give-up of rule 1 and the record age added. At level 4,
-``STALL_NEEDS_EMPTY`` set to false gives the first wording of rule 1.
+window of 1 to 11 and the expiry of ``L``, 4, the rules of release 1.4,
+with the give-up of rule 1 and the record age added, and 5, the rules of
+release 1.4.1, with the trim of an acquisition and a vote that starts only
+at a decision that begins with the aligner acquiring and no vote running.
+From level 4 on, ``STALL_NEEDS_EMPTY`` set to false gives the first
+wording of rule 1. The quorum lock, room and vote checks apply from level
+5 on. ``TRIM_BEFORE`` and ``TRIM_AT`` set above the FIFO depth leave the
+trim with the mark alone.
 
 What the timed model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,20 +655,25 @@ What the timed model leaves out
 - a second hold. A hold that is set again right after a release, while a
   FIFO still holds 6 or more records, stops the decisions until the drain
   sets again, and the model then finds a record dropped at a full FIFO.
-- a hold that meets an acquisition, which can keep the aligner from ever
-  acquiring (see `Open faults of release 1.4`_). The drain configurations
-  set the hold only while the aligner tracks. In the runs of the earlier
-  hold rules, which set it at any cycle, drops are not errors from the
-  hold until the aligner tracks with every FIFO below 6 records and the
-  head of the other links at most 6 crossings before their next record,
-  and station 0 is not unmasked in that time.
+- a hold that meets an acquisition, outside ``aligner_timing_drain_vote``.
+  The other drain configurations set the hold only while the aligner
+  tracks. In the runs of the earlier hold rules, which set it at any
+  cycle, drops are not errors from the hold until the aligner tracks with
+  every FIFO below 6 records and the head of the other links at most 6
+  crossings before their next record, and station 0 is not unmasked in
+  that time.
 - drops of a link that was not locked when the hold was set, such as one
   unmasked shortly before it behind the backlog. It can lock in the drain
   with a full FIFO, and its drops are not errors until it is locked below
   6 records after the release.
-- a ``MASK`` write during a vote. It abandons the vote, and the FIFOs on
-  time reach 7 records in the vote that follows, so station 0 is unmasked
-  only while the aligner tracks or holds.
+- a ``MASK`` write during a vote. With station 0 unmasked at any cycle,
+  ``aligner_timing_drain`` finds a record dropped at a full FIFO
+  (1,904,294 states, run once outside ``make model``). The unmask abandons
+  a vote, station 0, one crossing earlier than the others, holds 7 records
+  when it locks after the vote that follows, and a hold set right after
+  that turns into a drain in which station 0's FIFO fills. Station 0 is
+  therefore unmasked only while the aligner tracks or holds. The aligner
+  model covers a vote abandoned this way (see its Decisions).
 - links early or late by more than one crossing across a hold, resets in a
   hold, the one cycle by which the drain outlasts the write that clears
   the hold, ``STATUS.drain``, and the crossing number. Records carry
@@ -598,12 +701,24 @@ What the timed model leaves out
 Results
 ~~~~~~~
 
-The ten configurations find no error (see the table in Running the
-models). ``make -C protocol record`` runs the timed model under the earlier
-rules, and each run fails as follows, with its trace in the log. The
-three runs of release 1.3.1 show the faults that release 1.4 mends, each
-on the configuration that now passes, and the last run shows the first
-wording of rule 1 in release 1.4 (see `Late link that stops`_).
+The twelve configurations find no error (see the table in Running the
+models). In both quorum configurations every vote starts at the first
+decision after the quorum, and the aligner tracks no later than 11 cycles
+after it, at the vote's third decision, which the hardware applies 2 cycles
+later: with a bound of 11 instead of 16 they still pass, and with 10 both
+fail. With the trim by the mark alone (``TRIM_BEFORE`` and ``TRIM_AT`` set
+to 9), both fail the no-loss check (``aligner_timing_quorum`` at 132,079
+states): the 9 hold 5 records when the vote starts, and their FIFO is full
+before the entry of its first pop is free at the write side. With the
+no-loss check off, the room check fails there in the same way (132,211
+states). These runs were made once outside ``make model``.
+
+``make -C protocol record`` runs the timed model under the earlier rules,
+and each run fails as follows, with its trace in the log. The
+three runs of release 1.3.1 show the faults that release 1.4 mends, and the
+two runs of release 1.4 those that release 1.4.1 mends, each on a
+configuration that now passes. The last run shows the first wording of
+rule 1 in release 1.4 (see `Late link that stops`_).
 
 .. list-table::
    :header-rows: 1
@@ -617,14 +732,14 @@ wording of rule 1 in release 1.4 (see `Late link that stops`_).
      - record dropped at a full FIFO: the stopped link stays locked, the
        link 3 crossings early is split off as the smaller backlogged group,
        and the link 4 crossings early fills its FIFO (finding S1)
-     - 51,473
+     - 52,669
    * - ``aligner_timing_late_change1``
      - silent minority of rule 1, older heads discarded one per decision,
        one fault
      - a neighbor link left idle after the core reset of the start state:
        the own links reach 6 records before the late links have discarded
        their older heads (finding S2)
-     - 62,547
+     - 63,977
    * - ``aligner_timing_late_change2``
      - and discards every cycle, fresh window of 7, ``L`` never forgotten,
        one fault
@@ -632,11 +747,11 @@ wording of rule 1 in release 1.4 (see `Late link that stops`_).
        links' heads count as stale behind the old ``L``, and the late links
        alone, below the quorum, keep records until tags 16 crossings apart
        meet
-     - 2,315,074
+     - 2,314,564
    * - ``aligner_timing_acquire_far``
-     - release 1.4, a link 2.53 to 3 crossings early at acquisition
+     - a link 2.53 to 3 crossings early at acquisition
      - record dropped at a full FIFO, as the specification allows
-     - 45,826
+     - 61,840
    * - ``aligner_timing_drain_first``
      - first form of the drain, on the long hold
      - records of two crossings merged. The hold is set after an
@@ -646,13 +761,13 @@ wording of rule 1 in release 1.4 (see `Late link that stops`_).
        cleared. The vote takes the tag of the others' next record, which
        station 0's oldest record, 16 crossings older, also shows, and both
        lock and pop into one crossing (review case E1).
-     - 1,283,203
+     - 1,285,199
    * - ``aligner_timing_drain_release0``
      - release 1.0, on the long hold
      - record from before a hold issued: the other links' FIFOs keep the
        8 records written at the start of the hold, and after the release
        the aligner locks on them and pops them 16 or more crossings late
-     - 600,196
+     - 594,645
    * - ``aligner_timing_silent_change3``
      - release 1.3.1, the 27 stop
      - more than 10 stalled decisions in a row. The 27 stop
@@ -661,7 +776,7 @@ wording of rule 1 in release 1.4 (see `Late link that stops`_).
        one of their FIFOs holds 6 records, and rule 5 locks the 9 again at
        the next decision, because their head equals ``T``. This repeats,
        and no crossing is issued.
-     - 20,204
+     - 20,775
    * - ``aligner_timing_stall_change3``
      - release 1.3.1, every link stops, without the stall check
      - records of two crossings merged. The 27 send ``c`` last and the 9
@@ -671,7 +786,7 @@ wording of rule 1 in release 1.4 (see `Late link that stops`_).
        reaches 6. All links return 16 crossings later, and crossing
        ``c + 1`` is issued with the 9's record of ``c + 1`` and the 27's of
        ``c + 17``.
-     - 36,569
+     - 38,765
    * - ``aligner_timing_quorum_change3``
      - release 1.3.1
      - records of two crossings merged. The 9 send from crossing ``c``, no
@@ -680,61 +795,36 @@ wording of rule 1 in release 1.4 (see `Late link that stops`_).
        takes the tag of ``c``, the 9 lock, and the tenth link locks with
        its record of ``c + 16``, which is issued beside the 9's record of
        ``c``.
-     - 192,555
+     - 191,290
+   * - ``aligner_timing_quorum_vote_change4``
+     - release 1.4, the last link on time and the steps starting at
+       quarter cycle 3
+     - running links lock fails. The 9 wait without a quorum and their
+       FIFOs fill. Once the tenth link comes up, each vote takes the tag of
+       the 9's heads, which are discarded for their age before the vote's
+       third decision. The next vote starts on the 9's next heads, which
+       are as old, and no link locks for 90 cycles. With the synchronizer
+       held at its shorter lag and the lock limit raised to 2,000 cycles,
+       11 of the 90 pairs of step start and decision phase, each run once
+       by hand, never lock.
+     - 50,832
+   * - ``aligner_timing_drain_vote_change4``
+     - release 1.4, station 0 at any phase and the steps starting at
+       quarter cycle 3
+     - running links lock fails. The hold is set while the aligner
+       acquires, the FIFOs fill and the hold turns into a drain. Nothing is
+       popped while the aligner acquires, so the FIFOs stay full, and
+       every vote then ends with no link locked, as above.
+     - 3,675,066
    * - ``aligner_timing_behind_first``
      - first wording of rule 1 in release 1.4
      - crossing given up while every locked link sends. The late link
        stops behind, and the locked link, which has lost two records, holds
        ``T`` through 10 decisions without an issue.
-     - 4,988,850
+     - 4,957,974
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search.
-
-Open faults of release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The record age lets a vote end with no head of its tag. The specification
-says only that the links whose head equals ``T`` at the vote's third
-decision become locked, so no link locks and the aligner acquires again.
-When the heads that the vote counts have waited long enough to be near
-their age limit, every following vote can end the same way, and the
-aligner then never acquires while its links deliver. The model reaches
-this in two ways, and ``make -C protocol record`` shows both with the step
-counter starting at quarter cycle 3.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Case
-     - Result
-     - States
-   * - ``aligner_timing_quorum_vote``
-     - ``aligner_timing_quorum`` with the lock check
-     - running links lock fails. The 9 wait without a quorum and their
-       FIFOs fill. Once the tenth link comes up, each vote takes the tag of
-       the 9's heads, which are discarded for their age before the vote's
-       third decision. The next vote starts on the 9's next heads, which
-       are as old, and no link locks for 90 cycles.
-     - 48,021
-   * - ``aligner_timing_drain_vote``
-     - ``aligner_timing_drain`` with the hold set while the aligner
-       acquires
-     - running links lock fails. The hold is set while the aligner
-       acquires, the FIFOs fill and the hold turns into a drain. Nothing is
-       popped while the aligner acquires, so the FIFOs stay full, and
-       every vote then ends with no link locked, as above.
-     - 3,611,469
-
-This is not a matter of the 90-cycle limit. With the step's synchronizer
-held at its shorter lag and the lock limit raised to 2,000 cycles,
-runs of ``aligner_timing_quorum_vote`` with the start of the steps and the
-decision phase each fixed by hand never lock in 11 of the 90 pairs, so the
-aligner stays in acquisition for good there. ``make model`` leaves these
-cases out until the specification settles them: ``aligner_timing_quorum``
-does not check the lock, and the drain configurations set the hold only
-while the aligner tracks.
 
 Earlier rules
 -------------
@@ -747,7 +837,7 @@ the constant ``CHANGES`` selecting how many of its changes apply, and
 specification settles every fault, in places differently from those
 changes, so ``aligner.m`` models the current rules and not a level of the
 earlier model. Its own constant ``CHANGES`` gives the rules of release
-1.4, or at 0 those of release 1.3.1.
+1.4.1, at 1 those of release 1.4 and at 0 those of release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -758,21 +848,21 @@ earlier model. Its own constant ``CHANGES`` gives the rules of release
      - Run time
    * - 0 (first rules)
      - acquisition with no enabled link
-     - 303
+     - 189
      - below 1 s
    * - 1
      - liveness fails: the aligner stops issuing, a stopped link stays
        locked, a running link never locks
      - 1,779,412
-     - 56 s
+     - 65 s
    * - 2
      - order fails: crossing issued twice
-     - 25,523
+     - 25,091
      - below 1 s
    * - 3
      - liveness fails, as for 1
      - 1,125,509
-     - 17 s
+     - 20 s
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search. The fifth fault is only seen with
@@ -861,10 +951,12 @@ Bench tests
 Each fault of the earlier rules, and each counterexample of the timed
 model, is a test at full size. Crossings are named by their number ``c``,
 and a tag is ``c mod 16``. Links not named carry records on time. The last
-four rows are the testbench's tests ``silent_majority``,
-``stall_release``, ``age_limit`` and ``behind_stop``. The first three
-stand for the counterexamples of release 1.3.1 in the same order, and
-``behind_stop`` for that of the first wording of rule 1 in release 1.4.
+six rows are the testbench's tests ``silent_majority``,
+``stall_release``, ``age_limit``, ``behind_stop``, ``late_quorum`` and
+``hold_acquire``. The first three stand for the counterexamples of release
+1.3.1 in the same order, ``behind_stop`` for that of the first wording of
+rule 1 in release 1.4, and the last two for the counterexamples of release
+1.4.
 
 .. list-table::
    :header-rows: 1
@@ -985,11 +1077,10 @@ stand for the counterexamples of release 1.3.1 in the same order, and
      - After a core reset, mask 17 links so that 19 are enabled. Nine
        enabled links send from crossing 0 and the other ten send nothing.
        Around crossing 415 a tenth link starts on the same time line.
-     - While only the nine send, no vote starts, and every record that
-       waits at a head is discarded and counted 218 to 290 ns after its
-       write. No streamed crossing carries records of two crossings.
-       Because of the open fault above, the test must not expect the
-       aligner to lock within a set time.
+     - While only the nine send, no vote starts, the trim keeps their FIFOs
+       at their newest records, and every record that it takes is
+       discarded and counted. No streamed crossing carries records of two
+       crossings.
    * - a late link that stops behind (``behind_stop``)
      - Mask every link except 22. While the aligner tracks, unmask link 5,
        whose records run two crossings late, and let it send only its
@@ -1001,6 +1092,24 @@ stand for the counterexamples of release 1.3.1 in the same order, and
        22 is missing from ``T + 2`` and ``T + 4``. Link 22 can drop records
        at its full FIFO after ``T``, and each drop costs it one more
        crossing.
+   * - a quorum that forms late (``late_quorum``)
+     - After a core reset, ``MASK`` leaves N links enabled, and fewer than
+       half of them send from crossing 0 while the others send nothing.
+       After W crossings the others start on the same time line. Run N =
+       29 with 14 first for 33 crossings, 35 with 17 first for 71, and 34
+       with 16 first for 66, each at several phases of the late links and
+       of ``clk_core``.
+     - The links whose counted head showed ``T`` lock no more than 16
+       ``clk_core`` cycles after the record that completes the half becomes
+       visible, and every enabled link locks soon after. No link drops a
+       record at a full FIFO, ``CROSSINGS`` then advances by one per
+       crossing, and no streamed crossing carries records of two crossings.
+   * - a hold set in an acquisition (``hold_acquire``)
+     - Set ``CTRL.hold`` while the aligner acquires, before a vote and
+       during one, keep it until it has turned into a drain, and clear it.
+     - The aligner locks in the drain. After the hold is cleared every
+       crossing is issued and counted, and no streamed crossing carries
+       records of two crossings.
 
 The bank model found no counterexample, but these cases still need a test
 each:

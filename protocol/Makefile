@@ -9,17 +9,18 @@ MODELS := aligner aligner_three_links aligner_all_faults aligner_in_window \
   aligner_timing aligner_timing_phases aligner_timing_late \
   aligner_timing_acquire aligner_timing_drain aligner_timing_drain_long \
   aligner_timing_silent aligner_timing_stall aligner_timing_quorum \
-  aligner_timing_behind bank_readout
+  aligner_timing_quorum_vote aligner_timing_drain_vote aligner_timing_behind \
+  bank_readout
 
 # Levels of the earlier aligner rules kept as a record, each expected to fail
 RECORD_LEVELS := 0 1 2 3
-ALIGNER_RECORD := aligner_in_window_change0
+ALIGNER_RECORD := aligner_in_window_change0 aligner_in_window_abandoned_vote
 TIMING_RECORD := aligner_timing_change0 aligner_timing_late_change1 \
   aligner_timing_late_change2 aligner_timing_acquire_far \
   aligner_timing_drain_first aligner_timing_drain_release0 \
   aligner_timing_silent_change3 aligner_timing_stall_change3 \
-  aligner_timing_quorum_change3 aligner_timing_quorum_vote \
-  aligner_timing_drain_vote aligner_timing_behind_first
+  aligner_timing_quorum_change3 aligner_timing_quorum_vote_change4 \
+  aligner_timing_drain_vote_change4 aligner_timing_behind_first
 
 .PHONY: all record clean
 .SECONDARY:
@@ -45,6 +46,10 @@ $(BUILD)/aligner_in_window.m: aligner.m | $(BUILD)
 $(BUILD)/aligner_in_window_change0.m: $(BUILD)/aligner_in_window.m
 	sed -e 's/^  CHANGES: .*/  CHANGES: 0;/' \
 	    -e 's/^  STALL_CHECK: .*/  STALL_CHECK: false;/' $< > $@
+
+# A vote started at the decision whose mask write abandons a vote
+$(BUILD)/aligner_in_window_abandoned_vote.m: $(BUILD)/aligner_in_window.m
+	sed -e 's/^  START_AT_MASK_WRITE: .*/  START_AT_MASK_WRITE: true;/' $< > $@
 
 $(BUILD)/aligner_all_faults.m: aligner.m | $(BUILD)
 	sed -e 's/^  FAULTS: .*/  FAULTS: 2;/' \
@@ -94,18 +99,28 @@ $(BUILD)/aligner_timing_drain_release0.m: $(BUILD)/aligner_timing_drain_long.m
 	    -e 's/^  HOLD_IN_ACQUISITION: .*/  HOLD_IN_ACQUISITION: true;/' \
 	    -e 's/^  CHANGES: .*/  CHANGES: 3;/' $< > $@
 
-# A hold set while the aligner acquires, with the age of release 1.4 by
-# the step counter and the steps starting at quarter cycle 3
+# A hold set while the aligner acquires, with the age by the step counter
+# starting at any quarter cycle and station 0 on the others' time line, and
+# the same under the rules of release 1.4 with station 0 at any phase and
+# the steps starting at quarter cycle 3
 $(BUILD)/aligner_timing_drain_vote.m: $(BUILD)/aligner_timing_drain.m
 	sed -e 's/^  HOLD_IN_ACQUISITION: .*/  HOLD_IN_ACQUISITION: true;/' \
 	    -e 's/^  AGE_STEPS: .*/  AGE_STEPS: true;/' \
+	    -e 's/^  SPREAD_STATION: .*/  SPREAD_STATION: 0;/' \
+	    -e 's/^  STEP_START_MERGED: .*/  STEP_START_MERGED: true;/' $< > $@
+
+$(BUILD)/aligner_timing_drain_vote_change4.m: $(BUILD)/aligner_timing_drain_vote.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 4;/' \
+	    -e 's/^  SPREAD_STATION: .*/  SPREAD_STATION: 15;/' \
+	    -e 's/^  STEP_START_MERGED: .*/  STEP_START_MERGED: false;/' \
 	    -e 's/^  STEP_START_FIRST: .*/  STEP_START_FIRST: 3;/' \
 	    -e 's/^  STEP_START_LAST: .*/  STEP_START_LAST: 3;/' $< > $@
 
 # Derive the stops (most links silent beside the others, every link
 # stopped with link 1 a crossing later, links that come up apart with no
-# quorum), the same under the rules of release 1.3.1, and the lock check
-# of links that come up apart
+# quorum and no drop allowed, also with the last link at any phase), the
+# same under the rules of release 1.3.1, and the links that come up apart
+# under those of release 1.4
 $(BUILD)/aligner_timing_silent.m: aligner_timing.m | $(BUILD)
 	sed -e 's/^  SCENARIO: .*/  SCENARIO: 4;/' \
 	    -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 2;/' \
@@ -121,10 +136,9 @@ $(BUILD)/aligner_timing_quorum.m: $(BUILD)/aligner_timing_silent.m
 	    -e 's/^  STOPS: .*/  STOPS: 3;/' \
 	    -e 's/^  WEIGHT_FIRST: .*/  WEIGHT_FIRST: 9;/' \
 	    -e 's/^  WEIGHT_SECOND: .*/  WEIGHT_SECOND: 1;/' \
-	    -e 's/^  LOCK_CHECK: .*/  LOCK_CHECK: false;/' \
 	    -e 's/^  AGE_STEPS: .*/  AGE_STEPS: true;/' \
 	    -e 's/^  STEP_START_MERGED: .*/  STEP_START_MERGED: true;/' \
-	    -e 's/^  LAG_PER_RUN: .*/  LAG_PER_RUN: true;/' $< > $@
+	    -e 's/^  ACQUISITION_CHECK: .*/  ACQUISITION_CHECK: true;/' $< > $@
 
 $(BUILD)/aligner_timing_silent_change3.m: $(BUILD)/aligner_timing_silent.m
 	sed -e 's/^  CHANGES: .*/  CHANGES: 3;/' $< > $@
@@ -134,12 +148,17 @@ $(BUILD)/aligner_timing_stall_change3.m: $(BUILD)/aligner_timing_stall.m
 	    -e 's/^  STALL_CHECK: .*/  STALL_CHECK: false;/' $< > $@
 
 $(BUILD)/aligner_timing_quorum_change3.m: $(BUILD)/aligner_timing_quorum.m
-	sed -e 's/^  CHANGES: .*/  CHANGES: 3;/' $< > $@
+	sed -e 's/^  CHANGES: .*/  CHANGES: 3;/' \
+	    -e 's/^  LOCK_CHECK: .*/  LOCK_CHECK: false;/' \
+	    -e 's/^  LAG_PER_RUN: .*/  LAG_PER_RUN: true;/' $< > $@
 
 $(BUILD)/aligner_timing_quorum_vote.m: $(BUILD)/aligner_timing_quorum.m
-	sed -e 's/^  LOCK_CHECK: .*/  LOCK_CHECK: true;/' \
-	    -e 's/^  STEP_START_MERGED: .*/  STEP_START_MERGED: false;/' \
-	    -e 's/^  LAG_PER_RUN: .*/  LAG_PER_RUN: false;/' \
+	sed -e 's/^  SPREAD_SECOND: .*/  SPREAD_SECOND: 14;/' \
+	    -e 's/^  STEP_START_MERGED: .*/  STEP_START_MERGED: false;/' $< > $@
+
+$(BUILD)/aligner_timing_quorum_vote_change4.m: $(BUILD)/aligner_timing_quorum_vote.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 4;/' \
+	    -e 's/^  SPREAD_SECOND: .*/  SPREAD_SECOND: 0;/' \
 	    -e 's/^  STEP_START_FIRST: .*/  STEP_START_FIRST: 3;/' \
 	    -e 's/^  STEP_START_LAST: .*/  STEP_START_LAST: 3;/' $< > $@
 
@@ -152,7 +171,8 @@ $(BUILD)/aligner_timing_behind.m: aligner_timing.m | $(BUILD)
 	    -e 's/^  FAULTS: .*/  FAULTS: 3;/' $< > $@
 
 $(BUILD)/aligner_timing_behind_first.m: $(BUILD)/aligner_timing_behind.m
-	sed -e 's/^  STALL_NEEDS_EMPTY: .*/  STALL_NEEDS_EMPTY: false;/' $< > $@
+	sed -e 's/^  CHANGES: .*/  CHANGES: 4;/' \
+	    -e 's/^  STALL_NEEDS_EMPTY: .*/  STALL_NEEDS_EMPTY: false;/' $< > $@
 
 $(BUILD)/aligner_timing_change0.m: aligner_timing.m | $(BUILD)
 	sed -e 's/^  CHANGES: .*/  CHANGES: 0;/' \
@@ -185,8 +205,8 @@ $(BUILD)/%.log: $(BUILD)/%
 	echo "$*: no error found in $$(( $$(date +%s) - start )) s"
 
 # Rerun the earlier aligner rules with fewer of their changes, both models
-# under the rules before each of their changes, and the open faults of the
-# current rules
+# under the rules before each of their changes, and the aligner with a vote
+# started at the decision whose mask write abandons a vote
 record: $(RECORD_LEVELS:%=$(BUILD)/aligner_level%.result) \
   $(ALIGNER_RECORD:%=$(BUILD)/%.result) $(TIMING_RECORD:%=$(BUILD)/%.result)
 

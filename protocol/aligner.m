@@ -2,7 +2,9 @@
 
 -- Every count is a quarter of the merger's: FIFO 8 to 2 records, tags 16
 -- to 4, backlog level 4 to 1, stalled decisions 10 to 2, the vote 3 to 1
--- decision and the record age of 8.7 to 11.6 crossings to 2 to 3.
+-- decision, the record age of 8.7 to 11.6 crossings to 2 to 3, and the
+-- trim of an acquisition, which takes a head marked 2.7 to 4.8 crossings
+-- back or with a record behind it, to a head whose link has sent 1 more.
 -- The trigger of 6 is rounded up to a full FIFO, because a decision here
 -- sees a record at once and pops it at once, so a full FIFO still loses no
 -- record, and the trigger stays above the backlog level.
@@ -28,7 +30,16 @@ const
   -- 0: rules of release 1.3.1
   -- 1: crossing T is given up at the last of STALL_LIMIT stalled decisions
   --    in a row, and a head is discarded for its age
-  CHANGES: 1;
+  -- 2: and while the aligner acquires, a head whose link has sent
+  --    TRIM_AGE more records is trimmed before a decision or at it, except
+  --    on the links that a running vote counted, and a vote starts only at
+  --    a decision that begins in an acquisition with no vote running
+  CHANGES: 2;
+  TRIM_AGE: 1;
+
+  -- Also start a vote at the decision whose mask write abandons a vote or
+  -- ends tracking
+  START_AT_MASK_WRITE: false;
 
   -- Faults beyond the lost and corrupted record, the stopped link, the mask
   -- write and the resets
@@ -101,6 +112,11 @@ var
   stall_run: stall_t;
   faults_left: fault_t;
   steady: boolean;
+
+  -- Links whose fresh head the running vote counted, and those of them
+  -- whose head showed its tag, unset once a hold delays its decision
+  counted: array [link_t] of boolean;
+  counted_tag: array [link_t] of boolean;
 
 -- Compare tags
 
@@ -194,6 +210,16 @@ end;
 function age(i: link_t; crossing: crossing_t): crossing_t;
 begin
   return (source[i].next + CROSSING_COUNT - 1 - crossing) % CROSSING_COUNT;
+end;
+
+-- The trim of an acquisition, on the links enabled by the given mask. A
+-- running vote keeps the heads that it counted.
+function trimmed(i: link_t; masked: boolean): boolean;
+begin
+  return CHANGES >= 2 & !masked & fifo[i].level > 0 &
+    !(vote_left > 0 & counted[i]) &
+    !(exists j: link_t do is_locked(j) end) &
+    age(i, fifo[i].entry[0].crossing) >= TRIM_AGE;
 end;
 
 procedure discard_aged(i: link_t);
@@ -312,9 +338,18 @@ begin
     end;
   end;
   vote_left := VOTE_DECISIONS;
+  if CHANGES >= 2 then
+    for i: link_t do
+      counted[i] := fresh[i];
+      counted_tag[i] := fresh[i] & fifo[i].entry[0].tag = vote_tag;
+    end;
+  end;
 end;
 
-procedure acquire();
+-- A head that the trim takes at this decision keeps its link out of it. A
+-- vote starts only where the decision began in an acquisition with no vote
+-- running.
+procedure acquire(var withheld: array [link_t] of boolean; may_start: boolean);
 var
   fresh: array [link_t] of boolean;
   locked_count: count_t;
@@ -322,20 +357,22 @@ begin
   stalled := 0;
   undefine expected_tag;
 
-  -- discard every head that is not fresh
+  -- discard every head that is not fresh, and the trimmed heads
   for i: link_t do
     fresh[i] := false;
     if !mask[i] & fifo[i].level > 0 then
-      if is_fresh(fifo[i].entry[0].tag) then
-        fresh[i] := true;
-      else
+      if withheld[i] | !is_fresh(fifo[i].entry[0].tag) then
         pop(i);
+      else
+        fresh[i] := true;
       end;
     end;
   end;
 
   if vote_left = 0 then
-    start_vote(fresh);
+    if may_start | CHANGES < 2 then
+      start_vote(fresh);
+    end;
     return;
   end;
 
@@ -360,6 +397,15 @@ begin
     end;
   end;
   assert locked_count > 0 | CHANGES >= 1 "vote ends with no head of its tag";
+
+  -- every link whose counted head showed T locks
+  for i: link_t do
+    if !isundefined(counted_tag[i]) then
+      assert !counted_tag[i] | link_state[i] = Locked "counted link not locked by its vote";
+    end;
+  end;
+  undefine counted;
+  undefine counted_tag;
 end;
 
 -- Tracking rules 1 to 5
@@ -585,6 +631,8 @@ begin
   undefine expected_tag;
   vote_left := 0;
   undefine vote_tag;
+  undefine counted;
+  undefine counted_tag;
   stalled := 0;
   stall_run := 0;
   reacquired := false;
@@ -755,6 +803,16 @@ ruleset i: link_t do
     discard_stale();
   end;
 
+  -- in the cycle before a decision
+  rule "head trimmed"
+    trimmed(i, mask[i])
+  ==>
+  begin
+    just_issued := false;
+    remove_head(i);
+    discard_stale();
+  end;
+
   rule "mask written"
     may_fault()
   ==>
@@ -790,7 +848,16 @@ var
   empty_before: array [link_t] of boolean;
   tracked: boolean;
   locked_empty: boolean;
+  withheld: array [link_t] of boolean;
+  may_start: boolean;
 begin
+  -- Trim with the mask that this decision applies, while a vote that its
+  -- mask change abandons still keeps its heads
+  for i: link_t do
+    withheld[i] := trimmed(i, mask_register[i]);
+  end;
+  may_start := START_AT_MASK_WRITE | (vote_left = 0 & !(exists i: link_t do is_locked(i) end));
+
   just_issued := false;
   held := false;
   mask_changed := false;
@@ -813,6 +880,8 @@ begin
   if mask_changed then
     vote_left := 0;
     undefine vote_tag;
+    undefine counted;
+    undefine counted_tag;
   end;
 
   for i: link_t do
@@ -825,7 +894,7 @@ begin
   if tracked then
     track(empty_before);
   else
-    acquire();
+    acquire(withheld, may_start);
   end;
   discard_stale();
 
@@ -855,6 +924,10 @@ begin
   for i: link_t do
     source[i].sent := false;
   end;
+
+  -- The hold delays the last decision of a running vote, and the age
+  -- limit can then take the heads that it counted
+  undefine counted_tag;
 end;
 
 -- Resets

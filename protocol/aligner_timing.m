@@ -41,7 +41,11 @@ const
   --    EXPIRY decisions without an issue
   -- 4: and crossing T is given up at the last of STALL_LIMIT stalled
   --    decisions in a row, and a head is discarded for its age
-  CHANGES: 4;
+  -- 5: and while the aligner acquires, the FIFOs are trimmed to their
+  --    newest records in the decision phase and the cycle before it, except
+  --    the links that a running vote counted, and a vote starts only at a
+  --    decision that begins in an acquisition with no vote running
+  CHANGES: 5;
   FRESH_LAST: 11;
   EXPIRY: 6;
 
@@ -67,6 +71,18 @@ const
   AGE_STEPS_LIMIT: 5;
   STEP_START_FIRST: 0;
   STEP_START_LAST: 29;
+
+  -- The trim takes a head marked MARK_STEPS steps before the one that
+  -- the read side sees. By the bounds it may take it from MARK_FIRST
+  -- quarter cycles of age and takes it past MARK_LAST, the oldest that
+  -- the step counter keeps. It also takes the head of a FIFO that shows
+  -- TRIM_BEFORE records in the cycle before a decision phase, or TRIM_AT
+  -- in it.
+  MARK_STEPS: 2;
+  MARK_FIRST: 39;
+  MARK_LAST: 71;
+  TRIM_BEFORE: 2;
+  TRIM_AT: 3;
 
   -- Take a start at an odd quarter cycle other than 15 as one a quarter
   -- cycle later. Where every lead is a whole number of crossings, every
@@ -108,6 +124,11 @@ const
   -- keeps issuing, or a locked FIFO fills and drops a record.
   LOCK_CHECK: true;
   LOCK_LIMIT: 90;
+
+  -- Cycles from the visible record that completes the quorum of fresh
+  -- heads to the lock, outside a hold that meets an acquisition
+  QUORUM_LOCK_CHECK: true;
+  QUORUM_LOCK_LIMIT: 16;
 
   -- Write MASK in scenario 2
   MASK_FAULT: true;
@@ -222,9 +243,23 @@ var
   stall_run: stall_t;
   faults_left: fault_t;
 
+  -- Links whose fresh head the running vote counted, those of them whose
+  -- head showed its tag, unset once a hold stops one of its decisions, and
+  -- the cycles since the visible fresh heads reached the quorum in an
+  -- acquisition
+  counted: array [link_t] of boolean;
+  counted_tag: array [link_t] of boolean;
+  quorum_wait: 0..QUORUM_LOCK_LIMIT;
+
+  -- Links that a vote locked, watched for drops until the entry of their
+  -- first pop after it is free at the write side, with the cycles left
+  -- once they have popped
+  room_left: array [link_t] of 1..DECISION_FREE + 1;
+
   -- Links whose drops are not errors: until they are locked below the
   -- drain level for those not locked when a hold was set, every link after
-  -- a stop in scenario 4, and a link that has lost a record in scenario 5
+  -- a stop in scenario 4, every link of the quorum configuration below
+  -- level 5, and a link that has lost a record in scenario 5
   loss_allowed: array [link_t] of boolean;
 
   -- CTRL.hold, the drain and the held cycles of the first form
@@ -435,6 +470,64 @@ begin
   return hold & !drain;
 end;
 
+-- The trim acts in the two cycles up to a decision phase while the
+-- aligner acquires, but not while a hold stops the decisions or a link
+-- reset holds the aligner. In the decision phase it takes the mask that
+-- the decision applies, and a running vote keeps the heads that it
+-- counted. The cheaper terms come first, since every rule of a cycle
+-- evaluates these.
+function trims(i: link_t): boolean;
+begin
+  return CHANGES >= 5 & now % 3 != (decision_phase + 1) % 3 &
+    !(vote_left > 0 & counted[i]) &
+    (now % 3 = decision_phase ? !mask_register[i] : !mask[i]) &
+    !link_reset & !held() & !tracking();
+end;
+
+function marked_by_steps(i: link_t; lag: lag_t): boolean;
+begin
+  return AGE_STEPS & CHANGES >= 5 & fifo[i].level > 0 & trims(i) &
+    head_steps(i, lag) >= MARK_STEPS;
+end;
+
+function may_mark(i: link_t): boolean;
+begin
+  return !AGE_STEPS & CHANGES >= 5 & fifo[i].level > 0 & trims(i) &
+    head_age(i) >= MARK_FIRST;
+end;
+
+function must_mark(i: link_t): boolean;
+begin
+  return may_mark(i) & head_age(i) > MARK_LAST;
+end;
+
+-- The level of the trim, on the records visible in this cycle
+function crowded(i: link_t): boolean;
+begin
+  return CHANGES >= 5 &
+    visible(i) >= (now % 3 = decision_phase ? TRIM_AT : TRIM_BEFORE) & trims(i);
+end;
+
+-- At least one and at least half of the enabled links by weight hold a
+-- visible fresh head
+function heads_quorum(): boolean;
+var
+  enabled_weight: weight_t;
+  fresh_weight: weight_t;
+begin
+  enabled_weight := 0;
+  fresh_weight := 0;
+  for i: link_t do
+    if !mask[i] then
+      enabled_weight := enabled_weight + weight(i);
+      if visible(i) > 0 & is_fresh(head(i)) then
+        fresh_weight := fresh_weight + weight(i);
+      end;
+    end;
+  end;
+  return fresh_weight > 0 & fresh_weight * 2 >= enabled_weight;
+end;
+
 function enabled_flushed(i: link_t): boolean;
 begin
   return !mask[i] & hold & HOLD_RULES = 1 & held_cycles >= FLUSH_CYCLES;
@@ -453,6 +546,9 @@ begin
   undefine fifo[i].entry[fifo[i].level - 1];
   fifo[i].level := fifo[i].level - 1;
   fifo[i].freeing[delay] := fifo[i].freeing[delay] + 1;
+  if !isundefined(room_left[i]) & room_left[i] > DECISION_FREE then
+    room_left[i] := delay;
+  end;
 end;
 
 procedure flush(i: link_t);
@@ -463,6 +559,7 @@ begin
   for d: delay_t do
     fifo[i].freeing[d] := 0;
   end;
+  undefine room_left[i];
 end;
 
 function occupancy(i: link_t): 0..DEPTH + 10;
@@ -490,6 +587,8 @@ begin
   assert occupancy(i) < DEPTH | mask[i] | !(aligned[i] | ACQUISITION_CHECK) |
     (held() & HOLD_RULES < 2) | loss_allowed[i]
     "record dropped at a full FIFO";
+  assert occupancy(i) < DEPTH | mask[i] | isundefined(room_left[i])
+    "record dropped at a full FIFO before the first crossing after the vote";
   if occupancy(i) = DEPTH then
     return;
   end;
@@ -543,9 +642,18 @@ begin
     end;
   end;
   vote_left := VOTE_DECISIONS;
+  if CHANGES >= 5 then
+    for i: link_t do
+      counted[i] := !mask[i] & fresh[i];
+      counted_tag[i] := counted[i] & head(i) = vote_tag;
+    end;
+  end;
 end;
 
-procedure acquire();
+-- A link whose head the trim takes in this decision phase does not take
+-- part. A vote starts only where the decision began in an acquisition with
+-- no vote running.
+procedure acquire(var withheld: array [link_t] of boolean; may_start: boolean);
 var
   fresh: array [link_t] of boolean;
   locked_count: 0..LINK_COUNT;
@@ -558,7 +666,7 @@ begin
     fresh[i] := false;
     if !mask[i] & visible(i) > 0 then
       if is_fresh(head(i)) then
-        fresh[i] := true;
+        fresh[i] := !withheld[i];
       elsif CHANGES < 2 then
         pop(i, DECISION_FREE);
       end;
@@ -566,7 +674,9 @@ begin
   end;
 
   if vote_left = 0 then
-    start_vote(fresh);
+    if may_start | CHANGES < 5 then
+      start_vote(fresh);
+    end;
     return;
   end;
 
@@ -592,6 +702,19 @@ begin
     end;
   end;
   assert locked_count > 0 | CHANGES >= 4 "vote ends with no head of its tag";
+
+  -- Every link whose counted head showed T locks, and the links that lock
+  -- are watched until their first pop is free at the write side
+  for i: link_t do
+    if !isundefined(counted_tag[i]) then
+      assert !counted_tag[i] | link_state[i] = Locked "counted link not locked by its vote";
+      if is_locked(i) then
+        room_left[i] := DECISION_FREE + 1;
+      end;
+    end;
+  end;
+  undefine counted;
+  undefine counted_tag;
 end;
 
 -- Tracking rules 1 to 5
@@ -851,13 +974,15 @@ begin
   end;
 end;
 
-procedure decide();
+procedure decide(var withheld: array [link_t] of boolean);
 var
   mask_changed: boolean;
   empty_before: array [link_t] of boolean;
   tracked: boolean;
   locked_empty: boolean;
+  acquiring: boolean;
 begin
+  acquiring := !tracking() & vote_left = 0;
   mask_changed := false;
   for i: link_t do
     if mask_register[i] != mask[i] then
@@ -877,6 +1002,9 @@ begin
   if mask_changed then
     vote_left := 0;
     undefine vote_tag;
+    undefine counted;
+    undefine counted_tag;
+    undefine quorum_wait;
   end;
 
   for i: link_t do
@@ -889,7 +1017,7 @@ begin
   if tracked then
     track(empty_before);
   else
-    acquire();
+    acquire(withheld, acquiring);
   end;
 
   age_last_tag();
@@ -947,6 +1075,9 @@ begin
   undefine expected_tag;
   vote_left := 0;
   undefine vote_tag;
+  undefine counted;
+  undefine counted_tag;
+  undefine room_left;
   stalled := 0;
   stall_run := 0;
 end;
@@ -1048,12 +1179,13 @@ ruleset phase: phase_t; offset0: 0..CROSSING; offset1: 0..CROSSING;
     reacquired := false;
     just_issued := false;
     waiting := 0;
+    undefine quorum_wait;
     faults_left := FAULTS;
     hold := false;
     drain := false;
     undefine held_cycles;
     for i: link_t do
-      loss_allowed[i] := exists j: link_t do starts_paused(j) end;
+      loss_allowed[i] := CHANGES < 5 & exists j: link_t do starts_paused(j) end;
     end;
     normalize();
   end;
@@ -1061,25 +1193,36 @@ end;
 
 -- One core cycle
 
--- A head inside the age bounds is discarded for a choice of links. The
--- lag of the step's synchronizer is chosen only where it changes a discard.
+-- A head inside the bounds of its age or of its mark is discarded for a
+-- choice of links. The later visibility is chosen only for the links that
+-- write a record in this cycle, and the lag of the step's synchronizer
+-- only where it changes a discard, since other choices repeat a successor.
 ruleset late: choice_t; aged: aged_t; lag: lag_t do
   rule "cycle"
     forall i: link_t do
-      ((aged >> i) & 1) = 0 | (may_age(i) & !must_age(i))
+      (((late >> i) & 1) = 0 |
+       (writes(i) & !source[i].dead & !source[i].paused & !source[i].lose & !link_reset)) &
+      (((aged >> i) & 1) = 0 | (may_age(i) & head_age(i) + 12 <= AGE_LAST) |
+       (may_mark(i) & head_age(i) <= MARK_LAST))
     end &
     (LAG_PER_RUN ? lag = run_lag :
-     lag = 0 | exists i: link_t do aged_by_steps(i, 0) != aged_by_steps(i, 1) end)
+     lag = 0 | exists i: link_t do
+       aged_by_steps(i, 0) != aged_by_steps(i, 1) |
+       marked_by_steps(i, 0) != marked_by_steps(i, 1)
+     end)
   ==>
   var
     before: array [link_t] of level_t;
     popped: array [link_t] of boolean;
     too_old: array [link_t] of boolean;
+    marked: array [link_t] of boolean;
+    trimmed: array [link_t] of boolean;
     full: boolean;
   begin
     just_issued := false;
     for i: link_t do
-      too_old[i] := must_age(i) | ((aged >> i) & 1) = 1 | aged_by_steps(i, lag);
+      too_old[i] := must_age(i) | (((aged >> i) & 1) = 1 & may_age(i)) | aged_by_steps(i, lag);
+      marked[i] := must_mark(i) | (((aged >> i) & 1) = 1 & may_mark(i)) | marked_by_steps(i, lag);
     end;
 
     -- The step counter discards within the bounds
@@ -1087,6 +1230,10 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
       if AGE_STEPS & age_check_cycle() & fifo[i].level > 0 then
         assert too_old[i] -> head_age(i) >= AGE_FIRST "head discarded before its age";
         assert !too_old[i] -> head_age(i) + 12 <= AGE_LAST "head kept past its age";
+      end;
+      if AGE_STEPS & fifo[i].level > 0 & trims(i) then
+        assert marked[i] -> head_age(i) >= MARK_FIRST "head trimmed before its mark";
+        assert !marked[i] -> head_age(i) <= MARK_LAST "marked head kept";
       end;
     end;
 
@@ -1102,19 +1249,44 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
           fifo[i].freeing[d] := 0;
         end;
       end;
+      if !isundefined(room_left[i]) & room_left[i] <= DECISION_FREE then
+        if room_left[i] = 1 then
+          undefine room_left[i];
+        else
+          room_left[i] := room_left[i] - 1;
+        end;
+      end;
+    end;
+
+    -- trim the heads marked back or with records behind them
+    for i: link_t do
+      trimmed[i] := marked[i] | crowded(i);
     end;
 
     -- sample the drain level
     full := hold & exists i: link_t do visible(i) >= DRAIN_LEVEL end;
 
-    -- decide on the heads of this cycle
+    -- count the cycles since the visible fresh heads reached the quorum
+    if CHANGES >= 5 & QUORUM_LOCK_CHECK & !HOLD_IN_ACQUISITION then
+      if tracking() | link_reset | held() | !heads_quorum() then
+        undefine quorum_wait;
+      elsif isundefined(quorum_wait) then
+        quorum_wait := 0;
+      else
+        quorum_wait := quorum_wait + 1;
+      end;
+    end;
+
+    -- decide on the heads of this cycle. A hold that stops a decision
+    -- lets the age limit take the heads that a running vote counted.
     for i: link_t do
       before[i] := fifo[i].level;
     end;
     if now % 3 = decision_phase & (link_reset | held()) then
       age_last_tag();
+      undefine counted_tag;
     elsif now % 3 = decision_phase then
-      decide();
+      decide(trimmed);
       if unmask_pending & forall j: link_t do mask[j] end then
         unmask_pending := false;
         for j: link_t do
@@ -1123,10 +1295,18 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
       end;
     end;
 
+    -- check the lock against its bound after the quorum
+    if !isundefined(quorum_wait) then
+      assert tracking() | quorum_wait < QUORUM_LOCK_LIMIT "no lock within the bound after the quorum";
+      if tracking() then
+        undefine quorum_wait;
+      end;
+    end;
+
     -- discard heads for their age, also in a hold, in a cycle without a
-    -- decision
+    -- decision, and trimmed heads
     for i: link_t do
-      if too_old[i] then
+      if too_old[i] | (trimmed[i] & !mask[i] & fifo[i].level = before[i] & visible(i) > 0) then
         pop(i, DISCARD_FREE);
       end;
       popped[i] := fifo[i].level < before[i];
@@ -1364,6 +1544,7 @@ rule "hold set"
 begin
   faults_left := faults_left - 1;
   hold := true;
+  undefine room_left;
   for i: link_t do
     if !is_locked(i) then
       loss_allowed[i] := true;
