@@ -5,7 +5,7 @@ Each row is one run of the layout flow at full size, slow corner setup and
 fast corner hold unless the row says otherwise. Runs that decided something
 have a record beside this file. ``signoff.csv`` holds the main figures of
 the closing runs, written by the sign-off command's ``--record`` in ``make
-signoff``: release 1.4's close17 under ``merger`` and release 1.3.1's close13
+signoff``: release 1.4.1's close19 under ``merger`` (a failed sign-off) and release 1.3.1's close13
 under ``merger-metal``; the sign-off check ``record`` holds later runs to
 them.
 
@@ -752,6 +752,72 @@ them.
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.100, SRAM 1.155
      - ``closing_run.rst``, ``release_1_4.rst``
+   * - t4, release 1.4.1 first form
+     - 135505b
+     - 3
+     - views
+     - not run
+     - not run
+     - not run
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_4_1.rst``
+   * - t5, the trim
+     - e2555fa
+     - 3
+     - views
+     - not run
+     - not run
+     - not run
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_4_1.rst``
+   * - t6
+     - 7ab6874
+     - 3
+     - placement; stopped when the next form came
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9.060 die
+     - ``release_1_4_1.rst``
+   * - t7, release 1.4.1's RTL
+     - 710173b
+     - 3
+     - views; sign-off parasitics, electrical, corners and slack passed
+     - met (sign-off slack check)
+     - 0
+     - met
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_4_1.rst``
+   * - close18 make signoff, release 1.4.1
+     - 323057c
+     - 3
+     - sign-off, stopped after 53 minutes: the bench's build had compiled one 134 MB function for 40 minutes (fixed in 859992a)
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - 9.060 die
+     - ``closing_run.rst``
+   * - close19 make signoff, release 1.4.1
+     - 859992a
+     - 3
+     - sign-off, whole: SIGNOFF FAIL on the power goal alone (269.77 mW against at most 268.65 mW); 30 checks and every project check passed
+     - +0.219 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.058 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.130, SRAM 1.155
+     - ``closing_run.rst``, ``release_1_4_1.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock of release 1.3.1, and
