@@ -543,8 +543,9 @@ The outline, the pins and their order, the supply pins and their feed
 points, the reserved Metal5 tracks and the scan ports are release 1.1's,
 and each clock's mean insertion lies within 50 ps of release 1.1's (``make
 drop-in``). Every cell and its place differ from release 1.4, so the
-release needs a full mask set. Use release 1.4.1's views in place of
-release 1.4's.
+release needs a full mask set. Release 1.4.1 is not signed off yet: its
+closing run missed the power goal by 1.12 mW (``doc/release.rst``). Until it
+is, release 1.4's views in ``views/release_1_4`` are the signed-off ones.
 
 Metal-only changes
 ------------------

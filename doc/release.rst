@@ -1,6 +1,86 @@
 Merger release notes
 ====================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is a new layout of release 1.4's function with its
+acquisition mended (``doc/interface.rst``, Alignment, Acquisition;
+``doc/plan.rst``, Trim; ``doc/design_review.rst``, Review of the release
+1.4.1 amendment):
+
+- Late quorum. When fewer than half of the enabled links delivered first,
+  their FIFOs filled and their heads reached the age limit, which then took
+  the heads that each vote had counted before the vote ended. While the
+  links kept delivering into full FIFOs no vote locked a link, and the
+  aligner could stay unlocked for microseconds or for good. While the
+  aligner acquires, each FIFO is now trimmed to its newest records (one
+  behind the head before the decision phase, two in it) and a head that has
+  waited two steps of the record age is discarded, both counted, except
+  the heads that a running vote counted. A vote starts only at a decision
+  that begins acquiring with no vote running. The links whose counted head
+  shows the voted tag lock, at most 16 ``clk_core`` cycles after the record
+  that completes the quorum becomes visible.
+- Failed vote. A vote that locked no link left the aligner tracking for
+  the rest of its decision period, so that heads older than the failed
+  vote's tag were discarded. It now leaves the aligner acquiring.
+- ``REVISION`` reads 0x00010401.
+
+The trim can take a record of the voted crossing from a link that runs
+earlier than the voters, which release 1.4 kept (case W4).
+
+The testbench and model patch (``eco/bench.patch``) carries release 1.4's
+changes, the model's trim, and two new tests, ``late_quorum`` and
+``hold_acquire``, each seen to fail on release 1.4's RTL at 6.060, 6.666 and
+6.734 ns and to pass on release 1.4.1's. ``report_reset_sweep`` drops records
+again from links 5 crossings early, since links below a quorum no longer
+fill their FIFOs. The layout uses release 1.4's flow unchanged
+(``runs/release_1_4_1.rst``).
+
+Release 1.4.1 is not signed off. Its closing run close19
+(``runs/closing_run.rst``), ``make signoff`` on a clean checkout of commit
+859992a, ended SIGNOFF FAIL on the power goal alone: 269.77 mW on the
+traffic window against at most 268.65 mW, with 3.22 mW more in the clock
+tree than release 1.4 and every other class within 0.14 mW. The other 30
+checks and every project check passed. ``signoff/pending`` lists the miss,
+and no release run was made. Release 1.4 (commit 507a773) remains the
+signed-off release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (close17)
+     - Release 1.4.1 (close19)
+   * - Setup slack at slow, hold at fast
+     - +0.198 ns, +0.073 ns
+     - +0.219 ns, +0.058 ns
+   * - Power on the traffic window (goal at most 268.65 mW)
+     - 266.40 mW
+     - 269.77 mW
+   * - Clock trees, flops, combinational, SRAMs
+     - 43.66, 122.55, 39.64, 60.56 mW
+     - 46.88, 122.69, 39.64, 60.56 mW
+   * - Skew at sign-off, IR
+     - 0.332 ns, 0.224%
+     - 0.409 ns, 0.182%
+   * - Cells synthesized
+     - 108,688
+     - 109,825
+   * - Mean insertion against release 1.1, ``clk_core`` and ``clk_link`` at slow
+     - -23 ps, +49 ps
+     - +48 ps, +11 ps
+
+Open items of release 1.4.1: the power goal; no release run; the trim's loss
+of a voted crossing's record on early links (case W4); the flush of a link
+that a ``MASK`` write unmasks, which stops a cycle before the decision and
+fails the bench's mask run when ``late_quorum`` runs first; the not-fresh
+discard's count at a mask write (W5); no bench test for case W2; a vote
+that a hold covers ends at the first decision after the hold. The views
+of release 1.4.1 stand in ``views/`` and release 1.4's in
+``views/release_1_4``.
+
 Release 1.4
 -----------
 

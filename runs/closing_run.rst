@@ -1,6 +1,62 @@
 Closing runs
 ============
 
+close19: release 1.4.1, not signed off
+--------------------------------------
+
+The first closing run of release 1.4.1, close18 on commit 323057c, was
+stopped after 53 minutes, when the sign-off command's build of the bench had
+compiled one generated function of 134 MB for 40 minutes
+(``runs/release_1_4_1.rst``). Run close19 is ``make signoff THREADS=4
+SIGNOFF_FLAGS='--record -j 8'`` on a clean checkout of commit 859992a with an empty ``build/``, with the locked
+limits and the locked testbench beside it, beside CI runs ci26 and ci27 for
+most of its time. It built release 1.4.1 from its RTL to GDS and views,
+repeating run t7's layout (the ``rebuilt`` check held the views of commit
+323057c to it), and signed off ``signoff/merger.toml``. It ended SIGNOFF
+FAIL on the power goal alone:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 8 s
+   PASS  bench        17 of 17 items passed, 3553 s
+           note: the runs took 117 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        36 of 36 items passed, 2943 s
+   PASS  power        5 of 5 items passed, 3855 s
+   PASS  rtl          7 of 7 items passed, 4032 s
+           note: not a full proof: 684 of 100479 compare points rest on 20000 random cycles (g_link[2].u_fifo.head_tag[0], ...)
+   PASS  mutants      2 of 2 items passed, 4806 s
+           note: survivor 93 (control): build/merger/src/rtl/merger_deskew_fifo.sv:247: g_link[3].u_fifo.drop_event stuck at 0
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail power_mw: 269.77 (at most 268.65)
+   SIGNOFF FAIL merger (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, record
+
+Figures: setup +0.219 ns at slow, hold +0.058 ns at fast, shift setup
++0.721 ns, skew 0.409 ns, clock pin slew 112.1 ps at typical, IR 0.182%
+(2.18 mV), power 269.77 mW on the traffic window (clock tree 46.88 mW,
+flops 122.69 mW, combinational 39.64 mW, SRAMs 60.56 mW), coverage 99.58% of
+lines and 98.55% of branches, mutants 93.3% and 90.0% with survivors 6, 16,
+93 and 108. ``runs/signoff.csv`` holds its figures. Against close17 the
+clock tree draws 3.22 mW more and every other class is within 0.14 mW, so
+the power miss is the tree builder's trees for the new netlist; the
+``clk_core`` mean insertion at slow is 48 ps above release 1.1's, where
+close17's was 23 ps below. ``signoff/pending`` lists the miss.
+
+Survivor 93, the drop report of link 3 stuck at 0, was new: release 1.4's
+acquisition tests filled the FIFOs of links below a quorum, which the trim
+now prevents. Commit 59cb662 adds ``drop_every_link``, and CI run ci27's
+mutation check on that commit left survivors 6, 16 and 108 only.
+
+The project's checks passed: scan shift 32 of 32 chains, four-state 7 of 7
+on the RTL and on the routed netlist, resets from start states 12 of 12,
+conformance clean, view checks passed, drop-in passed (``clk_core`` +48 and
++13 ps, ``clk_link`` +11 and -17 ps against release 1.1 at slow and fast),
+power table 269.77 mW, power over the whole workload run 161.05 mW, spare
+reach 119.6 um to a free spare cell and 244.9 um to a free spare flop, and
+``make bench-range`` 120 of 120 runs. The whole run took 129 min 7 s, with
+CI beside it for most of that time.
+
+No release run was made, since the sign-off did not pass.
+
 close17: release 1.4
 --------------------
 
