@@ -348,41 +348,44 @@ every ``clk_core`` cycle of an acquisition, each enabled link whose visible
 head is not fresh discards it and counts it, one record per cycle, so that
 a late copy of a crossing already issued can never set ``T`` again. An
 acquisition also trims the FIFOs to their newest records. In the cycle
-before each decision phase, each enabled link whose FIFO holds 2 or more
-records, or whose head is marked 2 or more steps before the current one
-(Record age), discards its head and counts it. In the decision phase it
-does so at 3 or more records or at such a mark, and a link whose head this
-discards there does not take part in that decision. While a vote runs, the
-links that it counted are not trimmed.
+before each decision phase, each enabled link whose FIFO holds 4 or more
+records discards its head and counts it. In the decision phase it does so
+at 5 or more records, and a link whose head this discards there does not
+take part in that decision. While a vote runs, the links that it counted
+are not trimmed.
 
 At a decision that begins with the aligner acquiring and no vote running,
 where at least one enabled link, and at least half of the enabled links
 (rounded up), hold a fresh head, the aligner takes a vote over those heads,
 which runs from the next cycle up to and including the third decision
-after. ``T`` is set to the tag that the most heads showed at the decision
-that started it. A tie goes to the tag of the lowest-numbered link among
-the tied tags. The links whose head equals ``T`` at that third decision
-become locked, and every other enabled link becomes seeking. When the vote
-starts, a counted head is marked less than 2 steps back and has at most one
-record behind it. The age limit therefore cannot discard it before the vote
-ends, so every link whose counted head showed ``T`` locks, and that link's
-FIFO has room for every record that arrives until the decision after the
-vote, unless a hold comes between. Only a hold that delays the third decision can let the age limit
-discard the counted heads. No vote starts at the decision at which a mask
-write ends tracking or abandons a vote. If no link locks, the aligner
-acquires again from the next cycle on. Nothing is issued while the vote
-runs, and a mask change or a link reset abandons it. While fewer fresh
-heads are present, no vote starts, and no crossing is issued while no link
-is locked, so with every link masked the aligner waits.
+after. The vote takes a counted link to hold the tag of its head and, for
+each record behind the head when the vote starts, up to 3, the next tag.
+``T`` is set to the tag that the most counted links hold. Among tags that
+equally many hold, it goes to the tag that the most counted heads show, then
+to the tag held by the lowest-numbered link, then to the lower tag value.
+The links whose head equals ``T`` at that third decision become locked, and
+every other enabled link becomes seeking. A link that holds ``T`` behind
+older records discards them after the vote (Catch-up) and locks at a later
+decision. A counted head has at most 3 records behind it at the decision
+that starts the vote, and is then less than 108.5 ns old, so the age limit
+cannot discard it before the first crossing after the vote, and every link
+whose counted head showed ``T`` locks, unless a hold delays the third
+decision. No vote starts at the decision at which a mask write ends
+tracking or abandons a vote. If no link locks, the aligner acquires again
+from the next cycle on. Nothing is issued while the vote runs, and a mask
+change or a link reset abandons it. While fewer fresh heads are present, no
+vote starts, and no crossing is issued while no link is locked, so with
+every link masked the aligner waits.
 
 Once half the enabled links deliver a record every crossing, the links
 whose counted head showed ``T`` lock no more than 16 ``clk_core`` cycles
-(107 ns) after the record that completes the half becomes visible, unless
-a hold, a drain or a mask write comes between. Records that a hold leaves
-behind go first, two per decision. The trim can take a link's record of
-the crossing that the vote then chooses: a link that runs earlier than the
-voters, or one on their time line whose next record became visible first,
-then holds a head newer than ``T`` and locks when ``T`` reaches it.
+(107 ns) after the record that completes the half becomes visible, and the
+links that held ``T`` behind older records no more than 22 cycles (148 ns)
+after it, unless a hold, a drain or a mask write comes between. A link that
+delivers on the time line of the counted links, or up to 2 crossings
+earlier, holds ``T`` when the vote starts and keeps its record of ``T`` and
+of every crossing after it. Records that a hold leaves behind go first,
+two per decision.
 
 Tracking. At a decision with at least one locked link, these rules apply in
 order, all evaluated on the FIFO state at the start of the decision:
@@ -514,8 +517,9 @@ than the earliest holds at least one visible record when the earliest holds
 take it for a silent link. In a drain the aligner pops one crossing per
 decision while records arrive once every 25 ns, so the FIFOs shrink by about
 one record every 100 ns, as after a hold of release 1.0. A drain that starts
-while the aligner acquires first trims the FIFOs, two records per decision,
-and issues nothing until a vote locks links. A hold is lossless only while
+while the aligner acquires first trims the FIFOs, two records per decision
+down to 4 and one per decision below that, and issues nothing until a vote
+locks links. A hold is lossless only while
 the aligner tracks: a hold set while a vote runs adds its records to the
 vote's backlog, and a link that is not
 locked when the hold is set, such as one unmasked just before it, can lock
@@ -533,9 +537,8 @@ Once locked, links whose records of one crossing arrive within 4 crossings
 stops costs the other links no record. After an acquisition, a link up to
 4 crossings later than the voted crossing catches up and locks without
 loss. A link earlier than the voted crossing waits for ``T`` to reach its
-head, which the trim can have moved past ``T`` (Acquisition), and a link
-more than 2 crossings earlier can drop records at its full FIFO until it
-locks.
+head, and a link more than 2 crossings earlier can drop records at its full
+FIFO until it locks.
 
 ``T`` trails the newest record of the locked links by their backlog, which
 is 3 to 5 records after an acquisition and drains by about one record every
@@ -730,10 +733,11 @@ wins over an event in the same cycle.
    * - 0x028
      - ``REVISION``
      - RO
-     - 0x00010401
-     - [23:16] major 1, [15:8] minor 4, [7:0] revision 1 (release 1.4.1;
-       release 1.4 reads 0x00010400, release 1.3.1 0x00010301, and earlier
-       releases read 0, as at an unmapped address)
+     - 0x00010402
+     - [23:16] major 1, [15:8] minor 4, [7:0] revision 2 (release 1.4.2;
+       release 1.4.1 reads 0x00010401, release 1.4 0x00010400, release
+       1.3.1 0x00010301, and earlier releases read 0, as at an unmapped
+       address)
    * - 0x040 + 4s
      - ``STATION_DROP[s]``
      - RO, clear on write

@@ -294,8 +294,8 @@ state but a reset, and a reset empties the FIFO.
 Acquisition. A vote starts at the first decision after half the enabled
 links hold a fresh head, at most 20 ns after the majority's first record is
 visible, and ends 3 decisions (60 ns) later. The majority's FIFOs then hold
-3 or 4 records, and up to 5 after a trim (below), so ``T`` starts that far
-behind their newest record.
+3 or 4 records, and up to 7 where the trim has left 4 (below), so ``T``
+starts that far behind their newest record.
 
 - A link s crossings later than the voted crossing holds up to s older
   records when the vote ends, and its record of ``T`` is visible at most
@@ -323,62 +323,65 @@ behind their newest record.
 
 Trim. Heads that wait for a quorum in FIFOs that have filled are near the
 age limit, and a vote over them could end after the age limit had
-discarded every counted head, with no link locked. Every vote could end so
-while the counted links kept delivering into full FIFOs. While the aligner
-acquires, it therefore discards heads marked 2 or more steps back, and heads
-with a record behind them in the cycle before the decision phase or with
-two in the decision phase itself, except the heads that a running vote
-counted. A vote counts no head discarded at its first decision, and starts
-only at a decision that no vote or tracking precedes, so that a mask write
-that abandons a vote never starts one on heads that waited through it.
+discarded every counted head, with no link locked, while the counted links
+kept delivering into full FIFOs. While the aligner acquires, each FIFO is
+therefore kept to its newest 3 records in the cycle before the decision
+phase and to 4 in the decision phase, except the heads that a running vote
+counted. A link on time, and one up to 2 crossings early, holds every
+record from the crossing that the vote will choose, so the vote counts
+each link for its head and the records behind it, and ``T`` is the tag
+that the most links hold.
 
-- Age. A counted head was written less than 16 x 6.237 + 3 x 6.734 =
-  120.0 ns before the vote's first decision, since the synchronizer shows a
-  step up to 3 core cycles late. The vote's last age check comes 8 core
-  cycles later and the first crossing after the vote pops 13 cycles later,
-  so the head is at most 120.0 + 13 x 6.734 = 207.5 ns old when that
-  crossing takes it, before the earliest age discard at 217.9 ns. The mark
-  takes no head younger than 9 x 6.237 + 2 x 6.060 = 68.2 ns, and the
-  majority's first records wait at most 26.9 + 20.2 = 47.1 ns for the
-  vote, so a normal acquisition loses none of them to it.
-- Level. A link's records become visible 3 or 4 core cycles apart at
-  150 MHz, and at least 11.5 ns apart with a synchronizer's extra cycle,
-  so two checks in three cycles keep a FIFO of a link that delivers every
-  crossing at one record after the cycle before the decision phase and at
-  two in it. A third record in the decision phase would need three records
-  within 4 cycles (26.9 ns), where two spacings add up to at least 36.4 ns,
-  so the level never leaves such a link out of a decision.
-- Room. A counted head has its third record still invisible at the vote's
-  first decision, so it was written no earlier than 4 + 2 x 3.7 = 11.4
-  cycles, 76.8 ns, before that decision ended. The first crossing pops it
-  14 cycles after the decision started, and the write side sees the pop 2
-  ``clk_link`` cycles later, 14 x 6.734 + 12.5 = 106.8 ns after the
-  decision started, while the head's eighth successor comes 199.6 - 76.8 =
-  122.8 ns after it, so the FIFO never fills before that pop. A link whose
-  head is one crossing newer than ``T`` locks and pops one decision later,
-  at 127.0 ns, and has 2.5 ns to spare. With the age mark alone a FIFO held
-  up to 5 records at the vote and dropped records before its first pop.
-- Start. The step counter is shared, so a step change marks every such
-  head at once and leaves the links out of at most one decision. Step
-  changes come at least 49.9 - 6.7 = 43.2 ns apart, more than two
-  decisions, so the vote starts at the first or second decision after the
-  record that completes the quorum becomes visible, which is at most 2
-  cycles later. The lock takes effect 11 cycles after the vote's first
-  decision starts, so at most 2 + 3 + 11 = 16 cycles (107 ns) after that
-  record is visible.
+- Level. A link's records become visible at least 11.5 ns apart, so at
+  most one arrives between the two checks, and a link that delivers every
+  crossing never holds 5 records in the decision phase. The check there
+  only serves a FIFO that a hold has filled. A link 2 crossings early
+  holds ``T`` and 2 records behind it when ``T``'s record of the others
+  becomes visible, and its third record behind ``T`` comes a crossing
+  later, so the trim never takes its record of ``T``.
+- Vote. Links on one time line hold 3 or 4 records each, and the record
+  that completes the half is the newest record of its link, so every link
+  holds that tag and the next one at most. The vote therefore takes the
+  newest tag that all of them hold, not the head of the majority, and a
+  link whose next record became visible first keeps its record of ``T``.
+  Among tags that equally many links hold, the oldest is the head of some
+  link, because a link that holds it and not the tag before starts there,
+  so the rank by heads always finds a tag at which a link locks.
+- Age. A counted head has at most 3 records behind it at the decision, and
+  its fourth was invisible in the cycle before, so it was written less than
+  3 x 24.95 + 5 x 6.734 = 108.5 ns before the decision started. The
+  first crossing after the vote pops it 13 cycles later, or 16 when links
+  behind it catch up first, and the last age check before that comes 14
+  cycles in, at most 108.5 + 15 x 6.734 = 209.5 ns after the head was
+  written, before the earliest age discard at 217.9 ns.
+- Room. A counted head with at most one record behind it at the decision
+  was written no earlier than 4 + 2 x 3.7 = 11.4 cycles (76.8 ns) before
+  the decision ended. The first crossing pops it 14 cycles after the
+  decision started, and the write side sees the pop 2 ``clk_link`` cycles
+  later, 14 x 6.734 + 12.5 = 106.8 ns after the decision started, while the
+  head's eighth successor comes 199.6 - 76.8 = 122.8 ns after it. A link up
+  to 2 crossings early holds ``T`` with 2 records behind it, written 49.9 ns
+  before the record of the others that completes the half, which the
+  decision sees at most 40.4 ns after its last word, so its eighth
+  successor comes 199.6 - 49.9 - 40.4 = 109.3 ns after the decision, 2.5 ns
+  after the pop. A link whose counted head is older than ``T`` discards the
+  older records, one a cycle from the cycle after the vote, and its record
+  of ``T`` is younger than the head.
+- Start. The vote starts at the first decision after the record that
+  completes the quorum becomes visible, at most 2 cycles later, since no
+  link on time is trimmed in the decision phase. The lock takes effect 11
+  cycles after the vote's first decision starts, so at most 13 cycles after
+  that record is visible, within the stated 16 cycles (107 ns). A link that
+  holds ``T`` behind up to 3 older records has discarded them 3 cycles
+  after the lock and locks at the next decision but one, 6 cycles later, 19
+  cycles after the record, within the stated 22 (148 ns).
 - Hold. A hold stops the trim. When it turns into a drain, two discards per
-  decision against 0.81 records per decision empty the waited heads and
-  the backlog within a few decisions. A vote that the links without a
-  backlog start meanwhile leaves the others to the trim, so their FIFOs do
-  not fill while it runs. A hold that delays the vote's third decision by
-  more than about 40 ns can let the age limit take the counted heads. That
-  vote then locks no link, and the aligner acquires again.
-- Loss. The trim keeps a link's newest records only. A link that runs
-  earlier than the voters, or one on their time line whose next record
-  becomes visible before a check that the others miss, has lost its record
-  of the voted crossing, and locks when ``T`` reaches its head. Release 1.4
-  kept those records, and lost every crossing instead while the counted
-  links delivered into full FIFOs.
+  decision against 0.81 records per decision take every FIFO down to 4
+  records within a few decisions. A vote that the links without a backlog
+  start meanwhile leaves the others to the trim, so their FIFOs do not
+  fill while it runs. A hold that delays the vote's third decision by more
+  than about 40 ns can let the age limit take the counted heads. That vote
+  then locks no link, and the aligner acquires again.
 
 The timed aligner model (``protocol/aligner_timing.m``, described in the
 protocol models document) checks these cases cycle by cycle, with each
