@@ -360,9 +360,10 @@ where at least one enabled link, and at least half of the enabled links
 which runs from the next cycle up to and including the third decision
 after. The vote takes a counted link to hold the tag of its head and, for
 each record behind the head when the vote starts, up to 3, the next tag.
-``T`` is set to the tag that the most counted links hold. Among tags that
-equally many hold, it goes to the tag that the most counted heads show, then
-to the tag held by the lowest-numbered link, then to the lower tag value.
+``T`` is set to the tag that the most counted heads show among the tags
+that at least half of the enabled links (rounded up) hold, or among all
+tags if no tag is held that widely. A tie goes to the tag of the
+lowest-numbered link whose head shows one of the tied tags.
 The links whose head equals ``T`` at that third decision become locked, and
 every other enabled link becomes seeking. A link that holds ``T`` behind
 older records discards them after the vote (Catch-up) and locks at a later

@@ -339,14 +339,17 @@ that the most links hold.
   holds ``T`` and 2 records behind it when ``T``'s record of the others
   becomes visible, and its third record behind ``T`` comes a crossing
   later, so the trim never takes its record of ``T``.
-- Vote. Links on one time line hold 3 or 4 records each, and the record
-  that completes the half is the newest record of its link, so every link
-  holds that tag and the next one at most. The vote therefore takes the
-  newest tag that all of them hold, not the head of the majority, and a
+- Vote. In a late quorum the links that came first hold 3 or 4 records
+  each, and the record that completes the half is the first of its link,
+  so only that tag and the ones after it are held by half the links. The
+  vote therefore takes that tag, not the head of the early majority, and a
   link whose next record became visible first keeps its record of ``T``.
-  Among tags that equally many links hold, the oldest is the head of some
-  link, because a link that holds it and not the tag before starts there,
-  so the rank by heads always finds a tag at which a link locks.
+  Among the tags that half the links hold, the one that the most heads
+  show is the crossing that the links on time started with, so a link
+  that runs a crossing early, and holds only the later tags, does not move
+  ``T`` past it. The oldest such tag is the head of some link, because a link that
+  holds it and not the tag before starts there, so the vote always finds a
+  tag at which a link locks.
 - Age. A counted head has at most 3 records behind it at the decision, and
   its fourth was invisible in the cycle before, so it was written less than
   3 x 24.95 + 5 x 6.734 = 108.5 ns before the decision started. The
