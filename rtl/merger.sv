@@ -124,9 +124,9 @@ module merger
   logic [LINKS-1:0]               head_near_full;
   logic [LINKS-1:0]               head_backlog;
   logic [LINKS-1:0]               head_aged;
-  logic [LINKS-1:0]               head_waited;
   logic [LINKS-1:0]               head_two;
   logic [LINKS-1:0]               head_three;
+  logic [LINKS-1:0]               head_five;
   logic [LINKS-1:0]               drop_event;
   logic [2*LINKS-1:0]             tag_error_count;
   logic [AGE_BITS-1:0]            link_step;
@@ -175,9 +175,9 @@ module merger
       .head_near_full  (head_near_full[i]),
       .head_backlog    (head_backlog[i]),
       .head_aged       (head_aged[i]),
-      .head_waited     (head_waited[i]),
       .head_two        (head_two[i]),
       .head_three      (head_three[i]),
+      .head_five       (head_five[i]),
       .drop_event      (drop_event[i]),
       .tag_error_count (tag_error_count[2*i +: 2])
     );
@@ -278,9 +278,9 @@ module merger
     .head_near_full (head_near_full),
     .head_backlog   (head_backlog),
     .head_aged      (head_aged),
-    .head_waited    (head_waited),
     .head_two       (head_two),
     .head_three     (head_three),
+    .head_five      (head_five),
     .pop            (pop),
     .acquiring      (acquiring),
     .draining       (draining),

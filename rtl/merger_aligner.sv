@@ -19,9 +19,9 @@ module merger_aligner
   input  logic [LINKS-1:0]         head_near_full,
   input  logic [LINKS-1:0]         head_backlog,
   input  logic [LINKS-1:0]         head_aged,
-  input  logic [LINKS-1:0]         head_waited,
   input  logic [LINKS-1:0]         head_two,
   input  logic [LINKS-1:0]         head_three,
+  input  logic [LINKS-1:0]         head_five,
   output logic [LINKS-1:0]         pop,
 
   // state and events
@@ -333,6 +333,7 @@ module merger_aligner
   logic [TAG_BITS-1:0] vote_tag;
   logic [LINKS-1:0]    vote_counted;
   logic [LINKS-1:0]    enabled_present;
+  logic [LINKS-1:0][1:0] head_span;
   logic                launch_pending;
 
   // Start the vote in phase 2, from the snapshot that phase 1 found enough
@@ -348,23 +349,30 @@ module merger_aligner
   end
 
   assign enabled_present = enabled & snap_fresh;
+
+  // records behind each head, up to 3, as the vote takes them at its start
+  for (genvar i = 0; i < LINKS; i++) begin : g_span
+    assign head_span[i] = {head_three[i], (head_two[i] && !head_three[i]) || head_backlog[i]};
+  end
   assign vote_launch = launch_pending && !link_reset;
   assign vote_accept = acting && !tracking && vote_done;
   assign vote_abort = link_reset || (decide && (|mask_change));
 
   merger_vote u_vote (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .abort      (vote_abort),
-    .launch     (vote_launch),
-    .accept     (vote_accept),
-    .head_valid (enabled_present),
-    .head_tag   (snap_tag),
-    .counted    (vote_counted),
-    .busy       (vote_busy),
-    .done       (vote_done),
-    .vote_tag   (vote_tag)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .abort         (vote_abort),
+    .launch        (vote_launch),
+    .accept        (vote_accept),
+    .head_valid    (enabled_present),
+    .head_tag      (snap_tag),
+    .head_span     (head_span),
+    .enabled_total (enabled_total),
+    .counted       (vote_counted),
+    .busy          (vote_busy),
+    .done          (vote_done),
+    .vote_tag      (vote_tag)
   );
 
   // per-link outcome of the decision
@@ -404,13 +412,14 @@ module merger_aligner
     assign stale[i] = !link_reset && !hold_sampled && enabled[i] && !is_locked[i] && (tracking_state ? head_older[i] : (head_present[i] && !head_fresh[i]));
   end
 
-  // While acquiring, trim each FIFO to its newest records and discard heads
-  // that have waited two steps, so that a vote's heads outlast it and the
-  // FIFOs do not fill before its first crossing. A running vote keeps the
-  // heads that it counted and lets the others be trimmed. Phase 1 is left
-  // out because a launch is only known at its end, and phase 0 keeps one
-  // record more so that a record arriving just before a decision does not
-  // leave its link out of it.
+  // While acquiring, trim each FIFO to its newest 3 records, so that a vote's
+  // heads outlast it and the FIFOs do not fill before its first crossing,
+  // while a link on time or up to 2 crossings early keeps the crossing that
+  // the vote will take. A running vote keeps the heads that it counted and
+  // lets the others be trimmed. Phase 1 is left out because a launch is
+  // only known at its end, and phase 0 keeps one record more, which only a
+  // FIFO that a hold has filled reaches. The backlog level is the 4 records
+  // of the check before phase 0.
   logic             trim_open;
   logic [LINKS-1:0] vote_heads;
 
@@ -424,8 +433,8 @@ module merger_aligner
     logic crowded;
 
     assign kept = enabled[i] && !is_locked[i] && !vote_heads[i] && !((phase == 2'd0) && mask_sampled[i]);
-    assign crowded = (phase == 2'd2) ? head_two[i] : head_three[i];
-    assign trim[i] = trim_open && kept && (head_waited[i] || crowded);
+    assign crowded = (phase == 2'd2) ? head_backlog[i] : head_five[i];
+    assign trim[i] = trim_open && kept && crowded;
 
   end
 

@@ -25,9 +25,9 @@ module merger_deskew_fifo
   output logic                   head_near_full,
   output logic                   head_backlog,
   output logic                   head_aged,
-  output logic                   head_waited,
   output logic                   head_two,
   output logic                   head_three,
+  output logic                   head_five,
   output logic                   drop_event,
   output logic [1:0]             tag_error_count
 );
@@ -174,6 +174,7 @@ module merger_deskew_fifo
   assign head_backlog = (occupancy >= PB'(FIFO_BACKLOG_LEVEL));
   assign head_two = (occupancy >= PB'(2));
   assign head_three = (occupancy >= PB'(3));
+  assign head_five = (occupancy >= PB'(5));
   assign read_pointer_next = read_pointer + 1'b1;
 
   // While the link reset is seen here, take every record written before it as
@@ -201,7 +202,6 @@ module merger_deskew_fifo
 
   assign head_age = read_step - entry_step[read_pointer[PB-2:0]];
   assign head_aged = head_present && (head_age >= AGE_BITS'(AGE_LIMIT));
-  assign head_waited = head_present && (head_age >= AGE_BITS'(AGE_WAITED));
 
   // Register the tag of the head that follows this cycle's pop, so that the
   // aligner can discard one stale head in every cycle. A record that has just

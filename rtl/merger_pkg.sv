@@ -40,7 +40,6 @@ package merger_pkg;
   localparam int AGE_BITS = 3;
   localparam int AGE_STEP_BITS = 3;
   localparam int AGE_LIMIT = 5;
-  localparam int AGE_WAITED = 2;
 
   // spare cell groups for metal-only changes (doc/plan.rst, Spare cells):
   // plain groups, and groups that also hold spare flops of clk_core or of
@@ -69,8 +68,8 @@ package merger_pkg;
 
   // register values
   localparam logic [31:0] ID_VALUE = 32'h4D52_4731;
-  // release 1.4.1: major 1, minor 4, revision 1
-  localparam logic [31:0] REVISION_VALUE = 32'h0001_0401;
+  // release 1.4.2: major 1, minor 4, revision 2
+  localparam logic [31:0] REVISION_VALUE = 32'h0001_0402;
   localparam logic [5:0] DELAY_RESET = 6'd8;
   localparam logic [5:0] DELAY_MIN = 6'd1;
   localparam logic [5:0] DELAY_MAX = 6'd62;

@@ -11,6 +11,8 @@ module merger_vote
   input  logic                           accept,
   input  logic [LINKS-1:0]               head_valid,
   input  logic [LINKS-1:0][TAG_BITS-1:0] head_tag,
+  input  logic [LINKS-1:0][1:0]          head_span,
+  input  logic [5:0]                     enabled_total,
   output logic [LINKS-1:0]               counted,
   output logic                           busy,
   output logic                           done,
@@ -19,16 +21,22 @@ module merger_vote
 
   // Count four tags a cycle, by station first, so that the whole vote takes
   // seven cycles and little logic. Acquisition is rare, and the aligner keeps
-  // the counted heads until the vote ends unless a hold delays its end.
+  // the counted heads until the vote ends unless a hold delays its end. A
+  // link holds its head's tag and the next one for each record behind it.
+  // Tags that half the enabled links hold come first, so that a late quorum
+  // takes the newest tag of its time line and early links do not pull the
+  // vote past the crossing that the others start with.
   localparam int GROUPS = 4;
   localparam int GROUP_TAGS = 4;
   localparam int LOCAL_BITS = 4;
-  localparam int KEY_BITS = 12;
+  localparam int KEY_BITS = 13;
   localparam int LAST_STEP = 6;
 
   // heads taken at launch
   logic [LINKS-1:0]               valid;
   logic [LINKS-1:0][TAG_BITS-1:0] tag;
+  logic [LINKS-1:0][1:0]          span;
+  logic [5:0]                     enabled_links;
   logic [2:0]                     step;
 
   // Clock the heads only at a launch, and in reset
@@ -45,9 +53,13 @@ module merger_vote
     if (!rst_n) begin
       valid <= '0;
       tag <= '0;
+      span <= '0;
+      enabled_links <= '0;
     end else begin
       valid <= head_valid;
       tag <= head_tag;
+      span <= head_span;
+      enabled_links <= enabled_total;
     end
   end
 
@@ -76,9 +88,11 @@ module merger_vote
     end
   end
 
-  // count each tag of the group in every station, and find its first link there
+  // Count the links holding each tag of the group in every station, and the
+  // heads showing it, and find the first link there whose head shows it
   logic [1:0]                                            group;
   logic [GROUP_TAGS-1:0][STATIONS-1:0][3:0]             station_count;
+  logic [GROUP_TAGS-1:0][STATIONS-1:0][3:0]             station_heads;
   logic [GROUP_TAGS-1:0][STATIONS-1:0][LOCAL_BITS-1:0]  station_first;
   logic [GROUP_TAGS-1:0][STATIONS-1:0]                  station_found;
 
@@ -88,18 +102,23 @@ module merger_vote
     for (genvar s = 0; s < STATIONS; s++) begin : g_station
 
       logic [STATION_LINKS-1:0] match;
+      logic [STATION_LINKS-1:0] head_match;
 
       for (genvar l = 0; l < STATION_LINKS; l++) begin : g_local
-        assign match[l] = valid[STATION_LINKS*s + l] && (tag[STATION_LINKS*s + l] == {group, 2'(t)});
+        logic [TAG_BITS-1:0] ahead;
+        assign ahead = {group, 2'(t)} - tag[STATION_LINKS*s + l];
+        assign match[l] = valid[STATION_LINKS*s + l] && (ahead <= TAG_BITS'(span[STATION_LINKS*s + l]));
+        assign head_match[l] = valid[STATION_LINKS*s + l] && (ahead == '0);
       end
 
       assign station_count[t][s] = count9(match);
-      assign station_found[t][s] = |match;
+      assign station_heads[t][s] = count9(head_match);
+      assign station_found[t][s] = |head_match;
 
       always_comb begin
         station_first[t][s] = '0;
         for (int l = STATION_LINKS - 1; l >= 0; l--) begin
-          if (match[l]) begin
+          if (head_match[l]) begin
             station_first[t][s] = LOCAL_BITS'(l);
           end
         end
@@ -111,6 +130,7 @@ module merger_vote
   logic                                                 count_valid;
   logic [1:0]                                           count_group;
   logic [GROUP_TAGS-1:0][STATIONS-1:0][3:0]            count_station;
+  logic [GROUP_TAGS-1:0][STATIONS-1:0][3:0]            count_heads;
   logic [GROUP_TAGS-1:0][STATIONS-1:0][LOCAL_BITS-1:0] count_first;
   logic [GROUP_TAGS-1:0][STATIONS-1:0]                 count_found;
 
@@ -119,28 +139,34 @@ module merger_vote
       count_valid <= 1'b0;
       count_group <= '0;
       count_station <= '0;
+      count_heads <= '0;
       count_first <= '0;
       count_found <= '0;
     end else begin
       count_valid <= busy && !abort && (step < 3'(GROUPS));
       count_group <= group;
       count_station <= station_count;
+      count_heads <= station_heads;
       count_first <= station_first;
       count_found <= station_found;
     end
   end
 
-  // Rank a tag by its count, then by its lowest link, which is the first station
-  // holding it and its first local link there.
+  // Rank a tag by whether half the enabled links hold it, then by the heads
+  // showing it, then by its lowest link, which is the first station where a
+  // head shows it and the first local link there.
   logic [GROUP_TAGS-1:0][KEY_BITS-1:0] tag_key;
 
   for (genvar t = 0; t < GROUP_TAGS; t++) begin : g_key
 
     logic [5:0]            total;
+    logic [5:0]            heads;
+    logic                  quorate;
     logic [1:0]            first_station;
     logic [LOCAL_BITS-1:0] first_local;
 
     assign total = ({2'b00, count_station[t][0]} + {2'b00, count_station[t][1]}) + ({2'b00, count_station[t][2]} + {2'b00, count_station[t][3]});
+    assign heads = ({2'b00, count_heads[t][0]} + {2'b00, count_heads[t][1]}) + ({2'b00, count_heads[t][2]} + {2'b00, count_heads[t][3]});
 
     always_comb begin
       first_station = '0;
@@ -153,7 +179,8 @@ module merger_vote
       end
     end
 
-    assign tag_key[t] = (total == '0) ? '0 : {total, ~first_station, ~first_local};
+    assign quorate = ({total, 1'b0} >= {1'b0, enabled_links});
+    assign tag_key[t] = (heads == '0) ? '0 : {quorate, heads, ~first_station, ~first_local};
 
   end
 
