@@ -358,11 +358,12 @@ At a decision that begins with the aligner acquiring and no vote running,
 where at least one enabled link, and at least half of the enabled links
 (rounded up), hold a fresh head, the aligner takes a vote over those heads,
 which runs from the next cycle up to and including the third decision
-after. The vote takes a counted link to hold the tag of its head and, for
-each record behind the head when the vote starts, up to 3, the next tag.
-``T`` is set to the tag that the most counted heads show among the tags
-that at least half of the enabled links (rounded up) hold, or among all
-tags if no tag is held that widely. A tie goes to the tag of the
+after. The vote takes a counted link to hold the tag of its head, the next
+tag for each record behind the head when the vote starts (up to 3), and
+one tag more for the record that the link sends next. ``T`` is set to the
+tag that the most counted heads show among the tags that at least half of
+the enabled links (rounded up) hold in this sense, or among all tags if no
+tag is held that widely. A tie goes to the tag of the
 lowest-numbered link whose head shows one of the tied tags.
 The links whose head equals ``T`` at that third decision become locked, and
 every other enabled link becomes seeking. A link that holds ``T`` behind

@@ -330,7 +330,7 @@ phase and to 4 in the decision phase, except the heads that a running vote
 counted. A link on time, and one up to 2 crossings early, holds every
 record from the crossing that the vote will choose, so the vote counts
 each link for its head and the records behind it, and ``T`` is the tag
-that the most links hold.
+that the most heads show among those that half the links hold.
 
 - Level. A link's records become visible at least 11.5 ns apart, so at
   most one arrives between the two checks, and a link that delivers every
@@ -341,9 +341,12 @@ that the most links hold.
   later, so the trim never takes its record of ``T``.
 - Vote. In a late quorum the links that came first hold 3 or 4 records
   each, and the record that completes the half is the first of its link,
-  so only that tag and the ones after it are held by half the links. The
-  vote therefore takes that tag, not the head of the early majority, and a
-  link whose next record became visible first keeps its record of ``T``.
+  so only that tag and the ones after it are held by half the links. A
+  first link up to 2 ``clk_link`` cycles behind that record can still miss
+  its own record of that tag at the decision, so each link also counts for
+  the record that it sends next. The vote therefore takes that tag, not
+  the head of the early majority, and a link whose next record became
+  visible first keeps its record of ``T``.
   Among the tags that half the links hold, the one that the most heads
   show is the crossing that the links on time started with, so a link
   that runs a crossing early, and holds only the later tags, does not move
