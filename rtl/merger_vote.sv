@@ -22,7 +22,9 @@ module merger_vote
   // Count four tags a cycle, by station first, so that the whole vote takes
   // seven cycles and little logic. Acquisition is rare, and the aligner keeps
   // the counted heads until the vote ends unless a hold delays its end. A
-  // link holds its head's tag and the next one for each record behind it.
+  // link holds its head's tag, the next one for each record behind it, and
+  // one more for the record that it sends next, since a late quorum's first
+  // links can see that record a cycle after the link that completes it.
   // Tags that half the enabled links hold come first, so that a late quorum
   // takes the newest tag of its time line and early links do not pull the
   // vote past the crossing that the others start with.
@@ -107,7 +109,7 @@ module merger_vote
       for (genvar l = 0; l < STATION_LINKS; l++) begin : g_local
         logic [TAG_BITS-1:0] ahead;
         assign ahead = {group, 2'(t)} - tag[STATION_LINKS*s + l];
-        assign match[l] = valid[STATION_LINKS*s + l] && (ahead <= TAG_BITS'(span[STATION_LINKS*s + l]));
+        assign match[l] = valid[STATION_LINKS*s + l] && (ahead <= TAG_BITS'(span[STATION_LINKS*s + l]) + TAG_BITS'(1));
         assign head_match[l] = valid[STATION_LINKS*s + l] && (ahead == '0);
       end
 
