@@ -146,7 +146,7 @@ module reset_start_tb;
     // last release, then once more later
     repeat (5) @(posedge clk_ahb);
     expect_read(ADDR_STATUS, 32'h1, "first STATUS read after the resets");
-    expect_read(ADDR_REVISION, 32'h0001_0401, "REVISION after the resets");
+    expect_read(ADDR_REVISION, 32'h0001_0402, "REVISION after the resets");
     repeat (20) @(posedge clk_ahb);
     expect_read(ADDR_STATUS, 32'h1, "STATUS 20 cycles later");
     $display("%0d passed, %0d failed", passes, failures);
