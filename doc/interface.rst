@@ -359,8 +359,8 @@ where at least one enabled link, and at least half of the enabled links
 (rounded up), hold a fresh head, the aligner takes a vote over those heads,
 which runs from the next cycle up to and including the third decision
 after. The vote takes a counted link to hold the tag of its head, the next
-tag for each record behind the head when the vote starts (up to 3), and
-one tag more for the record that the link sends next. ``T`` is set to the
+tag for each record behind the head in the cycle before the next decision
+phase (up to 3), and one tag more for the record that the link sends next. ``T`` is set to the
 tag that the most counted heads show among the tags that at least half of
 the enabled links (rounded up) hold in this sense, or among all tags if no
 tag is held that widely. A tie goes to the tag of the
@@ -380,14 +380,15 @@ vote starts, and no crossing is issued while no link is locked, so with
 every link masked the aligner waits.
 
 Once half the enabled links deliver a record every crossing, the links
-whose counted head showed ``T`` lock no more than 16 ``clk_core`` cycles
-(107 ns) after the record that completes the half becomes visible, and the
-links that held ``T`` behind older records no more than 22 cycles (148 ns)
-after it, unless a hold, a drain or a mask write comes between. A link that
-delivers on the time line of the counted links, or up to 2 crossings
-earlier, holds ``T`` when the vote starts and keeps its record of ``T`` and
-of every crossing after it. Records that a hold leaves behind go first,
-two per decision.
+whose counted head showed ``T``, and every other link whose head equals
+``T`` at the vote's third decision, lock no more than 16 ``clk_core``
+cycles (107 ns) after the record that completes the half becomes visible,
+and the links that held ``T`` behind older records no more than 22 cycles
+(148 ns) after it, unless a hold, a drain or a mask write comes between. A
+link that delivers on the time line of the counted links, or up to 2
+crossings earlier, holds ``T`` when the vote starts and keeps its record of
+``T`` and of every crossing after it. Records that a hold leaves behind go
+first, two per decision.
 
 Tracking. At a decision with at least one locked link, these rules apply in
 order, all evaluated on the FIFO state at the start of the decision:
