@@ -279,7 +279,17 @@ set cts_args [list -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clust
 if {[file exists tools/hooks/cts.tcl]} {
   source tools/hooks/cts.tcl
 }
+# Keep the street subtrees as built
+# The tree builder copies buffers that it finds on a clock net and splits
+# their loads among the copies. In run close19 it made 442 copies of street
+# leaves and middle buffers, most driving one to three registers, against
+# 272 in release 1.4, and the ungated clk_core tree drew the most of the
+# 3.2 mW that the clock trees rose by. Held, the street buffers get no copies;
+# they are freed again for the sizing and repairs below.
+set street_cells [get_cells street*]
+set_dont_touch $street_cells
 clock_tree_synthesis {*}$cts_args
+unset_dont_touch $street_cells
 report_cts
 
 # Join each spare clock gate to the nearest last trunk net of its clock

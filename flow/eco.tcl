@@ -92,6 +92,38 @@ foreach clock $eco_trimmed_clocks {
   puts "eco: [llength [concat $gated $free]] $clock cluster buffers back at $cts_leaf_buffer"
 }
 
+# Leaf buffers of a clock behind its clock gates, ordered along x
+# These drive only register clock pins of the clock, at the leaf size.
+proc eco_gated_leaves {clock} {
+  global block cts_leaf_buffer
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cts_leaf_buffer} {
+      continue
+    }
+    set registers {}
+    set others 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![[[$iterm getInst] getMaster] isBlock] && [yield_pin_role $iterm] eq "register"} {
+        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } else {
+        incr others
+      }
+    }
+    if {[llength $registers] == 0 || $others > 0 || ![cts_behind_gate $inst]} {
+      continue
+    }
+    if {$clock in [lmap object [get_property [get_pins [lindex $registers 0]] clocks] {get_name $object}]} {
+      lappend leaves [list [lindex [$inst getLocation] 0] $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $leaves] {lindex $entry 1}]
+}
+set restore_master [[ord::get_db] findMaster [lindex $cts_buffers 1]]
+
 # Trim each clock's mean insertion by the size of its pin buffers
 # The tree stage aims each mean with estimated wires, and the routed mean
 # can end near the 50 ps that the chip allows from release 1.1's routed mean
@@ -145,6 +177,51 @@ foreach clock $eco_trimmed_clocks {
     }
   }
   puts "eco: $clock pin buffers at [$best getName]"
+}
+
+# Speed up a clock still late at slow by its gated leaf buffers
+# The pin buffers only slow a clock down, and their size moves the slow mean
+# in steps larger than the limit: in run p1, clk_link read 56 ps above
+# release 1.1's at slow with its one pin buffer at buf_4 and 76 ps below
+# with buf_8. Leaf buffers behind clock gates, which toggle least, then go
+# one size up in steps spread over the die, while that brings both means
+# nearer to release 1.1's.
+foreach clock $eco_trimmed_clocks {
+  set slow [cts_mean_insertion $clock slow]
+  set fast [cts_mean_insertion $clock fast]
+  set error [expr {max(abs($slow - [dict get $references $clock slow]), abs($fast - [dict get $references $clock fast]))}]
+  if {$error <= $eco_insertion_tolerance || $slow < [dict get $references $clock slow]} {
+    continue
+  }
+  set leaves [eco_gated_leaves $clock]
+  set restored 0
+  for {set step 0} {$step < $cts_insertion_steps && $error > $eco_insertion_tolerance} {incr step} {
+    set changed {}
+    for {set index $step} {$index < [llength $leaves]} {incr index $cts_insertion_steps} {
+      lappend changed [lindex $leaves $index]
+    }
+    foreach inst $changed {
+      $inst swapMaster $restore_master
+    }
+    set slow [cts_mean_insertion $clock slow]
+    set fast [cts_mean_insertion $clock fast]
+    set next [expr {max(abs($slow - [dict get $references $clock slow]), abs($fast - [dict get $references $clock fast]))}]
+    if {$next >= $error} {
+      foreach inst $changed {
+        $inst swapMaster $leaf_master
+      }
+      break
+    }
+    set error $next
+    foreach inst $changed {
+      eco_unwire $inst
+    }
+    incr restored [llength $changed]
+  }
+  set slow [cts_mean_insertion $clock slow]
+  set fast [cts_mean_insertion $clock fast]
+  puts [format "eco: %s with %d of %d gated leaf buffers at %s: mean insertion %.3f ns at slow, %.3f ns at fast, at most %.0f ps from release 1.1's" \
+    $clock $restored [llength $leaves] [$restore_master getName] $slow $fast [expr {$error * 1000}]]
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -193,6 +193,13 @@ set cts_leaf_buffer sg13g2_buf_4
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.3
+# Slew that the tree builder aims at on register clock pins (slow corner).
+# Its own aim from the libraries is 84 ps, which it keeps only where the rows
+# have room, so the fill of the leaves followed the placement: 612 of the 658
+# ungated clk_core leaves of release 1.4 drove 8 pins, 177 of 806 in release
+# 1.4.1 (run close19). At 0.11 ns the leaves fill to the fanout limit, and
+# the routed clock pins stay well under sign-off's 150 ps at typical.
+set cts_max_slew 0.11
 set cts_bank_buffer sg13g2_buf_8
 # Streets between bank rows, at least this high, get a subtree entered this
 # far west of the macros
@@ -200,11 +207,14 @@ set cts_street_min_height 50.0
 set cts_street_entry 15.0
 set cts_setup_margin 0.0
 # Mean insertion at slow after this stage that gives release 1.1's routed
-# means, which the chip balances to. clk_core's is release 1.1's figure after
-# its tree (run close4). The link tree grew 0.039 ns from here to the routed
-# layout in release 1.2 and 0.105 ns in run b3, with the spare groups in the
-# link band, so clk_link aims 61 ps below release 1.1's 1.861 ns.
-set cts_insertion_targets {clk_core 2.354 clk_link 1.800}
+# means, which the chip balances to. With leaves aimed at 0.11 ns the core
+# tree grew 0.119 ns from here to the routed layout in run t41, against the
+# 0.150 ns of release 1.1's tree (run close4), and three pin buffers left it
+# 66 ps early, so clk_core aims 31 ps above release 1.1's 2.354 ns. The link
+# tree grew 0.039 ns from here to the routed layout in release 1.2 and 0.105
+# ns in run b3, with the spare groups in the link band, so clk_link aims 61
+# ps below release 1.1's 1.861 ns.
+set cts_insertion_targets {clk_core 2.385 clk_link 1.800}
 # Cluster buffers go back to their own size in this many steps, and the mean
 # may stay this far from the figure
 set cts_insertion_steps 6
@@ -258,6 +268,10 @@ set eco_gate_driver_buffer sg13g2_buf_8
 # nearest to that of release 1.1's clock report
 set eco_trimmed_clocks {clk_core clk_link}
 set eco_insertion_reference views/release_1_1/merger_clock_report.txt
+# Largest difference of a clock's mean insertion from release 1.1's, at slow or
+# fast, that the repair leaves without sizing gated leaf buffers up. The chip
+# allows 50 ps, and the last detailed route moved the means by up to 5 ps.
+set eco_insertion_tolerance 0.03
 set route_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Views
