@@ -368,11 +368,12 @@ lowest-numbered link whose head shows one of the tied tags.
 The links whose head equals ``T`` at that third decision become locked, and
 every other enabled link becomes seeking. A link that holds ``T`` behind
 older records discards them after the vote (Catch-up) and locks at a later
-decision. A counted head has at most 3 records behind it at the decision
-that starts the vote, and is then less than 108.5 ns old, so the age limit
-cannot discard it before the first crossing after the vote, and every link
-whose counted head showed ``T`` locks, unless a hold delays the third
-decision. No vote starts at the decision at which a mask write ends
+decision. The counted head of a link that has delivered a record every
+crossing since that head was written has at most 3 records behind it at
+the decision that starts the vote, and is then less than 108.5 ns old, so
+the age limit cannot discard it before the first crossing after the vote,
+and such a link locks if its head showed ``T``, unless a hold delays the
+third decision. No vote starts at the decision at which a mask write ends
 tracking or abandons a vote. If no link locks, the aligner acquires again
 from the next cycle on. Nothing is issued while the vote runs, and a mask
 change or a link reset abandons it. While fewer fresh heads are present, no

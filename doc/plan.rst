@@ -353,9 +353,10 @@ that the most heads show among those that half the links hold.
   ``T`` past it. The oldest such tag is the head of some link, because a link that
   holds it and not the tag before starts there, so the vote always finds a
   tag at which a link locks.
-- Age. A counted head has at most 3 records behind it at the decision, and
-  its fourth was invisible in the cycle before, so it was written less than
-  3 x 24.95 + 5 x 6.734 = 108.5 ns before the decision started. The
+- Age. A counted head of a link that delivers every crossing has at most 3
+  records behind it at the decision, and its fourth was invisible in the
+  cycle before, so it was written less than 3 x 24.95 + 5 x 6.734 =
+  108.5 ns before the decision started. The
   first crossing after the vote pops it 13 cycles later, or 16 when links
   behind it catch up first, and the last age check before that comes 14
   cycles in, at most 108.5 + 15 x 6.734 = 209.5 ns after the head was
