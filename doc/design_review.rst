@@ -940,9 +940,12 @@ form with the trim to the newest records (86b9d1f and e2555fa).
        time line that saw their next record first, where release 1.4 kept
        them.
      - moderate
-     - Stated in the interface specification and the plan (Trim, Loss);
-       the rule is kept.
-     - None
+     - Release 1.4.2: the trim keeps 3 records before the decision phase
+       and 4 in it, and the vote counts each link for its head, the
+       records behind it and its next record, and takes the tag that the
+       most heads show among those that half the enabled links hold.
+     - The bench's ``one_time_line`` and ``early_link``, which fail on
+       release 1.4.1's RTL
    * - W5
      - In the decision phase at which a mask write takes effect, the trim
        counted a discard of a link that the write masks.
@@ -960,4 +963,4 @@ form with the trim to the newest records (86b9d1f and e2555fa).
      - Each restated.
      - None
 
-Resolution: W1 to W6 answered as above.
+Resolution: W1 to W6 answered as above, W4 in release 1.4.2.
