@@ -359,8 +359,9 @@ where at least one enabled link, and at least half of the enabled links
 (rounded up), hold a fresh head, the aligner takes a vote over those heads,
 which runs from the next cycle up to and including the third decision
 after. The vote takes a counted link to hold the tag of its head, the next
-tag for each record behind the head in the cycle before the next decision
-phase (up to 3), and one tag more for the record that the link sends next. ``T`` is set to the
+tag for each record behind the head two cycles after the decision phase
+that starts the vote (up to 3), and one tag more for the record that the
+link sends next. ``T`` is set to the
 tag that the most counted heads show among the tags that at least half of
 the enabled links (rounded up) hold in this sense, or among all tags if no
 tag is held that widely. A tie goes to the tag of the
@@ -384,8 +385,8 @@ Once half the enabled links deliver a record every crossing, the links
 whose counted head showed ``T``, and every other link whose head equals
 ``T`` at the vote's third decision, lock no more than 16 ``clk_core``
 cycles (107 ns) after the record that completes the half becomes visible,
-and the links that held ``T`` behind older records no more than 22 cycles
-(148 ns) after it, unless a hold, a drain or a mask write comes between. A
+and the links that held ``T`` behind older records, with a record every
+crossing since their head, no more than 22 cycles (148 ns) after it, unless a hold, a drain or a mask write comes between. A
 link that delivers on the time line of the counted links, or up to 2
 crossings earlier, holds ``T`` when the vote starts and keeps its record of
 ``T`` and of every crossing after it. Records that a hold leaves behind go
