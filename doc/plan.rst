@@ -342,17 +342,18 @@ that the most heads show among those that half the links hold.
 - Vote. In a late quorum the links that came first hold 3 or 4 records
   each, and the record that completes the half is the first of its link,
   so only that tag and the ones after it are held by half the links. A
-  first link up to 2 ``clk_link`` cycles behind that record can still miss
-  its own record of that tag at the decision, so each link also counts for
-  the record that it sends next. The vote therefore takes that tag, not
+  first link up to 2 ``clk_link`` cycles behind that record shows at least
+  the record before its own record of that tag two cycles after the
+  decision phase, when the vote counts, so each link also counts for the
+  record that it sends next. The vote therefore takes that tag, not
   the head of the early majority, and a link whose next record became
   visible first keeps its record of ``T``.
   Among the tags that half the links hold, the one that the most heads
   show is the crossing that the links on time started with, so a link
   that runs a crossing early, and holds only the later tags, does not move
-  ``T`` past it. The oldest such tag is the head of some link, because a link that
-  holds it and not the tag before starts there, so the vote always finds a
-  tag at which a link locks.
+  ``T`` past it. The oldest such tag is the head of some link, because a
+  link that holds it and not the tag before starts there, so the vote
+  always finds a tag at which a link locks.
 - Age. A counted head of a link that delivers every crossing has at most 3
   records behind it at the decision, and its fourth was invisible in the
   cycle before, so it was written less than 3 x 24.95 + 5 x 6.734 =
@@ -379,8 +380,8 @@ that the most heads show among those that half the links hold.
   link on time is trimmed in the decision phase. The lock takes effect 11
   cycles after the vote's first decision starts, so at most 13 cycles after
   that record is visible, within the stated 16 cycles (107 ns). A link that
-  holds ``T`` behind up to 3 older records has discarded them 3 cycles
-  after the lock and locks at the next decision but one, 6 cycles later, 19
+  holds ``T`` behind up to 3 older records, with no record missing since
+  its head, has discarded them 3 cycles after the lock and locks at the next decision but one, 6 cycles later, 19
   cycles after the record, within the stated 22 (148 ns).
 - Hold. A hold stops the trim. When it turns into a drain, two discards per
   decision against 0.81 records per decision take every FIFO down to 4

@@ -20,7 +20,7 @@ Run ``make -C protocol`` (or ``make model`` from the top). It turns each
 model into C with Rumur, compiles it with ``cc -O2 -mcx16``, runs it with
 4 threads (set ``THREADS`` to change this) and fails when a model reports
 an error or runs longer than 300 s. The aligner runs in four
-configurations and the timed aligner in twelve, all but the first of each
+configurations and the timed aligner in fourteen, all but the first of each
 derived by the Makefile. Generated C, binaries and logs are in
 ``build/protocol/``, and a log holds the full trace of a failure.
 The models are not part of CI.
@@ -35,43 +35,43 @@ The models are not part of CI.
      - Result
    * - ``aligner``
      - 2 links, skew 2, up to 3 faults
-     - 5,284,894
-     - 151 s
+     - 7,580,774
+     - 233 s
      - no error
    * - ``aligner_three_links``
      - 3 links, skew 1, 1 fault, age of exactly 3 records
-     - 2,272,430
-     - 114 s
+     - 2,654,584
+     - 122 s
      - no error
    * - ``aligner_all_faults``
      - 2 links, skew 2, up to 2 faults, hold and double tag corruption
        added
-     - 2,423,456
-     - 70 s
+     - 3,396,571
+     - 115 s
      - no error
    * - ``aligner_in_window``
      - 2 links, skew 1, up to 3 faults
-     - 3,022,938
-     - 76 s
+     - 4,253,479
+     - 117 s
      - no error
    * - ``aligner_timing``
      - full size, early links and a stopping link, up to 2 faults
-     - 550,373
-     - 42 s
+     - 550,952
+     - 41 s
      - no error
    * - ``aligner_timing_phases``
      - as above at every phase of the stopping link, 1 fault
-     - 1,032,868
-     - 80 s
+     - 1,026,579
+     - 76 s
      - no error
    * - ``aligner_timing_late``
      - full size, late minority, up to 2 resets or masks
-     - 6,369,328
-     - 88 s
+     - 6,522,580
+     - 106 s
      - no error
    * - ``aligner_timing_acquire``
      - full size, a link up to 2.47 crossings early at acquisition
-     - 132,376
+     - 121,694
      - 2 s
      - no error
    * - ``aligner_timing_drain``
@@ -84,39 +84,50 @@ The models are not part of CI.
      - full size, masked links unmasked inside a hold of 16 crossings
        or more
      - 2,840,045
-     - 41 s
+     - 43 s
      - no error
    * - ``aligner_timing_silent``
      - full size, 27 links stop beside 9 and return
-     - 988,733
-     - 16 s
+     - 1,115,342
+     - 20 s
      - no error
    * - ``aligner_timing_stall``
      - full size, every link stops, 9 one crossing after 27
-     - 51,769
-     - below 1 s
+     - 74,245
+     - 1 s
      - no error
    * - ``aligner_timing_quorum``
      - full size, 9 links wait for a quorum, step counter at every start
-     - 119,136
-     - 7 s
+     - 154,544
+     - 9 s
      - no error
    * - ``aligner_timing_quorum_vote``
      - as above, with the last link at any phase
-     - 3,344,670
-     - 75 s
+     - 4,154,730
+     - 102 s
      - no error
    * - ``aligner_timing_drain_vote``
      - full size, a hold set at any cycle, also in an acquisition, step
        counter at every start
-     - 3,660,929
-     - 57 s
+     - 3,627,480
+     - 60 s
      - no error
    * - ``aligner_timing_behind``
      - full size, a late link that can stop while behind, beside one
        locked link, up to 3 faults
-     - 5,408,713
-     - 67 s
+     - 5,410,273
+     - 74 s
+     - no error
+   * - ``aligner_timing_time_line``
+     - full size, two groups that start together on one time line
+     - 15,104
+     - 1 s
+     - no error
+   * - ``aligner_timing_quorum_early``
+     - full size, a link 1 to 2 crossings early waits for a quorum, step
+       counter at every start
+     - 4,297,980
+     - 112 s
      - no error
    * - ``bank_readout``
      - full size, 64 crossings
@@ -124,20 +135,27 @@ The models are not part of CI.
      - 8 s
      - no error
 
-Run times are wall-clock times with 3 threads on the project machine, from
-one run of ``make -C protocol THREADS=3`` on the rules of release 1.4.1,
-which took 17 min 25 s with compilation while other jobs shared the
-machine. The aligner is the longest, and the liveness proof after the
-search takes most of its time. The three-link configuration is the one in
-which the backlog split can unlock the backlogged group and a majority can
-outvote the lowest link.
+Run times are the models' own times with 3 threads on the project
+machine, on the rules of release 1.4.2. ``aligner_timing_quorum_vote`` was
+run alone first, and one run of ``make -k -C protocol THREADS=3`` then
+checked every other configuration in 22 min 10 s with compilation. The
+bank model was unchanged, so that run kept its log from an earlier run.
+The aligner is the longest, and the liveness
+proof after the search takes most of its time. The three-link
+configuration is the one in which the backlog split can unlock the
+backlogged group and a majority can outvote the lowest link.
 
 ``make -C protocol record`` reruns the earlier rules of both aligner models,
 so that you can see their counterexamples again, the first wording of rule
-1 in release 1.4, the two acquisitions that release 1.4 could not end, and
-the aligner model with a vote started at the decision whose mask write
-abandons a vote (see Decisions). Those runs are expected to fail. They
-took 6 min 13 s in one run with 3 threads.
+1 in release 1.4, the two acquisitions that release 1.4 could not end, the
+two acquisitions in which release 1.4.1 loses the voted crossing, and the
+aligner model with a vote started at the decision whose mask write
+abandons a vote (see Decisions). It also runs the late quorum under the first
+wording of release 1.4.2's vote, and the late quorum with a link under a
+crossing early under its second wording. Those runs are expected to fail.
+They took 8 min 1 s in one run with 3 threads, without the four levels of
+the earlier aligner rules, whose model is unchanged and whose results
+were kept.
 
 Aligner model
 -------------
@@ -158,10 +176,16 @@ first, then either acquires or applies tracking rules 1 to 5 in their
 order. Acquisition discards every head that is not newer than ``L``,
 starts a vote when at least one and at least half of the enabled links hold
 a fresh head, and at the end of the vote locks the links whose head equals
-the voted tag. It also trims the FIFOs to their newest records, except
-those of the links that a running vote counted, and a link whose head the
-trim takes at a decision takes no part in that decision. A vote starts only
-at a decision that begins with the aligner acquiring and no vote running.
+the voted tag. The vote counts each link for the tag of its head, the
+next tag for the record behind it and one tag more for the record that it
+sends next. Among the tags that at least half of the enabled links hold
+in this sense, or among all tags if none is held that widely, it takes the
+tag that the most heads show, and a tie goes to the head of the lowest
+link that shows a tied tag. Acquisition also trims the FIFOs to their newest records,
+except those of the links that a running vote counted, and a link whose
+head the trim takes at a decision takes no part in that decision. A vote
+starts only at a decision that begins with the aligner acquiring and no
+vote running.
 Between decisions a head can be discarded for its age. ``rst_link_n`` and
 ``rst_core_n`` each clear what the Resets table of the specification
 lists, so ``L`` survives a link reset and the receivers survive a core
@@ -217,15 +241,27 @@ Every count is a quarter of the merger's, rounded as the table shows.
      - 218 to 290 ns (8.7 to 11.6 crossings)
      - 2 to 3 records of its link
    * - head taken by the trim of an acquisition
-     - a record behind it before the decision phase, two in it, or marked
-       2 steps back (68.2 to 120 ns)
-     - 1 record of its link sent behind it
+     - 3 records behind it before the decision phase, 4 in it
+     - 2 records of its link sent behind it
+   * - records behind a head that the vote counts
+     - up to 3 two cycles after the decision phase that starts the vote,
+       and the next record
+     - up to 1 at the decision that starts the vote, and the next record
 
 The trigger is rounded up to a full FIFO rather than down. The model has no
 synchronizer between the two sides of a FIFO, so a decision sees a record
 at once and frees its entry at once, and only one record per link arrives
 between two decisions. A full FIFO at the trigger therefore still loses no
-record, and the trigger stays above the backlog level.
+record, and the trigger stays above the backlog level. For the same
+reason the vote counts the records behind a head as they stand at the
+decision that starts it. The merger counts them two cycles later, in the
+cycle before the vote's first decision, which has no counterpart here,
+because the vote's one decision stands for three and only a record per
+link arrives between decisions. A record that arrives in that time is
+counted through the tag more for the next record. Where it becomes
+visible within the two cycles, the merger also counts the record after it,
+so the model's vote can count one tag fewer than the merger's and never
+one more. The timed model checks the counting cycle itself.
 
 Every step is atomic, and a reset takes effect at once. A decision reads
 the FIFO state at its start. A stale head, one that is not fresh while the
@@ -247,20 +283,33 @@ the link sends the third. At full size that is 8 to 12 crossings, which
 contains the specified 218 to 290 ns. In ``aligner_three_links`` the head
 goes exactly when the third record is sent, to keep the run below 300 s.
 
-The trim takes a head once its link has sent one more record, lost ones
-included, which stands for both of its conditions: a record behind the
-head, and a mark 2 steps back. While the aligner acquires, the trim may
-take such a head between decisions, which stands for the cycle before the
-decision phase, and takes it at the next decision, where its link then
-takes no part. A running vote keeps the heads that it counted and lets the
-other links be trimmed. A vote therefore counts heads whose link has sent
-nothing since, and a link sends at most one record before the vote's last
-decision, so the age limit cannot take a counted head unless a hold comes
-between. The room that the trim leaves a counted link after the vote is
-checked in the timed model only, because here the vote of one decision
-stands for three, and a counted link can send two records before the
-first crossing after the vote pops its head, one more than its FIFO of 2
-records has room for.
+The trim takes a head once its link has sent 2 more records, lost ones
+included. A quarter of the 3 records that the merger keeps behind a head
+rounds to one, so a head with a record behind it stays. While the aligner
+acquires, the trim may take such a head between decisions, which stands
+for the cycle before the decision phase, and takes it at the next
+decision, where its link then takes no part. A running vote keeps the
+heads that it counted and lets the other links be trimmed. A vote
+therefore counts heads whose link has sent at most one record since. The
+link can send another in the vote's one decision, and the age limit of 2
+records could then take the head, although the merger's counted head stays
+well below the age limit until the first crossing after the vote. The
+model therefore keeps a head that a running vote counted from the age
+limit, provided that its link has delivered every crossing since the head
+was written, so that its records run on from the head without a gap. The
+head of any other counted link can go for its age, and the vote check then
+leaves that link out, as the specification does. The timed model checks
+the bound itself. The room that the
+trim leaves a counted link after the vote is also checked in the timed
+model only, because here the vote of one decision stands for three, and a
+counted link can send two records before the first crossing after the
+vote pops its head, more than its FIFO of 2 records has room for.
+
+Under the rules of release 1.4.1 (``CHANGES`` 2) the trim takes a head
+once its link has sent one more record, which stands for both of that
+release's conditions: a record behind the head, and a mark 2 steps back.
+A vote then counts heads whose link has sent nothing since, and needs no
+shelter from the age limit.
 
 To keep the state count down, every empty FIFO entry, every unset tag, the
 vote's tag while no vote runs, ``T`` while the aligner acquires and the
@@ -295,7 +344,9 @@ Checks
      - the aligner never has more than 2 stalled decisions in a row
    * - vote
      - every link whose head showed the voted tag when the vote started
-       locks at its end, unless a hold came before that decision
+       locks at its end, unless a hold came before that decision or the age
+       limit took the head of a link that had not delivered every crossing
+       since it
    * - deadlock
      - after the faults end, while the running links are at least half of
        the enabled links, the aligner can always issue again, every running
@@ -317,7 +368,7 @@ With both parts of rule 1 removed by hand, the stall check fails at once
 stopped link once the other link's FIFO fills. ``make -C protocol record`` runs
 ``aligner_in_window`` under the rules of release 1.3.1
 (``aligner_in_window_change0``, without the stall check). It fails the
-merge check (61,748 states, below 1 s): a record of one link waits at its
+merge check (48,068 states, below 1 s): a record of one link waits at its
 head, here because the link has stopped, and it is issued beside the
 other link's record of the crossing 4 later, which has the same tag.
 
@@ -341,8 +392,13 @@ The model settles these points where the specification leaves a choice.
 - The vote counts the fresh heads of the decision that starts it. At its
   last decision, the links whose fresh head equals the voted tag lock.
   While the vote runs the heads that it counted are never popped, and only
-  a hold can let the age limit take them. A vote that has lost every head of its tag that
-  way locks no link, and the aligner acquires again.
+  a hold can let the age limit take them. A vote that has lost every head
+  of its tag that way locks no link, and the aligner acquires again.
+- The vote counts a link for the next tag for each record behind its head,
+  whatever that record's own tag, so a link that has lost a record is
+  counted for a tag that it does not hold. The oldest tag that half the
+  links hold is a head, so some head shows a tag that ties, and the last
+  rule of a tie always names one. The model asserts that it does.
 - A mask change applies before the rules and abandons a running vote. No
   vote starts at that decision, nor at one whose mask change ends tracking.
   The trim at that decision takes the new mask. The specification leaves
@@ -351,11 +407,11 @@ The model settles these points where the specification leaves a choice.
   decision takes them. With ``START_AT_MASK_WRITE`` set, the decision that
   abandons a vote may start a new one, and ``make -C protocol record`` runs
   that form as ``aligner_in_window_abandoned_vote``. It fails the vote check
-  at once (9,725 states): link 0 is masked, a vote starts on link 1's head
-  of crossing ``c``, link 1 sends ``c + 1`` while the vote keeps that head,
-  link 0 is unmasked, and the decision that applies the mask starts a new
-  vote on the same head. Once link 1 sends ``c + 2`` the head is discarded
-  for its age, and the new vote ends with no link locked.
+  at once (96,277 states): a vote starts, link 0 is masked, and
+  the decision that applies the mask starts a new vote on link 1's head of
+  crossing ``c``. Link 0 is unmasked, and that decision starts a third vote
+  on the same head. Link 1 then sends its third record since ``c``, the
+  head is discarded for its age, and the vote ends with no link locked.
 - The first part of rule 1 counts stalled decisions. A decision stalls
   when a link is locked once the mask change has applied, some locked link
   is empty, and no crossing is issued. Emptiness is taken before rule 1
@@ -463,10 +519,18 @@ quorum and the split of rule 3 weigh each link by the size of its group.
      - one link locked alone, and one 2 to 2.93 crossings later, unmasked
        while the aligner tracks
      - up to 3 of: the late link stops, a record of the locked link is lost
+   * - ``aligner_timing_time_line``
+     - 27 and 9 that start together from a core reset, the 9 from 2
+       ``clk_link`` cycles later to 2 earlier than the 27
+     - none
+   * - ``aligner_timing_quorum_early``
+     - of 19 enabled links, one that sends from a core reset, 9 that come up
+       together at any cycle 1 to 2 crossings later, and 9 that never send
+     - none
 
 In the first two configurations the early links stay masked until the
-others are locked and their FIFOs hold at most one record, so that the
-early links join while the aligner tracks. A stopped link in the silent,
+aligner tracks and every enabled FIFO holds at most one record, so that
+the early links join behind no backlog. A stopped link in the silent,
 stall and quorum configurations loses its records, and one that returns
 sends on its own time line again, so after a silence of 16 crossings its
 first record has the tag of the crossing at which it stopped.
@@ -490,7 +554,7 @@ whatever its link's state and also in a hold. At most one record of a
 link leaves in a cycle, so a catch-up discard or a masked flush waits for
 the next cycle. Two forms of the rule are modelled.
 
-- By its bounds, in every configuration but three. A head may be discarded
+- By its bounds, in every configuration but four. A head may be discarded
   once it is 129 quarter cycles (215 ns) old at the end of that cycle, and
   it is discarded if at the next check it would be older than 174 quarter
   cycles (290 ns).
@@ -504,39 +568,56 @@ the next cycle. Two forms of the rule are modelled.
   cycle, chosen in the start state and again at a core reset.
 
 While the aligner acquires, the FIFOs are also trimmed, in the decision
-phase and in the cycle before it. A head goes when its FIFO shows 2 or more
-visible records in the cycle before the decision phase or 3 or more in it,
-or when the head is marked 2 steps back. From the cycle after a vote's
-first decision up to its third, the links that the vote counted are not
-trimmed, so the decision that starts a vote trims every enabled link and
-the one that ends it only those that the vote did not count. In the
-decision phase the trim takes the mask that the decision applies, and a
-head that it takes keeps its link out of that decision. A hold that stops
-the decisions stops the trim, and a drain does not. With the counter, a
-head is marked 2 steps back 39 to 71 quarter cycles (65 to 118 ns) after
-its write. By the bounds, the mark may take it from 39 quarter cycles on
-and takes it once it is older than 71.
+phase and in the cycle before it. A head goes when its FIFO shows 4 or more
+visible records in the cycle before the decision phase or 5 or more in it.
+From the cycle after a vote's first decision up to its third, the links
+that the vote counted are not trimmed, so the decision that starts a vote
+trims every enabled link and the one that ends it only those that the vote
+did not count. In the decision phase the trim takes the mask that the
+decision applies, and a head that it takes keeps its link out of that
+decision. A hold that stops the decisions stops the trim, and a drain does
+not.
+
+The vote counts the links whose fresh head it finds at the decision that
+starts it. Two cycles after that decision phase, in the cycle before the
+next one, it counts each of them for its head, for each record behind the
+head that is visible in that cycle, up to 3, the next tag, and for one tag
+more, that of the record that it sends next. ``T`` is chosen in that cycle,
+before the discards of the cycle, so a counted head that the age limit
+takes there is still counted. A link whose head is older than ``T`` and
+which holds ``T`` in this sense, by a visible record or by the next one,
+catches up. After the vote it discards its older heads one a cycle from the
+cycle after the vote's third decision, as the catch-up of tracking does,
+and locks when its head equals ``T``.
+
+Under the rules of release 1.4.1 (``CHANGES`` 5) the trim takes a head at
+2 or more visible records in the cycle before the decision phase, at 3 or
+more in it, or when the head is marked 2 steps back, and the vote counts
+heads only. With the counter, a head is marked 2 steps back 39 to 71
+quarter cycles (65 to 118 ns) after its write. By the bounds, the mark may
+take it from 39 quarter cycles on and takes it once it is older than 71.
 
 Because the steps start in any quarter cycle, a record written in the last
 quarter cycle of a step can go at 129 quarter cycles rather than 131.75
 (218 ns), and the bounds start there as well. The model asserts that every
 discard by the counter, for its age or its mark, lies inside the bounds, so
 the bounds cover the counter. The bounds add no state of their own, so the
-checks use them. ``aligner_timing_quorum``, ``aligner_timing_quorum_vote``
-and ``aligner_timing_drain_vote`` use the counter, because there records
-grow old and the bounds let each one go at any of several checks, which
-gives too many states. The lag of the step's synchronizer is chosen at
-every step. Every lead in ``aligner_timing_quorum`` and
+checks use them. The three quorum configurations and
+``aligner_timing_drain_vote`` use the counter, because there records grow
+old and the bounds let each one go at any of several checks, which gives
+too many states. The lag of the step's synchronizer is chosen at every
+step. Every lead in ``aligner_timing_quorum`` and
 ``aligner_timing_drain_vote`` is 0, so every record is written at a
 multiple of 15 quarter cycles, and a start at an odd quarter cycle other
 than 15 behaves as the one after it. These two run each start of the steps
-that behaves differently, and ``aligner_timing_quorum_vote``, in which the
-last link comes up at any phase, runs every start.
-``aligner_timing_drain_vote`` keeps station 0 on the time line of the
-others to keep its state count down. With station 0 at any phase and the
-steps starting at quarter cycle 3 it finds no error (3,749,915 states,
-55 s), and with every start it passed 42 million states in 600 s without
-an end. These two runs were made once outside ``make model``.
+that behaves differently, and ``aligner_timing_quorum_vote`` and
+``aligner_timing_quorum_early``, in which the links that come up do so at
+any phase, run every start. ``aligner_timing_drain_vote`` keeps station 0
+on the time line of the others to keep its state count down. Under the
+rules of release 1.4.1, with station 0 at any phase and the steps starting
+at quarter cycle 3, it found no error (3,749,915 states, 55 s), and with
+every start it passed 42 million states in 600 s without an end. These two
+runs were made once outside ``make model``.
 
 Late link that stops
 ~~~~~~~~~~~~~~~~~~~~
@@ -556,7 +637,7 @@ every tracking decision without an issue, gives up ``T`` at the tenth.
 ``make -C protocol record`` runs the configuration under that wording
 (``aligner_timing_behind_first``, with ``STALL_NEEDS_EMPTY`` false). It
 fails because a crossing is given up while every locked link sends
-(4,957,974 states, 55 s). In the trace the locked link loses its record
+(5,015,454 states, 60 s). In the trace the locked link loses its record
 of ``T + 1``. The late link sends ``T - 2`` and ``T - 1``, discards both
 and falls behind, and stops. The locked link then loses ``T + 6``, and at
 the tenth decision without an issue, with 5 visible records in its FIFO,
@@ -587,19 +668,47 @@ Properties
      - Check
    * - no loss
      - a link that has locked since the last acquisition never meets a full
-       FIFO, and in ``aligner_timing_acquire`` and the two quorum
-       configurations no link ever does. No link is checked after a stop,
-       nor in ``aligner_timing_behind`` once it has lost a record, nor in
-       the quorum configurations below level 5, where the links that wait
-       for the quorum fill their FIFOs.
+       FIFO, and in ``aligner_timing_acquire``, ``aligner_timing_time_line``
+       and the three quorum configurations no link ever does. No link is
+       checked after a stop, nor in ``aligner_timing_behind`` once it has
+       lost a record, nor in the quorum configurations below level 5, where
+       the links that wait for the quorum fill their FIFOs.
    * - catch-up
      - no running link is left idle at the end of a decision, except after
-       a stop, and in the two quorum configurations below level 5, where a
-       link can join behind a backlog
+       a stop, and in the quorum configurations below level 5, where a link
+       can join behind a backlog
    * - room
      - a link that a vote locked meets no full FIFO from the vote's end
        until the entry of its first pop after it is free at the write side,
-       unless a hold is set in that time or stopped a decision of the vote
+       unless a hold is set in that time, stopped a decision of the vote,
+       or found the link unlocked, which the specification lets drop
+       records
+   * - voted crossing kept
+     - the links on the time line of the latest counted link that the vote
+       counts as holding ``T``, from 2 ``clk_link`` cycles (7 quarter
+       cycles) later to 2 crossings (30 quarter cycles) earlier, keep their
+       record of ``T`` and of every later crossing. None of them has had
+       such a record discarded while the aligner acquired, and from the
+       cycle in which the vote counts the records none discards one or drops a record at a full
+       FIFO until the entry of its first pop into a crossing is free at the
+       write side. A hold, a mask change, a reset, a stop or a lost record
+       ends the watch, and links that can lose records, or whose drops the
+       hold allows, are not watched.
+   * - catch-up lock
+     - a counted link whose head is older than ``T`` locks no more than 22
+       cycles after the cycle from which the quorum of visible fresh heads
+       stands, with the exceptions of the quorum lock, if its records run
+       on without a gap from the head to the record that it sends next and
+       the vote counts it as holding ``T``, or if a record of ``T`` is
+       visible behind its head when the vote counts
+   * - counted head age
+     - the age limit discards no head that a vote counted before the first
+       crossing after the vote is issued, unless a hold is set or stops a
+       decision of the vote. From level 6 this covers only the heads of
+       links that have delivered every crossing since the head was written,
+       that is whose records run on without a gap from the head to the
+       record that the link sends next when the vote starts. A stop or a
+       lost record after that ends the check.
    * - lock
      - every enabled running link is locked again within 90 cycles of the
        last time one was not, outside a link reset and while the running
@@ -613,7 +722,9 @@ Properties
    * - vote
      - every link whose head showed the voted tag at the vote's first
        decision locks at its third, unless a hold stopped a decision in
-       between
+       between. From level 6, with the exceptions of the quorum lock, so
+       does every other enabled link whose head shows the voted tag at the
+       third decision.
    * - order
      - every crossing takes records of one crossing only, and the issued
        crossing numbers advance by one between acquisitions and move forward
@@ -638,13 +749,19 @@ also covers the aligner issuing again. The constant ``CHANGES`` selects the
 rules: 0 for those of the deskew revision, 1 with the silent minority of
 rule 1, 2 with the discard of stale heads in every cycle, 3 with the fresh
 window of 1 to 11 and the expiry of ``L``, 4, the rules of release 1.4,
-with the give-up of rule 1 and the record age added, and 5, the rules of
+with the give-up of rule 1 and the record age added, 5, the rules of
 release 1.4.1, with the trim of an acquisition and a vote that starts only
-at a decision that begins with the aligner acquiring and no vote running.
-From level 4 on, ``STALL_NEEDS_EMPTY`` set to false gives the first
-wording of rule 1. The quorum lock, room and vote checks apply from level
-5 on. ``TRIM_BEFORE`` and ``TRIM_AT`` set above the FIFO depth leave the
-trim with the mark alone.
+at a decision that begins with the aligner acquiring and no vote running,
+and 6, the rules of release 1.4.2, with the trim at 4 and 5 records and no
+mark, and the vote over each counted link's head, the records behind it
+and the record that it sends next, counted two cycles after the decision
+phase. With ``VOTE_LATER`` set to false, level 6 counts the records of the
+cycle before the decision phase, as the second wording of that vote did,
+and with ``VOTE_NEXT`` also false it gives the first wording, which counted
+the records visible at the decision and no record more. From level 4 on, ``STALL_NEEDS_EMPTY`` set to false gives the first
+wording of rule 1. The quorum lock, room, vote, voted crossing, catch-up
+lock and counted head age checks apply from level 5 on, so that the runs
+of release 1.4.1 can show the loss that release 1.4.2 mends.
 
 What the timed model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,8 +808,8 @@ What the timed model leaves out
 - clocks other than 150 MHz. A crossing spans 1.25 decisions here and up
   to 1.37 at 165 MHz, so a wait for a behind link or for rule 3 covers
   more decisions there than the model shows.
-- any spread of phase between the groups of the stop configurations, whose
-  leads are all 0
+- any spread of phase between the groups of the silent and stall
+  configurations, whose leads are all 0
 - the link and core resets' own length before their release, which the
   model takes as one step, except that a link reset may hold the aligner
   for any number of cycles
@@ -701,24 +818,53 @@ What the timed model leaves out
 Results
 ~~~~~~~
 
-The twelve configurations find no error (see the table in Running the
-models). In both quorum configurations every vote starts at the first
-decision after the quorum, and the aligner tracks no later than 11 cycles
-after it, at the vote's third decision, which the hardware applies 2 cycles
-later: with a bound of 11 instead of 16 they still pass, and with 10 both
-fail. With the trim by the mark alone (``TRIM_BEFORE`` and ``TRIM_AT`` set
-to 9), both fail the no-loss check (``aligner_timing_quorum`` at 132,079
-states): the 9 hold 5 records when the vote starts, and their FIFO is full
-before the entry of its first pop is free at the write side. With the
-no-loss check off, the room check fails there in the same way (132,211
-states). These runs were made once outside ``make model``.
+Under the rules of release 1.4.2 every configuration finds no error (see
+the table in Running the models).
+
+In ``aligner_timing_quorum_vote`` the 9 links that waited write their
+records of crossings ``c - 4`` to ``c - 1``, the last of them in cycle
+``n``, visible from ``n + 3``. The link that comes up runs 0.6 crossings
+earlier than the 9, so its first record is of ``c``, written in cycle
+``n + 1`` and visible from ``n + 3`` as well, and the vote starts at the
+decision in cycle ``n + 3``. The vote counts the records behind the heads
+in cycle ``n + 5``, where the 9 show ``c - 4`` to ``c - 1`` and so hold
+``c`` as the record that they send next. Half of the links hold ``c``, the
+other link's head shows it, and the vote takes it. Counted in the cycle
+before the decision phase, as the second wording of the vote had it, the
+9 showed ``c - 4`` to ``c - 2`` and shared no tag with the other link. The
+9's head ``c - 4`` then took the vote, and the 9 locked with 7 records from
+``T`` on and dropped a record while the entries of their first pops were
+still on their way to the write side. ``make -C protocol record`` runs that
+form as ``aligner_timing_quorum_vote_before``, and it fails in this way.
+
+``aligner_timing_quorum``, in which every lead is a whole number of
+crossings, and ``aligner_timing_quorum_early`` pass as before. Under the
+first wording of the vote, ``aligner_timing_quorum_first`` still fails the
+no-loss check.
+
+The catch-up lock check covers a link that holds ``T`` by position only
+where its records run on from its head without a gap, which is the
+condition that the interface now puts on the bound of 22 cycles, and every
+link whose FIFO shows the record of ``T`` behind its head. Applied to
+every link that the vote counted as holding ``T`` behind older records, it
+failed ``aligner_timing_silent`` in an earlier run. There the 9 had dropped
+records at their full FIFOs while the 27 were silent, were counted as
+holding ``T`` while their record of ``T`` was the one missing, and locked
+only when ``T`` reached their next record, 22 cycles after the quorum.
+
+With the age check limited to the heads of links that have delivered
+every crossing since the head was written, ``aligner_timing_silent`` and
+``aligner_timing_stall`` find no error. Both count heads of links that
+stopped or lost records.
 
 ``make -C protocol record`` runs the timed model under the earlier rules,
-and each run fails as follows, with its trace in the log. The
-three runs of release 1.3.1 show the faults that release 1.4 mends, and the
-two runs of release 1.4 those that release 1.4.1 mends, each on a
-configuration that now passes. The last run shows the first wording of
-rule 1 in release 1.4 (see `Late link that stops`_).
+and each run fails as follows, with its trace in the log. The three runs
+of release 1.3.1 show the faults that release 1.4 mends, the two runs of
+release 1.4 those that release 1.4.1 mends, and the two runs of release
+1.4.1 the loss of the voted crossing that release 1.4.2 mends. The runs of
+the first two wordings of release 1.4.2's vote show the late quorums that
+the tag more for the next record and the later counting cycle mend. The run of the first wording of rule 1 in release 1.4 is described in `Late link that
+stops`_.
 
 .. list-table::
    :header-rows: 1
@@ -732,14 +878,14 @@ rule 1 in release 1.4 (see `Late link that stops`_).
      - record dropped at a full FIFO: the stopped link stays locked, the
        link 3 crossings early is split off as the smaller backlogged group,
        and the link 4 crossings early fills its FIFO (finding S1)
-     - 52,669
+     - 54,243
    * - ``aligner_timing_late_change1``
      - silent minority of rule 1, older heads discarded one per decision,
        one fault
      - a neighbor link left idle after the core reset of the start state:
        the own links reach 6 records before the late links have discarded
        their older heads (finding S2)
-     - 63,977
+     - 61,844
    * - ``aligner_timing_late_change2``
      - and discards every cycle, fresh window of 7, ``L`` never forgotten,
        one fault
@@ -747,11 +893,11 @@ rule 1 in release 1.4 (see `Late link that stops`_).
        links' heads count as stale behind the old ``L``, and the late links
        alone, below the quorum, keep records until tags 16 crossings apart
        meet
-     - 2,314,564
+     - 2,293,187
    * - ``aligner_timing_acquire_far``
      - a link 2.53 to 3 crossings early at acquisition
      - record dropped at a full FIFO, as the specification allows
-     - 61,840
+     - 55,169
    * - ``aligner_timing_drain_first``
      - first form of the drain, on the long hold
      - records of two crossings merged. The hold is set after an
@@ -761,13 +907,13 @@ rule 1 in release 1.4 (see `Late link that stops`_).
        cleared. The vote takes the tag of the others' next record, which
        station 0's oldest record, 16 crossings older, also shows, and both
        lock and pop into one crossing (review case E1).
-     - 1,285,199
+     - 1,281,585
    * - ``aligner_timing_drain_release0``
      - release 1.0, on the long hold
      - record from before a hold issued: the other links' FIFOs keep the
        8 records written at the start of the hold, and after the release
        the aligner locks on them and pops them 16 or more crossings late
-     - 594,645
+     - 596,819
    * - ``aligner_timing_silent_change3``
      - release 1.3.1, the 27 stop
      - more than 10 stalled decisions in a row. The 27 stop
@@ -776,7 +922,7 @@ rule 1 in release 1.4 (see `Late link that stops`_).
        one of their FIFOs holds 6 records, and rule 5 locks the 9 again at
        the next decision, because their head equals ``T``. This repeats,
        and no crossing is issued.
-     - 20,775
+     - 21,053
    * - ``aligner_timing_stall_change3``
      - release 1.3.1, every link stops, without the stall check
      - records of two crossings merged. The 27 send ``c`` last and the 9
@@ -786,7 +932,7 @@ rule 1 in release 1.4 (see `Late link that stops`_).
        reaches 6. All links return 16 crossings later, and crossing
        ``c + 1`` is issued with the 9's record of ``c + 1`` and the 27's of
        ``c + 17``.
-     - 38,765
+     - 36,064
    * - ``aligner_timing_quorum_change3``
      - release 1.3.1
      - records of two crossings merged. The 9 send from crossing ``c``, no
@@ -795,7 +941,7 @@ rule 1 in release 1.4 (see `Late link that stops`_).
        takes the tag of ``c``, the 9 lock, and the tenth link locks with
        its record of ``c + 16``, which is issued beside the 9's record of
        ``c``.
-     - 191,290
+     - 186,565
    * - ``aligner_timing_quorum_vote_change4``
      - release 1.4, the last link on time and the steps starting at
        quarter cycle 3
@@ -807,7 +953,7 @@ rule 1 in release 1.4 (see `Late link that stops`_).
        held at its shorter lag and the lock limit raised to 2,000 cycles,
        11 of the 90 pairs of step start and decision phase, each run once
        by hand, never lock.
-     - 50,832
+     - 47,676
    * - ``aligner_timing_drain_vote_change4``
      - release 1.4, station 0 at any phase and the steps starting at
        quarter cycle 3
@@ -815,13 +961,41 @@ rule 1 in release 1.4 (see `Late link that stops`_).
        acquires, the FIFOs fill and the hold turns into a drain. Nothing is
        popped while the aligner acquires, so the FIFOs stay full, and
        every vote then ends with no link locked, as above.
-     - 3,675,066
+     - 3,681,415
    * - ``aligner_timing_behind_first``
      - first wording of rule 1 in release 1.4
      - crossing given up while every locked link sends. The late link
        stops behind, and the locked link, which has lost two records, holds
        ``T`` through 10 decisions without an issue.
-     - 4,957,974
+     - 5,015,454
+   * - ``aligner_timing_time_line_change5``
+     - release 1.4.1, links on one time line
+     - record of the voted crossing discarded before the vote. The 9 run
+       one cycle earlier than the 27. In the cycle before the first
+       decision phase after a core reset the 9 show their records of ``c``
+       and ``c + 1``, and the trim takes ``c``. At the decision the 27
+       show ``c``, and the vote takes it.
+     - 1,215
+   * - ``aligner_timing_quorum_early_change5``
+     - release 1.4.1, a link 2 crossings early in a late quorum
+     - record of a crossing after the voted one discarded before the vote.
+       The early link shows 2 records when the 9 come up, and the trim
+       takes the older, of crossing ``c + 1``. The vote takes ``c``, the
+       9's first record.
+     - 166,699
+   * - ``aligner_timing_quorum_first``
+     - release 1.4.2 without the tag more for the next record
+     - record dropped at a full FIFO. The 9 and the link that comes up
+       write their records of ``c`` in one cycle, visible 3 and 2 cycles
+       later, and the vote starts where the 9 show ``c - 3`` to ``c - 1``
+       and the other link only ``c``. No tag is held by both, the 9's head
+       ``c - 3`` takes the vote, and the 9 lock with 7 records.
+     - 160,372
+   * - ``aligner_timing_quorum_vote_before``
+     - release 1.4.2 with the records counted in the cycle before the
+       decision phase, the last link 0 to 0.93 crossings earlier
+     - record dropped at a full FIFO, as described above
+     - 3,657,470
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search.
@@ -837,7 +1011,8 @@ the constant ``CHANGES`` selecting how many of its changes apply, and
 specification settles every fault, in places differently from those
 changes, so ``aligner.m`` models the current rules and not a level of the
 earlier model. Its own constant ``CHANGES`` gives the rules of release
-1.4.1, at 1 those of release 1.4 and at 0 those of release 1.3.1.
+1.4.2, at 2 those of release 1.4.1, at 1 those of release 1.4 and at 0
+those of release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -848,21 +1023,21 @@ earlier model. Its own constant ``CHANGES`` gives the rules of release
      - Run time
    * - 0 (first rules)
      - acquisition with no enabled link
-     - 189
+     - 284
      - below 1 s
    * - 1
      - liveness fails: the aligner stops issuing, a stopped link stays
        locked, a running link never locks
      - 1,779,412
-     - 65 s
+     - 72 s
    * - 2
      - order fails: crossing issued twice
-     - 25,091
+     - 21,829
      - below 1 s
    * - 3
      - liveness fails, as for 1
      - 1,125,509
-     - 20 s
+     - 22 s
 
 A failing run stops at its first error, so its state count depends on the
 order in which the threads search. The fifth fault is only seen with
@@ -950,13 +1125,14 @@ Bench tests
 
 Each fault of the earlier rules, and each counterexample of the timed
 model, is a test at full size. Crossings are named by their number ``c``,
-and a tag is ``c mod 16``. Links not named carry records on time. The last
-six rows are the testbench's tests ``silent_majority``,
-``stall_release``, ``age_limit``, ``behind_stop``, ``late_quorum`` and
-``hold_acquire``. The first three stand for the counterexamples of release
-1.3.1 in the same order, ``behind_stop`` for that of the first wording of
-rule 1 in release 1.4, and the last two for the counterexamples of release
-1.4.
+and a tag is ``c mod 16``. Links not named carry records on time. Six
+rows name the testbench's tests ``silent_majority``, ``stall_release``,
+``age_limit``, ``behind_stop``, ``late_quorum`` and ``hold_acquire``. The
+first three stand for the counterexamples of release 1.3.1 in the same
+order, ``behind_stop`` for that of the first wording of rule 1 in release
+1.4, and the last two for the counterexamples of release 1.4. The two rows
+after them stand for the counterexamples of release 1.4.1 and have no test
+in the testbench yet.
 
 .. list-table::
    :header-rows: 1
@@ -1101,15 +1277,40 @@ rule 1 in release 1.4, and the last two for the counterexamples of release
        of ``clk_core``.
      - The links whose counted head showed ``T`` lock no more than 16
        ``clk_core`` cycles after the record that completes the half becomes
-       visible, and every enabled link locks soon after. No link drops a
-       record at a full FIFO, ``CROSSINGS`` then advances by one per
-       crossing, and no streamed crossing carries records of two crossings.
+       visible, those that held ``T`` behind older records no more than 22,
+       and every enabled link locks soon after. No link drops a record at a
+       full FIFO, ``CROSSINGS`` then advances by one per crossing, and no
+       streamed crossing carries records of two crossings.
    * - a hold set in an acquisition (``hold_acquire``)
      - Set ``CTRL.hold`` while the aligner acquires, before a vote and
        during one, keep it until it has turned into a drain, and clear it.
      - The aligner locks in the drain. After the hold is cleared every
        crossing is issued and counted, and no streamed crossing carries
        records of two crossings.
+   * - links on one time line after a core reset
+     - Links 0 to 8 run from 2 ``clk_link`` cycles later to 2 earlier than
+       the other 27. Apply ``rst_core_n`` alone in traffic, at several
+       phases of links 0 to 8 and of ``clk_core``.
+     - Every link locks, and no link discards or drops a record of the
+       first streamed crossing or a later one, so each link's hits are in
+       every streamed crossing from the first whose record it sent after
+       the reset.
+   * - a link 2 crossings early in a late quorum
+     - After a core reset, ``MASK`` leaves 19 links enabled. Link 5 sends
+       from crossing 0, 9 links start 2 crossings behind it a few crossings
+       later, and the other 9 send nothing. Repeat with the 9 at several
+       phases between 1 and 2 crossings behind link 5.
+     - Link 5 discards no record from the 9's first crossing on and drops
+       no record at a full FIFO, and its hits are in the first crossing
+       streamed after the vote and in every later one.
+
+The late quorum of ``aligner_timing_quorum_vote``, which the second
+wording of release 1.4.2's vote lost, needs a test as well. After a core
+reset, ``MASK`` leaves 19 links enabled, 9 send from crossing 0 and 9 send
+nothing. Once the 9 hold 4 records, one more link starts 0.6 crossings
+earlier than the 9, so that its first record is of the crossing after
+their newest, at several phases of ``clk_core``. The vote must take that
+crossing, and no link may drop a record at a full FIFO.
 
 The bank model found no counterexample, but these cases still need a test
 each:

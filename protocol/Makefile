@@ -10,7 +10,7 @@ MODELS := aligner aligner_three_links aligner_all_faults aligner_in_window \
   aligner_timing_acquire aligner_timing_drain aligner_timing_drain_long \
   aligner_timing_silent aligner_timing_stall aligner_timing_quorum \
   aligner_timing_quorum_vote aligner_timing_drain_vote aligner_timing_behind \
-  bank_readout
+  aligner_timing_time_line aligner_timing_quorum_early bank_readout
 
 # Levels of the earlier aligner rules kept as a record, each expected to fail
 RECORD_LEVELS := 0 1 2 3
@@ -20,7 +20,9 @@ TIMING_RECORD := aligner_timing_change0 aligner_timing_late_change1 \
   aligner_timing_drain_first aligner_timing_drain_release0 \
   aligner_timing_silent_change3 aligner_timing_stall_change3 \
   aligner_timing_quorum_change3 aligner_timing_quorum_vote_change4 \
-  aligner_timing_drain_vote_change4 aligner_timing_behind_first
+  aligner_timing_drain_vote_change4 aligner_timing_behind_first \
+  aligner_timing_time_line_change5 aligner_timing_quorum_early_change5 \
+  aligner_timing_quorum_first aligner_timing_quorum_vote_before
 
 .PHONY: all record clean
 .SECONDARY:
@@ -173,6 +175,42 @@ $(BUILD)/aligner_timing_behind.m: aligner_timing.m | $(BUILD)
 $(BUILD)/aligner_timing_behind_first.m: $(BUILD)/aligner_timing_behind.m
 	sed -e 's/^  CHANGES: .*/  CHANGES: 4;/' \
 	    -e 's/^  STALL_NEEDS_EMPTY: .*/  STALL_NEEDS_EMPTY: false;/' $< > $@
+
+# Two links that start together from empty FIFOs, link 1 from 2 clk_link
+# cycles later to 2 earlier than link 0, a late quorum in which a link 1 to
+# 2 crossings early waits for 9 that come up together, and both under the
+# rules of release 1.4.1
+$(BUILD)/aligner_timing_time_line.m: aligner_timing.m | $(BUILD)
+	sed -e 's/^  SCENARIO: .*/  SCENARIO: 4;/' \
+	    -e 's/^  LINK_COUNT: .*/  LINK_COUNT: 2;/' \
+	    -e 's/^  FAULTS: .*/  FAULTS: 0;/' \
+	    -e 's/^  STOPS: .*/  STOPS: 0;/' \
+	    -e 's/^  LEAD_FIRST: .*/  LEAD_FIRST: 7;/' \
+	    -e 's/^  SPREAD_SECOND: .*/  SPREAD_SECOND: 14;/' \
+	    -e 's/^  ACQUISITION_CHECK: .*/  ACQUISITION_CHECK: true;/' $< > $@
+
+$(BUILD)/aligner_timing_quorum_early.m: $(BUILD)/aligner_timing_quorum_vote.m
+	sed -e 's/^  WEIGHT_FIRST: .*/  WEIGHT_FIRST: 1;/' \
+	    -e 's/^  WEIGHT_SECOND: .*/  WEIGHT_SECOND: 9;/' \
+	    -e 's/^  LEAD_FIRST: .*/  LEAD_FIRST: 30;/' \
+	    -e 's/^  SPREAD_SECOND: .*/  SPREAD_SECOND: 15;/' $< > $@
+
+$(BUILD)/aligner_timing_time_line_change5.m: $(BUILD)/aligner_timing_time_line.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 5;/' $< > $@
+
+$(BUILD)/aligner_timing_quorum_early_change5.m: $(BUILD)/aligner_timing_quorum_early.m
+	sed -e 's/^  CHANGES: .*/  CHANGES: 5;/' $< > $@
+
+# The late quorum under the first wording of release 1.4.2's vote, which
+# counted the records visible at the decision and not the next one, and the
+# late quorum with a link under a crossing early under the second, which
+# counted those of the cycle before the decision phase
+$(BUILD)/aligner_timing_quorum_first.m: $(BUILD)/aligner_timing_quorum.m
+	sed -e 's/^  VOTE_NEXT: .*/  VOTE_NEXT: false;/' \
+	    -e 's/^  VOTE_LATER: .*/  VOTE_LATER: false;/' $< > $@
+
+$(BUILD)/aligner_timing_quorum_vote_before.m: $(BUILD)/aligner_timing_quorum_vote.m
+	sed -e 's/^  VOTE_LATER: .*/  VOTE_LATER: false;/' $< > $@
 
 $(BUILD)/aligner_timing_change0.m: aligner_timing.m | $(BUILD)
 	sed -e 's/^  CHANGES: .*/  CHANGES: 0;/' \

@@ -2,9 +2,14 @@
 
 -- Every count is a quarter of the merger's: FIFO 8 to 2 records, tags 16
 -- to 4, backlog level 4 to 1, stalled decisions 10 to 2, the vote 3 to 1
--- decision, the record age of 8.7 to 11.6 crossings to 2 to 3, and the
--- trim of an acquisition, which takes a head marked 2.7 to 4.8 crossings
--- back or with a record behind it, to a head whose link has sent 1 more.
+-- decision, the record age of 8.7 to 11.6 crossings to 2 to 3, the trim of
+-- an acquisition, which keeps 3 records before a decision and 4 at it, to
+-- a head whose link has sent 2 more, and the 3 records behind a head that
+-- a vote counts to 1. A decision here sees every record that has arrived,
+-- so the vote counts the records behind a head at the decision, and then
+-- one tag more for the record that the link sends next. Release 1.4.1's trim, which took a head marked 2.7
+-- to 4.8 crossings back or with a record behind it, takes a head whose link
+-- has sent 1 more.
 -- The trigger of 6 is rounded up to a full FIFO, because a decision here
 -- sees a record at once and pops it at once, so a full FIFO still loses no
 -- record, and the trigger stays above the backlog level.
@@ -31,11 +36,18 @@ const
   -- 1: crossing T is given up at the last of STALL_LIMIT stalled decisions
   --    in a row, and a head is discarded for its age
   -- 2: and while the aligner acquires, a head whose link has sent
-  --    TRIM_AGE more records is trimmed before a decision or at it, except
-  --    on the links that a running vote counted, and a vote starts only at
-  --    a decision that begins in an acquisition with no vote running
-  CHANGES: 2;
-  TRIM_AGE: 1;
+  --    MARKED_TRIM_AGE more records is trimmed before a decision or at it,
+  --    except on the links that a running vote counted, and a vote starts
+  --    only at a decision that begins in an acquisition with no vote running
+  -- 3: and the trim takes a head whose link has sent TRIM_AGE more records,
+  --    the vote counts each link for its head, the next tag for each record
+  --    behind it, up to VOTE_BEHIND, and one tag more, and the age limit
+  --    does not take the counted head of a link that has sent every record
+  --    since it while its vote runs
+  CHANGES: 3;
+  TRIM_AGE: 2;
+  MARKED_TRIM_AGE: 1;
+  VOTE_BEHIND: 1;
 
   -- Also start a vote at the decision whose mask write abandons a vote or
   -- ends tracking
@@ -219,7 +231,29 @@ begin
   return CHANGES >= 2 & !masked & fifo[i].level > 0 &
     !(vote_left > 0 & counted[i]) &
     !(exists j: link_t do is_locked(j) end) &
-    age(i, fifo[i].entry[0].crossing) >= TRIM_AGE;
+    age(i, fifo[i].entry[0].crossing) >= (CHANGES = 2 ? MARKED_TRIM_AGE : TRIM_AGE);
+end;
+
+-- A link whose records run on from its head without a gap to the next one
+function delivered(i: link_t): boolean;
+begin
+  return fifo[i].level > 0 &
+    (fifo[i].entry[0].crossing + fifo[i].level) % CROSSING_COUNT = source[i].next &
+    forall s: slot_t do
+      s >= fifo[i].level |
+      fifo[i].entry[s].crossing = (fifo[i].entry[0].crossing + s) % CROSSING_COUNT
+    end;
+end;
+
+-- Keep a counted head from the age limit of 2 records while its vote runs,
+-- if its link has delivered every crossing since. Its link can send another
+-- record in the vote's one decision here, while the merger's counted head
+-- stays below the age limit until the first crossing after the vote, which
+-- the timed model checks.
+function kept_for_vote(i: link_t): boolean;
+begin
+  return CHANGES >= 3 & vote_left > 0 & !isundefined(counted[i]) & counted[i] &
+    delivered(i);
 end;
 
 procedure discard_aged(i: link_t);
@@ -295,18 +329,38 @@ end;
 
 -- Acquisition
 
+-- Tags that the vote counts for a link from its head on: the head and, from
+-- level 3, the records behind it up to VOTE_BEHIND and one tag more
+function vote_span(i: link_t): 0..VOTE_BEHIND + 2;
+begin
+  if CHANGES < 3 then
+    return 1;
+  elsif fifo[i].level > VOTE_BEHIND then
+    return VOTE_BEHIND + 2;
+  end;
+  return fifo[i].level + 1;
+end;
+
+function holds(i: link_t; tag: tag_t): boolean;
+begin
+  return distance(tag, fifo[i].entry[0].tag) < vote_span(i);
+end;
+
 procedure start_vote(var fresh: array [link_t] of boolean);
 var
   enabled_count: count_t;
   head_count: count_t;
-  best_count: count_t;
+  best_heads: count_t;
   tag_heads: array [tag_t] of count_t;
-  found: boolean;
+  tag_holders: array [tag_t] of count_t;
+  ranked: array [tag_t] of boolean;
+  widely_held: boolean;
 begin
   enabled_count := 0;
   head_count := 0;
   for t: tag_t do
     tag_heads[t] := 0;
+    tag_holders[t] := 0;
   end;
   for i: link_t do
     if !mask[i] then
@@ -314,6 +368,11 @@ begin
       if fresh[i] then
         head_count := head_count + 1;
         tag_heads[fifo[i].entry[0].tag] := tag_heads[fifo[i].entry[0].tag] + 1;
+        for t: tag_t do
+          if holds(i, t) then
+            tag_holders[t] := tag_holders[t] + 1;
+          end;
+        end;
       end;
     end;
   end;
@@ -321,22 +380,24 @@ begin
     return;
   end;
 
-  -- take the tag of most heads, a tie to the lowest link
-  best_count := 0;
+  -- rank by heads the tags that half the enabled links hold, or all tags
+  widely_held := exists t: tag_t do tag_holders[t] * 2 >= enabled_count end;
+  best_heads := 0;
   for t: tag_t do
-    if tag_heads[t] > best_count then
-      best_count := tag_heads[t];
+    ranked[t] := !widely_held | tag_holders[t] * 2 >= enabled_count;
+    if ranked[t] & tag_heads[t] > best_heads then
+      best_heads := tag_heads[t];
     end;
   end;
-  found := false;
+
+  -- break a tie by the lowest link whose head shows a tied tag
   for i: link_t do
-    if !found & fresh[i] then
-      if tag_heads[fifo[i].entry[0].tag] = best_count then
-        vote_tag := fifo[i].entry[0].tag;
-        found := true;
-      end;
+    if isundefined(vote_tag) & fresh[i] & ranked[fifo[i].entry[0].tag] &
+       tag_heads[fifo[i].entry[0].tag] = best_heads then
+      vote_tag := fifo[i].entry[0].tag;
     end;
   end;
+  assert !isundefined(vote_tag) "vote finds no head of a ranked tag";
   vote_left := VOTE_DECISIONS;
   if CHANGES >= 2 then
     for i: link_t do
@@ -794,11 +855,17 @@ ruleset i: link_t do
     just_issued := false;
   end;
 
+  -- The lock of a counted link is checked only where its link has
+  -- delivered every crossing since its head
   rule "head discarded for its age"
-    CHANGES >= 1 & fifo[i].level > 0 & age(i, fifo[i].entry[0].crossing) >= AGE_FIRST
+    CHANGES >= 1 & fifo[i].level > 0 & age(i, fifo[i].entry[0].crossing) >= AGE_FIRST &
+    !kept_for_vote(i)
   ==>
   begin
     just_issued := false;
+    if CHANGES >= 3 & vote_left > 0 & !isundefined(counted_tag[i]) then
+      undefine counted_tag[i];
+    end;
     remove_head(i);
     discard_stale();
   end;

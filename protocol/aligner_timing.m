@@ -45,7 +45,10 @@ const
   --    newest records in the decision phase and the cycle before it, except
   --    the links that a running vote counted, and a vote starts only at a
   --    decision that begins in an acquisition with no vote running
-  CHANGES: 5;
+  -- 6: and the trim keeps more records and takes no marked head, and the
+  --    vote counts each link for its head, the records behind it and the
+  --    record that it sends next
+  CHANGES: 6;
   FRESH_LAST: 11;
   EXPIRY: 6;
 
@@ -72,17 +75,30 @@ const
   STEP_START_FIRST: 0;
   STEP_START_LAST: 29;
 
-  -- The trim takes a head marked MARK_STEPS steps before the one that
-  -- the read side sees. By the bounds it may take it from MARK_FIRST
-  -- quarter cycles of age and takes it past MARK_LAST, the oldest that
-  -- the step counter keeps. It also takes the head of a FIFO that shows
-  -- TRIM_BEFORE records in the cycle before a decision phase, or TRIM_AT
-  -- in it.
+  -- The trim takes the head of a FIFO that shows TRIM_BEFORE records in
+  -- the cycle before a decision phase, or TRIM_AT in it. At level 5 it does
+  -- so at MARKED_TRIM_BEFORE and MARKED_TRIM_AT, and also takes a head
+  -- marked MARK_STEPS steps before the one that the read side sees. By the
+  -- bounds the mark may take a head from MARK_FIRST quarter cycles of age
+  -- and takes it past MARK_LAST, the oldest that the step counter keeps.
+  TRIM_BEFORE: 4;
+  TRIM_AT: 5;
+  MARKED_TRIM_BEFORE: 2;
+  MARKED_TRIM_AT: 3;
   MARK_STEPS: 2;
   MARK_FIRST: 39;
   MARK_LAST: 71;
-  TRIM_BEFORE: 2;
-  TRIM_AT: 3;
+
+  -- From level 6 the vote counts a link for the tag of its head, the next
+  -- tag for each record behind it two cycles after the decision phase that
+  -- starts the vote, up to VOTE_BEHIND, and one tag more for the record
+  -- that it sends next. T is chosen in that cycle. Without VOTE_LATER the
+  -- records are those of the cycle before the decision phase, and without
+  -- VOTE_NEXT those visible at the decision with no tag more, as the
+  -- earlier wordings of release 1.4.2 had it.
+  VOTE_BEHIND: 3;
+  VOTE_NEXT: true;
+  VOTE_LATER: true;
 
   -- Take a start at an odd quarter cycle other than 15 as one a quarter
   -- cycle later. Where every lead is a whole number of crossings, every
@@ -126,14 +142,23 @@ const
   LOCK_LIMIT: 90;
 
   -- Cycles from the visible record that completes the quorum of fresh
-  -- heads to the lock, outside a hold that meets an acquisition
+  -- heads to the lock, and to the lock of a counted link that held T behind
+  -- older records, outside a hold that meets an acquisition
   QUORUM_LOCK_CHECK: true;
   QUORUM_LOCK_LIMIT: 16;
+  CATCH_UP_LOCK_LIMIT: 22;
+
+  -- A vote watches the links from TIME_LINE quarter cycles (2 clk_link
+  -- cycles) later to EARLY_KEPT (2 crossings) earlier than the latest
+  -- counted link that it counts as holding T
+  TIME_LINE: 7;
+  EARLY_KEPT: 30;
 
   -- Write MASK in scenario 2
   MASK_FAULT: true;
 
   -- Groups of scenario 4
+  -- 0: no link stops
   -- 1: link 0 stops at any cycle and returns at any later cycle
   -- 2: every link stops at once, link 1 one crossing after link 0, and all
   --    return together at any later cycle
@@ -142,6 +167,8 @@ const
   WEIGHT_FIRST: 27;
   WEIGHT_SECOND: 9;
   WEIGHT_THIRD: 9;
+  LEAD_FIRST: 0;
+  LEAD_SECOND: 0;
   SPREAD_SECOND: 0;
 
   -- Fail on more than STALL_LIMIT stalled decisions in a row
@@ -193,6 +220,7 @@ type
   choice_t: 0..(1 << LINK_COUNT) - 1;
   aged_t: 0..(AGE_STEPS ? 0 : (1 << LINK_COUNT) - 1);
   lag_t: 0..(AGE_STEPS ? 1 : 0);
+  span_t: 0..VOTE_BEHIND + 2;
   step_phase_t: (AGE_STEPS ? STEP_START_FIRST : 0)..(AGE_STEPS ? STEP_START_LAST : 0);
 
   fifo_t: record
@@ -249,12 +277,31 @@ var
   -- acquisition
   counted: array [link_t] of boolean;
   counted_tag: array [link_t] of boolean;
-  quorum_wait: 0..QUORUM_LOCK_LIMIT;
+  quorum_wait: 0..CATCH_UP_LOCK_LIMIT;
 
   -- Links that a vote locked, watched for drops until the entry of their
   -- first pop after it is free at the write side, with the cycles left
   -- once they have popped
   room_left: array [link_t] of 1..DECISION_FREE + 1;
+
+  -- Links that a vote watches from the choice of its tag, for a discard of a
+  -- record of its tag or a later one and for drops, until the entry of
+  -- their first pop into a crossing is free at the write side, and that
+  -- tag
+  kept_left: array [link_t] of 1..DECISION_FREE + 1;
+  kept_tag: tag_t;
+
+  -- Counted links that held T behind older records, until they lock, and
+  -- counted heads, until they leave or the first crossing after the vote
+  -- is issued. From level 6 a link held T also by its next record, but
+  -- only where its records run on from its head without a gap, since the
+  -- vote counts a link after a gap for tags that it does not hold.
+  catching: array [link_t] of boolean;
+  age_watch: array [link_t] of boolean;
+
+  -- The newest record that the aligner discarded from each link while it
+  -- acquired, since the last vote started
+  discarded: array [link_t] of crossing_t;
 
   -- Links whose drops are not errors: until they are locked below the
   -- drain level for those not locked when a hold was set, every link after
@@ -301,8 +348,10 @@ begin
     return i = 0 ? LEAD_OTHERS : LEAD_STATION;
   elsif SCENARIO = 5 then
     return i = 0 ? LEAD_LOCKED : 0;
+  elsif i = 0 then
+    return LEAD_FIRST;
   else
-    return 0;
+    return i = 1 ? LEAD_SECOND : 0;
   end;
 end;
 
@@ -319,8 +368,10 @@ begin
     return i = 0 ? LEAD_OTHERS + SPREAD_OTHERS : LEAD_STATION + SPREAD_STATION;
   elsif SCENARIO = 5 then
     return i = 0 ? LEAD_LOCKED + SPREAD_LOCKED : 0;
+  elsif i = 0 then
+    return LEAD_FIRST;
   else
-    return i = 1 ? SPREAD_SECOND : 0;
+    return i = 1 ? LEAD_SECOND + SPREAD_SECOND : 0;
   end;
 end;
 
@@ -486,13 +537,13 @@ end;
 
 function marked_by_steps(i: link_t; lag: lag_t): boolean;
 begin
-  return AGE_STEPS & CHANGES >= 5 & fifo[i].level > 0 & trims(i) &
+  return AGE_STEPS & CHANGES = 5 & fifo[i].level > 0 & trims(i) &
     head_steps(i, lag) >= MARK_STEPS;
 end;
 
 function may_mark(i: link_t): boolean;
 begin
-  return !AGE_STEPS & CHANGES >= 5 & fifo[i].level > 0 & trims(i) &
+  return !AGE_STEPS & CHANGES = 5 & fifo[i].level > 0 & trims(i) &
     head_age(i) >= MARK_FIRST;
 end;
 
@@ -502,10 +553,17 @@ begin
 end;
 
 -- The level of the trim, on the records visible in this cycle
+function trim_level(): 0..DEPTH + 1;
+begin
+  if CHANGES = 5 then
+    return now % 3 = decision_phase ? MARKED_TRIM_AT : MARKED_TRIM_BEFORE;
+  end;
+  return now % 3 = decision_phase ? TRIM_AT : TRIM_BEFORE;
+end;
+
 function crowded(i: link_t): boolean;
 begin
-  return CHANGES >= 5 &
-    visible(i) >= (now % 3 = decision_phase ? TRIM_AT : TRIM_BEFORE) & trims(i);
+  return CHANGES >= 5 & visible(i) >= trim_level() & trims(i);
 end;
 
 -- At least one and at least half of the enabled links by weight hold a
@@ -549,6 +607,30 @@ begin
   if !isundefined(room_left[i]) & room_left[i] > DECISION_FREE then
     room_left[i] := delay;
   end;
+  undefine age_watch[i];
+end;
+
+-- Pop a head that goes into no crossing. A watched link keeps every record
+-- from the voted crossing on.
+procedure discard_head(i: link_t; delay: delay_t);
+begin
+  if !isundefined(kept_left[i]) then
+    assert distance(head(i), kept_tag) > NEWER_LAST
+      "record of the voted crossing or a later one discarded";
+  end;
+  if CHANGES >= 5 & !tracking() then
+    discarded[i] := fifo[i].entry[0];
+  end;
+  pop(i, delay);
+end;
+
+-- Stop watching the links of the last vote
+procedure end_watch();
+begin
+  undefine kept_left;
+  undefine kept_tag;
+  undefine catching;
+  undefine age_watch;
 end;
 
 procedure flush(i: link_t);
@@ -560,6 +642,10 @@ begin
     fifo[i].freeing[d] := 0;
   end;
   undefine room_left[i];
+  undefine kept_left[i];
+  undefine catching[i];
+  undefine age_watch[i];
+  undefine discarded[i];
 end;
 
 function occupancy(i: link_t): 0..DEPTH + 10;
@@ -589,6 +675,8 @@ begin
     "record dropped at a full FIFO";
   assert occupancy(i) < DEPTH | mask[i] | isundefined(room_left[i])
     "record dropped at a full FIFO before the first crossing after the vote";
+  assert occupancy(i) < DEPTH | mask[i] | isundefined(kept_left[i])
+    "record dropped at a full FIFO after the vote started";
   if occupancy(i) = DEPTH then
     return;
   end;
@@ -599,61 +687,190 @@ end;
 
 -- Acquisition
 
-procedure start_vote(var fresh: array [link_t] of boolean);
+-- Tags that the vote counts for a link from its head on: the head and,
+-- from level 6, the records behind it up to VOTE_BEHIND and the record that
+-- it sends next
+function vote_span(records: level_t): span_t;
+var
+  counted_records: level_t;
+begin
+  if CHANGES < 6 then
+    return 1;
+  end;
+  counted_records := records;
+  if counted_records > VOTE_BEHIND + 1 then
+    counted_records := VOTE_BEHIND + 1;
+  end;
+  if counted_records = 0 then
+    counted_records := 1;
+  end;
+  return VOTE_NEXT ? counted_records + 1 : counted_records;
+end;
+
+function holds(i: link_t; tag: tag_t; span: span_t): boolean;
+begin
+  return distance(tag, head(i)) < span;
+end;
+
+-- A counted link that has delivered every crossing since its head was
+-- written, so that its records run on without a gap to the next one
+function delivered(i: link_t): boolean;
+begin
+  return (fifo[i].entry[0] + fifo[i].level) % CROSSING_COUNT = source[i].next &
+    forall s: slot_t do
+      s >= fifo[i].level | fifo[i].entry[s] = (fifo[i].entry[0] + s) % CROSSING_COUNT
+    end;
+end;
+
+-- Watch the running links from the time line of the latest counted link
+-- that holds T to 2 crossings earlier. None of them has had its record of
+-- T or a later one discarded. Links that can lose a record are left out.
+procedure watch(var fresh: array [link_t] of boolean; var span: array [link_t] of span_t);
+var
+  latest: lead_t;
+  voted: crossing_t;
+  found: boolean;
+  voted_found: boolean;
+begin
+  found := false;
+  voted_found := false;
+  for i: link_t do
+    if fresh[i] & holds(i, vote_tag, span[i]) & (!found | source[i].lead < latest) then
+      latest := source[i].lead;
+      found := true;
+    end;
+    if fresh[i] & head(i) = vote_tag then
+      voted := fifo[i].entry[0];
+      voted_found := true;
+    end;
+  end;
+  if !found | !voted_found then
+    return;
+  end;
+  kept_tag := vote_tag;
+  for i: link_t do
+    if !mask[i] & !source[i].dead & !source[i].paused & !loss_allowed[i] &
+       !(may_lose(i) & FAULTS > 0) &
+       source[i].lead + TIME_LINE >= latest & source[i].lead <= latest + EARLY_KEPT then
+      assert isundefined(discarded[i]) |
+        ((voted + CROSSING_COUNT - discarded[i]) % CROSSING_COUNT > 0 &
+         (voted + CROSSING_COUNT - discarded[i]) % CROSSING_COUNT < CROSSING_COUNT / 2)
+        "record of the voted crossing or a later one discarded before the vote";
+      kept_left[i] := DECISION_FREE + 1;
+    end;
+  end;
+end;
+
+-- Choose T over the links of the vote, with the records that each shows
+procedure choose_tag(var fresh: array [link_t] of boolean; var seen: array [link_t] of level_t);
+var
+  enabled_weight: weight_t;
+  best_heads: weight_t;
+  head_weight: array [tag_t] of weight_t;
+  hold_weight: array [tag_t] of weight_t;
+  ranked: array [tag_t] of boolean;
+  span: array [link_t] of span_t;
+  widely_held: boolean;
+begin
+  enabled_weight := 0;
+  for t: tag_t do
+    head_weight[t] := 0;
+    hold_weight[t] := 0;
+  end;
+  for i: link_t do
+    span[i] := 0;
+    if !mask[i] then
+      enabled_weight := enabled_weight + weight(i);
+      if fresh[i] then
+        span[i] := vote_span(seen[i]);
+        head_weight[head(i)] := head_weight[head(i)] + weight(i);
+        for t: tag_t do
+          if holds(i, t, span[i]) then
+            hold_weight[t] := hold_weight[t] + weight(i);
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- rank by heads the tags that half the enabled links hold, or all tags
+  widely_held := exists t: tag_t do hold_weight[t] * 2 >= enabled_weight end;
+  best_heads := 0;
+  for t: tag_t do
+    ranked[t] := !widely_held | hold_weight[t] * 2 >= enabled_weight;
+    if ranked[t] & head_weight[t] > best_heads then
+      best_heads := head_weight[t];
+    end;
+  end;
+
+  -- break a tie by the lowest link whose head shows a tied tag
+  for i: link_t do
+    if isundefined(vote_tag) & fresh[i] & ranked[head(i)] & head_weight[head(i)] = best_heads then
+      vote_tag := head(i);
+    end;
+  end;
+  assert !isundefined(vote_tag) "vote finds no head of a ranked tag";
+
+  -- count the heads and the links that catch up, and watch the links
+  if CHANGES >= 5 then
+    for i: link_t do
+      counted[i] := !mask[i] & fresh[i];
+      counted_tag[i] := counted[i] & head(i) = vote_tag;
+      if counted[i] & (CHANGES < 6 | delivered(i)) then
+        age_watch[i] := true;
+      end;
+      if counted[i] & head(i) != vote_tag & holds(i, vote_tag, span[i]) &
+         ((CHANGES >= 6 & delivered(i)) |
+          exists s: slot_t do s > 0 & s < visible(i) & fifo[i].entry[s] % TAG_COUNT = vote_tag end) then
+        catching[i] := true;
+      end;
+    end;
+    watch(fresh, span);
+    undefine discarded;
+  end;
+end;
+
+-- Start a vote where the fresh heads reach the quorum. From level 6 it
+-- counts the records later, and only the counted links are set here.
+procedure start_vote(var fresh: array [link_t] of boolean; var shown: array [link_t] of level_t);
 var
   enabled_weight: weight_t;
   fresh_weight: weight_t;
-  best_weight: weight_t;
-  tag_weight: array [tag_t] of weight_t;
-  found: boolean;
+  seen: array [link_t] of level_t;
 begin
   enabled_weight := 0;
   fresh_weight := 0;
-  for t: tag_t do
-    tag_weight[t] := 0;
-  end;
   for i: link_t do
     if !mask[i] then
       enabled_weight := enabled_weight + weight(i);
       if fresh[i] then
         fresh_weight := fresh_weight + weight(i);
-        tag_weight[head(i)] := tag_weight[head(i)] + weight(i);
       end;
     end;
   end;
   if fresh_weight = 0 | fresh_weight * 2 < enabled_weight then
     return;
   end;
-
-  -- take the tag of most heads, a tie to the lowest link
-  best_weight := 0;
-  for t: tag_t do
-    if tag_weight[t] > best_weight then
-      best_weight := tag_weight[t];
-    end;
-  end;
-  found := false;
-  for i: link_t do
-    if !found & fresh[i] then
-      if tag_weight[head(i)] = best_weight then
-        vote_tag := head(i);
-        found := true;
-      end;
-    end;
-  end;
   vote_left := VOTE_DECISIONS;
-  if CHANGES >= 5 then
+
+  if CHANGES >= 6 & VOTE_LATER then
     for i: link_t do
       counted[i] := !mask[i] & fresh[i];
-      counted_tag[i] := counted[i] & head(i) = vote_tag;
     end;
+    return;
   end;
+
+  for i: link_t do
+    seen[i] := VOTE_NEXT ? shown[i] : visible(i);
+  end;
+  choose_tag(fresh, seen);
 end;
 
 -- A link whose head the trim takes in this decision phase does not take
 -- part. A vote starts only where the decision began in an acquisition with
 -- no vote running.
-procedure acquire(var withheld: array [link_t] of boolean; may_start: boolean);
+procedure acquire(var withheld: array [link_t] of boolean; may_start: boolean;
+                  var shown: array [link_t] of level_t);
 var
   fresh: array [link_t] of boolean;
   locked_count: 0..LINK_COUNT;
@@ -668,14 +885,14 @@ begin
       if is_fresh(head(i)) then
         fresh[i] := !withheld[i];
       elsif CHANGES < 2 then
-        pop(i, DECISION_FREE);
+        discard_head(i, DECISION_FREE);
       end;
     end;
   end;
 
   if vote_left = 0 then
     if may_start | CHANGES < 5 then
-      start_vote(fresh);
+      start_vote(fresh, shown);
     end;
     return;
   end;
@@ -704,17 +921,32 @@ begin
   assert locked_count > 0 | CHANGES >= 4 "vote ends with no head of its tag";
 
   -- Every link whose counted head showed T locks, and the links that lock
-  -- are watched until their first pop is free at the write side
+  -- are watched until their first pop is free at the write side, except
+  -- those that a hold may leave with a full FIFO
   for i: link_t do
     if !isundefined(counted_tag[i]) then
       assert !counted_tag[i] | link_state[i] = Locked "counted link not locked by its vote";
-      if is_locked(i) then
+      if is_locked(i) & !loss_allowed[i] then
         room_left[i] := DECISION_FREE + 1;
       end;
     end;
   end;
   undefine counted;
   undefine counted_tag;
+
+  -- So does every other link whose head shows T, outside a hold, a drain
+  -- or a mask write
+  if CHANGES >= 6 & !isundefined(quorum_wait) then
+    for i: link_t do
+      assert mask[i] | visible(i) = 0 | head(i) != expected_tag | link_state[i] = Locked
+        "link whose head shows T not locked by the vote";
+    end;
+  end;
+
+  -- A vote that locks no link leaves nothing to watch
+  if locked_count = 0 then
+    end_watch();
+  end;
 end;
 
 -- Tracking rules 1 to 5
@@ -728,7 +960,7 @@ begin
     if is_locked(i) then
       assert !drain "locked link unlocked in a drain";
       if equal[i] then
-        pop(i, DECISION_FREE);
+        discard_head(i, DECISION_FREE);
       end;
       link_state[i] := Seeking;
     end;
@@ -888,7 +1120,7 @@ begin
       end;
       link_state[i] := state[i];
       if discard[i] then
-        pop(i, DECISION_FREE);
+        discard_head(i, DECISION_FREE);
       end;
     end;
   end;
@@ -909,8 +1141,12 @@ begin
         filled := true;
         crossing := fifo[i].entry[0];
         pop(i, DECISION_FREE);
+        if !isundefined(kept_left[i]) & kept_left[i] > DECISION_FREE then
+          kept_left[i] := DECISION_FREE;
+        end;
       end;
     end;
+    undefine age_watch;
     if filled & !isundefined(issued_crossing) then
       if reacquired then
         assert (crossing + CROSSING_COUNT - issued_crossing) % CROSSING_COUNT < CROSSING_COUNT / 2 &
@@ -974,7 +1210,7 @@ begin
   end;
 end;
 
-procedure decide(var withheld: array [link_t] of boolean);
+procedure decide(var withheld: array [link_t] of boolean; var shown: array [link_t] of level_t);
 var
   mask_changed: boolean;
   empty_before: array [link_t] of boolean;
@@ -1005,6 +1241,7 @@ begin
     undefine counted;
     undefine counted_tag;
     undefine quorum_wait;
+    end_watch();
   end;
 
   for i: link_t do
@@ -1017,7 +1254,7 @@ begin
   if tracked then
     track(empty_before);
   else
-    acquire(withheld, acquiring);
+    acquire(withheld, acquiring, shown);
   end;
 
   age_last_tag();
@@ -1049,13 +1286,13 @@ begin
     if !popped[i] & !mask[i] & visible(i) > 0 then
       if tracking() then
         if link_state[i] != Locked & is_older(head(i)) then
-          pop(i, DISCARD_FREE);
+          discard_head(i, DISCARD_FREE);
           if link_state[i] = Seeking then
             link_state[i] := Behind;
           end;
         end;
       elsif !is_fresh(head(i)) then
-        pop(i, DISCARD_FREE);
+        discard_head(i, DISCARD_FREE);
       end;
     end;
   end;
@@ -1078,6 +1315,7 @@ begin
   undefine counted;
   undefine counted_tag;
   undefine room_left;
+  end_watch();
   stalled := 0;
   stall_run := 0;
 end;
@@ -1124,6 +1362,14 @@ begin
   end;
   if !isundefined(vote_tag) then
     vote_tag := rotate(vote_tag, shift, TAG_COUNT);
+  end;
+  if !isundefined(kept_tag) then
+    kept_tag := rotate(kept_tag, shift, TAG_COUNT);
+  end;
+  for i: link_t do
+    if !isundefined(discarded[i]) then
+      discarded[i] := rotate(discarded[i], shift, CROSSING_COUNT);
+    end;
   end;
   if !isundefined(issued_crossing) then
     issued_crossing := rotate(issued_crossing, shift, CROSSING_COUNT);
@@ -1193,10 +1439,18 @@ end;
 
 -- One core cycle
 
+-- Counted links that held T behind older records and have not locked
+function catching_up(): boolean;
+begin
+  return exists i: link_t do
+    !isundefined(catching[i]) & !mask[i] & link_state[i] != Locked
+  end;
+end;
+
 -- A head inside the bounds of its age or of its mark is discarded for a
 -- choice of links. The later visibility is chosen only for the links that
--- write a record in this cycle, and the lag of the step's synchronizer
--- only where it changes a discard, since other choices repeat a successor.
+-- write a record in this cycle, and the lag of the step's synchronizer only
+-- where it changes a discard, since other choices repeat a successor.
 ruleset late: choice_t; aged: aged_t; lag: lag_t do
   rule "cycle"
     forall i: link_t do
@@ -1213,10 +1467,13 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
   ==>
   var
     before: array [link_t] of level_t;
+    shown: array [link_t] of level_t;
     popped: array [link_t] of boolean;
     too_old: array [link_t] of boolean;
     marked: array [link_t] of boolean;
     trimmed: array [link_t] of boolean;
+    counting: array [link_t] of boolean;
+    levels: array [link_t] of level_t;
     full: boolean;
   begin
     just_issued := false;
@@ -1231,7 +1488,7 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
         assert too_old[i] -> head_age(i) >= AGE_FIRST "head discarded before its age";
         assert !too_old[i] -> head_age(i) + 12 <= AGE_LAST "head kept past its age";
       end;
-      if AGE_STEPS & fifo[i].level > 0 & trims(i) then
+      if AGE_STEPS & CHANGES = 5 & fifo[i].level > 0 & trims(i) then
         assert marked[i] -> head_age(i) >= MARK_FIRST "head trimmed before its mark";
         assert !marked[i] -> head_age(i) <= MARK_LAST "marked head kept";
       end;
@@ -1239,6 +1496,7 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
 
     -- records become visible and freed entries reach the write side
     for i: link_t do
+      shown[i] := visible(i);
       if fifo[i].hidden > 0 then
         fifo[i].hidden := fifo[i].hidden - 1;
       end;
@@ -1256,6 +1514,24 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
           room_left[i] := room_left[i] - 1;
         end;
       end;
+      if !isundefined(kept_left[i]) & kept_left[i] <= DECISION_FREE then
+        if kept_left[i] = 1 then
+          undefine kept_left[i];
+        else
+          kept_left[i] := kept_left[i] - 1;
+        end;
+      end;
+    end;
+
+    -- count the records behind the heads of a vote that started two
+    -- cycles ago, before this cycle's discards
+    if CHANGES >= 6 & VOTE_LATER & vote_left = VOTE_DECISIONS & isundefined(vote_tag) &
+       now % 3 = (decision_phase + 2) % 3 then
+      for i: link_t do
+        counting[i] := !isundefined(counted[i]) & counted[i] & !mask[i] & visible(i) > 0;
+        levels[i] := visible(i);
+      end;
+      choose_tag(counting, levels);
     end;
 
     -- trim the heads marked back or with records behind them
@@ -1266,14 +1542,15 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
     -- sample the drain level
     full := hold & exists i: link_t do visible(i) >= DRAIN_LEVEL end;
 
-    -- count the cycles since the visible fresh heads reached the quorum
+    -- count the cycles since the visible fresh heads reached the quorum,
+    -- and on while a link that held T behind older records catches up
     if CHANGES >= 5 & QUORUM_LOCK_CHECK & !HOLD_IN_ACQUISITION then
-      if tracking() | link_reset | held() | !heads_quorum() then
+      if link_reset | held() | (tracking() ? !catching_up() : !heads_quorum()) then
         undefine quorum_wait;
-      elsif isundefined(quorum_wait) then
-        quorum_wait := 0;
-      else
+      elsif !isundefined(quorum_wait) then
         quorum_wait := quorum_wait + 1;
+      elsif !tracking() then
+        quorum_wait := 0;
       end;
     end;
 
@@ -1285,8 +1562,9 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
     if now % 3 = decision_phase & (link_reset | held()) then
       age_last_tag();
       undefine counted_tag;
+      undefine age_watch;
     elsif now % 3 = decision_phase then
-      decide(trimmed);
+      decide(trimmed, shown);
       if unmask_pending & forall j: link_t do mask[j] end then
         unmask_pending := false;
         for j: link_t do
@@ -1295,10 +1573,17 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
       end;
     end;
 
-    -- check the lock against its bound after the quorum
+    -- check the locks against their bounds after the quorum
+    for i: link_t do
+      if is_locked(i) then
+        undefine catching[i];
+      end;
+    end;
     if !isundefined(quorum_wait) then
       assert tracking() | quorum_wait < QUORUM_LOCK_LIMIT "no lock within the bound after the quorum";
-      if tracking() then
+      assert !catching_up() | quorum_wait < CATCH_UP_LOCK_LIMIT
+        "link that held T behind older records not locked within the bound";
+      if tracking() & !catching_up() then
         undefine quorum_wait;
       end;
     end;
@@ -1306,8 +1591,16 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
     -- discard heads for their age, also in a hold, in a cycle without a
     -- decision, and trimmed heads
     for i: link_t do
+      if too_old[i] then
+        assert isundefined(age_watch[i]) "counted head discarded for its age before the first crossing after the vote";
+      end;
+
+      -- drop the vote check of a counted link that no age watch covers
+      if too_old[i] & CHANGES >= 6 & !isundefined(counted_tag[i]) then
+        undefine counted_tag[i];
+      end;
       if too_old[i] | (trimmed[i] & !mask[i] & fifo[i].level = before[i] & visible(i) > 0) then
-        pop(i, DISCARD_FREE);
+        discard_head(i, DISCARD_FREE);
       end;
       popped[i] := fifo[i].level < before[i];
     end;
@@ -1323,12 +1616,16 @@ ruleset late: choice_t; aged: aged_t; lag: lag_t do
         pop(i, DISCARD_FREE);
       end;
     end;
+    if forall i: link_t do isundefined(kept_left[i]) end then
+      undefine kept_tag;
+    end;
 
-    -- Unmask the early links once the locked FIFOs have drained after the
-    -- acquisition. Tags are compared with T, which trails the newest record
-    -- by the backlog, so a link early by 4 crossings that joins behind a
-    -- backlog of 4 records shows heads 8 ahead of T, which count as older.
-    if SCENARIO = 1 & tracking() & forall j: link_t do !is_locked(j) | visible(j) <= 1 end then
+    -- Unmask the early links once the enabled FIFOs have drained after the
+    -- acquisition, those of links that still catch up included. Tags are
+    -- compared with T, which trails the newest record by the backlog, so a
+    -- link early by 4 crossings that joins behind a backlog of 4 records
+    -- shows heads 8 ahead of T, which count as older.
+    if SCENARIO = 1 & tracking() & forall j: link_t do mask[j] | visible(j) <= 1 end then
       for j: link_t do
         if starts_masked(j) & mask_register[j] then
           mask_register[j] := false;
@@ -1410,12 +1707,15 @@ end;
 
 ruleset i: link_t do
 
+  -- A stop or a lost record ends the watch of the last vote, since the
+  -- links then no longer deliver every crossing
   rule "link stops"
     may_stop(i) & !source[i].dead & faults_left > 0
   ==>
   begin
     faults_left := faults_left - 1;
     source[i].dead := true;
+    end_watch();
   end;
 
   rule "next record lost"
@@ -1424,6 +1724,7 @@ ruleset i: link_t do
   begin
     faults_left := faults_left - 1;
     source[i].lose := true;
+    end_watch();
     if SCENARIO = 5 then
       loss_allowed[i] := true;
     end;
@@ -1449,6 +1750,7 @@ end;
 procedure stop_links();
 begin
   faults_left := faults_left - 1;
+  end_watch();
   for i: link_t do
     loss_allowed[i] := true;
   end;
@@ -1545,6 +1847,7 @@ begin
   faults_left := faults_left - 1;
   hold := true;
   undefine room_left;
+  end_watch();
   for i: link_t do
     if !is_locked(i) then
       loss_allowed[i] := true;
