@@ -516,36 +516,37 @@ release needs a full mask set. Use release 1.4's views in place of release
 1.3.1's. The scan chains hold 736 more flops than release 1.3's, and each
 bank street's flops now form one run of a chain.
 
-Release 1.4.1
+Release 1.4.2
 -------------
 
-Release 1.4.1 is a new layout of release 1.4's function with its
+Release 1.4.2 is a new layout of release 1.4's function with its
 acquisition mended, so software sees these changes (interface
 specification, sections Link records and Alignment):
 
-- While the aligner acquires, each enabled link keeps only its newest
-  records: it discards a head with a record behind it before each decision
-  (two in the decision phase) or a head that has waited 2 steps of 8
-  ``clk_link`` cycles, and counts it in ``LINK_STAT``'s discard field,
-  except for the heads that a running vote counted. A vote therefore
-  counts only heads that outlast it, and the links whose counted head
-  shows the voted tag lock. When half the enabled links deliver every
-  crossing, they lock at most 107 ns after the record that completes the
-  half becomes visible, where release 1.4 could stay unlocked while every
-  link delivered. A link that runs earlier than the others, or that sees
-  its next record first, can lose its record of the first crossing to this
-  and joins a crossing later.
+- While the aligner acquires, each enabled link keeps its newest 3 records:
+  it discards a head at 4 records before each decision (5 in the decision
+  phase) and counts it in ``LINK_STAT``'s discard field, except for the
+  heads that a running vote counted. A link on time, or up to 2 crossings
+  early, keeps its record of the first crossing and of every one after it.
+- The vote counts each link for its head and the records behind it, and
+  takes the crossing that the most heads show among those that half the
+  enabled links hold. When half the enabled links deliver every crossing,
+  they lock at most 107 ns after the record that completes the half
+  becomes visible, where release 1.4 could stay unlocked while every link
+  delivered, and links that held that crossing behind older records lock
+  within 148 ns.
 - A vote that locks no link, which only a hold during the vote can cause,
   leaves the aligner acquiring.
-- ``REVISION`` reads 0x00010401.
+- ``REVISION`` reads 0x00010402. Release 1.4.1 (0x00010401) was laid out
+  but never signed off, and release 1.4.2 replaces it.
 
 The outline, the pins and their order, the supply pins and their feed
 points, the reserved Metal5 tracks and the scan ports are release 1.1's,
 and each clock's mean insertion lies within 50 ps of release 1.1's (``make
 drop-in``). Every cell and its place differ from release 1.4, so the
-release needs a full mask set. Release 1.4.1 is not signed off yet: its
-closing run missed the power goal by 1.12 mW (``doc/release.rst``). Until it
-is, release 1.4's views in ``views/release_1_4`` are the signed-off ones.
+release needs a full mask set. Release 1.4.2 is signed off only once its
+release run has passed (``doc/release.rst``). Until then, release 1.4's
+views in ``views/release_1_4`` are the signed-off ones.
 
 Metal-only changes
 ------------------
@@ -554,7 +555,7 @@ The block holds 208 groups of spare cells, placed so that every cell lies
 within 150 um of a spare cell and within 300 um of a spare flop
 (``doc/plan.rst``, Spare cells): 2,288 gates of eleven kinds, and 208 scan
 flops in groups of four behind a spare clock gate each, 128 on ``clk_core``
-and 80 on ``clk_link``, all free in release 1.4.1. A functional change that fits into them can be made
+and 80 on ``clk_link``, all free in release 1.4.2. A functional change that fits into them can be made
 in the metal and via layers alone, with every base layer, the outline and
 the pins unchanged.
 

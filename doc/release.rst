@@ -1,50 +1,59 @@
 Merger release notes
 ====================
 
-Release 1.4.1
+Release 1.4.2
 -------------
 
-Release 1.4.1 is a new layout of release 1.4's function with its
+Release 1.4.2 is a new layout of release 1.4's function with its
 acquisition mended (``doc/interface.rst``, Alignment, Acquisition;
 ``doc/plan.rst``, Trim; ``doc/design_review.rst``, Review of the release
-1.4.1 amendment):
+1.4.1 amendment). It replaces release 1.4.1 (``REVISION`` 0x00010401), which
+was laid out but not signed off.
 
 - Late quorum. When fewer than half of the enabled links delivered first,
-  their FIFOs filled and their heads reached the age limit, which then took
-  the heads that each vote had counted before the vote ended. While the
-  links kept delivering into full FIFOs no vote locked a link, and the
-  aligner could stay unlocked for microseconds or for good. While the
-  aligner acquires, each FIFO is now trimmed to its newest records (one
-  behind the head before the decision phase, two in it) and a head that has
-  waited two steps of the record age is discarded, both counted, except
-  the heads that a running vote counted. A vote starts only at a decision
-  that begins acquiring with no vote running. The links whose counted head
-  shows the voted tag lock, at most 16 ``clk_core`` cycles after the record
-  that completes the quorum becomes visible.
+  their FIFOs filled and their heads reached the age limit, which took the
+  heads that each vote had counted before the vote ended. While the links
+  kept delivering into full FIFOs no vote locked a link, and the aligner
+  could stay unlocked for microseconds or for good. While the aligner
+  acquires, each FIFO now keeps its newest 3 records (4 in the decision
+  phase), the others discarded and counted, except the heads that a
+  running vote counted. The vote counts each link for its head, the
+  records behind it and its next record, and takes the tag that the most
+  heads show among the tags that half the enabled links hold, so a late
+  quorum votes for the first record of the link that completes it. A vote
+  starts only at a decision that begins acquiring with no vote running.
+  The links lock at most 16 ``clk_core`` cycles after the record that
+  completes the half becomes visible, and links that held ``T`` behind
+  older records at most 22.
+- First crossings. Every link on one time line, and every link up to 2
+  crossings early, keeps its record of the first issued crossing and of
+  every one after it, at power-up, after a link reset and after every
+  other acquisition.
 - Failed vote. A vote that locked no link left the aligner tracking for
   the rest of its decision period, so that heads older than the failed
   vote's tag were discarded. It now leaves the aligner acquiring.
-- ``REVISION`` reads 0x00010401.
-
-The trim can take a record of the voted crossing from a link that runs
-earlier than the voters, which release 1.4 kept (case W4).
+- ``REVISION`` reads 0x00010402.
 
 The testbench and model patch (``eco/bench.patch``) carries release 1.4's
-changes, the model's trim, and two new tests, ``late_quorum`` and
-``hold_acquire``, each seen to fail on release 1.4's RTL at 6.060, 6.666 and
-6.734 ns and to pass on release 1.4.1's. ``report_reset_sweep`` drops records
-again from links 5 crossings early, since links below a quorum no longer
-fill their FIFOs. The layout uses release 1.4's flow unchanged
-(``runs/release_1_4_1.rst``).
+changes, the model's acquisition and four new tests: ``late_quorum`` and
+``hold_acquire``, which fail on release 1.4's RTL, and ``one_time_line``
+and ``early_link``, which fail on release 1.4.1's, each at 6.060, 6.666 and
+6.734 ns. ``report_reset_sweep`` drops records again from links 5 crossings
+early, and ``drop_every_link`` holds every link's drop count to the model.
+The layout is release 1.4's flow with the tree stage changed: the street
+subtrees are held while the tree is built, the leaves aim at a slew of
+0.11 ns, and the routed-design repair sizes gated leaf buffers up for a
+clock that is still late (``runs/release_1_4_2.rst``).
 
-Release 1.4.1 is not signed off. Its closing run close19
-(``runs/closing_run.rst``), ``make signoff`` on a clean checkout of commit
-859992a, ended SIGNOFF FAIL on the power goal alone: 269.77 mW on the
-traffic window against at most 268.65 mW, with 3.22 mW more in the clock
-tree than release 1.4 and every other class within 0.14 mW. The other 30
-checks and every project check passed. ``signoff/pending`` lists the miss,
-and no release run was made. Release 1.4 (commit 507a773) remains the
-signed-off release.
+Its closing run close21 (``runs/closing_run.rst``), ``make signoff`` on a
+clean checkout of commit 1b65723, repeated run t42's layout and passed 30
+checks of the sign-off command. ``goals`` failed on one item only: the
+pending row of release 1.4.1's power miss, under which nothing fails any
+more. Power on the traffic window is 267.20 mW against at most 268.65 mW.
+Every project check passed. Commit 8a9f59b records close21's figures and
+empties ``signoff/pending``; the release run on close21's build at that
+commit had not ended when these notes were written, so release 1.4.2 is not
+yet signed off.
 
 .. list-table::
    :header-rows: 1
@@ -52,34 +61,57 @@ signed-off release.
 
    * - Figure
      - Release 1.4 (close17)
-     - Release 1.4.1 (close19)
+     - Release 1.4.2 (close21)
    * - Setup slack at slow, hold at fast
      - +0.198 ns, +0.073 ns
-     - +0.219 ns, +0.058 ns
+     - +0.225 ns, +0.063 ns
    * - Power on the traffic window (goal at most 268.65 mW)
      - 266.40 mW
-     - 269.77 mW
+     - 267.20 mW
    * - Clock trees, flops, combinational, SRAMs
      - 43.66, 122.55, 39.64, 60.56 mW
-     - 46.88, 122.69, 39.64, 60.56 mW
+     - 43.37, 123.07, 40.21, 60.55 mW
    * - Skew at sign-off, IR
      - 0.332 ns, 0.224%
-     - 0.409 ns, 0.182%
+     - 0.395 ns, 0.183%
    * - Cells synthesized
      - 108,688
-     - 109,825
+     - 111,621
    * - Mean insertion against release 1.1, ``clk_core`` and ``clk_link`` at slow
      - -23 ps, +49 ps
-     - +48 ps, +11 ps
+     - -20 ps, +39 ps
 
-Open items of release 1.4.1: the power goal; no release run; the trim's loss
-of a voted crossing's record on early links (case W4); the flush of a link
-that a ``MASK`` write unmasks, which stops a cycle before the decision and
-fails the bench's mask run when ``late_quorum`` runs first; the not-fresh
-discard's count at a mask write (W5); no bench test for case W2; a vote
-that a hold covers ends at the first decision after the hold. The views
-of release 1.4.1 stand in ``views/`` and release 1.4's in
-``views/release_1_4``.
+Views. ``views/`` holds release 1.4.2's small views (release 1.4's are in
+``views/release_1_4``). Checksums of the large views from close21's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - SHA-256
+   * - ``merger.v``
+     - 32,050,470
+     - 2aff81eee56d929390bd64c7b7206eb7eda3de946be9d2651f7843ea8c86ba7f
+   * - ``merger_slow.spef``
+     - 311,640,141
+     - 206c9d5519422ae5e46e55330bf0723473348043a3d8f6f5d5b36b3401fdd572
+   * - ``merger_typ.spef``
+     - 311,640,148
+     - fbacd2f014c80219d0f301abdd349bc3e90b3ecccb7b64e9d0ef1cb67b60d29a
+   * - ``merger_fast.spef``
+     - 311,640,156
+     - 0c06ce524a28b314b84c31bd6b5279c28193ffe06c524c59289cb7eee7c5dc69
+   * - ``merger.gds``
+     - 240,371,706
+     - 2bb3808b25d0f1c385ee87cdf8e213e1f5e375e6ee947262b0bf58154cf674d8
+
+Open items of release 1.4.2: no SIGNOFF PASS yet (the release run); mutants
+6 (the vote's extra tag for a link's next record) and 7 survive without a
+better test; the flush of a link that a ``MASK`` write unmasks stops a cycle
+before the decision, which no test now shows; the not-fresh discard's count
+at a mask write (W5); no bench test for case W2; a vote that a hold covers
+ends at the first decision after the hold.
 
 Release 1.4
 -----------
@@ -192,7 +224,7 @@ Open items of release 1.4:
 
 - A vote could end with no link locked when the age limit discarded the
   heads that it counted, and while the counted links delivered into full
-  FIFOs every vote could end that way. Release 1.4.1 mends it.
+  FIFOs every vote could end that way. Release 1.4.2 mends it.
 - ``clk_link``'s mean insertion lies 49 ps above release 1.1's at slow, 1 ps
   inside the drop-in limit.
 - The design review's cases V3, V9 and V10 have no test of their own.

@@ -1,6 +1,53 @@
 Closing runs
 ============
 
+close21: release 1.4.2
+----------------------
+
+Run close21 is ``make signoff THREADS=4 SIGNOFF_FLAGS='--record -j 8'`` on
+a clean checkout of commit 1b65723 with an empty ``build/``. It built
+release 1.4.2 from its RTL to GDS and views, repeating run t42's layout
+(``rebuilt`` 10 of 10), and signed off ``signoff/merger.toml`` in 151 min,
+beside the protocol models and, for its last 35 minutes, the release run:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 3615 s
+           note: the runs took 154 s in all; over 40 s makes gatesim and mutants slow
+   PASS  power        5 of 5 items passed, 3860 s
+   PASS  mutants      2 of 2 items passed, 5814 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row merger:goals:power_mw: remove the row
+   SIGNOFF FAIL merger (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, record
+
+The one failed item is release 1.4.1's pending power row, which no longer
+fails: power on the traffic window is 267.20 mW against at most
+268.65 mW. Commit 8a9f59b empties ``signoff/pending`` and records close21's
+figures in ``runs/signoff.csv``. Figures: setup +0.225 ns at slow, hold
++0.063 ns at fast, shift setup +1.129 ns, skew 0.395 ns, clock pin slew
+121.6 ps at typical, IR 0.183% (2.19 mV), power by class clock trees 43.37,
+flops 123.07, combinational 40.21 and SRAMs 60.55 mW, coverage 99.58% of
+lines and 98.55% of branches, mutants 90.0% and 95.0% with survivors 6, 7,
+16 and 108. Survivor 6 inverts the vote's extra tag for a link's next
+record, survivor 7 holds the bridge's ``ahb_running`` at 1; neither has a
+better test yet.
+
+Every project check passed: scan shift 32 of 32 chains, four-state 7 of 7
+on the RTL and on the routed netlist, resets from start states 12 of 12,
+conformance clean, view checks passed, drop-in passed (``clk_core`` -20
+and -16 ps, ``clk_link`` +39 and -21 ps against release 1.1 at slow and
+fast), power table 267.20 mW, power over the whole workload run
+157.58 mW, spare reach 119.6 um to a free spare cell and 241.8 um to a free
+spare flop, and ``make bench-range`` 120 of 120 runs.
+
+The release run, ``signoff run signoff/merger.toml --release -j 8 --out
+build/signoff/release`` on close21's build at commit 8a9f59b, was started
+and had not ended at the commit that records this run.
+
+The first closing run of release 1.4.2, close20 on commit 0b6ff3a, was
+stopped after 31 minutes because its ``rebuilt`` check compared the rebuilt
+views with release 1.4.1's (``runs/release_1_4_2.rst``).
+
 close19: release 1.4.1, not signed off
 --------------------------------------
 

@@ -818,6 +818,61 @@ them.
      - 0 (router, DRC, LVS)
      - 9.060 die, cells 3.130, SRAM 1.155
      - ``closing_run.rst``, ``release_1_4_1.rst``
+   * - t40, release 1.4.2 with release 1.4.1's flow
+     - 52f55fd
+     - 3
+     - views, power check: 271.26 mW, clock trees 47.33 mW
+     - +0.260 (final stage)
+     - 0
+     - +0.077 (final stage)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_4_2.rst``
+   * - t41, with the first form of the tree change
+     - 52f55fd
+     - 3
+     - views, power check 265.72 mW; drop-in failed, clk_core 60 ps early at slow
+     - +0.256 (final stage)
+     - 0
+     - +0.059 (final stage)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_4_2.rst``
+   * - t42, release 1.4.2
+     - 0b6ff3a
+     - 3
+     - views, power check 267.20 mW; drop-in, spares, early sign-off, floorplan, slack and proof of the repaired netlist passed
+     - +0.236 (final stage)
+     - 0
+     - +0.064 (final stage)
+     - none
+     - 0 (router)
+     - 9.060 die
+     - ``release_1_4_2.rst``
+   * - close20 make signoff, release 1.4.2
+     - 0b6ff3a
+     - 3
+     - sign-off, stopped after 31 minutes: rebuilt failed against release 1.4.1's views (fixed in 1b65723)
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - 9.060 die
+     - ``release_1_4_2.rst``
+   * - close21 make signoff, release 1.4.2
+     - 1b65723
+     - 3
+     - sign-off, whole: SIGNOFF FAIL on the stale pending power row alone (power 267.20 mW against at most 268.65 mW); 30 checks and every project check passed
+     - +0.225 clk_core (sign-off, 5% OCV)
+     - 0
+     - +0.063 (fast)
+     - none
+     - 0 (router, DRC, LVS)
+     - 9.060 die, cells 3.167, SRAM 1.155
+     - ``closing_run.rst``, ``release_1_4_2.rst``
 
 ``mutants.rst`` records the mutant survivors and their tests, and
 ``timing_paths.rst`` the ten worst paths of each clock of release 1.3.1, and
